@@ -92,8 +92,8 @@ Offset   Name             Type  Fields
 =======  ===============  ====  ======================================================
 0x000    ID               RO    0x464C5501
 0x004    CONFIG           RO    [7:0] weight groups, [15:8] pipes, [23:16] write queue depth
-0x008    STATUS           RW    [0] core reset seen (sticky, write 1 to clear), [1] table
-                                initialization running, [2] MBIST running, [3] core in reset
+0x008    STATUS           RW    [0] core reset seen (sticky, write 1 to clear), [1] MBIST
+                                running, [2] core in reset
 0x010    KA_PRESCALE      RW    [15:0] keepalive tick period in ``clk`` cycles, minus 1
 0x014    KA_TIMEOUT       RW    [11:0] ticks after which a silent link is down
 0x020    LINK_UP0..3      RO    link-up mask, links 32w to 32w+31 at 0x020 + 4w

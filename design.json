@@ -1,0 +1,26 @@
+{
+  "top": "flu_top",
+  "files": ["rtl/flu_pkg.sv", "rtl/common/*.sv", "rtl/pipe/*.sv", "rtl/engine/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.8889, "target_ns": 0.8889},
+    {"port": "aclk", "period_ns": 1.7778, "target_ns": 1.7778}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "aresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "flu_tb",
+    "files": ["tb/flu_fault_pkg.sv", "tb/flu_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/flu_model.py",
+  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flu_top/config.mk", "sdc": ["constraints/flu_top.sdc"]},
+  "goal": {"figure": "bench_lookups_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

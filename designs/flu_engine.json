@@ -1,0 +1,23 @@
+{
+  "top": "flu_engine",
+  "files": ["rtl/flu_pkg.sv", "rtl/common/*.sv", "rtl/engine/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.8889, "target_ns": 0.8889}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "flu_tb",
+    "files": ["rtl/flu_pkg.sv", "rtl/common/*.sv", "rtl/pipe/*.sv", "rtl/engine/*.sv", "rtl/top/*.sv", "tb/flu_fault_pkg.sv", "tb/flu_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_engine",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/flu_model.py",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flu_engine/config.mk", "sdc": ["constraints/flu_engine.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,23 @@
+{
+  "top": "flu_pipe",
+  "files": ["rtl/flu_pkg.sv", "rtl/common/*.sv", "rtl/pipe/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.8889, "target_ns": 0.8889}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "flu_tb",
+    "files": ["rtl/flu_pkg.sv", "rtl/common/*.sv", "rtl/pipe/*.sv", "rtl/engine/*.sv", "rtl/top/*.sv", "tb/flu_fault_pkg.sv", "tb/flu_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_pipe0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/flu_model.py",
+  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flu_pipe/config.mk", "sdc": ["constraints/flu_pipe.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
