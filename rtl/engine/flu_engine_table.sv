@@ -1,0 +1,123 @@
+// Software access to the master table: request register, 128-bit row
+// buffer and responses. Buffer words are answered at once, row commands
+// wait for the row sequencer.
+module flu_engine_table
+  import flu_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // table bus
+  input  logic                  tab_valid,
+  input  logic [1:0]            tab_cmd,
+  input  logic [1:0]            tab_table,
+  input  logic [DEST_W-1:0]     tab_addr,
+  input  logic [1:0]            tab_word,
+  input  logic [31:0]           tab_wdata,
+  output logic                  tab_done,
+  output logic                  tab_err,
+  output logic [31:0]           tab_rdata,
+
+  input  logic                  hold,
+
+  // row command to the sequencer
+  output logic                  row_request,
+  output logic                  row_write,
+  output logic [DEST_W-1:0]     row_dest,
+  output logic [ROW_W-1:0]      row_buffer,
+  input  logic                  row_accept,
+  input  logic                  row_load,
+  input  logic [ROW_W-1:0]      row_read,
+  input  logic                  row_done,
+
+  output logic                  busy
+);
+
+  logic              request;
+  logic [1:0]        cmd;
+  logic [1:0]        table_code;
+  logic [DEST_W-1:0] addr;
+  logic [1:0]        word;
+  logic [31:0]       wdata;
+  logic              refuse;
+  logic              buffer_write;
+  logic              buffer_read;
+  logic              row_start;
+  logic              pending;
+  logic              accepted;
+
+  // request register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= tab_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tab_valid) begin
+      cmd        <= tab_cmd;
+      table_code <= tab_table;
+      addr       <= tab_addr;
+      word       <= tab_word;
+      wdata      <= tab_wdata;
+    end
+  end
+
+  // decode
+  // A request that meets bist_hold is refused rather than queued, so the
+  // partition can drain and the tables stay untouched through the March.
+  assign refuse       = request && (hold || (cmd[1] && table_code != TABLE_REACH));
+  assign buffer_write = request && !refuse && cmd == TAB_BUF_WRITE;
+  assign buffer_read  = request && !refuse && cmd == TAB_BUF_READ;
+  assign row_start    = request && !refuse && cmd[1];
+
+  // row command in flight
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending  <= 1'b0;
+      accepted <= 1'b0;
+    end else if (row_done) begin
+      pending  <= 1'b0;
+      accepted <= 1'b0;
+    end else if (row_start) begin
+      pending  <= 1'b1;
+    end else if (row_accept) begin
+      accepted <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_start) begin
+      row_write <= cmd == TAB_ROW_WRITE;
+      row_dest  <= addr;
+    end
+  end
+
+  assign row_request = pending && !accepted;
+  assign busy        = request || pending;
+
+  // row buffer
+  always_ff @(posedge clk) begin
+    if (row_load) begin
+      row_buffer <= row_read;
+    end else if (buffer_write) begin
+      row_buffer[32*word +: 32] <= wdata;
+    end
+  end
+
+  // responses
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tab_done  <= 1'b0;
+      tab_err   <= 1'b0;
+      tab_rdata <= '0;
+    end else begin
+      tab_done  <= refuse || buffer_write || buffer_read || row_done;
+      tab_err   <= refuse;
+      tab_rdata <= buffer_read ? row_buffer[32*word +: 32] : '0;
+    end
+  end
+
+endmodule
