@@ -1,0 +1,79 @@
+# Tool calls of the flow: gatesyn (synthesis), laypnr (floorplan to placement
+# and timing), eqcheck (equivalence). Stage scripts live in flow/.
+
+THREADS      ?= 6
+PYTHON       ?= python3
+export THREADS
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export ASAP7_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+GATESYN := gatesyn
+LAYPNR  := laypnr -exit
+EQCHECK := eqcheck
+
+LEVELS := flu_pipe flu_engine flu_top
+STAGES := synth floorplan scan gpl stitch place report eqcheck early
+
+ifdef LEVEL
+
+include flow/$(LEVEL)/config.mk
+export LEVEL_DIR := $(BUILD)/$(LEVEL)
+LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+        $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+        $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# Each stage logs with its run time, so the stage table can be read off the logs.
+define timed
+	@mkdir -p $(LEVEL_DIR)/logs
+	@start=$$(date +%s); \
+	$(1) > $(LEVEL_DIR)/logs/$(2).log 2>&1; status=$$?; \
+	echo "$(LEVEL) $(2): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(LEVEL_DIR)/logs/times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(LEVEL_DIR)/logs/$(2).log; exit $$status; fi
+endef
+
+$(LEVEL_DIR)/synth/synth.v: $(VERILOG_FILES) $(SDC_FILE) tools/synth.tcl
+	@mkdir -p $(LEVEL_DIR)/synth
+	$(call timed,$(GATESYN) tools/synth.tcl $(DESIGN_NAME) $(LEVEL_DIR)/synth $(SDC_FILE) $(THREADS) $(VERILOG_FILES),synth)
+
+$(LEVEL_DIR)/2_floorplan.odb: $(LEVEL_DIR)/synth/synth.v flow/floorplan.py flow/floorplan.tcl \
+                              flow/pdn_partition.tcl flow/setup.tcl flow/rc.tcl flow/$(LEVEL)/config.mk
+	@mkdir -p $(LEVEL_DIR)/floorplan
+	$(PYTHON) flow/floorplan.py --level $(LEVEL) --netlist $< --lef $(LEFS) \
+	  --out $(LEVEL_DIR)/floorplan/plan.tcl --summary $(LEVEL_DIR)/floorplan/area.json
+	$(call timed,$(LAYPNR) flow/floorplan.tcl,floorplan)
+
+$(LEVEL_DIR)/3_scan.odb: $(LEVEL_DIR)/2_floorplan.odb flow/scan_swap.tcl
+	$(call timed,$(LAYPNR) flow/scan_swap.tcl,scan)
+
+$(LEVEL_DIR)/4_gpl.odb: $(LEVEL_DIR)/3_scan.odb flow/global_place.tcl
+	$(call timed,$(LAYPNR) flow/global_place.tcl,gpl)
+
+$(LEVEL_DIR)/5_stitch.odb: $(LEVEL_DIR)/4_gpl.odb flow/scan_stitch.tcl
+	$(call timed,$(LAYPNR) flow/scan_stitch.tcl,stitch)
+
+$(LEVEL_DIR)/6_placed.odb: $(LEVEL_DIR)/5_stitch.odb flow/repair.tcl
+	$(call timed,$(LAYPNR) flow/repair.tcl,place)
+
+$(LEVEL_DIR)/reports/timing_func.rpt: $(LEVEL_DIR)/6_placed.odb flow/report_timing.tcl $(SDC_FILE)
+	@mkdir -p $(LEVEL_DIR)/reports
+	$(call timed,FLU_MODE=mbist $(LAYPNR) flow/report_timing.tcl,report_mbist)
+	$(call timed,FLU_MODE=func $(LAYPNR) flow/report_timing.tcl,report_func)
+
+synth: $(LEVEL_DIR)/synth/synth.v
+floorplan: $(LEVEL_DIR)/2_floorplan.odb
+scan: $(LEVEL_DIR)/3_scan.odb
+gpl: $(LEVEL_DIR)/4_gpl.odb
+stitch: $(LEVEL_DIR)/5_stitch.odb
+place: $(LEVEL_DIR)/6_placed.odb
+report: $(LEVEL_DIR)/reports/timing_func.rpt
+.PHONY: synth floorplan scan gpl stitch place report
+
+else
+
+# flu_pipe-place and the like run one stage of one level
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(level)-$(stage))):
+	$(MAKE) --no-print-directory LEVEL=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
+.PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(level)-$(stage)))
+
+endif
