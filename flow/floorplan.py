@@ -1,0 +1,201 @@
+#!/usr/bin/env python3
+"""Outline, macro sites and pin sides of one level, written as Tcl for the floorplan stage."""
+
+import argparse
+import json
+import math
+import os
+import re
+import sys
+
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+CORE_MARGIN = 1.08
+TAP_PITCH = 25.0
+TAP_AREA = 0.108 * 0.27
+
+SRAM = (16.72, 84.0)
+REGFILE = (8.36, 33.6)
+
+
+def snap(value, grid, up=False, down=False):
+    steps = value / grid
+    if up:
+        steps = math.ceil(steps - 1e-9)
+    elif down:
+        steps = math.floor(steps + 1e-9)
+    else:
+        steps = round(steps)
+    return round(steps * grid, 4)
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+                    name = None
+    return sizes
+
+
+def read_netlist_masters(path, known):
+    masters = {}
+    instance = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
+    with open(path) as netlist:
+        for line in netlist:
+            found = instance.match(line)
+            if found and found.group(1) in known:
+                masters[found.group(1)] = masters.get(found.group(1), 0) + 1
+    return masters
+
+
+def measure(masters, sizes):
+    cells = 0.0
+    macros = 0.0
+    flops = 0
+    for master, count in masters.items():
+        width, height = sizes[master]
+        if height > ROW_HEIGHT + 1e-6:
+            macros += width * height * count
+            continue
+        # Plain flops become scan flops after the floorplan, so count the scan cell now.
+        scan = re.sub(r"^DFFHQN(x\d)", r"SDFH\1", master)
+        if scan != master and scan in sizes:
+            width, height = sizes[scan]
+            flops += count
+        cells += width * height * count
+    return cells, macros, flops
+
+
+def outline(cells, macros, height, utilization):
+    width = 0.0
+    taps = 0.0
+    for _ in range(5):
+        area = (cells + macros + taps) / utilization
+        width = snap(area / height, 4 * SITE_WIDTH, up=True)
+        rows = height / ROW_HEIGHT
+        taps = rows * (width / TAP_PITCH + 2) * TAP_AREA
+    return width, taps
+
+
+# macro sites: {collar: (x, y, orientation)} in core coordinates, lower left corner
+def pipe_sites(width, height):
+    sram_w, sram_h = SRAM
+    centre = snap(width / 2, SITE_WIDTH)
+    east = round(width - sram_w, 3)
+    top = snap(height - sram_h, ROW_HEIGHT, down=True)
+    below = snap(top - sram_h, ROW_HEIGHT, down=True)
+    return {
+        # reach banks: west column faces east, east column faces west
+        "u_reach0": (0.0, top, "MY"),
+        "u_reach1": (0.0, below, "MY"),
+        "u_reach2": (east, top, "R0"),
+        "u_reach3": (east, below, "R0"),
+        # weights back to back in the centre column
+        "u_weight0": (round(centre - sram_w, 3), top, "R0"),
+        "u_weight1": (centre, top, "MY"),
+        # pointer file in the hub, facing the west half of the hub
+        "u_pointer": (snap(centre - REGFILE[0] / 2, SITE_WIDTH), below, "R0"),
+    }
+
+
+def engine_sites(width, height):
+    sram_w, sram_h = SRAM
+    east = round(width - sram_w, 3)
+    upper = snap(sram_h, ROW_HEIGHT, up=True)
+    # two columns facing the central channel, logic band along the north edge
+    return {
+        "u_master0": (0.0, upper, "MY"),
+        "u_master1": (0.0, 0.0, "MY"),
+        "u_master2": (east, upper, "R0"),
+        "u_master3": (east, 0.0, "R0"),
+    }
+
+
+LEVELS = {
+    "flu_pipe": {
+        "sites": pipe_sites,
+        "sides": [("bottom", ["hdr_*", "res_*"]), ("top", ["*"])],
+        "clock": "bottom",
+    },
+    "flu_engine": {
+        "sites": engine_sites,
+        "sides": [("top", ["*"])],
+        "clock": "top",
+    },
+}
+
+
+def tcl_list(items):
+    return "{" + " ".join(items) + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--summary", required=True)
+    args = parser.parse_args()
+
+    level = LEVELS[args.level]
+    utilization = float(os.environ["CORE_UTILIZATION"]) / 100
+    height = snap(float(os.environ["CORE_HEIGHT"]), ROW_HEIGHT)
+    halo = float(os.environ["MACRO_PIN_HALO"])
+
+    sizes = read_lef_sizes(args.lef)
+    masters = read_netlist_masters(args.netlist, sizes)
+    cells, macros, flops = measure(masters, sizes)
+    width, taps = outline(cells, macros, height, utilization)
+    sites = level["sites"](width, height)
+
+    macro_masters = [m for m in masters if sizes[m][1] > ROW_HEIGHT + 1e-6]
+    if sum(masters[m] for m in macro_masters) != len(sites):
+        sys.exit(f"floorplan.py: {args.level} has {sum(masters[m] for m in macro_masters)} macros "
+                 f"and {len(sites)} sites")
+
+    die_width = round(width + 2 * CORE_MARGIN, 4)
+    die_height = round(height + 2 * CORE_MARGIN, 4)
+    clock_x = snap(die_width / 2, SITE_WIDTH)
+    clock_y = 0.0 if level["clock"] == "bottom" else die_height
+
+    with open(args.out, "w") as plan:
+        plan.write(f"# {args.level}: written by flow/floorplan.py from {args.netlist}\n")
+        plan.write(f"set die_area {{0 0 {die_width} {die_height}}}\n")
+        plan.write(f"set core_area {{{CORE_MARGIN} {CORE_MARGIN} {round(CORE_MARGIN + width, 4)} "
+                   f"{round(CORE_MARGIN + height, 4)}}}\n")
+        plan.write(f"set macro_pin_halo {halo}\n")
+        plan.write("set macro_sites [dict create")
+        for collar, (x, y, orient) in sites.items():
+            plan.write(f" \\\n  {collar} {{{round(x + CORE_MARGIN, 4)} {round(y + CORE_MARGIN, 4)} {orient}}}")
+        plan.write("]\n")
+        plan.write("set pin_sides [list")
+        for side, patterns in level["sides"]:
+            plan.write(f" \\\n  {{{side} {tcl_list(patterns)}}}")
+        plan.write("]\n")
+        plan.write(f"set clock_pin {{{clock_x} {clock_y}}}\n")
+
+    summary = {
+        "level": args.level,
+        "cell_area_um2": round(cells, 1),
+        "macro_area_um2": round(macros, 1),
+        "tap_area_um2": round(taps, 1),
+        "scan_flops": flops,
+        "core_width_um": width,
+        "core_height_um": height,
+        "utilization_pct": round(100 * (cells + macros + taps) / (width * height), 1),
+    }
+    with open(args.summary, "w") as out:
+        json.dump(summary, out, indent=2)
+    print(json.dumps(summary))
+
+
+if __name__ == "__main__":
+    main()

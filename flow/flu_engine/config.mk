@@ -1,0 +1,13 @@
+# Reachability engine partition
+export DESIGN_NAME      = flu_engine
+export VERILOG_FILES    = rtl/flu_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/engine/*.sv)
+export SDC_FILE         = constraints/flu_engine.sdc
+export SCAN_CHAINS      = $(shell sed -n 's/.*ENGINE_CHAINS *= *\([0-9]*\);.*/\1/p' rtl/flu_pkg.sv)
+
+export CORE_UTILIZATION = 52
+export CORE_HEIGHT      = 204.12
+export MACRO_PIN_HALO   = 2.16
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export PIN_LAYERS       = M5 M3
+export PLACE_DENSITY    = 0.60

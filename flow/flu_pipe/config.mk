@@ -1,0 +1,14 @@
+# Lookup pipe partition
+export DESIGN_NAME      = flu_pipe
+export VERILOG_FILES    = rtl/flu_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/pipe/*.sv)
+export SDC_FILE         = constraints/flu_pipe.sdc
+export SCAN_CHAINS      = $(shell sed -n 's/.*PIPE_CHAINS *= *\([0-9]*\);.*/\1/p' rtl/flu_pkg.sv)
+
+# floorplan: one row of partitions, all as tall as the top's row
+export CORE_UTILIZATION = 52
+export CORE_HEIGHT      = 204.12
+export MACRO_PIN_HALO   = 2.16
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export PIN_LAYERS       = M5 M3
+export PLACE_DENSITY    = 0.60

@@ -1,0 +1,11 @@
+# Global placement, timing driven, before the chains are stitched
+source flow/setup.tcl
+read_db $out_dir/3_scan.odb
+set ::flu_mode func
+read_sdc $::env(SDC_FILE)
+source flow/rc.tcl
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+write_db $out_dir/4_gpl.odb
+write_def $out_dir/4_gpl.def

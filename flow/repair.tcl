@@ -1,0 +1,19 @@
+# Placement repair: scan_en tree, slew and load, setup, then legal places
+source flow/setup.tcl
+read_db $out_dir/5_stitch.odb
+set ::flu_mode func
+read_sdc $::env(SDC_FILE)
+source flow/rc.tcl
+estimate_parasitics -placement
+
+# scan_en reaches every flop and sits under case analysis in every mode, so
+# it gets its tree only where the repair is told to buffer such ports.
+set_max_fanout 24 [current_design]
+repair_design -case_ports
+
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+write_db $out_dir/6_placed.odb
+write_def $out_dir/6_placed.def

@@ -1,0 +1,148 @@
+# Scan chains stitched by location after the first global placement. The
+# flops are cut into one vertical stripe a chain, in the order of the chains'
+# ports along the edge. Each chain runs down the west half of its stripe and
+# back up the east half in bands, so that it starts and ends near its ports.
+source flow/setup.tcl
+read_db $out_dir/4_gpl.odb
+
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+set band [expr {8 * [$block getDbUnitsPerMicron]}]
+file mkdir $out_dir/scan
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# serpentine through one half stripe, bands from the top down or from the bottom up
+proc serpentine {flops downward band} {
+  set bands {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    dict lappend bands [expr {int(floor($y / $band))}] $flop
+  }
+  set keys [lsort -integer [dict keys $bands]]
+  if {$downward} {
+    set keys [lreverse $keys]
+  }
+  set order {}
+  set eastward 1
+  foreach key $keys {
+    set row [lsort -real -index 1 [dict get $bands $key]]
+    if {!$eastward} {
+      set row [lreverse $row]
+    }
+    lappend order {*}$row
+    set eastward [expr {!$eastward}]
+  }
+  return $order
+}
+
+# A chain must not end on a synchronizer's first stage (the meta register of
+# the two-flop wrapper), because the crossing check then sees the scan path
+# as a second reader of the metastable node.
+proc first_stage {inst} {
+  regexp {(^|\.)meta(\$|\[|$)} [$inst getName]
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops [list $inst {*}[centre $inst]]
+  }
+}
+set total [llength $flops]
+if {$total < $chain_count} {
+  error "$total scan flops for $chain_count chains"
+}
+
+# chains in the order of their input ports along x
+set ports {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set pin [lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0]
+  lappend ports [list $chain [[$pin getBBox] xMin]]
+}
+set ports [lsort -real -index 1 $ports]
+
+set flops [lsort -real -index 1 $flops]
+set list_file [open $out_dir/scan/chains.txt w]
+puts $list_file "# $level scan chains, written by flow/scan_stitch.tcl"
+puts $list_file "# chain scan_in scan_out length, then the flops from scan_in to scan_out"
+set start 0
+set stripe 0
+foreach entry $ports {
+  set chain [lindex $entry 0]
+  set length [expr {($total - $start) / ($chain_count - $stripe)}]
+  set members [lrange $flops $start [expr {$start + $length - 1}]]
+  incr start $length
+  incr stripe
+
+  set xs [lmap flop $members { lindex $flop 1 }]
+  set middle [lindex [lsort -real $xs] [expr {[llength $xs] / 2}]]
+  set west {}
+  set east {}
+  foreach flop $members {
+    if {[lindex $flop 1] < $middle} {
+      lappend west $flop
+    } else {
+      lappend east $flop
+    }
+  }
+  set order [concat [serpentine $west 1 $band] [serpentine $east 0 $band]]
+  set order [lmap flop $order { lindex $flop 0 }]
+
+  # move a first stage off the end
+  set last [expr {[llength $order] - 1}]
+  for {set back $last} {$back > 0 && [first_stage [lindex $order $back]]} {incr back -1} {}
+  if {$back != $last} {
+    set keep [lindex $order $back]
+    set order [lreplace $order $back $back]
+    lappend order $keep
+  }
+
+  # scan_in to the first SI, each QN to the next SI
+  set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous $scan_in
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # The last QN takes the place of the constant that drove scan_out. A port
+  # buffer in between is kept.
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set driver [[$scan_out getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    set constant [$input getNet]
+    $input connect $previous
+  } else {
+    set constant [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous
+  }
+  foreach iterm [$constant getITerms] {
+    set inst [$iterm getInst]
+    if {[string match TIE* [[$inst getMaster] getName]] && [$constant getITermCount] == 1} {
+      odb::dbInst_destroy $inst
+    }
+  }
+
+  puts $list_file "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $order]"
+  foreach inst $order {
+    puts $list_file "  [$inst getName]"
+  }
+  puts "chain $chain: [llength $order] flops"
+}
+close $list_file
+
+# remove nets that the constants left without loads
+foreach net [$block getNets] {
+  if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+write_db $out_dir/5_stitch.odb
+write_def $out_dir/5_stitch.def
