@@ -36,6 +36,7 @@ module flu_collar_128x64 (
   logic        check_q;
   logic        expect_q;
   logic [7:0]  check_addr_q;
+  logic [63:0] bypass_q;
 
   // input muxes
   assign in_range    = !bist_addr[7];
@@ -57,8 +58,14 @@ module flu_collar_128x64 (
     .wmask (macro_wmask)
   );
 
-  // scan bypass
-  assign rdata = test_mode ? macro_wdata : macro_rdata;
+  // scan bypass. It is registered, like the macro, because the pointer
+  // read-modify-write feeds the read data back into the write data in one
+  // cycle, and a direct bypass would close a combinational loop.
+  always_ff @(posedge clk) begin
+    bypass_q <= macro_wdata;
+  end
+
+  assign rdata = test_mode ? bypass_q : macro_rdata;
 
   // read compare
   always_ff @(posedge clk) begin
