@@ -13,3 +13,44 @@ model = ["macros/fakeram_256x128.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
+
+# Partition budgets, derived from the top's timing in the partition's SDC:
+# the top keeps 480 ps of each core cycle for its own register and wire.
+[[timing.port]]
+name = "*"
+input_ns = [0.02, 0.48]
+output_ns = [0.0, 0.48]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# scan ports in shift: the tester's 890 ps and up to 600 um of top wire
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.02, 1.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 1.5]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/flu_pipe.sdc"]
+vars = { FLU_MODE = "func" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/flu_pipe.sdc"]
+vars = { FLU_MODE = "mbist" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/flu_pipe.sdc"]
+vars = { FLU_MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement; the functional comparison holds shift and the macro bypass off"

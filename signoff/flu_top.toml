@@ -1,5 +1,6 @@
 include = "signoff/flu_top.limits.toml"
 design = "design.json"
+related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/flu_top/synth/synth.v"
@@ -13,3 +14,49 @@ model = ["macros/fakeram_256x128.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/flu_top.sdc"]
+vars = { FLU_MODE = "func" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/flu_top.sdc"]
+vars = { FLU_MODE = "mbist" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/flu_top.sdc"]
+vars = { FLU_MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement; the functional comparison holds shift, the AXI clock mux and the macro bypass in their functional state"
+
+# In shift the resets are held inactive by the tester and scan runs through
+# plain muxes, so the test mode is taken on its reason.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn", "link_status"]
+modes = ["shift"]
+reason = "shift mode: the tester holds both resets inactive and link_status is not read while scan_en is 1"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["link_status"]
+reason = "asynchronous status of the link layer, one two-flop synchronizer a link"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "core reset, asserted asynchronously and released through its synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+modes = ["func", "mbist"]
+reason = "AXI reset, asserted asynchronously and released through its synchronizer on aclk"
