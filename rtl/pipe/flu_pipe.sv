@@ -1,4 +1,9 @@
-// Lookup pipe partition
+// Lookup pipe partition. A header taken at the port enters the input
+// register, reads its reach row, weights and pointer at edge 2 and is
+// weighted, scaled and searched down to one link by edge 11, where the
+// result leaves. The pipe never stalls: hdr_ready is the only flow control,
+// and it falls during initialization, in MBIST hold and for one cycle when
+// a queued row or a table request has waited too long for a slot.
 module flu_pipe
   import flu_pkg::*;
 (
@@ -49,7 +54,508 @@ module flu_pipe
   output logic [PIPE_CHAINS-1:0] scan_out
 );
 
+  // at least two weight collars are placed, so that u_weight0 and u_weight1
+  // keep their names at every size
+  localparam int WEIGHT_COLLARS = (WEIGHT_MACROS < 2) ? 2 : WEIGHT_MACROS;
+  localparam int COLLARS        = 4 + WEIGHT_COLLARS + 1;
+  localparam int CARRY_W        = LINKS + WEIGHT_ROW_W + 2 + LINK_W + TAG_W;
+
+  logic                     reset_n;
+
+  logic                     valid_1;
+  logic [HDR_W-1:0]         header_1;
+  logic [DEST_W-1:0]        dest_1;
+  logic [1:0]               mode_1;
+  logic [LINKS-1:0]         link_up_q;
+
+  logic                     bist_hold_q;
+  logic                     bist_en_q;
+  logic [1:0]               bist_op_q;
+  logic [7:0]               bist_addr_q;
+  logic                     bist_data_q;
+  logic                     bist_init_q;
+
+  logic [8:2]               valid_stage;
+  logic [1:0]               mode_2;
+  logic [HASH_W-1:0]        hash_2;
+  logic [LINK_W-1:0]        source_2;
+  logic [TAG_W-1:0]         tag_2;
+  logic [1:0]               mode_3;
+  logic [HASH_W-1:0]        hash_3;
+  logic [LINK_W-1:0]        source_3;
+  logic [TAG_W-1:0]         tag_3;
+  logic [HASH_W-1:0]        operand_4;
+  logic [HASH_W-1:0]        operand_6;
+
+  logic                     init_busy;
+  logic [7:0]               init_row;
+
+  logic [3:0]               reach_busy;
+  logic [3:0]               queue_write;
+  logic [7:0]               queue_addr [4];
+  logic [ROW_W-1:0]         queue_data [4];
+  logic                     queue_force;
+  logic                     queue_empty;
+
+  logic                     slot_free;
+  logic                     sw_reach_read;
+  logic                     sw_weight_read;
+  logic                     sw_weight_write;
+  logic                     sw_pointer_read;
+  logic                     sw_pointer_write;
+  logic [DEST_W-1:0]        sw_dest;
+  logic [ROW_W-1:0]         row_buffer;
+  logic [ROW_W-1:0]         reach_row;
+  logic [ROW_W-1:0]         weight_row;
+  logic [63:0]              pointer_row;
+  logic                     table_force;
+  logic                     table_busy;
+
+  logic [3:0]               reach_ce;
+  logic [3:0]               reach_we;
+  logic [7:0]               reach_addr [4];
+  logic [ROW_W-1:0]         reach_wdata [4];
+  logic [ROW_W-1:0]         reach_rdata [4];
+  logic [WEIGHT_COLLARS-1:0] weight_ce;
+  logic [WEIGHT_COLLARS-1:0] weight_we;
+  logic [7:0]               weight_addr;
+  logic [ROW_W-1:0]         weight_wdata;
+  logic [ROW_W-1:0]         weight_rdata [WEIGHT_COLLARS];
+
+  logic                     file_ren;
+  logic [6:0]               file_raddr;
+  logic [63:0]              file_rdata;
+  logic                     file_wen;
+  logic [6:0]               file_waddr;
+  logic [63:0]              file_wdata;
+  logic [63:0]              file_wmask;
+
+  logic [LINKS-1:0]         eligible_3;
+  logic [WEIGHT_ROW_W-1:0]  weights_3;
+  logic [POINTER_W-1:0]     pointer_3;
+  logic [TOTAL_W-1:0]       total_6;
+  logic [TOTAL_W-1:0]       select_8;
+  logic                     no_route_8;
+  logic [TOTAL_W-1:0]       prefix_8 [WEIGHT_GROUPS];
+  logic [LINKS-1:0]         eligible_8;
+  logic [WEIGHT_ROW_W-1:0]  weights_8;
+  logic [1:0]               mode_8;
+  logic [LINK_W-1:0]        source_8;
+  logic [TAG_W-1:0]         tag_8;
+  logic                     search_busy;
+
+  logic [COLLARS-1:0]       collar_fail;
+  logic [7:0]               collar_fail_addr [COLLARS];
+
   // chains are stitched after synthesis
   assign scan_out = '0;
+
+  // reset, registered once on entry
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // input registers
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      valid_1     <= 1'b0;
+      bist_hold_q <= 1'b0;
+      bist_en_q   <= 1'b0;
+      bist_op_q   <= BIST_NOP;
+      bist_init_q <= 1'b0;
+    end else begin
+      valid_1     <= hdr_valid && hdr_ready;
+      bist_hold_q <= bist_hold;
+      bist_en_q   <= bist_en;
+      bist_op_q   <= bist_op;
+      bist_init_q <= bist_init;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    header_1    <= hdr_data;
+    link_up_q   <= link_up;
+    bist_addr_q <= bist_addr;
+    bist_data_q <= bist_data;
+  end
+
+  assign dest_1 = header_1[HDR_DEST_LSB +: DEST_W];
+  assign mode_1 = header_1[HDR_MODE_LSB +: 2];
+
+  // header ready
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hdr_ready <= 1'b0;
+    end else begin
+      hdr_ready <= !init_busy && !bist_init_q && !bist_hold_q && !bist_en_q && !queue_force && !table_force;
+    end
+  end
+
+  // table initialization
+  flu_pipe_init u_init (
+    .clk   (clk),
+    .rst_n (reset_n),
+    .start (bist_init_q),
+    .busy  (init_busy),
+    .row   (init_row)
+  );
+
+  // broadcast write queue
+  flu_pipe_queue u_queue (
+    .clk        (clk),
+    .rst_n      (reset_n),
+    .bc_valid   (bc_valid),
+    .bc_dest    (bc_dest),
+    .bc_row     (bc_row),
+    .bc_credit  (bc_credit),
+    .bank_busy  (reach_busy),
+    .blocked    (init_busy || bist_en_q),
+    .write_en   (queue_write),
+    .write_addr (queue_addr),
+    .write_data (queue_data),
+    .force_slot (queue_force),
+    .empty      (queue_empty)
+  );
+
+  // software table access
+  assign slot_free = !valid_1 && !init_busy && !bist_en_q;
+
+  flu_pipe_table u_table (
+    .clk           (clk),
+    .rst_n         (reset_n),
+    .tab_valid     (tab_valid),
+    .tab_cmd       (tab_cmd),
+    .tab_table     (tab_table),
+    .tab_addr      (tab_addr),
+    .tab_word      (tab_word),
+    .tab_wdata     (tab_wdata),
+    .tab_done      (tab_done),
+    .tab_err       (tab_err),
+    .tab_rdata     (tab_rdata),
+    .hold          (init_busy || bist_init_q || bist_hold_q),
+    .slot_free     (slot_free),
+    .reach_read    (sw_reach_read),
+    .weight_read   (sw_weight_read),
+    .weight_write  (sw_weight_write),
+    .pointer_read  (sw_pointer_read),
+    .pointer_write (sw_pointer_write),
+    .dest          (sw_dest),
+    .row_buffer    (row_buffer),
+    .reach_row     (reach_row),
+    .weight_row    (weight_row),
+    .pointer_row   (pointer_row),
+    .force_slot    (table_force),
+    .busy          (table_busy)
+  );
+
+  // reach banks read in this slot
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      reach_busy[b] = (valid_1 && !mode_1[1] && dest_1[1:0] == 2'(b)) || (sw_reach_read && sw_dest[1:0] == 2'(b));
+    end
+  end
+
+  // reach and weight slots
+  flu_pipe_banks u_banks (
+    .clk             (clk),
+    .lookup_read     (valid_1 && !mode_1[1]),
+    .lookup_dest     (dest_1),
+    .sw_weight_read  (sw_weight_read),
+    .sw_weight_write (sw_weight_write),
+    .sw_dest         (sw_dest),
+    .row_buffer      (row_buffer),
+    .reach_busy      (reach_busy),
+    .queue_write     (queue_write),
+    .queue_addr      (queue_addr),
+    .queue_data      (queue_data),
+    .init_busy       (init_busy),
+    .init_row        (init_row),
+    .link_up         (link_up_q),
+    .eligible        (eligible_3),
+    .weights         (weights_3),
+    .reach_row       (reach_row),
+    .weight_row      (weight_row),
+    .reach_ce        (reach_ce),
+    .reach_we        (reach_we),
+    .reach_addr      (reach_addr),
+    .reach_wdata     (reach_wdata),
+    .reach_rdata     (reach_rdata),
+    .weight_ce       (weight_ce[WEIGHT_MACROS-1:0]),
+    .weight_we       (weight_we[WEIGHT_MACROS-1:0]),
+    .weight_addr     (weight_addr),
+    .weight_wdata    (weight_wdata),
+    .weight_rdata    (weight_rdata[0:WEIGHT_MACROS-1])
+  );
+
+  if (WEIGHT_MACROS < WEIGHT_COLLARS) begin : g_weight_spare
+    assign weight_ce[WEIGHT_COLLARS-1:WEIGHT_MACROS] = '0;
+    assign weight_we[WEIGHT_COLLARS-1:WEIGHT_MACROS] = '0;
+  end
+
+  // pointer read-modify-write
+  flu_pipe_pointer u_pointer_rmw (
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .lookup_step (valid_1 && mode_1 == MODE_POINTER),
+    .lookup_dest (dest_1),
+    .sw_read     (sw_pointer_read),
+    .sw_write    (sw_pointer_write),
+    .sw_dest     (sw_dest),
+    .row_buffer  (row_buffer[63:0]),
+    .init_busy   (init_busy),
+    .init_row    (init_row[6:0]),
+    .pointer     (pointer_3),
+    .pointer_row (pointer_row),
+    .file_ren    (file_ren),
+    .file_raddr  (file_raddr),
+    .file_rdata  (file_rdata),
+    .file_wen    (file_wen),
+    .file_waddr  (file_waddr),
+    .file_wdata  (file_wdata),
+    .file_wmask  (file_wmask)
+  );
+
+  // macro collars
+  flu_collar_256x128 u_reach0 (
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .ce             (reach_ce[0]),
+    .we             (reach_we[0]),
+    .addr           (reach_addr[0]),
+    .wdata          (reach_wdata[0]),
+    .rdata          (reach_rdata[0]),
+    .bist_en        (bist_en_q),
+    .bist_op        (bist_op_q),
+    .bist_addr      (bist_addr_q),
+    .bist_data      (bist_data_q),
+    .bist_fail      (collar_fail[0]),
+    .bist_fail_addr (collar_fail_addr[0]),
+    .test_mode      (test_mode)
+  );
+
+  flu_collar_256x128 u_reach1 (
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .ce             (reach_ce[1]),
+    .we             (reach_we[1]),
+    .addr           (reach_addr[1]),
+    .wdata          (reach_wdata[1]),
+    .rdata          (reach_rdata[1]),
+    .bist_en        (bist_en_q),
+    .bist_op        (bist_op_q),
+    .bist_addr      (bist_addr_q),
+    .bist_data      (bist_data_q),
+    .bist_fail      (collar_fail[1]),
+    .bist_fail_addr (collar_fail_addr[1]),
+    .test_mode      (test_mode)
+  );
+
+  flu_collar_256x128 u_reach2 (
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .ce             (reach_ce[2]),
+    .we             (reach_we[2]),
+    .addr           (reach_addr[2]),
+    .wdata          (reach_wdata[2]),
+    .rdata          (reach_rdata[2]),
+    .bist_en        (bist_en_q),
+    .bist_op        (bist_op_q),
+    .bist_addr      (bist_addr_q),
+    .bist_data      (bist_data_q),
+    .bist_fail      (collar_fail[2]),
+    .bist_fail_addr (collar_fail_addr[2]),
+    .test_mode      (test_mode)
+  );
+
+  flu_collar_256x128 u_reach3 (
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .ce             (reach_ce[3]),
+    .we             (reach_we[3]),
+    .addr           (reach_addr[3]),
+    .wdata          (reach_wdata[3]),
+    .rdata          (reach_rdata[3]),
+    .bist_en        (bist_en_q),
+    .bist_op        (bist_op_q),
+    .bist_addr      (bist_addr_q),
+    .bist_data      (bist_data_q),
+    .bist_fail      (collar_fail[3]),
+    .bist_fail_addr (collar_fail_addr[3]),
+    .test_mode      (test_mode)
+  );
+
+  flu_collar_256x128 u_weight0 (
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .ce             (weight_ce[0]),
+    .we             (weight_we[0]),
+    .addr           (weight_addr),
+    .wdata          (weight_wdata),
+    .rdata          (weight_rdata[0]),
+    .bist_en        (bist_en_q),
+    .bist_op        (bist_op_q),
+    .bist_addr      (bist_addr_q),
+    .bist_data      (bist_data_q),
+    .bist_fail      (collar_fail[4]),
+    .bist_fail_addr (collar_fail_addr[4]),
+    .test_mode      (test_mode)
+  );
+
+  flu_collar_256x128 u_weight1 (
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .ce             (weight_ce[1]),
+    .we             (weight_we[1]),
+    .addr           (weight_addr),
+    .wdata          (weight_wdata),
+    .rdata          (weight_rdata[1]),
+    .bist_en        (bist_en_q),
+    .bist_op        (bist_op_q),
+    .bist_addr      (bist_addr_q),
+    .bist_data      (bist_data_q),
+    .bist_fail      (collar_fail[5]),
+    .bist_fail_addr (collar_fail_addr[5]),
+    .test_mode      (test_mode)
+  );
+
+  for (genvar m = 2; m < WEIGHT_COLLARS; m++) begin : g_weight
+    flu_collar_256x128 u_weight (
+      .clk            (clk),
+      .rst_n          (reset_n),
+      .ce             (weight_ce[m]),
+      .we             (weight_we[m]),
+      .addr           (weight_addr),
+      .wdata          (weight_wdata),
+      .rdata          (weight_rdata[m]),
+      .bist_en        (bist_en_q),
+      .bist_op        (bist_op_q),
+      .bist_addr      (bist_addr_q),
+      .bist_data      (bist_data_q),
+      .bist_fail      (collar_fail[4+m]),
+      .bist_fail_addr (collar_fail_addr[4+m]),
+      .test_mode      (test_mode)
+    );
+  end
+
+  flu_collar_128x64 u_pointer (
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .ren            (file_ren),
+    .raddr          (file_raddr),
+    .rdata          (file_rdata),
+    .wen            (file_wen),
+    .waddr          (file_waddr),
+    .wdata          (file_wdata),
+    .wmask          (file_wmask),
+    .bist_en        (bist_en_q),
+    .bist_op        (bist_op_q),
+    .bist_addr      (bist_addr_q),
+    .bist_data      (bist_data_q),
+    .bist_fail      (collar_fail[COLLARS-1]),
+    .bist_fail_addr (collar_fail_addr[COLLARS-1]),
+    .test_mode      (test_mode)
+  );
+
+  // MBIST result
+  flu_pipe_bist #(
+    .MACROS (COLLARS)
+  ) u_bist (
+    .clk             (clk),
+    .rst_n           (reset_n),
+    .fail            (collar_fail),
+    .fail_addr       (collar_fail_addr),
+    .bist_fail       (bist_fail),
+    .bist_fail_macro (bist_fail_macro),
+    .bist_fail_addr  (bist_fail_addr)
+  );
+
+  // lookup fields, edges 2 and 3
+  always_ff @(posedge clk) begin
+    mode_2   <= mode_1;
+    hash_2   <= header_1[HDR_HASH_LSB +: HASH_W];
+    source_2 <= header_1[HDR_SRC_LSB +: LINK_W];
+    tag_2    <= header_1[HDR_TAG_LSB +: TAG_W];
+    mode_3   <= mode_2;
+    hash_3   <= hash_2;
+    source_3 <= source_2;
+    tag_3    <= tag_2;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      valid_stage <= '0;
+    end else begin
+      valid_stage <= {valid_stage[7:2], valid_1};
+    end
+  end
+
+  // selector operand: the hash, or the pointer in the top byte
+  always_ff @(posedge clk) begin
+    operand_4 <= (mode_3 == MODE_POINTER) ? {pointer_3, {(HASH_W-POINTER_W){1'b0}}} : hash_3;
+  end
+
+  flu_pipe_delay #(
+    .WIDTH  (HASH_W),
+    .STAGES (2)
+  ) u_operand_delay (
+    .clk (clk),
+    .in  (operand_4),
+    .out (operand_6)
+  );
+
+  // group weighting and prefix sums
+  flu_pipe_weigh u_weigh (
+    .clk      (clk),
+    .eligible (eligible_3),
+    .weights  (weights_3),
+    .total    (total_6),
+    .prefix   (prefix_8)
+  );
+
+  // selector
+  flu_pipe_scale u_scale (
+    .clk      (clk),
+    .operand  (operand_6),
+    .total    (total_6),
+    .select   (select_8),
+    .no_route (no_route_8)
+  );
+
+  // carry to the search
+  flu_pipe_delay #(
+    .WIDTH  (CARRY_W),
+    .STAGES (5)
+  ) u_carry (
+    .clk (clk),
+    .in  ({eligible_3, weights_3, mode_3, source_3, tag_3}),
+    .out ({eligible_8, weights_8, mode_8, source_8, tag_8})
+  );
+
+  // group and link search, result
+  flu_pipe_search u_search (
+    .clk       (clk),
+    .rst_n     (reset_n),
+    .valid     (valid_stage[8]),
+    .select    (select_8),
+    .prefix    (prefix_8),
+    .no_route  (no_route_8),
+    .eligible  (eligible_8),
+    .weights   (weights_8),
+    .mode      (mode_8),
+    .source    (source_8),
+    .tag       (tag_8),
+    .res_valid (res_valid),
+    .res_data  (res_data),
+    .busy      (search_busy)
+  );
+
+  // MBIST idle
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      bist_idle <= 1'b0;
+    end else begin
+      bist_idle <= !valid_1 && valid_stage == '0 && !search_busy && queue_empty && !table_busy && !init_busy && !bist_init_q;
+    end
+  end
 
 endmodule

@@ -1,0 +1,51 @@
+// Selector s = (x * T) >> 16, with x the flow hash or the pointer shifted up
+// by eight. The product is formed in two stages: partial products of x with
+// four-bit slices of T at edge 7, and their sum at edge 8.
+module flu_pipe_scale
+  import flu_pkg::*;
+(
+  input  logic               clk,
+
+  // edge 6
+  input  logic [HASH_W-1:0]  operand,
+  input  logic [TOTAL_W-1:0] total,
+
+  // edge 8
+  output logic [TOTAL_W-1:0] select,
+  output logic               no_route
+);
+
+  localparam int SLICE_W   = 4;
+  localparam int SLICES    = (TOTAL_W + SLICE_W - 1) / SLICE_W;
+  localparam int PARTIAL_W = HASH_W + SLICE_W;
+  localparam int PRODUCT_W = HASH_W + TOTAL_W;
+
+  logic [SLICES*SLICE_W-1:0] total_wide;
+  logic [PARTIAL_W-1:0]      partial [SLICES];
+  logic                      zero_7;
+  logic [PRODUCT_W-1:0]      product;
+
+  assign total_wide = (SLICES*SLICE_W)'(total);
+
+  // edge 7: partial products
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SLICES; k++) begin
+      partial[k] <= PARTIAL_W'(operand) * PARTIAL_W'(total_wide[k*SLICE_W +: SLICE_W]);
+    end
+    zero_7 <= total == '0;
+  end
+
+  // edge 8: sum
+  always_comb begin
+    product = '0;
+    for (int k = 0; k < SLICES; k++) begin
+      product = product + (PRODUCT_W'(partial[k]) << (k * SLICE_W));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select   <= product[PRODUCT_W-1 -: TOTAL_W];
+    no_route <= zero_7;
+  end
+
+endmodule

@@ -1,0 +1,175 @@
+// Group and link search and the result. At edge 9 the group whose prefix
+// range holds s is found, with s's offset into it. Every eligible link of
+// that group weighs the group's weight w, so the chosen link is the r-th
+// eligible one with r * w <= offset < (r + 1) * w. Edge 10 compares the
+// offset with the multiples of w and ranks the links, and edge 11 picks the
+// link and assembles the result with its parity.
+module flu_pipe_search
+  import flu_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // edge 8
+  input  logic                    valid,
+  input  logic [TOTAL_W-1:0]      select,
+  input  logic [TOTAL_W-1:0]      prefix [WEIGHT_GROUPS],
+  input  logic                    no_route,
+  input  logic [LINKS-1:0]        eligible,
+  input  logic [WEIGHT_ROW_W-1:0] weights,
+  input  logic [1:0]              mode,
+  input  logic [LINK_W-1:0]       source,
+  input  logic [TAG_W-1:0]        tag,
+
+  // edge 11
+  output logic                    res_valid,
+  output logic [RES_W-1:0]        res_data,
+
+  output logic                    busy
+);
+
+  localparam int SHARE_W = $clog2(LINKS_PER_GROUP * 15 + 1);
+  localparam int INDEX_W = LINK_W - GROUP_W;
+  localparam int RANK_W  = $clog2(LINKS_PER_GROUP + 1);
+
+  logic [TOTAL_W:0]             difference [WEIGHT_GROUPS];
+  logic [WEIGHT_GROUPS:0]       reached;
+  logic [WEIGHT_GROUPS-1:0]     found;
+  logic [SHARE_W-1:0]           offset;
+  logic [WEIGHT_W-1:0]          weight;
+  logic [LINKS_PER_GROUP-1:0]   members;
+  logic [GROUP_W-1:0]           group;
+  logic [1:0]                   status;
+
+  logic                         valid_9;
+  logic [SHARE_W-1:0]           offset_9;
+  logic [WEIGHT_W-1:0]          weight_9;
+  logic [LINKS_PER_GROUP-1:0]   members_9;
+  logic [GROUP_W-1:0]           group_9;
+  logic [1:0]                   status_9;
+  logic [1:0]                   mode_9;
+  logic [LINK_W-1:0]            source_9;
+  logic [TAG_W-1:0]             tag_9;
+  logic                         parity_9;
+
+  logic [LINKS_PER_GROUP:0]     above;
+  logic [RANK_W-1:0]            rank [LINKS_PER_GROUP];
+
+  logic                         valid_10;
+  logic [LINKS_PER_GROUP:0]     above_10;
+  logic [RANK_W-1:0]            rank_10 [LINKS_PER_GROUP];
+  logic [LINKS_PER_GROUP-1:0]   members_10;
+  logic [GROUP_W-1:0]           group_10;
+  logic [1:0]                   status_10;
+  logic [1:0]                   mode_10;
+  logic [LINK_W-1:0]            source_10;
+  logic [TAG_W-1:0]             tag_10;
+  logic                         parity_10;
+
+  logic [LINKS_PER_GROUP-1:0]   chosen;
+  logic [INDEX_W-1:0]           index;
+  logic [LINK_W-1:0]            link;
+
+  // edge 9: group search. The prefixes never decrease, so the groups that
+  // s has reached form a run from group 0, and the chosen group ends it.
+  always_comb begin
+    for (int g = 0; g < WEIGHT_GROUPS; g++) begin
+      difference[g] = {1'b0, select} - {1'b0, prefix[g]};
+      reached[g]    = !difference[g][TOTAL_W];
+    end
+    reached[WEIGHT_GROUPS] = 1'b0;
+    for (int g = 0; g < WEIGHT_GROUPS; g++) begin
+      found[g] = reached[g] && !reached[g+1];
+    end
+  end
+
+  always_comb begin
+    offset  = '0;
+    weight  = '0;
+    members = '0;
+    group   = '0;
+    for (int g = 0; g < WEIGHT_GROUPS; g++) begin
+      offset  = offset | (difference[g][SHARE_W-1:0] & {SHARE_W{found[g]}});
+      weight  = weight | (weights[g*WEIGHT_W +: WEIGHT_W] & {WEIGHT_W{found[g]}});
+      members = members | (eligible[g*LINKS_PER_GROUP +: LINKS_PER_GROUP] & {LINKS_PER_GROUP{found[g]}});
+      group   = group | (GROUP_W'(g) & {GROUP_W{found[g]}});
+    end
+  end
+
+  always_comb begin
+    if (mode[1]) begin
+      status = STATUS_BAD_MODE;
+    end else if (no_route) begin
+      status = STATUS_NO_ROUTE;
+    end else begin
+      status = STATUS_OK;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offset_9  <= offset;
+    weight_9  <= weight;
+    members_9 <= members;
+    group_9   <= group;
+    status_9  <= status;
+    mode_9    <= mode;
+    source_9  <= source;
+    tag_9     <= tag;
+    parity_9  <= ^{mode, source, tag};
+  end
+
+  // edge 10: offset against the multiples of w, rank of each link
+  always_comb begin
+    above[0] = 1'b1;
+    for (int k = 1; k < LINKS_PER_GROUP; k++) begin
+      above[k] = offset_9 >= SHARE_W'(k) * SHARE_W'(weight_9);
+    end
+    above[LINKS_PER_GROUP] = 1'b0;
+    for (int i = 0; i < LINKS_PER_GROUP; i++) begin
+      rank[i] = '0;
+      for (int j = 0; j < i; j++) begin
+        rank[i] = rank[i] + RANK_W'(members_9[j]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    above_10   <= above;
+    rank_10    <= rank;
+    members_10 <= members_9;
+    group_10   <= group_9;
+    status_10  <= status_9;
+    mode_10    <= mode_9;
+    source_10  <= source_9;
+    tag_10     <= tag_9;
+    parity_10  <= parity_9;
+  end
+
+  // edge 11: link pick and result
+  always_comb begin
+    index = '0;
+    for (int i = 0; i < LINKS_PER_GROUP; i++) begin
+      chosen[i] = members_10[i] && above_10[rank_10[i]] && !above_10[rank_10[i] + 1];
+      index     = index | (INDEX_W'(i) & {INDEX_W{chosen[i]}});
+    end
+  end
+
+  assign link       = (status_10 == STATUS_OK) ? {group_10, index} : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_9   <= 1'b0;
+      valid_10  <= 1'b0;
+      res_valid <= 1'b0;
+      res_data  <= '0;
+    end else begin
+      valid_9   <= valid;
+      valid_10  <= valid_9;
+      res_valid <= valid_10;
+      res_data  <= {parity_10 ^ (^status_10) ^ (^link), status_10, mode_10, link, source_10, tag_10};
+    end
+  end
+
+  assign busy = valid_9 || valid_10 || res_valid;
+
+endmodule

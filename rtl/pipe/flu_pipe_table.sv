@@ -1,0 +1,191 @@
+// Software table access of the pipe. One request is held at a time. Row
+// buffer commands finish at once; row commands take one slot with no header
+// in the pipeline, the read data is loaded into the row buffer in the cycle
+// after that slot, and a request that has waited STARVE_CYCLES for its slot
+// asks for one.
+module flu_pipe_table
+  import flu_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // table bus
+  input  logic               tab_valid,
+  input  logic [1:0]         tab_cmd,
+  input  logic [1:0]         tab_table,
+  input  logic [DEST_W-1:0]  tab_addr,
+  input  logic [1:0]         tab_word,
+  input  logic [31:0]        tab_wdata,
+  output logic               tab_done,
+  output logic               tab_err,
+  output logic [31:0]        tab_rdata,
+
+  // no new request while initializing or in MBIST hold
+  input  logic               hold,
+
+  // slot with no header
+  input  logic               slot_free,
+  output logic               reach_read,
+  output logic               weight_read,
+  output logic               weight_write,
+  output logic               pointer_read,
+  output logic               pointer_write,
+  output logic [DEST_W-1:0]  dest,
+  output logic [ROW_W-1:0]   row_buffer,
+
+  // read data, in the cycle after the slot
+  input  logic [ROW_W-1:0]   reach_row,
+  input  logic [ROW_W-1:0]   weight_row,
+  input  logic [63:0]        pointer_row,
+
+  output logic               force_slot,
+  output logic               busy
+);
+
+  localparam int WAIT_W = $clog2(STARVE_CYCLES);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    HELD,
+    SLOT,
+    READ
+  } state_t;
+
+  state_t            state;
+  logic              in_valid;
+  logic [1:0]        in_cmd;
+  logic [1:0]        in_table;
+  logic [DEST_W-1:0] in_addr;
+  logic [1:0]        in_word;
+  logic [31:0]       in_wdata;
+
+  logic [1:0]        req_cmd;
+  logic [1:0]        req_table;
+  logic [1:0]        req_word;
+  logic [31:0]       req_wdata;
+  logic [WAIT_W-1:0] waited;
+
+  logic              is_row_cmd;
+  logic              is_write;
+  logic              refused;
+  logic              take;
+  logic              finish;
+  logic [31:0]       word_out;
+
+  // input register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= tab_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_cmd   <= tab_cmd;
+    in_table <= tab_table;
+    in_addr  <= tab_addr;
+    in_word  <= tab_word;
+    in_wdata <= tab_wdata;
+  end
+
+  // request decode
+  assign is_row_cmd = req_cmd == TAB_ROW_READ || req_cmd == TAB_ROW_WRITE;
+  assign is_write   = req_cmd == TAB_ROW_WRITE;
+  assign refused    = is_row_cmd && (req_table == 2'd3 || (req_table == TABLE_REACH && is_write));
+  assign word_out   = row_buffer[32*req_word +: 32];
+
+  // slot requests
+  assign take          = state == SLOT && slot_free;
+  assign reach_read    = take && req_table == TABLE_REACH;
+  assign weight_read   = take && req_table == TABLE_WEIGHT && !is_write;
+  assign weight_write  = take && req_table == TABLE_WEIGHT && is_write;
+  assign pointer_read  = take && req_table == TABLE_POINTER && !is_write;
+  assign pointer_write = take && req_table == TABLE_POINTER && is_write;
+
+  assign finish = (state == HELD && !hold && (!is_row_cmd || refused)) || state == READ;
+
+  // request register; a request sent while one is held is not taken
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (in_valid) begin
+            state <= HELD;
+          end
+        end
+        HELD: begin
+          if (!hold && is_row_cmd && !refused) begin
+            state <= SLOT;
+          end else if (!hold) begin
+            state <= IDLE;
+          end
+        end
+        SLOT: begin
+          if (slot_free) begin
+            state <= READ;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && in_valid) begin
+      req_cmd   <= in_cmd;
+      req_table <= in_table;
+      dest      <= in_addr;
+      req_word  <= in_word;
+      req_wdata <= in_wdata;
+    end
+  end
+
+  // slot wait, asking again every STARVE_CYCLES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waited <= '0;
+    end else if (state != SLOT || waited == WAIT_W'(STARVE_CYCLES - 1)) begin
+      waited <= '0;
+    end else begin
+      waited <= waited + WAIT_W'(1);
+    end
+  end
+
+  assign force_slot = state == SLOT && waited == WAIT_W'(STARVE_CYCLES - 1);
+
+  // row buffer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_buffer <= '0;
+    end else if (state == HELD && !hold && req_cmd == TAB_BUF_WRITE) begin
+      row_buffer[32*req_word +: 32] <= req_wdata;
+    end else if (state == READ && !is_write && req_table == TABLE_REACH) begin
+      row_buffer <= reach_row;
+    end else if (state == READ && !is_write && req_table == TABLE_WEIGHT) begin
+      row_buffer <= weight_row;
+    end else if (state == READ && !is_write) begin
+      row_buffer <= {{(ROW_W-64){1'b0}}, pointer_row};
+    end
+  end
+
+  // completion
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tab_done  <= 1'b0;
+      tab_err   <= 1'b0;
+      tab_rdata <= '0;
+    end else begin
+      tab_done  <= finish;
+      tab_err   <= finish && state == HELD && refused;
+      tab_rdata <= (finish && req_cmd == TAB_BUF_READ) ? word_out : '0;
+    end
+  end
+
+  assign busy = (state == HELD && !hold) || state == SLOT || state == READ;
+
+endmodule
