@@ -12,7 +12,7 @@ LAYPNR  := laypnr -exit
 EQCHECK := eqcheck
 
 LEVELS := flu_pipe flu_engine flu_top
-STAGES := synth floorplan scan gpl stitch place report eqcheck early
+STAGES := synth floorplan scan gpl stitch place report check eqcheck early
 
 ifdef LEVEL
 
@@ -55,8 +55,16 @@ $(LEVEL_DIR)/5_stitch.odb: $(LEVEL_DIR)/4_gpl.odb flow/scan_stitch.tcl
 $(LEVEL_DIR)/6_placed.odb: $(LEVEL_DIR)/5_stitch.odb flow/repair.tcl
 	$(call timed,$(LAYPNR) flow/repair.tcl,place)
 
-$(LEVEL_DIR)/reports/timing_func.rpt: $(LEVEL_DIR)/6_placed.odb flow/report_timing.tcl $(SDC_FILE)
+# A constraint that matches nothing is only a warning of the timer, so its
+# messages stop the flow here.
+UNMATCHED := STA-0366|STA-0363|STA-0471|STA-0364|STA-0365|STA-0367
+
+$(LEVEL_DIR)/reports/timing_func.rpt: $(LEVEL_DIR)/6_placed.odb flow/report_timing.tcl flow/checks.tcl $(SDC_FILE)
 	@mkdir -p $(LEVEL_DIR)/reports
+	$(call timed,FLU_MODE=func $(LAYPNR) flow/checks.tcl,checks_func)
+	$(call timed,FLU_MODE=mbist $(LAYPNR) flow/checks.tcl,checks_mbist)
+	$(call timed,FLU_MODE=shift $(LAYPNR) flow/checks.tcl,checks_shift)
+	@! grep -E '$(UNMATCHED)' $(LEVEL_DIR)/logs/checks_*.log
 	$(call timed,FLU_MODE=mbist $(LAYPNR) flow/report_timing.tcl,report_mbist)
 	$(call timed,FLU_MODE=func $(LAYPNR) flow/report_timing.tcl,report_func)
 
