@@ -15,5 +15,8 @@ repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
 
+# new buffers join the supplies
+global_connect
+
 write_db $out_dir/6_placed.odb
 write_def $out_dir/6_placed.def
