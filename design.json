@@ -10,11 +10,11 @@
   "more_resets": [{"port": "aresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "flu_tb",
-    "files": ["tb/flu_fault_pkg.sv", "tb/flu_tb.sv"],
+    "files": ["tb/flu_fault_pkg.sv", "tb/flu_ref_pkg.sv", "tb/flu_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=lookup", "+test=pointer", "+test=messages", "+test=keepalive", "+test=tables", "+test=mbist", "+test=mbist_fault", "+test=reset_core", "+test=reset_axi", "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7", "+test=one_bank"]
   },
   "spec": "doc/plan.rst",
   "model": "model/flu_model.py",
