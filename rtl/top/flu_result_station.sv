@@ -1,0 +1,24 @@
+// Result register in front of the south pins
+module flu_result_station
+  import flu_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             in_valid,
+  input  logic [RES_W-1:0] in_data,
+  output logic             out_valid,
+  output logic [RES_W-1:0] out_data
+);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      out_valid <= 1'b0;
+    else
+      out_valid <= in_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    out_data <= in_data;
+  end
+
+endmodule
