@@ -3,7 +3,8 @@ Doily-FLU interface
 
 This page states what is seen at the ports and registers of ``flu_top`` and
 at the ports of its two partitions, ``flu_pipe`` and ``flu_engine``. Widths
-and codes are defined once in ``rtl/flu_pkg.sv``.
+and codes are defined once in ``rtl/flu_pkg.sv``. The plan derives the
+figures that are quoted here.
 
 Top-level ports
 ---------------
@@ -52,6 +53,31 @@ Port                   Dir    Width      Clock       Meaning
 Scan chains 0 to 15 belong to the pipes (chains 4p to 4p+3 to pipe p),
 16 to 19 to the engine and 20 and 21 to the top.
 
+Clocks and resets
+-----------------
+
+``aclk`` has half the frequency of ``clk``, and each rising edge of ``aclk``
+coincides with a rising edge of ``clk``. The block relies on this and has no
+synchronizer between the two domains. In functional operation ``test_mode``
+and ``scan_en`` are 0.
+
+Both resets are asynchronous at the pins and are synchronized inside. Both
+clocks must run while either reset is asserted, because every register
+resets synchronously. The minimum assertion lengths are:
+
+============  ===================  ==================================================
+Reset         Minimum length       Resets
+============  ===================  ==================================================
+``rst_n``     8 ``clk`` cycles     everything in the ``clk`` domain: stations, pipes,
+                                   engine, MBIST controller, core-domain registers,
+                                   core side of table access
+``aresetn``   8 ``aclk`` cycles    the AXI4-Lite slave and the AXI-domain registers
+                                   (STATUS[0] and TAB_TARGET)
+============  ===================  ==================================================
+
+A shorter pulse may or may not be seen. Either reset may be asserted and
+released at any time, alone or with the other, and in any order.
+
 Header and result
 -----------------
 
@@ -76,42 +102,175 @@ Bits       Result field    Meaning
 [31]       parity          even parity: XOR of bits 31 to 0 is 0
 =========  ==============  ==============================================
 
-A header is taken in a cycle where ``hdrN_valid`` and ``hdrN_ready`` are both
-1. Each taken header gives exactly one result on ``resN_*``, in order, with
-``resN_valid`` high for one cycle. The result port has no ready.
+The chosen link and the status follow the lookup function of the plan.
+Status 3 never occurs. A header with mode 2 or 3 gets status 2 and chosen
+link 0 and changes no table.
 
-Register map
-------------
+A header is taken in a cycle where ``hdrN_valid`` and ``hdrN_ready`` are both
+1. The sender may withdraw or change a header that has not been taken. Each
+taken header gives exactly one result on ``resN_*``, in the order the
+headers were taken on that port, with ``resN_valid`` high for one cycle. The
+result port has no ready, and ``resN_data`` is only meaningful while
+``resN_valid`` is 1.
+
+Latency is counted in ``clk`` edges, from the edge that takes the header to
+the edge that loads its result into the result station, so a testbench that
+samples both ports on rising edges sees ``resN_valid`` at latency + 1 edges
+after the edge where it saw the header taken. Each pipe has a fixed pipeline
+latency L (10 in the plan, and never above 12). A header that waits in the
+header station while the pipe takes no header is later by the cycles it
+waits, which is at most 2, so every latency lies between L and L + 2 and
+never exceeds the specification's limit of 14.
+
+``hdrN_ready`` is 1 in every cycle except:
+
+* while the core is in reset and while the tables are initialized after a
+  core reset or after an MBIST run (about 260 cycles),
+* from the start of an MBIST run until the initialization after it ends,
+* for one cycle for each slot that the pipe keeps free of headers for a
+  queued row or a software table access that has waited 32 cycles (the
+  32-cycle rule of the plan). The station may show it one cycle late.
+
+The pipe never keeps more than two consecutive slots free under the 32-cycle
+rule, and never more than two in any 32 cycles. Under full
+load with random destinations and no software table access the rule almost
+never fires, so each port takes one header a cycle.
+
+Reachability messages
+---------------------
+
+A beat is taken in a cycle where ``rm_valid`` and ``rm_ready`` are both 1. A
+message is eight beats of one link, in order, with ``rm_last`` on the eighth
+and only on the eighth. Bit j of beat k says whether destination 128k + j is
+reachable through link ``rm_link`` (1 reachable). Beats of different
+messages never interleave.
+
+The engine counts beats from the first beat of a message and applies these
+rules to each beat taken:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Beat
+     - Outcome
+   * - beat 1 to 7 of link L, ``rm_last`` 0
+     - kept
+   * - beat 8 of link L, ``rm_last`` 1
+     - message complete, applied
+   * - beat 1 to 7 with ``rm_last`` 1
+     - message dropped, one error, the next beat is a first beat
+   * - beat 8 with ``rm_last`` 0
+     - message dropped, one error, and later beats of link L are discarded up
+       to and including the next one with ``rm_last``
+   * - beat of another link while a message of L is collected
+     - partial message dropped, one error, and this beat is the first beat of
+       a new message
+   * - beat of another link while beats of L are discarded
+     - no error, and this beat is the first beat of a new message
+
+A beat of another link that carries ``rm_last`` both cuts the message in
+progress and is itself a wrong first beat, so it counts two errors. Every
+dropped message adds one to MSG_ERRORS, and every applied message adds one to
+MSG_COUNT when its application ends.
+
+Applying a message sets bit L of every destination's row in the master table
+to the message bit and sends every row whose bit changed to the four pipes.
+The application ends when the last changed row has been written in all four
+pipes and the master rewrite is complete. At that point link L's keepalive
+age restarts. A message that changes no row still takes the 512 cycles of
+the master rewrite.
+
+The engine holds one message at a time. ``rm_ready`` falls after a message's
+last beat is taken and stays 0 until that message's application ends. At
+most two more beats are taken in that time, and they wait in the message
+station and the engine's input register. ``rm_ready`` is also 0 while the
+core is in reset, while the master table is initialized, and from the start
+of an MBIST run until the initialization after it ends. The plan derives
+the application time (``rm_ready`` low for about 530 to 1,050 cycles with
+random lookups, and up to about 8,250 with every lookup on one bank).
+
+Link status and link-up
+-----------------------
+
+``link_status`` is asynchronous and each bit passes a two-flop
+synchronizer. A link is up (LINK_UP) while it is alive and its synchronized
+status is 1. It is alive while its keepalive age, in ticks of KA_PRESCALE + 1
+cycles, is below KA_TIMEOUT. The age saturates at 4,095. When a link's age
+reaches KA_TIMEOUT, the age is set to 4,095, so the link stays down until its
+next message is applied even if KA_TIMEOUT is raised later. After a core
+reset and after an MBIST run every age is 4,095 and every link is down until
+its first message.
+
+A change of ``link_status`` reaches the lookups within 8 cycles, and a change
+of a link's alive state within 6. A header taken more than 8 cycles after
+either change sees it, and a header taken before it does not.
+
+Register access
+---------------
+
+The AXI4-Lite slave takes a write address and its data in either order or
+together, and holds ``s_axi_awready`` and ``s_axi_wready`` at 0 from then
+until the write response has been taken. It takes one read at a time in the
+same way. A read and a write can be in progress together, and the order in
+which they are performed is free. Software that needs an order waits for the
+first response before it starts the second. Address bits [1:0] are ignored.
 
 Byte addresses on ``s_axi_*``. Reads of an unlisted address return 0 with
 OKAY. A write with ``s_axi_wstrb`` other than 4'hF is not performed and
-gets SLVERR.
+gets SLVERR. A write to a read-only or unlisted register is ignored and gets
+OKAY, and a write-only register reads as 0.
 
-=======  ===============  ====  ======================================================
-Offset   Name             Type  Fields
-=======  ===============  ====  ======================================================
+=======  ===============  ====  ===========  ===================================================
+Offset   Name             Type  Reset        Fields
+=======  ===============  ====  ===========  ===================================================
 0x000    ID               RO    0x464C5501
-0x004    CONFIG           RO    [7:0] weight groups, [15:8] pipes, [23:16] write queue depth
-0x008    STATUS           RW    [0] core reset seen (sticky, write 1 to clear), [1] MBIST
-                                running, [2] core in reset
-0x010    KA_PRESCALE      RW    [15:0] keepalive tick period in ``clk`` cycles, minus 1
-0x014    KA_TIMEOUT       RW    [11:0] ticks after which a silent link is down
-0x020    LINK_UP0..3      RO    link-up mask, links 32w to 32w+31 at 0x020 + 4w
-0x030    LINK_STATUS0..3  RO    synchronized ``link_status``, 32 links a word
-0x040    MSG_COUNT        RO    [15:0] messages applied, wraps
-0x044    MSG_ERRORS       RO    [15:0] messages dropped, wraps
-0x080    TAB_CMD          WO    [9:0] row address, [13:12] table, [16] 1 write row, 0 read row
-0x084    TAB_TARGET       RW    [2:0] 0 to 3 pipe, 4 engine
-0x090    TAB_DATA0..3     RW    row buffer of the target, bits 32w+31 to 32w at 0x090 + 4w
-0x0C0    MBIST_CTRL       WO    [0] write 1 to start a run
-0x0C4    MBIST_STATUS     RO    [0] running, [1] done, [2] failed, [12:8] failing macro,
-                                [23:16] failing address
-0x0C8    MBIST_CYCLES     RO    [15:0] cycles of the last run, from start to done
-=======  ===============  ====  ======================================================
+0x004    CONFIG           RO    0x00100410   [7:0] weight groups, [15:8] pipes, [23:16] write
+                                             queue depth
+0x008    STATUS           RW    0x00000001   [0] core reset seen (sticky, write 1 to clear),
+                                             [1] MBIST running, [2] core in reset
+0x010    KA_PRESCALE      RW    0x000003FF   [15:0] keepalive tick period in ``clk`` cycles,
+                                             minus 1
+0x014    KA_TIMEOUT       RW    0x00000FFF   [11:0] ticks after which a silent link is down
+0x020    LINK_UP0..3      RO    0            link-up mask, links 32w to 32w+31 at 0x020 + 4w
+0x030    LINK_STATUS0..3  RO                 synchronized ``link_status``, 32 links a word
+0x040    MSG_COUNT        RO    0            [15:0] messages applied, wraps
+0x044    MSG_ERRORS       RO    0            [15:0] messages dropped, wraps
+0x080    TAB_CMD          WO                 [9:0] row address, [13:12] table, [16] 1 write
+                                             row, 0 read row
+0x084    TAB_TARGET       RW    0            [2:0] 0 to 3 pipe, 4 engine
+0x090    TAB_DATA0..3     RW                 row buffer of the target, bits 32w+31 to 32w at
+                                             0x090 + 4w
+0x0C0    MBIST_CTRL       WO                 [0] write 1 to start a run
+0x0C4    MBIST_STATUS     RO    0            [0] running, [1] done, [2] failed, [12:8]
+                                             failing macro, [23:16] failing address
+0x0C8    MBIST_CYCLES     RO    0            [15:0] cycles of the last run, from start to
+                                             done
+=======  ===============  ====  ===========  ===================================================
 
 KA_PRESCALE, KA_TIMEOUT and MBIST_CTRL are core-domain registers, reset by
 ``rst_n`` alone. An access to them, to TAB_CMD or TAB_DATA, or to the
-MBIST registers while the core is in reset gets SLVERR.
+MBIST registers while the core is in reset gets SLVERR. Writes to KA_PRESCALE
+and KA_TIMEOUT take effect within 4 cycles and do not restart any age or the
+tick.
+
+STATUS[0] is set by ``aresetn``, because the AXI domain cannot tell whether
+the core was reset meanwhile. It is also set in every cycle in which the core
+is in reset or is initializing its tables after a core reset. A write of 1
+clears it only when neither is the case, so software that reads it back as 0
+knows that the tables are ready. While STATUS[0] is 1, a write to TAB_CMD and
+a read of TAB_DATA end with SLVERR and do nothing. STATUS[1] is 1 from the
+write to MBIST_CTRL until the run and the initialization after it are done.
+STATUS[2] is 1 while the core is in reset.
+
+MBIST_CTRL starts a run when written with bit 0 set while no run is in
+progress, and is ignored otherwise. The start clears MBIST_STATUS, which then
+shows running. At the end of the run, running falls and done rises, and
+failed, the failing macro (0 to 31, numbered as in the partition ports below)
+and the failing address describe the first failing read. If several macros
+fail in the same cycle the lowest number is kept. MBIST_CYCLES counts from the
+start to done, including the drain before the March and the initialization
+after it, and stops at 0xFFFF.
 
 Table access
 ------------
@@ -138,61 +297,293 @@ when the row has been read or written. A write of the master table goes
 through the engine's row sequencer and is always broadcast to the four pipes.
 A write to a read-only table, an unknown target or table gets SLVERR.
 
+A pointer row has 64 bits, so a row write ignores TAB_DATA2 and TAB_DATA3 and
+a row read sets them to 0. A weight row holds two destinations, and a write
+changes both. After a core reset the row buffers hold no defined value until
+software writes their words or a row read loads them.
+
+Every table access (a TAB_CMD write, or a read or write of TAB_DATA) is
+performed alone, so a second one waits for the first to finish. Outside MBIST
+and initialization, a row command finishes within 1,024 ``clk`` cycles, and
+a TAB_DATA access within 32. A table access that arrives while STATUS[1] is 1
+ends with SLVERR and does nothing. Writes of the tables change the lookups as
+follows:
+
+* A weight row write changes the weights of the next lookups of both
+  destinations, and a lookup in flight sees the old row or the new one.
+* A pointer row write sets the eight pointers at one point in the order of
+  that pipe's headers. Every mode-1 header before that point uses and
+  advances the old pointers, and every one after it starts from the written
+  value. A pointer row read returns the pointers at such a point.
+* A master row write goes to all four pipes as a broadcast row. When no
+  message is being applied, the pipes' copies match the master at the latest
+  64 cycles after the write response. Otherwise they match once that
+  message's application ends.
+
+Test ports
+----------
+
+In shift mode ``scan_en`` and ``test_mode`` are both 1 and ``clk`` runs at
+5.0 ns. ``scan_in`` and ``scan_out`` carry the chains, and the functional
+outputs are meaningless. In capture (``test_mode`` 1, ``scan_en`` 0) the AXI
+domain is clocked by ``clk`` through the test clock mux, and every macro's
+read data is replaced by the data at its write port. ``scan_out`` is 0 in the
+RTL, because the chains are stitched after synthesis.
+
+Ports during each reset
+-----------------------
+
+No port takes a transfer while the logic behind it is in reset. Each entry
+starts at most 4 cycles of the clock of that port after the reset pin falls
+and ends as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Port
+     - Core reset (``rst_n``)
+     - AXI reset (``aresetn``)
+   * - ``hdrN_ready``
+     - 0 until the table initialization ends
+     - unchanged
+   * - ``resN_valid``
+     - 0, and lookups in flight give no result
+     - unchanged
+   * - ``rm_ready``
+     - 0 until the master initialization ends
+     - unchanged
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
+     - unchanged, the slave keeps working
+     - 0 until at most 3 ``aclk`` cycles after ``aresetn`` rises
+   * - ``s_axi_bvalid``, ``s_axi_rvalid``
+     - responses as below
+     - 0, and a transaction in progress gets no response
+   * - LINK_UP, MSG_COUNT, MSG_ERRORS
+     - read as 0
+     - unchanged
+   * - KA_PRESCALE, KA_TIMEOUT, MBIST registers
+     - SLVERR on access
+     - unchanged, keep their values
+   * - TAB_CMD, TAB_DATA
+     - SLVERR, and a table access in progress ends with SLVERR
+     - a request already in the core finishes there and its response is
+       dropped
+
+With both resets, every port behaves as in both columns, and the block starts
+again from its reset state as soon as both are released.
+
+A core reset alone ends every lookup, queued row, message and MBIST run in
+the core, and the collars return to functional use. It leaves the AXI
+domain running, sets STATUS[0], and keeps TAB_TARGET. After it, every table
+is initialized, every link is down, KA_PRESCALE and KA_TIMEOUT are at their
+reset values, MSG_COUNT and MSG_ERRORS are 0, and MBIST_STATUS is 0. Headers
+are taken again about 260 cycles after ``rst_n`` rises.
+
+An AXI reset alone returns the slave, STATUS[0] (to 1) and TAB_TARGET (to 0)
+to their reset values. Lookups, message application, keepalive, link-up,
+the core-domain registers, the tables and an MBIST run in progress go on
+unchanged. A register write that was in progress may or may not be performed,
+and is performed whole if at all. A row command that was in progress is
+performed whole or not at all. The first access after the reset gets a
+correct response of its own.
+
+An access in the first ``aclk`` cycle after ``rst_n`` rises still sees the
+core in reset and gets SLVERR if it goes to a core-domain register or to
+table access. From the fourth ``aclk`` cycle after ``rst_n`` rises the
+core-domain registers answer OKAY. Row commands and TAB_DATA reads get SLVERR
+until software has cleared STATUS[0], which it can do only after the
+initialization. A weight or pointer written after that is never overwritten
+by the initialization.
+
+Where requests meet
+-------------------
+
+Wherever two requests can meet on one address or resource, the outcome is as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - lookup and a broadcast row write of the same row in one pipe
+     - The lookup sees the whole old row or the whole new row. Once a lookup
+       of a destination has seen the new row, every later lookup of it in
+       that pipe does too.
+   * - two broadcast rows of one destination
+     - written in the order they were sent
+   * - mode-1 lookups of one destination, back to back or at any gap
+     - Each one uses the pointer as advanced by every earlier mode-1 lookup
+       of that destination in that pipe.
+   * - mode-1 lookup and a software pointer access of the same row
+     - ordered as slots in that pipe's pipeline, as stated under Table access
+   * - lookup and a software weight write of the same row
+     - The lookup sees the whole old row or the whole new row, for both
+       destinations of the row.
+   * - lookup and a change of link-up
+     - as stated under Link status and link-up
+   * - software master write and a message applied at the same time
+     - The write is performed between two row updates of the message, never
+       between a row's read and its write-back, and is always broadcast. The
+       master and every pipe end with the same row.
+   * - software master read and a message
+     - The read returns the row before or after the message's update of that
+       row, never a mix.
+   * - software reach read and a broadcast row write of the same row
+     - The read returns the whole old row or the whole new row.
+   * - two table accesses
+     - one at a time, in the order their AXI transactions were taken
+   * - AXI read and write at once
+     - The order is free.
+   * - MBIST start and traffic
+     - the sequence below
+   * - core reset or AXI reset and a transfer in progress
+     - as stated under Ports during each reset
+
+An MBIST run starts with a drain and ends with an initialization, in this
+order:
+
+#. The controller raises ``bist_hold``. The top stops taking headers and
+   beats (``hdrN_ready`` and ``rm_ready`` 0) and table access stops taking
+   requests. Headers already in a header station are passed to the pipe and
+   get their results within the latency.
+#. Each partition finishes its work and then raises ``bist_idle``. A pipe
+   is idle with no lookup in flight, an empty write queue and no table
+   request. The engine is idle with no message being applied, no broadcast
+   row waiting and all credits back. A message whose beats are only partly
+   taken stays in the engine and is completed after the run.
+#. The controller raises ``bist_en`` once every partition has been idle for 4
+   consecutive cycles, and the March runs on all 32 macros.
+#. ``bist_en`` falls, ``bist_init`` is pulsed, and every partition
+   initializes its tables: master and reach copies cleared, pointers 0,
+   weights 1 in every group, and every link down until its next message.
+#. The controller releases ``bist_hold`` when every partition has been idle
+   for 4 consecutive cycles again, counted from at least 4 cycles after
+   ``bist_init``, and STATUS[1] falls.
+
+No lookup reads a macro while it is in test, and no broadcast row from
+before the run is written after it.
+
 Partition ports
 ---------------
 
-Every partition input and output except ``scan_*``, ``test_mode`` and the
-``bist_*`` bypass controls is registered inside the partition.
+Every partition input and output is registered inside the partition except
+``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode``, which are static
+within a mode. No combinational path crosses a partition boundary.
 
 ``flu_pipe``:
 
-==================  =====  =====  ====================================================
-Port                Dir    Width  Meaning
-==================  =====  =====  ====================================================
-``clk``, ``rst_n``  in     1      core clock, synchronized reset (active low)
-``hdr_valid``       in     1      header from the top's station
-``hdr_ready``       out    1      from a flop
-``hdr_data``        in     48
-``res_valid``       out    1      result to the top's station
-``res_data``        out    32
-``bc_valid``        in     1      broadcast row write from the engine
-``bc_dest``         in     10
-``bc_row``          in     128
-``bc_credit``       out    1      one pulse for each broadcast row written
-``link_up``         in     128    link-up mask from the engine
-``tab_valid``       in     1      one-cycle table request
-``tab_cmd``         in     2      0 buffer write, 1 buffer read, 2 row read, 3 row write
-``tab_table``       in     2      0 reach, 1 weights, 2 pointers
-``tab_addr``        in     10     destination
-``tab_word``        in     2      row buffer word
-``tab_wdata``       in     32
-``tab_done``        out    1      one-cycle completion
-``tab_err``         out    1      with ``tab_done``: request refused
-``tab_rdata``       out    32     with ``tab_done``: buffer word
-``bist_hold``       in     1      stop taking headers and table requests
-``bist_idle``       out    1      no lookup, queued row or table request in flight
-``bist_en``         in     1      collars in test
-``bist_op``         in     2      0 none, 1 write, 2 read
-``bist_addr``       in     8      row; the pointer file ignores rows 128 and above
-``bist_data``       in     1      data background, replicated to the row width
-``bist_init``       in     1      one-cycle start of the table initialization
-``bist_fail``       out    1      one-cycle compare failure
-``bist_fail_macro`` out    3      local macro: 0-3 reach banks, 4-5 weights, 6 pointers
-``bist_fail_addr``  out    8
-``test_mode``       in     1      macro read bypass
-``scan_en``         in     1
-``scan_in``         in     4
-``scan_out``        out    4
-==================  =====  =====  ====================================================
+====================  =====  =====  ====================================================
+Port                  Dir    Width  Meaning
+====================  =====  =====  ====================================================
+``clk``, ``rst_n``    in     1      core clock, synchronized reset (active low)
+``hdr_valid``         in     1      header from the top's station
+``hdr_ready``         out    1      from a flop
+``hdr_data``          in     48
+``res_valid``         out    1      result to the top's station
+``res_data``          out    32
+``bc_valid``          in     1      broadcast row write from the engine
+``bc_dest``           in     10
+``bc_row``            in     128
+``bc_credit``         out    1      one pulse for each broadcast row written
+``link_up``           in     128    link-up mask from the engine
+``tab_valid``         in     1      one-cycle table request
+``tab_cmd``           in     2      0 buffer write, 1 buffer read, 2 row read, 3 row write
+``tab_table``         in     2      0 reach, 1 weights, 2 pointers
+``tab_addr``          in     10     destination
+``tab_word``          in     2      row buffer word
+``tab_wdata``         in     32
+``tab_done``          out    1      one-cycle completion
+``tab_err``           out    1      with ``tab_done``: request refused
+``tab_rdata``         out    32     with ``tab_done``: buffer word
+``bist_hold``         in     1      stop taking headers and table requests
+``bist_idle``         out    1      no lookup, queued row or table request in flight
+``bist_en``           in     1      collars in test
+``bist_op``           in     2      0 none, 1 write, 2 read
+``bist_addr``         in     8      row; the pointer file ignores rows 128 and above
+``bist_data``         in     1      data background, replicated to the row width
+``bist_init``         in     1      one-cycle start of the table initialization
+``bist_fail``         out    1      one-cycle compare failure
+``bist_fail_macro``   out    3      local macro: 0-3 reach banks, 4-5 weights, 6 pointers
+``bist_fail_addr``    out    8
+``test_mode``         in     1      macro read bypass
+``scan_en``           in     1
+``scan_in``           in     4
+``scan_out``          out    4
+====================  =====  =====  ====================================================
 
-``flu_engine`` has ``clk``, ``rst_n``, the ``rm_*`` stream from the top's
-message station, ``link_status`` (synchronized, 128), ``cfg_prescale`` (16)
-and ``cfg_timeout`` (12) from the core-domain registers, the broadcast
-outputs ``bc_valid``, ``bc_dest``, ``bc_row`` and the inputs
-``bc_credit[3:0]``, one a pipe, ``link_up`` (out, 128), ``msg_count`` and
-``msg_errors`` (out, 16 each), the same ``tab_*`` and ``bist_*`` ports as
-the pipe (local macros 0 to 3 are master banks 0 to 3), ``test_mode``,
-``scan_en`` and ``scan_in``/``scan_out`` of 4 chains.
+``flu_engine``:
+
+====================  =====  =====  ====================================================
+Port                  Dir    Width  Meaning
+====================  =====  =====  ====================================================
+``clk``, ``rst_n``    in     1      core clock, synchronized reset (active low)
+``rm_valid``          in     1      beat from the top's message station
+``rm_ready``          out    1
+``rm_link``           in     7
+``rm_last``           in     1
+``rm_data``           in     128
+``link_status``       in     128    synchronized link status
+``cfg_prescale``      in     16     KA_PRESCALE
+``cfg_timeout``       in     12     KA_TIMEOUT
+``bc_valid``          out    1      broadcast row write to the four pipes
+``bc_dest``           out    10
+``bc_row``            out    128
+``bc_credit``         in     4      one a pipe
+``link_up``           out    128    link-up mask to the four pipes
+``msg_count``         out    16     MSG_COUNT
+``msg_errors``        out    16     MSG_ERRORS
+``tab_*``             both          as in ``flu_pipe``; table 0 is the master table
+``bist_*``            both          as in ``flu_pipe``; local macros 0 to 3 are master
+                                    banks 0 to 3
+``test_mode``         in     1      macro read bypass
+``scan_en``           in     1
+``scan_in``           in     4
+``scan_out``          out    4
+====================  =====  =====  ====================================================
 
 Global MBIST macro numbers are 7p plus the local number for pipe p, and 28
 plus the bank for the engine.
+
+Partition port rules
+--------------------
+
+These rules hold at the partition pins, so they are what the top and the
+partitions rely on of each other.
+
+Header and result. ``hdr_ready`` comes from a flop and is 0 during reset,
+initialization and ``bist_hold`` (as registered), and for the slots of the
+32-cycle rule. A header is taken when ``hdr_valid`` and ``hdr_ready`` are both
+1. Its result leaves on ``res_valid`` and ``res_data`` a fixed number of
+cycles later, the same for every header, because the pipe never stalls.
+
+Broadcast. The engine sends one row in a cycle with ``bc_valid`` 1 and only
+when it holds a credit of every pipe. It starts with 16 credits a pipe
+(QUEUE_DEPTH) after reset and after an MBIST run. A pipe takes every row it
+is sent, also during its initialization, and writes it after that. It pulses
+``bc_credit`` once for every row written to its reach copy, at most once a
+cycle, so rows written together return their credits in the following
+cycles. Software table requests never use a credit. The engine sends no row
+of a message before every credit of the previous message is back.
+
+Link-up. ``link_up`` may change in any cycle and is used by lookups as
+registered.
+
+Table bus. The top sends a request to one partition at a time with a
+one-cycle ``tab_valid`` and sends the next only after ``tab_done``. A
+partition answers each request with exactly one ``tab_done``, with
+``tab_err`` 1 for a row command of an unknown or, for a write, read-only
+table, and for any request that arrives while ``bist_hold`` is 1. A buffer
+read returns the word on ``tab_rdata``, which is 0 for other requests. A
+request that arrives during initialization is held and served after it.
+
+BIST bus. ``bist_hold`` and ``bist_en`` are levels. ``bist_idle`` is 1 only
+while the registered ``bist_hold`` is 1 and the partition is drained and not
+initializing. While ``bist_en`` is 1 the controller sends one command a cycle
+on ``bist_op``, ``bist_addr`` and ``bist_data``. Each collar compares a read
+one cycle after it, and the partition reports a failure on ``bist_fail``
+with its macro and address at most 6 cycles after the command reached its
+pins, naming the lowest local macro when several fail at once. ``bist_init``
+is a one-cycle pulse sent after ``bist_en`` has fallen.

@@ -1,0 +1,693 @@
+Doily-FLU plan
+==============
+
+Doily-FLU is the cell forwarding lookup of our fabric element. The element
+has 128 links of 53 Gb/s and 1,024 destination modules and switches fixed
+256-byte cells. For every cell header the block picks one of the egress links
+that reach the cell's destination, spreading the traffic over those links by
+a weight per link group that software sets for each destination. The block
+is built in ASAP7 for 1.125 GHz (888.9 ps) at the SS corner, 0.63 V and 100 C.
+
+Four lookup pipes each take one header a cycle, so the block looks up
+4 x 1.125 = 4.5 G cells/s. At full link load the element carries
+128 x 53 Gb/s / 2,048 bits = 3.31 G cells/s, so each pipe is busy in 74% of
+its slots and the other 26% are free for table writes. A reachability engine
+keeps the master reachability table. Each link's layer sends a message that
+lists the destinations it reaches, and the engine rewrites that link's
+column of the master table and broadcasts the changed rows to the pipes. The
+top level holds the header and result stations, an AXI4-Lite register block
+with indirect table access, the link-status synchronizers and the MBIST
+controller.
+
+The ports, registers and codes are specified in the interface document,
+which also states what happens wherever two requests meet. This plan
+explains the design behind them and derives the sizes and margins.
+
+Lookup function
+---------------
+
+The reference model (``model/flu_model.py``) implements this function
+exactly, and the testbench checks every result against it. For a header with
+destination ``d``, flow hash ``h``, mode ``m``, and with G = ``WEIGHT_GROUPS``
+(16):
+
+#. eligible[i] = reach[d][i] and link_up[i], for links i = 0 to 127.
+#. Link i is in group g = i / (128 / G), so with G = 16 links 0 to 7 form
+   group 0. Each eligible link weighs w[i] = weight[d][g], a 4-bit value, and
+   an ineligible link weighs 0. A group of weight 0 is removed.
+#. T is the sum of w[i] over all links, at most 128 x 15 = 1,920 (11 bits).
+   If T = 0 the status is "no route" and the chosen link is 0.
+#. The selector is s = (h x T) >> 16 in mode 0 and s = (p x T) >> 8 in mode
+   1, where p is the destination's 8-bit pointer. In both cases s < T.
+#. The chosen link is the i with prefix[i] <= s < prefix[i] + w[i], where
+   prefix[i] is the sum of w[j] over j < i. Exactly one link satisfies this.
+#. In mode 1 the pointer of ``d`` advances by one, modulo 256, whether or not
+   a route was found. Modes 2 and 3 give status 2 and chosen link 0, and
+   leave the pointer alone.
+
+For example, take destination 5 with reach bits set for links 3, 9, 10 and
+17, link 10 down, and weights 2, 1 and 3 in groups 0, 1 and 2. The eligible
+links are 3, 9 and 17 with weights 2, 1 and 3, so T = 6 and the prefixes are
+0, 2 and 3. A mode-0 header with hash 0x9000 (36,864) gives
+s = 36,864 x 6 >> 16 = 3, which falls in link 17's range 3 to 5, so link 17
+is chosen. A mode-1 header with pointer 100 gives s = 600 >> 8 = 2, which is
+link 9's range, and the pointer becomes 101.
+
+The pointer takes only 256 values, so when T is above 256 mode 1 reaches at
+most 256 of the T slots, and a link whose weight is small against T / 256 can
+be skipped for good. This is how mode 1 behaves, and the model does the same.
+
+Levels, clocks and modes
+------------------------
+
+================  ==========================================================================
+Item              Use
+================  ==========================================================================
+``flu_top``       stations, AXI4-Lite register block, table access, link-status
+                  synchronizers, MBIST controller, reset synchronizers, test clock mux
+``flu_pipe``      lookup pipe, hardened once and placed four times (``u_pipe0`` to
+                  ``u_pipe3``)
+``flu_engine``    reachability engine, placed once (``u_engine``)
+``clk``           core clock, 888.9 ps in func and mbist, 5.0 ns in shift
+``aclk``          AXI clock, 1,777.8 ps, made outside by dividing ``clk`` by two, so every
+                  rising edge of ``aclk`` is a rising edge of ``clk``. Timed as synchronous
+``rst_n``         core reset, synchronized to ``clk`` at the top
+``aresetn``       AXI reset, synchronized to ``aclk``, resets the AXI domain alone
+func              ``test_mode`` 0, ``scan_en`` 0
+mbist             func with the collars in test during a run
+shift             ``test_mode`` 1, ``scan_en`` 1, ``clk`` at 5.0 ns
+================  ==========================================================================
+
+Because the two clocks are synchronous, a path between them gets one
+``clk`` period and needs no synchronizer. In test mode a clock mux behind a
+wrapper feeds the AXI domain from ``clk``, so scan has a single clock. In
+capture (``test_mode`` 1, ``scan_en`` 0) the AXI flops then sit behind the
+mux and the longer tree from the south centre, so the core-to-AXI paths are
+timed for that case on their own, at 5.0 ns and both corners, by
+``make capture-timing``.
+
+The partitions carry no index and take no parameter override, so the top
+decodes whatever differs between the pipe instances. Every partition input
+and output is registered inside the partition, except the scan ports,
+``scan_en`` and ``test_mode``, so no combinational path crosses a boundary.
+
+Lookup pipe
+-----------
+
+The pipeline is planned by register stage, counting clock edges from the edge
+at which the header station takes the header.
+
+====  =====  =====================================================================
+Edge  Level  Register, and the logic in front of it
+====  =====  =====================================================================
+0     top    header station: pin to flop in 311 ps
+1     pipe   input register: the wire from the station
+2     pipe   macro inputs: bank decode, slot arbitration between lookup and table
+             write for each macro, collar input mux
+3     pipe   eligible register: SRAM access, bank mux, link-up mask, collar output
+             mux. Pointer register: forwarding compare, select and 8-bit increment.
+             The incremented pointer is written into the pointer file at this edge
+             through the collar
+4     pipe   per group, the eligible count times the weight
+5     pipe   prefix sums over the groups and the total T
+6     pipe   selector: 16 x 11 multiply (may take two stages)
+7     pipe   group search: the group whose prefix range holds s
+8     pipe   link search in that group
+9     pipe   result register
+10    top    result station, then flop to pin in 311 ps
+====  =====  =====================================================================
+
+The latency is therefore 10 cycles, against the specification's limit of 14.
+The RTL may add stages where timing needs them, up to a pipeline latency of
+12, because a header can wait up to two cycles in its header station when the
+pipe keeps slots free under the 32-cycle rule (below), and 12 + 2 = 14. The
+latency is the same for every header that enters the pipe, because the result
+port has no ready and the pipe never stalls once it has taken a header.
+
+Memories
+~~~~~~~~
+
+Each pipe holds seven macros, and the engine four. Every macro sits in a test
+collar, and each collar contains the memory wrapper (``u_mem``), which
+contains the kit macro (``u_macro``).
+
+===================  ==========================  ===========================================
+Memory               Macros                      Address of destination d
+===================  ==========================  ===========================================
+reach copy (pipe)    ``u_reach0`` to             bank d[1:0], row d[9:2], bit i = link i
+                     ``u_reach3``, 256x128
+weights (pipe)       ``u_weight0``,              macro d[1], row d[9:2], half d[0]: the even
+                     ``u_weight1``, 256x128      destination in bits 63:0, group g at 4g+3:4g
+pointers (pipe)      ``u_pointer``, 128x64 1R1W  row d[9:3], byte d[2:0]
+master (engine)      ``u_master0`` to            bank d[1:0], row d[9:2], bit i = link i
+                     ``u_master3``, 256x128
+===================  ==========================  ===========================================
+
+Banking on the low destination bits spreads a system with few modules over
+all four banks, and consecutive rows of a message land in different banks.
+The MBIST numbers are 7p + local number for pipe p (reach banks 0 to 3,
+weights 4 and 5, pointers 6) and 28 + bank for the engine.
+
+The kit's simulation models of both macros OR the write data into the row,
+and the 128x64 model has a single port, so the repository carries its own
+behavioural models (``macros/``). The 256x128 model has one read/write port
+and replaces the row on a write. The 128x64 model has separate read and write
+ports with a bit mask, and a read of the row being written returns the old
+row.
+
+After reset and after an MBIST run each pipe clears its reach copy and
+pointers and writes weight 1 into every group of every destination, which
+takes 256 cycles (the pointer file's 128 rows fit in the first half). The
+engine clears the master table in the same 256 cycles. Until that ends
+``hdr_ready`` is 0 and no table request is served.
+
+Write slots and the 32-cycle rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each macro has one access a cycle, and a lookup uses one reach bank, one
+weight macro and, in mode 1, one pointer row read and write. A slot of a macro
+that the lookup at edge 2 does not use is free. Broadcast rows wait in the
+write queue, and in every cycle the oldest queued row of each free reach
+bank is written, so several banks can be written in one cycle and the writes
+to one row stay in order. With random destinations three of the four banks
+are free in every cycle.
+
+Software table accesses use free slots the same way. A weight access takes a
+free slot of its weight macro, and a reach read a free slot of its bank. A
+pointer access needs the pointer file's read and write ports, so it enters the
+pipeline at edge 1 as an operation in a slot with no header (see below).
+
+A bank that every lookup uses would never be free, so the wait is bounded.
+When the oldest queued row of a bank, or the outstanding software request,
+has waited 32 cycles, the pipe lowers ``hdr_ready`` for one cycle and so
+makes a slot with no lookup. In that slot every macro is free, and every
+waiting row and request is served, except that a software reach read and a
+queued row of the same bank take two such slots in a row. Every wait counter
+that was served starts again. A busy bank thus takes one row every 32 cycles,
+and the pipe never gives more than two slots in 32 to this rule. Lookups
+keep at least 30 of 32 slots (94%), well above the 74% that full link load
+needs.
+
+Credits and queue depth
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The broadcast is credit based, so a pipe never refuses a row. The engine
+keeps a credit count for each pipe, starting at QUEUE_DEPTH, spends one
+credit of every pipe for each row that it sends, and sends only when every
+count is above zero. A pipe returns one credit (a ``bc_credit`` pulse) for each
+broadcast row that it has written, at most one a cycle. Software table
+requests never touch the queue or the credits, because a software request
+holds its own register in the partition. That keeps the count exact.
+
+The credit round trip R is the time from sending a row to sending again on
+the credit that the row returns, when the row is written at once:
+
+======  ====================================================
+Edge    Step
+======  ====================================================
+0       engine output register loaded, credit spent
+1       pipe input register
+2       row in the write queue
+3       row written into its reach bank
+4       ``bc_credit`` output register
+5       engine input register
+6       credit count updated
+7       next row sent on that credit
+======  ====================================================
+
+R is 7 cycles, and we allow 8 so that one register stage can be added on the
+way. To sustain one row a cycle the engine needs R credits of each pipe in
+flight. On top of these, the queue keeps 8 entries for rows that wait for a
+busy bank, so QUEUE_DEPTH = R + 8 = 16. With random lookups a bank is busy in
+a quarter of the cycles, so a row waits k cycles or more with a probability
+of 4^-k, and a row of a given bank arrives every fourth cycle. Eight spare
+entries therefore cover a wait of about eight cycles in one bank, or shorter
+waits in several at once, which happens about once in 4^8 = 65,536 rows a
+bank. Only then does the broadcast pause, and no row is ever lost.
+
+Pointer read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A mode-1 lookup reads its pointer row at edge 2, and the pointer register at
+edge 3 takes the destination's byte, incremented. The same edge writes the
+incremented byte back into the pointer file through the collar, with a byte
+mask. The lookup directly behind reads the file at that same edge, gets the
+old row, and so takes its pointer from the pointer register instead when its
+destination matches (a full 10-bit compare). A lookup two behind reads the
+written row. The forwarding is one 10-bit compare, a select and an 8-bit
+increment in one cycle, as the specification asks.
+
+A software pointer access is an operation in a slot with no header, and runs
+through the same stages. A pointer write writes all eight bytes at edge 3,
+and a mode-1 lookup directly behind it that falls in that row takes its
+pointer from the written data. A pointer read returns the row at edge 3,
+with the byte of a mode-1 lookup directly ahead replaced by its incremented
+value. So software sees and changes the pointers in order with the lookups.
+Under full header load the slot comes from the 32-cycle rule.
+
+Reachability engine
+-------------------
+
+The link layer sends each link's 1,024-bit message as eight consecutive
+128-bit beats with the link number on every beat and ``rm_last`` on the
+eighth. Beat k carries destinations 128k to 128k + 127. A message is applied
+only when it is complete. The error rules, stated in full in the interface
+document, come down to two cases. A misplaced or missing ``rm_last`` drops
+the message and counts an error. A beat with another link number drops the
+partial message, counts an error and starts a new message with itself as the
+first beat, so a good message right after a cut one is kept.
+
+Column rewrite and broadcast
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine applies a message of link L with its row sequencer. For each row
+of the four master banks at once, it reads the row, replaces bit L and
+writes the row back, which takes two cycles a row and 512 cycles for the 256
+rows. Each row whose bit changed is sent to the four pipes as a full row
+write of 138 bits (10 of destination and 128 of row), in destination order,
+so consecutive rows go to different banks. A row whose bit did not change is
+not sent.
+
+A software write of a master row is a request to the same sequencer. It is
+performed between two row updates, never between a row's read and its
+write-back, and its row is always broadcast, whatever it changed. So a pipe's
+copy can never keep a bit that software cleared in the master, and the order
+on the bus is the order of the writes to the master. A software master read
+also goes through the sequencer and sees the row before or after each
+update.
+
+The engine holds one message at a time. It drops ``rm_ready`` after the
+last beat and raises it when the application ends, which is when the master
+rewrite is complete and every credit is back, so every changed row has been
+written in all four pipes. At that point MSG_COUNT counts the message and
+link L's keepalive age restarts. The next message's rows can only follow
+after that.
+
+Message rate
+~~~~~~~~~~~~
+
+A message that changes C rows takes at least the 512 cycles of the master
+rewrite and at least C cycles on the broadcast bus, which carries one row a
+cycle, and at most 512 + C cycles if the two never overlap. The pipeline fill
+and the last credit add about 16 cycles, and the eight beats take at least 8
+cycles more, during which ``rm_ready`` is 1.
+
+With random lookups the rows flow at the bus rate, as derived for the queue.
+A message that changes no row then occupies the engine for about 536 cycles,
+and one that changes every row for about 1,050. That is 2.1 M and 1.07 M
+messages a second, or one round of all 128 links in 68,600 to 134,400 cycles
+(61 to 119 us).
+
+When every lookup of a pipe uses one bank, that bank takes one row every 32
+cycles under the 32-cycle rule. Rows for it pile up in the queue until they
+hold all 16 credits. From then on, each 32 cycles free one credit for a row
+of the busy bank, and the rows of the other three banks that follow it in
+destination order are written at once and return their credits within
+3R = 24 cycles, so the pace holds. A message that changes C0 rows of the busy
+bank (at most 256) therefore takes about 32 x C0 cycles, and up to about
+8,250 cycles when it changes all of them, or 136 k messages a second. The
+bench checks the measured application time against these bounds:
+
+======================  =========================================
+Lookups                 Application time, last beat to ``rm_ready``
+======================  =========================================
+random destinations     at least max(512, C), at most 512 + C + 64
+all on one bank         at most max(512 + C, 32 x C0) + 64
+======================  =========================================
+
+Keepalive
+~~~~~~~~~
+
+The engine keeps a 12-bit age for each link, counted in ticks of
+KA_PRESCALE + 1 cycles and saturating at 4,095. A link is alive while its
+age is below KA_TIMEOUT, and it is up (``link_up``) while it is alive and its
+synchronized ``link_status`` is 1. The age restarts only when a message of
+that link has been applied in full, with all credits back, so a link never
+comes up over a stale column in any pipe. When the age reaches KA_TIMEOUT it
+is set to 4,095, so raising KA_TIMEOUT later cannot bring the link back
+without a new message. After reset and after an MBIST run every age is 4,095
+and every link is down until its first message. The engine sends
+``link_up`` to the four pipes through registers.
+
+The lowest safe timeout follows from the longest gap between two applied
+messages of one link. Let I be the longest interval at which the link layer
+sends a link's messages, and M the longest time that the engine spends on
+one message (beats and application). Link L's next message can wait behind a
+message of every link before it is applied, so the gap is at most
+G = I + 128 x M. Because the first tick after a restart comes anywhere within
+one tick period, a link stays up for at least (KA_TIMEOUT - 1) x
+(KA_PRESCALE + 1) cycles, and software must set
+
+   (KA_TIMEOUT - 1) x (KA_PRESCALE + 1) > I + 128 x M.
+
+M is about 1,050 cycles with random lookups and 8,260 with every lookup on
+one bank, so 128 x M is about 134,400 or 1,057,300 cycles. For example, with
+I = 112,500 cycles (100 us) and a tick of 1,024 cycles, the timeout must be
+at least 243 ticks with random lookups and 1,144 with one busy bank. A
+timeout of 10,000 cycles, which covers one message, would drop every healthy
+link for most of each round. The reset values (a tick of 1,024 cycles and
+4,095 ticks, 4.19 M cycles or 3.7 ms) are safe for any I up to 2.8 ms even
+with one busy bank.
+
+Resets
+------
+
+Every register resets synchronously. ``rst_n`` passes a two-flop
+synchronizer at the top and then one register stage at the entry of each
+partition, and ``aresetn`` passes a two-flop synchronizer in the ``aclk``
+domain. These reset synchronizers are the only flops with an asynchronous
+input.
+
+A core reset alone resets the stations, the pipes, the engine, the MBIST
+controller, the core-domain registers (KA_PRESCALE, KA_TIMEOUT and
+MBIST_CTRL) and the core side of table access. Lookups, queued rows,
+messages and an MBIST run in progress are lost, and the tables are
+initialized after the release. The AXI slave keeps working. It answers
+SLVERR for the core-domain registers and the table access while the core is
+in reset, and the sticky STATUS[0] flag stays set through the reset and the
+initialization after it until software clears it. While it is set, row
+commands and row-buffer reads end with SLVERR, so a row that was half
+written into a row buffer before the reset is never committed.
+
+An AXI reset alone returns the AXI slave, STATUS[0] and TAB_TARGET to their
+reset values while lookups go on. Link-up, the keepalive settings and the
+MBIST settings are unchanged because they live in the core domain. A table
+request that has reached the core finishes there, and the core side of
+table access drops its response, so a later request never gets a stale
+response. With both resets the block starts from its reset state.
+
+The minimum lengths follow from what each reset must clear:
+
+* The pin is asynchronous. A two-flop synchronizer can see a fall one edge
+  late and a rise one edge early, so a pulse of P cycles is active inside for
+  at least P - 1 edges.
+* Every register resets at the first edge that sees reset, and the partition
+  register delays both ends of the reset equally, so the logic of one domain
+  needs one active edge.
+* The AXI domain must see a core reset, to set STATUS[0], answer SLVERR and
+  end a table transaction that is waiting for the core. It samples at every
+  other ``clk`` edge, so the synchronized core reset must cover two
+  consecutive ``clk`` edges. The core side of table access sees an AXI reset
+  at every ``aclk`` edge, because each is also a ``clk`` edge.
+* The bus registers on both sides of every boundary are reset in the same
+  cycles, one edge apart at most, so no request or credit survives half of a
+  reset.
+
+So ``rst_n`` needs at least 3 ``clk`` cycles and ``aresetn`` at least 2
+``aclk`` cycles. We specify 8 ``clk`` cycles and 8 ``aclk`` cycles, which
+keeps more than a factor of two for a slow edge at the pin and for register
+stages that the RTL or the flow may add on a reset path. Both clocks must run
+while a reset is asserted. The reset reaches all logic within 4 edges of the
+pin falling. After ``rst_n`` rises the top leaves reset after 2 or 3 edges and
+the partitions one edge later, the initialization takes 256 cycles, and the
+stations take headers again about 260 cycles after the release.
+
+MBIST
+-----
+
+The controller runs one March C- over all 32 macros at once at 1.125 GHz:
+up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0),
+with solid backgrounds. That is 10 operations an address and 2,560 commands
+for 256 rows, one a cycle. The pointer files take the same command stream and
+ignore rows 128 and above, so they see the March on their 128 rows. The
+commands go to the five partitions over a pipelined bus with registers on
+both sides of every boundary, and each collar compares its read data one
+cycle after the read and reports the failing row.
+
+A run is started and read over AXI4-Lite (MBIST_CTRL, MBIST_STATUS,
+MBIST_CYCLES), and the sequence of hold, drain, March and initialization is
+stated in the interface document. The drain keeps the collars from switching
+under a lookup and keeps a broadcast row from before the run from landing in
+a table cleared after it. The run takes:
+
+===============================================  ==================
+Step                                             Cycles
+===============================================  ==================
+hold to every partition idle, on an idle block   about 20
+rest of a message application, under traffic     up to about 1,550
+March C-                                         2,560
+bus pipeline and last compares                   about 12
+initialization and idle detection                about 270
+total, idle block                                about 2,860
+total, worst case under traffic                  about 4,400
+===============================================  ==================
+
+The specification's limit is 20,000 cycles, so the margin is a factor of
+four. During the drain no lookup runs, so every queued row is written at
+once and the application ends within 512 + C cycles. The controller records the
+first failure (macro 0 to 31 and row), and the run always goes to the end.
+
+Scan
+----
+
+Scan is full scan with synchronous resets, inserted after synthesis. Each
+level has its own chains, which start and end at its own scan ports: 4 a
+pipe, 4 in the engine and 2 at the top, 22 in all. A chain holds at most 1,800
+flops and is within 10% of the other chains of its level. The flop counts
+before synthesis are estimates:
+
+==========  ============================================================  ===========  =========
+Level       Main registers                                                Flops        A chain
+==========  ============================================================  ===========  =========
+pipe        write queue 16 x 138, pipeline registers about 1,500, input   about 4,800  about
+            and output registers about 450, row buffer and control                     1,200
+engine      reassembly 1,024, ages 128 x 12, link registers 256, rewrite  about 5,000  about
+            and broadcast about 1,700, table and control about 300                     1,250
+top         stations about 800, synchronizers 256, AXI and table access   about 1,550  about 780
+            about 400, MBIST controller and bus about 100
+==========  ============================================================  ===========  =========
+
+Four chains hold up to 7,200 flops in a partition, so the chain counts in
+``rtl/flu_pkg.sv`` hold unless a partition grows by half. They are confirmed
+from the flop counts of the first synthesis. No chain ends on the first stage
+of a synchronizer.
+
+Floorplan
+---------
+
+All five partitions stand in one row, with strips of top-level logic around
+them. The engine sits in the middle, so that the broadcast and ``link_up`` reach
+every pipe within about 270 um (from the engine's centre to the far edge of
+``u_pipe0`` or ``u_pipe3``).
+
+::
+
+    north edge: rm_ and link_status over the engine
+    +-----+-----------------------------------------------------------+
+    |     |  north strip: synchronizers, message station, repeaters   |
+    | west+---------+---------+--------+---------+---------+----------+
+    |strip| pipe0   | pipe1   | engine | pipe2   | pipe3   |
+    | AXI |         |         |        |         |         |
+    |MBIST|         |         |        |         |         |
+    |     +---------+---------+--------+---------+---------+----------+
+    |     |  south strip: header and result stations under each pipe  |
+    +-----+-----------------------------------------------------------+
+    south edge: hdr0_ and res0_ to hdr3_ and res3_ under their pipes, clk at the centre
+
+The outlines are estimates until the RTL freeze, when they are set from the
+measured areas. The 256x128 macro is 16.72 x 84.0 um (1,404 um2) and the
+128x64 macro 8.36 x 33.6 um (281 um2). With 0.12 um2 a cell and 52%
+utilization (cells, taps and macros over the core area):
+
+==========  ======  ==========  ==========  ===========  =============
+Partition   Cells   Cell area   Macro area  Core area    Outline
+==========  ======  ==========  ==========  ===========  =============
+pipe        22,000  2,640 um2   8,708 um2   21,820 um2   107 x 204 um
+engine      18,000  2,160 um2   5,618 um2   14,960 um2   73 x 204 um
+==========  ======  ==========  ==========  ===========  =============
+
+The height of 204 um holds two 84 um macros above each other and a band of
+logic. The row is 30 (west strip) + 4 x 107 + 73 + 4 x 10 (channels) = 571
+um wide, and with margins the die is about 580 x 231 um (204 um plus a 15 um
+north strip and a 12 um south strip), which is 2.5:1.
+
+Macros keep orientation R0 or MY, because their pins are on M4, which is
+horizontal, along one 84 um edge. In a pipe, reach banks 0 and 1 stand on
+the west edge facing east and banks 2 and 3 on the east edge facing west. The
+two weight macros stand back to back in the centre column, each facing one
+logic channel, above a hub in the south part of the pipe that holds the input
+register, the pointer file, the compaction and the result register. The first
+half of the bank mux sits in each channel and the second in the hub, so the
+512 read bits are reduced next to the macros. In the engine the four banks
+stand in two columns facing a central channel, and its logic band is at the
+north edge, where all its ports are. Each macro gets a halo only for its pin
+access, and the channel beside each pin edge keeps room for the hold
+buffers (see Timing).
+
+Over a partition the top has only M7, which is vertical, so the buses along
+the row run in the north strip on M2, M4 and M6. A 15 um strip has about
+416 + 312 + 234 = 962 horizontal tracks at the pitches of 36, 48 and 64 nm.
+The busiest cut is between ``u_pipe0`` and ``u_pipe1``: the broadcast and
+``link_up`` to ``u_pipe0`` (267), the table and BIST command buses (63) and the
+table and BIST returns of the four partitions further east (4 x 47), about
+520 signals or 54% of the tracks.
+
+A pipe has about 470 signal pins, 380 of them on its north edge (broadcast,
+``link_up``, table and BIST buses) and 83 on its south edge (headers and
+results). The engine has about 720, almost all on its north edge, which at
+73 um has about 2,000 M3 tracks, so the pin pitch is not a limit.
+
+Clock tree
+----------
+
+The top's tree starts at ``clk`` in the middle of the south edge, runs along
+the south strip past the stations, which have the tightest budgets, to each
+partition's clock pin, and up the channels to the north strip. Each
+partition's clock pin faces its logic hub. Each partition builds its own
+tree, and the top's tree allows for the partition's insertion delay given by
+its timing view. SRAM clock pins are balanced with the registers that they
+talk to. The ``aclk`` tree is local to the west strip and matched to the
+``clk`` latency there. Port budgets count from the mean clock arrival, so
+what binds at the ports is the skew of the port registers from that mean, 30
+ps on this kit.
+
+Power
+-----
+
+Partitions route M1 to M6 and have their supply pins on M6. The top routes
+signals up to M7 and puts power on M7 straps and an M8/M9 mesh fed from a
+bump array, modelled as source points. The static drop of 3% per rail is
+split as 1.0% inside a partition and 2.0% at the top, because the drops of
+the two levels add.
+
+The macro powers are those of the specification: 4 mW for each pipe
+256x128, 2 mW for each engine 256x128 and 2 mW for each 128x64. A pipe's
+macros draw 6 x 4 + 2 = 26 mW and the engine's 8 mW, 112 mW for the block.
+A pipe macro draws about 5.7 mA at 0.7 V, and 1.0% of the supply is about 7
+mV, so the partition's M5 and M6 straps run over the macros at a tight pitch.
+The cell power is taken from the activity of the workload run once the
+design is placed.
+
+Timing
+------
+
+Every budget is at 888.9 ps with 27 ps of setup uncertainty, 8 ps of hold
+uncertainty and 5% OCV. In ASAP7 at SS we count on 12 to 16 gate levels
+between flops, or about 55 to 70 ps a level with its wire.
+
+==============  =========================================================
+Interface       Budget inside the block
+==============  =========================================================
+south           888.9 - 578 = 311 ps from pin to flop (``hdrN_``) and from
+                flop to pin (``hdrN_ready``, ``resN_``). After the uncertainty
+                284 ps are left for the buffer, a wire of at most about 50 um
+                and the setup, so the port registers sit in the south strip
+                under their pins
+north           888.9 - 400 = 489 ps (``rm_``)
+AXI             1,777.8 - 890 = 888 ps of the ``aclk`` period (``s_axi_``)
+link status     asynchronous, bounded by a maximum delay of one period to the
+                first synchronizer flop
+resets          asynchronous at the pins, bounded in the same way
+==============  =========================================================
+
+The reach read (edge 2 to edge 3) is the longest path in a pipe. The macro
+access is 218 ps in the kit's model, which is characterized at the typical
+corner only, and the flow derates it by 5% to 229 ps. That leaves about 610
+ps, or 9 to 11 levels, for the wire from the bank, the collar output mux, the
+first mux half in the channel, the wire to the hub, the second mux half and
+the link-up mask: about 5 levels and two wires of about 100 um. These figures
+rest on the typical-only SRAM model, so they are estimates until the placed
+timing at SS is read.
+
+The pointer loop (edge 2 to edge 3) has the same access and then the select,
+the 8-bit increment and the collar input mux into the file's write port,
+whose setup is 50 ps. That leaves about 580 ps for about 7 levels. The
+broadcast and ``link_up`` buses run up to about 270 um between the engine's
+output registers and the pipes' input registers, with repeaters and a whole
+cycle.
+
+Both macros need 50 ps of hold on every input at every corner, because the
+model has one corner. With the 8 ps hold uncertainty a short path from a
+flop misses it, so nearly every macro input gets hold buffers: 6 x 138 + 144 =
+972 inputs in a pipe (address, enables and data of each macro) and
+4 x 138 = 552 in the engine. The room for them is kept in the channels
+beside the pin edges.
+
+Weight groups
+-------------
+
+``WEIGHT_GROUPS`` (G) sizes the design. It must divide the 128 links into
+equal groups, so it is 8, 16 or 32, and 16 is planned. The weight memory holds
+1,024 x 4G bits, which is one 256x128 macro for G = 8 (four destinations a
+row), two for G = 16 and four for G = 32 (one destination a row), so a pipe
+has 6, 7 or 9 macros and the block 28, 32 or 40. G also sets the group
+multipliers, the prefix sums and the two searches.
+
+The rule is: at the first synthesis, count the cells of every level for each
+value of G, and keep the value whose placed total (4 pipes, the engine and
+the top) comes nearest the specification's 116,000 cells. The figures below
+are entered from that synthesis and have not been measured yet.
+
+=============  ============  ============  ============  ============
+G              Pipe cells    Engine cells  Top cells     Placed total
+=============  ============  ============  ============  ============
+8              not measured  not measured  not measured  not measured
+16 (planned)   not measured  not measured  not measured  not measured
+32             not measured  not measured  not measured  not measured
+=============  ============  ============  ============  ============
+
+A change of G changes the weight memory map, the MBIST macro numbers and,
+for G = 32, the width of ``bist_fail_macro`` (9 local macros need 4 bits), and
+the floorplan follows.
+
+Verification
+------------
+
+The specification and the reference model come first. The reference model
+in Python implements the lookup function, the pointer rule, the message rules
+and the keepalive above. The top-level testbench is written from the
+specification and the interface document by someone other than the RTL's
+authors, is self-checking, and tests the partitions where they stand. Its
+runs are chosen with ``+test=NAME``:
+
+=============  ================================================================
+Run            What it does
+=============  ================================================================
+workload       full header load on four pipes with reachability updates,
+               prints ``FIGURE lookups_per_cycle`` and ``FIGURE latency_cycles``
+lookup         directed lookup cases and vectors from the reference model
+pointer        mode-1 cells to one destination at gaps of 0 to 3 slots,
+               software pointer accesses during mode-1 traffic, and a pointer
+               access under full header load
+messages       malformed and cut messages, and a cut message followed at once
+               by a good one
+keepalive      timeout, and a return with a changed column. All 128 links
+               sending in turn at the lowest safe timeout, with no link falling
+tables         weight, pointer and reach accesses during traffic with a
+               full-rate broadcast, every pipe's copy compared with the master,
+               and a software master write that clears a bit followed by a
+               message
+mbist          a run started with traffic and queued rows in flight, prints
+               ``FIGURE mbist_cycles``
+mbist_fault    a stuck bit injected into one macro's model, found by the run
+reset_core     core reset alone in mid-traffic at the minimum length, at each
+               word of a row access, and accesses in the first cycle after
+               the reset and after the initialization
+reset_axi      AXI reset alone in mid-traffic and at each cycle of an
+               AXI-to-core transfer, and an access in the first cycle after
+reset_both     both resets together at the minimum length from a random start
+               state
+one_bank       every lookup on one bank with updates going on, measuring the
+               message application time against the bounds above
+=============  ================================================================
+
+``FIGURE lookups_per_cycle`` is the number of headers taken on all four ports
+over the cycles of the measured window, 4.0 at one lookup a cycle a pipe.
+``FIGURE latency_cycles`` is the largest latency seen, counted as in the
+interface document.
+
+Two small Murphi models check the protocols, and ``make model`` runs them
+outside CI. The messages model follows the link stream, the engine's
+reassembly and row sequencer, the broadcast with its credits, the pipes'
+write queues and table access, with two links, two pipes and two banks,
+messages of two beats and a queue of two entries. It checks that the credit
+count never exceeds the free entries, that each pipe's copy equals the master
+once the credits are back, that rows of one destination are written in
+order, that a link's age restarts only then, and that every message and table
+request finishes. The pipeline model follows one pipe cycle by cycle through
+edges 1 to 3, with its write slots, its queue, the pointer read-modify-write
+with its forwarding and the software pointer access, and checks that every
+mode-1 lookup and every software access sees the pointer in order. The
+models leave out the lookup arithmetic, the data beyond one bit a link and
+destination, and the MBIST, which the testbench covers. Every counterexample
+that they find becomes a testbench case.
