@@ -1,0 +1,172 @@
+Doily-FLU design review
+=======================
+
+The plan was reviewed by working concrete cases through it, at its limits,
+in error cases and at mode changes, and by recomputing its budgets. Each row
+gives the failing case, its severity, the fix now in the plan and the
+interface document, and the test or run that covers it. Rows DR-1 to DR-10
+come from the first review and rows R2-1 to R2-5 from a second reading of the
+plan. Testbench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Mode-1 cells A and C to one destination with one slot between them.
+       A's write-back landed two edges after its read, but forwarding only
+       looked one stage back, so C read the row before A's write and both
+       cells used pointer 5.
+     - high
+     - The incremented pointer is written at edge 3, straight from the
+       increment through the collar. The cell directly behind forwards from
+       the pointer register, and a cell two behind reads the written row.
+     - ``make model`` (pipeline model), ``+test=pointer`` at gaps of 0 to 3
+       slots
+   * - DR-2
+     - A software weight write went through the credited broadcast queue and
+       returned a credit that the engine had never spent. The engine later
+       sent nine rows into eight free entries and a pipe lost a reach row.
+     - high
+     - Credits are returned only for broadcast rows. A software request
+       holds its own register in the partition.
+     - ``make model`` (messages model), ``+test=tables``
+   * - DR-3
+     - The keepalive age restarted when a message was complete, about 1,000
+       cycles before its rows reached the pipes. A link that timed out while
+       reaching destination 300 came back up without it, and cells for 300
+       went to it meanwhile.
+     - high
+     - The age restarts only when the message's last row has been written in
+       all four pipes, which the engine sees as all credits back.
+     - ``make model`` (messages model), ``+test=keepalive``
+   * - DR-4
+     - Software got the pointer file's write port at edge 2 in a cycle where
+       an earlier mode-1 cell wrote back, so one of the two writes was lost.
+     - high
+     - A software pointer access is an operation in a slot with no header,
+       ordered and forwarded like a lookup.
+     - ``make model`` (pipeline model), ``+test=pointer``
+   * - DR-5
+     - An AXI reset alone cleared the keepalive timeout, which was held in
+       the AXI domain. With the timeout at 0 every link fell and every
+       lookup returned no route.
+     - high
+     - KA_PRESCALE, KA_TIMEOUT and MBIST_CTRL are core-domain registers,
+       reset by ``rst_n`` alone.
+     - ``+test=reset_axi``
+   * - DR-6
+     - Words 0 and 1 of a row were written, a core reset cleared the row
+       buffer, and words 2 and 3 and the row command then got OKAY, so a row
+       with links 0 to 63 cleared was committed. A weight written 20 cycles
+       after the reset was then overwritten by the initialization.
+     - high
+     - A sticky AXI-domain flag (STATUS[0]) is set through the core reset and
+       the initialization after it, until software clears it. While it is
+       set, row commands and row-buffer reads end with SLVERR. No table
+       request is served before the initialization ends.
+     - ``+test=reset_core``
+   * - DR-7
+     - One write queue retired one row a cycle, so a bank conflict lost the
+       slot for good: 0.75 rows a cycle under random load, and a few rows
+       every 32 cycles with every lookup on one bank. With dest[9:8] banking,
+       a system of 256 modules put every lookup on bank 0.
+     - medium
+     - Banks on dest[1:0], the oldest row of every free bank is written in
+       the same cycle, the queue is eight entries deeper than the credit
+       round trip, and the plan derives the message rate from the bus for
+       random lookups and for one busy bank.
+     - ``+test=workload``, ``+test=one_bank``
+   * - DR-8
+     - A beat with a new link number in the middle of a message dropped the
+       partial message and then also the good message that followed, because
+       reassembly waited for that message's ``rm_last``.
+     - medium
+     - A beat with another link number starts a new message with itself as
+       the first beat.
+     - ``make model`` (messages model), ``+test=messages``
+   * - DR-9
+     - With the clock entering at the north edge, about 250 ps of latency to
+       the south stations seemed to come out of the 311 ps south budget.
+     - medium
+     - Not a fault, because the port budgets count from the mean clock
+       arrival and only the port registers' skew from that mean (30 ps)
+       binds. The clock pin moved to the centre of the south edge anyway, so
+       the trunk passes the tightest ports.
+     - sign-off clocks check (port register skew) and slack check of
+       ``flu_top``
+   * - DR-10
+     - The kit's models of both macros OR the write data into the row, and
+       the 128x64 model has one port and no mask. A cleared reach bit never
+       cleared, and March C- failed in simulation.
+     - medium
+     - The repository carries its own behavioural models, 1RW for the
+       256x128 and 1R1W with a mask and two clocks for the 128x64.
+     - testbench on RTL and netlists, ``+test=mbist`` passing and
+       ``+test=mbist_fault`` finding a stuck bit
+   * - R2-1
+     - Master and pipes hold bit L = 1 for destination 5. Software writes
+       the master row with bit L = 0, which was not broadcast. Link L's next
+       message reports 5 unreachable, the master bit is already 0, so the row
+       counts as unchanged and is never sent, and the pipes keep sending
+       cells for 5 to L. A software write between the sequencer's read and
+       write-back of that row was also lost.
+     - high
+     - Software master writes go through the engine's row sequencer, between
+       row updates and never between a row's read and its write-back, and the
+       written row is always broadcast to all four pipes. The pipes' reach
+       copies are read only for software.
+     - ``+test=tables`` (a software master write that clears a bit, then a
+       message), ``make model`` (messages model)
+   * - R2-2
+     - In capture (``test_mode`` 1, ``scan_en`` 0) the AXI flops are clocked
+       from ``clk`` through the test clock mux and the longer tree to the west
+       strip, so they clock later than the core flops. A short core-to-AXI
+       path can then fail hold, which no mode times, and scan patterns
+       capture wrong values although shift and both functional modes pass.
+     - high
+     - A capture analysis of our own: ``test_mode`` 1, ``scan_en`` 0, AXI
+       domain on ``clk``, 5.0 ns, setup and hold at both corners, and its
+       violations fixed.
+     - ``make capture-timing``
+   * - R2-3
+     - A broadcast row for destination 9 with bit M = 1 waits in pipe 0's
+       queue when MBIST starts. After the run the tables are cleared and then
+       the queued row is written, so pipe 0 keeps bit M = 1 while the master
+       has 0, and no later message repairs it. Lookups between edges 1 and 3
+       when the collars switched read test data and returned wrong results.
+     - high
+     - The controller raises ``bist_hold``. The stations stop taking headers
+       and beats and table access stops taking requests. Every partition
+       drains and raises ``bist_idle``, and only then ``bist_en`` rises.
+       Afterwards ``bist_init`` clears the master and reach copies and the
+       pointers, sets every weight to 1 and takes every link down until its
+       next message, and only then ``bist_hold`` is released.
+     - ``+test=mbist`` (run started with traffic and queued rows in flight)
+   * - R2-4
+     - ``hdr0_valid`` stays high and no reach rows change. A software pointer
+       access to pipe 0 waits for a slot with no header, which never comes,
+       so the AXI response never comes and every later table access to that
+       pipe is blocked. No AXI reset length could clear it.
+     - high
+     - The 32-cycle rule covers every software table access of a pipe
+       (pointer, weight and reach read). A request that has waited 32 cycles
+       gets a slot by ``hdr_ready`` falling for one cycle.
+     - ``+test=pointer`` (a pointer access under full header load)
+   * - R2-5
+     - The lowest timeout only had to exceed one message's application time.
+       Each message takes at least 512 cycles, so a round of 128 links takes
+       at least 65,536 cycles, yet a timeout of 10,000 was allowed. With all
+       links sending in turn, every healthy link was down for most of each
+       round.
+     - medium
+     - The plan derives the lowest timeout from the longest gap between two
+       applied messages of one link: its sending interval plus the worst-case
+       time of one message from each of the 128 links.
+     - ``+test=keepalive`` (128 links in turn at the lowest safe timeout),
+       ``+test=one_bank`` (measures the application time that the rule uses)
