@@ -1,8 +1,11 @@
-// Write queue for the engine's broadcast rows. The rows share one entry
-// array, and each reach bank keeps its own rows in arrival order as a linked
-// list through the entries. Every cycle the oldest row of each bank that no
-// read uses is written, and a row still queued after STARVE_CYCLES cycles
-// asks for a slot with no header. One credit goes back for every row written.
+// Write queue for the engine's broadcast rows. Each reach bank holds its
+// oldest queued row in a head register, which is written in every slot that
+// no read of that bank uses. A row whose bank has nothing else queued goes
+// straight to the head register; the others wait in one shared array, kept
+// in arrival order for each bank as a linked list, and one of them a cycle
+// moves up into its bank's head register. A row still queued after
+// STARVE_CYCLES cycles asks for a slot with no header, and one credit goes
+// back for every row written.
 module flu_pipe_queue
   import flu_pkg::*;
 (
@@ -26,35 +29,52 @@ module flu_pipe_queue
   output logic               empty
 );
 
-  localparam int INDEX_W = $clog2(QUEUE_DEPTH);
-  localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
+  // one bank alone can hold every credited row
+  localparam int ENTRIES = QUEUE_DEPTH - 1;
+  localparam int INDEX_W = $clog2(ENTRIES);
+  localparam int COUNT_W = $clog2(ENTRIES + 1);
+  localparam int OWED_W  = $clog2(QUEUE_DEPTH + 1);
   localparam int PHASE_W = $clog2(STARVE_CYCLES);
 
-  logic                   in_valid;
-  logic [DEST_W-1:0]      in_dest;
-  logic [ROW_W-1:0]       in_row;
+  logic                  in_valid;
+  logic [DEST_W-1:0]     in_dest;
+  logic [ROW_W-1:0]      in_row;
+  logic [1:0]            in_bank;
 
-  logic [QUEUE_DEPTH-1:0] entry_valid;
-  logic [7:0]             entry_addr  [QUEUE_DEPTH];
-  logic [ROW_W-1:0]       entry_row   [QUEUE_DEPTH];
-  logic [INDEX_W-1:0]     entry_next  [QUEUE_DEPTH];
-  logic [PHASE_W-1:0]     entry_stamp [QUEUE_DEPTH];
+  logic [3:0]            head_valid;
+  logic [PHASE_W-1:0]    head_stamp [4];
 
-  logic [COUNT_W-1:0]     bank_count [4];
-  logic [QUEUE_DEPTH-1:0] bank_head  [4];
-  logic [INDEX_W-1:0]     bank_tail  [4];
-  logic [INDEX_W-1:0]     head_next  [4];
-  logic [3:0]             joins;
+  logic [ENTRIES-1:0]    entry_valid;
+  logic [7:0]            entry_addr  [ENTRIES];
+  logic [ROW_W-1:0]      entry_row   [ENTRIES];
+  logic [INDEX_W-1:0]    entry_next  [ENTRIES];
+  logic [PHASE_W-1:0]    entry_stamp [ENTRIES];
 
-  logic                   alloc;
-  logic                   alloc_found;
-  logic [INDEX_W-1:0]     alloc_index;
-  logic [QUEUE_DEPTH-1:0] alloc_select;
-  logic [QUEUE_DEPTH-1:0] retire;
-  logic [2:0]             written;
+  logic [COUNT_W-1:0]    list_count [4];
+  logic [ENTRIES-1:0]    list_head  [4];
+  logic [INDEX_W-1:0]    list_tail  [4];
 
-  logic [PHASE_W-1:0]     phase;
-  logic [COUNT_W-1:0]     credits_owed;
+  logic [3:0]            head_free;
+  logic [3:0]            wants_move;
+  logic [1:0]            turn;
+  logic                  move;
+  logic [1:0]            move_bank;
+  logic [ENTRIES-1:0]    move_select;
+  logic [7:0]            move_addr;
+  logic [ROW_W-1:0]      move_row;
+  logic [INDEX_W-1:0]    move_next;
+  logic [PHASE_W-1:0]    move_stamp;
+
+  logic                  direct;
+  logic                  alloc;
+  logic                  alloc_found;
+  logic [INDEX_W-1:0]    alloc_index;
+  logic [ENTRIES-1:0]    alloc_select;
+  logic [3:0]            joins;
+  logic [2:0]            written;
+
+  logic [PHASE_W-1:0]    phase;
+  logic [OWED_W-1:0]     credits_owed;
 
   // input register
   always_ff @(posedge clk) begin
@@ -70,11 +90,60 @@ module flu_pipe_queue
     in_row  <= bc_row;
   end
 
-  // lowest free entry
+  assign in_bank = in_dest[1:0];
+
+  // head writes
+  always_comb begin
+    written = '0;
+    for (int b = 0; b < 4; b++) begin
+      write_en[b]  = head_valid[b] && !bank_busy[b] && !blocked;
+      head_free[b] = !head_valid[b] || write_en[b];
+      wants_move[b] = list_count[b] != '0 && head_free[b];
+      written      = written + 3'(write_en[b]);
+    end
+  end
+
+  // one move from the array a cycle, banks taking turns
+  always_comb begin
+    move      = 1'b0;
+    move_bank = turn;
+    for (int k = 3; k >= 0; k--) begin
+      if (wants_move[2'(turn + 2'(k))]) begin
+        move      = 1'b1;
+        move_bank = 2'(turn + 2'(k));
+      end
+    end
+    move_select = list_head[move_bank] & {ENTRIES{move}};
+  end
+
+  always_comb begin
+    move_addr  = '0;
+    move_row   = '0;
+    move_next  = '0;
+    move_stamp = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      move_addr  = move_addr | (entry_addr[i] & {8{move_select[i]}});
+      move_row   = move_row | (entry_row[i] & {ROW_W{move_select[i]}});
+      move_next  = move_next | (entry_next[i] & {INDEX_W{move_select[i]}});
+      move_stamp = move_stamp | (entry_stamp[i] & {PHASE_W{move_select[i]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn <= '0;
+    end else if (move) begin
+      turn <= move_bank + 2'd1;
+    end
+  end
+
+  // a new row skips the array when its bank has nothing else waiting
+  assign direct = in_valid && list_count[in_bank] == '0 && head_free[in_bank];
+
   always_comb begin
     alloc_found = 1'b0;
     alloc_index = '0;
-    for (int i = QUEUE_DEPTH-1; i >= 0; i--) begin
+    for (int i = ENTRIES-1; i >= 0; i--) begin
       if (!entry_valid[i]) begin
         alloc_found = 1'b1;
         alloc_index = INDEX_W'(i);
@@ -82,47 +151,52 @@ module flu_pipe_queue
     end
   end
 
-  assign alloc        = in_valid && alloc_found;
-  assign alloc_select = QUEUE_DEPTH'(alloc) << alloc_index;
+  assign alloc        = in_valid && !direct && alloc_found;
+  assign alloc_select = ENTRIES'(alloc) << alloc_index;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      joins[b] = alloc && (in_dest[1:0] == 2'(b));
+      joins[b] = alloc && in_bank == 2'(b);
     end
   end
 
-  // oldest row of each bank
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      write_en[b]   = (bank_count[b] != '0) && !bank_busy[b] && !blocked;
-      write_addr[b] = '0;
-      write_data[b] = '0;
-      head_next[b]  = '0;
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        write_addr[b] = write_addr[b] | (entry_addr[i] & {8{bank_head[b][i]}});
-        write_data[b] = write_data[b] | (entry_row[i] & {ROW_W{bank_head[b][i]}});
-        head_next[b]  = head_next[b] | (entry_next[i] & {INDEX_W{bank_head[b][i]}});
+  // head registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (direct && in_bank == 2'(b)) begin
+          head_valid[b] <= 1'b1;
+        end else if (move && move_bank == 2'(b)) begin
+          head_valid[b] <= 1'b1;
+        end else if (write_en[b]) begin
+          head_valid[b] <= 1'b0;
+        end
       end
     end
   end
 
-  always_comb begin
-    retire  = '0;
-    written = '0;
+  always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      if (write_en[b]) begin
-        retire  = retire | bank_head[b];
-        written = written + 3'd1;
+      if (direct && in_bank == 2'(b)) begin
+        write_addr[b] <= in_dest[9:2];
+        write_data[b] <= in_row;
+        head_stamp[b] <= phase;
+      end else if (move && move_bank == 2'(b)) begin
+        write_addr[b] <= move_addr;
+        write_data[b] <= move_row;
+        head_stamp[b] <= move_stamp;
       end
     end
   end
 
-  // entries
+  // array entries
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
     end else begin
-      entry_valid <= (entry_valid & ~retire) | alloc_select;
+      entry_valid <= (entry_valid & ~move_select) | alloc_select;
     end
   end
 
@@ -133,39 +207,43 @@ module flu_pipe_queue
       entry_stamp[alloc_index] <= phase;
     end
     for (int b = 0; b < 4; b++) begin
-      if (joins[b] && bank_count[b] != '0) begin
-        entry_next[bank_tail[b]] <= alloc_index;
+      if (joins[b] && list_count[b] != '0) begin
+        entry_next[list_tail[b]] <= alloc_index;
       end
     end
   end
 
-  // bank lists
+  // bank lists through the array
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int b = 0; b < 4; b++) begin
-        bank_count[b] <= '0;
-        bank_head[b]  <= '0;
-        bank_tail[b]  <= '0;
+        list_count[b] <= '0;
+        list_head[b]  <= '0;
+        list_tail[b]  <= '0;
       end
     end else begin
       for (int b = 0; b < 4; b++) begin
-        bank_count[b] <= bank_count[b] + COUNT_W'(joins[b]) - COUNT_W'(write_en[b]);
+        list_count[b] <= list_count[b] + COUNT_W'(joins[b]) - COUNT_W'(move && move_bank == 2'(b));
         if (joins[b]) begin
-          bank_tail[b] <= alloc_index;
+          list_tail[b] <= alloc_index;
         end
-        if (joins[b] && (bank_count[b] == '0 || (bank_count[b] == COUNT_W'(1) && write_en[b]))) begin
-          bank_head[b] <= alloc_select;
-        end else if (write_en[b] && bank_count[b] > COUNT_W'(1)) begin
-          bank_head[b] <= QUEUE_DEPTH'(1) << head_next[b];
-        end else if (write_en[b]) begin
-          bank_head[b] <= '0;
+        if (move && move_bank == 2'(b)) begin
+          if (list_count[b] > COUNT_W'(1)) begin
+            list_head[b] <= ENTRIES'(1) << move_next;
+          end else if (joins[b]) begin
+            list_head[b] <= alloc_select;
+          end else begin
+            list_head[b] <= '0;
+          end
+        end else if (joins[b] && list_count[b] == '0) begin
+          list_head[b] <= alloc_select;
         end
       end
     end
   end
 
-  // starvation: an entry stamped with the phase of its arrival sees that
-  // phase again once every STARVE_CYCLES cycles in the queue
+  // starvation: a row stamped with the phase of its arrival sees that phase
+  // again after every STARVE_CYCLES cycles in the queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= '0;
@@ -178,8 +256,11 @@ module flu_pipe_queue
 
   always_comb begin
     force_slot = 1'b0;
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      force_slot = force_slot | (entry_valid[i] && !retire[i] && entry_stamp[i] == phase);
+    for (int b = 0; b < 4; b++) begin
+      force_slot = force_slot | (head_valid[b] && !write_en[b] && head_stamp[b] == phase);
+    end
+    for (int i = 0; i < ENTRIES; i++) begin
+      force_slot = force_slot | (entry_valid[i] && entry_stamp[i] == phase);
     end
   end
 
@@ -189,11 +270,11 @@ module flu_pipe_queue
       credits_owed <= '0;
       bc_credit    <= 1'b0;
     end else begin
-      credits_owed <= credits_owed + COUNT_W'(written) - COUNT_W'(credits_owed != '0);
+      credits_owed <= credits_owed + OWED_W'(written) - OWED_W'(credits_owed != '0);
       bc_credit    <= credits_owed != '0;
     end
   end
 
-  assign empty = !in_valid && entry_valid == '0 && credits_owed == '0;
+  assign empty = !in_valid && head_valid == '0 && entry_valid == '0 && credits_owed == '0;
 
 endmodule
