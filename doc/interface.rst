@@ -258,8 +258,9 @@ STATUS[0] is set by ``aresetn``, because the AXI domain cannot tell whether
 the core was reset meanwhile. It is also set in every cycle in which the core
 is in reset or is initializing its tables after a core reset. A write of 1
 clears it only when neither is the case, so software that reads it back as 0
-knows that the tables are ready. While STATUS[0] is 1, a write to TAB_CMD and
-a read of TAB_DATA end with SLVERR and do nothing. STATUS[1] is 1 from the
+knows that the tables are ready. While STATUS[0] is 1, an access to TAB_CMD
+and a read of TAB_DATA end with SLVERR and do nothing. A write of TAB_DATA is
+still performed, after the initialization if it arrives during it. STATUS[1] is 1 from the
 write to MBIST_CTRL until the run and the initialization after it are done.
 STATUS[2] is 1 while the core is in reset.
 
@@ -390,8 +391,8 @@ correct response of its own.
 
 An access in the first ``aclk`` cycle after ``rst_n`` rises still sees the
 core in reset and gets SLVERR if it goes to a core-domain register or to
-table access. From the fourth ``aclk`` cycle after ``rst_n`` rises the
-core-domain registers answer OKAY. Row commands and TAB_DATA reads get SLVERR
+table access. From 8 ``aclk`` cycles after ``rst_n`` rises the core-domain
+registers answer OKAY, and in between either answer can come. Row commands and TAB_DATA reads get SLVERR
 until software has cleared STATUS[0], which it can do only after the
 initialization. A weight or pointer written after that is never overwritten
 by the initialization.

@@ -178,15 +178,21 @@ pointer access needs the pointer file's read and write ports, so it enters the
 pipeline at edge 1 as an operation in a slot with no header (see below).
 
 A bank that every lookup uses would never be free, so the wait is bounded.
-When the oldest queued row of a bank, or the outstanding software request,
-has waited 32 cycles, the pipe lowers ``hdr_ready`` for one cycle and so
-makes a slot with no lookup. In that slot every macro is free, and every
-waiting row and request is served, except that a software reach read and a
-queued row of the same bank take two such slots in a row. Every wait counter
-that was served starts again. A busy bank thus takes one row every 32 cycles,
-and the pipe never gives more than two slots in 32 to this rule. Lookups
-keep at least 30 of 32 slots (94%), well above the 74% that full link load
-needs.
+Each bank counts the cycles that its oldest queued row has waited, from the
+cycle that row became the oldest, and the software request counts its own
+wait. When a count reaches 32, the pipe lowers ``hdr_ready`` for one cycle
+and so makes a slot with no lookup. In that slot every macro is free, and
+every waiting row and request is served. The software request goes first,
+so a software reach read and a queued row of the same bank need two such
+slots in a row. Every count that was served starts again.
+
+Only the oldest row of a bank is counted, so a bank with many queued rows
+still takes one row every 32 cycles while every lookup uses it. Two banks
+cannot both be busy for the same 32 cycles, because each lookup uses one
+bank, so the queue makes at most one such slot in 32 cycles and the software
+request at most one more. Lookups keep at least 30 of 32 slots (94%), well
+above the 74% that full link load needs. Counting every queued row instead
+would let a busy bank with 16 queued rows take half of the slots.
 
 Credits and queue depth
 ~~~~~~~~~~~~~~~~~~~~~~~
