@@ -53,19 +53,23 @@ module flu_engine_keepalive
     end
   end
 
-  // saturating ages, one a link
+  // ages, one a link
+  // An age that reaches the timeout jumps to 4,095, so raising the timeout
+  // later cannot revive the link. That also keeps the increment from wrapping.
   for (genvar i = 0; i < LINKS; i++) begin : g_age
+    assign alive[i] = age[i] < timeout_q;
+
     always_ff @(posedge clk) begin
       if (!rst_n || links_down) begin
         age[i] <= '1;
       end else if (restart && restart_link == LINK_W'(i)) begin
         age[i] <= '0;
-      end else if (tick && age[i] != '1) begin
+      end else if (!alive[i]) begin
+        age[i] <= '1;
+      end else if (tick) begin
         age[i] <= age[i] + 1'b1;
       end
     end
-
-    assign alive[i] = age[i] < timeout_q;
   end
 
   // link-up mask

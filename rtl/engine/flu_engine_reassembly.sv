@@ -17,6 +17,7 @@ module flu_engine_reassembly
   input  logic [ROW_W-1:0]      rm_data,
 
   input  logic                  hold,
+  input  logic                  initializing,
 
   // complete message
   output logic                  full,
@@ -120,7 +121,7 @@ module flu_engine_reassembly
       rm_ready  <= 1'b0;
     end else begin
       full     <= full_next;
-      rm_ready <= !full_next && !hold;
+      rm_ready <= !full_next && !hold && !initializing;
       if (complete) begin
         full_link <= in_link;
       end

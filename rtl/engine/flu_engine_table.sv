@@ -1,6 +1,7 @@
 // Software access to the master table: request register, 128-bit row
-// buffer and responses. Buffer words are answered at once, row commands
-// wait for the row sequencer.
+// buffer and responses. Buffer words are answered at once and row commands
+// wait for the row sequencer. A request that arrives during the table
+// initialization is held until it ends.
 module flu_engine_table
   import flu_pkg::*;
 (
@@ -19,6 +20,7 @@ module flu_engine_table
   output logic [31:0]           tab_rdata,
 
   input  logic                  hold,
+  input  logic                  initializing,
 
   // row command to the sequencer
   output logic                  row_request,
@@ -40,6 +42,8 @@ module flu_engine_table
   logic [1:0]        word;
   logic [31:0]       wdata;
   logic              refuse;
+  logic              held;
+  logic              execute;
   logic              buffer_write;
   logic              buffer_read;
   logic              row_start;
@@ -68,10 +72,20 @@ module flu_engine_table
   // decode
   // A request that meets bist_hold is refused rather than queued, so the
   // partition can drain and the tables stay untouched through the March.
-  assign refuse       = request && (hold || (cmd[1] && table_code != TABLE_REACH));
-  assign buffer_write = request && !refuse && cmd == TAB_BUF_WRITE;
-  assign buffer_read  = request && !refuse && cmd == TAB_BUF_READ;
-  assign row_start    = request && !refuse && cmd[1];
+  assign refuse  = request && (hold || (cmd[1] && table_code != TABLE_REACH));
+  assign execute = ((request && !refuse) || held) && !initializing;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else begin
+      held <= ((request && !refuse) || held) && initializing;
+    end
+  end
+
+  assign buffer_write = execute && cmd == TAB_BUF_WRITE;
+  assign buffer_read  = execute && cmd == TAB_BUF_READ;
+  assign row_start    = execute && cmd[1];
 
   // row command in flight
   always_ff @(posedge clk) begin
@@ -96,7 +110,7 @@ module flu_engine_table
   end
 
   assign row_request = pending && !accepted;
-  assign busy        = request || pending;
+  assign busy        = request || held || pending;
 
   // row buffer
   always_ff @(posedge clk) begin
