@@ -187,8 +187,9 @@ most two more beats are taken in that time, and they wait in the message
 station and the engine's input register. ``rm_ready`` is also 0 while the
 core is in reset, while the master table is initialized, and from the start
 of an MBIST run until the initialization after it ends. The plan derives
-the application time (``rm_ready`` low for about 530 to 1,050 cycles with
-random lookups, and up to about 8,250 with every lookup on one bank).
+the application time (``rm_ready`` low for about 530 to 1,040 cycles with
+random lookups, and up to about 8,250 with every lookup on one bank) and its
+bounds.
 
 Link status and link-up
 -----------------------

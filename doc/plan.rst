@@ -311,15 +311,19 @@ of the busy bank, and the rows of the other three banks that follow it in
 destination order are written at once and return their credits within
 3R = 24 cycles, so the pace holds. A message that changes C0 rows of the busy
 bank (at most 256) therefore takes about 32 x C0 cycles, and up to about
-8,250 cycles when it changes all of them, or 136 k messages a second. The
-bench checks the measured application time against these bounds:
+8,250 cycles when it changes all of them, or 136 k messages a second. If the
+rows of the busy bank come late in the message, the rewrite reaches the first
+of them up to 512 cycles after the start. The bench checks the measured
+application time, from the last beat taken to ``rm_ready`` rising, against
+these bounds:
 
-======================  =========================================
-Lookups                 Application time, last beat to ``rm_ready``
-======================  =========================================
+======================  ================================================
+Lookups                 Application time
+======================  ================================================
 random destinations     at least max(512, C), at most 512 + C + 64
-all on one bank         at most max(512 + C, 32 x C0) + 64
-======================  =========================================
+all on one bank         at least max(512, 32 x C0), at most
+                        512 + max(C, 32 x C0) + 64
+======================  ================================================
 
 Keepalive
 ~~~~~~~~~
@@ -346,14 +350,16 @@ one tick period, a link stays up for at least (KA_TIMEOUT - 1) x
 
    (KA_TIMEOUT - 1) x (KA_PRESCALE + 1) > I + 128 x M.
 
-M is about 1,050 cycles with random lookups and 8,260 with every lookup on
-one bank, so 128 x M is about 134,400 or 1,057,300 cycles. For example, with
-I = 112,500 cycles (100 us) and a tick of 1,024 cycles, the timeout must be
-at least 243 ticks with random lookups and 1,144 with one busy bank. A
-timeout of 10,000 cycles, which covers one message, would drop every healthy
-link for most of each round. The reset values (a tick of 1,024 cycles and
-4,095 ticks, 4.19 M cycles or 3.7 ms) are safe for any I up to 2.8 ms even
-with one busy bank.
+For M we take the upper bounds of the table above plus the eight beats,
+which is 8 + 512 + 1,024 + 64 = 1,608 cycles with random lookups and
+8 + 512 + 8,192 + 64 = 8,776 with every lookup on one bank, so 128 x M is
+205,824 or 1,123,328 cycles (0.18 or 1.0 ms). For example, with I = 112,500
+cycles (100 us) and a tick of 1,024 cycles, the timeout must be at least 312
+ticks with random lookups and 1,208 with one busy bank. A timeout of 10,000
+cycles, which covers one message, would drop each healthy link for most of
+every round. The reset values (a tick of 1,024 cycles and 4,095 ticks, or
+4.19 M cycles and 3.7 ms) are safe for any I up to 2.7 ms even with one busy
+bank.
 
 Resets
 ------
@@ -382,25 +388,46 @@ request that has reached the core finishes there, and the core side of
 table access drops its response, so a later request never gets a stale
 response. With both resets the block starts from its reset state.
 
-The minimum lengths follow from what each reset must clear:
+The minimum lengths follow from what each reset must clear. The pins are
+asynchronous, and a two-flop synchronizer can see a fall one edge late and a
+rise one edge early, so a pulse of P cycles is active inside for at least
+P - 1 edges. The partition register delays both ends of the core reset by one
+edge and costs no length.
 
-* The pin is asynchronous. A two-flop synchronizer can see a fall one edge
-  late and a rise one edge early, so a pulse of P cycles is active inside for
-  at least P - 1 edges.
-* Every register resets at the first edge that sees reset, and the partition
-  register delays both ends of the reset equally, so the logic of one domain
-  needs one active edge.
-* The AXI domain must see a core reset, to set STATUS[0], answer SLVERR and
-  end a table transaction that is waiting for the core. It samples at every
-  other ``clk`` edge, so the synchronized core reset must cover two
-  consecutive ``clk`` edges. The core side of table access sees an AXI reset
-  at every ``aclk`` edge, because each is also a ``clk`` edge.
-* The bus registers on both sides of every boundary are reset in the same
-  cycles, one edge apart at most, so no request or credit survives half of a
-  reset.
+.. list-table::
+   :header-rows: 1
+   :widths: 45 40 15
 
-So ``rst_n`` needs at least 3 ``clk`` cycles and ``aresetn`` at least 2
-``aclk`` cycles. We specify 8 ``clk`` cycles and 8 ``aclk`` cycles, which
+   * - What is cleared
+     - What it needs
+     - Active edges
+   * - lookup pipeline, write queue, stations, reassembly, sequencer,
+       credit counts, MBIST controller (``rst_n``)
+     - one edge, because every control register resets synchronously and a
+       data register behind a cleared valid bit needs no reset
+     - 1 ``clk``
+   * - macros (``rst_n``)
+     - nothing, because a write in flight completes and the initialization
+       after the release overwrites every row
+     - 0
+   * - AXI domain seeing a core reset, to set STATUS[0], answer SLVERR and
+       end a table transaction that waits for the core
+     - an ``aclk`` edge, which comes at every other ``clk`` edge
+     - 2 ``clk``
+   * - registers on both sides of a partition boundary (broadcast, credits,
+       table and BIST buses)
+     - both sides reset in the same cycles, one edge apart at most
+     - 1 ``clk``
+   * - AXI slave and AXI-domain registers (``aresetn``)
+     - one edge
+     - 1 ``aclk``
+   * - core side of table access seeing an AXI reset, to drop the response
+       of a request in flight
+     - one ``aclk`` edge, which is also a ``clk`` edge
+     - 1 ``aclk``
+
+So ``rst_n`` needs at least 2 + 1 = 3 ``clk`` cycles and ``aresetn`` at least
+1 + 1 = 2 ``aclk`` cycles. We specify 8 ``clk`` cycles and 8 ``aclk`` cycles, which
 keeps more than a factor of two for a slow edge at the pin and for register
 stages that the RTL or the flow may add on a reset path. Both clocks must run
 while a reset is asserted. The reset reaches all logic within 4 edges of the
@@ -479,16 +506,18 @@ every pipe within about 270 um (from the engine's centre to the far edge of
 ::
 
     north edge: rm_ and link_status over the engine
-    +-----+-----------------------------------------------------------+
-    |     |  north strip: synchronizers, message station, repeaters   |
-    | west+---------+---------+--------+---------+---------+----------+
-    |strip| pipe0   | pipe1   | engine | pipe2   | pipe3   |
-    | AXI |         |         |        |         |         |
-    |MBIST|         |         |        |         |         |
-    |     +---------+---------+--------+---------+---------+----------+
-    |     |  south strip: header and result stations under each pipe  |
-    +-----+-----------------------------------------------------------+
-    south edge: hdr0_ and res0_ to hdr3_ and res3_ under their pipes, clk at the centre
+    +-------+-------------------------------------------------------+
+    |       |  north strip: synchronizers, message station, buses   |
+    |       +---------+---------+---------+---------+---------+-----+
+    | west  |  pipe0  |  pipe1  | engine  |  pipe2  |  pipe3  |     |
+    | strip |         |         |         |         |         |     |
+    | AXI,  |         |         |         |         |         |     |
+    | MBIST |         |         |         |         |         |     |
+    |       +---------+---------+---------+---------+---------+-----+
+    |       |  south strip: header and result stations, per pipe   |
+    +-------+-------------------------------------------------------+
+    south edge: hdr0_ and res0_ to hdr3_ and res3_ under their pipes,
+    clk at the centre
 
 The outlines are estimates until the RTL freeze, when they are set from the
 measured areas. The 256x128 macro is 16.72 x 84.0 um (1,404 um2) and the
@@ -588,7 +617,7 @@ resets          asynchronous at the pins, bounded in the same way
 
 The reach read (edge 2 to edge 3) is the longest path in a pipe. The macro
 access is 218 ps in the kit's model, which is characterized at the typical
-corner only, and the flow derates it by 5% to 229 ps. That leaves about 610
+corner only, and 229 ps with the 5% derate. That leaves about 610
 ps, or 9 to 11 levels, for the wire from the bank, the collar output mux, the
 first mux half in the channel, the wire to the hub, the second mux half and
 the link-up mask: about 5 levels and two wires of about 100 um. These figures
@@ -649,8 +678,10 @@ runs are chosen with ``+test=NAME``:
 =============  ================================================================
 Run            What it does
 =============  ================================================================
-workload       full header load on four pipes with reachability updates,
-               prints ``FIGURE lookups_per_cycle`` and ``FIGURE latency_cycles``
+workload       full header load with random destinations on four pipes and
+               reachability updates going on, no software table access in the
+               measured window, prints ``FIGURE lookups_per_cycle`` and
+               ``FIGURE latency_cycles``
 lookup         directed lookup cases and vectors from the reference model
 pointer        mode-1 cells to one destination at gaps of 0 to 3 slots,
                software pointer accesses during mode-1 traffic, and a pointer
