@@ -124,17 +124,17 @@ never exceeds the specification's limit of 14.
 
 ``hdrN_ready`` is 1 in every cycle except:
 
-* while the core is in reset and while the tables are initialized after a
-  core reset or after an MBIST run (about 260 cycles),
+* while the core is in reset, and while the tables are initialized after
+  it (about 260 cycles from the release),
 * from the start of an MBIST run until the initialization after it ends,
 * for one cycle for each slot that the pipe keeps free of headers for a
   queued row or a software table access that has waited 32 cycles (the
-  32-cycle rule of the plan). The station may show it one cycle late.
+  32-cycle rule of the plan). The station can show it a cycle late.
 
 The pipe never keeps more than two consecutive slots free under the 32-cycle
-rule, and never more than two in any 32 cycles. Under full
-load with random destinations and no software table access the rule almost
-never fires, so each port takes one header a cycle.
+rule, and never more than two in any 32 cycles. Under full load with random
+destinations and no software table access the rule almost never fires, so
+each port takes one header a cycle.
 
 Reachability messages
 ---------------------
@@ -183,8 +183,8 @@ the master rewrite.
 
 The engine holds one message at a time. ``rm_ready`` falls after a message's
 last beat is taken and stays 0 until that message's application ends. At
-most two more beats are taken in that time, and they wait in the message
-station and the engine's input register. ``rm_ready`` is also 0 while the
+most three more beats are taken in that time, and they wait in the message
+station (two) and the engine's input register (one). ``rm_ready`` is also 0 while the
 core is in reset, while the master table is initialized, and from the start
 of an MBIST run until the initialization after it ends. The plan derives
 the application time (``rm_ready`` low for about 530 to 1,040 cycles with
@@ -260,10 +260,11 @@ the core was reset meanwhile. It is also set in every cycle in which the core
 is in reset or is initializing its tables after a core reset. A write of 1
 clears it only when neither is the case, so software that reads it back as 0
 knows that the tables are ready. While STATUS[0] is 1, an access to TAB_CMD
-and a read of TAB_DATA end with SLVERR and do nothing. A write of TAB_DATA is
-still performed, after the initialization if it arrives during it. STATUS[1] is 1 from the
-write to MBIST_CTRL until the run and the initialization after it are done.
-STATUS[2] is 1 while the core is in reset.
+and a read of TAB_DATA end with SLVERR and do nothing. A write of TAB_DATA
+is still performed, after the initialization if it arrives during it.
+STATUS[1] is 1 from the write to MBIST_CTRL until the run and the
+initialization after it are done. STATUS[2] is 1 while the core is in reset.
+Writes to STATUS[1] and STATUS[2] are ignored.
 
 MBIST_CTRL starts a run when written with bit 0 set while no run is in
 progress, and is ignored otherwise. The start clears MBIST_STATUS, which then
@@ -297,7 +298,8 @@ then TAB_CMD with bit 16 set. To read, it writes TAB_CMD with bit 16 clear
 and then reads TAB_DATA0 to TAB_DATA3. The write response to TAB_CMD comes
 when the row has been read or written. A write of the master table goes
 through the engine's row sequencer and is always broadcast to the four pipes.
-A write to a read-only table, an unknown target or table gets SLVERR.
+A row command to a read-only or unknown table gets SLVERR, and so does any
+access to TAB_CMD or TAB_DATA while TAB_TARGET is above 4.
 
 A pointer row has 64 bits, so a row write ignores TAB_DATA2 and TAB_DATA3 and
 a row read sets them to 0. A weight row holds two destinations, and a write
