@@ -579,9 +579,12 @@ Table bus. The top sends a request to one partition at a time with a
 one-cycle ``tab_valid`` and sends the next only after ``tab_done``. A
 partition answers each request with exactly one ``tab_done``, with
 ``tab_err`` 1 for a row command of an unknown or, for a write, read-only
-table, and for any request that arrives while ``bist_hold`` is 1. A buffer
-read returns the word on ``tab_rdata``, which is 0 for other requests. A
-request that arrives during initialization is held and served after it.
+table. A buffer read returns the word on ``tab_rdata``, which is 0 for other
+requests. A request that arrives during initialization is held and served
+after it. A request that arrives while ``bist_hold`` is 1 is answered at
+once with ``tab_err`` 1. A request taken before ``bist_hold`` rose is
+finished normally, also under the hold, and never waits for the hold to end,
+because ``bist_idle`` cannot rise while it is outstanding.
 
 BIST bus. ``bist_hold`` and ``bist_en`` are levels. ``bist_idle`` is 1 only
 while the registered ``bist_hold`` is 1 and the partition is drained and not
