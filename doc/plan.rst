@@ -8,7 +8,7 @@ that reach the cell's destination, spreading the traffic over those links by
 a weight per link group that software sets for each destination. The block
 is built in ASAP7 for 1.125 GHz (888.9 ps) at the SS corner, 0.63 V and 100 C.
 
-Four lookup pipes each take one header a cycle, so the block looks up
+Four lookup pipes each take one header a cycle, and the block looks up
 4 x 1.125 = 4.5 G cells/s. At full link load the element carries
 128 x 53 Gb/s / 2,048 bits = 3.31 G cells/s, so each pipe is busy in 74% of
 its slots and the other 26% are free for table writes. A reachability engine
@@ -32,7 +32,7 @@ destination ``d``, flow hash ``h``, mode ``m``, and with G = ``WEIGHT_GROUPS``
 (16):
 
 #. eligible[i] = reach[d][i] and link_up[i], for links i = 0 to 127.
-#. Link i is in group g = i / (128 / G), so with G = 16 links 0 to 7 form
+#. Link i is in group g = i / (128 / G). With G = 16, links 0 to 7 form
    group 0. Each eligible link weighs w[i] = weight[d][g], a 4-bit value, and
    an ineligible link weighs 0. A group of weight 0 is removed.
 #. T is the sum of w[i] over all links, at most 128 x 15 = 1,920 (11 bits).
@@ -47,14 +47,14 @@ destination ``d``, flow hash ``h``, mode ``m``, and with G = ``WEIGHT_GROUPS``
 
 For example, take destination 5 with reach bits set for links 3, 9, 10 and
 17, link 10 down, and weights 2, 1 and 3 in groups 0, 1 and 2. The eligible
-links are 3, 9 and 17 with weights 2, 1 and 3, so T = 6 and the prefixes are
+links are 3, 9 and 17 with weights 2, 1 and 3. T is 6 and the prefixes are
 0, 2 and 3. A mode-0 header with hash 0x9000 (36,864) gives
-s = 36,864 x 6 >> 16 = 3, which falls in link 17's range 3 to 5, so link 17
-is chosen. A mode-1 header with pointer 100 gives s = 600 >> 8 = 2, which is
+s = 36,864 x 6 >> 16 = 3, which falls in link 17's range of 3 to 5, and link
+17 is chosen. A mode-1 header with pointer 100 gives s = 600 >> 8 = 2, which is
 link 9's range, and the pointer becomes 101.
 
-The pointer takes only 256 values, so when T is above 256 mode 1 reaches at
-most 256 of the T slots, and a link whose weight is small against T / 256 can
+Because the pointer takes only 256 values, mode 1 reaches at most 256 of
+the T slots when T is above 256, and a link whose weight is small against T / 256 can
 be skipped for good. This is how mode 1 behaves, and the model does the same.
 
 Levels, clocks and modes
@@ -69,7 +69,7 @@ Item              Use
                   ``u_pipe3``)
 ``flu_engine``    reachability engine, placed once (``u_engine``)
 ``clk``           core clock, 888.9 ps in func and mbist, 5.0 ns in shift
-``aclk``          AXI clock, 1,777.8 ps, made outside by dividing ``clk`` by two, so every
+``aclk``          AXI clock, 1,777.8 ps, made outside by dividing ``clk`` by two. Each
                   rising edge of ``aclk`` is a rising edge of ``clk``. Timed as synchronous
 ``rst_n``         core reset, synchronized to ``clk`` at the top
 ``aresetn``       AXI reset, synchronized to ``aclk``, resets the AXI domain alone
@@ -80,16 +80,16 @@ shift             ``test_mode`` 1, ``scan_en`` 1, ``clk`` at 5.0 ns
 
 Because the two clocks are synchronous, a path between them gets one
 ``clk`` period and needs no synchronizer. In test mode a clock mux behind a
-wrapper feeds the AXI domain from ``clk``, so scan has a single clock. In
+wrapper feeds the AXI domain from ``clk``, and scan has a single clock. In
 capture (``test_mode`` 1, ``scan_en`` 0) the AXI flops then sit behind the
-mux and the longer tree from the south centre, so the core-to-AXI paths are
+mux and the longer tree from the south centre. The core-to-AXI paths are
 timed for that case on their own, at 5.0 ns and both corners, by
 ``make capture-timing``.
 
-The partitions carry no index and take no parameter override, so the top
+The partitions carry no index and take no parameter override. The top
 decodes whatever differs between the pipe instances. Every partition input
 and output is registered inside the partition, except the scan ports,
-``scan_en`` and ``test_mode``, so no combinational path crosses a boundary.
+``scan_en`` and ``test_mode``, and no combinational path crosses a boundary.
 
 Lookup pipe
 -----------
@@ -149,8 +149,8 @@ The MBIST numbers are 7p + local number for pipe p (reach banks 0 to 3,
 weights 4 and 5, pointers 6) and 28 + bank for the engine.
 
 The kit's simulation models of both macros OR the write data into the row,
-and the 128x64 model has a single port, so the repository carries its own
-behavioural models (``macros/``). The 256x128 model has one read/write port
+and the 128x64 model has a single port. The repository therefore carries its
+own behavioural models (``macros/``). The 256x128 model has one read/write port
 and replaces the row on a write. The 128x64 model has separate read and write
 ports with a bit mask, and a read of the row being written returns the old
 row.
@@ -174,10 +174,10 @@ are free in every cycle.
 
 Software table accesses use free slots the same way. A weight access takes a
 free slot of its weight macro, and a reach read a free slot of its bank. A
-pointer access needs the pointer file's read and write ports, so it enters the
+pointer access needs the pointer file's read and write ports and enters the
 pipeline at edge 1 as an operation in a slot with no header (see below).
 
-A bank that every lookup uses would never be free, so the wait is bounded.
+A bank that all lookups use would never be free, and the wait is bounded.
 Each bank counts the cycles that its oldest queued row has waited, from the
 cycle that row became the oldest, and the software request counts its own
 wait. When a count reaches 32, the pipe lowers ``hdr_ready`` for one cycle
@@ -186,10 +186,10 @@ every waiting row and request is served. The software request goes first,
 so a software reach read and a queued row of the same bank need two such
 slots in a row. Every count that was served starts again.
 
-Only the oldest row of a bank is counted, so a bank with many queued rows
-still takes one row every 32 cycles while every lookup uses it. Two banks
+Only the oldest row of a bank is counted. A bank with many queued rows
+still takes one row every 32 cycles while all lookups use it. Two banks
 cannot both be busy for the same 32 cycles, because each lookup uses one
-bank, so the queue makes at most one such slot in 32 cycles and the software
+bank, and the queue makes at most one such slot in 32 cycles and the software
 request at most one more. Lookups keep at least 30 of 32 slots (94%), well
 above the 74% that full link load needs. Counting every queued row instead
 would let a busy bank with 16 queued rows take half of the slots.
@@ -197,7 +197,7 @@ would let a busy bank with 16 queued rows take half of the slots.
 Credits and queue depth
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The broadcast is credit based, so a pipe never refuses a row. The engine
+The broadcast is credit based, and a pipe never refuses a row. The engine
 keeps a credit count for each pipe, starting at QUEUE_DEPTH, spends one
 credit of every pipe for each row that it sends, and sends only when every
 count is above zero. A pipe returns one credit (a ``bc_credit`` pulse) for each
@@ -224,9 +224,9 @@ Edge    Step
 R is 7 cycles, and we allow 8 so that one register stage can be added on the
 way. To sustain one row a cycle the engine needs R credits of each pipe in
 flight. On top of these, the queue keeps 8 entries for rows that wait for a
-busy bank, so QUEUE_DEPTH = R + 8 = 16. With random lookups a bank is busy in
-a quarter of the cycles, so a row waits k cycles or more with a probability
-of 4^-k, and a row of a given bank arrives every fourth cycle. Eight spare
+busy bank, which gives QUEUE_DEPTH = R + 8 = 16. With random lookups a bank
+is busy in a quarter of the cycles. A row then waits k cycles or more with a
+probability of 4^-k, and a row of a given bank arrives every fourth cycle. Eight spare
 entries therefore cover a wait of about eight cycles in one bank, or shorter
 waits in several at once, which happens about once in 4^8 = 65,536 rows a
 bank. Only then does the broadcast pause, and no row is ever lost.
@@ -284,8 +284,8 @@ update.
 
 The engine holds one message at a time. It drops ``rm_ready`` after the
 last beat and raises it when the application ends, which is when the master
-rewrite is complete and every credit is back, so every changed row has been
-written in all four pipes. At that point MSG_COUNT counts the message and
+rewrite is complete and all credits are back, which means that each changed
+row has been written in all four pipes. At that point MSG_COUNT counts the message and
 link L's keepalive age restarts. The next message's rows can only follow
 after that.
 
@@ -309,7 +309,7 @@ cycles under the 32-cycle rule. Rows for it pile up in the queue until they
 hold all 16 credits. From then on, each 32 cycles free one credit for a row
 of the busy bank, and the rows of the other three banks that follow it in
 destination order are written at once and return their credits within
-3R = 24 cycles, so the pace holds. A message that changes C0 rows of the busy
+3R = 24 cycles, and the pace holds. A message that changes C0 rows of the busy
 bank (at most 256) therefore takes about 32 x C0 cycles, and up to about
 8,250 cycles when it changes all of them, or 136 k messages a second. If the
 rows of the busy bank come late in the message, the rewrite reaches the first
@@ -332,9 +332,9 @@ The engine keeps a 12-bit age for each link, counted in ticks of
 KA_PRESCALE + 1 cycles and saturating at 4,095. A link is alive while its
 age is below KA_TIMEOUT, and it is up (``link_up``) while it is alive and its
 synchronized ``link_status`` is 1. The age restarts only when a message of
-that link has been applied in full, with all credits back, so a link never
+that link has been applied in full, with all credits back. A link thus never
 comes up over a stale column in any pipe. When the age reaches KA_TIMEOUT it
-is set to 4,095, so raising KA_TIMEOUT later cannot bring the link back
+is set to 4,095. Raising KA_TIMEOUT later then cannot bring the link back
 without a new message. After reset and after an MBIST run every age is 4,095
 and every link is down until its first message. The engine sends
 ``link_up`` to the four pipes through registers.
@@ -343,7 +343,7 @@ The lowest safe timeout follows from the longest gap between two applied
 messages of one link. Let I be the longest interval at which the link layer
 sends a link's messages, and M the longest time that the engine spends on
 one message (beats and application). Link L's next message can wait behind a
-message of every link before it is applied, so the gap is at most
+message of every link before it is applied, and the gap is at most
 G = I + 128 x M. Because the first tick after a restart comes anywhere within
 one tick period, a link stays up for at least (KA_TIMEOUT - 1) x
 (KA_PRESCALE + 1) cycles, and software must set
@@ -352,7 +352,7 @@ one tick period, a link stays up for at least (KA_TIMEOUT - 1) x
 
 For M we take the upper bounds of the table above plus the eight beats,
 which is 8 + 512 + 1,024 + 64 = 1,608 cycles with random lookups and
-8 + 512 + 8,192 + 64 = 8,776 with every lookup on one bank, so 128 x M is
+8 + 512 + 8,192 + 64 = 8,776 with all lookups on one bank. 128 x M is then
 205,824 or 1,123,328 cycles (0.18 or 1.0 ms). For example, with I = 112,500
 cycles (100 us) and a tick of 1,024 cycles, the timeout must be at least 312
 ticks with random lookups and 1,208 with one busy bank. A timeout of 10,000
@@ -385,7 +385,7 @@ An AXI reset alone returns the AXI slave, STATUS[0] and TAB_TARGET to their
 reset values while lookups go on. Link-up, the keepalive settings and the
 MBIST settings are unchanged because they live in the core domain. A table
 request that has reached the core finishes there, and the core side of
-table access drops its response, so a later request never gets a stale
+table access drops its response. A later request never gets a stale
 response. With both resets the block starts from its reset state.
 
 The minimum lengths follow from what each reset must clear. The pins are
@@ -442,7 +442,7 @@ The controller runs one March C- over all 32 macros at once at 1.125 GHz:
 up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0),
 with solid backgrounds. That is 10 operations an address and 2,560 commands
 for 256 rows, one a cycle. The pointer files take the same command stream and
-ignore rows 128 and above, so they see the March on their 128 rows. The
+ignore rows 128 and above. They see the March on their 128 rows. The
 commands go to the five partitions over a pipelined bus with registers on
 both sides of every boundary, and each collar compares its read data one
 cycle after the read and reports the failing row.
@@ -465,10 +465,11 @@ total, idle block                                about 2,860
 total, worst case under traffic                  about 4,400
 ===============================================  ==================
 
-The specification's limit is 20,000 cycles, so the margin is a factor of
-four. During the drain no lookup runs, so every queued row is written at
-once and the application ends within 512 + C cycles. The controller records the
-first failure (macro 0 to 31 and row), and the run always goes to the end.
+The specification's limit is 20,000 cycles, which leaves a factor of four.
+No lookup runs during the drain. Queued rows are then written at once, and
+an application in progress ends within 512 + C cycles. The controller
+records the first failure (macro 0 to 31 and row), and the run always goes
+to the end.
 
 Scan
 ----
@@ -490,7 +491,7 @@ top         stations about 800, synchronizers 256, AXI and table access   about 
             about 400, MBIST controller and bus about 100
 ==========  ============================================================  ===========  =========
 
-Four chains hold up to 7,200 flops in a partition, so the chain counts in
+Four chains hold up to 7,200 flops in a partition, and the chain counts in
 ``rtl/flu_pkg.sv`` hold unless a partition grows by half. They are confirmed
 from the flop counts of the first synthesis. No chain ends on the first stage
 of a synchronizer.
@@ -549,8 +550,8 @@ north edge, where all its ports are. Each macro gets a halo only for its pin
 access, and the channel beside each pin edge keeps room for the hold
 buffers (see Timing).
 
-Over a partition the top has only M7, which is vertical, so the buses along
-the row run in the north strip on M2, M4 and M6. A 15 um strip has about
+Over a partition the top has only M7, which is vertical. The buses along
+the row therefore run in the north strip on M2, M4 and M6. A 15 um strip has about
 416 + 312 + 234 = 962 horizontal tracks at the pitches of 36, 48 and 64 nm.
 The busiest cut is between ``u_pipe0`` and ``u_pipe1``: the broadcast and
 ``link_up`` to ``u_pipe0`` (267), the table and BIST command buses (63) and the
@@ -560,7 +561,7 @@ table and BIST returns of the four partitions further east (4 x 47), about
 A pipe has about 470 signal pins, 380 of them on its north edge (broadcast,
 ``link_up``, table and BIST buses) and 83 on its south edge (headers and
 results). The engine has about 720, almost all on its north edge, which at
-73 um has about 2,000 M3 tracks, so the pin pitch is not a limit.
+73 um has about 2,000 M3 tracks. The pin pitch is not a limit.
 
 Clock tree
 ----------
@@ -621,7 +622,7 @@ corner only, and 229 ps with the 5% derate. That leaves about 610
 ps, or 9 to 11 levels, for the wire from the bank, the collar output mux, the
 first mux half in the channel, the wire to the hub, the second mux half and
 the link-up mask: about 5 levels and two wires of about 100 um. These figures
-rest on the typical-only SRAM model, so they are estimates until the placed
+rest on the typical-only SRAM model and are estimates until the placed
 timing at SS is read.
 
 The pointer loop (edge 2 to edge 3) has the same access and then the select,
@@ -642,10 +643,10 @@ Weight groups
 -------------
 
 ``WEIGHT_GROUPS`` (G) sizes the design. It must divide the 128 links into
-equal groups, so it is 8, 16 or 32, and 16 is planned. The weight memory holds
+equal groups and is 8, 16 or 32, with 16 planned. The weight memory holds
 1,024 x 4G bits, which is one 256x128 macro for G = 8 (four destinations a
-row), two for G = 16 and four for G = 32 (one destination a row), so a pipe
-has 6, 7 or 9 macros and the block 28, 32 or 40. G also sets the group
+row), two for G = 16 and four for G = 32 (one destination a row). A pipe
+then has 6, 7 or 9 macros and the block 28, 32 or 40. G also sets the group
 multipliers, the prefix sums and the two searches.
 
 The rule is: at the first synthesis, count the cells of every level for each
