@@ -1,10 +1,13 @@
 Doily-FLU interface
 ===================
 
-This page states what is seen at the ports and registers of ``flu_top`` and
-at the ports of its two partitions, ``flu_pipe`` and ``flu_engine``. Widths
-and codes are defined once in ``rtl/flu_pkg.sv``. The plan derives the
-figures that are quoted here.
+Doily-FLU takes cell headers on four valid/ready ports on the south edge
+and returns one result for each on the port beside it. Reachability messages
+and the link status come in on the north edge, and software reaches the
+registers and the tables through an AXI4-Lite slave on the west edge. Inside,
+``flu_top`` holds four ``flu_pipe`` partitions and one ``flu_engine``, whose
+ports are also given here. Widths and codes are defined once in
+``rtl/flu_pkg.sv``, and the plan derives the figures quoted here.
 
 Top-level ports
 ---------------
@@ -366,6 +369,9 @@ and ends as stated.
    * - LINK_UP, MSG_COUNT, MSG_ERRORS
      - read as 0
      - unchanged
+   * - LINK_STATUS
+     - the synchronized status, as always
+     - unchanged
    * - KA_PRESCALE, KA_TIMEOUT, MBIST registers
      - SLVERR on access
      - unchanged, keep their values
@@ -443,6 +449,11 @@ follows.
      - The order is free.
    * - MBIST start and traffic
      - the sequence below
+   * - MBIST start and a table access
+     - An access already passed to a partition finishes before the March
+       starts, and one that arrives after the start gets SLVERR.
+   * - MBIST start during a run
+     - ignored
    * - core reset or AXI reset and a transfer in progress
      - as stated under Ports during each reset
 

@@ -634,7 +634,8 @@ cycle.
 
 Both macros need 50 ps of hold on every input at every corner, because the
 model has one corner. With the 8 ps hold uncertainty a short path from a
-flop misses it, so nearly every macro input gets hold buffers: 6 x 138 + 144 =
+flop misses it, and we expect hold buffers on nearly all macro inputs, an
+estimate that rests on the same model: 6 x 138 + 144 =
 972 inputs in a pipe (address, enables and data of each macro) and
 4 x 138 = 552 in the engine. The room for them is kept in the channels
 beside the pin edges.
