@@ -718,8 +718,9 @@ interface document.
 Two small Murphi models check the protocols, and ``make model`` runs them
 outside CI. The messages model follows the link stream, the engine's
 reassembly and row sequencer, the broadcast with its credits, the pipes'
-write queues and table access, with two links, two pipes and two banks,
-messages of two beats and a queue of two entries. It checks that the credit
+write queues, table access and the MBIST hold, drain and initialization,
+with two links, two pipes, two banks, four destinations, messages of two
+beats and a queue of two entries. It checks that the credit
 count never exceeds the free entries, that each pipe's copy equals the master
 once the credits are back, that rows of one destination are written in
 order, that a link's age restarts only then, and that every message and table
@@ -728,5 +729,5 @@ edges 1 to 3, with its write slots, its queue, the pointer read-modify-write
 with its forwarding and the software pointer access, and checks that every
 mode-1 lookup and every software access sees the pointer in order. The
 models leave out the lookup arithmetic, the data beyond one bit a link and
-destination, and the MBIST, which the testbench covers. Every counterexample
-that they find becomes a testbench case.
+destination, and the March itself, which the testbench covers. Each
+counterexample that they find becomes a testbench case.
