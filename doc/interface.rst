@@ -444,7 +444,8 @@ follows.
    * - software reach read and a broadcast row write of the same row
      - The read returns the whole old row or the whole new row.
    * - two table accesses
-     - one at a time, in the order their AXI transactions were taken
+     - one at a time, in the order their AXI transactions were taken, and in
+       either order when a read and a write are taken in the same cycle
    * - AXI read and write at once
      - The order is free.
    * - MBIST start and traffic
