@@ -332,9 +332,10 @@ Test ports
 
 In shift mode ``scan_en`` and ``test_mode`` are both 1 and ``clk`` runs at
 5.0 ns. ``scan_in`` and ``scan_out`` carry the chains, and the functional
-outputs are meaningless. In capture (``test_mode`` 1, ``scan_en`` 0) the AXI
-domain is clocked by ``clk`` through the test clock mux, and every macro's
-read data is replaced by the data at its write port. ``scan_out`` is 0 in the
+outputs are meaningless. Capture has ``test_mode`` 1 and ``scan_en`` 0.
+With ``test_mode`` 1 the AXI domain is clocked by ``clk`` through the test
+clock mux, and the read data of each macro is replaced by the data at its
+write port. ``scan_out`` is 0 in the
 RTL, because the chains are stitched after synthesis.
 
 Ports during each reset
@@ -401,9 +402,9 @@ correct response of its own.
 An access in the first ``aclk`` cycle after ``rst_n`` rises still sees the
 core in reset and gets SLVERR if it goes to a core-domain register or to
 table access. From 8 ``aclk`` cycles after ``rst_n`` rises the core-domain
-registers answer OKAY, and in between either answer can come. Row commands and TAB_DATA reads get SLVERR
-until software has cleared STATUS[0], which it can do only after the
-initialization. A weight or pointer written after that is never overwritten
+registers answer OKAY, and in between either answer can come. Row commands
+and TAB_DATA reads get SLVERR until software has cleared STATUS[0], which it
+can do only after the initialization. A weight or pointer written after that is never overwritten
 by the initialization.
 
 Where requests meet
