@@ -55,10 +55,16 @@ module flu_pipe_queue
   logic [INDEX_W-1:0]    list_tail  [4];
 
   logic [3:0]            head_free;
-  logic [3:0]            wants_move;
   logic [1:0]            turn;
   logic                  move;
   logic [1:0]            move_bank;
+  logic [1:0]            turn_next;
+  logic [1:0]            pick;
+  logic [3:0]            listed;
+  logic [3:0]            listed_next;
+  logic [3:0]            moved;
+  logic [3:0]            head_valid_next;
+  logic [COUNT_W-1:0]    list_count_next [4];
   logic [ENTRIES-1:0]    move_select;
   logic [7:0]            move_addr;
   logic [ROW_W-1:0]      move_row;
@@ -98,22 +104,47 @@ module flu_pipe_queue
     for (int b = 0; b < 4; b++) begin
       write_en[b]  = head_valid[b] && !bank_busy[b] && !blocked;
       head_free[b] = !head_valid[b] || write_en[b];
-      wants_move[b] = list_count[b] != '0 && head_free[b];
       written      = written + 3'(write_en[b]);
     end
   end
 
-  // one move from the array a cycle, banks taking turns
+  // one move from the array a cycle. The bank for the next cycle's move is
+  // picked ahead and registered, preferring empty heads and otherwise taking
+  // turns, so that the wide read mux starts from flops.
+  assign move        = listed[move_bank] && head_free[move_bank];
+  assign move_select = list_head[move_bank];
+
   always_comb begin
-    move      = 1'b0;
-    move_bank = turn;
+    for (int b = 0; b < 4; b++) begin
+      moved[b]           = move && move_bank == 2'(b);
+      list_count_next[b] = list_count[b] + COUNT_W'(joins[b]) - COUNT_W'(moved[b]);
+      listed_next[b]     = list_count_next[b] != '0;
+      head_valid_next[b] = (direct && in_bank == 2'(b)) || moved[b] || (head_valid[b] && !write_en[b]);
+    end
+    turn_next = move ? move_bank + 2'd1 : turn;
+    pick      = turn;
     for (int k = 3; k >= 0; k--) begin
-      if (wants_move[2'(turn + 2'(k))]) begin
-        move      = 1'b1;
-        move_bank = 2'(turn + 2'(k));
+      if (listed_next[2'(turn + 2'(k))] && head_valid_next[2'(turn + 2'(k))]) begin
+        pick = 2'(turn + 2'(k));
       end
     end
-    move_select = list_head[move_bank] & {ENTRIES{move}};
+    for (int k = 3; k >= 0; k--) begin
+      if (listed_next[2'(turn + 2'(k))] && !head_valid_next[2'(turn + 2'(k))]) begin
+        pick = 2'(turn + 2'(k));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn      <= '0;
+      move_bank <= '0;
+      listed    <= '0;
+    end else begin
+      turn      <= turn_next;
+      move_bank <= pick;
+      listed    <= listed_next;
+    end
   end
 
   always_comb begin
@@ -129,16 +160,8 @@ module flu_pipe_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      turn <= '0;
-    end else if (move) begin
-      turn <= move_bank + 2'd1;
-    end
-  end
-
   // a new row skips the array when its bank has nothing else waiting
-  assign direct = in_valid && list_count[in_bank] == '0 && head_free[in_bank];
+  assign direct = in_valid && !listed[in_bank] && head_free[in_bank];
 
   always_comb begin
     alloc_found = 1'b0;
@@ -165,15 +188,7 @@ module flu_pipe_queue
     if (!rst_n) begin
       head_valid <= '0;
     end else begin
-      for (int b = 0; b < 4; b++) begin
-        if (direct && in_bank == 2'(b)) begin
-          head_valid[b] <= 1'b1;
-        end else if (move && move_bank == 2'(b)) begin
-          head_valid[b] <= 1'b1;
-        end else if (write_en[b]) begin
-          head_valid[b] <= 1'b0;
-        end
-      end
+      head_valid <= head_valid_next;
     end
   end
 
@@ -183,7 +198,7 @@ module flu_pipe_queue
         write_addr[b] <= in_dest[9:2];
         write_data[b] <= in_row;
         head_stamp[b] <= phase;
-      end else if (move && move_bank == 2'(b)) begin
+      end else if (moved[b]) begin
         write_addr[b] <= move_addr;
         write_data[b] <= move_row;
         head_stamp[b] <= move_stamp;
@@ -196,7 +211,7 @@ module flu_pipe_queue
     if (!rst_n) begin
       entry_valid <= '0;
     end else begin
-      entry_valid <= (entry_valid & ~move_select) | alloc_select;
+      entry_valid <= (entry_valid & ~(move_select & {ENTRIES{move}})) | alloc_select;
     end
   end
 
@@ -207,7 +222,7 @@ module flu_pipe_queue
       entry_stamp[alloc_index] <= phase;
     end
     for (int b = 0; b < 4; b++) begin
-      if (joins[b] && list_count[b] != '0) begin
+      if (joins[b] && listed[b]) begin
         entry_next[list_tail[b]] <= alloc_index;
       end
     end
@@ -223,11 +238,11 @@ module flu_pipe_queue
       end
     end else begin
       for (int b = 0; b < 4; b++) begin
-        list_count[b] <= list_count[b] + COUNT_W'(joins[b]) - COUNT_W'(move && move_bank == 2'(b));
+        list_count[b] <= list_count_next[b];
         if (joins[b]) begin
           list_tail[b] <= alloc_index;
         end
-        if (move && move_bank == 2'(b)) begin
+        if (moved[b]) begin
           if (list_count[b] > COUNT_W'(1)) begin
             list_head[b] <= ENTRIES'(1) << move_next;
           end else if (joins[b]) begin
