@@ -129,7 +129,9 @@ Memories
 
 Each pipe holds seven macros, and the engine four. Every macro sits in a test
 collar, and each collar contains the memory wrapper (``u_mem``), which
-contains the kit macro (``u_macro``).
+contains the kit macro (``u_macro``). The collar adds no cycle, because its
+input muxes sit in the logic before edge 2 and its compare and scan bypass
+after the macro's output.
 
 ===================  ==========================  ===========================================
 Memory               Macros                      Address of destination d
