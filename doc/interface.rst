@@ -218,7 +218,8 @@ together, and holds ``s_axi_awready`` and ``s_axi_wready`` at 0 from then
 until the write response has been taken. It takes one read at a time in the
 same way. A read and a write can be in progress together, and the order in
 which they are performed is free. Software that needs an order waits for the
-first response before it starts the second. Address bits [1:0] are ignored.
+first response before it starts the second. A response stays on the bus
+until it is taken. Address bits [1:0] are ignored.
 
 Byte addresses on ``s_axi_*``. Reads of an unlisted address return 0 with
 OKAY. A write with ``s_axi_wstrb`` other than 4'hF is not performed and
@@ -255,8 +256,8 @@ Offset   Name             Type  Reset        Fields
 KA_PRESCALE, KA_TIMEOUT and MBIST_CTRL are core-domain registers, reset by
 ``rst_n`` alone. An access to them, to TAB_CMD or TAB_DATA, or to the
 MBIST registers while the core is in reset gets SLVERR. Writes to KA_PRESCALE
-and KA_TIMEOUT take effect within 4 cycles and do not restart any age or the
-tick.
+and KA_TIMEOUT take effect within 4 cycles. They keep the ages, and a lower
+KA_PRESCALE ends the tick period in progress at once.
 
 STATUS[0] is set by ``aresetn``, because the AXI domain cannot tell whether
 the core was reset meanwhile. It is also set in every cycle in which the core
