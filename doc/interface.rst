@@ -405,8 +405,8 @@ core in reset and gets SLVERR if it goes to a core-domain register or to
 table access. From 8 ``aclk`` cycles after ``rst_n`` rises the core-domain
 registers answer OKAY, and in between either answer can come. Row commands
 and TAB_DATA reads get SLVERR until software has cleared STATUS[0], which it
-can do only after the initialization. A weight or pointer written after that is never overwritten
-by the initialization.
+can do only after the initialization. A weight or pointer written after that
+is never overwritten by the initialization.
 
 Where requests meet
 -------------------
@@ -463,10 +463,11 @@ follows.
 An MBIST run starts with a drain and ends with an initialization, in this
 order:
 
-#. The controller raises ``bist_hold``. The top stops taking headers and
-   beats (``hdrN_ready`` and ``rm_ready`` 0) and table access stops taking
-   requests. Headers already in a header station are passed to the pipe and
-   get their results within the latency.
+#. The controller first stops the stations. The top takes no more headers
+   and beats (``hdrN_ready`` and ``rm_ready`` 0), and table access stops
+   taking requests. Headers and beats already in a station are passed on,
+   and the headers get their results within the latency. When the stations
+   are empty the controller raises ``bist_hold``.
 #. Each partition finishes its work and then raises ``bist_idle``. A pipe
    is idle with no lookup in flight, an empty write queue and no table
    request. The engine is idle with no message being applied, no broadcast
