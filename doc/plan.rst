@@ -53,9 +53,10 @@ s = 36,864 x 6 >> 16 = 3, which falls in link 17's range of 3 to 5, and link
 17 is chosen. A mode-1 header with pointer 100 gives s = 600 >> 8 = 2, which is
 link 9's range, and the pointer becomes 101.
 
-Because the pointer takes only 256 values, mode 1 reaches at most 256 of
-the T slots when T is above 256, and a link whose weight is small against T / 256 can
-be skipped for good. This is how mode 1 behaves, and the model does the same.
+Because the pointer takes only 256 values, mode 1 reaches at most 256 of the T
+slots when T is above 256, and a link whose weight is small against T / 256
+can be skipped for good. This is how mode 1 behaves, and the model does the
+same.
 
 Levels, clocks and modes
 ------------------------
@@ -179,7 +180,8 @@ free slot of its weight macro, and a reach read a free slot of its bank. A
 pointer access needs the pointer file's read and write ports and enters the
 pipeline at edge 1 as an operation in a slot with no header (see below).
 
-A bank that all lookups use would never be free, and the wait is bounded.
+A bank that all lookups use would never be free, so the wait must be
+bounded.
 Each bank counts the cycles that its oldest queued row has waited, from the
 cycle that row became the oldest, and the software request counts its own
 wait. When a count reaches 32, the pipe lowers ``hdr_ready`` for one cycle
@@ -188,13 +190,13 @@ every waiting row and request is served. The software request goes first,
 so a software reach read and a queued row of the same bank need two such
 slots in a row. Every count that was served starts again.
 
-Only the oldest row of a bank is counted. A bank with many queued rows
-still takes one row every 32 cycles while all lookups use it. Two banks
-cannot both be busy for the same 32 cycles, because each lookup uses one
-bank, and the queue makes at most one such slot in 32 cycles and the software
-request at most one more. Lookups keep at least 30 of 32 slots (94%), well
-above the 74% that full link load needs. Counting every queued row instead
-would let a busy bank with 16 queued rows take half of the slots.
+Only the oldest row of a bank is counted. A bank with many queued rows still
+takes one row every 32 cycles while all lookups use it. Two banks cannot both
+be busy for the same 32 cycles, because each lookup uses one bank. The queue
+therefore makes at most one such slot in 32 cycles, and the software request
+at most one more. Lookups keep at least 30 of 32 slots (94%), well above the
+74% that full link load needs. Counting every queued row instead would let a
+busy bank with 16 queued rows take half of the slots.
 
 Credits and queue depth
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -226,12 +228,12 @@ Edge    Step
 R is 7 cycles, and we allow 8 so that one register stage can be added on the
 way. To sustain one row a cycle the engine needs R credits of each pipe in
 flight. On top of these, the queue keeps 8 entries for rows that wait for a
-busy bank, which gives QUEUE_DEPTH = R + 8 = 16. With random lookups a bank
-is busy in a quarter of the cycles. A row then waits k cycles or more with a
-probability of 4^-k, and a row of a given bank arrives every fourth cycle. Eight spare
-entries therefore cover a wait of about eight cycles in one bank, or shorter
-waits in several at once, which happens about once in 4^8 = 65,536 rows a
-bank. Only then does the broadcast pause, and no row is ever lost.
+busy bank, which gives QUEUE_DEPTH = R + 8 = 16. With random lookups a bank is
+busy in a quarter of the cycles. A row then waits k cycles or more with a
+probability of 4^-k, and a row of a given bank arrives every fourth cycle.
+Eight spare entries therefore cover a wait of about eight cycles in one bank,
+or shorter waits in several at once, which happens about once in 4^8 = 65,536
+rows a bank. Only then does the broadcast pause, and no row is ever lost.
 
 Pointer read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -285,10 +287,10 @@ also goes through the sequencer and sees the row before or after each
 update.
 
 The engine holds one message at a time. It drops ``rm_ready`` after the
-last beat and raises it when the application ends, which is when the master
-rewrite is complete and all credits are back, which means that each changed
-row has been written in all four pipes. At that point MSG_COUNT counts the message and
-link L's keepalive age restarts. The next message's rows can only follow
+last beat and raises it when the application ends. That is when the master
+rewrite is complete and all credits are back, and so each changed row has
+been written in all four pipes. At that point MSG_COUNT counts the message
+and link L's keepalive age restarts. The next message's rows can only follow
 after that.
 
 Message rate
@@ -429,13 +431,13 @@ edge and costs no length.
      - 1 ``aclk``
 
 So ``rst_n`` needs at least 2 + 1 = 3 ``clk`` cycles and ``aresetn`` at least
-1 + 1 = 2 ``aclk`` cycles. We specify 8 ``clk`` cycles and 8 ``aclk`` cycles, which
-keeps more than a factor of two for a slow edge at the pin and for register
-stages that the RTL or the flow may add on a reset path. Both clocks must run
-while a reset is asserted. The reset reaches all logic within 4 edges of the
-pin falling. After ``rst_n`` rises the top leaves reset after 2 or 3 edges and
-the partitions one edge later, the initialization takes 256 cycles, and the
-stations take headers again about 260 cycles after the release.
+1 + 1 = 2 ``aclk`` cycles. We specify 8 ``clk`` cycles and 8 ``aclk`` cycles,
+which keeps more than a factor of two for a slow edge at the pin and for
+register stages that the RTL or the flow may add on a reset path. Both clocks
+must run while a reset is asserted. The reset reaches all logic within 4 edges
+of the pin falling. After ``rst_n`` rises the top leaves reset after 2 or 3
+edges and the partitions one edge later, the initialization takes 256 cycles,
+and the stations take headers again about 260 cycles after the release.
 
 MBIST
 -----
@@ -552,12 +554,12 @@ north edge, where all its ports are. Each macro gets a halo only for its pin
 access, and the channel beside each pin edge keeps room for the hold
 buffers (see Timing).
 
-Over a partition the top has only M7, which is vertical. The buses along
-the row therefore run in the north strip on M2, M4 and M6. A 15 um strip has about
+Over a partition the top has only M7, which is vertical. The buses along the
+row therefore run in the north strip on M2, M4 and M6. A 15 um strip has about
 416 + 312 + 234 = 962 horizontal tracks at the pitches of 36, 48 and 64 nm.
 The busiest cut is between ``u_pipe0`` and ``u_pipe1``: the broadcast and
-``link_up`` to ``u_pipe0`` (267), the table and BIST command buses (63) and the
-table and BIST returns of the four partitions further east (4 x 47), about
+``link_up`` to ``u_pipe0`` (267), the table and BIST command buses (63) and
+the table and BIST returns of the four partitions further east (4 x 47), about
 520 signals or 54% of the tracks.
 
 A pipe has about 470 signal pins, 380 of them on its north edge (broadcast,
