@@ -420,8 +420,10 @@ edge and costs no length.
      - 2 ``clk``
    * - registers on both sides of a partition boundary (broadcast, credits,
        table and BIST buses)
-     - both sides reset in the same cycles, one edge apart at most
-     - 1 ``clk``
+     - both sides reset within one edge of each other, and an input register
+       that copies the sender's cleared valid instead of being reset needs
+       one edge more
+     - 2 ``clk``
    * - AXI slave and AXI-domain registers (``aresetn``)
      - one edge
      - 1 ``aclk``
