@@ -82,13 +82,11 @@ module flu_pipe_queue
   logic [PHASE_W-1:0]    phase;
   logic [OWED_W-1:0]     credits_owed;
 
-  // input register
+  // input register. The valid flop has no reset, so a transfer in the first
+  // cycle after reset is kept while the partition's registered reset is
+  // still low. The sender holds bc_valid low during reset, which clears it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_valid <= 1'b0;
-    end else begin
-      in_valid <= bc_valid;
-    end
+    in_valid <= bc_valid;
   end
 
   always_ff @(posedge clk) begin

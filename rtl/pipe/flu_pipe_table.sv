@@ -72,13 +72,11 @@ module flu_pipe_table
   logic              finish;
   logic [31:0]       word_out;
 
-  // input register
+  // input register. The valid flop has no reset, so a transfer in the first
+  // cycle after reset is kept while the partition's registered reset is
+  // still low. The sender holds tab_valid low during reset, which clears it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_valid <= 1'b0;
-    end else begin
-      in_valid <= tab_valid;
-    end
+    in_valid <= tab_valid;
   end
 
   always_ff @(posedge clk) begin
