@@ -1,9 +1,9 @@
-// Lookup pipe partition. A header taken at the port enters the input
-// register, reads its reach row, weights and pointer at edge 2 and is
-// weighted, scaled and searched down to one link by edge 11, where the
-// result leaves. The pipe never stalls: hdr_ready is the only flow control,
-// and it falls during initialization, in MBIST hold and for one cycle when
-// a queued row or a table request has waited too long for a slot.
+// Lookup pipe partition. A header taken at the port reads its reach row,
+// weights and pointer at edge 2, and is weighted, scaled and searched down to
+// one link by edge 11, where its result leaves. The pipe never stalls. Its
+// only flow control is hdr_ready, which falls during initialization, in
+// MBIST hold and for one cycle when a queued row or a table request has
+// waited too long for a slot.
 module flu_pipe
   import flu_pkg::*;
 (

@@ -1,10 +1,9 @@
 // Slot arbitration and read muxes of the reach and weight macros. In each
 // slot the lookup or a software access reads its reach bank and weight
 // macro, the write queue writes every other reach bank that has a row
-// waiting, and the initialization writes all of them. The reach rows come
-// back through a bank mux split into two halves, one beside each pair of
-// banks and one in the hub, and are masked with link-up into the eligible
-// register.
+// waiting, and the initialization writes all of them. The reach bank mux is
+// split into a first half beside each pair of banks and a second half in the
+// hub, followed by the link-up mask.
 module flu_pipe_banks
   import flu_pkg::*;
 (

@@ -1,9 +1,9 @@
 // Pointer read-modify-write. A mode-1 lookup reads its pointer row at edge 2
 // and writes the incremented pointer back at edge 3. The operation directly
-// behind reads at that same edge and gets the old row, so it takes the
-// pointer from the stage-3 register when the destination matches; one two
-// behind reads the written row. Software pointer reads and writes come in
-// slots with no header and are ordered and forwarded the same way.
+// behind reads the old row at that same edge, so it takes the pointer from
+// the stage-3 register when the destination matches, and one two behind
+// reads the written row. Software pointer accesses use slots with no header
+// and are ordered and forwarded in the same way.
 module flu_pipe_pointer
   import flu_pkg::*;
 (

@@ -1,11 +1,9 @@
-// Write queue for the engine's broadcast rows. Each reach bank holds its
-// oldest queued row in a head register, which is written in every slot that
-// no read of that bank uses. A row whose bank has nothing else queued goes
-// straight to the head register; the others wait in one shared array, kept
-// in arrival order for each bank as a linked list, and one of them a cycle
-// moves up into its bank's head register. A row still queued after
-// STARVE_CYCLES cycles asks for a slot with no header, and one credit goes
-// back for every row written.
+// Write queue for the engine's broadcast rows. Each reach bank keeps its
+// oldest row in a head register, written in any slot where no read uses the
+// bank. Younger rows wait in one shared array, linked in arrival order for
+// each bank, and one of them a cycle moves up to its head register. A row
+// that waits STARVE_CYCLES asks for a slot with no header, and every row
+// written returns one credit.
 module flu_pipe_queue
   import flu_pkg::*;
 (

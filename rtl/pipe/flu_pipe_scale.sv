@@ -1,6 +1,6 @@
 // Selector s = (x * T) >> 16, with x the flow hash or the pointer shifted up
-// by eight. The product is formed in two stages: partial products of x with
-// four-bit slices of T at edge 7, and their sum at edge 8.
+// by eight. The product takes two stages, with the partial products of x
+// and four-bit slices of T at edge 7 and their sum at edge 8.
 module flu_pipe_scale
   import flu_pkg::*;
 (

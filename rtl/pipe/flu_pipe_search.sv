@@ -1,9 +1,9 @@
-// Group and link search and the result. At edge 9 the group whose prefix
-// range holds s is found, with s's offset into it. Every eligible link of
-// that group weighs the group's weight w, so the chosen link is the r-th
-// eligible one with r * w <= offset < (r + 1) * w. Edge 10 compares the
-// offset with the multiples of w and ranks the links, and edge 11 picks the
-// link and assembles the result with its parity.
+// Group and link search and the result. Edge 9 finds the group whose prefix
+// range holds s and the offset of s in it. Every eligible link of that group
+// weighs the group's weight w, so the chosen link is the r-th eligible one
+// with r * w <= offset < (r + 1) * w. Edge 10 compares the offset with the
+// multiples of w and ranks the links, and edge 11 picks the link and builds
+// the result.
 module flu_pipe_search
   import flu_pkg::*;
 (

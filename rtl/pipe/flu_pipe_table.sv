@@ -1,8 +1,7 @@
-// Software table access of the pipe. One request is held at a time. Row
-// buffer commands finish at once; row commands take one slot with no header
-// in the pipeline, the read data is loaded into the row buffer in the cycle
-// after that slot, and a request that has waited STARVE_CYCLES for its slot
-// asks for one.
+// Software table access. One request is held at a time. Row buffer commands
+// finish at once, and row commands take one slot with no header, forced
+// after STARVE_CYCLES of waiting. Read data is loaded into the row buffer in
+// the cycle after the slot.
 module flu_pipe_table
   import flu_pkg::*;
 (
