@@ -51,12 +51,11 @@ module flu_engine_table
   logic              accepted;
 
   // request register
+  // The valid flop takes no reset, so a request sent in the top's first
+  // cycle after reset is kept while the registered reset here is still low.
+  // The top holds tab_valid low during reset, which clears it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request <= 1'b0;
-    end else begin
-      request <= tab_valid;
-    end
+    request <= tab_valid;
   end
 
   always_ff @(posedge clk) begin
