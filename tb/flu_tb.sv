@@ -9,11 +9,18 @@ module flu_tb;
   localparam int LATENCY_LIMIT      = 14;
   localparam int MBIST_LIMIT        = 20000;
   localparam int CORE_RESET_CYCLES  = 8;
-  localparam int AXI_RESET_CYCLES   = 4;
-  localparam int RESET_GRACE        = 6;
-  localparam int LINK_DELAY         = 16;
-  localparam int MESSAGE_BOUND      = 1400;
-  localparam int ONE_BANK_BOUND     = 4200;
+  localparam int AXI_RESET_CYCLES   = 8;
+  localparam int PORT_RESET_CYCLES  = 4;
+  localparam int LINK_DELAY         = 8;
+  localparam int ALIVE_DELAY        = 6;
+  localparam int MASTER_WRITE_DELAY = 64;
+  localparam int ROW_COMMAND_LIMIT  = 1024;
+  localparam int DATA_ACCESS_LIMIT  = 32;
+  localparam int REWRITE_CYCLES     = 512;
+  localparam int APPLY_MARGIN       = 64;
+  localparam int APPLY_WORST        = 8776;
+  localparam int KA_PRESCALE_RESET  = 32'h3FF;
+  localparam int KA_TIMEOUT_RESET   = 32'hFFF;
 
   // bench limits
   localparam int AXI_TIMEOUT        = 3000;
@@ -224,6 +231,23 @@ module flu_tb;
   logic [POINTER_W-1:0] sw_value [8];
   logic [255:0]         sw_allowed [8];
 
+  int               acyc = 0;
+  bit               axi_in_reset = 1;
+  int               axi_fell_at = 0;
+  int               axi_rose_at = 0;
+  bit               axi_seen_x = 0;
+
+  bit               app_waiting = 0;
+  bit               app_ready_fell = 0;
+  int               app_start = 0;
+  int               app_link = 0;
+  int               app_deadline = 0;
+  int               app_beats = 0;
+  int               app_cycles_max = 0;
+  int               app_count = 0;
+  logic [DESTS-1:0] app_changed = '0;
+  int               app_end_of [LINKS];
+
   int exp_msg_count = 0;
   int reasm_count = 0;
   bit reasm_discard = 0;
@@ -231,7 +255,7 @@ module flu_tb;
   int weak_checks = 0;
   int checked = 0;
 
-  task automatic model_init();
+  task automatic tables_init();
     for (int d = 0; d < DESTS; d++) begin
       m_reach[d] = '0;
       r_mask[d] = '0;
@@ -259,6 +283,11 @@ module flu_tb;
       end
     end
     sw_on = 0;
+    app_waiting = 0;
+  endtask
+
+  task automatic model_init();
+    tables_init();
     exp_msg_count = 0;
     exp_msg_errors = 0;
     reasm_count = 0;
@@ -285,27 +314,78 @@ module flu_tb;
     l_rise[i] = rise_with_column;
   endfunction
 
-  // message applied: the column of link L and, when it was down, the link
-  function automatic void apply_message(int link, logic [DESTS-1:0] column);
+  // message applied: the column of link L and, when it was down, the link.
+  // The deadline is the worst case; the end seen on rm_ready closes it.
+  task automatic apply_message(int link, logic [DESTS-1:0] column);
     int start;
-    int deadline;
     start = (eng_end > cyc) ? eng_end : cyc;
-    eng_end = start + MESSAGE_BOUND;
-    deadline = eng_end;
+    eng_end = start + APPLY_WORST;
+    app_deadline = eng_end;
+    app_changed = '0;
     for (int d = 0; d < DESTS; d++) begin
       if (m_reach[d][link] != column[d]) begin
         logic [ROW_W-1:0] bit_mask;
         bit_mask = '0;
         bit_mask[link] = 1'b1;
-        reach_change(d, bit_mask, deadline);
+        reach_change(d, bit_mask, app_deadline);
         m_reach[d][link] = column[d];
+        app_changed[d] = 1'b1;
       end
     end
     alive[link] = 1'b1;
     if (link_status[link])
-      link_change(link, 1'b1, deadline + LINK_DELAY, 1);
+      link_change(link, 1'b1, app_deadline + ALIVE_DELAY, 1);
     exp_msg_count++;
-  endfunction
+    app_waiting = 1;
+    app_ready_fell = 0;
+    app_start = cyc;
+    app_link = link;
+    app_beats = 0;
+  endtask
+
+  // bounds of the application time, from the last beat to rm_ready rising
+  int  busy_bank = -1;
+  bit  app_disturbed = 0;
+
+  task automatic application_ended();
+    int cycles;
+    int changed;
+    int changed_busy;
+    int low;
+    int high;
+    cycles = cyc - app_start;
+    app_waiting = 0;
+    app_count++;
+    if (cycles > app_cycles_max)
+      app_cycles_max = cycles;
+    changed = 0;
+    changed_busy = 0;
+    for (int d = 0; d < DESTS; d++) begin
+      changed += app_changed[d];
+      if (busy_bank >= 0 && d % 4 == busy_bank)
+        changed_busy += app_changed[d];
+    end
+    low = changed > REWRITE_CYCLES ? changed : REWRITE_CYCLES;
+    high = REWRITE_CYCLES + changed + APPLY_MARGIN;
+    if (busy_bank >= 0) begin
+      if (32 * (changed_busy - 1) > low)
+        low = 32 * (changed_busy - 1);
+      high = REWRITE_CYCLES + (32 * changed_busy > changed ? 32 * changed_busy : changed) + APPLY_MARGIN;
+    end
+    $display("message of link %0d: %0d rows changed (%0d in the busy bank), applied in %0d cycles",
+             app_link, changed, changed_busy, cycles);
+    if (cycles < low || (cycles > high && !app_disturbed))
+      fail($sformatf("message of link %0d with %0d changed rows applied in %0d cycles, expected %0d to %0d",
+                     app_link, changed, cycles, low, high));
+    app_disturbed = 0;
+    app_end_of[app_link] = cyc;
+    for (int d = 0; d < DESTS; d++)
+      if (app_changed[d] && r_until[d] == app_deadline)
+        r_until[d] = cyc + 2;
+    if (l_until[app_link] == app_deadline + ALIVE_DELAY)
+      l_until[app_link] = cyc + ALIVE_DELAY + 2;
+    eng_end = cyc;
+  endtask
 
   // ------------------------------------------------------------------
   // lookup check
@@ -514,9 +594,17 @@ module flu_tb;
   int              result_count [PIPES];
   int              latency_max = 0;
   int              latency_min = NEVER;
+  int              pipe_latency_max [PIPES];
+  int              pipe_latency_min [PIPES];
   bit              flush_pending = 0;
   int              flush_at = NEVER;
-  bit              core_quiet = 0;
+  bit              in_reset = 1;
+  int              released_at = 0;
+  bit              pipe_quiet [PIPES];
+  bit              engine_quiet = 1;
+  bit              ready_rule_on = 0;
+  logic [31:0]     ready_history [PIPES];
+  int              ready_low_total [PIPES];
   bit              mbist_watch = 0;
   bit              mbist_held = 0;
   bit              mbist_model_cleared = 0;
@@ -535,9 +623,16 @@ module flu_tb;
       taken_count[p] = 0;
       result_count[p] = 0;
       ready_low_run[p] = 0;
+      ready_history[p] = '0;
+      ready_low_total[p] = 0;
+      pipe_quiet[p] = 1;
+      pipe_latency_max[p] = 0;
+      pipe_latency_min[p] = NEVER;
     end
     for (int k = 0; k < 16; k++)
       hot_dest[k] = '0;
+    for (int i = 0; i < LINKS; i++)
+      app_end_of[i] = 0;
   end
 
   function automatic logic [HDR_W-1:0] make_header(int p, logic [DEST_W-1:0] dest, logic [HASH_W-1:0] hash,
@@ -570,29 +665,60 @@ module flu_tb;
     return make_header(p, dest, hash, mode);
   endfunction
 
+  // first header or beat taken after an MBIST run: the tables start again
+  task automatic mbist_release();
+    if (!(mbist_watch && mbist_held && !mbist_model_cleared))
+      return;
+    for (int q = 0; q < PIPES; q++)
+      if (expected_q[q].size() != 0)
+        fail($sformatf("pipe %0d still had %0d lookups when the ports opened after MBIST",
+                       q, expected_q[q].size()));
+    tables_init();
+    mbist_model_cleared = 1;
+  endtask
+
+  // a port that opens after a core reset must not open before the initialization
+  task automatic port_opens(string port);
+    if (in_reset)
+      fail($sformatf("%s high while rst_n is low", port));
+    else if (cyc - released_at <= INIT_CYCLES)
+      fail($sformatf("%s rose %0d cycles after rst_n, before the %0d-cycle initialization", port,
+                     cyc - released_at, INIT_CYCLES));
+  endtask
+
   always @(posedge clk) begin
     for (int p = 0; p < PIPES; p++) begin
       bit taken;
 
       // header taken at this edge
-      taken = hdr_valid[p] === 1'b1 && hdr_ready[p] === 1'b1;
-      if (rst_n === 1'b1 && $isunknown(hdr_ready[p]) && !core_quiet)
+      if (!pipe_quiet[p] && $isunknown(hdr_ready[p]))
         fail($sformatf("hdr%0d_ready unknown", p));
+      if (pipe_quiet[p] && hdr_ready[p] === 1'b1) begin
+        port_opens($sformatf("hdr%0d_ready", p));
+        pipe_quiet[p] = 0;
+        ready_history[p] = '0;
+      end
+      taken = hdr_valid[p] === 1'b1 && hdr_ready[p] === 1'b1;
       if (taken) begin
-        if (mbist_watch && mbist_held && !mbist_model_cleared) begin
-          for (int q = 0; q < PIPES; q++)
-            if (expected_q[q].size() != 0)
-              fail($sformatf("pipe %0d still had %0d lookups when headers were taken again after MBIST",
-                             q, expected_q[q].size()));
-          model_init();
-          mbist_model_cleared = 1;
-        end
-        if (core_quiet)
-          fail($sformatf("pipe %0d took a header while the core was in reset or initialization", p));
+        mbist_release();
         expected_q[p].push_back('{h: hdr_data[p], tc: cyc});
         taken_count[p]++;
       end
       ready_low_run[p] = (hdr_ready[p] === 1'b1) ? 0 : ready_low_run[p] + 1;
+
+      // slots kept free by the 32-cycle rule: two in a row and two in 32 cycles at most
+      if (ready_rule_on && !pipe_quiet[p]) begin
+        ready_history[p] = {ready_history[p][30:0], hdr_ready[p] !== 1'b1};
+        if (hdr_ready[p] !== 1'b1)
+          ready_low_total[p]++;
+        if (ready_history[p][2:0] == 3'b111 || $countones(ready_history[p]) > 2) begin
+          fail($sformatf("hdr%0d_ready low in %0d of the last 32 cycles (%b)", p,
+                         $countones(ready_history[p]), ready_history[p]));
+          ready_history[p] = '0;
+        end
+      end else begin
+        ready_history[p] = '0;
+      end
 
       // next header
       if (!(hdr_valid[p] === 1'b1) || taken) begin
@@ -610,13 +736,15 @@ module flu_tb;
       end
 
       // result at this edge
-      if (rst_n === 1'b1 && !core_quiet && $isunknown(res_valid[p])) begin
+      if (!pipe_quiet[p] && $isunknown(res_valid[p])) begin
         if (!res_seen_x[p])
           fail($sformatf("res%0d_valid unknown after reset", p));
         res_seen_x[p] = 1'b1;
       end
       if (res_valid[p] === 1'b1) begin
-        if (expected_q[p].size() == 0) begin
+        if (pipe_quiet[p] && !flush_pending) begin
+          fail($sformatf("pipe %0d gave a result during reset or initialization", p));
+        end else if (expected_q[p].size() == 0) begin
           fail($sformatf("pipe %0d result %h with no header outstanding", p, res_data[p]));
         end else begin
           taken_t entry;
@@ -627,18 +755,29 @@ module flu_tb;
             latency_max = latency;
           if (latency < latency_min)
             latency_min = latency;
-          if (latency > LATENCY_LIMIT)
-            fail($sformatf("pipe %0d latency %0d cycles", p, latency));
+          if (latency > pipe_latency_max[p])
+            pipe_latency_max[p] = latency;
+          if (latency < pipe_latency_min[p])
+            pipe_latency_min[p] = latency;
+          if (latency > LATENCY_LIMIT || pipe_latency_max[p] - pipe_latency_min[p] > 2)
+            fail($sformatf("pipe %0d latency %0d cycles (%0d to %0d so far)", p, latency,
+                           pipe_latency_min[p], pipe_latency_max[p]));
           result_count[p]++;
-          check_result(p, entry.h, entry.tc, res_data[p]);
+          if ($isunknown(res_data[p]))
+            fail($sformatf("pipe %0d result %h has unknown bits", p, res_data[p]));
+          else
+            check_result(p, entry.h, entry.tc, res_data[p]);
         end
       end
     end
 
-    // lookups lost to a core reset
+    // lookups in flight end with the core reset
     if (flush_pending && cyc >= flush_at) begin
-      for (int p = 0; p < PIPES; p++)
+      for (int p = 0; p < PIPES; p++) begin
         expected_q[p].delete();
+        pipe_quiet[p] = 1;
+      end
+      engine_quiet = 1;
       model_init();
       flush_pending = 0;
     end
@@ -705,21 +844,18 @@ module flu_tb;
   logic [DESTS-1:0] reasm_column = '0;
 
   // message rules of the specification, beat by beat
-  function automatic void model_beat(beat_t b);
+  task automatic model_beat(beat_t b);
     if (reasm_discard) begin
-      if (b.last)
-        reasm_discard = 0;
-      return;
+      if (b.link == reasm_link) begin
+        if (b.last)
+          reasm_discard = 0;
+        return;
+      end
+      reasm_discard = 0;
     end
     if (reasm_count > 0 && b.link != reasm_link) begin
       exp_msg_errors++;
       reasm_count = 0;
-    end
-    if (reasm_count == 8) begin
-      exp_msg_errors++;
-      reasm_count = 0;
-      reasm_discard = !b.last;
-      return;
     end
     reasm_link = b.link;
     reasm_column[reasm_count*ROW_W +: ROW_W] = b.data;
@@ -730,15 +866,39 @@ module flu_tb;
       else
         exp_msg_errors++;
       reasm_count = 0;
+    end else if (reasm_count == 8) begin
+      exp_msg_errors++;
+      reasm_count = 0;
+      reasm_discard = 1;
     end
-  endfunction
+  endtask
 
   always @(posedge clk) begin
     bit taken;
+    if (engine_quiet && rm_ready === 1'b1) begin
+      port_opens("rm_ready");
+      engine_quiet = 0;
+    end
+    if (!engine_quiet && $isunknown(rm_ready))
+      fail("rm_ready unknown");
+
+    if (mbist_held && rm_ready === 1'b1)
+      mbist_release();
+
+    // the application of a message ends when rm_ready rises again
+    if (app_waiting && rm_ready !== 1'b1)
+      app_ready_fell = 1;
+    if (app_waiting && app_ready_fell && rm_ready === 1'b1)
+      application_ended();
+
     taken = rm_valid === 1'b1 && rm_ready === 1'b1;
     if (taken) begin
-      if (core_quiet)
-        fail("rm_ready high while the core was in reset");
+      mbist_release();
+      if (app_waiting) begin
+        app_beats++;
+        if (app_beats > 2)
+          fail($sformatf("beat %0d taken while the message of link %0d was being applied", app_beats, app_link));
+      end
       model_beat('{link: rm_link, last: rm_last, data: rm_data});
       beats_taken++;
       last_beat_cycle = cyc;
@@ -813,13 +973,19 @@ module flu_tb;
 
   task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
                            output logic [1:0] resp, output bit done);
+    @(posedge aclk);
+    axi_write_here(addr, data, strb, resp, done);
+  endtask
+
+  // starts at the aclk edge where it is called
+  task automatic axi_write_here(logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
+                                output logic [1:0] resp, output bit done);
     bit address_sent;
     bit data_sent;
     int waited;
     done = 0;
     resp = 2'bxx;
-    @(posedge aclk);
-    if (aresetn !== 1'b1)
+    if (axi_in_reset)
       return;
     s_axi_awvalid <= 1'b1;
     s_axi_awaddr <= addr;
@@ -833,7 +999,7 @@ module flu_tb;
     forever begin
       @(posedge aclk);
       waited++;
-      if (aresetn !== 1'b1) begin
+      if (axi_in_reset) begin
         axi_idle();
         return;
       end
@@ -867,7 +1033,7 @@ module flu_tb;
     resp = 2'bxx;
     data = 'x;
     @(posedge aclk);
-    if (aresetn !== 1'b1)
+    if (axi_in_reset)
       return;
     s_axi_arvalid <= 1'b1;
     s_axi_araddr <= addr;
@@ -877,7 +1043,7 @@ module flu_tb;
     forever begin
       @(posedge aclk);
       waited++;
-      if (aresetn !== 1'b1) begin
+      if (axi_in_reset) begin
         axi_idle();
         return;
       end
@@ -935,6 +1101,29 @@ module flu_tb;
   endfunction
 
   // whole row through the row buffer; returns the response of the failing step
+  // table accesses finish within the interface's limits, plus the AXI handshakes
+  int row_command_max = 0;
+
+  task automatic timed_write(logic [11:0] addr, logic [31:0] data, int limit, output logic [1:0] resp,
+                             output bit done);
+    int start;
+    start = cyc;
+    axi_write(addr, data, 4'hF, resp, done);
+    if (addr == REG_TAB_CMD && cyc - start > row_command_max)
+      row_command_max = cyc - start;
+    if (done && cyc - start > limit + 16)
+      fail($sformatf("write of %h to %h took %0d cycles, limit %0d", data, addr, cyc - start, limit));
+  endtask
+
+  task automatic timed_read(logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                            output bit done);
+    int start;
+    start = cyc;
+    axi_read(addr, data, resp, done);
+    if (done && cyc - start > DATA_ACCESS_LIMIT + 16)
+      fail($sformatf("read of %h took %0d cycles, limit %0d", addr, cyc - start, DATA_ACCESS_LIMIT));
+  endtask
+
   task automatic tab_read(int target, int table_code, int addr, output logic [ROW_W-1:0] row,
                           output logic [1:0] resp);
     logic [31:0] data;
@@ -943,11 +1132,11 @@ module flu_tb;
     axi_write(REG_TAB_TARGET, 32'(target), 4'hF, resp, done);
     if (!done || resp !== RESP_OKAY)
       return;
-    axi_write(REG_TAB_CMD, tab_command(table_code, addr, 0), 4'hF, resp, done);
+    timed_write(REG_TAB_CMD, tab_command(table_code, addr, 0), ROW_COMMAND_LIMIT, resp, done);
     if (!done || resp !== RESP_OKAY)
       return;
     for (int w = 0; w < 4; w++) begin
-      axi_read(REG_TAB_DATA + 12'(4*w), data, resp, done);
+      timed_read(REG_TAB_DATA + 12'(4*w), data, resp, done);
       if (!done || resp !== RESP_OKAY)
         return;
       row[32*w +: 32] = data;
@@ -961,11 +1150,11 @@ module flu_tb;
     if (!done || resp !== RESP_OKAY)
       return;
     for (int w = 0; w < 4; w++) begin
-      axi_write(REG_TAB_DATA + 12'(4*w), row[32*w +: 32], 4'hF, resp, done);
+      timed_write(REG_TAB_DATA + 12'(4*w), row[32*w +: 32], DATA_ACCESS_LIMIT, resp, done);
       if (!done || resp !== RESP_OKAY)
         return;
     end
-    axi_write(REG_TAB_CMD, tab_command(table_code, addr, 1), 4'hF, resp, done);
+    timed_write(REG_TAB_CMD, tab_command(table_code, addr, 1), ROW_COMMAND_LIMIT, resp, done);
     if (!done)
       resp = 2'bxx;
   endtask
@@ -1005,6 +1194,8 @@ module flu_tb;
     logic [ROW_W-1:0] open;
     int               t0;
     t0 = cyc;
+    if (app_waiting)
+      app_disturbed = 1;
     tab_read(target, TABLE_REACH, d, row, resp);
     open = (r_until[d] >= t0) ? r_mask[d] : '0;
     if (resp !== RESP_OKAY)
@@ -1014,17 +1205,41 @@ module flu_tb;
                      m_reach[d], open));
   endtask
 
+  // A master write during a message may land before or after that message's
+  // update of the row, so the master row is read back to settle bit L.
   task automatic master_write(int d, logic [ROW_W-1:0] row);
-    logic [1:0] resp;
-    int         deadline;
+    logic [1:0]       resp;
+    logic [ROW_W-1:0] earlier;
+    logic [ROW_W-1:0] open;
+    logic [ROW_W-1:0] seen;
+    bit               during;
+    int               link;
+    earlier = m_reach[d];
+    during = app_waiting;
+    if (app_waiting)
+      app_disturbed = 1;
+    link = app_link;
+    open = row ^ earlier;
+    if (during)
+      open[link] = 1'b1;
+    reach_change(d, open, NEVER - 1);
+    m_reach[d] = row;
     tab_write(TARGET_ENGINE, TABLE_REACH, d, row, resp);
     if (resp !== RESP_OKAY) begin
       fail($sformatf("master write dest %0d answered %0d", d, resp));
       return;
     end
-    deadline = ((eng_end > cyc) ? eng_end : cyc) + MESSAGE_BOUND;
-    reach_change(d, row ^ m_reach[d], deadline);
-    m_reach[d] = row;
+    if (during || app_waiting) begin
+      while (app_waiting)
+        @(posedge clk);
+      tab_read(TARGET_ENGINE, TABLE_REACH, d, seen, resp);
+      if (resp !== RESP_OKAY || ((seen ^ row) & ~open) != '0)
+        fail($sformatf("master row %0d reads %h after a write of %h during a message", d, seen, row));
+      else
+        m_reach[d] = seen;
+    end
+    if (r_until[d] == NEVER - 1)
+      r_until[d] = cyc + MASTER_WRITE_DELAY;
   endtask
 
   // pointer row access; the pointers of the row are checked when reading
@@ -1057,14 +1272,16 @@ module flu_tb;
       logic [31:0] data;
       bit          done;
       axi_write(REG_TAB_TARGET, 32'(p), 4'hF, resp, done);
-      axi_write(REG_TAB_CMD, tab_command(TABLE_POINTER, d, 0), 4'hF, resp, done);
+      timed_write(REG_TAB_CMD, tab_command(TABLE_POINTER, d, 0), ROW_COMMAND_LIMIT, resp, done);
       sw_t1 = cyc;
       if (resp !== RESP_OKAY)
         fail($sformatf("pointer read pipe %0d dest %0d answered %0d", p, d, resp));
       for (int w = 0; w < 4; w++) begin
-        axi_read(REG_TAB_DATA + 12'(4*w), data, resp, done);
+        timed_read(REG_TAB_DATA + 12'(4*w), data, resp, done);
         row[32*w +: 32] = data;
       end
+      if (row[127:64] !== '0)
+        fail($sformatf("pointer row read pipe %0d dest %0d: TAB_DATA2 and 3 read %h", p, d, row[127:64]));
     end
 
     // let the lookups taken before the response come out
@@ -1096,37 +1313,71 @@ module flu_tb;
   // ------------------------------------------------------------------
   // resets and set-up
 
-  task automatic expect_init_end(int released_at);
+  // ports open again once the initialization after a core reset ends
+  task automatic expect_init_end();
     int waited;
     waited = 0;
-    while (hdr_ready !== '1 && waited < INIT_CYCLES + 2000) begin
+    while ((pipe_quiet[0] || pipe_quiet[1] || pipe_quiet[2] || pipe_quiet[3] || engine_quiet)
+           && waited < INIT_CYCLES + 600) begin
       @(posedge clk);
       waited++;
     end
-    core_quiet = 0;
-    if (hdr_ready !== '1)
-      fail($sformatf("hdr_ready is %b, %0d cycles after reset", hdr_ready, waited));
-    else if (cyc - released_at < INIT_CYCLES)
-      fail($sformatf("hdr_ready rose %0d cycles after reset, before the %0d-cycle initialization",
-                     cyc - released_at, INIT_CYCLES));
+    if (pipe_quiet[0] || pipe_quiet[1] || pipe_quiet[2] || pipe_quiet[3] || engine_quiet)
+      fail($sformatf("hdr_ready %b and rm_ready %b, %0d cycles after rst_n rose", hdr_ready, rm_ready,
+                     cyc - released_at));
   endtask
 
+  // rst_n low for a number of clk cycles; lookups in flight end
   task automatic core_reset_pulse(int cycles);
     @(posedge clk);
     rst_n <= 1'b0;
+    in_reset = 1;
     flush_pending = 1;
-    flush_at = cyc + RESET_GRACE + LATENCY_LIMIT;
-    repeat (RESET_GRACE) @(posedge clk);
-    core_quiet = 1;
-    repeat (cycles - RESET_GRACE) @(posedge clk);
+    flush_at = cyc + PORT_RESET_CYCLES;
+    repeat (cycles) @(posedge clk);
     rst_n <= 1'b1;
+    in_reset = 0;
+    released_at = cyc;
   endtask
 
   task automatic axi_reset_pulse(int cycles);
     @(posedge aclk);
     aresetn <= 1'b0;
+    axi_in_reset = 1;
+    axi_fell_at = acyc;
     repeat (cycles) @(posedge aclk);
     aresetn <= 1'b1;
+    axi_in_reset = 0;
+    axi_rose_at = acyc;
+  endtask
+
+  // the AXI slave takes nothing and answers nothing in its reset
+  always @(posedge aclk) begin
+    acyc++;
+    if (axi_in_reset && acyc > axi_fell_at + PORT_RESET_CYCLES + 1
+        && (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1
+            || s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1))
+      fail("AXI slave active during aresetn");
+    if (!axi_in_reset && acyc > axi_rose_at + PORT_RESET_CYCLES && !axi_seen_x
+        && $isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid})) begin
+      fail("AXI handshake outputs unknown after reset");
+      axi_seen_x = 1;
+    end
+  end
+
+  // STATUS[0] clears only once the tables are ready
+  task automatic clear_reset_seen();
+    logic [31:0] status;
+    int          tries;
+    tries = 0;
+    status = 32'h1;
+    while (status[0] && tries < 100) begin
+      reg_write(REG_STATUS, 32'h1);
+      reg_read(REG_STATUS, status);
+      tries++;
+    end
+    if (status[0])
+      fail("STATUS[0] did not clear");
   endtask
 
   task automatic configure_keepalive(int prescale, int timeout);
@@ -1136,24 +1387,35 @@ module flu_tb;
 
   task automatic start_bench(int core_cycles, int axi_cycles);
     model_init();
-    core_quiet = 1;
     rst_n = 1'b0;
     aresetn = 1'b0;
+    in_reset = 1;
+    axi_in_reset = 1;
     fork
       begin
         repeat (core_cycles) @(posedge clk);
         rst_n <= 1'b1;
+        in_reset = 0;
+        released_at = cyc;
       end
       begin
         repeat (axi_cycles) @(posedge aclk);
         aresetn <= 1'b1;
+        axi_in_reset = 0;
+        axi_rose_at = acyc;
       end
     join
-    expect_init_end(cyc);
-    if (failures > 0) begin
+    expect_init_end();
+    if (pipe_quiet[0] || pipe_quiet[1] || pipe_quiet[2] || pipe_quiet[3] || engine_quiet) begin
       $display("BENCH FAIL the design did not come out of reset");
       $finish;
     end
+    reg_expect(REG_STATUS, 32'h7, 32'h1, "status after reset");
+    reg_expect(REG_KA_PRESCALE, '1, KA_PRESCALE_RESET, "prescaler reset value");
+    reg_expect(REG_KA_TIMEOUT, '1, KA_TIMEOUT_RESET, "timeout reset value");
+    reg_expect(REG_TAB_TARGET, '1, 32'h0, "table target reset value");
+    clear_reset_seen();
+    ready_rule_on = 1;
     reg_expect(REG_ID, '1, 32'h464C5501, "identification");
     reg_expect(REG_CONFIG, 32'h00FF_FFFF, {8'h00, 8'(QUEUE_DEPTH), 8'(PIPES), 8'(WEIGHT_GROUPS)}, "configuration");
     configure_keepalive(16'hFFFF, 12'hFFF);
@@ -1222,34 +1484,31 @@ module flu_tb;
   task automatic run_workload();
     int window;
     int first;
-    int last;
     int count_start;
     set_hot(0);
     bring_up(16, 40);
     traffic(100, 4'b0011);
     repeat (200) @(posedge clk);
+
+    // results per cycle over a window with messages going on
+    for (int k = 0; k < 4; k++) begin
+      int link;
+      link = up_links[rnd_below(up_links.size())];
+      queue_message(link, column_of(link) ^ random_column(30));
+    end
     window = 3000;
-    count_start = result_count[0] + result_count[1] + result_count[2] + result_count[3];
+    count_start = taken_count[0] + taken_count[1] + taken_count[2] + taken_count[3];
     first = cyc;
-    fork
-      begin
-        for (int k = 0; k < 4; k++) begin
-          int link;
-          logic [DESTS-1:0] column;
-          link = up_links[rnd_below(up_links.size())];
-          column = column_of(link) ^ random_column(30);
-          queue_message(link, column);
-        end
-      end
-    join_none
     repeat (window) @(posedge clk);
-    last = cyc;
     $display("FIGURE lookups_per_cycle %0.3f",
-             real'(result_count[0] + result_count[1] + result_count[2] + result_count[3] - count_start)
-             / real'(last - first));
-    wait_beats_sent(20000);
+             real'(taken_count[0] + taken_count[1] + taken_count[2] + taken_count[3] - count_start)
+             / real'(cyc - first));
+    wait_applied();
     drain();
     $display("FIGURE latency_cycles %0d", latency_max);
+    $display("FIGURE message_cycles %0d", app_cycles_max);
+    $display("hdr_ready low for the 32-cycle rule: %0d %0d %0d %0d cycles", ready_low_total[0],
+             ready_low_total[1], ready_low_total[2], ready_low_total[3]);
   endtask
 
   task automatic run_lookup();
@@ -1257,10 +1516,7 @@ module flu_tb;
     set_hot(4);
     bring_up(24, 30);
 
-    // no route: a destination that no link reaches, and weight-0 groups
-    traffic(50, 4'b0011);
-    repeat (500) @(posedge clk);
-    traffic_stop();
+    // weight-0 groups, and a destination whose weights are all 0
     for (int g = 0; g < 8; g++) begin
       row = '0;
       for (int k = 0; k < WEIGHT_GROUPS; k++)
@@ -1269,13 +1525,21 @@ module flu_tb;
       weight_write(g % PIPES, hot_dest[g % 4], row);
     end
     for (int p = 0; p < PIPES; p++)
-      weight_write(p, hot_dest[3] ^ 1, '0);
+      weight_write(p, hot_dest[3], '0);
     for (int k = 0; k < 40; k++)
       for (int p = 0; p < PIPES; p++)
         send_header(p, hot_dest[k % 4], HASH_W'(rnd()), 2'(k % 2));
     drain();
 
-    // large totals in mode 1 and the pointer wrap
+    // T = 0 in mode 1 still advances the pointer
+    for (int p = 0; p < PIPES; p++)
+      weight_write(p, hot_dest[3], {32{4'h7}});
+    for (int k = 0; k < 8; k++)
+      for (int p = 0; p < PIPES; p++)
+        send_header(p, hot_dest[3], '0, MODE_POINTER);
+    drain();
+
+    // T above 256 in mode 1, through the pointer wrap
     for (int p = 0; p < PIPES; p++)
       weight_write(p, hot_dest[0], {128{1'b1}});
     for (int k = 0; k < 300; k++)
@@ -1283,7 +1547,7 @@ module flu_tb;
         send_header(p, hot_dest[0], HASH_W'(rnd()), MODE_POINTER);
     drain();
 
-    // reserved modes leave the pointer alone; hash extremes
+    // reserved modes leave the pointer alone; hash 0 and 0xFFFF
     for (int k = 0; k < 64; k++)
       for (int p = 0; p < PIPES; p++) begin
         int pick;
@@ -1292,6 +1556,18 @@ module flu_tb;
                     2'(rnd_below(4)));
       end
     drain();
+
+    // a destination that no link up reaches
+    for (int k = 0; k < 16; k++)
+      for (int p = 0; p < PIPES; p++) begin
+        int d;
+        d = rnd_below(DESTS);
+        for (int u = 0; u < up_links.size(); u++)
+          if (m_reach[d][up_links[u]])
+            d = -1;
+        if (d >= 0)
+          send_header(p, DEST_W'(d), HASH_W'(rnd()), 2'(rnd_below(2)));
+      end
     traffic(100, 4'b1111);
     repeat (1000) @(posedge clk);
     drain();
@@ -1315,18 +1591,16 @@ module flu_tb;
         end
     drain();
 
-    // software pointer accesses during mode-1 traffic to the same rows
+    // software pointer accesses with hdr_valid held high and mode-1 cells to the same rows
     for (int p = 0; p < PIPES; p++) begin
       gen_on[p] = 1;
       gen_percent[p] = 100;
       gen_modes[p] = 4'b0010;
       gen_hot[p] = 1;
     end
-    for (int k = 0; k < 12; k++) begin
-      logic [ROW_W-1:0] row;
-      row = {rnd(), rnd(), rnd(), rnd()};
-      pointer_access(k % PIPES, hot_dest[k % 4], k % 3 != 2, row);
-    end
+    for (int k = 0; k < 12; k++)
+      pointer_access(k % PIPES, hot_dest[k % 4], k % 3 != 2, {rnd(), rnd(), rnd(), rnd()});
+    $display("longest row command %0d cycles", row_command_max);
     drain();
   endtask
 
@@ -1342,18 +1616,23 @@ module flu_tb;
     traffic(60, 4'b0011);
 
     // last too early, then a good message from the same link
-    column = column_of(a) ^ random_column(50);
-    queue_beats(a, column, 0, 5, 1);
+    queue_beats(a, column_of(a) ^ random_column(50), 0, 5, 1);
     queue_message(a, column_of(a) ^ random_column(20));
     wait_applied();
     counters_expect("early last");
 
-    // a ninth beat, with last on it and later
-    queue_beats(b, random_column(50), 0, 9, 1);
+    // no last on the eighth beat: dropped up to the next last of that link
     queue_beats(b, random_column(50), 0, 11, 1);
+    queue_beats(b, random_column(50), 0, 9, 1);
     queue_message(b, column_of(b) ^ random_column(20));
     wait_applied();
-    counters_expect("ninth beat");
+    counters_expect("eighth beat without last");
+
+    // a discard ended by another link's message, which is kept
+    queue_beats(b, random_column(50), 0, 8, 0);
+    queue_message(a, column_of(a) ^ random_column(30));
+    wait_applied();
+    counters_expect("discard ended by another link");
 
     // cut by another link, whose message must be kept
     queue_beats(a, random_column(50), 0, 3, 0);
@@ -1362,74 +1641,104 @@ module flu_tb;
     queue_message(a, column_of(a) ^ random_column(30));
     wait_applied();
     counters_expect("cut messages");
-    for (int k = 0; k < 8; k++)
+
+    // a cutting beat with last counts twice; a lone last beat once
+    queue_beats(a, random_column(50), 0, 4, 0);
+    queue_beats(b, random_column(50), 0, 1, 1);
+    queue_beats(a, random_column(50), 0, 1, 1);
+    queue_message(b, column_of(b) ^ random_column(30));
+    wait_applied();
+    counters_expect("cut by a last beat");
+
+    for (int k = 0; k < 6; k++)
       reach_check(TARGET_ENGINE, rnd_below(DESTS));
     for (int k = 0; k < 8; k++)
       reach_check(k % PIPES, rnd_below(DESTS));
     drain();
   endtask
 
+  bit refresh_on = 0;
+
+  // messages that keep two links alive, with unchanged columns
+  task automatic refresh_links(int first, int second);
+    int turn;
+    turn = 0;
+    while (refresh_on) begin
+      int link;
+      link = turn % 2 == 0 ? first : second;
+      if (!app_waiting && beat_q.size() == 0 && rm_valid !== 1'b1)
+        queue_message(link, column_of(link));
+      turn++;
+      repeat (16) @(posedge clk);
+    end
+  endtask
+
   task automatic run_keepalive();
-    int lost;
-    int prescale;
-    int timeout;
-    int tick;
-    int up_seen;
-    int poll_before;
+    int          lost;
+    int          tick;
+    int          timeout;
+    int          fall_from;
     logic [31:0] data;
     logic [DESTS-1:0] column;
     set_hot(4);
+    timeout = 80;
+    tick = 64;
+    configure_keepalive(tick - 1, timeout);
     bring_up(3, 50);
     lost = up_links[2];
     traffic(100, 4'b0011);
+    for (int p = 0; p < 2; p++)
+      gen_hot[p] = 1;
 
-    // refresh two links; the third stays silent and must time out
-    prescale = 63;
-    timeout = 40;
-    tick = prescale + 1;
-    configure_keepalive(prescale, timeout);
-    poll_before = cyc;
-    for (int k = 0; k < 6; k++) begin
-      queue_message(up_links[k % 2], column_of(up_links[k % 2]));
-      wait_beats_sent(4000);
-      repeat (200) @(posedge clk);
-    end
+    // two links are kept alive, the third falls silent and times out
+    refresh_on = 1;
+    fork
+      refresh_links(up_links[0], up_links[1]);
+    join_none
+    fall_from = app_end_of[lost] + (timeout - 1) * tick - 8;
+    while (cyc < fall_from)
+      @(posedge clk);
     alive[lost] = 1'b0;
-    link_change(lost, 1'b0, poll_before + (timeout + 1) * tick + MESSAGE_BOUND + LINK_DELAY, 0);
-    while (cyc < l_until[lost])
+    link_change(lost, 1'b0, app_end_of[lost] + timeout * tick + ALIVE_DELAY + 8, 0);
+    while (cyc <= l_until[lost])
       @(posedge clk);
     link_up_expect("after the timeout");
 
-    // the link returns without some destinations that it reached before
+    // a timed-out link stays down when the timeout is raised
+    reg_write(REG_KA_TIMEOUT, 32'hFFF);
+    repeat (100) @(posedge clk);
+    link_up_expect("timeout raised");
+
+    // the link returns without the destinations that it no longer reaches
     column = column_of(lost);
     for (int k = 0; k < hot_count; k++)
       column[hot_dest[k]] = 1'b0;
+    while (app_waiting || beat_q.size() != 0 || rm_valid === 1'b1)
+      @(posedge clk);
+    refresh_on = 0;
     queue_message(lost, column);
-    wait_beats_sent(4000);
-    up_seen = 0;
-    while (!up_seen && cyc < eng_end + LINK_DELAY) begin
-      reg_read(REG_LINK_UP + 12'(4 * (lost / 32)), data);
-      up_seen = data[lost % 32];
-      queue_message(up_links[0], column_of(up_links[0]));
-    end
-    if (!up_seen)
-      fail($sformatf("link %0d did not return after its message", lost));
-    else
-      lv[lost] = 1'b1;
-    for (int p = 0; p < PIPES; p++) begin
-      gen_hot[p] = 1;
-    end
-    repeat (500) @(posedge clk);
+    wait_applied();
+    link_up_expect("after the return");
+    repeat (300) @(posedge clk);
 
-    // link status low takes a link down, and back
-    link_status[up_links[0]] <= 1'b0;
-    link_change(up_links[0], 1'b0, cyc + LINK_DELAY, 0);
-    repeat (300) @(posedge clk);
-    link_up_expect("link status low");
-    link_status[up_links[0]] <= 1'b1;
-    link_change(up_links[0], 1'b1, cyc + LINK_DELAY, 0);
-    repeat (300) @(posedge clk);
-    configure_keepalive(16'hFFFF, 12'hFFF);
+    // link_status low takes a link down, between clock edges
+    begin
+      int link;
+      link = up_links[0];
+      #(period_ns * 0.3);
+      link_status[link] = 1'b0;
+      link_change(link, 1'b0, cyc + LINK_DELAY + 1, 0);
+      repeat (200) @(posedge clk);
+      link_up_expect("link status low");
+      reg_read(REG_LINK_STATUS + 12'(4 * (link / 32)), data);
+      if (data[link % 32] !== 1'b0)
+        fail("LINK_STATUS does not show the low link");
+      #(period_ns * 0.6);
+      link_status[link] = 1'b1;
+      link_change(link, 1'b1, cyc + LINK_DELAY + 1, 0);
+      repeat (200) @(posedge clk);
+      link_up_expect("link status high again");
+    end
     drain();
   endtask
 
@@ -1444,6 +1753,7 @@ module flu_tb;
     // a message that changes every row, with table accesses meanwhile
     link = up_links[3];
     queue_message(link, ~column_of(link));
+    wait_beats_sent(4000);
     for (int k = 0; k < 16; k++) begin
       int p;
       p = k % PIPES;
@@ -1456,97 +1766,137 @@ module flu_tb;
     end
     wait_applied();
 
-    // every pipe's copy against the master
+    // every pipe's copy against the master, by table reads and by a lookup of every destination
     for (int k = 0; k < 8; k++) begin
       d = rnd_below(DESTS);
       for (int target = 0; target <= TARGET_ENGINE; target++)
         reach_check(target, d);
     end
+    traffic_stop();
+    for (int dest = 0; dest < DESTS; dest++)
+      for (int p = 0; p < PIPES; p++)
+        send_header(p, DEST_W'(dest), HASH_W'(rnd()), MODE_HASH);
+    drain();
 
     // a master write that clears bit L, then a message from L that agrees
+    traffic(100, 4'b0011);
+    for (int p = 0; p < PIPES; p++)
+      gen_hot[p] = 1;
     d = hot_dest[0];
-    row = m_reach[d];
     link = up_links[5];
+    row = m_reach[d];
     row[link] = 1'b0;
     master_write(d, row);
-    wait_applied();
+    repeat (MASTER_WRITE_DELAY) @(posedge clk);
     for (int target = 0; target <= TARGET_ENGINE; target++)
       reach_check(target, d);
     queue_message(link, column_of(link));
     wait_applied();
     for (int target = 0; target <= TARGET_ENGINE; target++)
       reach_check(target, d);
-    for (int p = 0; p < PIPES; p++)
-      gen_hot[p] = 1;
-    repeat (400) @(posedge clk);
+
+    // a master write while a message rewrites the same row
+    link = up_links[6];
+    queue_message(link, ~column_of(link));
+    wait_beats_sent(4000);
+    repeat (100) @(posedge clk);
+    d = hot_dest[1];
+    master_write(d, {rnd(), rnd(), rnd(), rnd()} | {up_links[0] == 0, 127'b0});
+    wait_applied();
+    repeat (MASTER_WRITE_DELAY) @(posedge clk);
+    for (int target = 0; target <= TARGET_ENGINE; target++)
+      reach_check(target, d);
+    repeat (200) @(posedge clk);
     drain();
   endtask
 
+  task automatic mbist_wait(output logic [31:0] status);
+    int waited;
+    waited = 0;
+    status = '0;
+    while (!status[1] && waited < 1500) begin
+      repeat (16) @(posedge aclk);
+      reg_read(REG_MBIST_STATUS, status);
+      waited++;
+    end
+  endtask
+
   task automatic run_mbist(bit expect_fault);
-    logic [31:0] status;
-    logic [31:0] cycles;
-    int          waited;
-    int          started;
+    logic [31:0]      status;
+    logic [31:0]      cycles;
+    logic [ROW_W-1:0] row;
+    logic [1:0]       resp;
+    int               started;
+    int               partial;
     if (!expect_fault) begin
       set_hot(2);
       bring_up(4, 50);
       traffic(100, 4'b0011);
       weight_write(1, hot_dest[0], {32{4'h3}});
+
+      // a message being applied and the first beats of the next one
       queue_message(up_links[0], ~column_of(up_links[0]));
       wait_beats_sent(4000);
+      partial = up_links[1];
+      queue_message(partial, ~column_of(partial));
       repeat (100) @(posedge clk);
       mbist_watch = 1;
+      ready_rule_on = 0;
     end
     started = cyc;
     reg_write(REG_MBIST_CTRL, 32'h1);
-    waited = 0;
-    status = '0;
-    while (!status[1] && waited < 2000) begin
-      repeat (16) @(posedge aclk);
-      reg_read(REG_MBIST_STATUS, status);
-      waited++;
-    end
+    reg_expect(REG_STATUS, 32'h2, 32'h2, "STATUS[1] during MBIST");
+    tab_read(0, TABLE_WEIGHT, 5, row, resp);
+    if (resp !== RESP_SLVERR)
+      fail($sformatf("table access during MBIST answered %0d", resp));
+    mbist_wait(status);
     if (!status[1]) begin
       fail("MBIST did not finish");
       return;
     end
     reg_read(REG_MBIST_CYCLES, cycles);
     $display("FIGURE mbist_cycles %0d", cycles[15:0]);
-    $display("MBIST finished after %0d cycles measured at the bench", cyc - started);
+    $display("MBIST done seen %0d cycles after the start", cyc - started);
     if (cycles[15:0] == 0 || cycles[15:0] > MBIST_LIMIT)
-      fail($sformatf("MBIST_CYCLES %0d", cycles[15:0]));
+      fail($sformatf("MBIST_CYCLES %0d, limit %0d", cycles[15:0], MBIST_LIMIT));
+    if (cycles[15:0] > cyc - started)
+      fail($sformatf("MBIST_CYCLES %0d is longer than the run seen at the bench", cycles[15:0]));
     if (expect_fault) begin
-      if (!status[2])
-        fail("MBIST passed with a stuck bit in the weight macro of pipe 2");
-      else if (status[12:8] != 5'(2 * PIPE_MACROS + 5))
-        fail($sformatf("MBIST failing macro %0d, expected %0d", status[12:8], 2 * PIPE_MACROS + 5));
       $display("MBIST failing macro %0d address %0d", status[12:8], status[23:16]);
+      if (!status[2])
+        fail("MBIST passed with a stuck bit in the second weight macro of pipe 2");
+      else if (status[12:8] != 5'(2 * PIPE_MACROS + 5) || status[23:16] != 8'd0)
+        fail($sformatf("MBIST reports macro %0d address %0d, expected macro %0d address 0",
+                       status[12:8], status[23:16], 2 * PIPE_MACROS + 5));
       return;
     end
     if (status[2])
       fail($sformatf("MBIST failed: macro %0d address %0d", status[12:8], status[23:16]));
+    reg_expect(REG_STATUS, 32'h2, 32'h0, "STATUS[1] after MBIST");
 
     // tables initialized, links down until their next message
-    repeat (600) @(posedge clk);
+    repeat (200) @(posedge clk);
     if (!mbist_model_cleared)
-      fail("no header was taken after MBIST");
+      fail("no header or beat was taken after MBIST");
     mbist_watch = 0;
-    link_up_expect("after MBIST");
+    ready_rule_on = 1;
+    wait_applied();
     weight_check(1, hot_dest[0]);
-    reach_check(TARGET_ENGINE, hot_dest[0]);
+    reach_check(TARGET_ENGINE, hot_dest[1]);
     reach_check(2, hot_dest[1]);
-    for (int k = 0; k < 4; k++)
+    pointer_access(3, hot_dest[0], 0, '0);
+    link_up_expect("after MBIST");
+    counters_expect("after MBIST");
+    for (int k = 2; k < 4; k++)
       queue_message(up_links[k], random_column(50));
     wait_applied();
+    link_up_expect("messages after MBIST");
     repeat (300) @(posedge clk);
     drain();
   endtask
 
   task automatic run_one_bank();
-    int          link;
-    int          sent;
-    int          up_seen;
-    logic [31:0] data;
+    int link;
     set_hot(0);
     bring_up(8, 40);
     for (int p = 0; p < PIPES; p++) begin
@@ -1559,31 +1909,37 @@ module flu_tb;
     end
     repeat (100) @(posedge clk);
 
-    // a new link whose message changes every row
+    // a new link whose message changes every row, a quarter of them in the busy bank
     link = 100;
+    busy_bank = 0;
+    app_cycles_max = 0;
     queue_message(link, '1);
-    wait_beats_sent(4000);
-    sent = last_beat_cycle;
-    up_seen = 0;
-    while (!up_seen && cyc < sent + 2 * ONE_BANK_BOUND) begin
-      reg_read(REG_LINK_UP + 12'(4 * (link / 32)), data);
-      up_seen = data[link % 32];
-    end
-    if (!up_seen)
-      fail("message on one busy bank was not applied");
-    $display("FIGURE message_cycles_one_bank %0d", cyc - sent);
-    if (cyc - sent > ONE_BANK_BOUND)
-      fail($sformatf("message applied in %0d cycles with every lookup on one bank, bound %0d",
-                     cyc - sent, ONE_BANK_BOUND));
+    wait_applied();
+    $display("FIGURE message_cycles_one_bank %0d", app_cycles_max);
+    $display("hdr_ready low for the 32-cycle rule: %0d %0d %0d %0d cycles", ready_low_total[0],
+             ready_low_total[1], ready_low_total[2], ready_low_total[3]);
+    link_up_expect("after the message on one bank");
     repeat (300) @(posedge clk);
     drain();
   endtask
 
+  // after a core reset: tables, links, counters and core registers at reset
+  task automatic after_core_reset(string what);
+    expect_init_end();
+    reg_expect(REG_STATUS, 32'h5, 32'h1, {what, ": status"});
+    clear_reset_seen();
+    reg_expect(REG_KA_PRESCALE, '1, KA_PRESCALE_RESET, {what, ": prescaler"});
+    reg_expect(REG_KA_TIMEOUT, '1, KA_TIMEOUT_RESET, {what, ": timeout"});
+    reg_expect(REG_MBIST_STATUS, '1, 32'h0, {what, ": MBIST status"});
+    link_up_expect({what, ": links"});
+    counters_expect({what, ": counters"});
+  endtask
+
   task automatic run_reset_core();
-    logic [31:0] data;
-    logic [1:0]  resp;
-    bit          done;
-    int          released;
+    logic [31:0]      data;
+    logic [1:0]       resp;
+    bit               done;
+    logic [ROW_W-1:0] row;
     set_hot(2);
     bring_up(4, 50);
     traffic(100, 4'b0011);
@@ -1592,102 +1948,145 @@ module flu_tb;
     wait_beats_sent(4000);
     repeat (50) @(posedge clk);
 
-    // core reset alone in mid-traffic
+    // core reset alone at its minimum length, in mid-traffic and mid-message
+    @(posedge aclk);
+    core_reset_pulse(CORE_RESET_CYCLES);
+    after_core_reset("core reset in mid-traffic");
+    reg_expect(REG_TAB_TARGET, 32'h7, 32'h2, "table target kept through core reset");
+
+    // a longer one, read from the AXI side while it lasts
     fork
-      core_reset_pulse(CORE_RESET_CYCLES);
+      core_reset_pulse(64);
       begin
-        repeat (2) @(posedge aclk);
+        repeat (8) @(posedge aclk);
         reg_expect(REG_ID, '1, 32'h464C5501, "identification during core reset");
+        reg_expect(REG_STATUS, 32'h5, 32'h5, "status during core reset");
+        reg_expect(REG_LINK_UP, '1, 32'h0, "link-up during core reset");
+        axi_write(REG_KA_TIMEOUT, 32'h123, 4'hF, resp, done);
+        if (resp !== RESP_SLVERR)
+          fail($sformatf("KA_TIMEOUT write during core reset answered %0d", resp));
       end
     join
-    released = cyc;
-    // first cycle after the reset: a table command is refused
-    axi_write(REG_TAB_CMD, tab_command(TABLE_WEIGHT, 7, 0), 4'hF, resp, done);
-    if (done && resp !== RESP_SLVERR)
-      fail("table command right after a core reset was not refused");
-    expect_init_end(released);
-    reg_expect(REG_STATUS, 32'h5, 32'h1, "status after core reset");
-    reg_expect(REG_TAB_TARGET, 32'h7, 32'h2, "table target kept through core reset");
-    configure_keepalive(16'hFFFF, 12'hFFF);
-    link_up_expect("links after core reset");
-    counters_expect("counters after core reset");
 
-    // a core reset at each word of a row write and of a row read
+    // the first aclk cycle after the reset still sees it; the fourth no longer does
+    axi_write_here(REG_KA_TIMEOUT, 32'h321, 4'hF, resp, done);
+    if (resp !== RESP_SLVERR)
+      fail($sformatf("KA_TIMEOUT write in the first cycle after core reset answered %0d", resp));
+    while (cyc - released_at < 8)
+      @(posedge clk);
+    reg_write(REG_KA_TIMEOUT, 32'h456);
+    reg_expect(REG_KA_TIMEOUT, 32'hFFF, 32'h456, "timeout written in the fourth cycle after reset");
+    axi_write(REG_TAB_CMD, tab_command(TABLE_WEIGHT, 7, 0), 4'hF, resp, done);
+    if (resp !== RESP_SLVERR)
+      fail("row command right after a core reset was not refused");
+    expect_init_end();
+    clear_reset_seen();
+
+    // a core reset at each word of a row write
     for (int step = 0; step <= 4; step++) begin
-      logic [ROW_W-1:0] row;
       row = {rnd(), rnd(), rnd(), rnd()};
-      reg_write(REG_STATUS, 32'h1);
       reg_write(REG_TAB_TARGET, 32'h1);
       for (int w = 0; w < 4; w++) begin
-        if (w == step)
+        if (w == step) begin
+          @(posedge aclk);
           core_reset_pulse(CORE_RESET_CYCLES);
+        end
         axi_write(REG_TAB_DATA + 12'(4*w), row[32*w +: 32], 4'hF, resp, done);
       end
-      if (step == 4)
+      if (step == 4) begin
+        @(posedge aclk);
         core_reset_pulse(CORE_RESET_CYCLES);
-      released = cyc;
+      end
       axi_write(REG_TAB_CMD, tab_command(TABLE_WEIGHT, 40, 1), 4'hF, resp, done);
       if (resp !== RESP_SLVERR)
         fail($sformatf("row write across a core reset at word %0d answered %0d", step, resp));
-      expect_init_end(released);
-      configure_keepalive(16'hFFFF, 12'hFFF);
-      reg_write(REG_STATUS, 32'h1);
+      expect_init_end();
+      clear_reset_seen();
       weight_check(1, 40);
     end
+
+    // and at each word of a row read
     for (int step = 0; step <= 3; step++) begin
-      reg_write(REG_STATUS, 32'h1);
       axi_write(REG_TAB_CMD, tab_command(TABLE_WEIGHT, 40, 0), 4'hF, resp, done);
       for (int w = 0; w < 4; w++) begin
-        if (w == step)
+        if (w == step) begin
+          @(posedge aclk);
           core_reset_pulse(CORE_RESET_CYCLES);
+        end
         axi_read(REG_TAB_DATA + 12'(4*w), data, resp, done);
         if (w >= step && resp !== RESP_SLVERR)
           fail($sformatf("row buffer read %0d across a core reset at word %0d answered %0d", w, step, resp));
       end
-      expect_init_end(cyc);
-      configure_keepalive(16'hFFFF, 12'hFFF);
+      expect_init_end();
+      clear_reset_seen();
     end
 
-    // a weight write in the first cycle after the initialization
-    reg_write(REG_STATUS, 32'h1);
-    core_reset_pulse(CORE_RESET_CYCLES);
-    reg_write(REG_STATUS, 32'h1);
-    while (hdr_ready[3] !== 1'b1)
-      @(posedge aclk);
-    core_quiet = 0;
-    configure_keepalive(16'hFFFF, 12'hFFF);
+    // a row command in progress when the core reset comes gets an answer
+    fork
+      axi_write(REG_TAB_CMD, tab_command(TABLE_POINTER, 9, 0), 4'hF, resp, done);
+      begin
+        repeat (3) @(posedge aclk);
+        core_reset_pulse(CORE_RESET_CYCLES);
+      end
+    join
+    if (!done)
+      fail("row command cut by a core reset got no answer");
+    expect_init_end();
+
+    // a weight write as soon as STATUS[0] clears is kept
+    clear_reset_seen();
     weight_write(3, 77, {32{4'h5}});
     weight_check(3, 77);
+    configure_keepalive(16'hFFFF, 12'hFFF);
     for (int k = 0; k < 4; k++)
       queue_message(up_links[k], random_column(50));
     wait_applied();
-    traffic(100, 4'b0011);
+    link_up_expect("links after the core resets");
     repeat (500) @(posedge clk);
     drain();
   endtask
 
   task automatic run_reset_axi();
-    logic [31:0] data;
-    logic [1:0]  resp;
-    bit          done;
+    logic [31:0]      data;
+    logic [1:0]       resp;
+    bit               done;
+    logic [ROW_W-1:0] row;
     set_hot(2);
     bring_up(4, 50);
     traffic(100, 4'b0011);
     configure_keepalive(16'h4321, 12'hF00);
+    reg_write(REG_TAB_TARGET, 32'h3);
+    queue_message(up_links[1], column_of(up_links[1]) ^ random_column(30));
     repeat (100) @(posedge clk);
 
-    // AXI reset alone in mid-traffic
+    // AXI reset alone in mid-traffic; the first access right after it
     axi_reset_pulse(AXI_RESET_CYCLES);
-    reg_expect(REG_ID, '1, 32'h464C5501, "first access after AXI reset");
+    axi_read(REG_ID, data, resp, done);
+    if (!done || resp !== RESP_OKAY || data !== 32'h464C5501)
+      fail($sformatf("first read after AXI reset: %h, answer %0d", data, resp));
+    reg_expect(REG_STATUS, 32'h1, 32'h1, "STATUS[0] set by the AXI reset");
+    reg_expect(REG_TAB_TARGET, '1, 32'h0, "table target after AXI reset");
     reg_expect(REG_KA_PRESCALE, 32'hFFFF, 32'h4321, "prescaler through AXI reset");
     reg_expect(REG_KA_TIMEOUT, 32'hFFF, 32'hF00, "timeout through AXI reset");
     link_up_expect("links through AXI reset");
+    wait_applied();
+    counters_expect("counters through AXI reset");
+    clear_reset_seen();
 
-    // an AXI reset at each cycle of a transfer to the core
+    // register rules: byte strobes, read-only and unlisted addresses
+    axi_write(REG_KA_TIMEOUT, 32'h0AB, 4'h3, resp, done);
+    if (resp !== RESP_SLVERR)
+      fail($sformatf("write with strobes 3 answered %0d", resp));
+    reg_expect(REG_KA_TIMEOUT, 32'hFFF, 32'hF00, "timeout after a refused write");
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, '1, 32'h464C5501, "identification after a write");
+    reg_expect(12'h100, '1, 32'h0, "unlisted address");
+    reg_expect(REG_MBIST_CTRL, '1, 32'h0, "write-only register");
+
+    // an AXI reset at each cycle of a register write to the core
     for (int step = 0; step < 10; step++) begin
       logic [31:0] earlier;
       logic [31:0] later;
-      logic [ROW_W-1:0] row;
       reg_read(REG_KA_TIMEOUT, earlier);
       fork
         axi_write(REG_KA_TIMEOUT, 32'(12'hE00 + step), 4'hF, resp, done);
@@ -1696,42 +2095,49 @@ module flu_tb;
           axi_reset_pulse(AXI_RESET_CYCLES);
         end
       join
-      reg_read(REG_KA_TIMEOUT, later);
-      if (later[11:0] != earlier[11:0] && later[11:0] != 12'hE00 + 12'(step))
+      axi_read(REG_KA_TIMEOUT, later, resp, done);
+      if (!done || resp !== RESP_OKAY)
+        fail($sformatf("first read after an AXI reset at cycle %0d answered %0d", step, resp));
+      else if (later[11:0] != earlier[11:0] && later[11:0] != 12'hE00 + 12'(step))
         fail($sformatf("timeout %h after an AXI reset at cycle %0d of its write", later[11:0], step));
-      // a row write cut by an AXI reset is either done whole or not at all
-      begin
-        int p;
-        int r;
-        p = step % PIPES;
-        r = (200 + step) >> 1;
-        row = {rnd(), rnd(), rnd(), rnd()};
-        w_old[p][r] = w_new[p][r];
-        w_new[p][r] = row;
-        w_seen[p][r] = 0;
-        w_t0[p][r] = cyc;
-        w_t1[p][r] = NEVER;
-        fork
-          tab_write(p, TABLE_WEIGHT, 200 + step, row, resp);
-          begin
-            repeat (step * 3) @(posedge aclk);
-            axi_reset_pulse(AXI_RESET_CYCLES);
-          end
-        join
-        repeat (40) @(posedge clk);
-        tab_read(p, TABLE_WEIGHT, 200 + step, row, resp);
-        if (resp !== RESP_OKAY)
-          fail($sformatf("table read after an AXI reset answered %0d", resp));
-        else if (row !== w_new[p][r] && row !== w_old[p][r])
-          fail($sformatf("weight row %h after an AXI reset during its write", row));
-        else begin
-          w_new[p][r] = row;
-          w_old[p][r] = row;
-        end
-        w_t1[p][r] = cyc;
-      end
     end
-    configure_keepalive(16'hFFFF, 12'hFFF);
+
+    // and of a row write, which is done whole or not at all
+    for (int step = 0; step < 12; step++) begin
+      int p;
+      int d;
+      int r;
+      p = step % PIPES;
+      d = 200 + 2 * step;
+      r = d >> 1;
+      clear_reset_seen();
+      row = {rnd(), rnd(), rnd(), rnd()};
+      w_old[p][r] = w_new[p][r];
+      w_new[p][r] = row;
+      w_seen[p][r] = 0;
+      w_t0[p][r] = cyc;
+      w_t1[p][r] = NEVER;
+      fork
+        tab_write(p, TABLE_WEIGHT, d, row, resp);
+        begin
+          repeat (step * 3) @(posedge aclk);
+          axi_reset_pulse(AXI_RESET_CYCLES);
+        end
+      join
+      repeat (40) @(posedge clk);
+      clear_reset_seen();
+      tab_read(p, TABLE_WEIGHT, d, row, resp);
+      if (resp !== RESP_OKAY)
+        fail($sformatf("table read after an AXI reset answered %0d", resp));
+      else if (row !== w_new[p][r] && row !== w_old[p][r])
+        fail($sformatf("weight row %h after an AXI reset during its write", row));
+      else begin
+        w_new[p][r] = row;
+        w_old[p][r] = row;
+      end
+      w_t1[p][r] = cyc;
+    end
+    link_up_expect("links after the AXI resets");
     repeat (300) @(posedge clk);
     drain();
   endtask
@@ -1740,19 +2146,22 @@ module flu_tb;
     set_hot(2);
     bring_up(4, 50);
     traffic(100, 4'b0011);
+    queue_message(up_links[2], ~column_of(up_links[2]));
     repeat (300) @(posedge clk);
+
+    // both resets at their minimum lengths, in mid-traffic
+    @(posedge aclk);
     fork
       core_reset_pulse(CORE_RESET_CYCLES);
       axi_reset_pulse(AXI_RESET_CYCLES);
     join
-    expect_init_end(cyc);
+    after_core_reset("both resets");
+    reg_expect(REG_TAB_TARGET, '1, 32'h0, "table target after both resets");
     configure_keepalive(16'hFFFF, 12'hFFF);
-    link_up_expect("links after both resets");
-    reg_write(REG_STATUS, 32'h1);
-    reg_expect(REG_STATUS, 32'h1, 32'h0, "status cleared");
     for (int k = 0; k < 4; k++)
       queue_message(up_links[k], random_column(50));
     wait_applied();
+    link_up_expect("links after both resets");
     repeat (500) @(posedge clk);
     drain();
   endtask
