@@ -50,6 +50,7 @@ module flu_pipe_pointer
   logic [POINTER_W-1:0] read_byte;
   logic [POINTER_W-1:0] buffer_byte;
   logic                 forward;
+  logic [POINTER_W-1:0] forward_value;
   logic [POINTER_W-1:0] current;
   logic [POINTER_W-1:0] incremented;
 
@@ -75,8 +76,11 @@ module flu_pipe_pointer
   assign read_byte   = file_rdata[8*dest_2[2:0] +: 8];
   assign buffer_byte = row_buffer[8*dest_2[2:0] +: 8];
   assign forward     = (step_3 && dest_3 == dest_2) || (write_3 && dest_3[9:3] == dest_2[9:3]);
-  assign current     = !forward ? read_byte : (write_3 ? buffer_byte : next_3);
-  assign incremented = current + POINTER_W'(1);
+  assign forward_value = write_3 ? buffer_byte : next_3;
+
+  // the forwarded value is incremented beside the read, off the loop
+  assign current     = forward ? forward_value : read_byte;
+  assign incremented = forward ? forward_value + POINTER_W'(1) : read_byte + POINTER_W'(1);
 
   // write-back at edge 3
   assign file_wen   = init_busy || step_2 || write_2;

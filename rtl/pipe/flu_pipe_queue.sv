@@ -62,6 +62,7 @@ module flu_pipe_queue
   logic [3:0]            listed_next;
   logic [3:0]            moved;
   logic [3:0]            head_valid_next;
+  logic [3:0]            candidate;
   logic [COUNT_W-1:0]    list_count_next [4];
   logic [ENTRIES-1:0]    move_select;
   logic [7:0]            move_addr;
@@ -105,8 +106,9 @@ module flu_pipe_queue
   end
 
   // one move from the array a cycle. The bank for the next cycle's move is
-  // picked ahead and registered, preferring empty heads and otherwise taking
-  // turns, so that the wide read mux starts from flops.
+  // picked ahead from registered state only, preferring empty heads and
+  // otherwise taking turns, so that the wide read mux starts from flops. A
+  // pick that turns out to have nothing to move costs one cycle.
   assign move        = listed[move_bank] && head_free[move_bank];
   assign move_select = list_head[move_bank];
 
@@ -116,16 +118,18 @@ module flu_pipe_queue
       list_count_next[b] = list_count[b] + COUNT_W'(joins[b]) - COUNT_W'(moved[b]);
       listed_next[b]     = list_count_next[b] != '0;
       head_valid_next[b] = (direct && in_bank == 2'(b)) || moved[b] || (head_valid[b] && !write_en[b]);
+      candidate[b]       = (listed[b] && !(move_bank == 2'(b) && list_count[b] == COUNT_W'(1)))
+                           || (in_valid && in_bank == 2'(b) && head_valid[b]);
     end
     turn_next = move ? move_bank + 2'd1 : turn;
     pick      = turn;
     for (int k = 3; k >= 0; k--) begin
-      if (listed_next[2'(turn + 2'(k))] && head_valid_next[2'(turn + 2'(k))]) begin
+      if (candidate[2'(turn + 2'(k))]) begin
         pick = 2'(turn + 2'(k));
       end
     end
     for (int k = 3; k >= 0; k--) begin
-      if (listed_next[2'(turn + 2'(k))] && !head_valid_next[2'(turn + 2'(k))]) begin
+      if (candidate[2'(turn + 2'(k))] && !head_valid[2'(turn + 2'(k))]) begin
         pick = 2'(turn + 2'(k));
       end
     end
