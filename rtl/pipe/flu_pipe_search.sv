@@ -30,7 +30,7 @@ module flu_pipe_search
 
   localparam int SHARE_W = $clog2(LINKS_PER_GROUP * 15 + 1);
   localparam int INDEX_W = LINK_W - GROUP_W;
-  localparam int RANK_W  = $clog2(LINKS_PER_GROUP + 1);
+  localparam int RANK_W  = $clog2(LINKS_PER_GROUP);
 
   logic [TOTAL_W:0]             difference [WEIGHT_GROUPS];
   logic [WEIGHT_GROUPS:0]       reached;
@@ -52,11 +52,12 @@ module flu_pipe_search
   logic [TAG_W-1:0]             tag_9;
   logic                         parity_9;
 
-  logic [LINKS_PER_GROUP:0]     above;
+  logic [LINKS_PER_GROUP-1:0]   above;
   logic [RANK_W-1:0]            rank [LINKS_PER_GROUP];
 
   logic                         valid_10;
-  logic [LINKS_PER_GROUP:0]     above_10;
+  logic [LINKS_PER_GROUP-1:0]   above_10;
+  logic [LINKS_PER_GROUP-1:0]   step;
   logic [RANK_W-1:0]            rank_10 [LINKS_PER_GROUP];
   logic [LINKS_PER_GROUP-1:0]   members_10;
   logic [GROUP_W-1:0]           group_10;
@@ -124,7 +125,6 @@ module flu_pipe_search
     for (int k = 1; k < LINKS_PER_GROUP; k++) begin
       above[k] = offset_9 >= SHARE_W'(k) * SHARE_W'(weight_9);
     end
-    above[LINKS_PER_GROUP] = 1'b0;
     for (int i = 0; i < LINKS_PER_GROUP; i++) begin
       rank[i] = '0;
       for (int j = 0; j < i; j++) begin
@@ -147,9 +147,13 @@ module flu_pipe_search
 
   // edge 11: link pick and result
   always_comb begin
+    for (int k = 0; k < LINKS_PER_GROUP - 1; k++) begin
+      step[k] = above_10[k] && !above_10[k+1];
+    end
+    step[LINKS_PER_GROUP-1] = above_10[LINKS_PER_GROUP-1];
     index = '0;
     for (int i = 0; i < LINKS_PER_GROUP; i++) begin
-      chosen[i] = members_10[i] && above_10[rank_10[i]] && !above_10[rank_10[i] + 1];
+      chosen[i] = members_10[i] && step[rank_10[i]];
       index     = index | (INDEX_W'(i) & {INDEX_W{chosen[i]}});
     end
   end
