@@ -170,7 +170,7 @@ module flu_pipe_search
       valid_9   <= valid;
       valid_10  <= valid_9;
       res_valid <= valid_10;
-      res_data  <= {parity_10 ^ (^status_10) ^ (^link), status_10, mode_10, link, source_10, tag_10};
+      res_data  <= {parity_10 ^ (^status_10) ^ (^link), status_10, mode_10, link, source_10, tag_10} & {RES_W{valid_10}};
     end
   end
 
