@@ -1,6 +1,6 @@
 // Lookup pipe partition. A header taken at the port reads its reach row,
 // weights and pointer at edge 2, and is weighted, scaled and searched down to
-// one link by edge 11, where its result leaves. The pipe never stalls. Its
+// one link by edge 10, where its result leaves. The pipe never stalls. Its
 // only flow control is hdr_ready, which falls during initialization, in
 // MBIST hold and for one cycle when a queued row or a table request has
 // waited too long for a slot.
@@ -75,7 +75,7 @@ module flu_pipe
   logic                     bist_data_q;
   logic                     bist_init_q;
 
-  logic [8:2]               valid_stage;
+  logic [7:2]               valid_stage;
   logic [1:0]               mode_2;
   logic [HASH_W-1:0]        hash_2;
   logic [LINK_W-1:0]        source_2;
@@ -85,7 +85,7 @@ module flu_pipe
   logic [LINK_W-1:0]        source_3;
   logic [TAG_W-1:0]         tag_3;
   logic [HASH_W-1:0]        operand_4;
-  logic [HASH_W-1:0]        operand_6;
+  logic [HASH_W-1:0]        operand_5;
 
   logic                     init_busy;
   logic [7:0]               init_row;
@@ -133,15 +133,15 @@ module flu_pipe
   logic [LINKS-1:0]         eligible_3;
   logic [WEIGHT_ROW_W-1:0]  weights_3;
   logic [POINTER_W-1:0]     pointer_3;
-  logic [TOTAL_W-1:0]       total_6;
-  logic [TOTAL_W-1:0]       select_8;
-  logic                     no_route_8;
-  logic [TOTAL_W-1:0]       prefix_8 [WEIGHT_GROUPS];
-  logic [LINKS-1:0]         eligible_8;
-  logic [WEIGHT_ROW_W-1:0]  weights_8;
-  logic [1:0]               mode_8;
-  logic [LINK_W-1:0]        source_8;
-  logic [TAG_W-1:0]         tag_8;
+  logic [TOTAL_W-1:0]       total_5;
+  logic [TOTAL_W-1:0]       select_7;
+  logic                     no_route_7;
+  logic [TOTAL_W-1:0]       prefix_7 [WEIGHT_GROUPS];
+  logic [LINKS-1:0]         eligible_7;
+  logic [WEIGHT_ROW_W-1:0]  weights_7;
+  logic [1:0]               mode_7;
+  logic [LINK_W-1:0]        source_7;
+  logic [TAG_W-1:0]         tag_7;
   logic                     search_busy;
 
   logic [COLLARS-1:0]       collar_fail;
@@ -485,7 +485,7 @@ module flu_pipe
     if (!reset_n) begin
       valid_stage <= '0;
     end else begin
-      valid_stage <= {valid_stage[7:2], valid_1};
+      valid_stage <= {valid_stage[6:2], valid_1};
     end
   end
 
@@ -494,56 +494,51 @@ module flu_pipe
     operand_4 <= (mode_3 == MODE_POINTER) ? {pointer_3, {(HASH_W-POINTER_W){1'b0}}} : hash_3;
   end
 
-  flu_pipe_delay #(
-    .WIDTH  (HASH_W),
-    .STAGES (2)
-  ) u_operand_delay (
-    .clk (clk),
-    .in  (operand_4),
-    .out (operand_6)
-  );
+  always_ff @(posedge clk) begin
+    operand_5 <= operand_4;
+  end
 
   // group weighting and prefix sums
   flu_pipe_weigh u_weigh (
     .clk      (clk),
     .eligible (eligible_3),
     .weights  (weights_3),
-    .total    (total_6),
-    .prefix   (prefix_8)
+    .total    (total_5),
+    .prefix   (prefix_7)
   );
 
   // selector
   flu_pipe_scale u_scale (
     .clk      (clk),
-    .operand  (operand_6),
-    .total    (total_6),
-    .select   (select_8),
-    .no_route (no_route_8)
+    .operand  (operand_5),
+    .total    (total_5),
+    .select   (select_7),
+    .no_route (no_route_7)
   );
 
   // carry to the search
   flu_pipe_delay #(
     .WIDTH  (CARRY_W),
-    .STAGES (5)
+    .STAGES (4)
   ) u_carry (
     .clk (clk),
     .in  ({eligible_3, weights_3, mode_3, source_3, tag_3}),
-    .out ({eligible_8, weights_8, mode_8, source_8, tag_8})
+    .out ({eligible_7, weights_7, mode_7, source_7, tag_7})
   );
 
   // group and link search, result
   flu_pipe_search u_search (
     .clk       (clk),
     .rst_n     (reset_n),
-    .valid     (valid_stage[8]),
-    .select    (select_8),
-    .prefix    (prefix_8),
-    .no_route  (no_route_8),
-    .eligible  (eligible_8),
-    .weights   (weights_8),
-    .mode      (mode_8),
-    .source    (source_8),
-    .tag       (tag_8),
+    .valid     (valid_stage[7]),
+    .select    (select_7),
+    .prefix    (prefix_7),
+    .no_route  (no_route_7),
+    .eligible  (eligible_7),
+    .weights   (weights_7),
+    .mode      (mode_7),
+    .source    (source_7),
+    .tag       (tag_7),
     .res_valid (res_valid),
     .res_data  (res_data),
     .busy      (search_busy)

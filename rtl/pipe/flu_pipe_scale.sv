@@ -1,16 +1,16 @@
 // Selector s = (x * T) >> 16, with x the flow hash or the pointer shifted up
 // by eight. The product takes two stages, with the partial products of x
-// and four-bit slices of T at edge 7 and their sum at edge 8.
+// and four-bit slices of T at edge 6 and their sum at edge 7.
 module flu_pipe_scale
   import flu_pkg::*;
 (
   input  logic               clk,
 
-  // edge 6
+  // edge 5
   input  logic [HASH_W-1:0]  operand,
   input  logic [TOTAL_W-1:0] total,
 
-  // edge 8
+  // edge 7
   output logic [TOTAL_W-1:0] select,
   output logic               no_route
 );
@@ -22,20 +22,20 @@ module flu_pipe_scale
 
   logic [SLICES*SLICE_W-1:0] total_wide;
   logic [PARTIAL_W-1:0]      partial [SLICES];
-  logic                      zero_7;
+  logic                      zero_6;
   logic [PRODUCT_W-1:0]      product;
 
   assign total_wide = (SLICES*SLICE_W)'(total);
 
-  // edge 7: partial products
+  // edge 6: partial products
   always_ff @(posedge clk) begin
     for (int k = 0; k < SLICES; k++) begin
       partial[k] <= PARTIAL_W'(operand) * PARTIAL_W'(total_wide[k*SLICE_W +: SLICE_W]);
     end
-    zero_7 <= total == '0;
+    zero_6 <= total == '0;
   end
 
-  // edge 8: sum
+  // edge 7: sum
   always_comb begin
     product = '0;
     for (int k = 0; k < SLICES; k++) begin
@@ -45,7 +45,7 @@ module flu_pipe_scale
 
   always_ff @(posedge clk) begin
     select   <= product[PRODUCT_W-1 -: TOTAL_W];
-    no_route <= zero_7;
+    no_route <= zero_6;
   end
 
 endmodule

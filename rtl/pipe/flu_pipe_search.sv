@@ -1,8 +1,8 @@
-// Group and link search and the result. Edge 9 finds the group whose prefix
+// Group and link search and the result. Edge 8 finds the group whose prefix
 // range holds s and the offset of s in it. Every eligible link of that group
 // weighs the group's weight w, so the chosen link is the r-th eligible one
-// with r * w <= offset < (r + 1) * w. Edge 10 compares the offset with the
-// multiples of w and ranks the links, and edge 11 picks the link and builds
+// with r * w <= offset < (r + 1) * w. Edge 9 compares the offset with the
+// multiples of w and ranks the links, and edge 10 picks the link and builds
 // the result.
 module flu_pipe_search
   import flu_pkg::*;
@@ -10,7 +10,7 @@ module flu_pipe_search
   input  logic                    clk,
   input  logic                    rst_n,
 
-  // edge 8
+  // edge 7
   input  logic                    valid,
   input  logic [TOTAL_W-1:0]      select,
   input  logic [TOTAL_W-1:0]      prefix [WEIGHT_GROUPS],
@@ -21,7 +21,7 @@ module flu_pipe_search
   input  logic [LINK_W-1:0]       source,
   input  logic [TAG_W-1:0]        tag,
 
-  // edge 11
+  // edge 10
   output logic                    res_valid,
   output logic [RES_W-1:0]        res_data,
 
@@ -41,9 +41,24 @@ module flu_pipe_search
   logic [GROUP_W-1:0]           group;
   logic [1:0]                   status;
 
+  logic                         valid_8;
+  logic [SHARE_W-1:0]           offset_8;
+  logic [WEIGHT_W-1:0]          weight_8;
+  logic [LINKS_PER_GROUP-1:0]   members_8;
+  logic [GROUP_W-1:0]           group_8;
+  logic [1:0]                   status_8;
+  logic [1:0]                   mode_8;
+  logic [LINK_W-1:0]            source_8;
+  logic [TAG_W-1:0]             tag_8;
+  logic                         parity_8;
+
+  logic [LINKS_PER_GROUP-1:0]   above;
+  logic [RANK_W-1:0]            rank [LINKS_PER_GROUP];
+
   logic                         valid_9;
-  logic [SHARE_W-1:0]           offset_9;
-  logic [WEIGHT_W-1:0]          weight_9;
+  logic [LINKS_PER_GROUP-1:0]   above_9;
+  logic [LINKS_PER_GROUP-1:0]   step;
+  logic [RANK_W-1:0]            rank_9 [LINKS_PER_GROUP];
   logic [LINKS_PER_GROUP-1:0]   members_9;
   logic [GROUP_W-1:0]           group_9;
   logic [1:0]                   status_9;
@@ -52,26 +67,11 @@ module flu_pipe_search
   logic [TAG_W-1:0]             tag_9;
   logic                         parity_9;
 
-  logic [LINKS_PER_GROUP-1:0]   above;
-  logic [RANK_W-1:0]            rank [LINKS_PER_GROUP];
-
-  logic                         valid_10;
-  logic [LINKS_PER_GROUP-1:0]   above_10;
-  logic [LINKS_PER_GROUP-1:0]   step;
-  logic [RANK_W-1:0]            rank_10 [LINKS_PER_GROUP];
-  logic [LINKS_PER_GROUP-1:0]   members_10;
-  logic [GROUP_W-1:0]           group_10;
-  logic [1:0]                   status_10;
-  logic [1:0]                   mode_10;
-  logic [LINK_W-1:0]            source_10;
-  logic [TAG_W-1:0]             tag_10;
-  logic                         parity_10;
-
   logic [LINKS_PER_GROUP-1:0]   chosen;
   logic [INDEX_W-1:0]           index;
   logic [LINK_W-1:0]            link;
 
-  // edge 9: group search. The prefixes never decrease, so the groups that
+  // edge 8: group search. The prefixes never decrease, so the groups that
   // s has reached form a run from group 0, and the chosen group ends it.
   always_comb begin
     for (int g = 0; g < WEIGHT_GROUPS; g++) begin
@@ -108,72 +108,72 @@ module flu_pipe_search
   end
 
   always_ff @(posedge clk) begin
-    offset_9  <= offset;
-    weight_9  <= weight;
-    members_9 <= members;
-    group_9   <= group;
-    status_9  <= status;
-    mode_9    <= mode;
-    source_9  <= source;
-    tag_9     <= tag;
-    parity_9  <= ^{mode, source, tag};
+    offset_8  <= offset;
+    weight_8  <= weight;
+    members_8 <= members;
+    group_8   <= group;
+    status_8  <= status;
+    mode_8    <= mode;
+    source_8  <= source;
+    tag_8     <= tag;
+    parity_8  <= ^{mode, source, tag};
   end
 
-  // edge 10: offset against the multiples of w, rank of each link
+  // edge 9: offset against the multiples of w, rank of each link
   always_comb begin
     above[0] = 1'b1;
     for (int k = 1; k < LINKS_PER_GROUP; k++) begin
-      above[k] = offset_9 >= SHARE_W'(k) * SHARE_W'(weight_9);
+      above[k] = offset_8 >= SHARE_W'(k) * SHARE_W'(weight_8);
     end
     for (int i = 0; i < LINKS_PER_GROUP; i++) begin
       rank[i] = '0;
       for (int j = 0; j < i; j++) begin
-        rank[i] = rank[i] + RANK_W'(members_9[j]);
+        rank[i] = rank[i] + RANK_W'(members_8[j]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    above_10   <= above;
-    rank_10    <= rank;
-    members_10 <= members_9;
-    group_10   <= group_9;
-    status_10  <= status_9;
-    mode_10    <= mode_9;
-    source_10  <= source_9;
-    tag_10     <= tag_9;
-    parity_10  <= parity_9;
+    above_9   <= above;
+    rank_9    <= rank;
+    members_9 <= members_8;
+    group_9   <= group_8;
+    status_9  <= status_8;
+    mode_9    <= mode_8;
+    source_9  <= source_8;
+    tag_9     <= tag_8;
+    parity_9  <= parity_8;
   end
 
-  // edge 11: link pick and result
+  // edge 10: link pick and result
   always_comb begin
     for (int k = 0; k < LINKS_PER_GROUP - 1; k++) begin
-      step[k] = above_10[k] && !above_10[k+1];
+      step[k] = above_9[k] && !above_9[k+1];
     end
-    step[LINKS_PER_GROUP-1] = above_10[LINKS_PER_GROUP-1];
+    step[LINKS_PER_GROUP-1] = above_9[LINKS_PER_GROUP-1];
     index = '0;
     for (int i = 0; i < LINKS_PER_GROUP; i++) begin
-      chosen[i] = members_10[i] && step[rank_10[i]];
+      chosen[i] = members_9[i] && step[rank_9[i]];
       index     = index | (INDEX_W'(i) & {INDEX_W{chosen[i]}});
     end
   end
 
-  assign link       = (status_10 == STATUS_OK) ? {group_10, index} : '0;
+  assign link       = (status_9 == STATUS_OK) ? {group_9, index} : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_9   <= 1'b0;
-      valid_10  <= 1'b0;
+      valid_8   <= 1'b0;
+      valid_9  <= 1'b0;
       res_valid <= 1'b0;
       res_data  <= '0;
     end else begin
-      valid_9   <= valid;
-      valid_10  <= valid_9;
-      res_valid <= valid_10;
-      res_data  <= {parity_10 ^ (^status_10) ^ (^link), status_10, mode_10, link, source_10, tag_10} & {RES_W{valid_10}};
+      valid_8   <= valid;
+      valid_9  <= valid_8;
+      res_valid <= valid_9;
+      res_data  <= {parity_9 ^ (^status_9) ^ (^link), status_9, mode_9, link, source_9, tag_9} & {RES_W{valid_9}};
     end
   end
 
-  assign busy = valid_9 || valid_10 || res_valid;
+  assign busy = valid_8 || valid_9 || res_valid;
 
 endmodule

@@ -1,8 +1,8 @@
 // Group weighting and prefix sums. Each group's eligible count times its
-// weight gives the group's share, the shares are summed within blocks of
-// four groups, and the block totals give the total T and the offset of each
-// block. The prefix of every group is the block offset plus its place in
-// the block.
+// weight gives the group's share. The shares are summed into the total T,
+// and within blocks of four groups into each group's place in its block and
+// the block totals. The prefix of every group is the offset of its block
+// plus its place in the block.
 module flu_pipe_weigh
   import flu_pkg::*;
 (
@@ -12,30 +12,30 @@ module flu_pipe_weigh
   input  logic [LINKS-1:0]        eligible,
   input  logic [WEIGHT_ROW_W-1:0] weights,
 
-  // edge 6
+  // edge 5
   output logic [TOTAL_W-1:0]      total,
 
-  // edge 8
+  // edge 7
   output logic [TOTAL_W-1:0]      prefix [WEIGHT_GROUPS]
 );
 
-  localparam int COUNT_W  = $clog2(LINKS_PER_GROUP + 1);
-  localparam int SHARE_W  = $clog2(LINKS_PER_GROUP * 15 + 1);
-  localparam int BLOCK    = 4;
-  localparam int BLOCKS   = WEIGHT_GROUPS / BLOCK;
-  localparam int BLOCK_W  = $clog2(BLOCK * LINKS_PER_GROUP * 15 + 1);
+  localparam int COUNT_W = $clog2(LINKS_PER_GROUP + 1);
+  localparam int SHARE_W = $clog2(LINKS_PER_GROUP * 15 + 1);
+  localparam int BLOCK   = 4;
+  localparam int BLOCKS  = WEIGHT_GROUPS / BLOCK;
+  localparam int BLOCK_W = $clog2(BLOCK * LINKS_PER_GROUP * 15 + 1);
 
   logic [COUNT_W-1:0] count [WEIGHT_GROUPS];
   logic [SHARE_W-1:0] share_4 [WEIGHT_GROUPS];
 
+  logic [TOTAL_W-1:0] total_sum;
+  logic [BLOCK_W-1:0] place_sum [WEIGHT_GROUPS];
   logic [BLOCK_W-1:0] place_5 [WEIGHT_GROUPS];
   logic [BLOCK_W-1:0] block_total_5 [BLOCKS];
 
+  logic [TOTAL_W-1:0] offset_sum [BLOCKS];
   logic [BLOCK_W-1:0] place_6 [WEIGHT_GROUPS];
-  logic [BLOCK_W-1:0] block_total_6 [BLOCKS];
-
-  logic [BLOCK_W-1:0] place_7 [WEIGHT_GROUPS];
-  logic [TOTAL_W-1:0] block_offset_7 [BLOCKS];
+  logic [TOTAL_W-1:0] block_offset_6 [BLOCKS];
 
   // edge 4: group shares
   always_comb begin
@@ -53,63 +53,45 @@ module flu_pipe_weigh
     end
   end
 
-  // edge 5: place of each group in its block, block totals
-  always_ff @(posedge clk) begin
+  // edge 5: total, places in the blocks, block totals
+  always_comb begin
+    total_sum = '0;
+    for (int g = 0; g < WEIGHT_GROUPS; g++) begin
+      total_sum = total_sum + TOTAL_W'(share_4[g]);
+    end
     for (int q = 0; q < BLOCKS; q++) begin
-      place_5[q*BLOCK] <= '0;
+      place_sum[q*BLOCK] = '0;
       for (int k = 1; k < BLOCK; k++) begin
-        place_5[q*BLOCK + k] <= place_5_sum(q, k);
+        place_sum[q*BLOCK + k] = place_sum[q*BLOCK + k - 1] + BLOCK_W'(share_4[q*BLOCK + k - 1]);
       end
-      block_total_5[q] <= place_5_sum(q, BLOCK);
     end
   end
 
-  function automatic logic [BLOCK_W-1:0] place_5_sum(int q, int k);
-    logic [BLOCK_W-1:0] sum;
-    sum = '0;
-    for (int j = 0; j < k; j++) begin
-      sum = sum + BLOCK_W'(share_4[q*BLOCK + j]);
-    end
-    return sum;
-  endfunction
-
-  // edge 6: total
   always_ff @(posedge clk) begin
-    place_6       <= place_5;
-    block_total_6 <= block_total_5;
-    total         <= total_sum();
+    total   <= total_sum;
+    place_5 <= place_sum;
+    for (int q = 0; q < BLOCKS; q++) begin
+      block_total_5[q] <= place_sum[q*BLOCK + BLOCK - 1] + BLOCK_W'(share_4[q*BLOCK + BLOCK - 1]);
+    end
   end
 
-  function automatic logic [TOTAL_W-1:0] total_sum();
-    logic [TOTAL_W-1:0] sum;
-    sum = '0;
-    for (int q = 0; q < BLOCKS; q++) begin
-      sum = sum + TOTAL_W'(block_total_5[q]);
+  // edge 6: block offsets
+  always_comb begin
+    offset_sum[0] = '0;
+    for (int q = 1; q < BLOCKS; q++) begin
+      offset_sum[q] = offset_sum[q-1] + TOTAL_W'(block_total_5[q-1]);
     end
-    return sum;
-  endfunction
+  end
 
-  // edge 7: block offsets
   always_ff @(posedge clk) begin
-    place_7 <= place_6;
-    for (int q = 0; q < BLOCKS; q++) begin
-      block_offset_7[q] <= block_offset_sum(q);
-    end
+    place_6        <= place_5;
+    block_offset_6 <= offset_sum;
   end
 
-  function automatic logic [TOTAL_W-1:0] block_offset_sum(int q);
-    logic [TOTAL_W-1:0] sum;
-    sum = '0;
-    for (int r = 0; r < q; r++) begin
-      sum = sum + TOTAL_W'(block_total_6[r]);
-    end
-    return sum;
-  endfunction
-
-  // edge 8: group prefixes
+  // edge 7: group prefixes
   always_ff @(posedge clk) begin
     for (int g = 0; g < WEIGHT_GROUPS; g++) begin
-      prefix[g] <= block_offset_7[g / BLOCK] + TOTAL_W'(place_7[g]);
+      prefix[g] <= block_offset_6[g / BLOCK] + TOTAL_W'(place_6[g]);
     end
   end
 
