@@ -24,7 +24,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_slang -sv -top $top {*}$sources
+# hardened partitions stay black boxes at the top
+set boxes {}
+if {[info exists ::env(BLOCKS)]} {
+  foreach block $::env(BLOCKS) {
+    lappend boxes -blackbox $block
+  }
+}
+read_rtl -top $top {*}$boxes {*}$sources
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 

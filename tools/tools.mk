@@ -32,12 +32,18 @@ define timed
 	if [ $$status -ne 0 ]; then tail -20 $(LEVEL_DIR)/logs/$(2).log; exit $$status; fi
 endef
 
-$(LEVEL_DIR)/synth/synth.v: $(VERILOG_FILES) $(SDC_FILE) tools/synth.tcl
+# the source list itself, rewritten only when it changes
+$(LEVEL_DIR)/synth/files.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(VERILOG_FILES)" | cmp -s - $@ || echo "$(VERILOG_FILES)" > $@
+FORCE:
+
+$(LEVEL_DIR)/synth/synth.v: $(VERILOG_FILES) $(LEVEL_DIR)/synth/files.txt $(SDC_FILE) tools/synth.tcl
 	@mkdir -p $(LEVEL_DIR)/synth
 	$(call timed,$(GATESYN) tools/synth.tcl $(DESIGN_NAME) $(LEVEL_DIR)/synth $(SDC_FILE) $(THREADS) $(VERILOG_FILES),synth)
 
 $(LEVEL_DIR)/2_floorplan.odb: $(LEVEL_DIR)/synth/synth.v flow/floorplan.py flow/floorplan.tcl \
-                              flow/pdn_partition.tcl flow/setup.tcl flow/rc.tcl flow/$(LEVEL)/config.mk
+                              $(PDN_SCRIPT) flow/setup.tcl flow/rc.tcl flow/$(LEVEL)/config.mk
 	@mkdir -p $(LEVEL_DIR)/floorplan
 	$(PYTHON) flow/floorplan.py --level $(LEVEL) --netlist $< --lef $(LEFS) \
 	  --out $(LEVEL_DIR)/floorplan/plan.tcl --summary $(LEVEL_DIR)/floorplan/area.json
@@ -68,6 +74,29 @@ $(LEVEL_DIR)/reports/timing_func.rpt: $(LEVEL_DIR)/6_placed.odb flow/report_timi
 	$(call timed,FLU_MODE=mbist $(LAYPNR) flow/report_timing.tcl,report_mbist)
 	$(call timed,FLU_MODE=func $(LAYPNR) flow/report_timing.tcl,report_func)
 
+# Equivalence of the placed, stitched netlist with the RTL. eqcheck refuses
+# paths through the build link and inputs in its own folder, so it runs in
+# the real folder with its inputs one folder below.
+export EQCHECK_DIR := $(realpath $(BUILD))/$(LEVEL)/eqcheck
+EQ_LIBS := $(foreach vt,L SL,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) \
+           $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
+
+$(EQCHECK_DIR)/report.json: $(LEVEL_DIR)/6_placed.odb flow/write_netlist.tcl tools/eqcheck_job.yaml
+	rm -rf $(EQCHECK_DIR)
+	$(call timed,$(LAYPNR) flow/write_netlist.tcl,netlist)
+	$(GATESYN) ref --top $(DESIGN_NAME) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out \
+	  -o $(EQCHECK_DIR)/in/ref.v --findings $(EQCHECK_DIR)/in/findings.txt $(VERILOG_FILES)
+	cp -r $(LEVEL_DIR)/synth/stages $(EQCHECK_DIR)/in/stages
+	sed -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@THREADS@|$(THREADS)|' -e "s|@LIBS@|$$(echo $(EQ_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")|" \
+	  tools/eqcheck_job.yaml > $(EQCHECK_DIR)/job.yaml
+	$(call timed,cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml,eqcheck)
+
+# scan capture analysis, setup and hold at SS and FF
+capture-timing: $(LEVEL_DIR)/6_placed.odb flow/capture_timing.tcl $(SDC_FILE)
+	@mkdir -p $(LEVEL_DIR)/reports
+	$(call timed,CORNER=SS $(LAYPNR) flow/capture_timing.tcl,capture_SS)
+	$(call timed,CORNER=FF $(LAYPNR) flow/capture_timing.tcl,capture_FF)
+
 synth: $(LEVEL_DIR)/synth/synth.v
 floorplan: $(LEVEL_DIR)/2_floorplan.odb
 scan: $(LEVEL_DIR)/3_scan.odb
@@ -75,9 +104,15 @@ gpl: $(LEVEL_DIR)/4_gpl.odb
 stitch: $(LEVEL_DIR)/5_stitch.odb
 place: $(LEVEL_DIR)/6_placed.odb
 report: $(LEVEL_DIR)/reports/timing_func.rpt
-.PHONY: synth floorplan scan gpl stitch place report
+eqcheck: $(EQCHECK_DIR)/report.json
+.PHONY: synth floorplan scan gpl stitch place report eqcheck capture-timing
 
 else
+
+# The capture analysis covers the AXI domain, which only the top has.
+capture-timing:
+	$(MAKE) --no-print-directory LEVEL=flu_top capture-timing
+.PHONY: capture-timing
 
 # flu_pipe-place and the like run one stage of one level
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(level)-$(stage))):
