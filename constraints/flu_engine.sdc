@@ -30,6 +30,12 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
+# In mbist the collars take the MBIST command from the engine's registered copy of bist_en.
+# The register has only an inverted output, so QN held at 0 is bist_en at 1.
+if {$mode eq "mbist"} {
+  set_case_analysis 0 [get_pins -of_objects [get_cells {u_bist.en$*}] -filter "direction == output"]
+}
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -118,6 +118,48 @@ def engine_sites(width, height):
     }
 
 
+# Top: west strip for AXI, MBIST and test, the five partitions in one row with
+# the engine in the middle, the stations in a south strip and the
+# synchronizers and bus repeaters in a north strip.
+TOP_WEST = 30.0
+TOP_EAST = 10.0
+TOP_SOUTH = 12.0
+TOP_NORTH = 15.0
+TOP_CHANNEL = 10.0
+TOP_ROW = ["u_pipe0", "u_pipe1", "u_engine", "u_pipe2", "u_pipe3"]
+
+
+def top_outline(sizes):
+    blocks = [sizes["flu_engine" if name == "u_engine" else "flu_pipe"] for name in TOP_ROW]
+    width = TOP_WEST + sum(w for w, _ in blocks) + TOP_CHANNEL * (len(blocks) - 1) + TOP_EAST
+    height = TOP_SOUTH + max(h for _, h in blocks) + TOP_NORTH
+    return snap(width, 4 * SITE_WIDTH, up=True), snap(height, ROW_HEIGHT, up=True)
+
+
+def top_sites(sizes):
+    sites = {}
+    x = TOP_WEST
+    y = snap(TOP_SOUTH, ROW_HEIGHT, up=True)
+    for name in TOP_ROW:
+        width, _ = sizes["flu_engine" if name == "u_engine" else "flu_pipe"]
+        sites[name] = (snap(x, SITE_WIDTH, up=True), y, "R0")
+        x = sites[name][0] + width + TOP_CHANNEL
+    return sites
+
+
+def top_sides(sizes, sites):
+    sides = []
+    for index in range(4):
+        x, _, _ = sites[f"u_pipe{index}"]
+        width, _ = sizes["flu_pipe"]
+        sides.append((f"bottom:{x:.2f}-{x + width:.2f}", [f"hdr{index}_*", f"res{index}_*"]))
+    x, _, _ = sites["u_engine"]
+    width, _ = sizes["flu_engine"]
+    sides.append((f"top:{x:.2f}-{x + width:.2f}", ["rm_*", "link_status*"]))
+    sides.append(("left", ["*"]))
+    return sides
+
+
 LEVELS = {
     "flu_pipe": {
         "sites": pipe_sites,
@@ -128,6 +170,9 @@ LEVELS = {
         "sites": engine_sites,
         "sides": [("top", ["*"])],
         "clock": "top",
+    },
+    "flu_top": {
+        "clock": "bottom",
     },
 }
 
@@ -147,14 +192,23 @@ def main():
 
     level = LEVELS[args.level]
     utilization = float(os.environ["CORE_UTILIZATION"]) / 100
-    height = snap(float(os.environ["CORE_HEIGHT"]), ROW_HEIGHT)
-    halo = float(os.environ["MACRO_PIN_HALO"])
+    height = snap(float(os.environ.get("CORE_HEIGHT", "0")), ROW_HEIGHT)
+    halo = float(os.environ.get("MACRO_PIN_HALO", "0"))
 
     sizes = read_lef_sizes(args.lef)
     masters = read_netlist_masters(args.netlist, sizes)
     cells, macros, flops = measure(masters, sizes)
-    width, taps = outline(cells, macros, height, utilization)
-    sites = level["sites"](width, height)
+    if args.level == "flu_top":
+        width, height = top_outline(sizes)
+        width -= 2 * CORE_MARGIN
+        height -= 2 * CORE_MARGIN
+        taps = height / ROW_HEIGHT * (width / TAP_PITCH + 2) * TAP_AREA
+        sites = {name: (x - CORE_MARGIN, y - CORE_MARGIN, orient) for name, (x, y, orient) in top_sites(sizes).items()}
+        sides = top_sides(sizes, top_sites(sizes))
+    else:
+        width, taps = outline(cells, macros, height, utilization)
+        sites = level["sites"](width, height)
+        sides = level["sides"]
 
     macro_masters = [m for m in masters if sizes[m][1] > ROW_HEIGHT + 1e-6]
     if sum(masters[m] for m in macro_masters) != len(sites):
@@ -177,7 +231,7 @@ def main():
             plan.write(f" \\\n  {collar} {{{round(x + CORE_MARGIN, 4)} {round(y + CORE_MARGIN, 4)} {orient}}}")
         plan.write("]\n")
         plan.write("set pin_sides [list")
-        for side, patterns in level["sides"]:
+        for side, patterns in sides:
             plan.write(f" \\\n  {{{side} {tcl_list(patterns)}}}")
         plan.write("]\n")
         plan.write(f"set clock_pin {{{clock_x} {clock_y}}}\n")

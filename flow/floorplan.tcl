@@ -37,7 +37,7 @@ foreach collar [dict keys $macro_sites] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_pin_halo -halo_width_y 0.54
 
-source flow/pdn_partition.tcl
+source $::env(PDN_SCRIPT)
 
 # pins by side, the first pattern that matches a port wins
 set taken {clk}
@@ -50,7 +50,10 @@ foreach entry $pin_sides {
     lappend names $name
     lappend taken $name
   }
-  set_io_pin_constraint -pin_names $names -region $side:*
+  if {![string match *:* $side]} {
+    set side $side:*
+  }
+  set_io_pin_constraint -pin_names $names -region $side
 }
 place_pin -pin_name clk -layer M5 -location $clock_pin -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers $::env(PIN_LAYERS) -corner_avoidance 2

@@ -11,10 +11,14 @@ foreach vt {L SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 
-# slow corner only: placed timing is judged at SS
+# the slow corner unless a stage names another: placed timing is judged at SS
+set corner SS
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
 foreach vt {L SL} {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*]] 0]
   }
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib

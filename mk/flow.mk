@@ -28,3 +28,22 @@ check-floorplan-bad:
 .PHONY: check-floorplan-bad
 
 endif
+
+# CI part of the flow: the pipe through global placement with its checks, the
+# floorplan check and its bad case, equivalence of the placed netlist, and the
+# early sign-off of every level on its placed layout or synthesized netlist.
+ifndef LEVEL
+
+ci-flow:
+	$(MAKE) --no-print-directory flu_pipe-report flu_pipe-check check-floorplan-bad flu_pipe-eqcheck
+	$(MAKE) --no-print-directory flu_engine-synth flu_top-synth
+	$(MAKE) --no-print-directory early
+
+early:
+	signoff run signoff/flu_pipe.toml --early $(BUILD)/flu_pipe/6_placed.def --out $(BUILD)/early_pipe
+	signoff run signoff/flu_engine.toml --early $(firstword $(wildcard $(BUILD)/flu_engine/6_placed.def) \
+	  $(BUILD)/flu_engine/synth/synth.v) --out $(BUILD)/early_engine
+	signoff run signoff/flu_top.toml --early $(BUILD)/flu_top/synth/synth.v --out $(BUILD)/early_top
+.PHONY: ci-flow early
+
+endif

@@ -11,4 +11,5 @@ export MACRO_PIN_HALO   = 2.16
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PIN_LAYERS       = M5 M3
+export PDN_SCRIPT       = flow/pdn_partition.tcl
 export PLACE_DENSITY    = 0.60

@@ -1,0 +1,14 @@
+# Top level, with the partitions as hardened blocks
+export DESIGN_NAME      = flu_top
+export VERILOG_FILES    = rtl/flu_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/pipe/*.sv) \
+                          $(wildcard rtl/engine/*.sv) $(wildcard rtl/top/*.sv)
+export SDC_FILE         = constraints/flu_top.sdc
+export SCAN_CHAINS      = $(shell sed -n 's/.*TOP_CHAINS *= *\([0-9]*\);.*/\1/p' rtl/flu_pkg.sv)
+export BLOCKS           = flu_pipe flu_engine
+
+export CORE_UTILIZATION = 52
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PIN_LAYERS       = M5 M3
+export PDN_SCRIPT       = flow/pdn_top.tcl
+export PLACE_DENSITY    = 0.60
