@@ -85,7 +85,8 @@ module flu_axi_regs
   logic                  reset_seen_set;
   logic [2:0]            target;
   logic                  core_down;
-  logic                  prefer_read;
+  logic                  write_taken;
+  logic                  read_first;
 
   logic                  write_pending;
   logic                  write_core_reg;
@@ -107,7 +108,8 @@ module flu_axi_regs
 
   assign core_down = core_in_reset || core_flush;
 
-  // channel handshakes, nothing taken or offered while in reset
+  // Channel handshakes, nothing taken or offered while in reset. The ready
+  // flops reset to 1, so the channels open as the reset ends.
   assign s_axi_awready = aw_ready && rst_n;
   assign s_axi_wready  = w_ready && rst_n;
   assign s_axi_arready = ar_ready && rst_n;
@@ -128,11 +130,11 @@ module flu_axi_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aw_full  <= 1'b0;
-      aw_ready <= 1'b0;
+      aw_ready <= 1'b1;
       w_full   <= 1'b0;
-      w_ready  <= 1'b0;
+      w_ready  <= 1'b1;
       ar_full  <= 1'b0;
-      ar_ready <= 1'b0;
+      ar_ready <= 1'b1;
     end else begin
       aw_full  <= aw_full_next;
       aw_ready <= !aw_full_next;
@@ -236,30 +238,38 @@ module flu_axi_regs
   // req to fall without running it, so a reset of either side alone can
   // neither repeat, lose nor invent an access.
   assign chan_free   = !req && core_idle && !core_down;
-  assign write_start = write_pending && write_core && chan_free && !(read_pending && read_core && prefer_read);
+  assign write_start = write_pending && write_core && chan_free && !(read_pending && read_core && read_first);
   assign read_start  = read_pending && read_core && chan_free && !write_start;
   assign chan_end    = req && (core_done || core_down);
   assign chan_err    = core_down || resp_err;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req         <= 1'b0;
-      req_write   <= 1'b0;
-      prefer_read <= 1'b0;
+      req       <= 1'b0;
+      req_write <= 1'b0;
     end else begin
       if (write_start || read_start)
         req <= 1'b1;
       else if (chan_end)
         req <= 1'b0;
-      if (write_start) begin
-        req_write   <= 1'b1;
-        prefer_read <= 1'b1;
-      end
-      if (read_start) begin
-        req_write   <= 1'b0;
-        prefer_read <= 1'b0;
-      end
+      if (write_start)
+        req_write <= 1'b1;
+      if (read_start)
+        req_write <= 1'b0;
     end
+  end
+
+  // Table accesses go to the core in the order their transactions were taken.
+  // A write counts as taken when both its address and its data are in.
+  assign write_taken = aw_full && w_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_first <= 1'b0;
+    else if (aw_full_next && w_full_next && !write_taken)
+      read_first <= ar_full;
+    else if (ar_take)
+      read_first <= !write_taken;
   end
 
   always_ff @(posedge clk) begin

@@ -53,6 +53,7 @@ module flu_core_access
   } state_t;
 
   state_t                  state;
+  logic [1:0]              flush_cycles;
   logic                    op_write;
   logic [REG_ADDR_W-1:0]   op_addr;
   logic [31:0]             op_data;
@@ -101,8 +102,9 @@ module flu_core_access
   // request sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state       <= FLUSH;
-      resp_err    <= 1'b0;
+      state        <= FLUSH;
+      flush_cycles <= '0;
+      resp_err     <= 1'b0;
       mbist_start <= 1'b0;
       tab_valid   <= '0;
     end else begin
@@ -110,10 +112,15 @@ module flu_core_access
       tab_valid   <= '0;
 
       case (state)
-        // a request left over from before the reset is answered by the AXI
-        // side, so we wait for it to go away instead of running it
+        // A request left over from before the reset is answered by the AXI
+        // side, so we wait for it to go away instead of running it. The core
+        // also reads as in reset for three more cycles, so that an access in
+        // the first AXI cycle after rst_n rises is refused and one in the
+        // fourth is taken, whatever the phase of aclk.
         FLUSH: begin
-          if (!req)
+          if (flush_cycles != 2'd2)
+            flush_cycles <= flush_cycles + 2'd1;
+          else if (!req)
             state <= IDLE;
         end
 

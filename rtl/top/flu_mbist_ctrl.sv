@@ -38,8 +38,8 @@ module flu_mbist_ctrl
 );
 
   // The partitions clear their tables in 256 cycles after the initialization
-  // starts. We allow 320 to cover their input and output registers.
-  localparam int INIT_CYCLES = 320;
+  // starts. We allow 288 to cover their input registers and the table bus.
+  localparam int INIT_CYCLES = 288;
 
   // fixed waits, long enough for a signal to reach the partitions and for
   // their answer to come back through the registers on both sides
@@ -67,6 +67,8 @@ module flu_mbist_ctrl
   logic        read_now;
   logic        last_command;
   logic        partitions_idle;
+  logic [2:0]  idle_cycles;
+  logic        idle_long;
   logic        init_over;
   logic [8:0]  init_count;
   logic        init_start;
@@ -77,7 +79,8 @@ module flu_mbist_ctrl
 
   assign wait_over       = wait_count == '0;
   assign partitions_idle = &bist_idle;
-  assign init_over       = tables_ready && partitions_idle;
+  assign idle_long       = idle_cycles == 3'd4;
+  assign init_over       = tables_ready && idle_long;
 
   // March C- elements: 0 w0, 1 r0 w1, 2 r1 w0, 3 down r0 w1, 4 down r1 w0, 5 r0
   assign two_ops      = element != 3'd0 && element != 3'd5;
@@ -121,7 +124,7 @@ module flu_mbist_ctrl
         end
 
         STOP_PARTITIONS: begin
-          if (wait_over && partitions_idle && tables_ready) begin
+          if (wait_over && idle_long && tables_ready) begin
             state      <= ENABLE;
             bist_en    <= 1'b1;
             wait_count <= 9'(SETTLE_CYCLES);
@@ -181,6 +184,17 @@ module flu_mbist_ctrl
         end
       endcase
     end
+  end
+
+  // every partition idle for 4 cycles in a row, counted afresh after each
+  // change of the hold or the start of the initialization
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      idle_cycles <= '0;
+    else if (!partitions_idle || (state == IDLE && start) || (state == STOP_STATIONS) || bist_init)
+      idle_cycles <= '0;
+    else if (!idle_long)
+      idle_cycles <= idle_cycles + 3'd1;
   end
 
   // address and data background, ignored with NOP

@@ -79,16 +79,16 @@ module flu_top
     .clk_out  (axi_clk)
   );
 
-  flu_sync2 u_core_reset_sync (
-    .clk (clk),
-    .d   (rst_n),
-    .q   (core_rst_n)
+  flu_reset_sync u_core_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (core_rst_n)
   );
 
-  flu_sync2 u_axi_reset_sync (
-    .clk (axi_clk),
-    .d   (aresetn),
-    .q   (axi_rst_n)
+  flu_reset_sync u_axi_reset_sync (
+    .clk       (axi_clk),
+    .rst_in_n  (aresetn),
+    .rst_out_n (axi_rst_n)
   );
 
   // signals between the top and the partitions
