@@ -3,7 +3,7 @@
 
 THREADS      ?= 6
 PYTHON       ?= python3
-export THREADS
+export THREADS BUILD
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export ASAP7_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 
@@ -12,16 +12,18 @@ LAYPNR  := laypnr -exit
 EQCHECK := eqcheck
 
 LEVELS := flu_pipe flu_engine flu_top
-STAGES := synth floorplan scan gpl stitch place report check eqcheck early
+STAGES := synth floorplan scan gpl stitch place report check eqcheck abstract
 
 ifdef LEVEL
 
 include flow/$(LEVEL)/config.mk
 export LEVEL_DIR := $(BUILD)/$(LEVEL)
+BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/abstract/$(block).lef)
 LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
         $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
         $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-        $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+        $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+        $(BLOCK_VIEWS)
 
 # Each stage logs with its run time, so the stage table can be read off the logs.
 define timed
@@ -38,11 +40,27 @@ $(LEVEL_DIR)/synth/files.txt: FORCE
 	@echo "$(VERILOG_FILES)" | cmp -s - $@ || echo "$(VERILOG_FILES)" > $@
 FORCE:
 
-$(LEVEL_DIR)/synth/synth.v: $(VERILOG_FILES) $(LEVEL_DIR)/synth/files.txt $(SDC_FILE) tools/synth.tcl
-	@mkdir -p $(LEVEL_DIR)/synth
-	$(call timed,$(GATESYN) tools/synth.tcl $(DESIGN_NAME) $(LEVEL_DIR)/synth $(SDC_FILE) $(THREADS) $(VERILOG_FILES),synth)
+# Synthesis reads a copy of the sources, which the equivalence reference
+# reads again, so both see the same text.
+SOURCES := $(addprefix $(LEVEL_DIR)/synth/src/,$(VERILOG_FILES))
 
-$(LEVEL_DIR)/2_floorplan.odb: $(LEVEL_DIR)/synth/synth.v flow/floorplan.py flow/floorplan.tcl \
+$(LEVEL_DIR)/synth/synth.v: $(VERILOG_FILES) $(LEVEL_DIR)/synth/files.txt $(SDC_FILE) tools/synth.tcl
+	rm -rf $(LEVEL_DIR)/synth/src
+	mkdir -p $(LEVEL_DIR)/synth/src
+	cp --parents $(VERILOG_FILES) $(LEVEL_DIR)/synth/src
+	$(call timed,$(GATESYN) tools/synth.tcl $(DESIGN_NAME) $(LEVEL_DIR)/synth $(SDC_FILE) $(THREADS) $(SOURCES),synth)
+
+# a partition's early abstract for the top: LEF and SS timing view
+$(LEVEL_DIR)/abstract/$(LEVEL).lef: $(LEVEL_DIR)/6_placed.odb flow/abstract.tcl
+	$(call timed,$(LAYPNR) flow/abstract.tcl,abstract)
+
+define block_view
+$(BUILD)/$(1)/abstract/$(1).lef: FORCE
+	$$(MAKE) --no-print-directory LEVEL=$(1) abstract
+endef
+$(foreach block,$(BLOCKS),$(eval $(call block_view,$(block))))
+
+$(LEVEL_DIR)/2_floorplan.odb: $(LEVEL_DIR)/synth/synth.v $(BLOCK_VIEWS) flow/floorplan.py flow/floorplan.tcl \
                               $(PDN_SCRIPT) flow/setup.tcl flow/rc.tcl flow/$(LEVEL)/config.mk
 	@mkdir -p $(LEVEL_DIR)/floorplan
 	$(PYTHON) flow/floorplan.py --level $(LEVEL) --netlist $< --lef $(LEFS) \
@@ -85,7 +103,7 @@ $(EQCHECK_DIR)/report.json: $(LEVEL_DIR)/6_placed.odb flow/write_netlist.tcl too
 	rm -rf $(EQCHECK_DIR)
 	$(call timed,$(LAYPNR) flow/write_netlist.tcl,netlist)
 	$(GATESYN) ref --top $(DESIGN_NAME) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out \
-	  -o $(EQCHECK_DIR)/in/ref.v --findings $(EQCHECK_DIR)/in/findings.txt $(VERILOG_FILES)
+	  -o $(EQCHECK_DIR)/in/ref.v --findings $(EQCHECK_DIR)/in/findings.txt $(SOURCES)
 	cp -r $(LEVEL_DIR)/synth/stages $(EQCHECK_DIR)/in/stages
 	sed -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@THREADS@|$(THREADS)|' -e "s|@LIBS@|$$(echo $(EQ_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")|" \
 	  tools/eqcheck_job.yaml > $(EQCHECK_DIR)/job.yaml
@@ -105,7 +123,8 @@ stitch: $(LEVEL_DIR)/5_stitch.odb
 place: $(LEVEL_DIR)/6_placed.odb
 report: $(LEVEL_DIR)/reports/timing_func.rpt
 eqcheck: $(EQCHECK_DIR)/report.json
-.PHONY: synth floorplan scan gpl stitch place report eqcheck capture-timing
+abstract: $(LEVEL_DIR)/abstract/$(LEVEL).lef
+.PHONY: synth floorplan scan gpl stitch place report eqcheck capture-timing abstract
 
 else
 
