@@ -12,6 +12,15 @@ set summary $out_dir/reports/summary_$mode.txt
 
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $report
+report_checks -path_delay max -group_path_count 20 -format end >> $report
+# paths out of and into the macros, which carry the access and hold times
+set macros [get_cells -quiet -filter "ref_name =~ fake*" *]
+if {[llength $macros]} {
+  set macro_outputs [get_pins -of_objects $macros -filter "direction == output"]
+  set macro_inputs [get_pins -of_objects $macros -filter "direction == input"]
+  report_checks -path_delay max -through $macro_outputs -group_path_count 3 -digits 1 >> $report
+  report_checks -path_delay max -to $macro_inputs -group_path_count 3 -digits 1 >> $report
+}
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 check_setup -verbose >> $report

@@ -23,3 +23,11 @@ foreach vt {L SL} {
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+
+# partitions of the top, from their own flows
+if {[info exists ::env(BLOCKS)]} {
+  foreach block $::env(BLOCKS) {
+    read_lef $::env(BUILD)/$block/abstract/$block.lef
+    read_liberty $::env(BUILD)/$block/abstract/${block}_$corner.lib
+  }
+}
