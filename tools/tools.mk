@@ -12,7 +12,7 @@ LAYPNR  := laypnr -exit
 EQCHECK := eqcheck
 
 LEVELS := flu_pipe flu_engine flu_top
-STAGES := synth floorplan scan gpl stitch place report check eqcheck abstract
+STAGES := synth floorplan scan gpl stitch place report check eqcheck abstract checks-bad
 
 ifdef LEVEL
 
@@ -115,6 +115,19 @@ capture-timing: $(LEVEL_DIR)/6_placed.odb flow/capture_timing.tcl $(SDC_FILE)
 	$(call timed,CORNER=SS $(LAYPNR) flow/capture_timing.tcl,capture_SS)
 	$(call timed,CORNER=FF $(LAYPNR) flow/capture_timing.tcl,capture_FF)
 
+# each fault of tests/cases/checks_bad must stop the checks stage
+CHECK_FAULTS := $(wildcard tests/cases/checks_bad/*.tcl)
+checks-bad: $(LEVEL_DIR)/6_placed.odb
+	@for fault in $(CHECK_FAULTS); do \
+	  name=$$(basename $$fault .tcl); \
+	  CHECKS_FAULT=$$fault FLU_MODE=func $(LAYPNR) flow/checks.tcl > $(LEVEL_DIR)/logs/checks_bad_$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && ! grep -qE '$(UNMATCHED)' $(LEVEL_DIR)/logs/checks_bad_$$name.log; then \
+	    echo "$$name: the checks passed a bad input"; exit 1; \
+	  fi; \
+	  echo "$$name: failed as it must: $$(grep -E 'Error|$(UNMATCHED)' $(LEVEL_DIR)/logs/checks_bad_$$name.log | head -1)"; \
+	done
+
 synth: $(LEVEL_DIR)/synth/synth.v
 floorplan: $(LEVEL_DIR)/2_floorplan.odb
 scan: $(LEVEL_DIR)/3_scan.odb
@@ -124,7 +137,7 @@ place: $(LEVEL_DIR)/6_placed.odb
 report: $(LEVEL_DIR)/reports/timing_func.rpt
 eqcheck: $(EQCHECK_DIR)/report.json
 abstract: $(LEVEL_DIR)/abstract/$(LEVEL).lef
-.PHONY: synth floorplan scan gpl stitch place report eqcheck capture-timing abstract
+.PHONY: synth floorplan scan gpl stitch place report eqcheck capture-timing abstract checks-bad
 
 else
 
@@ -135,7 +148,7 @@ capture-timing:
 
 # flu_pipe-place and the like run one stage of one level
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(level)-$(stage))):
-	$(MAKE) --no-print-directory LEVEL=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
+	$(MAKE) --no-print-directory LEVEL=$(firstword $(subst -, ,$@)) $(patsubst $(firstword $(subst -, ,$@))-%,%,$@)
 .PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(level)-$(stage)))
 
 endif
