@@ -5,6 +5,11 @@ set ::flu_mode $::env(FLU_MODE)
 read_sdc $::env(SDC_FILE)
 source flow/rc.tcl
 
+# a fault of a test case, to see each check fail once
+if {[info exists ::env(CHECKS_FAULT)]} {
+  source $::env(CHECKS_FAULT)
+}
+
 # every endpoint constrained, every register clocked, no loop
 set setup_report $out_dir/reports/check_setup_$::flu_mode.rpt
 check_setup -verbose > $setup_report

@@ -1,0 +1,7 @@
+# one flop's VDD pin off its net
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    [$inst findITerm VDD] disconnect
+    break
+  }
+}
