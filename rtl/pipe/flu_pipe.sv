@@ -87,6 +87,8 @@ module flu_pipe
   logic [HASH_W-1:0]        operand_4;
   logic [HASH_W-1:0]        operand_5;
 
+  logic                     force_slot;
+  logic                     forced;
   logic                     init_busy;
   logic [7:0]               init_row;
 
@@ -97,7 +99,9 @@ module flu_pipe
   logic                     queue_force;
   logic                     queue_empty;
 
-  logic                     slot_free;
+  logic                     lookup_read;
+  logic [3:0]               reach_free;
+  logic [WEIGHT_MACROS-1:0] weight_free;
   logic                     sw_reach_read;
   logic                     sw_weight_read;
   logic                     sw_weight_write;
@@ -118,7 +122,7 @@ module flu_pipe
   logic [ROW_W-1:0]         reach_rdata [4];
   logic [WEIGHT_COLLARS-1:0] weight_ce;
   logic [WEIGHT_COLLARS-1:0] weight_we;
-  logic [7:0]               weight_addr;
+  logic [7:0]               weight_addr [WEIGHT_COLLARS];
   logic [ROW_W-1:0]         weight_wdata;
   logic [ROW_W-1:0]         weight_rdata [WEIGHT_COLLARS];
 
@@ -182,12 +186,17 @@ module flu_pipe
   assign dest_1 = header_1[HDR_DEST_LSB +: DEST_W];
   assign mode_1 = header_1[HDR_MODE_LSB +: 2];
 
-  // header ready
+  // header ready. A forced slot reaches stage 1 two cycles after its
+  // request, so a request is not repeated in the cycle after one was made.
+  assign force_slot = (queue_force || table_force) && !forced;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       hdr_ready <= 1'b0;
+      forced    <= 1'b0;
     end else begin
-      hdr_ready <= !init_busy && !bist_init_q && !bist_hold_q && !bist_en_q && !queue_force && !table_force;
+      hdr_ready <= !init_busy && !bist_init_q && !bist_hold_q && !bist_en_q && !force_slot;
+      forced    <= force_slot;
     end
   end
 
@@ -217,8 +226,17 @@ module flu_pipe
     .empty      (queue_empty)
   );
 
-  // software table access
-  assign slot_free = !valid_1 && !init_busy && !bist_en_q;
+  // software table access, in slots that the lookup leaves free
+  assign lookup_read = valid_1 && !mode_1[1];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      reach_free[b] = !(lookup_read && dest_1[1:0] == 2'(b));
+    end
+    for (int m = 0; m < WEIGHT_MACROS; m++) begin
+      weight_free[m] = !(lookup_read && int'(dest_1[1:0]) / (ROW_W / WEIGHT_ROW_W) == m);
+    end
+  end
 
   flu_pipe_table u_table (
     .clk           (clk),
@@ -233,7 +251,10 @@ module flu_pipe
     .tab_err       (tab_err),
     .tab_rdata     (tab_rdata),
     .hold          (init_busy || bist_init_q || bist_hold_q),
-    .slot_free     (slot_free),
+    .reach_free    (reach_free),
+    .weight_free   (weight_free),
+    .bubble        (!valid_1),
+    .blocked       (init_busy || bist_en_q),
     .reach_read    (sw_reach_read),
     .weight_read   (sw_weight_read),
     .weight_write  (sw_weight_write),
@@ -251,15 +272,16 @@ module flu_pipe
   // reach banks read in this slot
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      reach_busy[b] = (valid_1 && !mode_1[1] && dest_1[1:0] == 2'(b)) || (sw_reach_read && sw_dest[1:0] == 2'(b));
+      reach_busy[b] = !reach_free[b] || (sw_reach_read && sw_dest[1:0] == 2'(b));
     end
   end
 
   // reach and weight slots
   flu_pipe_banks u_banks (
     .clk             (clk),
-    .lookup_read     (valid_1 && !mode_1[1]),
+    .lookup_read     (lookup_read),
     .lookup_dest     (dest_1),
+    .sw_reach_read   (sw_reach_read),
     .sw_weight_read  (sw_weight_read),
     .sw_weight_write (sw_weight_write),
     .sw_dest         (sw_dest),
@@ -282,7 +304,7 @@ module flu_pipe
     .reach_rdata     (reach_rdata),
     .weight_ce       (weight_ce[WEIGHT_MACROS-1:0]),
     .weight_we       (weight_we[WEIGHT_MACROS-1:0]),
-    .weight_addr     (weight_addr),
+    .weight_addr     (weight_addr[0:WEIGHT_MACROS-1]),
     .weight_wdata    (weight_wdata),
     .weight_rdata    (weight_rdata[0:WEIGHT_MACROS-1])
   );
@@ -290,6 +312,9 @@ module flu_pipe
   if (WEIGHT_MACROS < WEIGHT_COLLARS) begin : g_weight_spare
     assign weight_ce[WEIGHT_COLLARS-1:WEIGHT_MACROS] = '0;
     assign weight_we[WEIGHT_COLLARS-1:WEIGHT_MACROS] = '0;
+    for (genvar m = WEIGHT_MACROS; m < WEIGHT_COLLARS; m++) begin : g_spare_addr
+      assign weight_addr[m] = '0;
+    end
   end
 
   // pointer read-modify-write
@@ -389,7 +414,7 @@ module flu_pipe
     .rst_n          (reset_n),
     .ce             (weight_ce[0]),
     .we             (weight_we[0]),
-    .addr           (weight_addr),
+    .addr           (weight_addr[0]),
     .wdata          (weight_wdata),
     .rdata          (weight_rdata[0]),
     .bist_en        (bist_en_q),
@@ -406,7 +431,7 @@ module flu_pipe
     .rst_n          (reset_n),
     .ce             (weight_ce[1]),
     .we             (weight_we[1]),
-    .addr           (weight_addr),
+    .addr           (weight_addr[1]),
     .wdata          (weight_wdata),
     .rdata          (weight_rdata[1]),
     .bist_en        (bist_en_q),
@@ -424,7 +449,7 @@ module flu_pipe
       .rst_n          (reset_n),
       .ce             (weight_ce[m]),
       .we             (weight_we[m]),
-      .addr           (weight_addr),
+      .addr           (weight_addr[m]),
       .wdata          (weight_wdata),
       .rdata          (weight_rdata[m]),
       .bist_en        (bist_en_q),

@@ -32,7 +32,7 @@ module flu_pipe_queue
   localparam int INDEX_W = $clog2(ENTRIES);
   localparam int COUNT_W = $clog2(ENTRIES + 1);
   localparam int OWED_W  = $clog2(QUEUE_DEPTH + 1);
-  localparam int PHASE_W = $clog2(STARVE_CYCLES);
+  localparam int WAIT_W  = $clog2(STARVE_CYCLES + 1);
 
   logic                  in_valid;
   logic [DEST_W-1:0]     in_dest;
@@ -40,13 +40,12 @@ module flu_pipe_queue
   logic [1:0]            in_bank;
 
   logic [3:0]            head_valid;
-  logic [PHASE_W-1:0]    head_stamp [4];
+  logic [WAIT_W-1:0]     head_wait [4];
 
   logic [ENTRIES-1:0]    entry_valid;
   logic [7:0]            entry_addr  [ENTRIES];
   logic [ROW_W-1:0]      entry_row   [ENTRIES];
   logic [INDEX_W-1:0]    entry_next  [ENTRIES];
-  logic [PHASE_W-1:0]    entry_stamp [ENTRIES];
 
   logic [COUNT_W-1:0]    list_count [4];
   logic [ENTRIES-1:0]    list_head  [4];
@@ -68,7 +67,6 @@ module flu_pipe_queue
   logic [7:0]            move_addr;
   logic [ROW_W-1:0]      move_row;
   logic [INDEX_W-1:0]    move_next;
-  logic [PHASE_W-1:0]    move_stamp;
 
   logic                  direct;
   logic                  alloc;
@@ -78,7 +76,6 @@ module flu_pipe_queue
   logic [3:0]            joins;
   logic [2:0]            written;
 
-  logic [PHASE_W-1:0]    phase;
   logic [OWED_W-1:0]     credits_owed;
 
   // input register. The valid flop has no reset, so a transfer in the first
@@ -151,12 +148,10 @@ module flu_pipe_queue
     move_addr  = '0;
     move_row   = '0;
     move_next  = '0;
-    move_stamp = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       move_addr  = move_addr | (entry_addr[i] & {8{move_select[i]}});
       move_row   = move_row | (entry_row[i] & {ROW_W{move_select[i]}});
       move_next  = move_next | (entry_next[i] & {INDEX_W{move_select[i]}});
-      move_stamp = move_stamp | (entry_stamp[i] & {PHASE_W{move_select[i]}});
     end
   end
 
@@ -197,11 +192,9 @@ module flu_pipe_queue
       if (direct && in_bank == 2'(b)) begin
         write_addr[b] <= in_dest[9:2];
         write_data[b] <= in_row;
-        head_stamp[b] <= phase;
       end else if (moved[b]) begin
         write_addr[b] <= move_addr;
         write_data[b] <= move_row;
-        head_stamp[b] <= move_stamp;
       end
     end
   end
@@ -219,7 +212,6 @@ module flu_pipe_queue
     if (alloc) begin
       entry_addr[alloc_index]  <= in_dest[9:2];
       entry_row[alloc_index]   <= in_row;
-      entry_stamp[alloc_index] <= phase;
     end
     for (int b = 0; b < 4; b++) begin
       if (joins[b] && listed[b]) begin
@@ -257,25 +249,29 @@ module flu_pipe_queue
     end
   end
 
-  // starvation: a row stamped with the phase of its arrival sees that phase
-  // again after every STARVE_CYCLES cycles in the queue
+  // starvation: only the oldest row of each bank counts its wait, from the
+  // cycle it reached the head register, and asks for a slot once it has
+  // waited STARVE_CYCLES
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase <= '0;
-    end else if (phase == PHASE_W'(STARVE_CYCLES - 1)) begin
-      phase <= '0;
+      for (int b = 0; b < 4; b++) begin
+        head_wait[b] <= '0;
+      end
     end else begin
-      phase <= phase + PHASE_W'(1);
+      for (int b = 0; b < 4; b++) begin
+        if ((direct && in_bank == 2'(b)) || moved[b]) begin
+          head_wait[b] <= '0;
+        end else if (head_valid[b] && !write_en[b] && head_wait[b] != WAIT_W'(STARVE_CYCLES)) begin
+          head_wait[b] <= head_wait[b] + WAIT_W'(1);
+        end
+      end
     end
   end
 
   always_comb begin
     force_slot = 1'b0;
     for (int b = 0; b < 4; b++) begin
-      force_slot = force_slot | (head_valid[b] && !write_en[b] && head_stamp[b] == phase);
-    end
-    for (int i = 0; i < ENTRIES; i++) begin
-      force_slot = force_slot | (entry_valid[i] && entry_stamp[i] == phase);
+      force_slot = force_slot | (head_valid[b] && !write_en[b] && head_wait[b] == WAIT_W'(STARVE_CYCLES));
     end
   end
 

@@ -1,7 +1,7 @@
 // Software table access. One request is held at a time. Row buffer commands
-// finish at once, and row commands take one slot with no header, forced
-// after STARVE_CYCLES of waiting. Read data is loaded into the row buffer in
-// the cycle after the slot.
+// finish at once, and row commands take one slot of their macro, which is
+// forced after STARVE_CYCLES of waiting. Read data is loaded into the row
+// buffer in the cycle after the slot.
 module flu_pipe_table
   import flu_pkg::*;
 (
@@ -22,8 +22,11 @@ module flu_pipe_table
   // no new request while initializing or in MBIST hold
   input  logic               hold,
 
-  // slot with no header
-  input  logic               slot_free,
+  // slots: macros that the lookup leaves free, no header at all, no slot
+  input  logic [3:0]                reach_free,
+  input  logic [WEIGHT_MACROS-1:0]  weight_free,
+  input  logic               bubble,
+  input  logic               blocked,
   output logic               reach_read,
   output logic               weight_read,
   output logic               weight_write,
@@ -41,7 +44,8 @@ module flu_pipe_table
   output logic               busy
 );
 
-  localparam int WAIT_W = $clog2(STARVE_CYCLES);
+  localparam int WAIT_W        = $clog2(STARVE_CYCLES + 1);
+  localparam int DESTS_PER_ROW = ROW_W / WEIGHT_ROW_W;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -67,6 +71,7 @@ module flu_pipe_table
   logic              is_row_cmd;
   logic              is_write;
   logic              refused;
+  logic              slot_open;
   logic              take;
   logic              finish;
   logic [31:0]       word_out;
@@ -92,8 +97,17 @@ module flu_pipe_table
   assign refused    = is_row_cmd && (req_table == 2'd3 || (req_table == TABLE_REACH && is_write));
   assign word_out   = row_buffer[32*req_word +: 32];
 
-  // slot requests
-  assign take          = state == SLOT && slot_free;
+  // slot requests. Reach and weight accesses take any slot that leaves
+  // their macro free, and pointer accesses a slot with no header.
+  always_comb begin
+    case (req_table)
+      TABLE_REACH:  slot_open = reach_free[dest[1:0]];
+      TABLE_WEIGHT: slot_open = weight_free[int'(dest[1:0]) / DESTS_PER_ROW];
+      default:      slot_open = bubble;
+    endcase
+  end
+
+  assign take          = state == SLOT && !blocked && slot_open;
   assign reach_read    = take && req_table == TABLE_REACH;
   assign weight_read   = take && req_table == TABLE_WEIGHT && !is_write;
   assign weight_write  = take && req_table == TABLE_WEIGHT && is_write;
@@ -121,7 +135,7 @@ module flu_pipe_table
           end
         end
         SLOT: begin
-          if (slot_free) begin
+          if (take) begin
             state <= READ;
           end
         end
@@ -142,18 +156,18 @@ module flu_pipe_table
     end
   end
 
-  // slot wait, asking again every STARVE_CYCLES
+  // slot wait
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waited <= '0;
-    end else if (state != SLOT || waited == WAIT_W'(STARVE_CYCLES - 1)) begin
+    end else if (state != SLOT) begin
       waited <= '0;
-    end else begin
+    end else if (waited != WAIT_W'(STARVE_CYCLES)) begin
       waited <= waited + WAIT_W'(1);
     end
   end
 
-  assign force_slot = state == SLOT && waited == WAIT_W'(STARVE_CYCLES - 1);
+  assign force_slot = state == SLOT && !take && waited == WAIT_W'(STARVE_CYCLES);
 
   // row buffer
   always_ff @(posedge clk) begin
