@@ -89,18 +89,18 @@ set_input_delay {*}$register_clock -min 0 $axi_inputs
 set_output_delay {*}$register_clock -max 890 $axi_outputs
 set_output_delay {*}$register_clock -min 0 $axi_outputs
 
-# scan chains, west edge
+# Scan chains, west edge. The tester's 890 ps holds in shift. In the other
+# modes the ports are idle and get half the core period on each side, which
+# keeps them timed without binding the ends of the chains.
 if {$test} {
-  set_input_delay {*}$core -max 890 [get_ports {scan_in[*]}]
-  set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-  set_output_delay {*}$core -max 890 [get_ports {scan_out[*]}]
-  set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+  set scan_outside 890
 } else {
-  # scan_in reaches only SI pins, which the flops ignore while scan_en is
-  # held at 0, and the tester reads scan_out only in shift.
-  set_false_path -from [get_ports {scan_in[*]}]
-  set_false_path -to [get_ports {scan_out[*]}]
+  set scan_outside 444
 }
+set_input_delay {*}$core -max $scan_outside [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max $scan_outside [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # The link layer's status is asynchronous and enters 128 two-flop
 # synchronizers. The bound of one core period keeps the wire to each first

@@ -10,11 +10,37 @@ if {[info exists ::env(CHECKS_FAULT)]} {
   source $::env(CHECKS_FAULT)
 }
 
-# every endpoint constrained, every register clocked, no loop
+# Every endpoint constrained, every register clocked, no loop. The timer
+# also lists asynchronous inputs and their first stages, which only a
+# set_max_delay bounds, so an entry that has a timed path is taken as bound.
 set setup_report $out_dir/reports/check_setup_$::flu_mode.rpt
 check_setup -verbose > $setup_report
-if {[file size $setup_report] > 0} {
-  error "constraints leave gaps in mode $::flu_mode, see $setup_report"
+set gaps 0
+set section ""
+set file [open $setup_report]
+foreach line [split [read $file] \n] {
+  if {[regexp {^Warning: There (is|are) \d+ (.*)\.$} $line -> verb section]} {
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq "" || [string match {\[*} $name]} {
+    continue
+  }
+  if {[string match "*missing set_input_delay*" $section]} {
+    set paths [find_timing_paths -from [get_ports $name]]
+  } elseif {[string match "*unconstrained endpoints*" $section]} {
+    set paths [find_timing_paths -to [concat [get_ports -quiet $name] [get_pins -quiet $name]]]
+  } else {
+    set paths {}
+  }
+  if {![llength $paths]} {
+    puts "gap in mode $::flu_mode ($section): $name"
+    incr gaps
+  }
+}
+close $file
+if {$gaps} {
+  error "constraints leave $gaps gaps in mode $::flu_mode, see $setup_report"
 }
 
 # legal places, macros included

@@ -27,7 +27,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions: their M6 supply pins meet the M7 straps
 define_pdn_grid -name blocks -voltage_domains CORE -macro -orient {R0} \
-  -halo {0.5 0.5 0.5 0.5} -cells {flu_pipe flu_engine}
+  -halo {0 0.5 0 0.5} -cells {flu_pipe flu_engine}
 add_pdn_connect -grid blocks -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

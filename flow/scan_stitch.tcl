@@ -7,6 +7,7 @@ read_db $out_dir/4_gpl.odb
 
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
+set first_chain $::env(SCAN_CHAIN_BASE)
 set band [expr {8 * [$block getDbUnitsPerMicron]}]
 file mkdir $out_dir/scan
 
@@ -59,7 +60,7 @@ if {$total < $chain_count} {
 
 # chains in the order of their input ports along x
 set ports {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
+for {set chain $first_chain} {$chain < $first_chain + $chain_count} {incr chain} {
   set pin [lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0]
   lappend ports [list $chain [[$pin getBBox] xMin]]
 }

@@ -60,3 +60,10 @@ scheme = "reset"
 from = ["aresetn"]
 modes = ["func", "mbist"]
 reason = "AXI reset, asserted asynchronously and released through its synchronizer on aclk"
+
+# hardened partitions; their views come from each partition's own flow
+[[macro]]
+name = "flu_pipe"
+
+[[macro]]
+name = "flu_engine"

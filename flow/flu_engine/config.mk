@@ -2,7 +2,8 @@
 export DESIGN_NAME      = flu_engine
 export VERILOG_FILES    = rtl/flu_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/engine/*.sv)
 export SDC_FILE         = constraints/flu_engine.sdc
-export SCAN_CHAINS      = $(shell sed -n 's/.*ENGINE_CHAINS *= *\([0-9]*\);.*/\1/p' rtl/flu_pkg.sv)
+export SCAN_CHAINS     := $(call package_value,ENGINE_CHAINS)
+export SCAN_CHAIN_BASE  = 0
 
 export CORE_UTILIZATION = 52
 export CORE_HEIGHT      = 204.12

@@ -2,7 +2,8 @@
 export DESIGN_NAME      = flu_pipe
 export VERILOG_FILES    = rtl/flu_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/pipe/*.sv)
 export SDC_FILE         = constraints/flu_pipe.sdc
-export SCAN_CHAINS      = $(shell sed -n 's/.*PIPE_CHAINS *= *\([0-9]*\);.*/\1/p' rtl/flu_pkg.sv)
+export SCAN_CHAINS     := $(call package_value,PIPE_CHAINS)
+export SCAN_CHAIN_BASE  = 0
 
 # floorplan: one row of partitions, all as tall as the top's row
 export CORE_UTILIZATION = 52

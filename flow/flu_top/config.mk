@@ -3,7 +3,9 @@ export DESIGN_NAME      = flu_top
 export VERILOG_FILES    = rtl/flu_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/pipe/*.sv) \
                           $(wildcard rtl/engine/*.sv) $(wildcard rtl/top/*.sv)
 export SDC_FILE         = constraints/flu_top.sdc
-export SCAN_CHAINS      = $(shell sed -n 's/.*TOP_CHAINS *= *\([0-9]*\);.*/\1/p' rtl/flu_pkg.sv)
+export SCAN_CHAINS     := $(call package_value,TOP_CHAINS)
+# the chains of the pipes and the engine come first
+export SCAN_CHAIN_BASE := $(shell echo $$(( $(call package_value,PIPES) * $(call package_value,PIPE_CHAINS) + $(call package_value,ENGINE_CHAINS) )))
 export BLOCKS           = flu_pipe flu_engine
 
 export CORE_UTILIZATION = 52
