@@ -71,6 +71,7 @@ module flu_pipe_table
   logic              is_row_cmd;
   logic              is_write;
   logic              refused;
+  logic [WEIGHT_MACROS-1:0] weight_match;
   logic              slot_open;
   logic              take;
   logic              finish;
@@ -100,9 +101,12 @@ module flu_pipe_table
   // slot requests. Reach and weight accesses take any slot that leaves
   // their macro free, and pointer accesses a slot with no header.
   always_comb begin
+    for (int m = 0; m < WEIGHT_MACROS; m++) begin
+      weight_match[m] = int'(dest[1:0]) / DESTS_PER_ROW == m;
+    end
     case (req_table)
       TABLE_REACH:  slot_open = reach_free[dest[1:0]];
-      TABLE_WEIGHT: slot_open = weight_free[int'(dest[1:0]) / DESTS_PER_ROW];
+      TABLE_WEIGHT: slot_open = |(weight_free & weight_match);
       default:      slot_open = bubble;
     endcase
   end
