@@ -55,11 +55,12 @@ module flu_skid_station #(
     end
   end
 
-  // data
+  // Data. The skid entry loads whenever it is empty, so the pin's valid
+  // reaches only the three control flops and not the data enables.
   always_ff @(posedge clk) begin
     if (give || !out_valid)
       out_data <= skid_valid ? skid_data : in_data;
-    if (take)
+    if (!skid_valid)
       skid_data <= in_data;
   end
 
