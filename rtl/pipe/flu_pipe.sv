@@ -250,7 +250,8 @@ module flu_pipe
     .tab_done      (tab_done),
     .tab_err       (tab_err),
     .tab_rdata     (tab_rdata),
-    .hold          (init_busy || bist_init_q || bist_hold_q),
+    .init_hold     (init_busy || bist_init_q),
+    .bist_hold     (bist_hold_q),
     .reach_free    (reach_free),
     .weight_free   (weight_free),
     .bubble        (!valid_1),
@@ -574,7 +575,8 @@ module flu_pipe
     if (!reset_n) begin
       bist_idle <= 1'b0;
     end else begin
-      bist_idle <= !valid_1 && valid_stage == '0 && !search_busy && queue_empty && !table_busy && !init_busy && !bist_init_q;
+      bist_idle <= bist_hold_q && !valid_1 && valid_stage == '0 && !search_busy && queue_empty && !table_busy
+                   && !init_busy && !bist_init_q;
     end
   end
 

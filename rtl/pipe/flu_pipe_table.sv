@@ -1,4 +1,5 @@
-// Software table access. One request is held at a time. Row buffer commands
+// Software table access. One request is held at a time, waits while the
+// tables are initialized and is refused in MBIST hold. Row buffer commands
 // finish at once, and row commands take one slot of their macro, which is
 // forced after STARVE_CYCLES of waiting. Read data is loaded into the row
 // buffer in the cycle after the slot.
@@ -19,8 +20,9 @@ module flu_pipe_table
   output logic               tab_err,
   output logic [31:0]        tab_rdata,
 
-  // no new request while initializing or in MBIST hold
-  input  logic               hold,
+  // requests wait during initialization and are refused in MBIST hold
+  input  logic               init_hold,
+  input  logic               bist_hold,
 
   // slots: macros that the lookup leaves free, no header at all, no slot
   input  logic [3:0]                reach_free,
@@ -74,6 +76,8 @@ module flu_pipe_table
   logic [WEIGHT_MACROS-1:0] weight_match;
   logic              slot_open;
   logic              take;
+  logic              start;
+  logic              bounce;
   logic              finish;
   logic [31:0]       word_out;
 
@@ -118,7 +122,9 @@ module flu_pipe_table
   assign pointer_read  = take && req_table == TABLE_POINTER && !is_write;
   assign pointer_write = take && req_table == TABLE_POINTER && is_write;
 
-  assign finish = (state == HELD && !hold && (!is_row_cmd || refused)) || state == READ;
+  assign start  = state == HELD && !init_hold && !bist_hold;
+  assign bounce = state == HELD && !init_hold && bist_hold;
+  assign finish = (start && (!is_row_cmd || refused)) || bounce || state == READ;
 
   // request register; a request sent while one is held is not taken
   always_ff @(posedge clk) begin
@@ -132,9 +138,9 @@ module flu_pipe_table
           end
         end
         HELD: begin
-          if (!hold && is_row_cmd && !refused) begin
+          if (start && is_row_cmd && !refused) begin
             state <= SLOT;
-          end else if (!hold) begin
+          end else if (start || bounce) begin
             state <= IDLE;
           end
         end
@@ -177,7 +183,7 @@ module flu_pipe_table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_buffer <= '0;
-    end else if (state == HELD && !hold && req_cmd == TAB_BUF_WRITE) begin
+    end else if (start && req_cmd == TAB_BUF_WRITE) begin
       row_buffer[32*req_word +: 32] <= req_wdata;
     end else if (state == READ && !is_write && req_table == TABLE_REACH) begin
       row_buffer <= reach_row;
@@ -196,11 +202,11 @@ module flu_pipe_table
       tab_rdata <= '0;
     end else begin
       tab_done  <= finish;
-      tab_err   <= finish && state == HELD && refused;
-      tab_rdata <= (finish && req_cmd == TAB_BUF_READ) ? word_out : '0;
+      tab_err   <= (start && refused) || bounce;
+      tab_rdata <= (start && req_cmd == TAB_BUF_READ) ? word_out : '0;
     end
   end
 
-  assign busy = (state == HELD && !hold) || state == SLOT || state == READ;
+  assign busy = state != IDLE;
 
 endmodule
