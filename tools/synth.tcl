@@ -31,12 +31,16 @@ if {[info exists ::env(BLOCKS)]} {
     lappend boxes -blackbox $block
   }
 }
+# Wrappers whose cells the constraints name keep their instance path.
+if {[info exists ::env(KEEP_MODULES)]} {
+  set_keep_hierarchy -ports {*}$::env(KEEP_MODULES)
+}
 read_rtl -top $top {*}$boxes {*}$sources
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -effort medium -stages $out_dir/stages
-write_verilog $out_dir/synth.v
+write_netlist -flat -paths $out_dir/synth.v
 
 report_design_area
 report_cell_usage
