@@ -25,6 +25,16 @@ if {$test} {
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Synthesis builds the test clock mux glitch free, with a consensus term
+# through which the timer would pass clk on to the AXI domain even with
+# test_mode at 0. In the functional modes clk therefore stops at the mux
+# output. The wrapper's inverter on the select carries no clock.
+if {!$test} {
+  set clock_mux [get_cells -filter "ref_name !~ INV*" u_axi_clock_mux.*]
+  set_sense -type clock -stop_propagation -clocks [get_clocks clk] \
+    [get_pins -of_objects $clock_mux -filter "direction == output"]
+}
+
 # Test controls are static in every mode. Capture holds test_mode with
 # scan_en low, so the AXI domain runs on clk while the flops load D.
 switch $mode {
@@ -90,12 +100,12 @@ set_output_delay {*}$register_clock -max 890 $axi_outputs
 set_output_delay {*}$register_clock -min 0 $axi_outputs
 
 # Scan chains, west edge. The tester's 890 ps holds in shift. In the other
-# modes the ports are idle and get half the core period on each side, which
-# keeps them timed without binding the ends of the chains.
+# modes the ports are idle, so they are timed as plain pins with no outside
+# delay, which keeps them constrained without a budget of their own.
 if {$test} {
   set scan_outside 890
 } else {
-  set scan_outside 444
+  set scan_outside 0
 }
 set_input_delay {*}$core -max $scan_outside [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
