@@ -55,7 +55,8 @@ $(LEVEL_DIR)/synth/synth.v: $(VERILOG_FILES) $(LEVEL_DIR)/synth/files.txt $(SDC_
 
 # a partition's early abstract for the top: LEF and SS timing view
 $(LEVEL_DIR)/abstract/$(LEVEL).lef: $(LEVEL_DIR)/6_placed.odb flow/abstract.tcl
-	$(call timed,$(LAYPNR) flow/abstract.tcl,abstract)
+	$(call timed,CORNER=FF $(LAYPNR) flow/abstract.tcl,abstract_FF)
+	$(call timed,CORNER=SS $(LAYPNR) flow/abstract.tcl,abstract_SS)
 
 define block_view
 $(BUILD)/$(1)/abstract/$(1).lef: FORCE
@@ -131,6 +132,15 @@ checks-bad: $(LEVEL_DIR)/6_placed.odb
 	  echo "$$name: failed as it must: $$(grep -E 'Error|$(UNMATCHED)' $(LEVEL_DIR)/logs/checks_bad_$$name.log | head -1)"; \
 	done
 
+# the late AXI clock of tests/cases/capture_bad must fail the analysis
+capture-bad: $(LEVEL_DIR)/6_placed.odb
+	@if CAPTURE_FAULT=tests/cases/capture_bad/late_axi_clock.tcl CORNER=FF $(LAYPNR) flow/capture_timing.tcl \
+	    > $(LEVEL_DIR)/logs/capture_bad.log 2>&1; then \
+	  echo "the capture analysis passed a late AXI clock"; exit 1; \
+	fi
+	@grep "capture at" $(LEVEL_DIR)/logs/capture_bad.log
+	@echo "the capture analysis failed on the late AXI clock, as it must"
+
 synth: $(LEVEL_DIR)/synth/synth.v
 floorplan: $(LEVEL_DIR)/2_floorplan.odb
 scan: $(LEVEL_DIR)/3_scan.odb
@@ -140,7 +150,7 @@ place: $(LEVEL_DIR)/6_placed.odb
 report: $(LEVEL_DIR)/reports/timing_func.rpt
 eqcheck: $(EQCHECK_DIR)/report.json
 abstract: $(LEVEL_DIR)/abstract/$(LEVEL).lef
-.PHONY: synth floorplan scan gpl stitch place report eqcheck capture-timing abstract checks-bad
+.PHONY: synth floorplan scan gpl stitch place report eqcheck capture-timing capture-bad abstract checks-bad
 
 else
 
