@@ -7,6 +7,9 @@ read_db $out_dir/6_placed.odb
 set ::flu_mode capture
 read_sdc $::env(SDC_FILE)
 source flow/rc.tcl
+if {[info exists ::env(CAPTURE_FAULT)]} {
+  source $::env(CAPTURE_FAULT)
+}
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   set_propagated_clock [all_clocks]
 }
