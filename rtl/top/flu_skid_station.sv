@@ -43,6 +43,9 @@ module flu_skid_station #(
     end
   end
 
+  // The pin's ready follows the partition's one cycle late, and the skid
+  // entry takes what arrives in that cycle, so nothing waits here for longer
+  // than the partition refuses.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid  <= 1'b0;
@@ -51,7 +54,7 @@ module flu_skid_station #(
     end else begin
       out_valid  <= out_valid_next;
       skid_valid <= skid_valid_next;
-      in_ready   <= !skid_valid_next && !hold;
+      in_ready   <= !skid_valid_next && !hold && out_ready;
     end
   end
 
