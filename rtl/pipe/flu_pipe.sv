@@ -102,6 +102,7 @@ module flu_pipe
   logic                     lookup_read;
   logic [3:0]               reach_free;
   logic [WEIGHT_MACROS-1:0] weight_free;
+  logic                     sw_reach_claim;
   logic                     sw_reach_read;
   logic                     sw_weight_read;
   logic                     sw_weight_write;
@@ -256,6 +257,7 @@ module flu_pipe
     .weight_free   (weight_free),
     .bubble        (!valid_1),
     .blocked       (init_busy || bist_en_q),
+    .reach_claim   (sw_reach_claim),
     .reach_read    (sw_reach_read),
     .weight_read   (sw_weight_read),
     .weight_write  (sw_weight_write),
@@ -270,10 +272,12 @@ module flu_pipe
     .busy          (table_busy)
   );
 
-  // reach banks read in this slot
+  // reach banks read in this slot. A software read waiting for its bank
+  // holds it whether or not the lookup takes it, which keeps the slot
+  // decision of the table access off the queue's write path.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      reach_busy[b] = !reach_free[b] || (sw_reach_read && sw_dest[1:0] == 2'(b));
+      reach_busy[b] = !reach_free[b] || (sw_reach_claim && sw_dest[1:0] == 2'(b));
     end
   end
 

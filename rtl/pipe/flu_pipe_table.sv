@@ -29,6 +29,7 @@ module flu_pipe_table
   input  logic [WEIGHT_MACROS-1:0]  weight_free,
   input  logic               bubble,
   input  logic               blocked,
+  output logic               reach_claim,
   output logic               reach_read,
   output logic               weight_read,
   output logic               weight_write,
@@ -116,6 +117,7 @@ module flu_pipe_table
   end
 
   assign take          = state == SLOT && !blocked && slot_open;
+  assign reach_claim   = state == SLOT && !blocked && req_table == TABLE_REACH;
   assign reach_read    = take && req_table == TABLE_REACH;
   assign weight_read   = take && req_table == TABLE_WEIGHT && !is_write;
   assign weight_write  = take && req_table == TABLE_WEIGHT && is_write;
