@@ -15,9 +15,10 @@ set test [expr {$mode in {shift capture}}]
 # Clocks. In the functional modes aclk is clk divided by two outside the
 # block, with rising edges aligned, so the two are timed as one family. In
 # test mode the AXI domain is clocked from clk through the test clock mux,
-# and aclk reaches no register.
+# and aclk, at the tester's period, reaches no register.
 if {$test} {
   create_clock -name clk -period 5000 [get_ports clk]
+  create_clock -name aclk -period 5000 [get_ports aclk]
 } else {
   create_clock -name clk -period 888.9 [get_ports clk]
   create_clock -name aclk -period 1777.8 -waveform {0 888.9} [get_ports aclk]
@@ -26,14 +27,17 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Synthesis builds the test clock mux glitch free, with a consensus term
-# through which the timer would pass clk on to the AXI domain even with
-# test_mode at 0. In the functional modes clk therefore stops at the mux
-# output. The wrapper's inverter on the select carries no clock.
-if {!$test} {
-  set clock_mux [get_cells -filter "ref_name !~ INV*" u_axi_clock_mux.*]
-  set_sense -type clock -stop_propagation -clocks [get_clocks clk] \
-    [get_pins -of_objects $clock_mux -filter "direction == output"]
+# through which the timer would pass the unselected clock on to the AXI
+# domain. So clk stops at the mux output in the functional modes, and aclk
+# in the test modes. The wrapper's inverter on the select carries no clock.
+set clock_mux [get_cells -filter "ref_name !~ INV*" u_axi_clock_mux.*]
+if {$test} {
+  set unselected aclk
+} else {
+  set unselected clk
 }
+set_sense -type clock -stop_propagation -clocks [get_clocks $unselected] \
+  [get_pins -of_objects $clock_mux -filter "direction == output"]
 
 # Test controls are static in every mode. Capture holds test_mode with
 # scan_en low, so the AXI domain runs on clk while the flops load D.
@@ -100,12 +104,13 @@ set_output_delay {*}$register_clock -max 890 $axi_outputs
 set_output_delay {*}$register_clock -min 0 $axi_outputs
 
 # Scan chains, west edge. The tester's 890 ps holds in shift. In the other
-# modes the ports are idle, so they are timed as plain pins with no outside
-# delay, which keeps them constrained without a budget of their own.
+# modes the ports are idle, so they are timed as plain pins with 100 ps
+# outside, which keeps them constrained without binding the chains' ends
+# 600 um away.
 if {$test} {
   set scan_outside 890
 } else {
-  set scan_outside 0
+  set scan_outside 100
 }
 set_input_delay {*}$core -max $scan_outside [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]

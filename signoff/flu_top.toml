@@ -15,6 +15,38 @@ model = ["macros/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
+# Ports that the locked limits time in one set of modes only. In shift the
+# functional ports keep their functional budgets, and in the functional
+# modes the idle scan ports are timed as plain pins.
+[[timing.port]]
+name = "hdr*"
+modes = ["shift"]
+input_ns = [0.0, 0.578]
+output_ns = [0.0, 0.578]
+
+[[timing.port]]
+name = "res*"
+modes = ["shift"]
+output_ns = [0.0, 0.578]
+
+[[timing.port]]
+name = "rm_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.890]
+output_ns = [0.0, 0.890]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/flu_top.sdc"]
