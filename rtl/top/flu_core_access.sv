@@ -105,8 +105,8 @@ module flu_core_access
       state        <= FLUSH;
       flush_cycles <= '0;
       resp_err     <= 1'b0;
-      mbist_start <= 1'b0;
-      tab_valid   <= '0;
+      mbist_start  <= 1'b0;
+      tab_valid    <= '0;
     end else begin
       mbist_start <= 1'b0;
       tab_valid   <= '0;

@@ -58,7 +58,7 @@ module flu_mbist_ctrl
   } state_t;
 
   state_t      state;
-  logic [8:0]  wait_count;
+  logic [4:0]  wait_count;
   logic        wait_over;
   logic [2:0]  element;
   logic [7:0]  row;
@@ -104,14 +104,14 @@ module flu_mbist_ctrl
       bist_op   <= BIST_NOP;
       bist_init <= 1'b0;
       if (!wait_over)
-        wait_count <= wait_count - 9'd1;
+        wait_count <= wait_count - 5'd1;
 
       case (state)
         IDLE: begin
           if (start) begin
             state        <= STOP_STATIONS;
             station_hold <= 1'b1;
-            wait_count   <= 9'(SETTLE_CYCLES);
+            wait_count   <= 5'(SETTLE_CYCLES);
           end
         end
 
@@ -119,7 +119,7 @@ module flu_mbist_ctrl
           if (wait_over && station_idle) begin
             state      <= STOP_PARTITIONS;
             bist_hold  <= 1'b1;
-            wait_count <= 9'(SETTLE_CYCLES);
+            wait_count <= 5'(SETTLE_CYCLES);
           end
         end
 
@@ -127,7 +127,7 @@ module flu_mbist_ctrl
           if (wait_over && idle_long && tables_ready) begin
             state      <= ENABLE;
             bist_en    <= 1'b1;
-            wait_count <= 9'(SETTLE_CYCLES);
+            wait_count <= 5'(SETTLE_CYCLES);
           end
         end
 
@@ -152,7 +152,7 @@ module flu_mbist_ctrl
           end
           if (last_command) begin
             state      <= DRAIN;
-            wait_count <= 9'(DRAIN_CYCLES);
+            wait_count <= 5'(DRAIN_CYCLES);
           end
         end
 
@@ -160,7 +160,7 @@ module flu_mbist_ctrl
           if (wait_over) begin
             state      <= DISABLE;
             bist_en    <= 1'b0;
-            wait_count <= 9'(SETTLE_CYCLES);
+            wait_count <= 5'(SETTLE_CYCLES);
           end
         end
 
