@@ -519,7 +519,7 @@ module flu_pipe
     end
   end
 
-  // selector operand: the hash, or the pointer in the top byte
+  // selector operand, the hash or the pointer in the top byte
   always_ff @(posedge clk) begin
     operand_4 <= (mode_3 == MODE_POINTER) ? {pointer_3, {(HASH_W-POINTER_W){1'b0}}} : hash_3;
   end

@@ -133,7 +133,7 @@ module flu_pipe_banks
     end
   end
 
-  // weight slots: macro and half come from dest[1:0]
+  // weight slots, macro and half from dest[1:0]
   always_comb begin
     for (int m = 0; m < WEIGHT_MACROS; m++) begin
       weight_lookup[m] = lookup_read && int'(lookup_quarter) / DESTS_PER_ROW == m;
@@ -161,7 +161,7 @@ module flu_pipe_banks
     half_select          <= half;
   end
 
-  // lookup weights: the macro's row, then the destination's part of it
+  // lookup weights from the macro's row
   always_comb begin
     weight_lookup_row = '0;
     weight_row        = '0;

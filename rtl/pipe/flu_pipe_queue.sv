@@ -249,7 +249,7 @@ module flu_pipe_queue
     end
   end
 
-  // starvation: only the oldest row of each bank counts its wait, from the
+  // Starvation. Only the oldest row of each bank counts its wait, from the
   // cycle it reached the head register, and asks for a slot once it has
   // waited STARVE_CYCLES
   always_ff @(posedge clk) begin

@@ -27,7 +27,7 @@ module flu_pipe_scale
 
   assign total_wide = (SLICES*SLICE_W)'(total);
 
-  // edge 6: partial products
+  // partial products at edge 6
   always_ff @(posedge clk) begin
     for (int k = 0; k < SLICES; k++) begin
       partial[k] <= PARTIAL_W'(operand) * PARTIAL_W'(total_wide[k*SLICE_W +: SLICE_W]);
@@ -35,7 +35,7 @@ module flu_pipe_scale
     zero_6 <= total == '0;
   end
 
-  // edge 7: sum
+  // sum at edge 7
   always_comb begin
     product = '0;
     for (int k = 0; k < SLICES; k++) begin

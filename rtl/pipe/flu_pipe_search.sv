@@ -71,7 +71,7 @@ module flu_pipe_search
   logic [INDEX_W-1:0]           index;
   logic [LINK_W-1:0]            link;
 
-  // edge 8: group search. The prefixes never decrease, so the groups that
+  // Group search at edge 8. The prefixes never decrease, so the groups that
   // s has reached form a run from group 0, and the chosen group ends it.
   always_comb begin
     for (int g = 0; g < WEIGHT_GROUPS; g++) begin
@@ -119,7 +119,7 @@ module flu_pipe_search
     parity_8  <= ^{mode, source, tag};
   end
 
-  // edge 9: offset against the multiples of w, rank of each link
+  // offset against the multiples of w and rank of each link, edge 9
   always_comb begin
     above[0] = 1'b1;
     for (int k = 1; k < LINKS_PER_GROUP; k++) begin
@@ -145,7 +145,7 @@ module flu_pipe_search
     parity_9  <= parity_8;
   end
 
-  // edge 10: link pick and result
+  // link pick and result, edge 10
   always_comb begin
     for (int k = 0; k < LINKS_PER_GROUP - 1; k++) begin
       step[k] = above_9[k] && !above_9[k+1];

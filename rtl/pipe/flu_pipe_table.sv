@@ -24,9 +24,9 @@ module flu_pipe_table
   input  logic               init_hold,
   input  logic               bist_hold,
 
-  // slots: macros that the lookup leaves free, no header at all, no slot
-  input  logic [3:0]                reach_free,
-  input  logic [WEIGHT_MACROS-1:0]  weight_free,
+  // free macros, slots with no header, and no slots at all
+  input  logic [3:0]         reach_free,
+  input  logic [WEIGHT_MACROS-1:0] weight_free,
   input  logic               bubble,
   input  logic               blocked,
   output logic               reach_claim,
@@ -71,16 +71,16 @@ module flu_pipe_table
   logic [31:0]       req_wdata;
   logic [WAIT_W-1:0] waited;
 
-  logic              is_row_cmd;
-  logic              is_write;
-  logic              refused;
+  logic                     is_row_cmd;
+  logic                     is_write;
+  logic                     refused;
   logic [WEIGHT_MACROS-1:0] weight_match;
-  logic              slot_open;
-  logic              take;
-  logic              start;
-  logic              bounce;
-  logic              finish;
-  logic [31:0]       word_out;
+  logic                     slot_open;
+  logic                     take;
+  logic                     start;
+  logic                     bounce;
+  logic                     finish;
+  logic [31:0]              word_out;
 
   // input register. The valid flop has no reset, so a transfer in the first
   // cycle after reset is kept while the partition's registered reset is
@@ -128,7 +128,7 @@ module flu_pipe_table
   assign bounce = state == HELD && !init_hold && bist_hold;
   assign finish = (start && (!is_row_cmd || refused)) || bounce || state == READ;
 
-  // request register; a request sent while one is held is not taken
+  // request register, which takes no request while one is held
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;

@@ -37,7 +37,7 @@ module flu_pipe_weigh
   logic [BLOCK_W-1:0] place_6 [WEIGHT_GROUPS];
   logic [TOTAL_W-1:0] block_offset_6 [BLOCKS];
 
-  // edge 4: group shares
+  // group shares at edge 4
   always_comb begin
     for (int g = 0; g < WEIGHT_GROUPS; g++) begin
       count[g] = '0;
@@ -53,7 +53,7 @@ module flu_pipe_weigh
     end
   end
 
-  // edge 5: total, places in the blocks, block totals
+  // total, places in the blocks and block totals at edge 5
   always_comb begin
     total_sum = '0;
     for (int g = 0; g < WEIGHT_GROUPS; g++) begin
@@ -75,7 +75,7 @@ module flu_pipe_weigh
     end
   end
 
-  // edge 6: block offsets
+  // block offsets at edge 6
   always_comb begin
     offset_sum[0] = '0;
     for (int q = 1; q < BLOCKS; q++) begin
@@ -88,7 +88,7 @@ module flu_pipe_weigh
     block_offset_6 <= offset_sum;
   end
 
-  // edge 7: group prefixes
+  // group prefixes at edge 7
   always_ff @(posedge clk) begin
     for (int g = 0; g < WEIGHT_GROUPS; g++) begin
       prefix[g] <= block_offset_6[g / BLOCK] + TOTAL_W'(place_6[g]);
