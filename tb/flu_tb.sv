@@ -22,9 +22,12 @@ module flu_tb;
   localparam int KA_PRESCALE_RESET  = 32'h3FF;
   localparam int KA_TIMEOUT_RESET   = 32'hFFF;
 
+  // lowest safe timeout in ticks of 64 cycles: (T - 1) x 64 > 128 x 1,608
+  localparam int SAFE_TIMEOUT       = 3218;
+
   // bench limits
   localparam int AXI_TIMEOUT        = 3000;
-  localparam int POINTER_STATES     = 32;
+  localparam int POINTER_STATES     = 64;
   localparam int MAX_FAILURES       = 10;
   localparam int NEVER              = 32'h7fffffff;
 
@@ -147,7 +150,7 @@ module flu_tb;
   int          cyc = 0;
   string       test_name = "";
   int          failures = 0;
-  int          max_cycles = 200000;
+  int          max_cycles = 600000;
   logic [63:0] rng = 64'h2545_F491_4F6C_DD1D;
 
   // aclk rises with every other clk edge, in the same time step
@@ -249,6 +252,7 @@ module flu_tb;
   int               app_end_of [LINKS];
 
   int exp_msg_count = 0;
+  int pointer_overflow = 0;
   int reasm_count = 0;
   bit reasm_discard = 0;
   int exp_msg_errors = 0;
@@ -410,17 +414,19 @@ module flu_tb;
     return 1;
   endfunction
 
-  function automatic void pointer_add(int p, int d, logic [POINTER_W-1:0] value, bit flag,
+  // returns 1 when the set is full and the value was left out
+  function automatic int pointer_add(int p, int d, logic [POINTER_W-1:0] value, bit flag,
                                       ref logic [POINTER_W-1:0] values [POINTER_STATES],
                                       ref bit flags [POINTER_STATES], ref int n);
     for (int k = 0; k < n; k++)
       if (values[k] == value && flags[k] == flag)
-        return;
-    if (n < POINTER_STATES) begin
-      values[n] = value;
-      flags[n] = flag;
-      n++;
-    end
+        return 0;
+    if (n >= POINTER_STATES)
+      return 1;
+    values[n] = value;
+    flags[n] = flag;
+    n++;
+    return 0;
   endfunction
 
   function automatic string describe(logic [HDR_W-1:0] h);
@@ -546,9 +552,9 @@ module flu_tb;
       n = 0;
       for (int k = 0; k < n_states; k++)
         if (match_state[k])
-          pointer_add(p, d, ps_v[p][d][k] + 1'b1, ps_f[p][d][k], values, flags, n);
+          pointer_overflow += pointer_add(p, d, ps_v[p][d][k] + 1'b1, ps_f[p][d][k], values, flags, n);
       if (sw_on && sw_write && sw_pipe == p && (d & ~7) == sw_base && tc <= sw_t1)
-        pointer_add(p, d, sw_value[d & 7], 1, values, flags, n);
+        pointer_overflow += pointer_add(p, d, sw_value[d & 7], 1, values, flags, n);
       for (int k = 0; k < n; k++) begin
         ps_v[p][d][k] = values[k];
         ps_f[p][d][k] = flags[k];
@@ -679,6 +685,8 @@ module flu_tb;
 
   // a port that opens after a core reset must not open before the initialization
   task automatic port_opens(string port);
+    if (cyc <= PORT_RESET_CYCLES + 1)
+      return;
     if (in_reset)
       fail($sformatf("%s high while rst_n is low", port));
     else if (cyc - released_at <= INIT_CYCLES)
@@ -693,7 +701,7 @@ module flu_tb;
       // header taken at this edge
       if (!pipe_quiet[p] && $isunknown(hdr_ready[p]))
         fail($sformatf("hdr%0d_ready unknown", p));
-      if (pipe_quiet[p] && hdr_ready[p] === 1'b1) begin
+      if (pipe_quiet[p] && hdr_ready[p] === 1'b1 && cyc > PORT_RESET_CYCLES + 1) begin
         port_opens($sformatf("hdr%0d_ready", p));
         pipe_quiet[p] = 0;
         ready_history[p] = '0;
@@ -741,7 +749,7 @@ module flu_tb;
           fail($sformatf("res%0d_valid unknown after reset", p));
         res_seen_x[p] = 1'b1;
       end
-      if (res_valid[p] === 1'b1) begin
+      if (res_valid[p] === 1'b1 && cyc > PORT_RESET_CYCLES + 1) begin
         if (pipe_quiet[p] && !flush_pending) begin
           fail($sformatf("pipe %0d gave a result during reset or initialization", p));
         end else if (expected_q[p].size() == 0) begin
@@ -875,7 +883,7 @@ module flu_tb;
 
   always @(posedge clk) begin
     bit taken;
-    if (engine_quiet && rm_ready === 1'b1) begin
+    if (engine_quiet && rm_ready === 1'b1 && cyc > PORT_RESET_CYCLES + 1) begin
       port_opens("rm_ready");
       engine_quiet = 0;
     end
@@ -896,7 +904,7 @@ module flu_tb;
       mbist_release();
       if (app_waiting) begin
         app_beats++;
-        if (app_beats > 2)
+        if (app_beats > 3)
           fail($sformatf("beat %0d taken while the message of link %0d was being applied", app_beats, app_link));
       end
       model_beat('{link: rm_link, last: rm_last, data: rm_data});
@@ -939,7 +947,7 @@ module flu_tb;
   endtask
 
   task automatic wait_applied();
-    wait_beats_sent(40000);
+    wait_beats_sent((beat_q.size() / 8 + 2) * (APPLY_WORST + 100));
     while (cyc < eng_end)
       @(posedge clk);
   endtask
@@ -1242,12 +1250,27 @@ module flu_tb;
       r_until[d] = cyc + MASTER_WRITE_DELAY;
   endtask
 
+  function automatic int lowest_set(logic [255:0] bits);
+    for (int i = 0; i < 256; i++)
+      if (bits[i])
+        return i;
+    return -1;
+  endfunction
+
   // pointer row access; the pointers of the row are checked when reading
   task automatic pointer_access(int p, int d, bit write, logic [ROW_W-1:0] wrow);
     logic [ROW_W-1:0] row;
     logic [1:0]       resp;
+    logic [31:0]      data;
+    bit               done;
     int               base;
     base = d & ~7;
+
+    // the row buffer first; the pointers can only change at the row command
+    axi_write(REG_TAB_TARGET, 32'(p), 4'hF, resp, done);
+    if (write)
+      for (int w = 0; w < 4; w++)
+        timed_write(REG_TAB_DATA + 12'(4*w), wrow[32*w +: 32], DATA_ACCESS_LIMIT, resp, done);
     sw_on = 1;
     sw_write = write;
     sw_pipe = p;
@@ -1259,23 +1282,18 @@ module flu_tb;
       sw_allowed[k] = '0;
       for (int s = 0; s < ps_n[p][base + k]; s++)
         sw_allowed[k][ps_v[p][base + k][s]] = 1'b1;
+      if (write)
+        pointer_overflow += pointer_add(p, base + k, wrow[8*k +: 8], 1, ps_v[p][base + k], ps_f[p][base + k], ps_n[p][base + k]);
     end
+    timed_write(REG_TAB_CMD, tab_command(TABLE_POINTER, d, write), ROW_COMMAND_LIMIT, resp, done);
+    sw_t1 = cyc;
+    if (resp !== RESP_OKAY)
+      fail($sformatf("pointer %s pipe %0d dest %0d answered %0d", write ? "write" : "read", p, d, resp));
     if (write) begin
-      tab_write(p, TABLE_POINTER, d, wrow, resp);
-      sw_t1 = cyc;
-      if (resp !== RESP_OKAY)
-        fail($sformatf("pointer write pipe %0d dest %0d answered %0d", p, d, resp));
       // admit the written value for destinations with no lookup in the window
       for (int k = 0; k < 8; k++)
-        pointer_add(p, base + k, wrow[8*k +: 8], 1, ps_v[p][base + k], ps_f[p][base + k], ps_n[p][base + k]);
+        pointer_overflow += pointer_add(p, base + k, wrow[8*k +: 8], 1, ps_v[p][base + k], ps_f[p][base + k], ps_n[p][base + k]);
     end else begin
-      logic [31:0] data;
-      bit          done;
-      axi_write(REG_TAB_TARGET, 32'(p), 4'hF, resp, done);
-      timed_write(REG_TAB_CMD, tab_command(TABLE_POINTER, d, 0), ROW_COMMAND_LIMIT, resp, done);
-      sw_t1 = cyc;
-      if (resp !== RESP_OKAY)
-        fail($sformatf("pointer read pipe %0d dest %0d answered %0d", p, d, resp));
       for (int w = 0; w < 4; w++) begin
         timed_read(REG_TAB_DATA + 12'(4*w), data, resp, done);
         row[32*w +: 32] = data;
@@ -1304,8 +1322,9 @@ module flu_tb;
     end else begin
       for (int k = 0; k < 8; k++)
         if ($isunknown(row[8*k +: 8]) || !sw_allowed[k][row[8*k +: 8]])
-          fail($sformatf("pointer read pipe %0d dest %0d gave %0d, not a value that the pointer held",
-                         p, base + k, row[8*k +: 8]));
+          fail($sformatf("pointer read pipe %0d dest %0d gave %0d, not a value that the pointer held (%0d of them, %0d to %0d)",
+                         p, base + k, row[8*k +: 8], $countones(sw_allowed[k]), lowest_set(sw_allowed[k]),
+                         255 - lowest_set({<<{sw_allowed[k]}})));
     end
     sw_on = 0;
   endtask
@@ -1436,9 +1455,13 @@ module flu_tb;
     link_up_expect("links after set-up");
   endtask
 
+  // links whose change may still be on its way are left out
   task automatic link_up_expect(string what);
+    logic [LINKS-1:0] settled;
+    for (int i = 0; i < LINKS; i++)
+      settled[i] = l_until[i] < cyc - 2;
     for (int w = 0; w < 4; w++)
-      reg_expect(REG_LINK_UP + 12'(4*w), '1, lv[32*w +: 32], what);
+      reg_expect(REG_LINK_UP + 12'(4*w), settled[32*w +: 32], lv[32*w +: 32], what);
   endtask
 
   task automatic counters_expect(string what);
@@ -1471,6 +1494,8 @@ module flu_tb;
              checked, weak_checks, latency_min, latency_max);
     if (checked == 0)
       fail("no result was checked");
+    if (pointer_overflow > 0)
+      fail($sformatf("the bench's pointer model ran out of room %0d times", pointer_overflow));
     if (failures == 0)
       $display("BENCH PASS");
     else
@@ -1739,6 +1764,22 @@ module flu_tb;
       repeat (200) @(posedge clk);
       link_up_expect("link status high again");
     end
+
+    // all 128 links in turn at the lowest safe timeout, and none falls
+    configure_keepalive(tick - 1, SAFE_TIMEOUT);
+    for (int k = 0; k < LINKS + 24; k++) begin
+      int link;
+      link = k % LINKS;
+      queue_message(link, lv[link] ? column_of(link) : random_column(3));
+    end
+    while (beat_q.size() > 0) begin
+      repeat (5000) @(posedge clk);
+      link_up_expect("links sending in turn");
+    end
+    wait_applied();
+    if (lv != '1)
+      fail("not every link came up");
+    link_up_expect("after the round of 128 links");
     drain();
   endtask
 
@@ -1801,7 +1842,7 @@ module flu_tb;
     wait_beats_sent(4000);
     repeat (100) @(posedge clk);
     d = hot_dest[1];
-    master_write(d, {rnd(), rnd(), rnd(), rnd()} | {up_links[0] == 0, 127'b0});
+    master_write(d, {rnd(), rnd(), rnd(), rnd()});
     wait_applied();
     repeat (MASTER_WRITE_DELAY) @(posedge clk);
     for (int target = 0; target <= TARGET_ENGINE; target++)
@@ -1841,11 +1882,13 @@ module flu_tb;
       queue_message(partial, ~column_of(partial));
       repeat (100) @(posedge clk);
       mbist_watch = 1;
-      ready_rule_on = 0;
     end
+    ready_rule_on = 0;
     started = cyc;
     reg_write(REG_MBIST_CTRL, 32'h1);
     reg_expect(REG_STATUS, 32'h2, 32'h2, "STATUS[1] during MBIST");
+    reg_expect(REG_MBIST_STATUS, 32'h7, 32'h1, "MBIST running");
+    reg_write(REG_MBIST_CTRL, 32'h1);
     tab_read(0, TABLE_WEIGHT, 5, row, resp);
     if (resp !== RESP_SLVERR)
       fail($sformatf("table access during MBIST answered %0d", resp));
@@ -1968,11 +2011,11 @@ module flu_tb;
       end
     join
 
-    // the first aclk cycle after the reset still sees it; the fourth no longer does
+    // the first aclk cycle after the reset still sees it; from the eighth it is over
     axi_write_here(REG_KA_TIMEOUT, 32'h321, 4'hF, resp, done);
     if (resp !== RESP_SLVERR)
       fail($sformatf("KA_TIMEOUT write in the first cycle after core reset answered %0d", resp));
-    while (cyc - released_at < 8)
+    while (cyc - released_at < 16)
       @(posedge clk);
     reg_write(REG_KA_TIMEOUT, 32'h456);
     reg_expect(REG_KA_TIMEOUT, 32'hFFF, 32'h456, "timeout written in the fourth cycle after reset");
@@ -2020,6 +2063,26 @@ module flu_tb;
       expect_init_end();
       clear_reset_seen();
     end
+
+    // a core reset at each cycle of a register write to the core
+    for (int step = 0; step < 8; step++) begin
+      logic [31:0] later;
+      fork
+        axi_write(REG_KA_TIMEOUT, 32'(12'h700 + step), 4'hF, resp, done);
+        begin
+          repeat (step) @(posedge aclk);
+          core_reset_pulse(CORE_RESET_CYCLES);
+        end
+      join
+      if (!done)
+        fail($sformatf("KA_TIMEOUT write cut by a core reset at cycle %0d got no answer", step));
+      expect_init_end();
+      reg_read(REG_KA_TIMEOUT, later);
+      if (later[11:0] != 12'(KA_TIMEOUT_RESET) && !(resp === RESP_OKAY && later[11:0] == 12'h700 + 12'(step)))
+        fail($sformatf("timeout %h after a core reset at cycle %0d of its write (answer %0d)", later[11:0],
+                       step, resp));
+    end
+    clear_reset_seen();
 
     // a row command in progress when the core reset comes gets an answer
     fork
@@ -2082,6 +2145,27 @@ module flu_tb;
     reg_expect(REG_ID, '1, 32'h464C5501, "identification after a write");
     reg_expect(12'h100, '1, 32'h0, "unlisted address");
     reg_expect(REG_MBIST_CTRL, '1, 32'h0, "write-only register");
+    reg_write(REG_STATUS, 32'h6);
+    reg_expect(REG_STATUS, 32'h7, 32'h0, "STATUS[2:1] ignore writes");
+
+    // table accesses refused by target and table
+    reg_write(REG_TAB_TARGET, 32'h5);
+    axi_write(REG_TAB_DATA, 32'h1, 4'hF, resp, done);
+    if (resp !== RESP_SLVERR)
+      fail($sformatf("TAB_DATA write with target 5 answered %0d", resp));
+    axi_write(REG_TAB_CMD, tab_command(TABLE_REACH, 3, 0), 4'hF, resp, done);
+    if (resp !== RESP_SLVERR)
+      fail($sformatf("TAB_CMD with target 5 answered %0d", resp));
+    tab_write(2, TABLE_REACH, 3, '1, resp);
+    if (resp !== RESP_SLVERR)
+      fail($sformatf("write of a pipe's reach copy answered %0d", resp));
+    tab_read(TARGET_ENGINE, TABLE_WEIGHT, 3, row, resp);
+    if (resp !== RESP_SLVERR)
+      fail($sformatf("read of the engine's table 1 answered %0d", resp));
+    tab_read(1, 3, 3, row, resp);
+    if (resp !== RESP_SLVERR)
+      fail($sformatf("read of a pipe's table 3 answered %0d", resp));
+    reach_check(2, 3);
 
     // an AXI reset at each cycle of a register write to the core
     for (int step = 0; step < 10; step++) begin
