@@ -11,6 +11,7 @@ import tomllib
 import floorplan
 
 MACRO_ORIENTS = {"N": "R0", "FN": "MY"}
+TOP_ASPECT = (2.3, 2.8)
 MAX_CHAIN = 1800
 CHAIN_SPREAD = 1.10
 UTILIZATION_BAND = 4.0
@@ -142,7 +143,16 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum(width * height for _, _, width, height in macros.values())
     utilization = 100 * (cell_area + macro_area) / core_area
-    if abs(utilization - target) > UTILIZATION_BAND:
+    if args.level == "flu_top":
+        # the top is the row of partitions with its strips: aspect and channels
+        aspect = (die[2] - die[0]) / (die[3] - die[1])
+        if not TOP_ASPECT[0] <= aspect <= TOP_ASPECT[1]:
+            faults.append(f"die aspect {aspect:.2f}:1 is not about 2.5:1")
+        row = sorted((location[0], location[0] + width) for _, location, width, _ in macros.values())
+        for (_, right), (left, _) in zip(row, row[1:]):
+            if left - right > floorplan.TOP_CHANNEL + 1e-3:
+                faults.append(f"channel of {left - right:.2f} um between partitions, over {floorplan.TOP_CHANNEL}")
+    elif abs(utilization - target) > UTILIZATION_BAND:
         faults.append(f"utilization {utilization:.1f}% is not within {UTILIZATION_BAND} points of {target}%")
 
     # macros: at their sites, R0 or MY, inside the core, apart
@@ -158,6 +168,8 @@ def main():
         if x < core[0] - 1e-3 or y < core[1] - 1e-3 or x + width > core[2] + 1e-3 or y + height > core[3] + 1e-3:
             faults.append(f"macro {name} lies outside the core")
         # pins on the west edge in R0 and on the east edge in MY
+        if halo == 0:
+            continue
         if MACRO_ORIENTS[orient] == "R0":
             keepouts.append((name, x - halo, y, x, y + height))
         else:
@@ -182,8 +194,13 @@ def main():
                 break
 
     # pins on their sides and within the routing layers
+    if args.level == "flu_top":
+        sides = floorplan.top_sides(sizes, floorplan.top_sites(sizes))
+    else:
+        sides = level["sides"]
     taken = {"clk"}
-    for side, patterns in level["sides"]:
+    for region, patterns in sides:
+        side, _, span = region.partition(":")
         for pin, shape in design["pins"].items():
             if pin in taken or shape["use"] in ("POWER", "GROUND"):
                 continue
@@ -193,6 +210,11 @@ def main():
                     faults.append(f"pin {pin} is not placed")
                 elif side_of(shape["at"], die) != side:
                     faults.append(f"pin {pin} is on the {side_of(shape['at'], die)} edge, not the {side}")
+                elif span:
+                    low, high = (float(v) for v in span.split("-"))
+                    along = shape["at"][0] if side in ("top", "bottom") else shape["at"][1]
+                    if not low - 1e-3 <= along <= high + 1e-3:
+                        faults.append(f"pin {pin} lies outside {region}")
     clock = design["pins"].get("clk")
     if clock is None or clock["at"] is None or side_of(clock["at"], die) != level["clock"]:
         faults.append(f"clk is not on the {level['clock']} edge")
@@ -205,7 +227,9 @@ def main():
     for layer in design["special_layers"]:
         if layer_number(layer) > layer_number(limits["routing"]["top_supply_layer"]):
             faults.append(f"the power grid uses {layer}, above {limits['routing']['top_supply_layer']}")
-    if not any(shape["use"] in ("POWER", "GROUND") for shape in design["pins"].values()):
+    # a partition takes its supplies at pins, the top from its bumps
+    supplied = any(shape["use"] in ("POWER", "GROUND") for shape in design["pins"].values())
+    if args.level != "flu_top" and not supplied:
         faults.append("the layout has no supply pins")
 
     # scan chains

@@ -142,7 +142,7 @@ def top_sites(sizes):
     y = snap(TOP_SOUTH, ROW_HEIGHT, up=True)
     for name in TOP_ROW:
         width, _ = sizes["flu_engine" if name == "u_engine" else "flu_pipe"]
-        sites[name] = (snap(x, SITE_WIDTH, up=True), y, "R0")
+        sites[name] = (snap(x, SITE_WIDTH, down=True), y, "R0")
         x = sites[name][0] + width + TOP_CHANNEL
     return sites
 

@@ -4,8 +4,8 @@ BAD_FLOORPLAN := tests/cases/floorplan_bad
 
 ifdef LEVEL
 
-check: $(BUILD)/$(LEVEL)/6_placed.def
-	$(PYTHON) flow/check_floorplan.py --level $(LEVEL) --def $< --chains $(BUILD)/$(LEVEL)/scan/chains.txt \
+check: $(BUILD)/$(LEVEL)/6_placed.odb
+	$(PYTHON) flow/check_floorplan.py --level $(LEVEL) --def $(BUILD)/$(LEVEL)/6_placed.def --chains $(BUILD)/$(LEVEL)/scan/chains.txt \
 	  --lef $(LEFS) --limits signoff/$(LEVEL).limits.toml
 
 check-bad:
