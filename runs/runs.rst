@@ -7,12 +7,14 @@ Hold is read before any clock tree. Overflow is the placer's final density
 overflow, and area is the die with the utilization of the core in brackets.
 No run has reached routing yet, so there is no DRC count.
 
-========================  ==========  =============  ==========  ===========  ==========  =======  ==========  =====  ================
+========================  ==========  =============  ==========  ===========  ==========  =======  ==========  =====  ===========================
 Run                       Level       Stage          WNS func    WNS mbist    TNS (ps)    Hold     Overflow    DRC    Area (um2)
-========================  ==========  =============  ==========  ===========  ==========  =======  ==========  =====  ================
+========================  ==========  =============  ==========  ===========  ==========  =======  ==========  =====  ===========================
 `pipe_placed_7f265f4`_    flu_pipe    placed         +55.7       +55.7        0           +11.9    0.0999      -      24,773 (52.3%)
 `pipe_eqcheck`_           flu_pipe    equivalence    -           -            -           -        -           -      -
-========================  ==========  =============  ==========  ===========  ==========  =======  ==========  =====  ================
+`top_bringup`_            flu_top     placed         +103.1      +103.1       0           +18.8    -           -      144,315 (stand-in engine)
+========================  ==========  =============  ==========  ===========  ==========  =======  ==========  =====  ===========================
 
 .. _pipe_placed_7f265f4: pipe_placed_7f265f4.rst
 .. _pipe_eqcheck: pipe_eqcheck.rst
+.. _top_bringup: top_bringup.rst
