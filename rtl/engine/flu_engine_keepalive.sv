@@ -22,6 +22,7 @@ module flu_engine_keepalive
   logic [PRESCALE_W-1:0] count;
   logic                  tick;
   logic [AGE_W-1:0]      age [LINKS];
+  logic [LINKS-1:0]      expired;
   logic [LINKS-1:0]      alive;
 
   // input registers
@@ -54,19 +55,29 @@ module flu_engine_keepalive
   end
 
   // ages, one a link
-  // An age that reaches the timeout jumps to 4,095, so raising the timeout
-  // later cannot revive the link. That also keeps the increment from wrapping.
+  // A link whose age reaches the timeout is marked expired and its age
+  // stops, which stands for the age of 4,095. It stays down until its next
+  // message, even if the timeout is raised.
   for (genvar i = 0; i < LINKS; i++) begin : g_age
-    assign alive[i] = age[i] < timeout_q;
+    logic restart_here;
+
+    assign restart_here = restart && restart_link == LINK_W'(i);
+    assign alive[i]     = !expired[i] && age[i] < timeout_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n || links_down) begin
-        age[i] <= '1;
-      end else if (restart && restart_link == LINK_W'(i)) begin
-        age[i] <= '0;
+        expired[i] <= 1'b1;
+      end else if (restart_here) begin
+        expired[i] <= 1'b0;
       end else if (!alive[i]) begin
-        age[i] <= '1;
-      end else if (tick) begin
+        expired[i] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (restart_here) begin
+        age[i] <= '0;
+      end else if (tick && !expired[i]) begin
         age[i] <= age[i] + 1'b1;
       end
     end
