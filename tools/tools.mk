@@ -60,7 +60,7 @@ $(LEVEL_DIR)/abstract/$(LEVEL).lef: $(LEVEL_DIR)/6_placed.odb flow/abstract.tcl
 
 define block_view
 $(BUILD)/$(1)/abstract/$(1).lef: FORCE
-	$$(MAKE) --no-print-directory LEVEL=$(1) abstract
+	$$(MAKE) --no-print-directory LEVEL=$(1) BLOCKS= KEEP_MODULES= abstract
 endef
 $(foreach block,$(BLOCKS),$(eval $(call block_view,$(block))))
 
@@ -124,12 +124,12 @@ CHECK_FAULTS := $(wildcard tests/cases/checks_bad/*.tcl)
 checks-bad: $(LEVEL_DIR)/6_placed.odb
 	@for fault in $(CHECK_FAULTS); do \
 	  name=$$(basename $$fault .tcl); \
-	  CHECKS_FAULT=$$fault FLU_MODE=func $(LAYPNR) flow/checks.tcl > $(LEVEL_DIR)/logs/checks_bad_$$name.log 2>&1; \
+	  CHECKS_FAULT=$$fault FLU_MODE=func $(LAYPNR) flow/checks.tcl > $(LEVEL_DIR)/logs/bad_checks_$$name.log 2>&1; \
 	  status=$$?; \
-	  if [ $$status -eq 0 ] && ! grep -qE '$(UNMATCHED)' $(LEVEL_DIR)/logs/checks_bad_$$name.log; then \
+	  if [ $$status -eq 0 ] && ! grep -qE '$(UNMATCHED)' $(LEVEL_DIR)/logs/bad_checks_$$name.log; then \
 	    echo "$$name: the checks passed a bad input"; exit 1; \
 	  fi; \
-	  echo "$$name: failed as it must: $$(grep -E 'Error|$(UNMATCHED)' $(LEVEL_DIR)/logs/checks_bad_$$name.log | head -1)"; \
+	  echo "$$name: failed as it must: $$(grep -E 'Error|$(UNMATCHED)' $(LEVEL_DIR)/logs/bad_checks_$$name.log | head -1)"; \
 	done
 
 # the late AXI clock of tests/cases/capture_bad must fail the analysis
