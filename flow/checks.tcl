@@ -60,6 +60,12 @@ foreach inst [$block getInsts] {
 if {$loose} {
   error "$loose supply pins are unconnected"
 }
-check_power_grid -net VDD
-check_power_grid -net VSS
+# The top takes its supplies from bumps on the M9 mesh, not from pins.
+foreach supply {VDD VSS} {
+  if {[$block findBTerm $supply] ne "NULL"} {
+    check_power_grid -net $supply
+  } else {
+    check_power_grid -net $supply -dont_require_terminals
+  }
+}
 puts "checks passed in mode $::flu_mode"

@@ -5,8 +5,9 @@ export SDC_FILE         = constraints/flu_engine.sdc
 export SCAN_CHAINS     := $(call package_value,ENGINE_CHAINS)
 export SCAN_CHAIN_BASE  = 0
 
+# as tall as the pipes, see flow/flu_pipe/config.mk
 export CORE_UTILIZATION = 52
-export CORE_HEIGHT      = 204.12
+export CORE_HEIGHT      = 217.08
 export MACRO_PIN_HALO   = 2.16
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
