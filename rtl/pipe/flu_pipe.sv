@@ -141,7 +141,7 @@ module flu_pipe
   logic [TOTAL_W-1:0]       total_5;
   logic [TOTAL_W-1:0]       select_7;
   logic                     no_route_7;
-  logic [TOTAL_W-1:0]       prefix_7 [WEIGHT_GROUPS];
+  logic [TOTAL_W-1:0]       prefix_7 [1:WEIGHT_GROUPS-1];
   logic [LINKS-1:0]         eligible_7;
   logic [WEIGHT_ROW_W-1:0]  weights_7;
   logic [1:0]               mode_7;

@@ -17,28 +17,30 @@ module flu_pipe_scale
 
   localparam int SLICE_W   = 4;
   localparam int SLICES    = (TOTAL_W + SLICE_W - 1) / SLICE_W;
+  localparam int TOP_W     = TOTAL_W - SLICE_W * (SLICES - 1);
+  localparam int TOP_LSB   = SLICE_W * (SLICES - 1);
   localparam int PARTIAL_W = HASH_W + SLICE_W;
   localparam int PRODUCT_W = HASH_W + TOTAL_W;
 
-  logic [SLICES*SLICE_W-1:0] total_wide;
-  logic [PARTIAL_W-1:0]      partial [SLICES];
+  // the top slice is narrower, and so is its partial product
+  logic [PARTIAL_W-1:0]      partial [SLICES-1];
+  logic [HASH_W+TOP_W-1:0]   partial_top;
   logic                      zero_6;
   logic [PRODUCT_W-1:0]      product;
 
-  assign total_wide = (SLICES*SLICE_W)'(total);
-
   // partial products at edge 6
   always_ff @(posedge clk) begin
-    for (int k = 0; k < SLICES; k++) begin
-      partial[k] <= PARTIAL_W'(operand) * PARTIAL_W'(total_wide[k*SLICE_W +: SLICE_W]);
+    for (int k = 0; k < SLICES - 1; k++) begin
+      partial[k] <= PARTIAL_W'(operand) * PARTIAL_W'(total[k*SLICE_W +: SLICE_W]);
     end
-    zero_6 <= total == '0;
+    partial_top <= (HASH_W+TOP_W)'(operand) * (HASH_W+TOP_W)'(total[TOP_LSB +: TOP_W]);
+    zero_6      <= total == '0;
   end
 
   // sum at edge 7
   always_comb begin
-    product = '0;
-    for (int k = 0; k < SLICES; k++) begin
+    product = PRODUCT_W'(partial_top) << TOP_LSB;
+    for (int k = 0; k < SLICES - 1; k++) begin
       product = product + (PRODUCT_W'(partial[k]) << (k * SLICE_W));
     end
   end

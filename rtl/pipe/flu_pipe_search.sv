@@ -13,7 +13,7 @@ module flu_pipe_search
   // edge 7
   input  logic                    valid,
   input  logic [TOTAL_W-1:0]      select,
-  input  logic [TOTAL_W-1:0]      prefix [WEIGHT_GROUPS],
+  input  logic [TOTAL_W-1:0]      prefix [1:WEIGHT_GROUPS-1],
   input  logic                    no_route,
   input  logic [LINKS-1:0]        eligible,
   input  logic [WEIGHT_ROW_W-1:0] weights,
@@ -30,7 +30,33 @@ module flu_pipe_search
 
   localparam int SHARE_W = $clog2(LINKS_PER_GROUP * 15 + 1);
   localparam int INDEX_W = LINK_W - GROUP_W;
-  localparam int RANK_W  = $clog2(LINKS_PER_GROUP);
+
+  // rank of link i among the group's eligible links, at most i, packed at
+  // its own width so that no register holds a constant
+  function automatic int rank_width(int i);
+    return $clog2(i + 1);
+  endfunction
+
+  function automatic int rank_lsb(int i);
+    int lsb;
+    lsb = 0;
+    for (int j = 1; j < i; j++) begin
+      lsb = lsb + rank_width(j);
+    end
+    return lsb;
+  endfunction
+
+  localparam int RANKS_W = rank_lsb(LINKS_PER_GROUP);
+  localparam int STEP_W  = $clog2(LINKS_PER_GROUP);
+
+  function automatic int count_below(logic [LINKS_PER_GROUP-1:0] links, int i);
+    int count;
+    count = 0;
+    for (int j = 0; j < i; j++) begin
+      count = count + int'(links[j]);
+    end
+    return count;
+  endfunction
 
   logic [TOTAL_W:0]             difference [WEIGHT_GROUPS];
   logic [WEIGHT_GROUPS:0]       reached;
@@ -52,13 +78,13 @@ module flu_pipe_search
   logic [TAG_W-1:0]             tag_8;
   logic                         parity_8;
 
-  logic [LINKS_PER_GROUP-1:0]   above;
-  logic [RANK_W-1:0]            rank [LINKS_PER_GROUP];
+  logic [LINKS_PER_GROUP-1:1]   above;
+  logic [RANKS_W-1:0]           ranks;
 
   logic                         valid_9;
-  logic [LINKS_PER_GROUP-1:0]   above_9;
+  logic [LINKS_PER_GROUP-1:1]   above_9;
   logic [LINKS_PER_GROUP-1:0]   step;
-  logic [RANK_W-1:0]            rank_9 [LINKS_PER_GROUP];
+  logic [RANKS_W-1:0]           ranks_9;
   logic [LINKS_PER_GROUP-1:0]   members_9;
   logic [GROUP_W-1:0]           group_9;
   logic [1:0]                   status_9;
@@ -74,7 +100,9 @@ module flu_pipe_search
   // Group search at edge 8. The prefixes never decrease, so the groups that
   // s has reached form a run from group 0, and the chosen group ends it.
   always_comb begin
-    for (int g = 0; g < WEIGHT_GROUPS; g++) begin
+    difference[0] = {1'b0, select};
+    reached[0]    = 1'b1;
+    for (int g = 1; g < WEIGHT_GROUPS; g++) begin
       difference[g] = {1'b0, select} - {1'b0, prefix[g]};
       reached[g]    = !difference[g][TOTAL_W];
     end
@@ -121,21 +149,19 @@ module flu_pipe_search
 
   // offset against the multiples of w and rank of each link, edge 9
   always_comb begin
-    above[0] = 1'b1;
     for (int k = 1; k < LINKS_PER_GROUP; k++) begin
       above[k] = offset_8 >= SHARE_W'(k) * SHARE_W'(weight_8);
     end
-    for (int i = 0; i < LINKS_PER_GROUP; i++) begin
-      rank[i] = '0;
-      for (int j = 0; j < i; j++) begin
-        rank[i] = rank[i] + RANK_W'(members_8[j]);
-      end
-    end
+  end
+
+  for (genvar i = 1; i < LINKS_PER_GROUP; i++) begin : g_rank
+    localparam int WIDTH = rank_width(i);
+    assign ranks[rank_lsb(i) +: WIDTH] = WIDTH'(count_below(members_8, i));
   end
 
   always_ff @(posedge clk) begin
     above_9   <= above;
-    rank_9    <= rank;
+    ranks_9   <= ranks;
     members_9 <= members_8;
     group_9   <= group_8;
     status_9  <= status_8;
@@ -147,28 +173,37 @@ module flu_pipe_search
 
   // link pick and result, edge 10
   always_comb begin
-    for (int k = 0; k < LINKS_PER_GROUP - 1; k++) begin
+    step[0] = !above_9[1];
+    for (int k = 1; k < LINKS_PER_GROUP - 1; k++) begin
       step[k] = above_9[k] && !above_9[k+1];
     end
     step[LINKS_PER_GROUP-1] = above_9[LINKS_PER_GROUP-1];
+  end
+
+  assign chosen[0] = members_9[0] && step[0];
+
+  for (genvar i = 1; i < LINKS_PER_GROUP; i++) begin : g_pick
+    assign chosen[i] = members_9[i] && step[STEP_W'(ranks_9[rank_lsb(i) +: rank_width(i)])];
+  end
+
+  always_comb begin
     index = '0;
     for (int i = 0; i < LINKS_PER_GROUP; i++) begin
-      chosen[i] = members_9[i] && step[rank_9[i]];
-      index     = index | (INDEX_W'(i) & {INDEX_W{chosen[i]}});
+      index = index | (INDEX_W'(i) & {INDEX_W{chosen[i]}});
     end
   end
 
-  assign link       = (status_9 == STATUS_OK) ? {group_9, index} : '0;
+  assign link = (status_9 == STATUS_OK) ? {group_9, index} : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_8   <= 1'b0;
-      valid_9  <= 1'b0;
+      valid_9   <= 1'b0;
       res_valid <= 1'b0;
       res_data  <= '0;
     end else begin
       valid_8   <= valid;
-      valid_9  <= valid_8;
+      valid_9   <= valid_8;
       res_valid <= valid_9;
       res_data  <= {parity_9 ^ (^status_9) ^ (^link), status_9, mode_9, link, source_9, tag_9} & {RES_W{valid_9}};
     end

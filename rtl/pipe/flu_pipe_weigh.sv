@@ -16,7 +16,7 @@ module flu_pipe_weigh
   output logic [TOTAL_W-1:0]      total,
 
   // edge 7
-  output logic [TOTAL_W-1:0]      prefix [WEIGHT_GROUPS]
+  output logic [TOTAL_W-1:0]      prefix [1:WEIGHT_GROUPS-1]
 );
 
   localparam int COUNT_W = $clog2(LINKS_PER_GROUP + 1);
@@ -25,17 +25,49 @@ module flu_pipe_weigh
   localparam int BLOCKS  = WEIGHT_GROUPS / BLOCK;
   localparam int BLOCK_W = $clog2(BLOCK * LINKS_PER_GROUP * 15 + 1);
 
-  logic [COUNT_W-1:0] count [WEIGHT_GROUPS];
-  logic [SHARE_W-1:0] share_4 [WEIGHT_GROUPS];
+  // The places of groups 1 to 3 of a block and the offsets of blocks 1 and
+  // up are packed at their own widths, so that no register holds a constant.
+  function automatic int place_width(int k);
+    return $clog2(k * LINKS_PER_GROUP * 15 + 1);
+  endfunction
 
-  logic [TOTAL_W-1:0] total_sum;
-  logic [BLOCK_W-1:0] place_sum [WEIGHT_GROUPS];
-  logic [BLOCK_W-1:0] place_5 [WEIGHT_GROUPS];
-  logic [BLOCK_W-1:0] block_total_5 [BLOCKS];
+  function automatic int place_lsb(int k);
+    int lsb;
+    lsb = 0;
+    for (int j = 1; j < k; j++) begin
+      lsb = lsb + place_width(j);
+    end
+    return lsb;
+  endfunction
 
-  logic [TOTAL_W-1:0] offset_sum [BLOCKS];
-  logic [BLOCK_W-1:0] place_6 [WEIGHT_GROUPS];
-  logic [TOTAL_W-1:0] block_offset_6 [BLOCKS];
+  function automatic int offset_width(int q);
+    return $clog2(q * BLOCK * LINKS_PER_GROUP * 15 + 1);
+  endfunction
+
+  function automatic int offset_lsb(int q);
+    int lsb;
+    lsb = 0;
+    for (int r = 1; r < q; r++) begin
+      lsb = lsb + offset_width(r);
+    end
+    return lsb;
+  endfunction
+
+  localparam int PLACES_W  = place_lsb(BLOCK);
+  localparam int OFFSETS_W = offset_lsb(BLOCKS);
+
+  logic [COUNT_W-1:0]   count [WEIGHT_GROUPS];
+  logic [SHARE_W-1:0]   share_4 [WEIGHT_GROUPS];
+
+  logic [TOTAL_W-1:0]   total_sum;
+  logic [PLACES_W-1:0]  place_sum [BLOCKS];
+  logic [BLOCK_W-1:0]   block_total_sum [BLOCKS];
+  logic [PLACES_W-1:0]  place_5 [BLOCKS];
+  logic [BLOCK_W-1:0]   block_total_5 [BLOCKS];
+
+  logic [OFFSETS_W-1:0] offset_sum;
+  logic [PLACES_W-1:0]  place_6 [BLOCKS];
+  logic [OFFSETS_W-1:0] block_offset_6;
 
   // group shares at edge 4
   always_comb begin
@@ -59,27 +91,41 @@ module flu_pipe_weigh
     for (int g = 0; g < WEIGHT_GROUPS; g++) begin
       total_sum = total_sum + TOTAL_W'(share_4[g]);
     end
-    for (int q = 0; q < BLOCKS; q++) begin
-      place_sum[q*BLOCK] = '0;
-      for (int k = 1; k < BLOCK; k++) begin
-        place_sum[q*BLOCK + k] = place_sum[q*BLOCK + k - 1] + BLOCK_W'(share_4[q*BLOCK + k - 1]);
+  end
+
+  for (genvar q = 0; q < BLOCKS; q++) begin : g_block
+    for (genvar k = 1; k < BLOCK; k++) begin : g_place
+      localparam int WIDTH = place_width(k);
+      localparam int LSB   = place_lsb(k);
+      if (k == 1) begin : g_first
+        assign place_sum[q][LSB +: WIDTH] = WIDTH'(share_4[q*BLOCK]);
+      end else begin : g_next
+        localparam int BELOW_WIDTH = place_width(k - 1);
+        localparam int BELOW_LSB   = place_lsb(k - 1);
+        assign place_sum[q][LSB +: WIDTH] = WIDTH'(place_sum[q][BELOW_LSB +: BELOW_WIDTH])
+                                            + WIDTH'(share_4[q*BLOCK + k - 1]);
       end
     end
+    assign block_total_sum[q] = BLOCK_W'(place_sum[q][place_lsb(BLOCK - 1) +: place_width(BLOCK - 1)])
+                                + BLOCK_W'(share_4[q*BLOCK + BLOCK - 1]);
   end
 
   always_ff @(posedge clk) begin
-    total   <= total_sum;
-    place_5 <= place_sum;
-    for (int q = 0; q < BLOCKS; q++) begin
-      block_total_5[q] <= place_sum[q*BLOCK + BLOCK - 1] + BLOCK_W'(share_4[q*BLOCK + BLOCK - 1]);
-    end
+    total         <= total_sum;
+    place_5       <= place_sum;
+    block_total_5 <= block_total_sum;
   end
 
   // block offsets at edge 6
-  always_comb begin
-    offset_sum[0] = '0;
-    for (int q = 1; q < BLOCKS; q++) begin
-      offset_sum[q] = offset_sum[q-1] + TOTAL_W'(block_total_5[q-1]);
+  for (genvar q = 1; q < BLOCKS; q++) begin : g_offset
+    localparam int WIDTH = offset_width(q);
+    localparam int LSB   = offset_lsb(q);
+    if (q == 1) begin : g_first
+      assign offset_sum[LSB +: WIDTH] = WIDTH'(block_total_5[0]);
+    end else begin : g_next
+      localparam int BELOW_WIDTH = offset_width(q - 1);
+      localparam int BELOW_LSB   = offset_lsb(q - 1);
+      assign offset_sum[LSB +: WIDTH] = WIDTH'(offset_sum[BELOW_LSB +: BELOW_WIDTH]) + WIDTH'(block_total_5[q-1]);
     end
   end
 
@@ -88,11 +134,30 @@ module flu_pipe_weigh
     block_offset_6 <= offset_sum;
   end
 
-  // group prefixes at edge 7
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < WEIGHT_GROUPS; g++) begin
-      prefix[g] <= block_offset_6[g / BLOCK] + TOTAL_W'(place_6[g]);
+  // group prefixes at edge 7, each at its own width. Group 0 starts at 0
+  // and has no register.
+  for (genvar g = 1; g < WEIGHT_GROUPS; g++) begin : g_prefix
+    localparam int Q     = g / BLOCK;
+    localparam int K     = g % BLOCK;
+    localparam int WIDTH = $clog2(g * LINKS_PER_GROUP * 15 + 1);
+
+    logic [WIDTH-1:0] sum;
+    logic [WIDTH-1:0] prefix_q;
+
+    if (Q == 0) begin : g_place
+      assign sum = WIDTH'(place_6[0][place_lsb(K) +: place_width(K)]);
+    end else if (K == 0) begin : g_offset
+      assign sum = WIDTH'(block_offset_6[offset_lsb(Q) +: offset_width(Q)]);
+    end else begin : g_both
+      assign sum = WIDTH'(block_offset_6[offset_lsb(Q) +: offset_width(Q)])
+                   + WIDTH'(place_6[Q][place_lsb(K) +: place_width(K)]);
     end
+
+    always_ff @(posedge clk) begin
+      prefix_q <= sum;
+    end
+
+    assign prefix[g] = TOTAL_W'(prefix_q);
   end
 
 endmodule
