@@ -2,19 +2,24 @@ Runs
 ====
 
 Placed figures are at SS with ideal clocks and placement parasitics, and
-the macros have typical-only views, so all of them are estimates.
+the macros have typical-only views, so all of them are estimates. Slacks
+are in ps.
 Hold is read before any clock tree. Overflow is the placer's final density
 overflow, and area is the die with the utilization of the core in brackets.
 No run has reached routing yet, so there is no DRC count.
 
-========================  ==========  =============  ==========  ===========  ==========  =======  ==========  =====  ===========================
-Run                       Level       Stage          WNS func    WNS mbist    TNS (ps)    Hold     Overflow    DRC    Area (um2)
-========================  ==========  =============  ==========  ===========  ==========  =======  ==========  =====  ===========================
-`pipe_placed_7f265f4`_    flu_pipe    placed         +55.7       +55.7        0           +11.9    0.0999      -      24,773 (52.3%)
-`pipe_eqcheck`_           flu_pipe    equivalence    -           -            -           -        -           -      -
-`top_bringup`_            flu_top     placed         +103.1      +103.1       0           +18.8    -           -      144,315 (stand-in engine)
-========================  ==========  =============  ==========  ===========  ==========  =======  ==========  =====  ===========================
+==========================  ============  =============  ==========  ===========  ==========  =======  ==========  =====  =============================
+Run                         Level         Stage          WNS func    WNS mbist    TNS (ps)    Hold     Overflow    DRC    Area (um2)
+==========================  ============  =============  ==========  ===========  ==========  =======  ==========  =====  =============================
+`pipe_placed_7f265f4`_      flu_pipe      placed         +55.7       +55.7        0           +11.9    0.0999      -      24,773 (52.3%)
+`pipe_eqcheck`_             flu_pipe      equivalence    -           -            -           -        -           -      -
+`top_bringup`_              flu_top       placed         +103.1      +103.1       0           +18.8    0.0995      -      144,315 (stand-in engine)
+`levels_placed_4d40a21`_    flu_pipe      placed         +51.4       +51.4        0           +11.8    0.0982      -      24,767 (52.3%)
+`levels_placed_4d40a21`_    flu_engine    placed         +131.9      +131.9       0           +9.2     0.0992      -      18,658 (52.0%)
+`levels_placed_4d40a21`_    flu_top       placed         +136.3      +136.3       0           +14.9    0.0992      -      151,958 (79.5% with blocks)
+==========================  ============  =============  ==========  ===========  ==========  =======  ==========  =====  =============================
 
 .. _pipe_placed_7f265f4: pipe_placed_7f265f4.rst
 .. _pipe_eqcheck: pipe_eqcheck.rst
 .. _top_bringup: top_bringup.rst
+.. _levels_placed_4d40a21: levels_placed_4d40a21.rst
