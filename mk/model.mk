@@ -7,8 +7,8 @@ MURPHI_MODELS := messages pipeline
 RUMUR         ?= rumur
 CC            ?= cc
 
-model: model-murphi
-.PHONY: model model-murphi
+model: model-murphi model-python
+.PHONY: model model-murphi model-python model-vectors
 
 model-murphi: $(MURPHI_MODELS:%=$(MODEL_BUILD)/%.pass)
 
@@ -30,3 +30,10 @@ $(MODEL_BUILD)/%.pass: model/murphi/%.m
 	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$*.log; then \
 	  echo "$*: failed, see $(MODEL_BUILD)/$*.log" >&2; exit 1; fi; \
 	cp $(MODEL_BUILD)/$*.log $@
+
+model-python:
+	cd model && python3 -m unittest -q test_flu_model
+	python3 model/gen_vectors.py --check tests/cases/lookup_vectors.hex
+
+model-vectors:
+	python3 model/gen_vectors.py tests/cases/lookup_vectors.hex
