@@ -13,6 +13,7 @@ set summary $out_dir/reports/summary_$mode.txt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $report
 report_checks -path_delay max -group_path_count 20 -format end >> $report
+
 # paths out of and into the macros, which carry the access and hold times
 set macros [get_cells -quiet -filter "ref_name =~ fake*" *]
 if {[llength $macros]} {
