@@ -159,6 +159,12 @@ capture-timing:
 	$(MAKE) --no-print-directory LEVEL=flu_top capture-timing
 .PHONY: capture-timing
 
+# every level through synthesis, and through placement with its reports;
+# the top's placement builds the partitions' views first
+synth: $(LEVELS:%=%-synth)
+place: $(LEVELS:%=%-report)
+.PHONY: synth place
+
 # flu_pipe-place and the like run one stage of one level
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(level)-$(stage))):
 	$(MAKE) --no-print-directory LEVEL=$(firstword $(subst -, ,$@)) $(patsubst $(firstword $(subst -, ,$@))-%,%,$@)
