@@ -272,15 +272,12 @@ module flu_axi_regs
       read_first <= !write_taken;
   end
 
+  // The address and data registers stay unchanged until the response is
+  // taken, so they carry the request without copies.
+  assign req_addr = req_write ? aw_addr : ar_addr;
+  assign req_data = req_write ? w_data : '0;
+
   always_ff @(posedge clk) begin
-    if (write_start) begin
-      req_addr <= aw_addr;
-      req_data <= w_data;
-    end
-    if (read_start) begin
-      req_addr <= ar_addr;
-      req_data <= '0;
-    end
     if (write_start || read_start)
       req_target <= target;
   end
