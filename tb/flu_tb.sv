@@ -49,6 +49,7 @@ module flu_tb;
 
   localparam logic [1:0] RESP_OKAY   = 2'd0;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
+  localparam logic [1:0] NO_RESPONSE = 2'd3;
   localparam int TARGET_ENGINE = 4;
 
   // design ports
@@ -258,6 +259,7 @@ module flu_tb;
   int exp_msg_errors = 0;
   int weak_checks = 0;
   int checked = 0;
+  int status_count [4] = '{0, 0, 0, 0};
 
   task automatic tables_init();
     for (int d = 0; d < DESTS; d++) begin
@@ -322,8 +324,9 @@ module flu_tb;
   // The deadline is the worst case; the end seen on rm_ready closes it.
   task automatic apply_message(int link, logic [DESTS-1:0] column);
     int start;
+    // the model's window is twice the worst case, so an overrun shows as a bound failure alone
     start = (eng_end > cyc) ? eng_end : cyc;
-    eng_end = start + APPLY_WORST;
+    eng_end = start + 2 * APPLY_WORST;
     app_deadline = eng_end;
     app_changed = '0;
     for (int d = 0; d < DESTS; d++) begin
@@ -396,12 +399,14 @@ module flu_tb;
 
   logic [PIPES-1:0] res_seen_x = '0;
 
-  function automatic logic [ROW_W-1:0] weight_row_at(int p, int r, int tc, int choice);
-    if (w_t0[p][r] == NEVER || tc > w_t1[p][r] || w_seen[p][r])
-      return choice == 0 ? w_new[p][r] : 'x;
-    if (tc < w_t0[p][r])
-      return choice == 0 ? w_old[p][r] : 'x;
-    return choice == 0 ? w_old[p][r] : w_new[p][r];
+  // weight rows that a lookup taken at tc may see: the new one, and the old one
+  // while a write is open
+  function automatic bit weight_old_possible(int p, int r, int tc);
+    return !(w_t0[p][r] == NEVER || tc > w_t1[p][r] || w_seen[p][r]);
+  endfunction
+
+  function automatic bit weight_new_possible(int p, int r, int tc);
+    return w_t0[p][r] == NEVER || tc >= w_t0[p][r];
   endfunction
 
   function automatic bit pointer_state_allowed(int p, int d, int k, int tc);
@@ -450,6 +455,7 @@ module flu_tb;
     logic [RES_W-1:0] first_expected;
 
     checked++;
+    status_count[got[RES_STATUS_LSB +: 2]]++;
     d = int'(h[HDR_DEST_LSB +: DEST_W]);
     r = d >> 1;
     mode = h[HDR_MODE_LSB +: 2];
@@ -489,7 +495,7 @@ module flu_tb;
     match_weight[0] = 0;
     match_weight[1] = 0;
     matched = 0;
-    first_expected = 'x;
+    first_expected = '0;
 
     if (n_unknown > 10) begin
       // too many open bits to enumerate: accept a route over a possible link
@@ -508,9 +514,11 @@ module flu_tb;
     end else begin
       for (int wc = 0; wc < 2; wc++) begin
         logic [ROW_W-1:0] wrow;
-        wrow = weight_row_at(p, r, tc, wc);
-        if ($isunknown(wrow))
+        if (wc == 0 && !weight_new_possible(p, r, tc))
           continue;
+        if (wc == 1 && !weight_old_possible(p, r, tc))
+          continue;
+        wrow = wc == 0 ? w_new[p][r] : w_old[p][r];
         for (int k = 0; k < n_states; k++) begin
           logic [POINTER_W-1:0] pointer;
           if (mode == MODE_POINTER && !pointer_state_allowed(p, d, k, tc))
@@ -523,7 +531,7 @@ module flu_tb;
             for (int u = 0; u < n_unknown; u++)
               eligible[unknown_index[u]] = combo[u];
             expected = lookup(h, eligible, dest_weights(wrow, DEST_W'(d)), pointer);
-            if ($isunknown(first_expected))
+            if (first_expected == '0)
               first_expected = expected;
             if (got === expected) begin
               matched = 1;
@@ -541,7 +549,7 @@ module flu_tb;
       return;
     end
 
-    if (match_weight[1] && !match_weight[0])
+    if (match_weight[0] && !match_weight[1])
       w_seen[p][r] = 1;
 
     // advance the pointer states that explain the result
@@ -992,7 +1000,7 @@ module flu_tb;
     bit data_sent;
     int waited;
     done = 0;
-    resp = 2'bxx;
+    resp = NO_RESPONSE;
     if (axi_in_reset)
       return;
     s_axi_awvalid <= 1'b1;
@@ -1038,8 +1046,8 @@ module flu_tb;
     bit address_sent;
     int waited;
     done = 0;
-    resp = 2'bxx;
-    data = 'x;
+    resp = NO_RESPONSE;
+    data = '0;
     @(posedge aclk);
     if (axi_in_reset)
       return;
@@ -1136,7 +1144,7 @@ module flu_tb;
                           output logic [1:0] resp);
     logic [31:0] data;
     bit          done;
-    row = 'x;
+    row = '0;
     axi_write(REG_TAB_TARGET, 32'(target), 4'hF, resp, done);
     if (!done || resp !== RESP_OKAY)
       return;
@@ -1164,7 +1172,7 @@ module flu_tb;
     end
     timed_write(REG_TAB_CMD, tab_command(table_code, addr, 1), ROW_COMMAND_LIMIT, resp, done);
     if (!done)
-      resp = 2'bxx;
+      resp = NO_RESPONSE;
   endtask
 
   // table accesses with the reference state kept in step
@@ -1490,8 +1498,8 @@ module flu_tb;
     for (int p = 0; p < PIPES; p++)
       if (result_count[p] != taken_count[p] && !flush_pending)
         $display("pipe %0d: %0d headers taken, %0d results", p, taken_count[p], result_count[p]);
-    $display("checked %0d results, %0d by the weak rule, latency %0d to %0d cycles",
-             checked, weak_checks, latency_min, latency_max);
+    $display("checked %0d results (%0d routed, %0d no route, %0d reserved mode), %0d by the weak rule, latency %0d to %0d cycles",
+             checked, status_count[0], status_count[1], status_count[2], weak_checks, latency_min, latency_max);
     if (checked == 0)
       fail("no result was checked");
     if (pointer_overflow > 0)
@@ -2250,6 +2258,32 @@ module flu_tb;
     drain();
   endtask
 
+  // the plan's worked example, against the reference function
+  task automatic reference_example();
+    logic [LINKS-1:0]        eligible;
+    logic [WEIGHT_ROW_W-1:0] weights;
+    logic [HDR_W-1:0]        h;
+    logic [RES_W-1:0]        result;
+    eligible = '0;
+    eligible[3] = 1'b1;
+    eligible[9] = 1'b1;
+    eligible[17] = 1'b1;
+    weights = '0;
+    weights[3:0] = 4'd2;
+    weights[7:4] = 4'd1;
+    weights[11:8] = 4'd3;
+    h = '0;
+    h[HDR_DEST_LSB +: DEST_W] = 10'd5;
+    h[HDR_HASH_LSB +: HASH_W] = 16'h9000;
+    result = lookup(h, eligible, weights, '0);
+    if (result[RES_LINK_LSB +: LINK_W] != 7'd17 || result[RES_STATUS_LSB +: 2] != STATUS_OK)
+      fail($sformatf("reference model gives %h for the mode-0 example", result));
+    h[HDR_MODE_LSB +: 2] = MODE_POINTER;
+    result = lookup(h, eligible, weights, 8'd100);
+    if (result[RES_LINK_LSB +: LINK_W] != 7'd9 || result[RES_STATUS_LSB +: 2] != STATUS_OK)
+      fail($sformatf("reference model gives %h for the mode-1 example", result));
+  endtask
+
   // ------------------------------------------------------------------
   // test selection
 
@@ -2265,6 +2299,7 @@ module flu_tb;
       flu_fault_pkg::stuck_value = 1'b1;
     end
     model_init();
+    reference_example();
     case (test_name)
       "reset_both": start_bench(CORE_RESET_CYCLES, AXI_RESET_CYCLES);
       default:      start_bench(CORE_RESET_CYCLES + 8, AXI_RESET_CYCLES + 4);
