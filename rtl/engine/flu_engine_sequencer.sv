@@ -1,10 +1,10 @@
-// Row sequencer of the master table. A message of link L is applied row by
-// row on the four banks at once: two rows are read into two slots, bit L is
-// replaced as the read data is captured, and each slot is written back while
-// its changed rows leave on the broadcast bus, oldest row first. A software
-// row command waits until both slots are empty, so it always falls between
-// two row updates. The message ends, and its link's age restarts, when the
-// last row is written and every credit is back.
+// Row sequencer of the master table. We apply a message of link L on the
+// four banks at once, reading two rows ahead into two slots and replacing
+// bit L as the read data is captured. Each slot is written back while its
+// changed rows leave on the broadcast bus, oldest row first. A software row
+// command waits for both slots to empty, so it always falls between two row
+// updates, and a message ends when its last row is written and every credit
+// is back.
 module flu_engine_sequencer
   import flu_pkg::*;
 (
