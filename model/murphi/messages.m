@@ -1,6 +1,6 @@
 -- Messages between the link stream, the engine, the pipes' write queues and
--- table access. Two pipes stand for four, messages have two beats of two
--- destinations each, and the credit round trip is one register each way.
+-- table access. Two pipes stand for four, a message has two beats of one
+-- destination each, and the credit register is the round trip.
 
 const
   LINKS: 2;

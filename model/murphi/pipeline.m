@@ -8,7 +8,7 @@ const
   POINTERS: 2;
   DEPTH: 2;
   WAIT_LIMIT: 3;
-  WAIT_BOUND: 8;
+  WAIT_BOUND: 7;
 
 type
   dest_t: 0 .. DESTS - 1;
@@ -145,7 +145,7 @@ end;
 -- broadcast row from the engine, at most one a cycle, credits keep the queue from overflowing
 ruleset d: dest_t; r: boolean do
   rule "broadcast row"
-    !bc_valid & fill + (bc_valid ? 1 : 0) < DEPTH
+    !bc_valid & fill < DEPTH
   ==>
   begin
     bc_valid := true;
