@@ -12,7 +12,7 @@ LAYPNR  := laypnr -exit
 EQCHECK := eqcheck
 
 LEVELS := flu_pipe flu_engine flu_top
-STAGES := synth floorplan scan gpl stitch place report check eqcheck abstract checks-bad
+STAGES := synth floorplan scan gpl stitch place report check eqcheck abstract checks-bad capture-timing capture-bad
 
 # a size of the package, such as PIPE_CHAINS
 package_value = $(shell sed -n 's/.*localparam int $(1) *= *\([0-9]*\);.*/\1/p' rtl/flu_pkg.sv)
