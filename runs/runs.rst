@@ -17,9 +17,13 @@ Run                         Level         Stage          WNS func    WNS mbist  
 `levels_placed_4d40a21`_    flu_pipe      placed         +51.4       +51.4        0           +11.8    0.0982      -      24,767 (52.3%)
 `levels_placed_4d40a21`_    flu_engine    placed         +131.9      +131.9       0           +9.2     0.0992      -      18,658 (52.0%)
 `levels_placed_4d40a21`_    flu_top       placed         +136.3      +136.3       0           +14.9    0.0992      -      151,958 (79.5% with blocks)
+`levels_placed_cfa44aa`_    flu_pipe      placed         +49.2       +49.2        0           +11.9    0.0991      -      24,625 (52.2%)
+`levels_placed_cfa44aa`_    flu_engine    placed         +131.9      +131.9       0           +9.2     0.0992      -      18,658 (52.0%)
+`levels_placed_cfa44aa`_    flu_top       placed         +150.9      +150.9       0           +17.8    0.0993      -      151,319 (79.4% with blocks)
 ==========================  ============  =============  ==========  ===========  ==========  =======  ==========  =====  =============================
 
 .. _pipe_placed_7f265f4: pipe_placed_7f265f4.rst
 .. _pipe_eqcheck: pipe_eqcheck.rst
 .. _top_bringup: top_bringup.rst
 .. _levels_placed_4d40a21: levels_placed_4d40a21.rst
+.. _levels_placed_cfa44aa: levels_placed_cfa44aa.rst
