@@ -30,3 +30,13 @@ FF). Capture on the real top gave 616.9 and 17.8 ps at SS and 724.4 and
 3.7 ps at FF, with ideal clocks. The early sign-off gave SIGNOFF PARTIAL
 with no failure on all three levels, and both partitions proved equal to
 their RTL.
+
+Room for hold buffers: the 4.32 um band beside each pipe macro's pin
+edge, past the halo, holds cells over 31% of its 2,322 um2 (14 to 44%
+beside the 256x128 macros, 53% beside the pointer file). Five BUFx2 on
+each of about 970 inputs need some 420 um2, so about a quarter of the free
+band. A placement blockage at half density there was tried and dropped,
+because the row-end tap cells lie under it and fail the placement check.
+In mbist the reach bank address comes from ``bist_addr_q`` (384 ps of
+slack), in func from the pipeline (247 ps), which shows that the held
+BIST enable switches the collars.
