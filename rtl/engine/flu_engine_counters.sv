@@ -8,13 +8,19 @@ module flu_engine_counters (
   output logic [15:0] msg_errors
 );
 
+  logic [1:0] dropped_q;
+
+  // The drop count is registered first, to keep the beat checks and the
+  // 16-bit add in separate cycles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      dropped_q  <= '0;
       msg_count  <= '0;
       msg_errors <= '0;
     end else begin
+      dropped_q  <= dropped;
       msg_count  <= msg_count + {15'd0, applied};
-      msg_errors <= msg_errors + {14'd0, dropped};
+      msg_errors <= msg_errors + {14'd0, dropped_q};
     end
   end
 

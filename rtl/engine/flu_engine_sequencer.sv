@@ -90,6 +90,7 @@ module flu_engine_sequencer
   logic [1:0]        allocate;
   logic [1:0]        free_now;
   logic [1:0]        busy_next;
+  logic [3:0]        remaining [2];
   logic [3:0]        pending_next [2];
   logic [1:0]        blocked;
   logic [1:0]        candidate;
@@ -198,9 +199,12 @@ module flu_engine_sequencer
   for (genvar s = 0; s < 2; s++) begin : g_slot
     assign capture[s]      = read_valid && !read_software && read_slot == 1'(s);
     assign allocate[s]     = do_read && free_slot == 1'(s);
-    assign pending_next[s] = capture[s] ? changed
-                           : slot_pending[s] & ~(select_mask & {4{send && !send_software && select_slot == 1'(s)}});
-    assign free_now[s]     = slot_captured[s] && pending_next[s] == 4'd0
+    assign remaining[s]    = slot_pending[s] & ~(select_mask & {4{send && !send_software && select_slot == 1'(s)}});
+    assign pending_next[s] = capture[s] ? changed : remaining[s];
+
+    // A slot is never captured and freed in one cycle, so the freeing
+    // looks only at the rows still to send and stays off the read data.
+    assign free_now[s]     = slot_captured[s] && remaining[s] == 4'd0
                              && (slot_written[s] || (do_write && write_slot == 1'(s)));
     assign busy_next[s]    = allocate[s] || (slot_busy[s] && !free_now[s]);
 
