@@ -1,7 +1,8 @@
 # Scan chains stitched by location after the first global placement. The
-# flops are cut into one vertical stripe a chain, in the order of the chains'
-# ports along the edge. Each chain runs down the west half of its stripe and
-# back up the east half in bands, so that it starts and ends near its ports.
+# flops are cut into one stripe a chain, square to the edge that holds the
+# chains' ports and in the order of the ports along it. Each chain runs away
+# from the edge through one half of its stripe and back through the other,
+# in bands, so that it starts and ends near its ports.
 source flow/setup.tcl
 read_db $out_dir/4_gpl.odb
 
@@ -11,31 +12,42 @@ set first_chain $::env(SCAN_CHAIN_BASE)
 set band [expr {8 * [$block getDbUnitsPerMicron]}]
 file mkdir $out_dir/scan
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+# Places are taken as (along the port edge, towards the port edge), so that
+# one walk serves every edge.
+proc edge_frame {x y edge} {
+  switch $edge {
+    top    { list $x $y }
+    bottom { list $x [expr {-$y}] }
+    left   { list $y [expr {-$x}] }
+    right  { list $y $x }
+  }
 }
 
-# serpentine through one half stripe, bands from the top down or from the bottom up
-proc serpentine {flops downward band} {
+proc centre {inst edge} {
+  set box [$inst getBBox]
+  edge_frame [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $edge
+}
+
+# serpentine through one half stripe, in bands away from the port edge or back
+proc serpentine {flops away band} {
   set bands {}
   foreach flop $flops {
-    lassign $flop inst x y
-    dict lappend bands [expr {int(floor($y / $band))}] $flop
+    lassign $flop inst along towards
+    dict lappend bands [expr {int(floor($towards / $band))}] $flop
   }
   set keys [lsort -integer [dict keys $bands]]
-  if {$downward} {
+  if {$away} {
     set keys [lreverse $keys]
   }
   set order {}
-  set eastward 1
+  set forward 1
   foreach key $keys {
     set row [lsort -real -index 1 [dict get $bands $key]]
-    if {!$eastward} {
+    if {!$forward} {
       set row [lreverse $row]
     }
     lappend order {*}$row
-    set eastward [expr {!$eastward}]
+    set forward [expr {!$forward}]
   }
   return $order
 }
@@ -47,10 +59,21 @@ proc first_stage {inst} {
   regexp {(^|\.)meta(\$|\[|$)} [$inst getName]
 }
 
+# the edge of the chains' ports
+set die [$block getDieArea]
+set pin [lindex [[$block findBTerm "scan_in\[$first_chain\]"] getBPins] 0]
+set pin_box [$pin getBBox]
+set gaps [list \
+  top [expr {[$die yMax] - [$pin_box yMax]}] \
+  bottom [expr {[$pin_box yMin] - [$die yMin]}] \
+  left [expr {[$pin_box xMin] - [$die xMin]}] \
+  right [expr {[$die xMax] - [$pin_box xMax]}]]
+set edge [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend flops [list $inst {*}[centre $inst]]
+    lappend flops [list $inst {*}[centre $inst $edge]]
   }
 }
 set total [llength $flops]
@@ -58,11 +81,11 @@ if {$total < $chain_count} {
   error "$total scan flops for $chain_count chains"
 }
 
-# chains in the order of their input ports along x
+# chains in the order of their input ports along the edge
 set ports {}
 for {set chain $first_chain} {$chain < $first_chain + $chain_count} {incr chain} {
-  set pin [lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0]
-  lappend ports [list $chain [[$pin getBBox] xMin]]
+  set box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+  lappend ports [list $chain [lindex [edge_frame [$box xMin] [$box yMin] $edge] 0]]
 }
 set ports [lsort -real -index 1 $ports]
 
@@ -79,18 +102,18 @@ foreach entry $ports {
   incr start $length
   incr stripe
 
-  set xs [lmap flop $members { lindex $flop 1 }]
-  set middle [lindex [lsort -real $xs] [expr {[llength $xs] / 2}]]
-  set west {}
-  set east {}
+  set alongs [lmap flop $members { lindex $flop 1 }]
+  set middle [lindex [lsort -real $alongs] [expr {[llength $alongs] / 2}]]
+  set outward {}
+  set inward {}
   foreach flop $members {
     if {[lindex $flop 1] < $middle} {
-      lappend west $flop
+      lappend outward $flop
     } else {
-      lappend east $flop
+      lappend inward $flop
     }
   }
-  set order [concat [serpentine $west 1 $band] [serpentine $east 0 $band]]
+  set order [concat [serpentine $outward 1 $band] [serpentine $inward 0 $band]]
   set order [lmap flop $order { lindex $flop 0 }]
 
   # move a first stage off the end
