@@ -1,6 +1,8 @@
 -- Pipe write slots and pointer read-modify-write, one rule firing a clock
 -- edge. Two destinations share one pointer row and one weight macro and sit
--- in different reach banks. The 32-cycle rule is shrunk to WAIT_LIMIT.
+-- in different reach banks. The 32-cycle rule is shrunk to WAIT_LIMIT, and a
+-- new software request comes at least REQUEST_GAP cycles after the last one
+-- completed.
 
 const
   DESTS: 2;
@@ -8,7 +10,8 @@ const
   POINTERS: 2;
   DEPTH: 2;
   WAIT_LIMIT: 3;
-  WAIT_BOUND: 7;
+  WAIT_BOUND: 6;
+  REQUEST_GAP: 2;
 
 type
   dest_t: 0 .. DESTS - 1;
@@ -36,7 +39,6 @@ type
   entry_t: record
     dest: dest_t;
     row: boolean;
-    age: age_t;
   end;
 
   request_t: enum { NONE, REQ_POINTER_READ, REQ_POINTER_WRITE, REQ_WEIGHT_WRITE, REQ_REACH_READ };
@@ -58,6 +60,7 @@ var
   bc_row: boolean;
   queue: array [slot_t] of entry_t;
   fill: fill_t;
+  bank_wait: array [bank_t] of age_t;
 
   -- software request in its holding register
   request: request_t;
@@ -65,6 +68,7 @@ var
   request_data: pointer_row_t;
   request_issued: boolean;
   request_age: age_t;
+  request_gap: 0 .. REQUEST_GAP;
 
   -- sequential reference
   pointer_ref: pointer_row_t;
@@ -73,16 +77,6 @@ var
 function bank_of(d: dest_t): bank_t;
 begin
   return d % BANKS;
-end;
-
-function waiting_long(): boolean;
-begin
-  if request != NONE & !request_issued then
-    if request_age >= WAIT_LIMIT then
-      return true;
-    endif;
-  endif;
-  return exists i: slot_t do i < fill & queue[i].age >= WAIT_LIMIT endexists;
 end;
 
 function older(a: age_t): age_t;
@@ -116,6 +110,12 @@ begin
   undefine request_data;
   request_issued := false;
   request_age := 0;
+  request_gap := REQUEST_GAP;
+end;
+
+function bank_has_row(b: bank_t): boolean;
+begin
+  return exists i: slot_t do i < fill & bank_of(queue[i].dest) = b endexists;
 end;
 
 startstate "after initialization"
@@ -135,11 +135,15 @@ begin
   undefine bc_row;
   undefine queue;
   fill := 0;
+  for b: bank_t do
+    bank_wait[b] := 0;
+  endfor;
   request := NONE;
   undefine request_dest;
   undefine request_data;
   request_issued := false;
   request_age := 0;
+  request_gap := 0;
 end;
 
 -- broadcast row from the engine, at most one a cycle, credits keep the queue from overflowing
@@ -156,7 +160,7 @@ endruleset;
 
 -- software request into the holding register
 rule "request pointer read"
-  request = NONE
+  request = NONE & request_gap = 0
 ==>
 begin
   request := REQ_POINTER_READ;
@@ -165,7 +169,7 @@ end;
 
 ruleset d: dest_t do
   rule "request weight write"
-    request = NONE
+    request = NONE & request_gap = 0
   ==>
   begin
     request := REQ_WEIGHT_WRITE;
@@ -173,7 +177,7 @@ ruleset d: dest_t do
   end;
 
   rule "request reach read"
-    request = NONE
+    request = NONE & request_gap = 0
   ==>
   begin
     request := REQ_REACH_READ;
@@ -183,7 +187,7 @@ endruleset;
 
 ruleset v0: pointer_t; v1: pointer_t do
   rule "request pointer write"
-    request = NONE
+    request = NONE & request_gap = 0
   ==>
   begin
     request := REQ_POINTER_WRITE;
@@ -212,6 +216,9 @@ ruleset offered: boolean; hd: dest_t; pointer_mode: boolean do
   var file_before: pointer_row_t;
   begin
     file_before := pointer_file;
+    if request_gap > 0 then
+      request_gap := request_gap - 1;
+    endif;
 
     -- edge 3: pointer register, forwarding, write-back
     clear_written(next_register);
@@ -266,21 +273,16 @@ ruleset offered: boolean; hd: dest_t; pointer_mode: boolean do
     else
     endswitch;
 
-    -- software weight write and reach read take free slots
+    -- software request first, then the oldest queued row of each free bank
     if request = REQ_WEIGHT_WRITE & !weight_busy then
       finish_request();
     elsif request = REQ_REACH_READ then
-      -- the longer waiter takes a free bank, and a tie goes to the queued row
-      if !reach_busy[bank_of(request_dest)]
-         & !exists i: slot_t do
-              i < fill & bank_of(queue[i].dest) = bank_of(request_dest) & queue[i].age >= request_age
-            endexists then
+      if !reach_busy[bank_of(request_dest)] then
         reach_busy[bank_of(request_dest)] := true;
         finish_request();
       endif;
     endif;
 
-    -- queued rows: the oldest of each free bank
     for b: bank_t do
       written[b] := false;
     endfor;
@@ -293,20 +295,28 @@ ruleset offered: boolean; hd: dest_t; pointer_mode: boolean do
           reach[queue[i].dest] := queue[i].row;
         else
           kept[keep] := queue[i];
-          kept[keep].age := older(queue[i].age);
           keep := keep + 1;
         endif;
       endif;
     endfor;
     fill := keep;
     queue := kept;
+
+    -- each bank counts the wait of its oldest row from when it became the oldest
+    for b: bank_t do
+      if written[b] | !bank_has_row(b) then
+        bank_wait[b] := 0;
+      else
+        bank_wait[b] := older(bank_wait[b]);
+      endif;
+    endfor;
+
     if bc_valid then
       if fill = DEPTH then
         error "broadcast row arrived at a full write queue";
       endif;
       queue[fill].dest := bc_dest;
       queue[fill].row := bc_row;
-      queue[fill].age := 0;
       fill := fill + 1;
       reach_ref[bc_dest] := bc_row;
       bc_valid := false;
@@ -333,12 +343,36 @@ ruleset offered: boolean; hd: dest_t; pointer_mode: boolean do
       request_age := older(request_age);
     endif;
 
-    -- one free slot after a long wait
-    if hdr_ready then
-      hdr_ready := !waiting_long();
+    -- a count at the limit that the next slot will not serve lowers hdr_ready
+    for b: bank_t do
+      reach_busy[b] := false;
+    endfor;
+    weight_busy := false;
+    switch next1.kind
+    case HASH_CELL, POINTER_CELL:
+      reach_busy[bank_of(next1.dest)] := true;
+      weight_busy := true;
     else
-      hdr_ready := true;
+    endswitch;
+    hdr_ready := true;
+    if request != NONE & !request_issued & request_age >= WAIT_LIMIT then
+      switch request
+      case REQ_POINTER_READ, REQ_POINTER_WRITE:
+        hdr_ready := false;
+      case REQ_WEIGHT_WRITE:
+        hdr_ready := !weight_busy;
+      case REQ_REACH_READ:
+        hdr_ready := !reach_busy[bank_of(request_dest)];
+      endswitch;
     endif;
+    if request = REQ_REACH_READ then
+      reach_busy[bank_of(request_dest)] := true;
+    endif;
+    for b: bank_t do
+      if bank_has_row(b) & bank_wait[b] >= WAIT_LIMIT & reach_busy[b] then
+        hdr_ready := false;
+      endif;
+    endfor;
 
     stage1 := next1;
     stage2 := next2;
