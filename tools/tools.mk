@@ -47,7 +47,7 @@ FORCE:
 # reads again, so both see the same text.
 SOURCES := $(addprefix $(LEVEL_DIR)/synth/src/,$(VERILOG_FILES))
 
-$(LEVEL_DIR)/synth/synth.v: $(VERILOG_FILES) $(LEVEL_DIR)/synth/files.txt $(SDC_FILE) tools/synth.tcl
+$(LEVEL_DIR)/synth/synth.v: $(VERILOG_FILES) $(LEVEL_DIR)/synth/files.txt $(SDC_FILE) tools/synth.tcl flow/$(LEVEL)/config.mk
 	rm -rf $(LEVEL_DIR)/synth/src
 	mkdir -p $(LEVEL_DIR)/synth/src
 	cp --parents $(VERILOG_FILES) $(LEVEL_DIR)/synth/src
