@@ -160,6 +160,17 @@ def top_sides(sizes, sites):
     return sides
 
 
+def top_regions(sizes, sites):
+    # the header and result stations of each pipe in the south strip under it
+    regions = []
+    for index in range(4):
+        x, y, _ = sites[f"u_pipe{index}"]
+        width, _ = sizes["flu_pipe"]
+        regions.append((f"stations{index}", [f"u_hdr_station{index}.*", f"u_res_station{index}.*"],
+                        (x, CORE_MARGIN, x + width, y)))
+    return regions
+
+
 LEVELS = {
     "flu_pipe": {
         "sites": pipe_sites,
@@ -205,7 +216,9 @@ def main():
         taps = height / ROW_HEIGHT * (width / TAP_PITCH + 2) * TAP_AREA
         sites = {name: (x - CORE_MARGIN, y - CORE_MARGIN, orient) for name, (x, y, orient) in top_sites(sizes).items()}
         sides = top_sides(sizes, top_sites(sizes))
+        regions = top_regions(sizes, top_sites(sizes))
     else:
+        regions = []
         width, taps = outline(cells, macros, height, utilization)
         sites = level["sites"](width, height)
         sides = level["sides"]
@@ -235,6 +248,10 @@ def main():
             plan.write(f" \\\n  {{{side} {tcl_list(patterns)}}}")
         plan.write("]\n")
         plan.write(f"set clock_pin {{{clock_x} {clock_y}}}\n")
+        plan.write("set regions [list")
+        for name, patterns, box in regions:
+            plan.write(f" \\\n  {{{name} {tcl_list(patterns)} {{{' '.join(f'{v:.3f}' for v in box)}}}}}")
+        plan.write("]\n")
 
     summary = {
         "level": args.level,

@@ -32,6 +32,24 @@ foreach collar [dict keys $macro_sites] {
   }
 }
 
+# Groups of cells kept in a region of their own, such as the top's stations
+# under their pipes, so that each station's flops stand near its pins.
+set micron [$block getDbUnitsPerMicron]
+foreach entry $regions {
+  lassign $entry name patterns box
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $micron)} }]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+      }
+    }
+  }
+}
+
 # Rows stop short of each macro by the pin access halo, and beside a
 # macro's top and bottom by two rows.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

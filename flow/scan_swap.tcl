@@ -1,6 +1,6 @@
 # Scan flops: every plain flop becomes the SDFH of its size, with SE on scan_en.
 # The two cells have different pin counts, so each flop is made anew under
-# its own name with its D, CLK and QN nets.
+# its own name, with its D, CLK and QN nets and in its placement group.
 source flow/setup.tcl
 read_db $out_dir/2_floorplan.odb
 
@@ -17,6 +17,7 @@ foreach inst [$block getInsts] {
     error "[$inst getName] is a [$master getName], which has no scan twin"
   }
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -29,6 +30,9 @@ foreach inst [$block getInsts] {
     }
   }
   [$flop findITerm SE] connect $scan_en
+  if {$group ne "NULL"} {
+    $group addInst $flop
+  }
   incr swapped
 }
 puts "scan flops: $swapped"

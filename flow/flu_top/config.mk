@@ -7,7 +7,7 @@ export SCAN_CHAINS     := $(call package_value,TOP_CHAINS)
 # the chains of the pipes and the engine come first
 export SCAN_CHAIN_BASE := $(shell echo $$(( $(call package_value,PIPES) * $(call package_value,PIPE_CHAINS) + $(call package_value,ENGINE_CHAINS) )))
 export BLOCKS           = flu_pipe flu_engine
-export KEEP_MODULES     = flu_clock_mux
+export KEEP_MODULES     = flu_clock_mux flu_skid_station flu_result_station
 
 export CORE_UTILIZATION = 52
 export MIN_ROUTING_LAYER = M2
