@@ -419,18 +419,33 @@ module flu_tb;
     return 1;
   endfunction
 
-  // returns 1 when the set is full and the value was left out
-  function automatic int pointer_add(int p, int d, logic [POINTER_W-1:0] value, bit flag,
-                                      ref logic [POINTER_W-1:0] values [POINTER_STATES],
-                                      ref bit flags [POINTER_STATES], ref int n);
-    for (int k = 0; k < n; k++)
-      if (values[k] == value && flags[k] == flag)
+  // Both add a state unless it is there; they return 1 when the set is full
+  // and the value was left out.
+  logic [POINTER_W-1:0] next_v [POINTER_STATES];
+  bit                   next_f [POINTER_STATES];
+  int                   next_n = 0;
+
+  function automatic int pointer_add(int p, int d, logic [POINTER_W-1:0] value, bit flag);
+    for (int k = 0; k < ps_n[p][d]; k++)
+      if (ps_v[p][d][k] == value && ps_f[p][d][k] == flag)
         return 0;
-    if (n >= POINTER_STATES)
+    if (ps_n[p][d] >= POINTER_STATES)
       return 1;
-    values[n] = value;
-    flags[n] = flag;
-    n++;
+    ps_v[p][d][ps_n[p][d]] = value;
+    ps_f[p][d][ps_n[p][d]] = flag;
+    ps_n[p][d]++;
+    return 0;
+  endfunction
+
+  function automatic int next_add(logic [POINTER_W-1:0] value, bit flag);
+    for (int k = 0; k < next_n; k++)
+      if (next_v[k] == value && next_f[k] == flag)
+        return 0;
+    if (next_n >= POINTER_STATES)
+      return 1;
+    next_v[next_n] = value;
+    next_f[next_n] = flag;
+    next_n++;
     return 0;
   endfunction
 
@@ -554,27 +569,24 @@ module flu_tb;
 
     // advance the pointer states that explain the result
     if (mode == MODE_POINTER) begin
-      logic [POINTER_W-1:0] values [POINTER_STATES];
-      bit                   flags [POINTER_STATES];
-      int                   n;
-      n = 0;
+      next_n = 0;
       for (int k = 0; k < n_states; k++)
         if (match_state[k])
-          pointer_overflow += pointer_add(p, d, ps_v[p][d][k] + 1'b1, ps_f[p][d][k], values, flags, n);
+          pointer_overflow += next_add(ps_v[p][d][k] + 1'b1, ps_f[p][d][k]);
       if (sw_on && sw_write && sw_pipe == p && (d & ~7) == sw_base && tc <= sw_t1)
-        pointer_overflow += pointer_add(p, d, sw_value[d & 7], 1, values, flags, n);
-      for (int k = 0; k < n; k++) begin
-        ps_v[p][d][k] = values[k];
-        ps_f[p][d][k] = flags[k];
+        pointer_overflow += next_add(sw_value[d & 7], 1);
+      for (int k = 0; k < next_n; k++) begin
+        ps_v[p][d][k] = next_v[k];
+        ps_f[p][d][k] = next_f[k];
       end
-      ps_n[p][d] = n;
+      ps_n[p][d] = next_n;
       if (sw_on && !sw_write && sw_pipe == p && (d & ~7) == sw_base && tc >= sw_t0 && tc <= sw_t1)
-        for (int k = 0; k < n; k++)
-          sw_allowed[d & 7][values[k]] = 1'b1;
+        for (int k = 0; k < next_n; k++)
+          sw_allowed[d & 7][next_v[k]] = 1'b1;
       if (sw_on && !sw_write && sw_pipe == p && (d & ~7) == sw_base && tc < sw_t0) begin
         sw_allowed[d & 7] = '0;
-        for (int k = 0; k < n; k++)
-          sw_allowed[d & 7][values[k]] = 1'b1;
+        for (int k = 0; k < next_n; k++)
+          sw_allowed[d & 7][next_v[k]] = 1'b1;
       end
     end
   endtask
@@ -1291,7 +1303,7 @@ module flu_tb;
       for (int s = 0; s < ps_n[p][base + k]; s++)
         sw_allowed[k][ps_v[p][base + k][s]] = 1'b1;
       if (write)
-        pointer_overflow += pointer_add(p, base + k, wrow[8*k +: 8], 1, ps_v[p][base + k], ps_f[p][base + k], ps_n[p][base + k]);
+        pointer_overflow += pointer_add(p, base + k, wrow[8*k +: 8], 1);
     end
     timed_write(REG_TAB_CMD, tab_command(TABLE_POINTER, d, write), ROW_COMMAND_LIMIT, resp, done);
     sw_t1 = cyc;
@@ -1300,7 +1312,7 @@ module flu_tb;
     if (write) begin
       // admit the written value for destinations with no lookup in the window
       for (int k = 0; k < 8; k++)
-        pointer_overflow += pointer_add(p, base + k, wrow[8*k +: 8], 1, ps_v[p][base + k], ps_f[p][base + k], ps_n[p][base + k]);
+        pointer_overflow += pointer_add(p, base + k, wrow[8*k +: 8], 1);
     end else begin
       for (int w = 0; w < 4; w++) begin
         timed_read(REG_TAB_DATA + 12'(4*w), data, resp, done);
