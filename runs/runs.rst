@@ -22,6 +22,9 @@ Run                          Level         Stage          WNS func    WNS mbist 
 `levels_placed_cfa44aa`_     flu_top       placed         +150.9      +150.9       0           +17.8    0.0993      -      151,319 (79.4% with blocks)
 `top_stations`_ (6733e72)    flu_top       placed         -33.1       -33.1        -33.1       +18.6    -           -      -
 `top_stations`_ (region)     flu_top       placed         +122.1      +122.1       0           +17.8    -           -      -
+1574f7e, clean               flu_pipe      placed         +49.2       +49.2        0           +11.9    0.0991      -      24,625 (52.2%)
+1574f7e, clean               flu_engine    placed         +156.9      +156.9       0           +8.7     0.0990      -      18,658 (52.0%)
+1574f7e, clean               flu_top       placed         +122.1      +122.1       0           +17.8    0.0929      -      151,319 (79.4% with blocks)
 ===========================  ============  =============  ==========  ===========  ==========  =======  ==========  =====  =============================
 
 .. _pipe_placed_7f265f4: pipe_placed_7f265f4.rst
