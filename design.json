@@ -12,7 +12,7 @@
     "top": "flu_tb",
     "files": ["tb/flu_fault_pkg.sv", "tb/flu_ref_pkg.sv", "tb/flu_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/lookup_vectors.hex"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=lookup", "+test=pointer", "+test=messages", "+test=keepalive", "+test=tables", "+test=mbist", "+test=mbist_fault", "+test=reset_core", "+test=reset_axi", "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7", "+test=one_bank"]
   },

@@ -8,7 +8,7 @@
     "top": "flu_tb",
     "files": ["rtl/flu_pkg.sv", "rtl/common/*.sv", "rtl/pipe/*.sv", "rtl/engine/*.sv", "rtl/top/*.sv", "tb/flu_fault_pkg.sv", "tb/flu_ref_pkg.sv", "tb/flu_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/lookup_vectors.hex"],
     "seconds": 40,
     "instance": "dut.u_pipe0",
     "plusargs": ["+test=workload", "+test=lookup", "+test=pointer", "+test=messages", "+test=keepalive", "+test=tables", "+test=mbist", "+test=mbist_fault", "+test=reset_core", "+test=reset_axi", "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7", "+test=one_bank"]

@@ -594,15 +594,24 @@ module flu_tb;
   // ------------------------------------------------------------------
   // header drivers and result monitors
 
+  // a header from the reference vectors carries the model's result as well
   typedef struct packed {
     logic [HDR_W-1:0] h;
     int               tc;
+    logic             vector;
+    logic [RES_W-1:0] vector_result;
   } taken_t;
 
   typedef struct packed {
     logic             valid;
     logic [HDR_W-1:0] h;
+    logic             vector;
+    logic [RES_W-1:0] vector_result;
   } slot_t;
+
+  logic            slot_vector [PIPES];
+  logic [RES_W-1:0] slot_vector_result [PIPES];
+  int              vector_checked = 0;
 
   taken_t          expected_q [PIPES][$];
   slot_t           directed_q [PIPES][$];
@@ -639,6 +648,8 @@ module flu_tb;
   initial begin
     for (int p = 0; p < PIPES; p++) begin
       hdr_data[p] = '0;
+      slot_vector[p] = 1'b0;
+      slot_vector_result[p] = '0;
       gen_on[p] = 0;
       gen_percent[p] = 100;
       gen_and[p] = '1;
@@ -729,7 +740,8 @@ module flu_tb;
       taken = hdr_valid[p] === 1'b1 && hdr_ready[p] === 1'b1;
       if (taken) begin
         mbist_release();
-        expected_q[p].push_back('{h: hdr_data[p], tc: cyc});
+        expected_q[p].push_back('{h: hdr_data[p], tc: cyc, vector: slot_vector[p],
+                                  vector_result: slot_vector_result[p]});
         taken_count[p]++;
       end
       ready_low_run[p] = (hdr_ready[p] === 1'b1) ? 0 : ready_low_run[p] + 1;
@@ -755,11 +767,15 @@ module flu_tb;
           slot = directed_q[p].pop_front();
           hdr_valid[p] <= slot.valid;
           hdr_data[p] <= slot.h;
+          slot_vector[p] = slot.vector;
+          slot_vector_result[p] = slot.vector_result;
         end else if (gen_on[p] && rnd_below(100) < gen_percent[p]) begin
           hdr_valid[p] <= 1'b1;
           hdr_data[p] <= random_header(p);
+          slot_vector[p] = 1'b0;
         end else begin
           hdr_valid[p] <= 1'b0;
+          slot_vector[p] = 1'b0;
         end
       end
 
@@ -795,6 +811,12 @@ module flu_tb;
             fail($sformatf("pipe %0d result %h has unknown bits", p, res_data[p]));
           else
             check_result(p, entry.h, entry.tc, res_data[p]);
+          if (entry.vector) begin
+            vector_checked++;
+            if (res_data[p] !== entry.vector_result)
+              fail($sformatf("pipe %0d result %h, the reference vector gives %h for %s", p, res_data[p],
+                             entry.vector_result, describe(entry.h)));
+          end
         end
       end
     end
@@ -848,12 +870,13 @@ module flu_tb;
   endtask
 
   task automatic send_header(int p, logic [DEST_W-1:0] dest, logic [HASH_W-1:0] hash, logic [1:0] mode);
-    directed_q[p].push_back('{valid: 1'b1, h: make_header(p, dest, hash, mode)});
+    directed_q[p].push_back('{valid: 1'b1, h: make_header(p, dest, hash, mode), vector: 1'b0,
+                              vector_result: '0});
   endtask
 
   task automatic send_bubbles(int p, int n);
     for (int k = 0; k < n; k++)
-      directed_q[p].push_back('{valid: 1'b0, h: '0});
+      directed_q[p].push_back('{valid: 1'b0, h: '0, vector: 1'b0, vector_result: '0});
   endtask
 
   // ------------------------------------------------------------------
@@ -1556,8 +1579,88 @@ module flu_tb;
              ready_low_total[1], ready_low_total[2], ready_low_total[3]);
   endtask
 
+  // Reference vectors of the model: links up by messages that change no row,
+  // rows through the master table, then weights, pointers and the headers on
+  // every pipe. A weight row holds a destination and its neighbour.
+  logic [143:0] vectors [256];
+
+  task automatic run_vectors();
+    int               count;
+    int               headers;
+    logic [LINKS-1:0] mask;
+    logic [ROW_W-1:0] weight_rows [DESTS/2];
+    logic [63:0]      pointer_rows [DESTS/8];
+    bit               weight_set [DESTS/2];
+    bit               pointer_set [DESTS/8];
+    for (int k = 0; k < 256; k++)
+      vectors[k] = '0;
+    $readmemh("tests/cases/lookup_vectors.hex", vectors);
+    for (int r = 0; r < DESTS/2; r++) begin
+      weight_rows[r] = {(ROW_W/WEIGHT_W){4'h1}};
+      weight_set[r] = 0;
+    end
+    for (int r = 0; r < DESTS/8; r++) begin
+      pointer_rows[r] = '0;
+      pointer_set[r] = 0;
+    end
+    count = 0;
+    headers = 0;
+    mask = '0;
+    while (count < 256 && vectors[count][143:140] != 4'hF && vectors[count][143:140] != 4'h0) begin
+      logic [9:0] dest;
+      dest = vectors[count][137:128];
+      case (vectors[count][143:140])
+        4'h1: mask = vectors[count][127:0];
+        4'h2: ;
+        4'h3: begin
+          weight_rows[dest >> 1][64 * dest[0] +: 64] = vectors[count][63:0];
+          weight_set[dest >> 1] = 1;
+        end
+        4'h4: begin
+          pointer_rows[dest >> 3][8 * dest[2:0] +: 8] = vectors[count][7:0];
+          pointer_set[dest >> 3] = 1;
+        end
+        4'h5: headers++;
+        default: fail($sformatf("vector %0d has kind %h", count, vectors[count][143:140]));
+      endcase
+      count++;
+    end
+    if (count >= 256 || vectors[count][143:140] != 4'hF || vectors[count][31:0] != 32'(headers) || headers == 0) begin
+      fail($sformatf("lookup vectors: %0d records, %0d headers, no proper end record", count, headers));
+      return;
+    end
+
+    for (int i = 0; i < LINKS; i++)
+      if (mask[i])
+        queue_message(i, '0);
+    wait_applied();
+    link_up_expect("links of the vectors");
+    for (int k = 0; k < count; k++)
+      if (vectors[k][143:140] == 4'h2)
+        master_write(int'(vectors[k][137:128]), vectors[k][127:0]);
+    for (int p = 0; p < PIPES; p++) begin
+      for (int r = 0; r < DESTS/2; r++)
+        if (weight_set[r])
+          weight_write(p, 2 * r, weight_rows[r]);
+      for (int r = 0; r < DESTS/8; r++)
+        if (pointer_set[r])
+          pointer_access(p, 8 * r, 1, {64'h0, pointer_rows[r]});
+    end
+    repeat (MASTER_WRITE_DELAY) @(posedge clk);
+    for (int k = 0; k < count; k++)
+      if (vectors[k][143:140] == 4'h5)
+        for (int p = 0; p < PIPES; p++)
+          directed_q[p].push_back('{valid: 1'b1, h: vectors[k][79:32], vector: 1'b1,
+                                    vector_result: vectors[k][31:0]});
+    drain();
+    if (vector_checked != PIPES * headers)
+      fail($sformatf("%0d of %0d vector results checked", vector_checked, PIPES * headers));
+    $display("checked %0d results against the reference vectors", vector_checked);
+  endtask
+
   task automatic run_lookup();
     logic [ROW_W-1:0] row;
+    run_vectors();
     set_hot(4);
     bring_up(24, 30);
 
