@@ -96,6 +96,7 @@ module flu_pipe_search
   logic [LINKS_PER_GROUP-1:0]   chosen;
   logic [INDEX_W-1:0]           index;
   logic [LINK_W-1:0]            link;
+  logic [RES_W-1:0]             result;
 
   // Group search at edge 8. The prefixes never decrease, so the groups that
   // s has reached form a run from group 0, and the chosen group ends it.
@@ -195,6 +196,16 @@ module flu_pipe_search
 
   assign link = (status_9 == STATUS_OK) ? {group_9, index} : '0;
 
+  always_comb begin
+    result = '0;
+    result[RES_TAG_LSB +: TAG_W]     = tag_9;
+    result[RES_SRC_LSB +: LINK_W]    = source_9;
+    result[RES_LINK_LSB +: LINK_W]   = link;
+    result[RES_MODE_LSB +: 2]        = mode_9;
+    result[RES_STATUS_LSB +: 2]      = status_9;
+    result[RES_PARITY_BIT]           = parity_9 ^ (^status_9) ^ (^link);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_8   <= 1'b0;
@@ -205,7 +216,7 @@ module flu_pipe_search
       valid_8   <= valid;
       valid_9   <= valid_8;
       res_valid <= valid_9;
-      res_data  <= {parity_9 ^ (^status_9) ^ (^link), status_9, mode_9, link, source_9, tag_9} & {RES_W{valid_9}};
+      res_data  <= result & {RES_W{valid_9}};
     end
   end
 
