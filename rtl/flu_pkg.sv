@@ -26,6 +26,10 @@ package flu_pkg;
   localparam int CREDIT_W      = $clog2(QUEUE_DEPTH + 1);
   localparam int STARVE_CYCLES = 32;
 
+  // A forced slot reaches the macros three cycles after it is asked for, so
+  // the request goes out early enough for the write to land by the 32nd cycle.
+  localparam int FORCE_LEAD    = 3;
+
   // keepalive
   localparam int PRESCALE_W    = 16;
   localparam int AGE_W         = 12;

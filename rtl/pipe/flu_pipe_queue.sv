@@ -250,8 +250,8 @@ module flu_pipe_queue
   end
 
   // Starvation. Only the oldest row of each bank counts its wait, from the
-  // cycle it reached the head register, and asks for a slot once it has
-  // waited STARVE_CYCLES
+  // cycle it reached the head register, and asks for a slot FORCE_LEAD
+  // cycles before it has waited STARVE_CYCLES
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int b = 0; b < 4; b++) begin
@@ -261,7 +261,7 @@ module flu_pipe_queue
       for (int b = 0; b < 4; b++) begin
         if ((direct && in_bank == 2'(b)) || moved[b]) begin
           head_wait[b] <= '0;
-        end else if (head_valid[b] && !write_en[b] && head_wait[b] != WAIT_W'(STARVE_CYCLES)) begin
+        end else if (head_valid[b] && !write_en[b] && head_wait[b] != WAIT_W'(STARVE_CYCLES - FORCE_LEAD)) begin
           head_wait[b] <= head_wait[b] + WAIT_W'(1);
         end
       end
@@ -271,7 +271,7 @@ module flu_pipe_queue
   always_comb begin
     force_slot = 1'b0;
     for (int b = 0; b < 4; b++) begin
-      force_slot = force_slot | (head_valid[b] && !write_en[b] && head_wait[b] == WAIT_W'(STARVE_CYCLES));
+      force_slot = force_slot | (head_valid[b] && !write_en[b] && head_wait[b] == WAIT_W'(STARVE_CYCLES - FORCE_LEAD));
     end
   end
 

@@ -174,12 +174,12 @@ module flu_pipe_table
       waited <= '0;
     end else if (state != SLOT) begin
       waited <= '0;
-    end else if (waited != WAIT_W'(STARVE_CYCLES)) begin
+    end else if (waited != WAIT_W'(STARVE_CYCLES - FORCE_LEAD)) begin
       waited <= waited + WAIT_W'(1);
     end
   end
 
-  assign force_slot = state == SLOT && !take && waited == WAIT_W'(STARVE_CYCLES);
+  assign force_slot = state == SLOT && !take && waited == WAIT_W'(STARVE_CYCLES - FORCE_LEAD);
 
   // row buffer
   always_ff @(posedge clk) begin
