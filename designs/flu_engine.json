@@ -6,7 +6,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "flu_tb",
-    "files": ["rtl/flu_pkg.sv", "rtl/common/*.sv", "rtl/pipe/*.sv", "rtl/engine/*.sv", "rtl/top/*.sv", "tb/flu_fault_pkg.sv", "tb/flu_ref_pkg.sv", "tb/flu_tb.sv"],
+    "files": ["rtl/flu_pkg.sv", "rtl/common/*.sv", "rtl/pipe/*.sv", "rtl/engine/*.sv", "rtl/top/*.sv", "macros/fakeregfile_128x64.v", "tb/flu_fault_pkg.sv", "tb/flu_ref_pkg.sv", "tb/flu_tb.sv"],
     "inc": [],
     "data": ["tests/cases/lookup_vectors.hex"],
     "seconds": 40,
