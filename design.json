@@ -18,7 +18,7 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/flu_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "macros": ["fakeram_256x128", "fakeregfile_128x64", "flu_pipe", "flu_engine"],
   "platform": "asap7",
   "flow": {"config": "flow/flu_top/config.mk", "sdc": ["constraints/flu_top.sdc"]},
   "goal": {"figure": "bench_lookups_per_cycle", "claimed": null},

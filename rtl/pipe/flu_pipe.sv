@@ -54,9 +54,7 @@ module flu_pipe
   output logic [PIPE_CHAINS-1:0] scan_out
 );
 
-  // at least two weight collars are placed, so that u_weight0 and u_weight1
-  // keep their names at every size
-  localparam int WEIGHT_COLLARS = (WEIGHT_MACROS < 2) ? 2 : WEIGHT_MACROS;
+  localparam int WEIGHT_COLLARS = WEIGHT_MACROS;
   localparam int COLLARS        = 4 + WEIGHT_COLLARS + 1;
   localparam int CARRY_W        = LINKS + WEIGHT_ROW_W + 2 + LINK_W + TAG_W;
 
@@ -314,14 +312,6 @@ module flu_pipe
     .weight_rdata    (weight_rdata[0:WEIGHT_MACROS-1])
   );
 
-  if (WEIGHT_MACROS < WEIGHT_COLLARS) begin : g_weight_spare
-    assign weight_ce[WEIGHT_COLLARS-1:WEIGHT_MACROS] = '0;
-    assign weight_we[WEIGHT_COLLARS-1:WEIGHT_MACROS] = '0;
-    for (genvar m = WEIGHT_MACROS; m < WEIGHT_COLLARS; m++) begin : g_spare_addr
-      assign weight_addr[m] = '0;
-    end
-  end
-
   // pointer read-modify-write
   flu_pipe_pointer u_pointer_rmw (
     .clk         (clk),
@@ -431,22 +421,24 @@ module flu_pipe
     .test_mode      (test_mode)
   );
 
-  flu_collar_256x128 u_weight1 (
-    .clk            (clk),
-    .rst_n          (reset_n),
-    .ce             (weight_ce[1]),
-    .we             (weight_we[1]),
-    .addr           (weight_addr[1]),
-    .wdata          (weight_wdata),
-    .rdata          (weight_rdata[1]),
-    .bist_en        (bist_en_q),
-    .bist_op        (bist_op_q),
-    .bist_addr      (bist_addr_q),
-    .bist_data      (bist_data_q),
-    .bist_fail      (collar_fail[5]),
-    .bist_fail_addr (collar_fail_addr[5]),
-    .test_mode      (test_mode)
-  );
+  if (WEIGHT_MACROS > 1) begin : g_weight1
+    flu_collar_256x128 u_weight1 (
+      .clk            (clk),
+      .rst_n          (reset_n),
+      .ce             (weight_ce[1]),
+      .we             (weight_we[1]),
+      .addr           (weight_addr[1]),
+      .wdata          (weight_wdata),
+      .rdata          (weight_rdata[1]),
+      .bist_en        (bist_en_q),
+      .bist_op        (bist_op_q),
+      .bist_addr      (bist_addr_q),
+      .bist_data      (bist_data_q),
+      .bist_fail      (collar_fail[5]),
+      .bist_fail_addr (collar_fail_addr[5]),
+      .test_mode      (test_mode)
+    );
+  end
 
   for (genvar m = 2; m < WEIGHT_COLLARS; m++) begin : g_weight
     flu_collar_256x128 u_weight (
