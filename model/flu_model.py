@@ -5,14 +5,28 @@ rewrite with its broadcast, and the keepalive rule. Integers stand for bit
 vectors, bit i of a row being link i.
 """
 
+import re
 from dataclasses import dataclass, field
+from pathlib import Path
+
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "flu_pkg.sv"
+
+
+def package_value(name, package=PACKAGE):
+    """An integer localparam of the RTL package, given as a plain number."""
+    match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", package.read_text())
+    if match is None:
+        raise LookupError(f"{name} is not a plain number in {package}")
+    return int(match.group(1))
+
 
 # sizes
 LINKS = 128
 DESTS = 1024
-WEIGHT_GROUPS = 16
+WEIGHT_GROUPS = package_value("WEIGHT_GROUPS")
 LINKS_PER_GROUP = LINKS // WEIGHT_GROUPS
 WEIGHT_W = 4
+ROW_W = 128
 POINTERS = 256
 BEATS = 8
 BEAT_W = 128
@@ -103,11 +117,13 @@ def decode_result(word):
 
 
 def select_link(eligible, weights, selector_input, mode):
-    """Return (status, link) for an eligible mask and the 16 group weights.
+    """Return (status, link) for an eligible mask and the weights of every group.
 
-    selector_input is the flow hash in mode 0 and the pointer in mode 1.
+    The number of groups is taken from the weights. selector_input is the
+    flow hash in mode 0 and the pointer in mode 1.
     """
-    link_weights = [weights[i // LINKS_PER_GROUP] if (eligible >> i) & 1 else 0
+    links_per_group = LINKS // len(weights)
+    link_weights = [weights[i // links_per_group] if (eligible >> i) & 1 else 0
                     for i in range(LINKS)]
     total = sum(link_weights)
     if total == 0:
@@ -131,9 +147,18 @@ def reach_location(dest):
     return dest & 3, dest >> 2
 
 
-def weight_location(dest):
-    """(macro, row, half) of a destination's weights."""
-    return (dest >> 1) & 1, dest >> 2, dest & 1
+def dests_per_weight_row(groups=WEIGHT_GROUPS):
+    return ROW_W // (WEIGHT_W * groups)
+
+
+def weight_macros(groups=WEIGHT_GROUPS):
+    return 4 // dests_per_weight_row(groups)
+
+
+def weight_location(dest, groups=WEIGHT_GROUPS):
+    """(macro, row, slot) of a destination's weights, slot k at bits 4Gk and up."""
+    per_row = dests_per_weight_row(groups)
+    return (dest & 3) // per_row, dest >> 2, (dest & 3) % per_row
 
 
 def pointer_location(dest):
@@ -150,21 +175,28 @@ def pack_weights(weights):
     return word
 
 
-def unpack_weights(word):
-    return [(word >> (WEIGHT_W * group)) & 0xF for group in range(WEIGHT_GROUPS)]
+def unpack_weights(word, groups=WEIGHT_GROUPS):
+    return [(word >> (WEIGHT_W * group)) & 0xF for group in range(groups)]
 
 
 @dataclass
 class Pipe:
     """One lookup pipe: its tables and its sequential lookup."""
 
+    groups: int = WEIGHT_GROUPS
     reach: list = field(default_factory=lambda: [0] * DESTS)
-    weights: list = field(default_factory=lambda: [[1] * WEIGHT_GROUPS for _ in range(DESTS)])
+    weights: list = None
     pointers: list = field(default_factory=lambda: [0] * DESTS)
+
+    def __post_init__(self):
+        if LINKS % self.groups or self.groups not in (8, 16, 32):
+            raise ValueError(f"{self.groups} weight groups")
+        if self.weights is None:
+            self.weights = [[1] * self.groups for _ in range(DESTS)]
 
     def initialize(self):
         self.reach = [0] * DESTS
-        self.weights = [[1] * WEIGHT_GROUPS for _ in range(DESTS)]
+        self.weights = [[1] * self.groups for _ in range(DESTS)]
         self.pointers = [0] * DESTS
 
     def lookup(self, header_word, link_up):
@@ -190,8 +222,12 @@ class Pipe:
         return self.reach[(row << 2) | bank]
 
     def weight_macro_row(self, macro, row):
-        even = (row << 2) | (macro << 1)
-        return pack_weights(self.weights[even]) | (pack_weights(self.weights[even | 1]) << 64)
+        per_row = dests_per_weight_row(self.groups)
+        first = (row << 2) | (macro * per_row)
+        word = 0
+        for slot in range(per_row):
+            word |= pack_weights(self.weights[first + slot]) << (WEIGHT_W * self.groups * slot)
+        return word
 
     def pointer_file_row(self, row):
         word = 0
@@ -204,7 +240,7 @@ class Pipe:
         if table == 0:
             return self.reach[dest]
         if table == 1:
-            macro, row, _ = weight_location(dest)
+            macro, row, _ = weight_location(dest, self.groups)
             return self.weight_macro_row(macro, row)
         if table == 2:
             return self.pointer_file_row(dest >> 3)
@@ -212,9 +248,11 @@ class Pipe:
 
     def write_table_row(self, table, dest, value):
         if table == 1:
-            even = dest & ~1
-            self.weights[even] = unpack_weights(value)
-            self.weights[even | 1] = unpack_weights(value >> 64)
+            per_row = dests_per_weight_row(self.groups)
+            first = dest - weight_location(dest, self.groups)[2]
+            width = WEIGHT_W * self.groups
+            for slot in range(per_row):
+                self.weights[first + slot] = unpack_weights(value >> (width * slot), self.groups)
         elif table == 2:
             base = dest & ~7
             for byte in range(8):

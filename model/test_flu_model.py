@@ -6,15 +6,16 @@ import flu_model as m
 
 
 def pipe_with(dest, reach, weights):
-    pipe = m.Pipe()
+    pipe = m.Pipe(groups=len(weights))
     pipe.reach[dest] = reach
     pipe.weights[dest] = list(weights)
     return pipe
 
 
-# dest 5: links 0 to 7 in group 0 at weight 1, link 8 in group 1 at weight 2, T = 10
-EXAMPLE_REACH = 0x1FF
-EXAMPLE_WEIGHTS = [1, 2] + [0] * 14
+# dest 5 with 8 groups: links 0 to 7 in group 0 at weight 1, link 16 in group 1
+# at weight 2, T = 10
+EXAMPLE_REACH = 0xFF | (1 << 16)
+EXAMPLE_WEIGHTS = [1, 2] + [0] * 6
 
 
 class HeaderAndResult(unittest.TestCase):
@@ -41,7 +42,7 @@ class Lookup(unittest.TestCase):
 
     def test_hash_mode(self):
         pipe = pipe_with(5, EXAMPLE_REACH, EXAMPLE_WEIGHTS)
-        cases = {0x0000: 0, 0x8000: 5, 0xFFFF: 8, 0xCCCD: 8, 0xCCCC: 7}
+        cases = {0x0000: 0, 0x8000: 5, 0xFFFF: 16, 0xCCCD: 16, 0xCCCC: 7}
         for flow_hash, link in cases.items():
             result = m.decode_result(pipe.lookup(m.Header(dest=5, hash=flow_hash).encode(), ~0))
             self.assertEqual((result["status"], result["link"]), (m.STATUS_OK, link), hex(flow_hash))
@@ -49,8 +50,8 @@ class Lookup(unittest.TestCase):
 
     def test_link_up_mask(self):
         pipe = pipe_with(5, EXAMPLE_REACH, EXAMPLE_WEIGHTS)
-        result = m.decode_result(pipe.lookup(m.Header(dest=5, hash=0).encode(), 1 << 8))
-        self.assertEqual((result["status"], result["link"]), (m.STATUS_OK, 8))
+        result = m.decode_result(pipe.lookup(m.Header(dest=5, hash=0).encode(), 1 << 16))
+        self.assertEqual((result["status"], result["link"]), (m.STATUS_OK, 16))
 
     def test_no_route(self):
         pipe = pipe_with(5, EXAMPLE_REACH, EXAMPLE_WEIGHTS)
@@ -59,15 +60,15 @@ class Lookup(unittest.TestCase):
             result = m.decode_result(pipe.lookup(header, link_up))
             self.assertEqual((result["status"], result["link"], result["tag"], result["source"]),
                              (m.STATUS_NO_ROUTE, 0, 77, 9))
-        zero_weights = pipe_with(5, EXAMPLE_REACH, [0] * 16)
+        zero_weights = pipe_with(5, EXAMPLE_REACH, [0] * 8)
         result = m.decode_result(zero_weights.lookup(header, ~0))
         self.assertEqual(result["status"], m.STATUS_NO_ROUTE)
 
     def test_weight_zero_removes_group(self):
-        pipe = pipe_with(5, EXAMPLE_REACH, [0, 2] + [0] * 14)
+        pipe = pipe_with(5, EXAMPLE_REACH, [0, 2] + [0] * 6)
         for flow_hash in (0, 0x7FFF, 0xFFFF):
             result = m.decode_result(pipe.lookup(m.Header(dest=5, hash=flow_hash).encode(), ~0))
-            self.assertEqual(result["link"], 8)
+            self.assertEqual(result["link"], 16)
 
     def test_pointer_mode_advances_and_wraps(self):
         pipe = pipe_with(5, EXAMPLE_REACH, EXAMPLE_WEIGHTS)
@@ -77,7 +78,7 @@ class Lookup(unittest.TestCase):
             result = m.decode_result(pipe.lookup(m.Header(dest=5, mode=1).encode(), ~0))
             links.append(result["link"])
         # s = 254 * 10 >> 8 = 9, then 255 * 10 >> 8 = 9, then 0
-        self.assertEqual(links, [8, 8, 0])
+        self.assertEqual(links, [16, 16, 0])
         self.assertEqual(pipe.pointers[5], 1)
 
     def test_pointer_advances_without_route(self):
@@ -94,37 +95,58 @@ class Lookup(unittest.TestCase):
         self.assertEqual(pipe.pointers[5], 0)
 
     def test_pointer_mode_skips_slots_above_256(self):
-        # links 0 to 7 at weight 1 and 120 links at 15: T = 1,808, s = pointer x 7.06
-        pipe = pipe_with(7, m.ROW_MASK, [1] + [15] * 15)
+        # links 0 to 15 at weight 1 and 112 links at 15: T = 1,696, s = pointer x 6.625,
+        # so group 0 is hit only at s = 0, 6 and 13
+        pipe = pipe_with(7, m.ROW_MASK, [1] + [15] * 7)
         chosen = set()
         for _ in range(256):
             chosen.add(m.decode_result(pipe.lookup(m.Header(dest=7, mode=1).encode(), ~0))["link"])
-        self.assertIn(0, chosen)
-        self.assertIn(7, chosen)
-        self.assertFalse(chosen & set(range(1, 7)))
+        self.assertEqual(chosen & set(range(16)), {0, 6, 13})
         self.assertEqual(pipe.pointers[7], 0)
 
 
 class Tables(unittest.TestCase):
 
+    def test_groups_from_package(self):
+        self.assertEqual(m.WEIGHT_GROUPS, m.package_value("WEIGHT_GROUPS"))
+        self.assertEqual(m.Pipe().groups, m.WEIGHT_GROUPS)
+        self.assertEqual([m.weight_macros(g) for g in (8, 16, 32)], [1, 2, 4])
+        with self.assertRaises(ValueError):
+            m.Pipe(groups=12)
+
     def test_locations(self):
         self.assertEqual(m.reach_location(0x2B7), (3, 0xAD))
-        self.assertEqual(m.weight_location(0x2B7), (1, 0xAD, 1))
+        self.assertEqual(m.weight_location(0x2B7, 8), (0, 0xAD, 3))
+        self.assertEqual(m.weight_location(0x2B7, 16), (1, 0xAD, 1))
+        self.assertEqual(m.weight_location(0x2B7, 32), (3, 0xAD, 0))
         self.assertEqual(m.pointer_location(0x2B7), (0x56, 7))
 
     def test_weight_row_image(self):
-        pipe = m.Pipe()
-        pipe.weights[6] = [g % 16 for g in range(16)]
-        pipe.weights[7] = [15 - g for g in range(16)]
+        # 8 groups: destinations 4 to 7 share row 1 of the one weight macro
+        pipe = m.Pipe(groups=8)
+        pipe.weights[4] = [g for g in range(8)]
+        pipe.weights[7] = [15 - g for g in range(8)]
         row = pipe.table_row(1, 7)
-        self.assertEqual(row, pipe.table_row(1, 6))
-        self.assertEqual(row & 0xF, 0)
-        self.assertEqual((row >> 60) & 0xF, 15)
-        self.assertEqual((row >> 64) & 0xF, 15)
-        self.assertEqual(row, pipe.weight_macro_row(1, 1))
-        fresh = m.Pipe()
-        fresh.write_table_row(1, 6, row)
-        self.assertEqual(fresh.weights[7], pipe.weights[7])
+        self.assertEqual(row, pipe.table_row(1, 4))
+        self.assertEqual(row, pipe.weight_macro_row(0, 1))
+        self.assertEqual(row & 0xFFFFFFFF, 0x76543210)
+        self.assertEqual((row >> 32) & 0xFFFFFFFF, 0x11111111)
+        self.assertEqual(row >> 96, 0x89ABCDEF)
+        fresh = m.Pipe(groups=8)
+        fresh.write_table_row(1, 5, row)
+        self.assertEqual(fresh.weights[4:8], pipe.weights[4:8])
+
+    def test_weight_row_image_other_sizes(self):
+        for groups in (16, 32):
+            pipe = m.Pipe(groups=groups)
+            pipe.weights[7] = [(3 * g) % 16 for g in range(groups)]
+            macro, row_index, slot = m.weight_location(7, groups)
+            row = pipe.table_row(1, 7)
+            self.assertEqual(row, pipe.weight_macro_row(macro, row_index))
+            self.assertEqual(m.unpack_weights(row >> (4 * groups * slot), groups), pipe.weights[7])
+            fresh = m.Pipe(groups=groups)
+            fresh.write_table_row(1, 7, row)
+            self.assertEqual(fresh.weights[7], pipe.weights[7])
 
     def test_pointer_row_image(self):
         pipe = m.Pipe()
