@@ -29,10 +29,10 @@ Lookup function
 The reference model (``model/flu_model.py``) implements this function
 exactly, and the testbench checks every result against it. For a header with
 destination ``d``, flow hash ``h``, mode ``m``, and with G = ``WEIGHT_GROUPS``
-(16):
+(8):
 
 #. eligible[i] = reach[d][i] and link_up[i], for links i = 0 to 127.
-#. Link i is in group g = i / (128 / G). With G = 16, links 0 to 7 form
+#. Link i is in group g = i / (128 / G). With G = 8, links 0 to 15 form
    group 0. Each eligible link weighs w[i] = weight[d][g], a 4-bit value, and
    an ineligible link weighs 0. A group of weight 0 is removed.
 #. T is the sum of w[i] over all links, at most 128 x 15 = 1,920 (11 bits).
@@ -45,13 +45,13 @@ destination ``d``, flow hash ``h``, mode ``m``, and with G = ``WEIGHT_GROUPS``
    a route was found. Modes 2 and 3 give status 2 and chosen link 0, and
    leave the pointer alone.
 
-For example, take destination 5 with reach bits set for links 3, 9, 10 and
-17, link 10 down, and weights 2, 1 and 3 in groups 0, 1 and 2. The eligible
-links are 3, 9 and 17 with weights 2, 1 and 3. T is 6 and the prefixes are
+For example, take destination 5 with reach bits set for links 3, 20, 21 and
+40, link 21 down, and weights 2, 1 and 3 in groups 0, 1 and 2. The eligible
+links are 3, 20 and 40 with weights 2, 1 and 3. T is 6 and the prefixes are
 0, 2 and 3. A mode-0 header with hash 0x9000 (36,864) gives
-s = 36,864 x 6 >> 16 = 3, which falls in link 17's range of 3 to 5, and link
-17 is chosen. A mode-1 header with pointer 100 gives s = 600 >> 8 = 2, which is
-link 9's range, and the pointer becomes 101.
+s = 36,864 x 6 >> 16 = 3, which falls in link 40's range of 3 to 5, and link
+40 is chosen. A mode-1 header with pointer 100 gives s = 600 >> 8 = 2, which is
+link 20's range, and the pointer becomes 101.
 
 Because the pointer takes only 256 values, mode 1 reaches at most 256 of the T
 slots when T is above 256, and a link whose weight is small against T / 256
@@ -109,26 +109,33 @@ Edge  Level  Register, and the logic in front of it
              mux. Pointer register: forwarding compare, select and 8-bit increment.
              The incremented pointer is written into the pointer file at this edge
              through the collar
-4     pipe   per group, the eligible count times the weight
-5     pipe   prefix sums over the groups and the total T
-6     pipe   selector: 16 x 11 multiply (may take two stages)
-7     pipe   group search: the group whose prefix range holds s
-8     pipe   link search in that group
-9     pipe   result register
-10    top    result station, then flop to pin in 311 ps
+4     pipe   per group, the eligible count times the weight (the group's share)
+5     pipe   total T, and the place of each group within its block of four groups
+6     pipe   selector partial products (operand times 4-bit slices of T), block
+             offsets
+7     pipe   selector s = (x x T) >> 16, with x the hash or the pointer times
+             256, and the prefix of every group
+8     pipe   group search: the group whose prefix range holds s, and the offset of
+             s in it
+9     pipe   rank: the offset against the multiples of the group's weight
+10    pipe   result register: the chosen link, status and parity
+11    top    result station, then flop to pin in 311 ps
 ====  =====  =====================================================================
 
-The latency is therefore 10 cycles, against the specification's limit of 14.
-The RTL may add stages where timing needs them, up to a pipeline latency of
-12, because a header can wait up to two cycles in its header station when the
-pipe keeps slots free under the 32-cycle rule (below), and 12 + 2 = 14. The
-latency is the same for every header that enters the pipe, because the result
-port has no ready and the pipe never stalls once it has taken a header.
+The pipe thus has a latency of 10 cycles at its own ports, from the cycle in
+which ``hdr_valid`` and ``hdr_ready`` are both 1 to the cycle with
+``res_valid``, and the block has 11, counted as in the interface document. The
+workload run measured ``latency_cycles`` 11 against the specification's limit
+of 14. A header can wait up to two cycles in its header station when the pipe
+keeps slots free under the 32-cycle rule (below), so every latency lies
+between 11 and 13, and one more stage could still be added. The latency is
+the same for every header that enters the pipe, because the result port has
+no ready and the pipe never stalls once it has taken a header.
 
 Memories
 ~~~~~~~~
 
-Each pipe holds seven macros, and the engine four. Every macro sits in a test
+Each pipe holds six macros, and the engine four. Every macro sits in a test
 collar, and each collar contains the memory wrapper (``u_mem``), which
 contains the kit macro (``u_macro``). The collar adds no cycle, because its
 input muxes sit in the logic before edge 2 and its compare and scan bypass
@@ -139,8 +146,9 @@ Memory               Macros                      Address of destination d
 ===================  ==========================  ===========================================
 reach copy (pipe)    ``u_reach0`` to             bank d[1:0], row d[9:2], bit i = link i
                      ``u_reach3``, 256x128
-weights (pipe)       ``u_weight0``,              macro d[1], row d[9:2], half d[0]: the even
-                     ``u_weight1``, 256x128      destination in bits 63:0, group g at 4g+3:4g
+weights (pipe)       ``u_weight0``, 256x128      row d[9:2], destination d[1:0] at bits
+                                                 32 x d[1:0] + 31 to 32 x d[1:0], group g at
+                                                 4g+3:4g within it
 pointers (pipe)      ``u_pointer``, 128x64 1R1W  row d[9:3], byte d[2:0]
 master (engine)      ``u_master0`` to            bank d[1:0], row d[9:2], bit i = link i
                      ``u_master3``, 256x128
@@ -148,8 +156,9 @@ master (engine)      ``u_master0`` to            bank d[1:0], row d[9:2], bit i 
 
 Banking on the low destination bits spreads a system with few modules over
 all four banks, and consecutive rows of a message land in different banks.
-The MBIST numbers are 7p + local number for pipe p (reach banks 0 to 3,
-weights 4 and 5, pointers 6) and 28 + bank for the engine.
+Each macro has a local MBIST number in its partition (in a pipe: reach banks
+0 to 3, weights 4, pointers 5). The global number is 6p + local number for
+pipe p and 24 + bank for the engine, so the 28 macros are numbered 0 to 27.
 
 The kit's simulation models of both macros OR the write data into the row,
 and the 128x64 model has a single port. The repository therefore carries its
@@ -162,33 +171,57 @@ After reset and after an MBIST run each pipe clears its reach copy and
 pointers and writes weight 1 into every group of every destination, which
 takes 256 cycles (the pointer file's 128 rows fit in the first half). The
 engine clears the master table in the same 256 cycles. Until that ends
-``hdr_ready`` is 0 and no table request is served.
+``hdr_ready`` is 0 and no table request is served. The top's table access
+sends no request for 288 cycles after a core reset or ``bist_init``, which
+covers the 256 cycles and the registers on the way.
 
 Write slots and the 32-cycle rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each macro has one access a cycle, and a lookup uses one reach bank, one
-weight macro and, in mode 1, one pointer row read and write. A slot of a macro
-that the lookup at edge 2 does not use is free. Broadcast rows wait in the
-write queue, and in every cycle the oldest queued row of each free reach
-bank is written, so several banks can be written in one cycle and the writes
-to one row stay in order. With random destinations three of the four banks
-are free in every cycle.
+Each macro has one access a cycle, and a lookup of mode 0 or 1 uses one
+reach bank, the weight macro and, in mode 1, one pointer row read and write.
+A header of mode 2 or 3 reads no macro. A slot of a macro that the lookup at
+edge 2 does not use is free. Broadcast rows wait in the write queue, and in
+every cycle the oldest queued row of each free reach bank is written, so
+several banks can be written in one cycle and the writes to one row stay in
+order. With random destinations three of the four banks are free in every
+cycle. A row is written only in a slot where no read uses its bank, so a
+lookup never reads a row in the cycle it is written. A lookup that is
+already past edge 2 when its row is written has seen the old row.
 
-Software table accesses use free slots the same way. A weight access takes a
-free slot of its weight macro, and a reach read a free slot of its bank. A
-pointer access needs the pointer file's read and write ports and enters the
-pipeline at edge 1 as an operation in a slot with no header (see below).
+Software table accesses use free slots the same way. A reach read takes a
+free slot of its bank, and while it waits it also keeps the queue off that
+bank, so that the slot decision of table access stays off the queue's write
+path. There is only one weight macro, which every lookup reads, so a weight
+access takes a slot with no lookup, as a pointer access does. A pointer
+access needs the pointer file's read and write ports and enters the pipeline
+at edge 1 as an operation in a slot with no header (see below). Under full
+header load these slots come from the 32-cycle rule.
 
 A bank that all lookups use would never be free, so the wait must be
-bounded.
-Each bank counts the cycles that its oldest queued row has waited, from the
-cycle that row became the oldest, and the software request counts its own
-wait. When a count reaches 32, the pipe lowers ``hdr_ready`` for one cycle
-and so makes a slot with no lookup. In that slot every macro is free, and
-every waiting row and request is served. The software request goes first,
-so a software reach read and a queued row of the same bank need two such
-slots in a row. Every count that was served starts again.
+bounded. Each bank counts the cycles that its oldest queued row has waited,
+from the cycle that row became the oldest, and the software request counts
+its own wait for its slot. A count that reaches 29 (``STARVE_CYCLES`` -
+``FORCE_LEAD``) asks for a forced slot, and the pipe lowers ``hdr_ready`` for
+one cycle. The free slot reaches the macros three cycles after the request,
+so the row or the request is served by its 32nd cycle of waiting. A request
+is not repeated in the cycle after one was made, because the slot already on
+its way serves it. In the forced slot every macro is free, and every waiting
+row and request is served. The software request goes first, so a software
+reach read and a queued row of the same bank need two forced slots, two
+cycles apart. Every count that was served starts again. With every lookup on
+one bank, a message that changes every row took 8,207 cycles in the
+``one_bank`` run, 256 rows of the busy bank at one every 32 cycles and a few
+cycles to start.
+
+The pipeline model showed that a software request arriving just after the
+previous one finished can take the forced slot of a waiting row of the same
+bank again and again, so the row starves. A pipe's next table request must
+therefore follow ``tab_done`` by at least two cycles. With ``tab_done`` in
+cycle t, ``tab_valid`` may come in cycle t + 2 at the earliest. The top's
+table access registers ``tab_done`` on the way in and ``tab_valid`` on the
+way out and passes each request through the AXI side in between, so its next
+request reaches the pipe in cycle t + 7 at the earliest.
 
 Only the oldest row of a bank is counted. A bank with many queued rows still
 takes one row every 32 cycles while all lookups use it. Two banks cannot both
@@ -205,9 +238,17 @@ The broadcast is credit based, and a pipe never refuses a row. The engine
 keeps a credit count for each pipe, starting at QUEUE_DEPTH, spends one
 credit of every pipe for each row that it sends, and sends only when every
 count is above zero. A pipe returns one credit (a ``bc_credit`` pulse) for each
-broadcast row that it has written, at most one a cycle. Software table
+broadcast row that it has written, at most one a cycle, so rows written in
+the same cycle return their credits one after another. Software table
 requests never touch the queue or the credits, because a software request
 holds its own register in the partition. That keeps the count exact.
+
+The queue keeps the oldest row of each bank in a head register, from which
+it is written, and the younger rows in one array of 15 entries shared by the
+four banks and linked in arrival order for each bank. One row a cycle moves
+up from the array into the head register of its bank, and a row whose bank
+has nothing else waiting goes straight to the head register. One bank alone
+can therefore hold all 16 credited rows.
 
 The credit round trip R is the time from sending a row to sending again on
 the credit that the row returns, when the row is written at once:
@@ -217,8 +258,8 @@ Edge    Step
 ======  ====================================================
 0       engine output register loaded, credit spent
 1       pipe input register
-2       row in the write queue
-3       row written into its reach bank
+2       row in the head register of its bank
+3       row written into its reach bank, credit owed
 4       ``bc_credit`` output register
 5       engine input register
 6       credit count updated
@@ -226,7 +267,8 @@ Edge    Step
 ======  ====================================================
 
 R is 7 cycles, and we allow 8 so that one register stage can be added on the
-way. To sustain one row a cycle the engine needs R credits of each pipe in
+way. At the pipe's ports the shortest time from ``bc_valid`` to its
+``bc_credit`` is 4 cycles. To sustain one row a cycle the engine needs R credits of each pipe in
 flight. On top of these, the queue keeps 8 entries for rows that wait for a
 busy bank, which gives QUEUE_DEPTH = R + 8 = 16. With random lookups a bank is
 busy in a quarter of the cycles. A row then waits k cycles or more with a
@@ -286,12 +328,16 @@ on the bus is the order of the writes to the master. A software master read
 also goes through the sequencer and sees the row before or after each
 update.
 
-The engine holds one message at a time. It drops ``rm_ready`` after the
-last beat and raises it when the application ends. That is when the master
-rewrite is complete and all credits are back, and so each changed row has
-been written in all four pipes. At that point MSG_COUNT counts the message
-and link L's keepalive age restarts. The next message's rows can only follow
-after that.
+The engine holds one message at a time. Its ``rm_ready`` comes from a flop
+and is 0 from the eighth beat of a message until the application ends. That
+is when the master rewrite is complete and all credits are back, and so each
+changed row has been written in all four pipes. At that point MSG_COUNT
+counts the message and link L's keepalive age restarts. The next message's
+rows can only follow after that. ``rm_ready`` is also 0 in reset, during the
+256-cycle clear of the master table and while the engine's registered
+``bist_hold`` is 1. A table request that arrives during the clear is held
+until it ends, and one that meets the registered ``bist_hold`` is refused at
+once.
 
 Message rate
 ~~~~~~~~~~~~
@@ -303,10 +349,10 @@ and the last credit add about 16 cycles, and the eight beats take at least 8
 cycles more, during which ``rm_ready`` is 1.
 
 With random lookups the rows flow at the bus rate, as derived for the queue.
-A message that changes no row then occupies the engine for about 536 cycles,
-and one that changes every row for about 1,050. That is 2.1 M and 1.07 M
-messages a second, or one round of all 128 links in 68,600 to 134,400 cycles
-(61 to 119 us).
+In the testbench a message that changed no row took 525 cycles from its last
+beat to ``rm_ready`` rising, and one that changed every row 1,045. With the
+eight beats that is 2.1 M and 1.07 M messages a second, or one round of all
+128 links in 68,200 to 134,800 cycles (61 to 120 us).
 
 When every lookup of a pipe uses one bank, that bank takes one row every 32
 cycles under the 32-cycle rule. Rows for it pile up in the queue until they
@@ -314,8 +360,9 @@ hold all 16 credits. From then on, each 32 cycles free one credit for a row
 of the busy bank, and the rows of the other three banks that follow it in
 destination order are written at once and return their credits within
 3R = 24 cycles, and the pace holds. A message that changes C0 rows of the busy
-bank (at most 256) therefore takes about 32 x C0 cycles, and up to about
-8,250 cycles when it changes all of them, or 136 k messages a second. If the
+bank (at most 256) therefore takes about 32 x C0 cycles, and about 8,200
+when it changes all of them (8,207 in the ``one_bank`` run), or 137 k
+messages a second. If the
 rows of the busy bank come late in the message, the rewrite reaches the first
 of them up to 512 cycles after the start. The bench checks the measured
 application time, from the last beat taken to ``rm_ready`` rising, against
@@ -337,10 +384,11 @@ KA_PRESCALE + 1 cycles and saturating at 4,095. A link is alive while its
 age is below KA_TIMEOUT, and it is up (``link_up``) while it is alive and its
 synchronized ``link_status`` is 1. The age restarts only when a message of
 that link has been applied in full, with all credits back. A link thus never
-comes up over a stale column in any pipe. When the age reaches KA_TIMEOUT it
-is set to 4,095. Raising KA_TIMEOUT later then cannot bring the link back
-without a new message. After reset and after an MBIST run every age is 4,095
-and every link is down until its first message. The engine sends
+comes up over a stale column in any pipe. When the age reaches KA_TIMEOUT
+the link is marked expired and its age stops, which stands for an age of
+4,095. Raising KA_TIMEOUT later then cannot bring the link back without a new
+message. After reset and after an MBIST run every link is expired, and so
+down until its first message. The engine sends
 ``link_up`` to the four pipes through registers.
 
 The lowest safe timeout follows from the longest gap between two applied
@@ -381,12 +429,13 @@ messages and an MBIST run in progress are lost, and the tables are
 initialized after the release. The AXI slave keeps working. It answers
 SLVERR for the core-domain registers and the table access while the core is
 in reset, and the sticky STATUS[0] flag stays set through the reset and the
-initialization after it until software clears it. While it is set, row
-commands and row-buffer reads end with SLVERR, so a row that was half
-written into a row buffer before the reset is never committed.
+288-cycle wait for the table initialization after it, until software clears
+it. While it is set, every TAB_CMD access and every row-buffer read ends with
+SLVERR, so a row that was half written into a row buffer before the reset is
+never committed.
 
-An AXI reset alone returns the AXI slave, STATUS[0] and TAB_TARGET to their
-reset values while lookups go on. Link-up, the keepalive settings and the
+An AXI reset alone returns the AXI slave, STATUS[0] (to 1) and TAB_TARGET
+to their reset values while lookups go on. Link-up, the keepalive settings and the
 MBIST settings are unchanged because they live in the core domain. A table
 request that has reached the core finishes there, and the core side of
 table access drops its response. A later request never gets a stale
@@ -440,11 +489,12 @@ must run while a reset is asserted. The reset reaches all logic within 4 edges
 of the pin falling. After ``rst_n`` rises the top leaves reset after 2 or 3
 edges and the partitions one edge later, the initialization takes 256 cycles,
 and the stations take headers again about 260 cycles after the release.
+Table accesses are sent from 288 cycles after the top leaves reset.
 
 MBIST
 -----
 
-The controller runs one March C- over all 32 macros at once at 1.125 GHz:
+The controller runs one March C- over all 28 macros at once at 1.125 GHz:
 up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0),
 with solid backgrounds. That is 10 operations an address and 2,560 commands
 for 256 rows, one a cycle. The pointer files take the same command stream and
@@ -459,22 +509,24 @@ stated in the interface document. The drain keeps the collars from switching
 under a lookup and keeps a broadcast row from before the run from landing in
 a table cleared after it. The run takes:
 
-===============================================  ==================
-Step                                             Cycles
-===============================================  ==================
-hold to every partition idle, on an idle block   about 20
-rest of a message application, under traffic     up to about 1,550
-March C-                                         2,560
-bus pipeline and last compares                   about 12
-initialization and idle detection                about 270
-total, idle block                                about 2,860
-total, worst case under traffic                  about 4,400
-===============================================  ==================
+=====================================================  ==================
+Step                                                   Cycles
+=====================================================  ==================
+stations stopped and empty, hold, every partition      about 30
+idle for 4 cycles, on an idle block
+rest of a message application, under traffic           up to about 1,600
+collars switched to test                               8
+March C-                                               2,560
+last compares, collars switched back                   24
+initialization wait and idle check                     about 295
+total, idle block                                      about 2,920
+total, worst case under traffic                        about 4,500
+=====================================================  ==================
 
 The specification's limit is 20,000 cycles, which leaves a factor of four.
 No lookup runs during the drain. Queued rows are then written at once, and
-an application in progress ends within 512 + C cycles. The controller
-records the first failure (macro 0 to 31 and row), and the run always goes
+an application in progress ends within 512 + C + 64 cycles. The controller
+records the first failure (macro 0 to 27 and row), and the run always goes
 to the end.
 
 Scan
@@ -484,23 +536,33 @@ Scan is full scan with synchronous resets, inserted after synthesis. Each
 level has its own chains, which start and end at its own scan ports: 4 a
 pipe, 4 in the engine and 2 at the top, 22 in all. A chain holds at most 1,800
 flops and is within 10% of the other chains of its level. The flop counts
-before synthesis are estimates:
+below are from synthesis at 16 groups (run ``levels_placed_cfa44aa``). At 8
+groups the pipe carries narrower weights and fewer prefixes, so it has
+somewhat fewer flops, not yet counted.
 
-==========  ============================================================  ===========  =========
-Level       Main registers                                                Flops        A chain
-==========  ============================================================  ===========  =========
-pipe        write queue 16 x 138, pipeline registers about 1,500, input   about 4,800  about
-            and output registers about 450, row buffer and control                     1,200
-engine      reassembly 1,024, ages 128 x 12, link registers 256, rewrite  about 5,000  about
-            and broadcast about 1,700, table and control about 300                     1,250
-top         stations about 800, synchronizers 256, AXI and table access   about 1,550  about 780
-            about 400, MBIST controller and bus about 100
-==========  ============================================================  ===========  =========
+==========  ============================================================  =========  =========
+Level       Main registers                                                Flops      A chain
+==========  ============================================================  =========  =========
+pipe        write queue (4 heads and 15 entries of 136 bits), pipeline    5,561      about
+            registers, input and output registers, row buffer and                    1,390
+            control
+engine      reassembly 1,024, ages 128 x 12, link registers 256, rewrite  4,770      about
+            and broadcast, table and control                                         1,190
+top         stations, synchronizers 256, AXI and table access, MBIST      1,592      about 800
+            controller and bus
+==========  ============================================================  =========  =========
 
-Four chains hold up to 7,200 flops in a partition, and the chain counts in
-``rtl/flu_pkg.sv`` hold unless a partition grows by half. They are confirmed
-from the flop counts of the first synthesis. No chain ends on the first stage
+Four chains hold up to 7,200 flops in a partition, so the chain counts in
+``rtl/flu_pkg.sv`` hold with room to spare. No chain ends on the first stage
 of a synchronizer.
+
+In test mode every collar replaces the macro's read data, so that scan sees
+no macro. A 256x128 collar passes its own write data straight through. The
+pointer file's collar passes its write data through a register, and its read
+data in test mode is the write data of the previous cycle. The register is
+needed because the pointer read-modify-write feeds the read data back into
+the write data within one cycle, and a direct bypass would close a
+combinational loop.
 
 Floorplan
 ---------
@@ -526,29 +588,41 @@ every pipe within about 270 um (from the engine's centre to the far edge of
     south edge: hdr0_ and res0_ to hdr3_ and res3_ under their pipes,
     clk at the centre
 
-The outlines are estimates until the RTL freeze, when they are set from the
-measured areas. The 256x128 macro is 16.72 x 84.0 um (1,404 um2) and the
-128x64 macro 8.36 x 33.6 um (281 um2). With 0.12 um2 a cell and 52%
-utilization (cells, taps and macros over the core area):
+The outlines are set from the measured areas at the RTL freeze. The 256x128
+macro is 16.72 x 84.0 um (1,404 um2) and the 128x64 macro 8.36 x 33.6 um
+(281 um2). The partitions are placed at 52% utilization (cells, taps and
+macros over the core area). The placed runs so far are at 16 groups, and the
+pipe at 8 groups is scaled from them by its cells and macros:
 
-==========  ======  ==========  ==========  ===========  =============
-Partition   Cells   Cell area   Macro area  Core area    Outline
-==========  ======  ==========  ==========  ===========  =============
-pipe        22,000  2,640 um2   8,708 um2   21,820 um2   107 x 204 um
-engine      18,000  2,160 um2   5,618 um2   14,960 um2   73 x 204 um
-==========  ======  ==========  ==========  ===========  =============
+=====================  ============  ==========  ============  ==============
+Partition              Placed cells  Macro area  Core area     Core width at
+                                                               217 um
+=====================  ============  ==========  ============  ==============
+pipe, 16 groups        23,655        8,708 um2   23,900 um2    110 um
+pipe, 8 groups         about 22,600  7,303 um2   about         about 96 um
+(estimate)                                       20,900 um2
+engine                 25,071        5,618 um2   18,100 um2    83 um
+=====================  ============  ==========  ============  ==============
 
-The height of 204 um holds two 84 um macros above each other and a band of
-logic. The row is 30 (west strip) + 4 x 107 + 73 + 4 x 10 (channels) = 571
-um wide, and with margins the die is about 580 x 231 um (204 um plus a 15 um
-north strip and a 12 um south strip), which is 2.5:1.
+The 16-group figures are from the runs ``levels_placed_cfa44aa`` and
+``1574f7e, clean``. All partitions have the same height H, which holds two
+84 um macros above each other and a band of logic. With the west strip of
+30 um, four channels of 10 um, the north strip of 15 um, the south strip of
+12 um and the margins, the top is 91 + A / H um wide and 29 + H um tall,
+where A is the sum of the five core areas. At 16 groups, H = 217 um gave a
+die of 614.5 x 246.2 um, which is 2.5:1. At 8 groups A is about 101,700 um2,
+the same height would give about 560 x 246 um, only 2.3:1, and H must come
+down to about 205 um for a die of about 585 x 234 um. These are estimates
+until the pipe at 8 groups has been placed.
 
 Macros keep orientation R0 or MY, because their pins are on M4, which is
 horizontal, along one 84 um edge. In a pipe, reach banks 0 and 1 stand on
 the west edge facing east and banks 2 and 3 on the east edge facing west. The
-two weight macros stand back to back in the centre column, each facing one
-logic channel, above a hub in the south part of the pipe that holds the input
-register, the pointer file, the compaction and the result register. The first
+weight macro stands at the north end of the centre column and faces west,
+the same side as the pointer file's pins, so that the weight and pointer
+reads reach the hub through one channel. The hub, in the south part of the
+pipe, holds the input register, the pointer file, the compaction and the
+result register. The first
 half of the bank mux sits in each channel and the second in the hub, so the
 512 read bits are reduced next to the macros. In the engine the four banks
 stand in two columns facing a central channel, and its logic band is at the
@@ -567,7 +641,7 @@ the table and BIST returns of the four partitions further east (4 x 47), about
 A pipe has about 470 signal pins, 380 of them on its north edge (broadcast,
 ``link_up``, table and BIST buses) and 83 on its south edge (headers and
 results). The engine has about 720, almost all on its north edge, which at
-73 um has about 2,000 M3 tracks. The pin pitch is not a limit.
+85 um has about 2,360 M3 tracks. The pin pitch is not a limit.
 
 Clock tree
 ----------
@@ -594,7 +668,7 @@ the two levels add.
 
 The macro powers are those of the specification: 4 mW for each pipe
 256x128, 2 mW for each engine 256x128 and 2 mW for each 128x64. A pipe's
-macros draw 6 x 4 + 2 = 26 mW and the engine's 8 mW, 112 mW for the block.
+macros draw 5 x 4 + 2 = 22 mW and the engine's 8 mW, 96 mW for the block.
 A pipe macro draws about 5.7 mA at 0.7 V, and 1.0% of the supply is about 7
 mV, so the partition's M5 and M6 straps run over the macros at a tight pitch.
 The cell power is taken from the activity of the workload run once the
@@ -641,8 +715,8 @@ cycle.
 Both macros need 50 ps of hold on every input at every corner, because the
 model has one corner. With the 8 ps hold uncertainty a short path from a
 flop misses it, and we expect hold buffers on nearly all macro inputs, an
-estimate that rests on the same model: 6 x 138 + 144 =
-972 inputs in a pipe (address, enables and data of each macro) and
+estimate that rests on the same model: 5 x 138 + 144 =
+834 inputs in a pipe (address, enables and data of each macro) and
 4 x 138 = 552 in the engine. The room for them is kept in the channels
 beside the pin edges.
 
@@ -650,24 +724,38 @@ Weight groups
 -------------
 
 ``WEIGHT_GROUPS`` (G) sizes the design. It must divide the 128 links into
-equal groups and is 8, 16 or 32, with 16 planned. The weight memory holds
-1,024 x 4G bits, which is one 256x128 macro for G = 8 (four destinations a
-row), two for G = 16 and four for G = 32 (one destination a row). A pipe
-then has 6, 7 or 9 macros and the block 28, 32 or 40. G also sets the group
-multipliers, the prefix sums and the two searches.
+equal groups and is 8, 16 or 32. The weight memory holds 1,024 x 4G bits,
+which is one 256x128 macro for G = 8 (four destinations a row), two for
+G = 16 and four for G = 32 (one destination a row). A pipe then has 6, 7 or 9
+macros and the block 28, 32 or 40. G also sets the group multipliers, the
+prefix sums and the two searches.
 
 The rule is: at the first synthesis, count the cells of every level for each
 value of G, and keep the value whose placed total (4 pipes, the engine and
-the top) comes nearest the specification's 116,000 cells. The figures below
-are entered from that synthesis and have not been measured yet.
+the top) comes nearest the specification's 116,000 cells. The plan started
+from 16 groups and the estimates of the specification (pipe 22,000 cells,
+engine 18,000, top 10,000). Synthesis and the placed runs gave these
+counts:
 
-=============  ============  ============  ============  ============
-G              Pipe cells    Engine cells  Top cells     Placed total
-=============  ============  ============  ============  ============
-8              not measured  not measured  not measured  not measured
-16 (planned)   not measured  not measured  not measured  not measured
-32             not measured  not measured  not measured  not measured
-=============  ============  ============  ============  ============
+=====  ===========  =============  =============  =============  ==============
+G      Pipe,        Pipe,          Engine,        Top,           Placed total
+       synthesized  placed         placed         placed
+=====  ===========  =============  =============  =============  ==============
+8      21,496       about 22,600   25,071         8,343          about 123,800
+16     22,552       23,655         25,071         8,343          128,034
+32     25,702       about 26,800   25,071         8,343          about 140,600
+=====  ===========  =============  =============  =============  ==============
+
+The engine synthesizes to 24,655 cells and the top, without its partitions,
+to 4,864, whatever G is. The placed counts at 16 groups are from the run
+``1574f7e, clean``. The placed pipe at 8 and 32 groups is an estimate: its
+change in synthesis (1,056 fewer or 3,150 more cells) added to the placed
+count at 16 groups. Every total is above 116,000, mainly because the engine
+came out at 25,071 placed cells against the 18,000 estimated, and 8 groups
+comes nearest, so ``rtl/flu_pkg.sv`` sets G = 8. The unique logic is then
+about 22,600 + 25,071 + 8,343 = 56,000 placed cells against the 50,000
+estimated. The block has 28 macros (24 256x128 and 4 128x64), where the
+specification counts 32 for 16 groups, and the March covers all of them.
 
 A change of G changes the weight memory map, the MBIST macro numbers and,
 for G = 32, the width of ``bist_fail_macro`` (9 local macros need 4 bits), and
@@ -725,15 +813,16 @@ Two small Murphi models check the protocols, and ``make model`` runs them
 outside CI. The messages model follows the link stream, the engine's
 reassembly and row sequencer, the broadcast with its credits, the pipes'
 write queues, table access and the MBIST hold, drain and initialization,
-with two links, two pipes, two banks, four destinations, messages of two
-beats and a queue of two entries. It checks that the credit
-count never exceeds the free entries, that each pipe's copy equals the master
-once the credits are back, that rows of one destination are written in
+with two links, two pipes, two destinations in different banks, messages of
+two beats (one destination each) and a queue of two entries. It checks that
+the credit count never exceeds the free entries, that each pipe's copy
+equals the master once the credits are back, that rows of one destination are written in
 order, that a link's age restarts only then, and that every message and table
 request finishes. The pipeline model follows one pipe cycle by cycle through
 edges 1 to 3, with its write slots, its queue, the pointer read-modify-write
 with its forwarding and the software pointer access, and checks that every
-mode-1 lookup and every software access sees the pointer in order. The
-models leave out the lookup arithmetic, the data beyond one bit a link and
+mode-1 lookup and every software access sees the pointer in order. It found
+that a table request right after ``tab_done`` can starve a queued row, which
+gave the two-cycle rule under Write slots. The models leave out the lookup arithmetic, the data beyond one bit a link and
 destination, and the March itself, which the testbench covers. Each
 counterexample that they find becomes a testbench case.
