@@ -119,11 +119,11 @@ result port has no ready, and ``resN_data`` is only meaningful while
 Latency is counted in ``clk`` edges, from the edge that takes the header to
 the edge that loads its result into the result station, so a testbench that
 samples both ports on rising edges sees ``resN_valid`` at latency + 1 edges
-after the edge where it saw the header taken. Each pipe has a fixed pipeline
-latency L (10 in the plan, and never above 12). A header that waits in the
-header station while the pipe takes no header is later by the cycles it
-waits, which is at most 2, so every latency lies between L and L + 2 and
-never exceeds the specification's limit of 14.
+after the edge where it saw the header taken. The latency of a header that
+passes its station without waiting is 11. A header that waits in the header
+station while the pipe takes no header is later by the cycles it waits,
+which is at most 2, so every latency lies between 11 and 13 and never
+exceeds the specification's limit of 14.
 
 ``hdrN_ready`` is 1 in every cycle except:
 
@@ -131,11 +131,12 @@ never exceeds the specification's limit of 14.
   it (about 260 cycles from the release),
 * from the start of an MBIST run until the initialization after it ends,
 * for one cycle for each slot that the pipe keeps free of headers for a
-  queued row or a software table access that has waited 32 cycles (the
-  32-cycle rule of the plan). The station can show it a cycle late.
+  queued row or a software table access that would otherwise wait more than
+  32 cycles (the 32-cycle rule of the plan). The station can show it a cycle
+  late.
 
-The pipe never keeps more than two consecutive slots free under the 32-cycle
-rule, and never more than two in any 32 cycles. Under full load with random
+The pipe never keeps two slots in a row free under the 32-cycle rule, and
+never more than two in any 32 cycles. Under full load with random
 destinations and no software table access the rule almost never fires, so
 each port takes one header a cycle.
 
@@ -185,14 +186,15 @@ age restarts. A message that changes no row still takes the 512 cycles of
 the master rewrite.
 
 The engine holds one message at a time. ``rm_ready`` falls after a message's
-last beat is taken and stays 0 until that message's application ends. At
+eighth beat is taken and stays 0 until that message's application ends. At
 most three more beats are taken in that time, and they wait in the message
-station (two) and the engine's input register (one). ``rm_ready`` is also 0 while the
-core is in reset, while the master table is initialized, and from the start
-of an MBIST run until the initialization after it ends. The plan derives
-the application time (``rm_ready`` low for about 530 to 1,040 cycles with
-random lookups, and up to about 8,250 with every lookup on one bank) and its
-bounds.
+station (two) and the engine's input register (one). ``rm_ready`` is also
+0 while the core is in reset, during the 256 cycles in which the master table
+is cleared, and from the start of an MBIST run until the initialization after
+it ends. The plan derives the application time and its bounds. In the
+testbench ``rm_ready`` was low for 525 cycles after a message that changed no
+row and 1,045 after one that changed every row, with random lookups, and for
+8,207 cycles with every lookup on one bank.
 
 Link status and link-up
 -----------------------
@@ -200,11 +202,11 @@ Link status and link-up
 ``link_status`` is asynchronous and each bit passes a two-flop
 synchronizer. A link is up (LINK_UP) while it is alive and its synchronized
 status is 1. It is alive while its keepalive age, in ticks of KA_PRESCALE + 1
-cycles, is below KA_TIMEOUT. The age saturates at 4,095. When a link's age
-reaches KA_TIMEOUT, the age is set to 4,095, so the link stays down until its
-next message is applied even if KA_TIMEOUT is raised later. After a core
-reset and after an MBIST run every age is 4,095 and every link is down until
-its first message.
+cycles, is below KA_TIMEOUT. When a link's age reaches KA_TIMEOUT the link
+is marked expired and its age stops, so the link stays down until its next
+message is applied even if KA_TIMEOUT is raised later. After a core reset
+and after an MBIST run every link is expired and stays down until its first
+message.
 
 A change of ``link_status`` reaches the lookups within 8 cycles, and a change
 of a link's alive state within 6. A header taken more than 8 cycles after
@@ -230,7 +232,7 @@ OKAY, and a write-only register reads as 0.
 Offset   Name             Type  Reset        Fields
 =======  ===============  ====  ===========  ===================================================
 0x000    ID               RO    0x464C5501
-0x004    CONFIG           RO    0x00100410   [7:0] weight groups, [15:8] pipes, [23:16] write
+0x004    CONFIG           RO    0x00100408   [7:0] weight groups, [15:8] pipes, [23:16] write
                                              queue depth
 0x008    STATUS           RW    0x00000001   [0] core reset seen (sticky, write 1 to clear),
                                              [1] MBIST running, [2] core in reset
@@ -261,11 +263,13 @@ KA_PRESCALE ends the tick period in progress at once.
 
 STATUS[0] is set by ``aresetn``, because the AXI domain cannot tell whether
 the core was reset meanwhile. It is also set in every cycle in which the core
-is in reset or is initializing its tables after a core reset. A write of 1
+is in reset or in the 288 cycles of table initialization after a core
+reset. A write of 1
 clears it only when neither is the case, so software that reads it back as 0
-knows that the tables are ready. While STATUS[0] is 1, an access to TAB_CMD
-and a read of TAB_DATA end with SLVERR and do nothing. A write of TAB_DATA
-is still performed, after the initialization if it arrives during it.
+knows that the tables are ready. While STATUS[0] is 1, every access to
+TAB_CMD (a write, or a read of this write-only register) and every read of
+TAB_DATA ends with SLVERR and does nothing. A write of TAB_DATA is still
+performed, after the initialization if it arrives during it.
 STATUS[1] is 1 from the write to MBIST_CTRL until the run and the
 initialization after it are done. STATUS[2] is 1 while the core is in reset.
 Writes to STATUS[1] and STATUS[2] are ignored.
@@ -273,7 +277,7 @@ Writes to STATUS[1] and STATUS[2] are ignored.
 MBIST_CTRL starts a run when written with bit 0 set while no run is in
 progress, and is ignored otherwise. The start clears MBIST_STATUS, which then
 shows running. At the end of the run, running falls and done rises, and
-failed, the failing macro (0 to 31, numbered as in the partition ports below)
+failed, the failing macro (0 to 27, numbered as in the partition ports below)
 and the failing address describe the first failing read. If several macros
 fail in the same cycle the lowest number is kept. MBIST_CYCLES counts from the
 start to done, including the drain before the March and the initialization
@@ -288,9 +292,10 @@ Tables by target and table code:
 Target  Table    Name            Row addr   Row contents
 ======  =======  ==============  =========  =====================================
 0-3     0        reach copy      dest       bit i = destination reaches link i; read only
-0-3     1        weights         dest       weights of dest and dest ^ 1; group g of the
-                                            even destination at bits 4g+3:4g, of the odd
-                                            one at 64+4g+3:64+4g
+0-3     1        weights         dest       weights of the four destinations that share
+                                            dest[9:2], destination k = dest[1:0] at bits
+                                            32k+31:32k and its group g at bits
+                                            32k+4g+3:32k+4g
 0-3     2        pointers        dest       pointers of dest with bits [2:0] cleared to
                                             that plus 7, pointer k at bits 8k+7:8k
 4       0        master table    dest       bit i = link i reports dest reachable
@@ -306,8 +311,10 @@ A row command to a read-only or unknown table gets SLVERR, and so does any
 access to TAB_CMD or TAB_DATA while TAB_TARGET is above 4.
 
 A pointer row has 64 bits, so a row write ignores TAB_DATA2 and TAB_DATA3 and
-a row read sets them to 0. A weight row holds two destinations, and a write
-changes both. After a core reset the row buffers hold no defined value until
+a row read sets them to 0. A weight row holds four destinations, and a write
+changes all four. For example, a row write with address 0x2B5 sets the
+weights of destinations 0x2B4 to 0x2B7, and group 3 of destination 0x2B6 is
+taken from bits 79:76. After a core reset the row buffers hold no defined value until
 software writes their words or a row read loads them.
 
 Every table access (a TAB_CMD write, or a read or write of TAB_DATA) is
@@ -317,7 +324,7 @@ a TAB_DATA access within 32. A table access that arrives while STATUS[1] is 1
 ends with SLVERR and does nothing. Writes of the tables change the lookups as
 follows:
 
-* A weight row write changes the weights of the next lookups of both
+* A weight row write changes the weights of the next lookups of its four
   destinations, and a lookup in flight sees the old row or the new one.
 * A pointer row write sets the eight pointers at one point in the order of
   that pipe's headers. Every mode-1 header before that point uses and
@@ -335,9 +342,10 @@ In shift mode ``scan_en`` and ``test_mode`` are both 1 and ``clk`` runs at
 5.0 ns. ``scan_in`` and ``scan_out`` carry the chains, and the functional
 outputs are meaningless. Capture has ``test_mode`` 1 and ``scan_en`` 0.
 With ``test_mode`` 1 the AXI domain is clocked by ``clk`` through the test
-clock mux, and the read data of each macro is replaced by the data at its
-write port. ``scan_out`` is 0 in the
-RTL, because the chains are stitched after synthesis.
+clock mux, and the read data of each macro is replaced by data from its
+write port: in the same cycle for a 256x128, and from the previous cycle,
+through a register, for the pointer file. ``scan_out`` is 0 in the RTL,
+because the chains are stitched after synthesis.
 
 Ports during each reset
 -----------------------
@@ -390,7 +398,8 @@ the core, and the collars return to functional use. It leaves the AXI
 domain running, sets STATUS[0], and keeps TAB_TARGET. After it, every table
 is initialized, every link is down, KA_PRESCALE and KA_TIMEOUT are at their
 reset values, MSG_COUNT and MSG_ERRORS are 0, and MBIST_STATUS is 0. Headers
-are taken again about 260 cycles after ``rst_n`` rises.
+are taken again about 260 cycles after ``rst_n`` rises, and table accesses
+are sent to the partitions from about 290 cycles after it.
 
 An AXI reset alone returns the slave, STATUS[0] (to 1) and TAB_TARGET (to 0)
 to their reset values. Lookups, message application, keepalive, link-up,
@@ -421,9 +430,10 @@ follows.
    * - Requests
      - Outcome
    * - lookup and a broadcast row write of the same row in one pipe
-     - The lookup sees the whole old row or the whole new row. Once a lookup
-       of a destination has seen the new row, every later lookup of it in
-       that pipe does too.
+     - The lookup sees the whole old row or the whole new row. A row is
+       written only in a cycle in which no lookup reads its bank, so a lookup
+       that reads first sees the old row. Once a lookup of a destination has
+       seen the new row, every later lookup of it in that pipe does too.
    * - two broadcast rows of one destination
      - written in the order they were sent
    * - mode-1 lookups of one destination, back to back or at any gap
@@ -432,8 +442,8 @@ follows.
    * - mode-1 lookup and a software pointer access of the same row
      - ordered as slots in that pipe's pipeline, as stated under Table access
    * - lookup and a software weight write of the same row
-     - The lookup sees the whole old row or the whole new row, for both
-       destinations of the row.
+     - The lookup sees the whole old row or the whole new row, for each of
+       the four destinations of the row.
    * - lookup and a change of link-up
      - as stated under Link status and link-up
    * - software master write and a message applied at the same time
@@ -446,9 +456,10 @@ follows.
    * - software reach read and a broadcast row write of the same row
      - The read returns the whole old row or the whole new row.
    * - two table accesses
-     - one at a time, in the order their AXI transactions were taken, and in
-       either order when a read and a write are taken in the same cycle
-   * - AXI read and write at once
+     - One at a time, in the order their AXI transactions were taken. A write
+       counts as taken when both its address and its data are in, and a
+       write taken in the same cycle as a read goes first.
+   * - AXI read and write at once, other registers
      - The order is free.
    * - MBIST start and traffic
      - the sequence below
@@ -474,13 +485,13 @@ order:
    row waiting and all credits back. A message whose beats are only partly
    taken stays in the engine and is completed after the run.
 #. The controller raises ``bist_en`` once every partition has been idle for 4
-   consecutive cycles, and the March runs on all 32 macros.
+   consecutive cycles, and the March runs on all 28 macros.
 #. ``bist_en`` falls, ``bist_init`` is pulsed, and every partition
    initializes its tables: master and reach copies cleared, pointers 0,
    weights 1 in every group, and every link down until its next message.
-#. The controller releases ``bist_hold`` when every partition has been idle
-   for 4 consecutive cycles again, counted from at least 4 cycles after
-   ``bist_init``, and STATUS[1] falls.
+#. The controller releases ``bist_hold`` once 288 cycles have passed since
+   ``bist_init`` and every partition has been idle for 4 consecutive cycles
+   since then, and STATUS[1] falls.
 
 No lookup reads a macro while it is in test, and no broadcast row from
 before the run is written after it.
@@ -525,7 +536,7 @@ Port                  Dir    Width  Meaning
 ``bist_data``         in     1      data background, replicated to the row width
 ``bist_init``         in     1      one-cycle start of the table initialization
 ``bist_fail``         out    1      one-cycle compare failure
-``bist_fail_macro``   out    3      local macro: 0-3 reach banks, 4-5 weights, 6 pointers
+``bist_fail_macro``   out    3      local macro: 0-3 reach banks, 4 weights, 5 pointers
 ``bist_fail_addr``    out    8
 ``test_mode``         in     1      macro read bypass
 ``scan_en``           in     1
@@ -563,8 +574,8 @@ Port                  Dir    Width  Meaning
 ``scan_out``          out    4
 ====================  =====  =====  ====================================================
 
-Global MBIST macro numbers are 7p plus the local number for pipe p, and 28
-plus the bank for the engine.
+Global MBIST macro numbers are 6p plus the local number for pipe p, and 24
+plus the bank for the engine, 0 to 27 in all.
 
 Partition port rules
 --------------------
@@ -573,10 +584,18 @@ These rules hold at the partition pins, so they are what the top and the
 partitions rely on of each other.
 
 Header and result. ``hdr_ready`` comes from a flop and is 0 during reset,
-initialization and ``bist_hold`` (as registered), and for the slots of the
-32-cycle rule. A header is taken when ``hdr_valid`` and ``hdr_ready`` are both
-1. Its result leaves on ``res_valid`` and ``res_data`` a fixed number of
-cycles later, the same for every header, because the pipe never stalls.
+initialization, ``bist_hold`` and ``bist_en`` (as registered), and for the
+slots of the 32-cycle rule. A queued row or a table request that has waited
+29 cycles asks for such a slot, and it is served by its 32nd cycle of
+waiting. A header is taken when ``hdr_valid`` and ``hdr_ready`` are both 1.
+Its result leaves on ``res_valid`` and ``res_data`` 10 cycles later, the same
+for every header, because the pipe never stalls.
+
+Messages. The engine's ``rm_ready`` comes from a flop. It is 0 in reset,
+during the 256-cycle clear of the master table, while the registered
+``bist_hold`` is 1, and from the eighth beat of a message until the message's
+application ends, so one more beat can be taken in the cycle after the
+eighth.
 
 Broadcast. The engine sends one row in a cycle with ``bc_valid`` 1 and only
 when it holds a credit of every pipe. It starts with 16 credits a pipe
@@ -584,6 +603,7 @@ when it holds a credit of every pipe. It starts with 16 credits a pipe
 is sent, also during its initialization, and writes it after that. It pulses
 ``bc_credit`` once for every row written to its reach copy, at most once a
 cycle, so rows written together return their credits in the following
+cycles. The shortest time from ``bc_valid`` to its ``bc_credit`` is 4
 cycles. Software table requests never use a credit. The engine sends no row
 of a message before every credit of the previous message is back.
 
@@ -591,13 +611,16 @@ Link-up. ``link_up`` may change in any cycle and is used by lookups as
 registered.
 
 Table bus. The top sends a request to one partition at a time with a
-one-cycle ``tab_valid`` and sends the next only after ``tab_done``. A
+one-cycle ``tab_valid`` and sends the next only after ``tab_done``. To a pipe
+the next request must follow ``tab_done`` by at least two cycles (with
+``tab_done`` in cycle t, ``tab_valid`` in cycle t + 2 or later), or a queued
+row can starve. The top's table access leaves at least 7 cycles. A
 partition answers each request with exactly one ``tab_done``, with
 ``tab_err`` 1 for a row command of an unknown or, for a write, read-only
 table. A buffer read returns the word on ``tab_rdata``, which is 0 for other
 requests. A request that arrives during initialization is held and served
-after it. A request that arrives while ``bist_hold`` is 1 is answered at
-once with ``tab_err`` 1. A request taken before ``bist_hold`` rose is
+after it. A request that meets the partition's registered ``bist_hold`` is
+answered at once with ``tab_err`` 1. A request taken before ``bist_hold`` rose is
 finished normally, also under the hold, and never waits for the hold to end,
 because ``bist_idle`` cannot rise while it is outstanding.
 
