@@ -5,8 +5,9 @@ The plan was reviewed by working concrete cases through it, at its limits,
 in error cases and at mode changes, and by recomputing its budgets. Each row
 gives the failing case, its severity, the fix now in the plan and the
 interface document, and the test or run that covers it. Rows DR-1 to DR-10
-come from the first review and rows R2-1 to R2-5 from a second reading of the
-plan. Testbench runs are named by their ``+test`` argument.
+come from the first review, rows R2-1 to R2-5 from a second reading of the
+plan, and row M-1 from the pipeline model. Testbench runs are named by their
+``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +82,8 @@ plan. Testbench runs are named by their ``+test`` argument.
        the same cycle, the queue is eight entries deeper than the credit
        round trip, and the plan derives the message rate from the bus for
        random lookups and for one busy bank.
-     - ``+test=workload``, ``+test=one_bank``
+     - ``+test=workload``, ``+test=one_bank`` (a message that changes every
+       row took 8,207 cycles)
    * - DR-8
      - A beat with a new link number in the middle of a message dropped the
        partial message and then also the good message that followed, because
@@ -155,8 +157,9 @@ plan. Testbench runs are named by their ``+test`` argument.
        pipe is blocked. No AXI reset length could clear it.
      - high
      - The 32-cycle rule covers every software table access of a pipe
-       (pointer, weight and reach read). A request that has waited 32 cycles
-       gets a slot by ``hdr_ready`` falling for one cycle.
+       (pointer, weight and reach read). A request asks for a free slot
+       after 29 cycles of waiting, ``hdr_ready`` falls for one cycle, and the
+       slot reaches the macros by its 32nd cycle.
      - ``+test=pointer`` (a pointer access under full header load)
    * - R2-5
      - The lowest timeout only had to exceed one message's application time.
@@ -170,3 +173,18 @@ plan. Testbench runs are named by their ``+test`` argument.
        time of one message from each of the 128 links.
      - ``+test=keepalive`` (128 links in turn at the lowest safe timeout),
        ``+test=one_bank`` (measures the application time that the rule uses)
+   * - M-1
+     - Every header of pipe 0 uses bank 0 and a row for destination 0 waits.
+       Its count reaches the limit and a free slot is on its way, but a
+       software reach read of bank 0 arrives and takes it, because software
+       goes first. The next free slot comes two cycles later, and a new
+       reach read sent in the cycle after the last ``tab_done`` takes that
+       one too. Repeated, the row waits without bound.
+     - high
+     - A pipe's next table request must follow ``tab_done`` by at least two
+       cycles. The top's table access registers ``tab_done`` in and
+       ``tab_valid`` out and passes each request through the AXI side, so
+       it leaves at least 7.
+     - ``make model`` (pipeline model, which fails with a gap of one cycle
+       and passes with two), ``+test=tables`` (reach reads of every pipe
+       during traffic)
