@@ -748,9 +748,9 @@ G      Pipe,        Pipe,          Engine,        Top,           Placed total
 
 The engine synthesizes to 24,655 cells and the top, without its partitions,
 to 4,864, whatever G is. The placed counts at 16 groups are from the run
-``1574f7e, clean``. The placed pipe at 8 and 32 groups is an estimate: its
-change in synthesis (1,056 fewer or 3,150 more cells) added to the placed
-count at 16 groups. Every total is above 116,000, mainly because the engine
+``1574f7e, clean``. The placed pipe at 8 and 32 groups is estimated by
+adding its change in synthesis (1,056 fewer or 3,150 more cells) to the
+placed count at 16 groups. Every total is above 116,000, mainly because the engine
 came out at 25,071 placed cells against the 18,000 estimated, and 8 groups
 comes nearest, so ``rtl/flu_pkg.sv`` sets G = 8. The unique logic is then
 about 22,600 + 25,071 + 8,343 = 56,000 placed cells against the 50,000
