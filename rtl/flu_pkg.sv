@@ -78,7 +78,7 @@ package flu_pkg;
   localparam logic [1:0] BIST_WRITE = 2'd1;
   localparam logic [1:0] BIST_READ  = 2'd2;
 
-  // macro numbers: pipe p owns 7p to 7p+6, the engine 28 to 31
+  // macro numbers: pipe p owns PIPE_MACROS of them from p * PIPE_MACROS, the engine the last four
   localparam int PIPE_MACROS   = 4 + WEIGHT_MACROS + 1;
   localparam int ENGINE_MACROS = 4;
   localparam int MACROS        = PIPES * PIPE_MACROS + ENGINE_MACROS;

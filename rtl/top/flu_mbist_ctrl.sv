@@ -1,6 +1,6 @@
 // MBIST controller. A run first stops the stations and lets them empty, then
 // holds the partitions until every one reports idle, and only then puts the
-// collars in test and sends one March C- command a cycle to all 32 macros at
+// collars in test and sends one March C- command a cycle to every macro at
 // once. Afterwards it starts the table initialization and releases the hold
 // when that is over. The first failing macro and address are kept.
 module flu_mbist_ctrl
