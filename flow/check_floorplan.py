@@ -15,6 +15,20 @@ TOP_ASPECT = (2.3, 2.8)
 MAX_CHAIN = 1800
 CHAIN_SPREAD = 1.10
 UTILIZATION_BAND = 4.0
+PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "flu_pkg.sv")
+
+
+def package_sizes(path):
+    with open(path) as package:
+        return {name: int(value) for name, value in
+                re.findall(r"localparam int (\w+)\s*=\s*(\d+);", package.read())}
+
+
+def expected_macros(level):
+    """Macros a level holds at the package's sizes: partitions at the top."""
+    sizes = package_sizes(PACKAGE)
+    weights = sizes["DESTS"] * sizes["WEIGHT_GROUPS"] * sizes["WEIGHT_W"] // (256 * sizes["ROW_W"])
+    return {"flu_pipe": 4 + weights + 1, "flu_engine": 4, "flu_top": sizes["PIPES"] + 1}[level]
 
 
 def read_def(path):
@@ -155,19 +169,30 @@ def main():
     elif abs(utilization - target) > UTILIZATION_BAND:
         faults.append(f"utilization {utilization:.1f}% is not within {UTILIZATION_BAND} points of {target}%")
 
-    # macros: at their sites, R0 or MY, inside the core, apart
+    # macros: as many as the sizes need, at their sites, R0 or MY, inside the core, apart
+    if len(macros) != expected_macros(args.level):
+        faults.append(f"{len(macros)} macros, the level needs {expected_macros(args.level)}")
+    sites = {}
+    if args.level != "flu_top":
+        collars = [floorplan.collar_of(name) for name in macros]
+        sites = level["sites"](core[2] - core[0], core[3] - core[1], collars)
     halo = float(os.environ["MACRO_PIN_HALO"])
-    sites = set()
     keepouts = []
     for name, (master, (x, y, orient), width, height) in macros.items():
-        collar = name.replace("\\", "").split(".")[0]
-        sites.add(collar)
+        collar = floorplan.collar_of(name)
+        if collar in sites:
+            site_x, site_y, _ = sites[collar]
+            if abs(x - core[0] - site_x) > 1e-3 or abs(y - core[1] - site_y) > 1e-3:
+                faults.append(f"macro {name} stands at ({x:.3f}, {y:.3f}), not at its site")
         if orient not in MACRO_ORIENTS:
             faults.append(f"macro {name} has orientation {orient}; only R0 and MY keep its pins on M4")
             continue
         if x < core[0] - 1e-3 or y < core[1] - 1e-3 or x + width > core[2] + 1e-3 or y + height > core[3] + 1e-3:
             faults.append(f"macro {name} lies outside the core")
-        # pins on the west edge in R0 and on the east edge in MY
+        # pins on the west edge in R0 and on the east edge in MY, never against the core edge
+        pin_edge = x if MACRO_ORIENTS[orient] == "R0" else x + width
+        if args.level != "flu_top" and min(abs(pin_edge - core[0]), abs(pin_edge - core[2])) < 1e-3:
+            faults.append(f"macro {name} faces the edge of the core")
         if halo == 0:
             continue
         if MACRO_ORIENTS[orient] == "R0":

@@ -46,13 +46,20 @@ def read_lef_sizes(paths):
 
 def read_netlist_masters(path, known):
     masters = {}
+    instances = {}
     instance = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
     with open(path) as netlist:
         for line in netlist:
             found = instance.match(line)
             if found and found.group(1) in known:
                 masters[found.group(1)] = masters.get(found.group(1), 0) + 1
-    return masters
+                instances[found.group(2).lstrip("\\")] = found.group(1)
+    return masters, instances
+
+
+def collar_of(name):
+    """Collar path of a macro instance, or the instance itself for a block."""
+    return re.sub(r"\.u_mem\.u_macro$", "", name.replace("\\", ""))
 
 
 def measure(masters, sizes):
@@ -85,27 +92,47 @@ def outline(cells, macros, height, utilization):
 
 
 # macro sites: {collar: (x, y, orientation)} in core coordinates, lower left corner
-def pipe_sites(width, height):
+def pipe_sites(width, height, collars):
     sram_w, sram_h = SRAM
     centre = snap(width / 2, SITE_WIDTH)
     east = round(width - sram_w, 3)
     top = snap(height - sram_h, ROW_HEIGHT, down=True)
     below = snap(top - sram_h, ROW_HEIGHT, down=True)
-    return {
-        # reach banks: west column faces east, east column faces west
+
+    # reach banks: west column faces east, east column faces west
+    sites = {
         "u_reach0": (0.0, top, "MY"),
         "u_reach1": (0.0, below, "MY"),
         "u_reach2": (east, top, "R0"),
         "u_reach3": (east, below, "R0"),
-        # weights back to back in the centre column
-        "u_weight0": (round(centre - sram_w, 3), top, "R0"),
-        "u_weight1": (centre, top, "MY"),
-        # pointer file in the hub, facing the west half of the hub
-        "u_pointer": (snap(centre - REGFILE[0] / 2, SITE_WIDTH), below, "R0"),
     }
 
+    # Weight macros fill the centre column from the north edge down, back to
+    # back in pairs. A macro without a partner faces west, the side that the
+    # pointer file's pins face, so the weight and pointer reads reach the hub
+    # through one channel.
+    weights = sorted((c for c in collars if "weight" in c), key=lambda c: int(re.findall(r"\d+", c)[0]))
+    y = top
+    lowest = height
+    for first in range(0, len(weights), 2):
+        pair = weights[first:first + 2]
+        if len(pair) == 2:
+            sites[pair[0]] = (round(centre - sram_w, 3), y, "R0")
+            sites[pair[1]] = (centre, y, "MY")
+        else:
+            sites[pair[0]] = (snap(centre - sram_w / 2, SITE_WIDTH), y, "R0")
+        lowest = y
+        y = snap(y - sram_h, ROW_HEIGHT, down=True)
 
-def engine_sites(width, height):
+    # pointer file at the top of the hub, or under the lowest weights
+    pointer_y = snap(min(below, lowest - REGFILE[1]), ROW_HEIGHT, down=True)
+    if pointer_y < 0:
+        sys.exit(f"floorplan.py: {len(weights)} weight macros leave no room for the pointer file")
+    sites["u_pointer"] = (snap(centre - REGFILE[0] / 2, SITE_WIDTH), pointer_y, "R0")
+    return sites
+
+
+def engine_sites(width, height, collars):
     sram_w, sram_h = SRAM
     east = round(width - sram_w, 3)
     upper = snap(sram_h, ROW_HEIGHT, up=True)
@@ -207,8 +234,9 @@ def main():
     halo = float(os.environ.get("MACRO_PIN_HALO", "0"))
 
     sizes = read_lef_sizes(args.lef)
-    masters = read_netlist_masters(args.netlist, sizes)
+    masters, instances = read_netlist_masters(args.netlist, sizes)
     cells, macros, flops = measure(masters, sizes)
+    collars = [collar_of(name) for name, master in instances.items() if sizes[master][1] > ROW_HEIGHT + 1e-6]
     if args.level == "flu_top":
         width, height = top_outline(sizes)
         width -= 2 * CORE_MARGIN
@@ -220,7 +248,7 @@ def main():
     else:
         regions = []
         width, taps = outline(cells, macros, height, utilization)
-        sites = level["sites"](width, height)
+        sites = level["sites"](width, height, collars)
         sides = level["sides"]
 
     macro_masters = [m for m in masters if sizes[m][1] > ROW_HEIGHT + 1e-6]
@@ -241,7 +269,7 @@ def main():
         plan.write(f"set macro_pin_halo {halo}\n")
         plan.write("set macro_sites [dict create")
         for collar, (x, y, orient) in sites.items():
-            plan.write(f" \\\n  {collar} {{{round(x + CORE_MARGIN, 4)} {round(y + CORE_MARGIN, 4)} {orient}}}")
+            plan.write(f" \\\n  {{{collar}}} {{{round(x + CORE_MARGIN, 4)} {round(y + CORE_MARGIN, 4)} {orient}}}")
         plan.write("]\n")
         plan.write("set pin_sides [list")
         for side, patterns in sides:

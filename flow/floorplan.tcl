@@ -11,13 +11,13 @@ initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 source flow/rc.tcl
 
-# Every macro belongs to one collar, and the collar's name gives its site.
+# Every macro belongs to one collar, and the collar's path gives its site.
 set block [ord::get_db_block]
 set placed {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [$inst getName]
-  set collar [lindex [split $name .] 0]
+  set collar [regsub {\.u_mem\.u_macro$} [string map {\\ {}} $name] {}]
   if {![dict exists $macro_sites $collar]} {
     error "macro $name has no site in the floorplan"
   }

@@ -23,7 +23,7 @@ check-floorplan-bad:
 	@$(MAKE) --no-print-directory LEVEL=flu_pipe check-bad
 	@cat $(BUILD)/check_floorplan_bad.txt
 	@! grep -q Traceback $(BUILD)/check_floorplan_bad.txt
-	@test $$(grep -c '^FAIL' $(BUILD)/check_floorplan_bad.txt) -ge 8
+	@test $$(grep -c '^FAIL' $(BUILD)/check_floorplan_bad.txt) -ge 15
 	@echo "the floorplan check failed on each fault of the bad input"
 .PHONY: check-floorplan-bad
 

@@ -6,8 +6,9 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 88344 206280 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 1596 BY 1 STEP 54 0 ;
 ROW ROW_755 asap7sc7p5t 1080 204930 FS DO 1596 BY 1 STEP 54 0 ;
-COMPONENTS 4 ;
+COMPONENTS 5 ;
     - u_reach0.u_mem.u_macro fakeram_256x128 + FIXED ( 1080 120960 ) S ;
+    - u_reach1.u_mem.u_macro fakeram_256x128 + FIXED ( 1080 36180 ) N ;
     - u_reach2.u_mem.u_macro fakeram_256x128 + FIXED ( 70524 120960 ) N ;
     - stray BUFx2_ASAP7_75t_L + PLACED ( 69500 130000 ) N ;
     - chain_flop SDFHx1_ASAP7_75t_L + PLACED ( 40000 10000 ) N ;
