@@ -47,3 +47,21 @@ early:
 .PHONY: ci-flow early
 
 endif
+
+# Layout pictures of the placed top and pipe. The viewer draws no cell
+# smaller than a pixel, so the picture is drawn large and then scaled down.
+ifndef LEVEL
+
+PICTURE_VIEWS := $(BUILD)/flu_pipe/abstract/flu_pipe.lef $(BUILD)/flu_engine/abstract/flu_engine.lef
+
+pictures: runs/flu_top_placed.png runs/flu_pipe_placed.png
+
+runs/%_placed.png: $(BUILD)/%/6_placed.def flow/picture.tcl
+	@mkdir -p $(BUILD)/$*/logs
+	QT_QPA_PLATFORM=offscreen LEVEL_DIR=$(BUILD)/$* BLOCK_VIEWS="$(if $(filter flu_top,$*),$(PICTURE_VIEWS))" \
+	  PICTURE=$(BUILD)/$*/placed_large.png PICTURE_WIDTH=2400 \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+	convert $(BUILD)/$*/placed_large.png -resize 480x $@
+.PHONY: pictures
+
+endif

@@ -1,0 +1,16 @@
+# Layout picture of a placed level, for the README and the run records
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+foreach view $::env(BLOCK_VIEWS) {
+  read_lef $view
+}
+read_def $::env(LEVEL_DIR)/6_placed.def
+
+# Cells and macros without the power grid and rails, which would hide the placement
+save_image -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} $::env(PICTURE)
