@@ -1,7 +1,13 @@
-# one reach bank moved onto the other
+# one macro moved onto another, the first two that the level holds
 set block [ord::get_db_block]
-set lower [$block findInst u_reach1.u_mem.u_macro]
-set upper [$block findInst u_reach0.u_mem.u_macro]
-$lower setPlacementStatus PLACED
-$lower setLocation [[$upper getBBox] xMin] [expr {[[$upper getBBox] yMin] - 20000}]
-$lower setPlacementStatus FIRM
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+lassign $macros moved fixed
+$moved setPlacementStatus PLACED
+$moved setLocation [[$fixed getBBox] xMin] [expr {[[$fixed getBBox] yMin] - 20000}]
+$moved setPlacementStatus FIRM
+puts "moved [$moved getName] onto [$fixed getName]"
