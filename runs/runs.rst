@@ -6,26 +6,31 @@ the macros have typical-only views, so all of them are estimates. Slacks
 are in ps.
 Hold is read before any clock tree. Overflow is the placer's final density
 overflow, and area is the die with the utilization of the core in brackets.
-No run has reached routing yet, so there is no DRC count.
+Synthesized and placed give the standard cells without tap cells, and SLVT
+is their share of the placed cells. No run has reached routing yet, so
+there is no DRC count.
 
-===========================  ============  =============  ==========  ===========  ==========  =======  ==========  =====  =============================
-Run                          Level         Stage          WNS func    WNS mbist    TNS (ps)    Hold     Overflow    DRC    Area (um2)
-===========================  ============  =============  ==========  ===========  ==========  =======  ==========  =====  =============================
-`pipe_placed_7f265f4`_       flu_pipe      placed         +55.7       +55.7        0           +11.9    0.0999      -      24,773 (52.3%)
-`pipe_eqcheck`_              flu_pipe      equivalence    -           -            -           -        -           -      -
-`top_bringup`_               flu_top       placed         +103.1      +103.1       0           +18.8    0.0995      -      144,315 (stand-in engine)
-`levels_placed_4d40a21`_     flu_pipe      placed         +51.4       +51.4        0           +11.8    0.0982      -      24,767 (52.3%)
-`levels_placed_4d40a21`_     flu_engine    placed         +131.9      +131.9       0           +9.2     0.0992      -      18,658 (52.0%)
-`levels_placed_4d40a21`_     flu_top       placed         +136.3      +136.3       0           +14.9    0.0992      -      151,958 (79.5% with blocks)
-`levels_placed_cfa44aa`_     flu_pipe      placed         +49.2       +49.2        0           +11.9    0.0991      -      24,625 (52.2%)
-`levels_placed_cfa44aa`_     flu_engine    placed         +131.9      +131.9       0           +9.2     0.0992      -      18,658 (52.0%)
-`levels_placed_cfa44aa`_     flu_top       placed         +150.9      +150.9       0           +17.8    0.0993      -      151,319 (79.4% with blocks)
-`top_stations`_ (6733e72)    flu_top       placed         -33.1       -33.1        -33.1       +18.6    -           -      -
-`top_stations`_ (region)     flu_top       placed         +122.1      +122.1       0           +17.8    -           -      -
-1574f7e, clean               flu_pipe      placed         +49.2       +49.2        0           +11.9    0.0991      -      24,625 (52.2%)
-1574f7e, clean               flu_engine    placed         +156.9      +156.9       0           +8.7     0.0990      -      18,658 (52.0%)
-1574f7e, clean               flu_top       placed         +122.1      +122.1       0           +17.8    0.0929      -      151,319 (79.4% with blocks)
-===========================  ============  =============  ==========  ===========  ==========  =======  ==========  =====  =============================
+=========================  ==========  ===========  ========  =========  ========  =========  =====  ========  ===  ===========================  ===========  ======  ====
+Run                        Level       Stage        WNS func  WNS mbist  TNS func  TNS mbist  Hold   Overflow  DRC  Area (um2)                   Synthesized  Placed  SLVT
+=========================  ==========  ===========  ========  =========  ========  =========  =====  ========  ===  ===========================  ===========  ======  ====
+`pipe_placed_7f265f4`_     flu_pipe    placed       +55.7     +55.7      0         0          +11.9  0.0999    -    24,773 (52.3%)               -            -       -
+`pipe_eqcheck`_            flu_pipe    equivalence  -         -          -         -          -      -         -    -                            -            -       -
+`top_bringup`_             flu_top     placed       +103.1    +103.1     0         0          +18.8  0.0995    -    144,315 (stand-in engine)    -            -       -
+`levels_placed_4d40a21`_   flu_pipe    placed       +51.4     +51.4      0         0          +11.8  0.0982    -    24,767 (52.3%)               -            -       -
+`levels_placed_4d40a21`_   flu_engine  placed       +131.9    +131.9     0         0          +9.2   0.0992    -    18,658 (52.0%)               -            -       -
+`levels_placed_4d40a21`_   flu_top     placed       +136.3    +136.3     0         0          +14.9  0.0992    -    151,958 (79.5% with blocks)  -            -       -
+`levels_placed_cfa44aa`_   flu_pipe    placed       +49.2     +49.2      0         0          +11.9  0.0991    -    24,625 (52.2%)               22,552       23,655  1.2%
+`levels_placed_cfa44aa`_   flu_engine  placed       +131.9    +131.9     0         0          +9.2   0.0992    -    18,658 (52.0%)               24,608       25,017  0.7%
+`levels_placed_cfa44aa`_   flu_top     placed       +150.9    +150.9     0         0          +17.8  0.0993    -    151,319 (79.4% with blocks)  4,808        8,949   1.2%
+`top_stations`_ (6733e72)  flu_top     placed       -33.1     -33.1      -33.1     -          +18.6  -         -    -                            -            -       -
+`top_stations`_ (region)   flu_top     placed       +122.1    +122.1     0         0          +17.8  -         -    -                            -            -       -
+1574f7e, clean             flu_pipe    placed       +49.2     +49.2      0         0          +11.9  0.0991    -    24,625 (52.2%)               22,552       23,655  1.2%
+1574f7e, clean             flu_engine  placed       +156.9    +156.9     0         0          +8.7   0.0990    -    18,658 (52.0%)               24,655       25,071  0.1%
+1574f7e, clean             flu_top     placed       +122.1    +122.1     0         0          +17.8  0.0929    -    151,319 (79.4% with blocks)  4,864        8,343   0.7%
+`levels_placed_2841554`_   flu_pipe    placed       +64.6     +64.6      0         0          +11.9  0.0986    -    21,398 (52.2%)               21,209       21,956  2.2%
+`levels_placed_2841554`_   flu_engine  placed       +70.7     +70.7      0         0          +9.2   0.0993    -    18,629 (52.0%)               24,655       25,026  0.6%
+`levels_placed_2841554`_   flu_top     placed       +99.0     +99.0      0         0          +15.2  0.0884    -    136,566 (78.5% with blocks)  4,850        8,561   0.2%
+=========================  ==========  ===========  ========  =========  ========  =========  =====  ========  ===  ===========================  ===========  ======  ====
 
 .. _pipe_placed_7f265f4: pipe_placed_7f265f4.rst
 .. _pipe_eqcheck: pipe_eqcheck.rst
@@ -33,3 +38,4 @@ Run                          Level         Stage          WNS func    WNS mbist 
 .. _levels_placed_4d40a21: levels_placed_4d40a21.rst
 .. _levels_placed_cfa44aa: levels_placed_cfa44aa.rst
 .. _top_stations: top_stations.rst
+.. _levels_placed_2841554: levels_placed_2841554.rst
