@@ -110,6 +110,7 @@ Open
 - The pipe's south band under the reach columns (36 um) holds little more
   than the header and result registers. The placer keeps the compaction
   between the weight macro and the pointer file (see
-  ``flu_pipe_placed.png``).
+  ``flu_pipe_placed.png``). With the pointer file moved down to the south
+  edge the pipe placed at +49.0 ps, so it stays under the weight macro.
 - No level has a clock tree or routing yet, and every slack above is an
   estimate on typical-only macro views.
