@@ -87,9 +87,9 @@ package flu_ref_pkg;
     return make_result(tag, source, LINK_W'(link), mode, STATUS_OK);
   endfunction
 
-  // weights of one destination from its weight row
+  // weights of one destination from its weight row, which holds ROW_W / WEIGHT_ROW_W of them
   function automatic logic [WEIGHT_ROW_W-1:0] dest_weights(logic [ROW_W-1:0] row, logic [DEST_W-1:0] dest);
-    return dest[0] ? row[ROW_W-1:WEIGHT_ROW_W] : row[WEIGHT_ROW_W-1:0];
+    return row[WEIGHT_ROW_W * (int'(dest) % (ROW_W / WEIGHT_ROW_W)) +: WEIGHT_ROW_W];
   endfunction
 
 endpackage

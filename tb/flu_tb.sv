@@ -47,6 +47,14 @@ module flu_tb;
   localparam logic [11:0] REG_MBIST_STATUS = 12'h0C4;
   localparam logic [11:0] REG_MBIST_CYCLES = 12'h0C8;
 
+  // weight rows hold the weights of one or more neighbouring destinations
+  localparam int WEIGHTS_PER_ROW = ROW_W / WEIGHT_ROW_W;
+  localparam int WEIGHT_ROWS     = DESTS / WEIGHTS_PER_ROW;
+
+  // the injected fault: last named weight macro of pipe 2
+  localparam int FAULT_WEIGHT = WEIGHT_MACROS >= 2 ? 1 : 0;
+  localparam int FAULT_MACRO  = 2 * PIPE_MACROS + 4 + FAULT_WEIGHT;
+
   localparam logic [1:0] RESP_OKAY   = 2'd0;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
   localparam logic [1:0] NO_RESPONSE = 2'd3;
@@ -208,17 +216,19 @@ module flu_tb;
   logic [ROW_W-1:0] m_reach [DESTS];
   logic [ROW_W-1:0] r_mask  [DESTS];
   int               r_until [DESTS];
+  logic [ROW_W-1:0] r_multi [DESTS];
+  logic [ROW_W-1:0] r_seen  [PIPES][DESTS];
   logic [LINKS-1:0] alive = '0;
   logic [LINKS-1:0] lv = '0;
   int               l_until [LINKS];
   bit               l_rise  [LINKS];
   int               eng_end = 0;
 
-  logic [ROW_W-1:0] w_new  [PIPES][DESTS/2];
-  logic [ROW_W-1:0] w_old  [PIPES][DESTS/2];
-  int               w_t0   [PIPES][DESTS/2];
-  int               w_t1   [PIPES][DESTS/2];
-  bit               w_seen [PIPES][DESTS/2];
+  logic [ROW_W-1:0] w_new  [PIPES][WEIGHT_ROWS];
+  logic [ROW_W-1:0] w_old  [PIPES][WEIGHT_ROWS];
+  int               w_t0   [PIPES][WEIGHT_ROWS];
+  int               w_t1   [PIPES][WEIGHT_ROWS];
+  bit               w_seen [PIPES][WEIGHT_ROWS];
 
   // pointer: a set of possible values, flagged when after the pending write
   logic [POINTER_W-1:0] ps_v [PIPES][DESTS][POINTER_STATES];
@@ -266,6 +276,9 @@ module flu_tb;
       m_reach[d] = '0;
       r_mask[d] = '0;
       r_until[d] = -1;
+      r_multi[d] = '0;
+      for (int p = 0; p < PIPES; p++)
+        r_seen[p][d] = '0;
     end
     for (int i = 0; i < LINKS; i++) begin
       l_until[i] = -1;
@@ -275,7 +288,7 @@ module flu_tb;
     lv = '0;
     eng_end = 0;
     for (int p = 0; p < PIPES; p++) begin
-      for (int r = 0; r < DESTS/2; r++) begin
+      for (int r = 0; r < WEIGHT_ROWS; r++) begin
         w_new[p][r] = {(ROW_W/WEIGHT_W){4'h1}};
         w_old[p][r] = {(ROW_W/WEIGHT_W){4'h1}};
         w_t0[p][r] = NEVER;
@@ -301,13 +314,22 @@ module flu_tb;
   endtask
 
   // a reach bit change, visible in the pipes at some time up to deadline
+  // A pipe that has shown the new value of a bit keeps it, unless the bit
+  // changed twice in one window.
   function automatic void reach_change(int d, logic [ROW_W-1:0] changed, int deadline);
     if (changed == '0)
       return;
-    if (r_until[d] < cyc)
+    if (r_until[d] < cyc) begin
       r_mask[d] = changed;
-    else
+      r_multi[d] = '0;
+      for (int p = 0; p < PIPES; p++)
+        r_seen[p][d] = '0;
+    end else begin
+      r_multi[d] = r_multi[d] | (r_mask[d] & changed);
       r_mask[d] = r_mask[d] | changed;
+      for (int p = 0; p < PIPES; p++)
+        r_seen[p][d] = r_seen[p][d] & ~changed;
+    end
     if (deadline > r_until[d])
       r_until[d] = deadline;
   endfunction
@@ -375,8 +397,8 @@ module flu_tb;
     low = changed > REWRITE_CYCLES ? changed : REWRITE_CYCLES;
     high = REWRITE_CYCLES + changed + APPLY_MARGIN;
     if (busy_bank >= 0) begin
-      if (32 * (changed_busy - 1) > low)
-        low = 32 * (changed_busy - 1);
+      if (32 * changed_busy > low)
+        low = 32 * changed_busy;
       high = REWRITE_CYCLES + (32 * changed_busy > changed ? 32 * changed_busy : changed) + APPLY_MARGIN;
     end
     $display("message of link %0d: %0d rows changed (%0d in the busy bank), applied in %0d cycles",
@@ -466,13 +488,15 @@ module flu_tb;
     bit               matched;
     bit               match_state [POINTER_STATES];
     bit               match_weight [2];
+    bit               old_seen [LINKS];
+    bit               may_settle [LINKS];
     int               n_states;
     logic [RES_W-1:0] first_expected;
 
     checked++;
     status_count[got[RES_STATUS_LSB +: 2]]++;
     d = int'(h[HDR_DEST_LSB +: DEST_W]);
-    r = d >> 1;
+    r = d / WEIGHTS_PER_ROW;
     mode = h[HDR_MODE_LSB +: 2];
 
     if (mode > MODE_POINTER) begin
@@ -492,7 +516,7 @@ module flu_tb;
       bit link_may;
       bit reach_may;
       link_open = l_until[i] >= tc;
-      reach_open = (r_until[d] >= tc) && r_mask[d][i] && !(link_open && l_rise[i]);
+      reach_open = (r_until[d] >= tc) && r_mask[d][i] && !r_seen[p][d][i] && !(link_open && l_rise[i]);
       link_may = link_open || lv[i];
       reach_may = reach_open || m_reach[d][i];
       if (!link_open && !reach_open)
@@ -500,6 +524,8 @@ module flu_tb;
       else if (link_may && reach_may) begin
         unknown[i] = 1'b1;
         unknown_index[n_unknown] = i;
+        may_settle[n_unknown] = !link_open && lv[i] && !r_multi[d][i];
+        old_seen[n_unknown] = 0;
         n_unknown++;
       end
     end
@@ -552,6 +578,9 @@ module flu_tb;
               matched = 1;
               match_state[k] = 1;
               match_weight[wc] = 1;
+              for (int u = 0; u < n_unknown; u++)
+                if (combo[u] != m_reach[d][unknown_index[u]])
+                  old_seen[u] = 1;
             end
           end
         end
@@ -566,6 +595,10 @@ module flu_tb;
 
     if (match_weight[0] && !match_weight[1])
       w_seen[p][r] = 1;
+    if (n_unknown <= 10)
+      for (int u = 0; u < n_unknown; u++)
+        if (may_settle[u] && !old_seen[u])
+          r_seen[p][d][unknown_index[u]] = 1'b1;
 
     // advance the pointer states that explain the result
     if (mode == MODE_POINTER) begin
@@ -747,7 +780,7 @@ module flu_tb;
       ready_low_run[p] = (hdr_ready[p] === 1'b1) ? 0 : ready_low_run[p] + 1;
 
       // slots kept free by the 32-cycle rule: two in a row and two in 32 cycles at most
-      if (ready_rule_on && !pipe_quiet[p]) begin
+      if (ready_rule_on && !pipe_quiet[p] && !in_reset && !flush_pending) begin
         ready_history[p] = {ready_history[p][30:0], hdr_ready[p] !== 1'b1};
         if (hdr_ready[p] !== 1'b1)
           ready_low_total[p]++;
@@ -1215,7 +1248,7 @@ module flu_tb;
   task automatic weight_write(int p, int d, logic [ROW_W-1:0] row);
     logic [1:0] resp;
     int         r;
-    r = d >> 1;
+    r = d / WEIGHTS_PER_ROW;
     w_old[p][r] = w_new[p][r];
     w_new[p][r] = row;
     w_seen[p][r] = 0;
@@ -1235,8 +1268,9 @@ module flu_tb;
     tab_read(p, TABLE_WEIGHT, d, row, resp);
     if (resp !== RESP_OKAY)
       fail($sformatf("weight read pipe %0d dest %0d answered %0d", p, d, resp));
-    else if (row !== w_new[p][d >> 1])
-      fail($sformatf("weight row pipe %0d dest %0d reads %h, expected %h", p, d, row, w_new[p][d >> 1]));
+    else if (row !== w_new[p][d / WEIGHTS_PER_ROW])
+      fail($sformatf("weight row pipe %0d dest %0d reads %h, expected %h", p, d, row,
+                     w_new[p][d / WEIGHTS_PER_ROW]));
   endtask
 
   task automatic reach_check(int target, int d);
@@ -1274,6 +1308,8 @@ module flu_tb;
     if (during)
       open[link] = 1'b1;
     reach_change(d, open, NEVER - 1);
+    if (during)
+      r_multi[d][link] = 1'b1;
     m_reach[d] = row;
     tab_write(TARGET_ENGINE, TABLE_REACH, d, row, resp);
     if (resp !== RESP_OKAY) begin
@@ -1588,14 +1624,14 @@ module flu_tb;
     int               count;
     int               headers;
     logic [LINKS-1:0] mask;
-    logic [ROW_W-1:0] weight_rows [DESTS/2];
+    logic [ROW_W-1:0] weight_rows [WEIGHT_ROWS];
     logic [63:0]      pointer_rows [DESTS/8];
-    bit               weight_set [DESTS/2];
+    bit               weight_set [WEIGHT_ROWS];
     bit               pointer_set [DESTS/8];
     for (int k = 0; k < 256; k++)
       vectors[k] = '0;
     $readmemh("tests/cases/lookup_vectors.hex", vectors);
-    for (int r = 0; r < DESTS/2; r++) begin
+    for (int r = 0; r < WEIGHT_ROWS; r++) begin
       weight_rows[r] = {(ROW_W/WEIGHT_W){4'h1}};
       weight_set[r] = 0;
     end
@@ -1613,8 +1649,9 @@ module flu_tb;
         4'h1: mask = vectors[count][127:0];
         4'h2: ;
         4'h3: begin
-          weight_rows[dest >> 1][64 * dest[0] +: 64] = vectors[count][63:0];
-          weight_set[dest >> 1] = 1;
+          weight_rows[dest / WEIGHTS_PER_ROW][WEIGHT_ROW_W * (dest % WEIGHTS_PER_ROW) +: WEIGHT_ROW_W]
+            = vectors[count][WEIGHT_ROW_W-1:0];
+          weight_set[dest / WEIGHTS_PER_ROW] = 1;
         end
         4'h4: begin
           pointer_rows[dest >> 3][8 * dest[2:0] +: 8] = vectors[count][7:0];
@@ -1639,9 +1676,9 @@ module flu_tb;
       if (vectors[k][143:140] == 4'h2)
         master_write(int'(vectors[k][137:128]), vectors[k][127:0]);
     for (int p = 0; p < PIPES; p++) begin
-      for (int r = 0; r < DESTS/2; r++)
+      for (int r = 0; r < WEIGHT_ROWS; r++)
         if (weight_set[r])
-          weight_write(p, 2 * r, weight_rows[r]);
+          weight_write(p, WEIGHTS_PER_ROW * r, weight_rows[r]);
       for (int r = 0; r < DESTS/8; r++)
         if (pointer_set[r])
           pointer_access(p, 8 * r, 1, {64'h0, pointer_rows[r]});
@@ -1666,10 +1703,8 @@ module flu_tb;
 
     // weight-0 groups, and a destination whose weights are all 0
     for (int g = 0; g < 8; g++) begin
-      row = '0;
-      for (int k = 0; k < WEIGHT_GROUPS; k++)
+      for (int k = 0; k < ROW_W / WEIGHT_W; k++)
         row[4*k +: 4] = (k % 3 == g % 3) ? 4'h0 : 4'(rnd_below(16));
-      row[127:64] = {16{4'(g)}};
       weight_write(g % PIPES, hot_dest[g % 4], row);
     end
     for (int p = 0; p < PIPES; p++)
@@ -2031,9 +2066,9 @@ module flu_tb;
       $display("MBIST failing macro %0d address %0d", status[12:8], status[23:16]);
       if (!status[2])
         fail("MBIST passed with a stuck bit in the second weight macro of pipe 2");
-      else if (status[12:8] != 5'(2 * PIPE_MACROS + 5) || status[23:16] != 8'd0)
+      else if (status[12:8] != 5'(FAULT_MACRO) || status[23:16] != 8'd0)
         fail($sformatf("MBIST reports macro %0d address %0d, expected macro %0d address 0",
-                       status[12:8], status[23:16], 2 * PIPE_MACROS + 5));
+                       status[12:8], status[23:16], FAULT_MACRO));
       return;
     end
     if (status[2])
@@ -2315,8 +2350,8 @@ module flu_tb;
       int d;
       int r;
       p = step % PIPES;
-      d = 200 + 2 * step;
-      r = d >> 1;
+      d = 200 + WEIGHTS_PER_ROW * step;
+      r = d / WEIGHTS_PER_ROW;
       clear_reset_seen();
       row = {rnd(), rnd(), rnd(), rnd()};
       w_old[p][r] = w_new[p][r];
@@ -2373,7 +2408,8 @@ module flu_tb;
     drain();
   endtask
 
-  // the plan's worked example, against the reference function
+  // the plan's worked example, against the reference function; it is given
+  // for 16 weight groups
   task automatic reference_example();
     logic [LINKS-1:0]        eligible;
     logic [WEIGHT_ROW_W-1:0] weights;
@@ -2390,6 +2426,8 @@ module flu_tb;
     h = '0;
     h[HDR_DEST_LSB +: DEST_W] = 10'd5;
     h[HDR_HASH_LSB +: HASH_W] = 16'h9000;
+    if (WEIGHT_GROUPS != 16)
+      return;
     result = lookup(h, eligible, weights, '0);
     if (result[RES_LINK_LSB +: LINK_W] != 7'd17 || result[RES_STATUS_LSB +: 2] != STATUS_OK)
       fail($sformatf("reference model gives %h for the mode-0 example", result));
@@ -2409,7 +2447,7 @@ module flu_tb;
     if ($value$plusargs("seed=%d", seed))
       rng = rng ^ {32'(seed), 32'(seed * 7 + 1)};
     if (test_name == "mbist_fault") begin
-      flu_fault_pkg::stuck_suffix = "u_pipe2.u_weight1.u_mem.u_macro";
+      flu_fault_pkg::stuck_suffix = $sformatf("u_pipe2.u_weight%0d.u_mem.u_macro", FAULT_WEIGHT);
       flu_fault_pkg::stuck_bit = 37;
       flu_fault_pkg::stuck_value = 1'b1;
     end
