@@ -7,6 +7,8 @@ module flu_tb;
   // figures of the specification
   localparam int INIT_CYCLES        = 256;
   localparam int LATENCY_LIMIT      = 14;
+  localparam int LATENCY_DIRECT     = 11;
+  localparam int STATION_WAIT       = 2;
   localparam int MBIST_LIMIT        = 20000;
   localparam int CORE_RESET_CYCLES  = 8;
   localparam int AXI_RESET_CYCLES   = 8;
@@ -779,12 +781,12 @@ module flu_tb;
       end
       ready_low_run[p] = (hdr_ready[p] === 1'b1) ? 0 : ready_low_run[p] + 1;
 
-      // slots kept free by the 32-cycle rule: two in a row and two in 32 cycles at most
+      // slots kept free by the 32-cycle rule: never two in a row, two in 32 cycles at most
       if (ready_rule_on && !pipe_quiet[p] && !in_reset && !flush_pending) begin
         ready_history[p] = {ready_history[p][30:0], hdr_ready[p] !== 1'b1};
         if (hdr_ready[p] !== 1'b1)
           ready_low_total[p]++;
-        if (ready_history[p][2:0] == 3'b111 || $countones(ready_history[p]) > 2) begin
+        if (ready_history[p][1:0] == 2'b11 || $countones(ready_history[p]) > 2) begin
           fail($sformatf("hdr%0d_ready low in %0d of the last 32 cycles (%b)", p,
                          $countones(ready_history[p]), ready_history[p]));
           ready_history[p] = '0;
@@ -836,9 +838,9 @@ module flu_tb;
             pipe_latency_max[p] = latency;
           if (latency < pipe_latency_min[p])
             pipe_latency_min[p] = latency;
-          if (latency > LATENCY_LIMIT || pipe_latency_max[p] - pipe_latency_min[p] > 2)
-            fail($sformatf("pipe %0d latency %0d cycles (%0d to %0d so far)", p, latency,
-                           pipe_latency_min[p], pipe_latency_max[p]));
+          if (latency > LATENCY_LIMIT || latency < LATENCY_DIRECT || latency > LATENCY_DIRECT + STATION_WAIT)
+            fail($sformatf("pipe %0d latency %0d cycles, expected %0d to %0d", p, latency, LATENCY_DIRECT,
+                           LATENCY_DIRECT + STATION_WAIT));
           result_count[p]++;
           if ($isunknown(res_data[p]))
             fail($sformatf("pipe %0d result %h has unknown bits", p, res_data[p]));
