@@ -17,6 +17,12 @@ TAP_AREA = 0.108 * 0.27
 SRAM = (16.72, 84.0)
 REGFILE = (8.36, 33.6)
 
+# The macros' pins lie on M4, whose tracks run every 48 nm from the die's
+# origin, and the router cannot reach a pin between them. A macro's lower
+# edge therefore sits on a multiple of 2.16 um from the origin, which is on
+# both the M4 tracks and the rows.
+MACRO_GRID = 2.16
+
 
 def snap(value, grid, up=False, down=False):
     steps = value / grid
@@ -91,13 +97,18 @@ def outline(cells, macros, height, utilization):
     return width, taps
 
 
+def macro_y(value, up=False):
+    """Core y of a macro's lower edge on the macro grid, below value unless up."""
+    return round(snap(value + CORE_MARGIN, MACRO_GRID, up=up, down=not up) - CORE_MARGIN, 4)
+
+
 # macro sites: {collar: (x, y, orientation)} in core coordinates, lower left corner
 def pipe_sites(width, height, collars):
     sram_w, sram_h = SRAM
     centre = snap(width / 2, SITE_WIDTH)
     east = round(width - sram_w, 3)
-    top = snap(height - sram_h, ROW_HEIGHT, down=True)
-    below = snap(top - sram_h, ROW_HEIGHT, down=True)
+    top = macro_y(height - sram_h)
+    below = macro_y(top - sram_h)
 
     # reach banks: west column faces east, east column faces west
     sites = {
@@ -122,10 +133,10 @@ def pipe_sites(width, height, collars):
         else:
             sites[pair[0]] = (snap(centre - sram_w / 2, SITE_WIDTH), y, "R0")
         lowest = y
-        y = snap(y - sram_h, ROW_HEIGHT, down=True)
+        y = macro_y(y - sram_h)
 
     # pointer file at the top of the hub, or under the lowest weights
-    pointer_y = snap(min(below, lowest - REGFILE[1]), ROW_HEIGHT, down=True)
+    pointer_y = macro_y(min(below, lowest - REGFILE[1]))
     if pointer_y < 0:
         sys.exit(f"floorplan.py: {len(weights)} weight macros leave no room for the pointer file")
     sites["u_pointer"] = (snap(centre - REGFILE[0] / 2, SITE_WIDTH), pointer_y, "R0")
@@ -135,13 +146,14 @@ def pipe_sites(width, height, collars):
 def engine_sites(width, height, collars):
     sram_w, sram_h = SRAM
     east = round(width - sram_w, 3)
-    upper = snap(sram_h, ROW_HEIGHT, up=True)
+    lower = macro_y(0.0, up=True)
+    upper = macro_y(lower + sram_h, up=True)
     # two columns facing the central channel, logic band along the north edge
     return {
         "u_master0": (0.0, upper, "MY"),
-        "u_master1": (0.0, 0.0, "MY"),
+        "u_master1": (0.0, lower, "MY"),
         "u_master2": (east, upper, "R0"),
-        "u_master3": (east, 0.0, "R0"),
+        "u_master3": (east, lower, "R0"),
     }
 
 
