@@ -1,0 +1,36 @@
+# Repair after the tree: port budgets read again from the built tree, then
+# setup and hold at both corners
+source flow/setup_corners.tcl
+read_db $out_dir/7_cts.odb
+set ::clock_tree_built 1
+set ::flu_mode func
+read_sdc $::env(SDC_FILE)
+source flow/rc.tcl
+estimate_parasitics -placement
+
+set stage 8_before
+source flow/report_corners.tcl
+
+# Hold fell by 8 ps from the placement estimate to the global routes, so
+# the repair keeps 10 ps in hand.
+repair_design
+repair_timing -setup -hold -hold_margin 10
+
+# Scan paths are timed only in shift, where scan_en is 1, so their hold is
+# repaired there.
+set ::flu_mode shift
+read_sdc $::env(SDC_FILE)
+repair_timing -hold -hold_margin 10
+
+set ::flu_mode func
+read_sdc $::env(SDC_FILE)
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+set stage 8_repair
+source flow/report_corners.tcl
+
+write_db $out_dir/8_repair.odb
+write_def $out_dir/8_repair.def

@@ -1,0 +1,23 @@
+#!/bin/sh
+# GDS of a routed level: its DEF with the cells' layouts, by KLayout and the
+# platform's layer map. Usage: gds.sh TOP DEF GDS
+set -e
+top=$1
+def=$2
+gds=$3
+platform=$PLATFORM_DIR
+folder=$(dirname "$def")
+
+# The technology's LEF paths are kept absolute, so the GDS keeps its vias
+# wherever the DEF is read from.
+$PYTHON_EXE $FLOW_HOME/util/generate_klayout_tech.py --template $platform/KLayout/asap7.lyt \
+  --output $folder/klayout.lyt --reference-dir $folder \
+  --lef-files $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $platform/lef/fakeram_256x128.lef $platform/lef/fakeregfile_128x64.lef
+
+# The kit ships no layout of the fakeram or fakeregfile macros, which stay
+# black boxes.
+GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$top -rd in_def=$def \
+  -rd in_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds" \
+  -rd seal_file= -rd out_file=$gds -rd tech_file=$folder/klayout.lyt -rd layer_map= \
+  -r $FLOW_HOME/util/def2stream.py

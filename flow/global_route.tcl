@@ -1,0 +1,59 @@
+# Global route with a repair on its estimates
+source flow/setup_corners.tcl
+read_db $out_dir/8_repair.odb
+set ::clock_tree_built 1
+set ::flu_mode func
+read_sdc $::env(SDC_FILE)
+source flow/rc.tcl
+
+# The fakeregfile's pins on M4 end 0.024 um from its supply rails, and a V4
+# dropped on a pin reaches the rail with its M4 enclosure. The first detailed
+# route left 322 violations there, so a V4 blockage over the pin edge makes
+# the router leave each pin on M4 before it turns up.
+set block [ord::get_db_block]
+set v4 [[$block getTech] findLayer V4]
+set micron [$block getDbUnitsPerMicron]
+set depth [expr {round(0.1 * $micron)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x1 [expr {[$box xMax] - $depth}]
+    set x2 [$box xMax]
+  } else {
+    set x1 [$box xMin]
+    set x2 [expr {[$box xMin] + $depth}]
+  }
+  odb::dbObstruction_create $block $v4 $x1 [$box yMin] $x2 [$box yMax]
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+
+file mkdir $out_dir/reports
+global_route -guide_file $out_dir/route.guide -congestion_report_file $out_dir/reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+set stage 9_before
+source flow/report_corners.tcl
+
+# Routed wires slow the leaves more than the tree's estimate did, and the
+# port registers on the later leaves miss hold by up to 16 ps, so setup and
+# hold are repaired again on the global routes.
+global_route -start_incremental
+repair_timing -setup -hold -hold_margin 5
+set ::flu_mode shift
+read_sdc $::env(SDC_FILE)
+repair_timing -hold -hold_margin 5
+set ::flu_mode func
+read_sdc $::env(SDC_FILE)
+detailed_placement
+global_route -end_incremental
+global_connect
+
+estimate_parasitics -global_routing
+set stage 9_groute
+source flow/report_corners.tcl
+
+write_db $out_dir/9_groute.odb
+write_def $out_dir/9_groute.def
