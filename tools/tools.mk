@@ -12,7 +12,8 @@ LAYPNR  := laypnr -exit
 EQCHECK := eqcheck
 
 LEVELS := flu_pipe flu_engine flu_top
-STAGES := synth floorplan scan gpl stitch place report check eqcheck abstract checks-bad capture-timing capture-bad
+STAGES := synth floorplan scan gpl stitch place report check eqcheck abstract checks-bad capture-timing capture-bad \
+          cts cts-repair groute route fill final gds
 
 # a size of the package, such as PIPE_CHAINS
 package_value = $(shell sed -n 's/.*localparam int $(1) *= *\([0-9]*\);.*/\1/p' rtl/flu_pkg.sv)
@@ -83,6 +84,34 @@ $(LEVEL_DIR)/5_stitch.odb: $(LEVEL_DIR)/4_gpl.odb flow/scan_stitch.tcl
 $(LEVEL_DIR)/6_placed.odb: $(LEVEL_DIR)/5_stitch.odb flow/repair.tcl
 	$(call timed,$(LAYPNR) flow/repair.tcl,place)
 
+# Stages after placement, each from the one before. Global routing stops
+# the flow where an edge is short of tracks. The derated capacity may be
+# exceeded where real tracks are free (GRT-9010), which the run records note.
+AFTER_PLACE := flow/setup_corners.tcl flow/report_corners.tcl
+
+$(LEVEL_DIR)/7_cts.odb: $(LEVEL_DIR)/6_placed.odb flow/clock_tree.tcl $(AFTER_PLACE) $(SDC_FILE)
+	$(call timed,$(LAYPNR) flow/clock_tree.tcl,cts)
+
+$(LEVEL_DIR)/8_repair.odb: $(LEVEL_DIR)/7_cts.odb flow/clock_repair.tcl $(AFTER_PLACE) $(SDC_FILE)
+	$(call timed,$(LAYPNR) flow/clock_repair.tcl,cts_repair)
+
+$(LEVEL_DIR)/9_groute.odb: $(LEVEL_DIR)/8_repair.odb flow/global_route.tcl $(AFTER_PLACE)
+	$(call timed,$(LAYPNR) flow/global_route.tcl,groute)
+	@grep 'GRT-9038' $(LEVEL_DIR)/logs/groute.log | tail -1 | grep -q ' 0 edges short of tracks' || \
+	  { rm -f $@; echo "global routing left edges short of tracks"; exit 1; }
+
+$(LEVEL_DIR)/10_route.odb: $(LEVEL_DIR)/9_groute.odb flow/detail_route.tcl
+	$(call timed,$(LAYPNR) flow/detail_route.tcl,route)
+
+$(LEVEL_DIR)/11_fill.odb: $(LEVEL_DIR)/10_route.odb flow/fill.tcl
+	$(call timed,$(LAYPNR) flow/fill.tcl,fill)
+
+$(LEVEL_DIR)/final/final.def: $(LEVEL_DIR)/11_fill.odb flow/final.tcl
+	$(call timed,$(LAYPNR) flow/final.tcl,final)
+
+$(LEVEL_DIR)/final/final.gds: $(LEVEL_DIR)/final/final.def flow/gds.sh
+	$(call timed,flow/gds.sh $(DESIGN_NAME) $< $@,gds)
+
 # A constraint that matches nothing is only a warning of the timer, so its
 # messages stop the flow here.
 UNMATCHED := STA-0366|STA-0363|STA-0471|STA-0364|STA-0365|STA-0367
@@ -150,7 +179,15 @@ place: $(LEVEL_DIR)/6_placed.odb
 report: $(LEVEL_DIR)/reports/timing_func.rpt
 eqcheck: $(EQCHECK_DIR)/report.json
 abstract: $(LEVEL_DIR)/abstract/$(LEVEL).lef
-.PHONY: synth floorplan scan gpl stitch place report eqcheck capture-timing capture-bad abstract checks-bad
+cts: $(LEVEL_DIR)/7_cts.odb
+cts-repair: $(LEVEL_DIR)/8_repair.odb
+groute: $(LEVEL_DIR)/9_groute.odb
+route: $(LEVEL_DIR)/10_route.odb
+fill: $(LEVEL_DIR)/11_fill.odb
+final: $(LEVEL_DIR)/final/final.def
+gds: $(LEVEL_DIR)/final/final.gds
+.PHONY: synth floorplan scan gpl stitch place report eqcheck capture-timing capture-bad abstract checks-bad \
+        cts cts-repair groute route fill final gds
 
 else
 
