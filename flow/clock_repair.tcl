@@ -11,6 +11,24 @@ estimate_parasitics -placement
 set stage 8_before
 source flow/report_corners.tcl
 
+# The signoff electrical check wants a buffer or inverter at every port that
+# switches. Ports that met a flop or a gate straight (hdr_valid, the bist_
+# controls, three bc_row bits) get one here.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$net getSigType] eq "CLOCK"} continue
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]] && ![string match {INV*} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {!$buffered} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_net
+  }
+}
+
 # Hold fell by 8 ps from the placement estimate to the global routes, so
 # the repair keeps 10 ps in hand.
 repair_design
