@@ -1536,13 +1536,20 @@ module flu_tb;
     link_up_expect("links after set-up");
   endtask
 
-  // links whose change may still be on its way are left out
+  // links whose change may still be on its way, or comes during the reads, are left out
   task automatic link_up_expect(string what);
     logic [LINKS-1:0] settled;
-    for (int i = 0; i < LINKS; i++)
-      settled[i] = l_until[i] < cyc - 2;
+    logic [LINKS-1:0] expected;
+    logic [LINKS-1:0] seen;
+    int               start;
+    start = cyc;
+    expected = lv;
     for (int w = 0; w < 4; w++)
-      reg_expect(REG_LINK_UP + 12'(4*w), settled[32*w +: 32], lv[32*w +: 32], what);
+      reg_read(REG_LINK_UP + 12'(4*w), seen[32*w +: 32]);
+    for (int i = 0; i < LINKS; i++)
+      settled[i] = l_until[i] < start - 2 && lv[i] == expected[i];
+    if (((seen ^ expected) & settled) != '0)
+      fail($sformatf("%s: LINK_UP reads %h, expected %h where settled (%h)", what, seen, expected, settled));
   endtask
 
   task automatic counters_expect(string what);
