@@ -7,8 +7,10 @@ are in ps.
 Hold is read before any clock tree. Overflow is the placer's final density
 overflow, and area is the die with the utilization of the core in brackets.
 Synthesized and placed give the standard cells without tap cells, and SLVT
-is their share of the placed cells. No run has reached routing yet, so
-there is no DRC count.
+is their share of the placed cells. Routed rows give the sign-off's slack
+where a sign-off ran and the flow's extraction at SS otherwise, overflow
+is the global route's excess over its derated capacity in tracks, and DRC
+is the count that the detailed router leaves.
 
 =========================  ==========  ===========  ========  =========  ========  =========  =====  ========  ===  ===========================  ===========  ======  ====
 Run                        Level       Stage        WNS func  WNS mbist  TNS func  TNS mbist  Hold   Overflow  DRC  Area (um2)                   Synthesized  Placed  SLVT
@@ -30,6 +32,8 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 `levels_placed_2841554`_   flu_pipe    placed       +64.6     +64.6      0         0          +11.9  0.0986    -    21,398 (52.2%)               21,209       21,956  2.2%
 `levels_placed_2841554`_   flu_engine  placed       +70.7     +70.7      0         0          +9.2   0.0993    -    18,629 (52.0%)               24,655       25,026  0.6%
 `levels_placed_2841554`_   flu_top     placed       +99.0     +99.0      0         0          +15.2  0.0884    -    136,566 (78.5% with blocks)  4,850        8,561   0.2%
+`routed_ccda214`_          flu_pipe    signoff      +47.1     -          0         -          +7.0   142 tr    0    21,398 (53.6%)               21,209       -       -
+`routed_ccda214`_          flu_engine  routed       +219.7    -          0         -          -0.7   0         0    18,629 (52%)                 24,655       -       -
 =========================  ==========  ===========  ========  =========  ========  =========  =====  ========  ===  ===========================  ===========  ======  ====
 
 .. _pipe_placed_7f265f4: pipe_placed_7f265f4.rst
@@ -39,3 +43,4 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 .. _levels_placed_cfa44aa: levels_placed_cfa44aa.rst
 .. _top_stations: top_stations.rst
 .. _levels_placed_2841554: levels_placed_2841554.rst
+.. _routed_ccda214: routed_ccda214.rst
