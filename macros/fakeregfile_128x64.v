@@ -19,14 +19,25 @@ module fakeregfile_128x64 (
   reg     fault_checked = 1'b0;
   reg     fault_here = 1'b0;
   string  own_name;
+  integer name_at;
+  integer suffix_at;
 
   always @(posedge rclk) begin
     if (!fault_checked) begin
+      // A flattened netlist names the macro with an escaped identifier, so
+      // backslashes and spaces are skipped when the name is compared.
       own_name = $sformatf("%m");
-      fault_here = flu_fault_pkg::stuck_suffix.len() > 0
-                   && own_name.len() >= flu_fault_pkg::stuck_suffix.len()
-                   && own_name.substr(own_name.len() - flu_fault_pkg::stuck_suffix.len(), own_name.len() - 1)
-                      == flu_fault_pkg::stuck_suffix;
+      name_at = own_name.len() - 1;
+      suffix_at = flu_fault_pkg::stuck_suffix.len() - 1;
+      fault_here = suffix_at >= 0;
+      while (fault_here && suffix_at >= 0) begin
+        while (name_at >= 0 && (own_name[name_at] == "\\" || own_name[name_at] == " "))
+          name_at = name_at - 1;
+        if (name_at < 0 || own_name[name_at] != flu_fault_pkg::stuck_suffix[suffix_at])
+          fault_here = 1'b0;
+        name_at = name_at - 1;
+        suffix_at = suffix_at - 1;
+      end
       fault_checked = 1'b1;
     end
     if (ren_in) begin
