@@ -12,7 +12,7 @@ LAYPNR  := laypnr -exit
 EQCHECK := eqcheck
 
 LEVELS := flu_pipe flu_engine flu_top
-STAGES := synth floorplan scan gpl stitch place report check eqcheck abstract checks-bad capture-timing capture-bad \
+STAGES := synth floorplan scan gpl stitch place report check equivalence abstract checks-bad capture-timing capture-bad \
           cts cts-repair groute route fill final gds
 
 # a size of the package, such as PIPE_CHAINS
@@ -128,19 +128,19 @@ $(LEVEL_DIR)/reports/timing_func.rpt: $(LEVEL_DIR)/6_placed.odb flow/report_timi
 # Equivalence of the placed, stitched netlist with the RTL. eqcheck refuses
 # paths through the build link and inputs in its own folder, so it runs in
 # the real folder with its inputs one folder below.
-export EQCHECK_DIR := $(realpath $(BUILD))/$(LEVEL)/eqcheck
+export EQUIV_DIR := $(realpath $(BUILD))/$(LEVEL)/equivalence
 EQ_LIBS := $(foreach vt,L SL,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) \
            $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
 
-$(EQCHECK_DIR)/report.json: $(LEVEL_DIR)/6_placed.odb flow/write_netlist.tcl tools/eqcheck_job.yaml
-	rm -rf $(EQCHECK_DIR)
+$(EQUIV_DIR)/report.json: $(LEVEL_DIR)/6_placed.odb flow/write_netlist.tcl tools/eqcheck_job.yaml
+	rm -rf $(EQUIV_DIR)
 	$(call timed,$(LAYPNR) flow/write_netlist.tcl,netlist)
 	$(GATESYN) ref --top $(DESIGN_NAME) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out \
-	  -o $(EQCHECK_DIR)/in/ref.v --findings $(EQCHECK_DIR)/in/findings.txt $(SOURCES)
-	cp -r $(LEVEL_DIR)/synth/stages $(EQCHECK_DIR)/in/stages
+	  -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $(SOURCES)
+	cp -r $(LEVEL_DIR)/synth/stages $(EQUIV_DIR)/in/stages
 	sed -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@THREADS@|$(THREADS)|' -e "s|@LIBS@|$$(echo $(EQ_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")|" \
-	  tools/eqcheck_job.yaml > $(EQCHECK_DIR)/job.yaml
-	$(call timed,cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml,eqcheck)
+	  tools/eqcheck_job.yaml > $(EQUIV_DIR)/job.yaml
+	$(call timed,cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml,equivalence)
 
 # scan capture analysis, setup and hold at SS and FF
 capture-timing: $(LEVEL_DIR)/6_placed.odb flow/capture_timing.tcl $(SDC_FILE)
@@ -177,7 +177,7 @@ gpl: $(LEVEL_DIR)/4_gpl.odb
 stitch: $(LEVEL_DIR)/5_stitch.odb
 place: $(LEVEL_DIR)/6_placed.odb
 report: $(LEVEL_DIR)/reports/timing_func.rpt
-eqcheck: $(EQCHECK_DIR)/report.json
+equivalence: $(EQUIV_DIR)/report.json
 abstract: $(LEVEL_DIR)/abstract/$(LEVEL).lef
 cts: $(LEVEL_DIR)/7_cts.odb
 cts-repair: $(LEVEL_DIR)/8_repair.odb
@@ -186,7 +186,7 @@ route: $(LEVEL_DIR)/10_route.odb
 fill: $(LEVEL_DIR)/11_fill.odb
 final: $(LEVEL_DIR)/final/final.def
 gds: $(LEVEL_DIR)/final/final.gds
-.PHONY: synth floorplan scan gpl stitch place report eqcheck capture-timing capture-bad abstract checks-bad \
+.PHONY: synth floorplan scan gpl stitch place report equivalence capture-timing capture-bad abstract checks-bad \
         cts cts-repair groute route fill final gds
 
 else
