@@ -9,7 +9,7 @@ estimate_parasitics -placement
 # scan_en reaches every flop and sits under case analysis in every mode, so
 # it gets its tree only where the repair is told to buffer such ports.
 set_max_fanout 24 [current_design]
-repair_design -case_ports
+source tools/hooks/repair_design.tcl
 
 repair_timing -setup -repair_tns 100
 detailed_placement

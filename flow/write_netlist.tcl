@@ -10,5 +10,5 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
-file mkdir $::env(EQCHECK_DIR)/in
-write_verilog $::env(EQCHECK_DIR)/in/net.v
+file mkdir $::env(EQUIV_DIR)/in
+write_verilog $::env(EQUIV_DIR)/in/net.v

@@ -2,7 +2,7 @@ All levels placed at 4d40a21
 ============================
 
 A clean checkout of 4d40a21, built with ``make flu_engine-report
-flu_engine-check flu_engine-eqcheck flu_top-report flu_top-check
+flu_engine-check flu_engine-equivalence flu_top-report flu_top-check
 capture-timing`` and then ``make ci-flow``, took 4 min 47 s on 6 threads.
 Every level was placed at SS with ideal clocks and placement parasitics,
 so the figures are estimates, and the top sees its partitions through the

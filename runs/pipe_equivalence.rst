@@ -2,12 +2,8 @@ Pipe equivalence
 ================
 
 The first two equivalence runs of the placed pipe against its RTL did not
-end in a proof. The first stopped inconclusive after 9.5 minutes::
-
-  Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the
-  registers was found; name the reset, which may be rst_n=0
-
-With the reset named (three cycles of ``rst_n`` = 0) the second used up its
+end in a proof. The first stopped undecided after 9.5 minutes, having
+found no relation between the registers of the two sides. With the reset named (three cycles of ``rst_n`` = 0) the second used up its
 1,200 s budget, with 4,933 points that differ and the reference's registers
 without partners. A third run on the synthesized netlist alone was refused
 in 8 s: 11,949 registers had no partner.

@@ -2,7 +2,7 @@ Pipe placed at 7f265f4
 ======================
 
 The first clean run of ``flu_pipe`` on its full RTL, from a checkout of
-7f265f4, through ``make flu_pipe-report flu_pipe-check flu_pipe-eqcheck``.
+7f265f4, through ``make flu_pipe-report flu_pipe-check flu_pipe-equivalence``.
 Timing is at SS with ideal clocks and placement parasitics, so the figures
 are estimates. The macros have typical-only views and carry a 10% derate.
 

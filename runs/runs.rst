@@ -16,7 +16,7 @@ is the count that the detailed router leaves.
 Run                        Level       Stage        WNS func  WNS mbist  TNS func  TNS mbist  Hold   Overflow  DRC  Area (um2)                   Synthesized  Placed  SLVT
 =========================  ==========  ===========  ========  =========  ========  =========  =====  ========  ===  ===========================  ===========  ======  ====
 `pipe_placed_7f265f4`_     flu_pipe    placed       +55.7     +55.7      0         0          +11.9  0.0999    -    24,773 (52.3%)               -            -       -
-`pipe_eqcheck`_            flu_pipe    equivalence  -         -          -         -          -      -         -    -                            -            -       -
+`pipe_equivalence`_        flu_pipe    equivalence  -         -          -         -          -      -         -    -                            -            -       -
 `top_bringup`_             flu_top     placed       +103.1    +103.1     0         0          +18.8  0.0995    -    144,315 (stand-in engine)    -            -       -
 `levels_placed_4d40a21`_   flu_pipe    placed       +51.4     +51.4      0         0          +11.8  0.0982    -    24,767 (52.3%)               -            -       -
 `levels_placed_4d40a21`_   flu_engine  placed       +131.9    +131.9     0         0          +9.2   0.0992    -    18,658 (52.0%)               -            -       -
@@ -37,7 +37,7 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 =========================  ==========  ===========  ========  =========  ========  =========  =====  ========  ===  ===========================  ===========  ======  ====
 
 .. _pipe_placed_7f265f4: pipe_placed_7f265f4.rst
-.. _pipe_eqcheck: pipe_eqcheck.rst
+.. _pipe_equivalence: pipe_equivalence.rst
 .. _top_bringup: top_bringup.rst
 .. _levels_placed_4d40a21: levels_placed_4d40a21.rst
 .. _levels_placed_cfa44aa: levels_placed_cfa44aa.rst
