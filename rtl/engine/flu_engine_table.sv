@@ -116,7 +116,13 @@ module flu_engine_table
     if (row_load) begin
       row_buffer <= row_read;
     end else if (buffer_write) begin
-      row_buffer[32*word +: 32] <= wdata;
+      // Constant offsets, because Yosys read a variable part-select here as
+      // a write of word 0 alone, which the mutation runs then simulated.
+      for (int w = 0; w < ROW_W / 32; w++) begin
+        if (word == 2'(w)) begin
+          row_buffer[32*w +: 32] <= wdata;
+        end
+      end
     end
   end
 

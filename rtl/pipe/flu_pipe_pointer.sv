@@ -107,8 +107,10 @@ module flu_pipe_pointer
   // software row read, with the byte that the lookup one ahead wrote
   always_comb begin
     pointer_row = file_rdata;
-    if (step_3 && dest_3[9:3] == dest_2[9:3]) begin
-      pointer_row[8*dest_3[2:0] +: 8] = next_3;
+    for (int k = 0; k < 8; k++) begin
+      if (step_3 && dest_3[9:3] == dest_2[9:3] && dest_3[2:0] == 3'(k)) begin
+        pointer_row[8*k +: 8] = next_3;
+      end
     end
   end
 

@@ -186,7 +186,13 @@ module flu_pipe_table
     if (!rst_n) begin
       row_buffer <= '0;
     end else if (start && req_cmd == TAB_BUF_WRITE) begin
-      row_buffer[32*req_word +: 32] <= req_wdata;
+      // Constant offsets, because Yosys read a variable part-select here as
+      // a write of word 0 alone, which the mutation runs then simulated.
+      for (int w = 0; w < ROW_W / 32; w++) begin
+        if (req_word == 2'(w)) begin
+          row_buffer[32*w +: 32] <= req_wdata;
+        end
+      end
     end else if (state == READ && !is_write && req_table == TABLE_REACH) begin
       row_buffer <= reach_row;
     end else if (state == READ && !is_write && req_table == TABLE_WEIGHT) begin
