@@ -13,6 +13,7 @@ module fakeram_256x128 (
   reg [127:0] mem [0:255];
 
   // fault injection for the MBIST bench: one bit of one named instance stuck
+  string  checked_suffix = "";
   reg     fault_checked = 1'b0;
   reg     fault_here = 1'b0;
   string  own_name;
@@ -20,7 +21,7 @@ module fakeram_256x128 (
   integer suffix_at;
 
   always @(posedge clk) begin
-    if (!fault_checked) begin
+    if (!fault_checked || checked_suffix != flu_fault_pkg::stuck_suffix) begin
       // A flattened netlist names the macro with an escaped identifier, so
       // backslashes and spaces are skipped when the name is compared.
       own_name = $sformatf("%m");
@@ -36,6 +37,7 @@ module fakeram_256x128 (
         suffix_at = suffix_at - 1;
       end
       fault_checked = 1'b1;
+      checked_suffix = flu_fault_pkg::stuck_suffix;
     end
     if (ce_in) begin
       if (we_in)

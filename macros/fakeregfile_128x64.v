@@ -16,6 +16,7 @@ module fakeregfile_128x64 (
   reg [63:0] mem [0:127];
 
   // fault injection for the MBIST bench: one bit of one named instance stuck
+  string  checked_suffix = "";
   reg     fault_checked = 1'b0;
   reg     fault_here = 1'b0;
   string  own_name;
@@ -23,7 +24,7 @@ module fakeregfile_128x64 (
   integer suffix_at;
 
   always @(posedge rclk) begin
-    if (!fault_checked) begin
+    if (!fault_checked || checked_suffix != flu_fault_pkg::stuck_suffix) begin
       // A flattened netlist names the macro with an escaped identifier, so
       // backslashes and spaces are skipped when the name is compared.
       own_name = $sformatf("%m");
@@ -39,6 +40,7 @@ module fakeregfile_128x64 (
         suffix_at = suffix_at - 1;
       end
       fault_checked = 1'b1;
+      checked_suffix = flu_fault_pkg::stuck_suffix;
     end
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
