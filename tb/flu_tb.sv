@@ -1947,6 +1947,16 @@ module flu_tb;
     if (lv != '1)
       fail("not every link came up");
     link_up_expect("after the round of 128 links");
+
+    // every link falls once the timeout is lowered under its age
+    configure_keepalive(tick - 1, 8);
+    alive = '0;
+    for (int i = 0; i < LINKS; i++)
+      link_change(i, 1'b0, cyc + 9 * tick + ALIVE_DELAY + 8, 0);
+    repeat (9 * tick + ALIVE_DELAY + 16) @(posedge clk);
+    link_up_expect("every link timed out");
+    if (lv != '0)
+      fail("the model still holds a link up");
     drain();
   endtask
 
@@ -2103,6 +2113,54 @@ module flu_tb;
     link_up_expect("messages after MBIST");
     repeat (300) @(posedge clk);
     drain();
+  endtask
+
+  // MBIST with a fault in one more macro
+  // The models fail the bit at every row, so the first failing read is at
+  // address 0 whichever value the bit is stuck at.
+  task automatic mbist_fault_again(string macro, int number, int bit_index, bit value);
+    logic [31:0] status;
+    int          waited;
+    waited = 0;
+    status = '1;
+    while (status[1] && waited < 400) begin
+      repeat (16) @(posedge aclk);
+      reg_read(REG_STATUS, status);
+      waited++;
+    end
+    flu_fault_pkg::stuck_suffix = macro == "" ? "" : {macro, ".u_mem.u_macro"};
+    flu_fault_pkg::stuck_bit = bit_index;
+    flu_fault_pkg::stuck_value = value;
+    repeat (4) @(posedge clk);
+    reg_write(REG_MBIST_CTRL, 32'h1);
+    mbist_wait(status);
+    flu_fault_pkg::stuck_suffix = "";
+    $display("MBIST with %s bit %0d stuck at %0d: status %h", macro, bit_index, value, status);
+    if (!status[1])
+      fail($sformatf("MBIST with a fault in %s did not finish", macro));
+    else if (macro == "" && status[2])
+      fail($sformatf("MBIST without a fault reports macro %0d address %0d", status[12:8], status[23:16]));
+    else if (macro == "")
+      return;
+    else if (!status[2])
+      fail($sformatf("MBIST passed with bit %0d of %s stuck at %0d", bit_index, macro, value));
+    else if (status[12:8] != 5'(number) || status[23:16] != 8'd0)
+      fail($sformatf("MBIST with a fault in %s reports macro %0d address %0d, expected macro %0d address 0",
+                     macro, status[12:8], status[23:16], number));
+  endtask
+
+  task automatic run_mbist_faults();
+    run_mbist(1);
+    flu_fault_pkg::stuck_suffix = "";
+
+    // pointer file of pipe 0
+    mbist_fault_again("u_pipe0.u_pointer", PIPE_MACROS - 1, 21, 1'b0);
+
+    // an engine bank
+    mbist_fault_again("u_engine.u_master2", PIPES * PIPE_MACROS + 2, 100, 1'b1);
+
+    // no fault left behind
+    mbist_fault_again("", 0, 0, 1'b0);
   endtask
 
   task automatic run_one_bank();
@@ -2474,7 +2532,7 @@ module flu_tb;
       "keepalive":   run_keepalive();
       "tables":      run_tables();
       "mbist":       run_mbist(0);
-      "mbist_fault": run_mbist(1);
+      "mbist_fault": run_mbist_faults();
       "reset_core":  run_reset_core();
       "reset_axi":   run_reset_axi();
       "reset_both":  run_reset_both();
