@@ -21,23 +21,37 @@ module fakeregfile_128x64 (
   reg     fault_here = 1'b0;
   string  own_name;
   integer name_at;
-  integer suffix_at;
+  integer part_start;
+  integer part_end;
+  reg     found;
+  reg     same;
 
   always @(posedge rclk) begin
     if (!fault_checked || checked_suffix != flu_fault_pkg::stuck_suffix) begin
-      // A flattened netlist names the macro with an escaped identifier, so
-      // backslashes and spaces are skipped when the name is compared.
+      // Gate simulation flattens the netlist and renames its instances
+      // (an escaped u_u_weight0.u_mem.u_macro, say), so each dot-separated
+      // part of the suffix is looked for in turn in the name, not at its end.
       own_name = $sformatf("%m");
-      name_at = own_name.len() - 1;
-      suffix_at = flu_fault_pkg::stuck_suffix.len() - 1;
-      fault_here = suffix_at >= 0;
-      while (fault_here && suffix_at >= 0) begin
-        while (name_at >= 0 && (own_name[name_at] == "\\" || own_name[name_at] == " "))
-          name_at = name_at - 1;
-        if (name_at < 0 || own_name[name_at] != flu_fault_pkg::stuck_suffix[suffix_at])
-          fault_here = 1'b0;
-        name_at = name_at - 1;
-        suffix_at = suffix_at - 1;
+      fault_here = flu_fault_pkg::stuck_suffix.len() > 0;
+      part_start = 0;
+      name_at = 0;
+      while (fault_here && part_start < flu_fault_pkg::stuck_suffix.len()) begin
+        part_end = part_start;
+        while (part_end < flu_fault_pkg::stuck_suffix.len() && flu_fault_pkg::stuck_suffix[part_end] != ".")
+          part_end = part_end + 1;
+        found = 1'b0;
+        for (int i = name_at; !found && i + part_end - part_start <= own_name.len(); i++) begin
+          same = 1'b1;
+          for (int j = 0; same && j < part_end - part_start; j++)
+            if (own_name[i + j] != flu_fault_pkg::stuck_suffix[part_start + j])
+              same = 1'b0;
+          if (same) begin
+            found = 1'b1;
+            name_at = i + part_end - part_start;
+          end
+        end
+        fault_here = found;
+        part_start = part_end + 1;
       end
       fault_checked = 1'b1;
       checked_suffix = flu_fault_pkg::stuck_suffix;
