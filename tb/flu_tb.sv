@@ -1331,6 +1331,38 @@ module flu_tb;
       r_until[d] = cyc + MASTER_WRITE_DELAY;
   endtask
 
+  // A master row rewritten with its own value, then another row read at once
+  // with no table target write in between. The write must end with exactly
+  // one answer, or a late second one ends the read before its row is loaded.
+  task automatic master_rewrite_then_read(int d, int other);
+    logic [ROW_W-1:0] row;
+    logic [ROW_W-1:0] open;
+    logic [31:0]      data;
+    logic [1:0]       resp;
+    bit               done;
+    int               t0;
+    if (app_waiting)
+      app_disturbed = 1;
+    tab_write(TARGET_ENGINE, TABLE_REACH, d, m_reach[d], resp);
+    if (resp !== RESP_OKAY) begin
+      fail($sformatf("master rewrite dest %0d answered %0d", d, resp));
+      return;
+    end
+    t0 = cyc;
+    timed_write(REG_TAB_CMD, tab_command(TABLE_REACH, other, 0), ROW_COMMAND_LIMIT, resp, done);
+    row = '0;
+    for (int w = 0; w < 4 && done && resp === RESP_OKAY; w++) begin
+      timed_read(REG_TAB_DATA + 12'(4*w), data, resp, done);
+      row[32*w +: 32] = data;
+    end
+    open = (r_until[other] >= t0) ? r_mask[other] : '0;
+    if (!done || resp !== RESP_OKAY)
+      fail($sformatf("master read dest %0d after a rewrite answered %0d", other, resp));
+    else if (((row ^ m_reach[other]) & ~open) != '0 || $isunknown(row))
+      fail($sformatf("master row %0d reads %h right after a rewrite of row %0d, expected %h", other, row, d,
+                     m_reach[other]));
+  endtask
+
   function automatic int lowest_set(logic [255:0] bits);
     for (int i = 0; i < 256; i++)
       if (bits[i])
@@ -2164,7 +2196,8 @@ module flu_tb;
   endtask
 
   task automatic run_one_bank();
-    int link;
+    int               link;
+    logic [DESTS-1:0] column;
     set_hot(0);
     bring_up(8, 40);
     for (int p = 0; p < PIPES; p++) begin
@@ -2187,6 +2220,35 @@ module flu_tb;
     $display("hdr_ready low for the 32-cycle rule: %0d %0d %0d %0d cycles", ready_low_total[0],
              ready_low_total[1], ready_low_total[2], ready_low_total[3]);
     link_up_expect("after the message on one bank");
+
+    // every lookup on bank 1 and a message whose 64 changed rows are all in bank 1
+    for (int p = 0; p < PIPES; p++)
+      gen_or[p] = 10'h001;
+    busy_bank = 1;
+    repeat (100) @(posedge clk);
+    column = column_of(link);
+    for (int r = 0; r < 64; r++)
+      column[4 * r + 1] = ~column[4 * r + 1];
+    queue_message(link, column);
+    wait_beats_sent(4000);
+    while (!app_waiting)
+      @(posedge clk);
+
+    // A master row read must not wait for the whole application, which
+    // here lasts about 2,000 cycles.
+    repeat (300) @(posedge clk);
+    reach_check(TARGET_ENGINE, 2);
+
+    // Rows of the busy bank that the message leaves as they are, so the
+    // rewrite holds a credit for a long time.
+    for (int k = 0; k < 4; k++) begin
+      master_rewrite_then_read(401 + 4 * k, 2);
+      repeat (11 * k) @(posedge clk);
+    end
+    wait_applied();
+    if (app_waiting)
+      fail("message with every lookup on bank 1 was not applied");
+    link_up_expect("after the message on bank 1");
     repeat (300) @(posedge clk);
     drain();
   endtask
