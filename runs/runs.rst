@@ -34,6 +34,9 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 `levels_placed_2841554`_   flu_top     placed       +99.0     +99.0      0         0          +15.2  0.0884    -    136,566 (78.5% with blocks)  4,850        8,561   0.2%
 `routed_ccda214`_          flu_pipe    signoff      +47.1     -          0         -          +7.0   142 tr    0    21,398 (53.6%)               21,209       -       -
 `routed_ccda214`_          flu_engine  routed       +219.7    -          0         -          -0.7   0         0    18,629 (52%)                 24,655       -       -
+`signoff_ccb4cbd`_         flu_pipe    signoff      +36.9     +36.9      0         0          +8.3   -         0    21,398 (53.5%)               21,199       24,643  -
+`signoff_ccb4cbd`_         flu_engine  signoff      +164.5    +164.5     0         0          +9.2   -         0    18,629 (52.5%)               24,655       25,984  -
+`top_mutants_3d0ef7f`_     flu_top     mutants      -         -          -         -          -      -         -    -                            -            -       -
 =========================  ==========  ===========  ========  =========  ========  =========  =====  ========  ===  ===========================  ===========  ======  ====
 
 .. _pipe_placed_7f265f4: pipe_placed_7f265f4.rst
@@ -44,3 +47,5 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 .. _top_stations: top_stations.rst
 .. _levels_placed_2841554: levels_placed_2841554.rst
 .. _routed_ccda214: routed_ccda214.rst
+.. _signoff_ccb4cbd: partitions_signoff_ccb4cbd.rst
+.. _top_mutants_3d0ef7f: top_mutants_3d0ef7f.rst
