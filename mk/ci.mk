@@ -5,6 +5,7 @@
 
 CI_LEVELS := flu_top flu_pipe flu_engine
 CI_ONLY   ?= lock,design,bench
+CI_TOP_EXTRA ?= ,mutants
 CI_LOG    := $(BUILD)/ci
 
 ci:
