@@ -2387,6 +2387,18 @@ module flu_tb;
     clear_reset_seen();
     weight_write(3, 77, {32{4'h5}});
     weight_check(3, 77);
+
+    // core reset right after a weight row write
+    // The pipe's request register keeps that command through the reset, and
+    // the row must still come out of the initialization at weight 1.
+    weight_write(3, 81, {32{4'h9}});
+    @(posedge aclk);
+    core_reset_pulse(CORE_RESET_CYCLES);
+    expect_init_end();
+    clear_reset_seen();
+    repeat (40) @(posedge clk);
+    weight_check(3, 81);
+
     configure_keepalive(16'hFFFF, 12'hFFF);
     for (int k = 0; k < 4; k++)
       queue_message(up_links[k], random_column(50));
