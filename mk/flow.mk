@@ -1,12 +1,21 @@
 # Checks of the flow's results that need no tool of their own
 
 BAD_FLOORPLAN := tests/cases/floorplan_bad
+export FLAT_DIR := $(BUILD)/flat
+FLAT_THREADS := 2
 
 ifdef LEVEL
 
 check: $(BUILD)/$(LEVEL)/6_placed.odb
 	$(PYTHON) flow/check_floorplan.py --level $(LEVEL) --def $(BUILD)/$(LEVEL)/6_placed.def --chains $(BUILD)/$(LEVEL)/scan/chains.txt \
 	  --lef $(LEFS) --limits signoff/$(LEVEL).limits.toml
+
+# a level's netlist and wires for the flat timing run
+flat-views:
+	@mkdir -p $(FLAT_DIR)
+	THREADS=$(FLAT_THREADS) openroad -no_init -exit flow/flat_views.tcl > $(FLAT_DIR)/views_$(LEVEL).log 2>&1 \
+	  || { tail -20 $(FLAT_DIR)/views_$(LEVEL).log; exit 1; }
+.PHONY: flat-views
 
 check-bad:
 	-$(PYTHON) flow/check_floorplan.py --level $(LEVEL) --def $(BAD_FLOORPLAN)/bad.def \
@@ -63,5 +72,44 @@ runs/%_placed.png: $(BUILD)/%/6_placed.def flow/picture.tcl
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
 	convert $(BUILD)/$*/placed_large.png -resize 480x $@
 .PHONY: pictures
+
+endif
+
+# Flat timing across the levels: the placed top with the routed partitions
+# under it, one corner and mode a session
+ifndef LEVEL
+
+FLAT_RUNS  := SS_func SS_mbist FF_func FF_mbist
+FLAT_VIEWS := $(addprefix $(FLAT_DIR)/,flu_pipe.spef flu_engine.spef flu_top.spef)
+FLAT_STA    = sta -threads $(FLAT_THREADS) -no_init -no_splash -exit flow/flat_timing.tcl
+
+$(FLAT_DIR)/flu_pipe.spef: $(BUILD)/flu_pipe/final/final.def flow/flat_views.tcl
+	$(MAKE) --no-print-directory LEVEL=flu_pipe flat-views
+$(FLAT_DIR)/flu_engine.spef: $(BUILD)/flu_engine/final/final.def flow/flat_views.tcl
+	$(MAKE) --no-print-directory LEVEL=flu_engine flat-views
+$(FLAT_DIR)/flu_top.spef: $(BUILD)/flu_top/6_placed.def flow/flat_views.tcl
+	$(MAKE) --no-print-directory LEVEL=flu_top flat-views
+
+# Every run must give ten slacks, and every slack must be met.
+flat-timing: $(FLAT_VIEWS)
+	@rm -f $(FLAT_DIR)/flat_*.txt
+	@for run in $(FLAT_RUNS); do \
+	  CORNER=$${run%_*} FLU_MODE=$${run#*_} FLAT_SPEF_DIR=$(FLAT_DIR) $(FLAT_STA) > $(FLAT_DIR)/flat_$$run.log 2>&1 \
+	    || { grep -i error $(FLAT_DIR)/flat_$$run.log; echo "FLAT TIMING FAIL: run $$run stopped"; exit 1; }; \
+	done
+	@cat $(addprefix $(FLAT_DIR)/flat_,$(addsuffix .txt,$(FLAT_RUNS)))
+	@test $$(cat $(FLAT_DIR)/flat_*.txt | grep -c ' \(setup\|hold\) ') -eq 40 || { echo "FLAT TIMING FAIL: a section is missing"; exit 1; }
+	@cat $(FLAT_DIR)/flat_*.txt | awk '$$4 ~ /^(setup|hold)$$/ && $$5 < 0 { bad++ } END { \
+	  if (bad) { print "FLAT TIMING FAIL: " bad " negative slacks"; exit 1 } else print "FLAT TIMING PASS" }'
+
+# The run must stop when a partition's parasitics are missing: the folder
+# holds the top's SPEF alone.
+flat-timing-bad: $(FLAT_VIEWS)
+	@mkdir -p $(FLAT_DIR)/no_spef
+	@ln -sf ../flu_top.spef $(FLAT_DIR)/no_spef/flu_top.spef
+	@! CORNER=SS FLU_MODE=func FLAT_SPEF_DIR=$(FLAT_DIR)/no_spef $(FLAT_STA) > $(FLAT_DIR)/flat_bad.log 2>&1
+	@grep -i error $(FLAT_DIR)/flat_bad.log
+	@echo "the flat timing run stopped without its parasitics"
+.PHONY: flat-timing flat-timing-bad
 
 endif
