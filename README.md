@@ -22,13 +22,12 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 The design is **not signed off**. Every level is synthesized and placed on
 its floorplan with placed timing met at SS. Both partitions are routed to
-GDS and have had a whole sign-off run: the pipe passed every check but gate
-simulation of the MBIST fault run, whose cause (the fault did not land in
-the flattened netlist) is mended but not yet run again, and the engine
-passed every check but mutants (21 of 30 caught, 26 needed). The top is
-placed on early views of the placed partitions and has no clock tree,
-routing or GDS yet. What is open stands in [signoff/pending](signoff/pending)
-and in the table below.
+GDS and have had whole sign-off runs: `flu_pipe` gives SIGNOFF PASS
+(runs/pipe_signoff_b6e6faf.rst), and `flu_engine` passes every check but
+mutants, where its bench catches 21 of 30 against the 26 asked, so it stands
+OPEN. The top is placed on early views of the placed partitions and has no
+clock tree, routing, GDS or whole sign-off run yet. What is open stands in
+[signoff/pending](signoff/pending) and in the table below.
 
 ## Targets and results
 
@@ -38,7 +37,7 @@ estimates. Each figure names the run that made it (runs/ holds the records).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 888.9 ps, WNS >= 0 | sign-off: pipe +36.9 ps, engine +164.5 ps; top placed +99.0 ps (estimate) | runs/partitions_signoff_ccb4cbd.rst, runs/levels_placed_2841554.rst |
+| Core clock, setup at SS | 888.9 ps, WNS >= 0 | sign-off: pipe +36.9 ps, engine +164.5 ps; top placed +99.0 ps (all estimates on the SRAMs' typical views) | runs/pipe_signoff_b6e6faf.rst, runs/partitions_signoff_ccb4cbd.rst, runs/levels_placed_2841554.rst |
 | Hold at SS and FF | >= 0 | sign-off: pipe +8.3 ps, engine +9.2 ps; top not routed | runs/partitions_signoff_ccb4cbd.rst |
 | Throughput | 4.0 lookups a cycle (4.5 G/s) | 4.000 | bench `+test=workload` |
 | Latency, header in to result out | at most 14 cycles | 11 | bench `+test=workload` |
@@ -50,7 +49,7 @@ estimates. Each figure names the run that made it (runs/ holds the records).
 | Scan chains | at most 1,800 flops, within 10% | pipe 4 x 1,297, engine 4 x 1,193, top 2 x 796 | placed run, build/LEVEL/scan/chains.txt |
 | Static IR drop | 1.0% partition, 2.0% top | pipe 0.88%, engine 0.40% (estimate: macro power from the specification); top not run | runs/partitions_signoff_ccb4cbd.rst |
 | Routing, DRC, LVS | clean | pipe and engine: no router violation, DRC and LVS pass; top not routed | runs/partitions_signoff_ccb4cbd.rst |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 24 of 30 and control met (more runs under way); pipe pass; engine 21 of 30 | runs/top_mutants_3d0ef7f.rst |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 28 of 30 and 17 of 20; pipe pass; engine 21 of 30 | CI of b6e6faf, runs/pipe_signoff_b6e6faf.rst, runs/partitions_signoff_ccb4cbd.rst |
 | Coverage | 90% of lines and branches | 100% of lines, 98.8% (pipe) and 98.6% (engine) of branches | runs/partitions_signoff_ccb4cbd.rst |
 | Flat timing across the levels | met | no script yet | |
 
