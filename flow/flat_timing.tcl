@@ -97,6 +97,11 @@ proc section {name args} {
 # whole design
 section design
 
+set file [open $summary a]
+puts $file [format "%s %s %-16s %-5s %8.1f" $corner $mode design tns [sta::total_negative_slack -max]]
+puts $file [format "%s %s %-16s %-5s %8.1f" $corner $mode design hold_tns [sta::total_negative_slack -min]]
+close $file
+
 # across the boundaries
 section top_to_partition -from $top_starts -through [boundary_pins $partitions input]
 section partition_to_top -through [boundary_pins $partitions output] -to $top_ends
