@@ -51,7 +51,7 @@ estimates. Each figure names the run that made it (runs/ holds the records).
 | Routing, DRC, LVS | clean | pipe and engine: no router violation, DRC and LVS pass; top not routed | runs/partitions_signoff_ccb4cbd.rst |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top 28 of 30 and 17 of 20; pipe pass; engine 21 of 30 | CI of b6e6faf, runs/pipe_signoff_b6e6faf.rst, runs/partitions_signoff_ccb4cbd.rst |
 | Coverage | 90% of lines and branches | 100% of lines, 98.8% (pipe) and 98.6% (engine) of branches | runs/partitions_signoff_ccb4cbd.rst |
-| Flat timing across the levels | met | no script yet | |
+| Flat timing across the levels | met | fails: SS setup -14.9 ps, hold -97.9 ps (FF -79.3 ps) on boundary paths, with the top placed, without its clock tree and on estimated wires | runs/flat_timing_21afd23.rst |
 
 ## Building and testing
 
@@ -71,6 +71,7 @@ level. Other targets:
 | `make synth`, `make place` | every level through synthesis, or through placement |
 | `make flu_pipe-report` | one level through placement with its timing reports |
 | `make capture-timing` | scan capture timing of the top (AXI domain on `clk`) |
+| `make flat-timing` | the top timed flat with the partitions' extracted wires, at SS and FF in func and mbist (`flat-timing-bad` shows it stop without a partition's SPEF) |
 | `make pictures` | the layout pictures in runs/ |
 
 Build results go to `build/`, which a clean checkout lacks, so every result
