@@ -1897,6 +1897,21 @@ module flu_tb;
     end
   endtask
 
+  task automatic mbist_quiet();
+    logic [31:0] status;
+    mbist_watch = 1;
+    ready_rule_on = 0;
+    reg_write(REG_MBIST_CTRL, 32'h1);
+    mbist_wait(status);
+    if (!status[1] || status[2])
+      fail($sformatf("MBIST ended with status %h", status));
+    repeat (200) @(posedge clk);
+    if (!mbist_model_cleared)
+      fail("no header or beat was taken after MBIST");
+    mbist_watch = 0;
+    ready_rule_on = 1;
+  endtask
+
   task automatic run_keepalive();
     int          lost;
     int          tick;
@@ -1980,6 +1995,22 @@ module flu_tb;
       fail("not every link came up");
     link_up_expect("after the round of 128 links");
 
+    // MBIST takes every link down until its next message
+    mbist_quiet();
+    link_up_expect("every link after MBIST");
+    if (lv != '0)
+      fail("the model still holds a link up after MBIST");
+
+    // The round after MBIST takes about one tick, so every link must still
+    // be up at a timeout of 16 ticks.
+    configure_keepalive(16'hFFFF, 16);
+    for (int link = 0; link < LINKS; link++)
+      queue_message(link, random_column(3));
+    wait_applied();
+    if (lv != '1)
+      fail("not every link came back after MBIST");
+    link_up_expect("every link back after MBIST");
+
     // every link falls once the timeout is lowered under its age
     configure_keepalive(tick - 1, 8);
     alive = '0;
@@ -1989,7 +2020,40 @@ module flu_tb;
     link_up_expect("every link timed out");
     if (lv != '0)
       fail("the model still holds a link up");
+
+    // one message at a short timeout: only its link rises, and falls on time
+    short_timeout(55, 63, 12);
+    short_timeout(93, 63, 12);
     drain();
+  endtask
+
+  // The other links stay down while one link's message is applied, and its
+  // age is read back halfway through the timeout and just after it.
+  task automatic short_timeout(int link, int prescale, int timeout);
+    int tick;
+    int fall_from;
+    tick = prescale + 1;
+    configure_keepalive(prescale, timeout);
+    queue_message(link, column_of(link));
+    wait_applied();
+    repeat (ALIVE_DELAY + 8) @(posedge clk);
+    link_up_expect("one link after its message");
+    if (lv[link] !== 1'b1)
+      fail($sformatf("the model does not hold link %0d up after its message", link));
+
+    while (cyc < app_end_of[link] + (timeout / 2) * tick)
+      @(posedge clk);
+    link_up_expect("halfway through a short timeout");
+
+    fall_from = app_end_of[link] + (timeout - 1) * tick - 8;
+    while (cyc < fall_from)
+      @(posedge clk);
+    alive[link] = 1'b0;
+    link_change(link, 1'b0, app_end_of[link] + timeout * tick + ALIVE_DELAY + 8, 0);
+    while (cyc <= l_until[link])
+      @(posedge clk);
+    repeat (4) @(posedge clk);
+    link_up_expect("after a short timeout");
   endtask
 
   task automatic run_tables();
@@ -2249,6 +2313,23 @@ module flu_tb;
     if (app_waiting)
       fail("message with every lookup on bank 1 was not applied");
     link_up_expect("after the message on bank 1");
+
+    // Only every other pipe is loaded, so the pipes hold different credit
+    // counts and a queue overrun shows in its lookups and reach rows.
+    for (int half = 0; half < 2; half++) begin
+      for (int p = 0; p < PIPES; p++)
+        gen_on[p] = p % 2 == half;
+      repeat (100) @(posedge clk);
+      column = column_of(link);
+      for (int r = 0; r < 64; r++)
+        column[4 * r + 1] = ~column[4 * r + 1];
+      queue_message(link, column);
+      wait_applied();
+      repeat (300) @(posedge clk);
+      for (int p = 0; p < PIPES; p++)
+        reach_check(p, 4 * (16 * p + 5 * half) + 1);
+      link_up_expect("after a message with half the pipes loaded");
+    end
     repeat (300) @(posedge clk);
     drain();
   endtask
