@@ -36,6 +36,7 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 `routed_ccda214`_          flu_engine  routed       +219.7    -          0         -          -0.7   0         0    18,629 (52%)                 24,655       -       -
 `signoff_ccb4cbd`_         flu_pipe    signoff      +36.9     +36.9      0         0          +8.3   -         0    21,398 (53.5%)               21,199       24,643  -
 `signoff_ccb4cbd`_         flu_engine  signoff      +164.5    +164.5     0         0          +9.2   -         0    18,629 (52.5%)               24,655       25,984  -
+`pipe_signoff_b6e6faf`_    flu_pipe    signoff      +36.9     +36.9      0         0          +8.3   -         0    21,398 (53.5%)               21,199       24,643  -
 `top_mutants_3d0ef7f`_     flu_top     mutants      -         -          -         -          -      -         -    -                            -            -       -
 `flat_timing_21afd23`_     flu_top     flat         -14.9     -14.9      -41.5     -41.5      -97.9  -         -    -                            -            -       -
 =========================  ==========  ===========  ========  =========  ========  =========  =====  ========  ===  ===========================  ===========  ======  ====
@@ -51,3 +52,4 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 .. _signoff_ccb4cbd: partitions_signoff_ccb4cbd.rst
 .. _top_mutants_3d0ef7f: top_mutants_3d0ef7f.rst
 .. _flat_timing_21afd23: flat_timing_21afd23.rst
+.. _pipe_signoff_b6e6faf: pipe_signoff_b6e6faf.rst

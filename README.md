@@ -24,7 +24,7 @@ The design is **not signed off**. Every level is synthesized and placed on
 its floorplan with placed timing met at SS. Both partitions are routed to
 GDS and have had whole sign-off runs: `flu_pipe` gives SIGNOFF PASS
 (runs/pipe_signoff_b6e6faf.rst), and `flu_engine` passes every check but
-mutants, where its bench catches 21 of 30 against the 26 asked, so it stands
+mutants, where the bench now catches 24 of 30 against the 26 asked, so it stands
 OPEN. The top is placed on early views of the placed partitions and has no
 clock tree, routing, GDS or whole sign-off run yet. What is open stands in
 [signoff/pending](signoff/pending) and in the table below.
@@ -49,7 +49,7 @@ estimates. Each figure names the run that made it (runs/ holds the records).
 | Scan chains | at most 1,800 flops, within 10% | pipe 4 x 1,297, engine 4 x 1,193, top 2 x 796 | placed run, build/LEVEL/scan/chains.txt |
 | Static IR drop | 1.0% partition, 2.0% top | pipe 0.88%, engine 0.40% (estimate: macro power from the specification); top not run | runs/partitions_signoff_ccb4cbd.rst |
 | Routing, DRC, LVS | clean | pipe and engine: no router violation, DRC and LVS pass; top not routed | runs/partitions_signoff_ccb4cbd.rst |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 28 of 30 and 17 of 20; pipe pass; engine 21 of 30 | CI of b6e6faf, runs/pipe_signoff_b6e6faf.rst, runs/partitions_signoff_ccb4cbd.rst |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 28 of 30 and 17 of 20; pipe pass; engine 24 of 30 with the bench of 5382d56 | CI of b6e6faf, runs/pipe_signoff_b6e6faf.rst, runs/partitions_signoff_ccb4cbd.rst |
 | Coverage | 90% of lines and branches | 100% of lines, 98.8% (pipe) and 98.6% (engine) of branches | runs/partitions_signoff_ccb4cbd.rst |
 | Flat timing across the levels | met | fails: SS setup -14.9 ps, hold -97.9 ps (FF -79.3 ps) on boundary paths, with the top placed, without its clock tree and on estimated wires | runs/flat_timing_21afd23.rst |
 
