@@ -1,5 +1,6 @@
 # Tool calls of the flow: gatesyn (synthesis), laypnr (floorplan to placement
-# and timing), eqcheck (equivalence). Stage scripts live in flow/.
+# and timing), eqcheck (equivalence), and poppy (simulation) in tools/sim.mk.
+# Stage scripts live in flow/.
 
 THREADS      ?= 6
 PYTHON       ?= python3
@@ -10,6 +11,8 @@ export ASAP7_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 GATESYN := gatesyn
 LAYPNR  := laypnr -exit
 EQCHECK := eqcheck
+
+include tools/sim.mk
 
 LEVELS := flu_pipe flu_engine flu_top
 STAGES := synth floorplan scan gpl stitch place report check equivalence abstract checks-bad capture-timing capture-bad \
