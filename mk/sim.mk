@@ -1,0 +1,85 @@
+# Scan shift through every chain of every level. Simulator calls are in
+# tools/sim.mk.
+ifndef LEVEL
+
+SCAN_DIR       := $(BUILD)/scan_shift
+SCAN_LEVELS    := flu_pipe flu_engine flu_top
+SIM_CELLS      := $(SCAN_DIR)/cells.v
+SIM_LIMIT_S    ?= 1200
+MACRO_MODELS   := tb/flu_fault_pkg.sv macros/fakeram_256x128.v macros/fakeregfile_128x64.v
+PIPE_NETLIST   := $(BUILD)/flu_pipe/final/final.v
+ENGINE_NETLIST := $(BUILD)/flu_engine/final/final.v
+
+# The top's routed netlist once it exists, else the placed one. Both the
+# placed database and its chain list are copied first, because the top's
+# flow may rewrite them while the netlist is written.
+TOP_FINAL        := $(BUILD)/flu_top/final/final.v
+TOP_PLACED       := $(SCAN_DIR)/netlists/flu_top_placed.v
+SCAN_TOP_NETLIST ?= $(if $(wildcard $(TOP_FINAL)),$(TOP_FINAL),$(TOP_PLACED))
+SCAN_TOP_CHAINS  ?= $(if $(wildcard $(TOP_FINAL)),$(BUILD)/flu_top/scan/chains.txt,$(TOP_PLACED:.v=_chains.txt))
+SCAN_BLOCKS      := --block flu_pipe=$(PIPE_NETLIST),$(BUILD)/flu_pipe/scan/chains.txt \
+                    --block flu_engine=$(ENGINE_NETLIST),$(BUILD)/flu_engine/scan/chains.txt
+
+$(SIM_CELLS): flow/sim_cells.py
+	$(PYTHON) flow/sim_cells.py --kit $(PLATFORM_DIR)/verilog/stdcell --out $@
+
+$(TOP_PLACED): $(BUILD)/flu_top/6_placed.odb flow/sim_netlist.tcl
+	@mkdir -p $(@D)
+	cp $(BUILD)/flu_top/6_placed.odb $(@D)/flu_top_placed.odb
+	cp $(BUILD)/flu_top/scan/chains.txt $(@:.v=_chains.txt)
+	NETLIST_DB=$(@D)/flu_top_placed.odb NETLIST_OUT=$@ $(SIM_NETLIST) > $(@D)/flu_top_placed.log 2>&1 \
+	  || { tail -20 $(@D)/flu_top_placed.log; rm -f $@; exit 1; }
+
+# One shift run: level, folder, netlist, chain list, partitions and a fault
+# file. The trace and the simulation both run, so a bad input shows which of
+# them saw it, and the report gives the verdict.
+scan_run = \
+	rm -rf $(2) && mkdir -p $(2); \
+	$(PYTHON) flow/scan_shift.py prepare --level $(1) --netlist $(3) --chains $(4) $(5) $(if $(6),--fault $(6)) \
+	  --out $(2) > $(2)/trace.log 2>&1; echo $$? > $(2)/trace.status; \
+	timeout $(SIM_LIMIT_S) $(SIM) $(SIM_GATES) $(SIM_INCLUDE)$(2) -f $(2)/files.f $(SIM_CELLS) $(MACRO_MODELS) \
+	  tb/scan/scan_shift_tb.sv $(SIM_TOP) scan_shift_tb > $(2)/sim.log 2>&1; echo $$? > $(2)/sim.status; \
+	$(PYTHON) flow/scan_shift.py report --level $(1) --out $(2)
+
+scan-shift-flu_pipe: $(SIM_CELLS) $(PIPE_NETLIST)
+	@$(call scan_run,flu_pipe,$(SCAN_DIR)/flu_pipe,$(PIPE_NETLIST),$(BUILD)/flu_pipe/scan/chains.txt)
+
+scan-shift-flu_engine: $(SIM_CELLS) $(ENGINE_NETLIST)
+	@$(call scan_run,flu_engine,$(SCAN_DIR)/flu_engine,$(ENGINE_NETLIST),$(BUILD)/flu_engine/scan/chains.txt)
+
+scan-shift-flu_top: $(SIM_CELLS) $(SCAN_TOP_NETLIST) $(PIPE_NETLIST) $(ENGINE_NETLIST)
+	@$(call scan_run,flu_top,$(SCAN_DIR)/flu_top,$(SCAN_TOP_NETLIST),$(SCAN_TOP_CHAINS),$(SCAN_BLOCKS))
+
+scan-shift:
+	@rm -f $(SCAN_LEVELS:%=$(SCAN_DIR)/%/result.txt)
+	@status=0; \
+	for level in $(SCAN_LEVELS); do \
+	  $(MAKE) --no-print-directory scan-shift-$$level || status=1; \
+	done; \
+	$(PYTHON) flow/scan_shift.py total $(SCAN_LEVELS:%=$(SCAN_DIR)/%/result.txt) && test $$status -eq 0
+
+# Each bad case of tests/cases/scan_bad is a fault on the pipe's list or
+# netlist, and each must fail.
+SCAN_FAULTS = $(wildcard tests/cases/scan_bad/*.txt)
+
+scan-shift-bad: $(SIM_CELLS) $(PIPE_NETLIST)
+	@count=0; failed=0; seen=""; \
+	for fault in $(SCAN_FAULTS); do \
+	  name=$$(basename $$fault .txt); count=$$((count + 1)); \
+	  echo "bad input $$name"; \
+	  if ( $(call scan_run,flu_pipe,$(SCAN_DIR)/bad_$$name,$(PIPE_NETLIST),$(BUILD)/flu_pipe/scan/chains.txt,,$$fault) ); then \
+	    echo "$$name: the scan shift passed a bad input"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  seen="$$seen, $$name $$(cut -d' ' -f5- $(SCAN_DIR)/bad_$$name/result.txt 2>/dev/null)"; \
+	done; \
+	if [ $$count -gt 0 ] && [ $$failed -eq $$count ]; then \
+	  echo "PASS scan shift bad inputs: $$failed of $$count failed as they must$$seen"; \
+	else \
+	  echo "FAIL scan shift bad inputs: $$failed of $$count failed$$seen"; exit 1; \
+	fi
+
+.PHONY: scan-shift scan-shift-bad $(SCAN_LEVELS:%=scan-shift-%)
+
+endif
