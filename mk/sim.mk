@@ -1,8 +1,9 @@
-# Scan shift through every chain of every level. Simulator calls are in
-# tools/sim.mk.
+# Scan shift through every chain of every level, and the four-state run of
+# the top after reset. Simulator calls are in tools/sim.mk.
 ifndef LEVEL
 
 SCAN_DIR       := $(BUILD)/scan_shift
+FOUR_STATE_DIR := $(BUILD)/four_state
 SCAN_LEVELS    := flu_pipe flu_engine flu_top
 SIM_CELLS      := $(SCAN_DIR)/cells.v
 SIM_LIMIT_S    ?= 1200
@@ -80,6 +81,32 @@ scan-shift-bad: $(SIM_CELLS) $(PIPE_NETLIST)
 	  echo "FAIL scan shift bad inputs: $$failed of $$count failed$$seen"; exit 1; \
 	fi
 
-.PHONY: scan-shift scan-shift-bad $(SCAN_LEVELS:%=scan-shift-%)
+# One four-state run: view, folder, sources and options
+four_state_run = \
+	rm -rf $(2) && mkdir -p $(2); \
+	timeout $(SIM_LIMIT_S) $(SIM) $(4) $(SIM_TIMESCALE) $(3) $(MACRO_MODELS) tb/four_state/four_state_tb.sv \
+	  $(SIM_TOP) four_state_tb +view=$(1) > $(2)/sim.log 2>&1; echo $$? > $(2)/sim.status
+
+RTL_FILES   = rtl/flu_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/pipe/*.sv) $(wildcard rtl/engine/*.sv) \
+              $(wildcard rtl/top/*.sv)
+GATE_FILES  = rtl/flu_pkg.sv $(SIM_CELLS) $(SCAN_TOP_NETLIST) $(PIPE_NETLIST) $(ENGINE_NETLIST)
+
+four-state: $(SIM_CELLS) $(SCAN_TOP_NETLIST) $(PIPE_NETLIST) $(ENGINE_NETLIST)
+	@$(call four_state_run,rtl,$(FOUR_STATE_DIR)/rtl,$(RTL_FILES))
+	@$(call four_state_run,netlist,$(FOUR_STATE_DIR)/netlist,$(GATE_FILES),$(SIM_GATES))
+	@$(PYTHON) flow/four_state.py rtl=$(FOUR_STATE_DIR)/rtl netlist=$(FOUR_STATE_DIR)/netlist
+
+# The RTL copy of the bad case has one control register without its reset.
+FOUR_STATE_FAULTS = $(wildcard tests/cases/four_state_bad/*.patch)
+
+four-state-bad:
+	@rm -rf $(FOUR_STATE_DIR)/bad_rtl && mkdir -p $(FOUR_STATE_DIR)/bad_rtl
+	@cp -r rtl $(FOUR_STATE_DIR)/bad_rtl/
+	@test -n "$(FOUR_STATE_FAULTS)" || { echo "FAIL four-state bad input: no patch"; exit 1; }
+	@for fault in $(FOUR_STATE_FAULTS); do patch -s -d $(FOUR_STATE_DIR)/bad_rtl -p1 < $$fault || exit 1; done
+	@$(call four_state_run,rtl_bad,$(FOUR_STATE_DIR)/bad,$(addprefix $(FOUR_STATE_DIR)/bad_rtl/,$(RTL_FILES)))
+	@$(PYTHON) flow/four_state.py --bad rtl_bad=$(FOUR_STATE_DIR)/bad
+
+.PHONY: scan-shift scan-shift-bad $(SCAN_LEVELS:%=scan-shift-%) four-state four-state-bad
 
 endif
