@@ -40,6 +40,14 @@ set ::flu_mode shift
 read_sdc $::env(SDC_FILE)
 repair_timing -hold -hold_margin 10
 
+# At the top the AXI domain's test clock comes about 100 ps after the other
+# registers' (flow/clock_trunk.tcl), so scan capture gets its hold repair too.
+if {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)]} {
+  set ::flu_mode capture
+  read_sdc $::env(SDC_FILE)
+  repair_timing -hold -hold_margin 10
+}
+
 set ::flu_mode func
 read_sdc $::env(SDC_FILE)
 detailed_placement

@@ -6,72 +6,80 @@ read_sdc $::env(SDC_FILE)
 source flow/rc.tcl
 estimate_parasitics -placement
 
-# Left on the net, the SRAMs get a macro tree of their own and are clocked
-# apart from the registers that they talk to. Their clock pins are taken off
-# for the build. After it each SRAM gets a leaf buffer of its own beside the
-# leaf nearest its clock pin, fed from the same branch, so that it is clocked
-# level with the registers. Put straight on a leaf, a 256x128 clock pin (25
-# fF, half a leaf's load) came 140 ps late.
 set block [ord::get_db_block]
-set macros {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set clock_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock"]
-  set iterms [lmap pin $clock_pins { $block findITerm [get_full_name $pin] }]
-  foreach iterm $iterms {
-    $iterm disconnect
-  }
-  lappend macros [list $inst $iterms]
+set partitions {}
+if {[info exists ::env(BLOCKS)]} {
+  set partitions $::env(BLOCKS)
 }
+if {[llength $partitions]} {
+  source flow/clock_trunk.tcl
+} else {
+  # Left on the net, the SRAMs get a macro tree of their own and are clocked
+  # apart from the registers that they talk to. Their clock pins are taken off
+  # for the build. After it each SRAM gets a leaf buffer of its own beside the
+  # leaf nearest its clock pin, fed from the same branch, so that it is clocked
+  # level with the registers. Put straight on a leaf, a 256x128 clock pin (25
+  # fF, half a leaf's load) came 140 ps late.
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set clock_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock"]
+    set iterms [lmap pin $clock_pins { $block findITerm [get_full_name $pin] }]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    lappend macros [list $inst $iterms]
+  }
 
-# The signoff clocks check holds port registers within 30 ps of the mean
-# arrival and clock pins to 60 ps of slew at the typical corner, so the
-# tree aims at both at the slow corner.
-clock_tree_synthesis -max_skew 30 -max_slew 60
+  # The signoff clocks check holds port registers within 30 ps of the mean
+  # arrival and clock pins to 60 ps of slew at the typical corner, so the
+  # tree aims at both at the slow corner.
+  clock_tree_synthesis -max_skew 30 -max_slew 60
 
-# leaf buffers: the drivers of clock nets that reach register clock pins
-set leaf_buffers {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK"} {
-      dict set leaf_buffers [[$driver getInst] getName] 1
-      break
+  # leaf buffers: the drivers of clock nets that reach register clock pins
+  set leaf_buffers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        dict set leaf_buffers [[$driver getInst] getName] 1
+        break
+      }
     }
   }
-}
 
-set micron [$block getDbUnitsPerMicron]
-foreach entry $macros {
-  lassign $entry inst iterms
-  set box [[lindex $iterms 0] getBBox]
-  set pin_x [$box xCenter]
-  set pin_y [$box yCenter]
-  set nearest ""
-  set best_distance inf
-  foreach name [dict keys $leaf_buffers] {
-    set buffer [$block findInst $name]
-    lassign [$buffer getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set nearest $buffer
-      set best_distance $distance
+  set micron [$block getDbUnitsPerMicron]
+  foreach entry $macros {
+    lassign $entry inst iterms
+    set box [[lindex $iterms 0] getBBox]
+    set pin_x [$box xCenter]
+    set pin_y [$box yCenter]
+    set nearest ""
+    set best_distance inf
+    foreach name [dict keys $leaf_buffers] {
+      set buffer [$block findInst $name]
+      lassign [$buffer getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set nearest $buffer
+        set best_distance $distance
+      }
     }
+    set feed [[$nearest findITerm A] getNet]
+    foreach iterm $iterms {
+      $iterm connect $feed
+    }
+    lassign [$nearest getLocation] x y
+    set location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+    set name [string map {. _} [$inst getName]]
+    set pins [lmap iterm $iterms { get_pins [$inst getName]/[[$iterm getMTerm] getName] }]
+    set cell [[[[$feed getFirstOutput] getInst] getMaster] getName]
+    insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+      -buffer_name clkbuf_$name -net_name clknet_$name
+    puts "[$inst getName] beside [$nearest getName], [format %.1f [expr {$best_distance / double($micron)}]] um from its clock pin"
   }
-  set feed [[$nearest findITerm A] getNet]
-  foreach iterm $iterms {
-    $iterm connect $feed
-  }
-  lassign [$nearest getLocation] x y
-  set location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
-  set name [string map {. _} [$inst getName]]
-  set pins [lmap iterm $iterms { get_pins [$inst getName]/[[$iterm getMTerm] getName] }]
-  set cell [[[[$feed getFirstOutput] getInst] getMaster] getName]
-  insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
-    -buffer_name clkbuf_$name -net_name clknet_$name
-  puts "[$inst getName] beside [$nearest getName], [format %.1f [expr {$best_distance / double($micron)}]] um from its clock pin"
 }
 
 set_propagated_clock [all_clocks]

@@ -13,6 +13,8 @@ set ::flu_mode func
 read_sdc $::env(SDC_FILE)
 source flow/rc.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/final/final.spef
+read_spef $out_dir/final/final.spef
 set stage final
 source flow/report_corners.tcl
 

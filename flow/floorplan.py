@@ -163,7 +163,7 @@ def engine_sites(width, height, collars):
 TOP_WEST = 30.0
 TOP_EAST = 10.0
 TOP_SOUTH = 12.0
-TOP_NORTH = 15.0
+TOP_NORTH = 25.0
 TOP_CHANNEL = 10.0
 TOP_ROW = ["u_pipe0", "u_pipe1", "u_engine", "u_pipe2", "u_pipe3"]
 
@@ -175,13 +175,19 @@ def top_outline(sizes):
     return snap(width, 4 * SITE_WIDTH, up=True), snap(height, ROW_HEIGHT, up=True)
 
 
+# A partition's pins on M3 and M5 lie on its own tracks, so it is placed on a
+# multiple of both pitches and the site width (0.432 um), where the top's
+# tracks meet them. Off that grid the router found no access to 1,854 pins.
+PARTITION_GRID = 0.432
+
+
 def top_sites(sizes):
     sites = {}
     x = TOP_WEST
     y = snap(TOP_SOUTH, ROW_HEIGHT, up=True)
     for name in TOP_ROW:
         width, _ = sizes["flu_engine" if name == "u_engine" else "flu_pipe"]
-        sites[name] = (snap(x, SITE_WIDTH, down=True), y, "R0")
+        sites[name] = (snap(x, PARTITION_GRID, down=True), y, "R0")
         x = sites[name][0] + width + TOP_CHANNEL
     return sites
 

@@ -13,11 +13,12 @@ folder=$(dirname "$def")
 $PYTHON_EXE $FLOW_HOME/util/generate_klayout_tech.py --template $platform/KLayout/asap7.lyt \
   --output $folder/klayout.lyt --reference-dir $folder \
   --lef-files $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $platform/lef/fakeram_256x128.lef $platform/lef/fakeregfile_128x64.lef
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $platform/lef/fakeram_256x128.lef $platform/lef/fakeregfile_128x64.lef \
+  $BLOCK_LEFS
 
 # The kit ships no layout of the fakeram or fakeregfile macros, which stay
-# black boxes.
+# black boxes. At the top the partitions' own GDS are merged in.
 GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$top -rd in_def=$def \
-  -rd in_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds" \
+  -rd in_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds $BLOCK_LAYOUTS" \
   -rd seal_file= -rd out_file=$gds -rd tech_file=$folder/klayout.lyt -rd layer_map= \
   -r $FLOW_HOME/util/def2stream.py

@@ -93,6 +93,8 @@ set flops [lsort -real -index 1 $flops]
 set list_file [open $out_dir/scan/chains.txt w]
 puts $list_file "# $level scan chains, written by flow/scan_stitch.tcl"
 puts $list_file "# chain scan_in scan_out length, then the flops from scan_in to scan_out"
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set start 0
 set stripe 0
 foreach entry $ports {
@@ -133,7 +135,19 @@ foreach entry $ports {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # The last QN takes the place of the constant that drove scan_out. A port
+  # The last QN reaches scan_out through an AND with scan_en, so that the
+  # port stays 0 outside shift as the RTL has it. Straight from the last flop
+  # it was unknown after reset wherever that flop has no reset.
+  set last_flop [lindex $order end]
+  set gate [odb::dbInst_create $block $and_master scan_out_gate_$chain]
+  $gate setLocation {*}[$last_flop getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $scan_enable
+  [$gate findITerm B] connect $previous
+  set previous [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm Y] connect $previous
+
+  # The gate takes the place of the constant that drove scan_out. A port
   # buffer in between is kept.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set driver [[$scan_out getNet] getFirstOutput]

@@ -23,3 +23,13 @@ foreach corner {SS FF} {
   read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
   read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
 }
+
+# partitions of the top, with the timing view of each corner
+if {[info exists ::env(BLOCKS)]} {
+  foreach block $::env(BLOCKS) {
+    read_lef $::env(BUILD)/$block/abstract/$block.lef
+    foreach corner {SS FF} {
+      read_liberty -corner $corner $::env(BUILD)/$block/abstract/${block}_$corner.lib
+    }
+  }
+}

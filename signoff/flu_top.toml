@@ -93,9 +93,16 @@ from = ["aresetn"]
 modes = ["func", "mbist"]
 reason = "AXI reset, asserted asynchronously and released through its synchronizer on aclk"
 
-# hardened partitions; their views come from each partition's own flow
+# hardened partitions; their views come from each partition's own routed
+# database, one corner a session
 [[macro]]
 name = "flu_pipe"
+lef = "build/flu_pipe/abstract/flu_pipe.lef"
+gds = "build/flu_pipe/final/final.gds"
+lib = { SS = "build/flu_pipe/abstract/flu_pipe_SS.lib", TT = "build/flu_pipe/abstract/flu_pipe_TT.lib", FF = "build/flu_pipe/abstract/flu_pipe_FF.lib" }
 
 [[macro]]
 name = "flu_engine"
+lef = "build/flu_engine/abstract/flu_engine.lef"
+gds = "build/flu_engine/final/final.gds"
+lib = { SS = "build/flu_engine/abstract/flu_engine_SS.lib", TT = "build/flu_engine/abstract/flu_engine_TT.lib", FF = "build/flu_engine/abstract/flu_engine_FF.lib" }

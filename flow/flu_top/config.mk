@@ -13,7 +13,9 @@ export CORE_UTILIZATION = 52
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PIN_LAYERS       = M5 M3
-# rows run up to the partitions, whose pins lie on their north and south edges
-export MACRO_PIN_HALO   = 0
+# The partitions' pins lie on their north and south edges, so the rows run
+# nearly up to their sides. The rails stop two sites short, since ending at
+# the edge they reached 1 nm into the partitions' obstructions (15,340 shorts).
+export MACRO_PIN_HALO   = 0.108
 export PDN_SCRIPT       = flow/pdn_top.tcl
 export PLACE_DENSITY    = 0.60
