@@ -57,14 +57,18 @@ $(LEVEL_DIR)/synth/synth.v: $(VERILOG_FILES) $(LEVEL_DIR)/synth/files.txt $(SDC_
 	cp --parents $(VERILOG_FILES) $(LEVEL_DIR)/synth/src
 	$(call timed,$(GATESYN) tools/synth.tcl $(DESIGN_NAME) $(LEVEL_DIR)/synth $(SDC_FILE) $(THREADS) $(SOURCES),synth)
 
-# a partition's early abstract for the top: LEF and SS timing view
-$(LEVEL_DIR)/abstract/$(LEVEL).lef: $(LEVEL_DIR)/6_placed.odb flow/abstract.tcl
+# a partition's views for the top from its routed database: LEF and a
+# timing view at each corner
+$(LEVEL_DIR)/abstract/$(LEVEL).lef: $(LEVEL_DIR)/final/final.def flow/abstract.tcl $(SDC_FILE)
 	$(call timed,CORNER=FF $(LAYPNR) flow/abstract.tcl,abstract_FF)
+	$(call timed,CORNER=TT $(LAYPNR) flow/abstract.tcl,abstract_TT)
 	$(call timed,CORNER=SS $(LAYPNR) flow/abstract.tcl,abstract_SS)
 
 define block_view
 $(BUILD)/$(1)/abstract/$(1).lef: FORCE
 	$$(MAKE) --no-print-directory LEVEL=$(1) BLOCKS= KEEP_MODULES= abstract
+$(BUILD)/$(1)/final/final.gds: FORCE
+	$$(MAKE) --no-print-directory LEVEL=$(1) BLOCKS= KEEP_MODULES= gds
 endef
 $(foreach block,$(BLOCKS),$(eval $(call block_view,$(block))))
 
@@ -112,8 +116,10 @@ $(LEVEL_DIR)/11_fill.odb: $(LEVEL_DIR)/10_route.odb flow/fill.tcl
 $(LEVEL_DIR)/final/final.def: $(LEVEL_DIR)/11_fill.odb flow/final.tcl
 	$(call timed,$(LAYPNR) flow/final.tcl,final)
 
-$(LEVEL_DIR)/final/final.gds: $(LEVEL_DIR)/final/final.def flow/gds.sh
-	$(call timed,flow/gds.sh $(DESIGN_NAME) $< $@,gds)
+BLOCK_LAYOUTS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/final/final.gds)
+
+$(LEVEL_DIR)/final/final.gds: $(LEVEL_DIR)/final/final.def flow/gds.sh $(BLOCK_LAYOUTS)
+	$(call timed,BLOCK_LEFS="$(BLOCK_VIEWS)" BLOCK_LAYOUTS="$(BLOCK_LAYOUTS)" flow/gds.sh $(DESIGN_NAME) $< $@,gds)
 
 # A constraint that matches nothing is only a warning of the timer, so its
 # messages stop the flow here.
