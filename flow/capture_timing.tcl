@@ -3,24 +3,34 @@
 # In func the AXI flops are timed from aclk, and shift blocks D, so only
 # this analysis sees the late AXI clock against the core flops.
 source flow/setup.tcl
-read_db $out_dir/6_placed.odb
+read_db $out_dir/final/final.odb
+set ::clock_tree_built 1
 set ::flu_mode capture
 read_sdc $::env(SDC_FILE)
-source flow/rc.tcl
+set_propagated_clock [all_clocks]
+read_spef $out_dir/final/final.spef
 if {[info exists ::env(CAPTURE_FAULT)]} {
   source $::env(CAPTURE_FAULT)
 }
-if {[info exists ::env(CLOCK_TREE_BUILT)]} {
-  set_propagated_clock [all_clocks]
-}
-estimate_parasitics -placement
 
+# Register to register only. In capture the tester drives and strobes the
+# ports on its own timing, and the shift mode already holds the ports to
+# their budgets.
+set starts [all_registers -clock_pins]
+set ends [all_registers -data_pins]
 set report $out_dir/reports/capture_$corner.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $report
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 >> $report
+report_checks -path_delay max -from $starts -to $ends -group_path_count 5 -format full_clock_expanded -digits 1 > $report
+report_checks -path_delay min -from $starts -to $ends -group_path_count 20 -format full_clock_expanded -digits 1 >> $report
 
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
+set slacks {}
+foreach delay {max min} {
+  set paths [find_timing_paths -path_delay $delay -from $starts -to $ends -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    error "scan capture at $corner: no register to register path found"
+  }
+  lappend slacks [get_property [lindex $paths 0] slack]
+}
+lassign $slacks setup hold
 puts "capture at $corner: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
 if {$setup < 0 || $hold < 0} {
   error "scan capture fails at $corner, see $report"

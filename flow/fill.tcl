@@ -1,7 +1,7 @@
 # Filler cells in every gap of the rows, after routing as in the platform's
 # own flow. Each threshold flavour needs its own fillers beside its cells.
 source flow/setup_corners.tcl
-read_db $out_dir/10_route.odb
+read_db $out_dir/10_eco.odb
 
 set fillers {}
 foreach vt {L SL} {

@@ -2,7 +2,7 @@
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD)
 set flat_dir $::env(FLAT_DIR)
-set spef_dir $::env(FLAT_SPEF_DIR)
+set views $::env(FLAT_VIEWS)
 set corner $::env(CORNER)
 set mode $::env(FLU_MODE)
 
@@ -15,47 +15,25 @@ foreach vt {L SL} {
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
-# netlists, the partitions under the top
-read_verilog $build/flu_pipe/final/final.v
-read_verilog $build/flu_engine/final/final.v
-read_verilog $flat_dir/flu_top.v
-link_design flu_top
-
-# Wires. The top is only placed, so its nets carry the placement estimate
-# and the boundary paths are optimistic on the top side.
+# Netlists and wires of each level as the sign-off runs wrote them, the
+# partitions under the top
 set pipes {u_pipe0 u_pipe1 u_pipe2 u_pipe3}
-read_spef $spef_dir/flu_top.spef
-foreach pipe $pipes {
-  read_spef -path $pipe $spef_dir/flu_pipe.spef
-}
-read_spef -path u_engine $spef_dir/flu_engine.spef
-
-# constraints of the top
-set ::flu_mode $mode
-read_sdc constraints/flu_top.sdc
-
-# The partitions have their trees and the top has none yet. The timer
-# propagates a clock only from its source, so the partitions get a copy of
-# clk on the first cells behind their clock ports, propagated through their
-# trees, while clk stays ideal at the top's own registers. The copy has the
-# same edges and uncertainty, so the boundary paths are timed as one clock
-# without common path credit.
 set partitions [concat $pipes u_engine]
-set tree_roots {}
-foreach partition $partitions {
-  lappend tree_roots {*}[get_pins -of_objects [get_nets $partition/clk] -filter "direction == input && is_hierarchical == 0"]
+foreach level {flu_pipe flu_engine flu_top} {
+  read_verilog $views/$level/layout/final.v
 }
-set clock [get_clocks clk]
-create_clock -name clk_partitions -period [get_property $clock period] -waveform [lmap edge [$clock waveform] { sta::time_sta_ui $edge }] $tree_roots
-set_propagated_clock [get_clocks clk_partitions]
-set_clock_uncertainty -setup 27 [get_clocks clk_partitions]
-set_clock_uncertainty -hold 8 [get_clocks clk_partitions]
+link_design flu_top
+read_spef $views/flu_top/parasitics/$corner.spef
+foreach pipe $pipes {
+  read_spef -path $pipe $views/flu_pipe/parasitics/$corner.spef
+}
+read_spef -path u_engine $views/flu_engine/parasitics/$corner.spef
 
-# Without a tree the top's clock net is one port driving every register,
-# whose slew would reach the partitions' roots. The roots get 20 ps instead,
-# about what the partitions' own runs saw from their port driver at SS.
-set_assigned_transition 20 $tree_roots
-puts "clock roots in the partitions: [llength $tree_roots]"
+# constraints of the top, on the built trees
+set ::flu_mode $mode
+set ::clock_tree_built 1
+read_sdc constraints/flu_top.sdc
+set_propagated_clock [all_clocks]
 
 # boundary pins and the top's own start and end points
 proc boundary_pins {instances direction} {
@@ -115,8 +93,28 @@ close $file
 report_clock_skew >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
 
+# Clock arrival of each level's registers, late at this corner. The port
+# budgets of the levels count from their own mean arrival, so the means must
+# agree within the port registers' skew.
 set file [open $summary a]
-puts $file "$corner $mode note: the top's wires carry the placement estimate and its clock is ideal"
+foreach level [concat top $partitions] {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    set inside [regexp {^(u_pipe[0-3]|u_engine)/} $name -> owner]
+    if {($level eq "top" && $inside) || ($level ne "top" && (!$inside || $owner ne $level))} continue
+    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    lappend arrivals $arrival
+  }
+  if {![llength $arrivals]} {
+    error "flat timing $corner $mode: no clock arrival at the registers of $level"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts $file [format "%s %s %-16s %-5s %8.1f %8.1f %8.1f" $corner $mode $level clock $mean \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
 close $file
 puts [string trim [read [set file [open $summary]]]]
 close $file

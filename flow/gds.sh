@@ -22,3 +22,15 @@ GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$top -rd in_def=$def \
   -rd in_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds $BLOCK_LAYOUTS" \
   -rd seal_file= -rd out_file=$gds -rd tech_file=$folder/klayout.lyt -rd layer_map= \
   -r $FLOW_HOME/util/def2stream.py
+
+# Written again without timestamps, so that the same layout always gives
+# the same file and a level above can tell that its partition is unchanged.
+$PYTHON_EXE - "$gds" <<'PYTHON'
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(sys.argv[1], options)
+PYTHON

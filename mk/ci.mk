@@ -1,10 +1,10 @@
-# Continuous integration: the sign-off groups that need only the sources, on
+# Continuous integration: the sign-off checks that need only the sources, on
 # every level, then the flow's CI part (pipe through placement, checks,
 # equivalence, early sign-off of every level). Each step is counted, and the
 # last line says how many passed and failed.
 
 CI_LEVELS := flu_top flu_pipe flu_engine
-CI_ONLY   ?= lock,design,bench
+CI_ONLY   ?= lock,design,bench,coverage
 CI_TOP_EXTRA ?= ,mutants
 CI_LOG    := $(BUILD)/ci
 

@@ -2,20 +2,13 @@
 
 BAD_FLOORPLAN := tests/cases/floorplan_bad
 export FLAT_DIR := $(BUILD)/flat
-FLAT_THREADS := 2
+FLAT_THREADS := 4
 
 ifdef LEVEL
 
 check: $(BUILD)/$(LEVEL)/6_placed.odb
 	$(PYTHON) flow/check_floorplan.py --level $(LEVEL) --def $(BUILD)/$(LEVEL)/6_placed.def --chains $(BUILD)/$(LEVEL)/scan/chains.txt \
 	  --lef $(LEFS) --limits signoff/$(LEVEL).limits.toml
-
-# a level's netlist and wires for the flat timing run
-flat-views:
-	@mkdir -p $(FLAT_DIR)
-	THREADS=$(FLAT_THREADS) openroad -no_init -exit flow/flat_views.tcl > $(FLAT_DIR)/views_$(LEVEL).log 2>&1 \
-	  || { tail -20 $(FLAT_DIR)/views_$(LEVEL).log; exit 1; }
-.PHONY: flat-views
 
 check-bad:
 	-$(PYTHON) flow/check_floorplan.py --level $(LEVEL) --def $(BAD_FLOORPLAN)/bad.def \
@@ -75,41 +68,41 @@ runs/%_placed.png: $(BUILD)/%/6_placed.def flow/picture.tcl
 
 endif
 
-# Flat timing across the levels: the placed top with the routed partitions
-# under it, one corner and mode a session
+# Flat timing across the levels: each level's netlist and extracted wires
+# from its last whole sign-off run, one corner and mode a session
 ifndef LEVEL
 
-FLAT_RUNS  := SS_func SS_mbist FF_func FF_mbist
-FLAT_VIEWS := $(addprefix $(FLAT_DIR)/,flu_pipe.spef flu_engine.spef flu_top.spef)
-FLAT_STA    = sta -threads $(FLAT_THREADS) -no_init -no_splash -exit flow/flat_timing.tcl
+FLAT_RUNS     := SS_func SS_mbist FF_func FF_mbist
+FLAT_SIGNOFF  ?= $(BUILD)/signoff
+FLAT_STA       = sta -threads $(FLAT_THREADS) -no_init -no_splash -exit flow/flat_timing.tcl
+CLOCK_SPREAD  := 30
 
-$(FLAT_DIR)/flu_pipe.spef: $(BUILD)/flu_pipe/final/final.def flow/flat_views.tcl
-	$(MAKE) --no-print-directory LEVEL=flu_pipe flat-views
-$(FLAT_DIR)/flu_engine.spef: $(BUILD)/flu_engine/final/final.def flow/flat_views.tcl
-	$(MAKE) --no-print-directory LEVEL=flu_engine flat-views
-$(FLAT_DIR)/flu_top.spef: $(BUILD)/flu_top/6_placed.def flow/flat_views.tcl
-	$(MAKE) --no-print-directory LEVEL=flu_top flat-views
-
-# Every run must give ten slacks, and every slack must be met.
-flat-timing: $(FLAT_VIEWS)
+# Every run must give ten slacks and six clock means, every slack must be
+# met, and each partition's registers must be clocked within 30 ps of the
+# top's on average, the skew that the port budgets allow.
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_DIR)/flat_*.txt
 	@for run in $(FLAT_RUNS); do \
-	  CORNER=$${run%_*} FLU_MODE=$${run#*_} FLAT_SPEF_DIR=$(FLAT_DIR) $(FLAT_STA) > $(FLAT_DIR)/flat_$$run.log 2>&1 \
+	  CORNER=$${run%_*} FLU_MODE=$${run#*_} FLAT_VIEWS=$(FLAT_SIGNOFF) $(FLAT_STA) > $(FLAT_DIR)/flat_$$run.log 2>&1 \
 	    || { grep -i error $(FLAT_DIR)/flat_$$run.log; echo "FLAT TIMING FAIL: run $$run stopped"; exit 1; }; \
 	done
 	@cat $(addprefix $(FLAT_DIR)/flat_,$(addsuffix .txt,$(FLAT_RUNS)))
 	@test $$(cat $(FLAT_DIR)/flat_*.txt | grep -c ' \(setup\|hold\) ') -eq 40 || { echo "FLAT TIMING FAIL: a section is missing"; exit 1; }
-	@cat $(FLAT_DIR)/flat_*.txt | awk '$$4 ~ /^(setup|hold)$$/ && $$5 < 0 { bad++ } END { \
-	  if (bad) { print "FLAT TIMING FAIL: " bad " negative slacks"; exit 1 } else print "FLAT TIMING PASS" }'
+	@test $$(cat $(FLAT_DIR)/flat_*.txt | grep -c ' clock ') -eq 24 || { echo "FLAT TIMING FAIL: a clock mean is missing"; exit 1; }
+	@cat $(FLAT_DIR)/flat_*.txt | awk '$$4 ~ /^(setup|hold)$$/ && $$5 < 0 { bad++ } \
+	  $$4 == "clock" && $$3 == "top" { top[$$1 $$2] = $$5 } $$4 == "clock" && $$3 != "top" { mean[$$1 $$2 " " $$3] = $$5; run[$$1 $$2 " " $$3] = $$1 $$2 } \
+	  END { for (key in mean) { gap = mean[key] - top[run[key]]; if (gap > $(CLOCK_SPREAD) || gap < -$(CLOCK_SPREAD)) { print "clock of " key " is " gap " ps from the top'"'"'s"; far++ } } \
+	    if (bad || far) { print "FLAT TIMING FAIL: " bad + 0 " negative slacks, " far + 0 " partitions clocked apart"; exit 1 } else print "FLAT TIMING PASS" }'
 
-# The run must stop when a partition's parasitics are missing: the folder
-# holds the top's SPEF alone.
-flat-timing-bad: $(FLAT_VIEWS)
-	@mkdir -p $(FLAT_DIR)/no_spef
-	@ln -sf ../flu_top.spef $(FLAT_DIR)/no_spef/flu_top.spef
-	@! CORNER=SS FLU_MODE=func FLAT_SPEF_DIR=$(FLAT_DIR)/no_spef $(FLAT_STA) > $(FLAT_DIR)/flat_bad.log 2>&1
-	@grep -i error $(FLAT_DIR)/flat_bad.log
-	@echo "the flat timing run stopped without its parasitics"
+# The run must stop when a partition's views are missing: the folder holds
+# the top's alone.
+flat-timing-bad:
+	@mkdir -p $(FLAT_DIR)/no_partitions
+	@ln -sfn $(FLAT_SIGNOFF)/flu_top $(FLAT_DIR)/no_partitions/flu_top
+	@! CORNER=SS FLU_MODE=func FLAT_VIEWS=$(FLAT_DIR)/no_partitions $(FLAT_STA) > $(FLAT_DIR)/flat_bad.log 2>&1
+	@grep -i error $(FLAT_DIR)/flat_bad.log | head -3
+	@echo "the flat timing run stopped without the partitions' views"
 .PHONY: flat-timing flat-timing-bad
 
 endif

@@ -1,0 +1,91 @@
+# Setup ECO on the routed database. Hold repair before routing buffers port
+# paths for the fast corner on estimated wires, and once routed some of
+# those paths miss setup at SS while their hold slack at FF is ample (the
+# top's hdr0 inputs: -20 ps setup, +48 ps hold). Hold buffers are taken off
+# such paths as far as hold allows, and the changed nets are routed again.
+source flow/setup_corners.tcl
+read_db $out_dir/10_route.odb
+set ::clock_tree_built 1
+set ::flu_mode func
+read_sdc $::env(SDC_FILE)
+source flow/rc.tcl
+file mkdir $out_dir/eco
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/eco/before.spef
+read_spef $out_dir/eco/before.spef
+
+set stage eco_before
+source flow/report_corners.tcl
+
+# A hold buffer goes if the hold slack through it keeps the margin after
+# its delay at FF is lost twice over, for itself and the wire it leaves,
+# with the buffers already taken off ahead of it on the path counted too.
+set hold_margin 10.0
+set fast_delay 10.0
+set block [ord::get_db_block]
+set chosen {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+  set needed [expr {-[get_property $path slack]}]
+  set buffers {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[string match hold* $name]} {
+      lappend buffers $name
+    }
+  }
+  set spent 0.0
+  foreach name $buffers {
+    if {$name in $chosen} {
+      set spent [expr {$spent + 2 * $fast_delay}]
+    }
+  }
+  foreach name $buffers {
+    if {$needed <= 0} break
+    if {$name in $chosen} continue
+    set hold_slack [get_property [get_pins $name/Y] slack_min]
+    if {$hold_slack - $spent - 2 * $fast_delay < $hold_margin} continue
+    lappend chosen $name
+    set spent [expr {$spent + 2 * $fast_delay}]
+    set needed [expr {$needed - 20.0}]
+  }
+}
+puts "eco: [llength $chosen] hold buffers to take off"
+
+# The pins around each buffer, whose nets are routed again
+set touched {}
+foreach name $chosen {
+  set inst [$block findInst $name]
+  foreach iterm [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm Y] getNet] getITerms]] {
+    if {[[$iterm getInst] getName] ni $chosen} {
+      lappend touched $iterm
+    }
+  }
+}
+
+if {[llength $chosen]} {
+  if {[llength [get_cells $chosen]] != [llength $chosen]} {
+    error "eco: a chosen buffer is missing"
+  }
+  global_route -start_incremental
+  remove_buffers {*}$chosen
+  foreach iterm $touched {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/reports/eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+}
+
+write_db $out_dir/10_eco.odb
+write_def $out_dir/10_eco.def
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/eco/after.spef
+read_spef $out_dir/eco/after.spef
+set stage eco
+source flow/report_corners.tcl

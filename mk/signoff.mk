@@ -1,0 +1,66 @@
+# Sign-off of the whole design: every level to GDS, the sign-off command on
+# each level, partitions first, then the project's own checks. Every step
+# runs even after a failure, and the last line counts them.
+ifndef LEVEL
+
+SIGNOFF_CORES ?= 6
+SIGNOFF_LOGS  := $(BUILD)/signoff_logs
+OWN_CHECKS    := scan-shift four-state slvt-share ir-split flat-timing capture-timing \
+                 flu_pipe-check flu_engine-check flu_top-check
+
+# The top's bench with the activity of its workload, on the RTL
+bench:
+	signoff run signoff/flu_top.toml --only bench -j $(SIGNOFF_CORES) --out $(BUILD)/bench_only
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/results.txt
+	@if $(MAKE) --no-print-directory flu_top-gds > $(SIGNOFF_LOGS)/layout.log 2>&1; then \
+	  echo "pass layout of every level to GDS" | tee -a $(SIGNOFF_LOGS)/results.txt; \
+	else \
+	  echo "fail layout of every level to GDS" | tee -a $(SIGNOFF_LOGS)/results.txt; tail -20 $(SIGNOFF_LOGS)/layout.log; \
+	fi
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
+	  verdict=$$(tail -1 $(SIGNOFF_LOGS)/$$level.log); \
+	  case "$$verdict" in \
+	    "SIGNOFF PASS"*) echo "pass signoff $$level: $$verdict" | tee -a $(SIGNOFF_LOGS)/results.txt ;; \
+	    *) echo "fail signoff $$level: $$verdict" | tee -a $(SIGNOFF_LOGS)/results.txt; \
+	       grep -E '^(FAIL|OPEN|ERROR)' $(SIGNOFF_LOGS)/$$level.log ;; \
+	  esac; \
+	done
+	@for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
+	    echo "pass $$check" | tee -a $(SIGNOFF_LOGS)/results.txt; \
+	  else \
+	    echo "fail $$check" | tee -a $(SIGNOFF_LOGS)/results.txt; tail -5 $(SIGNOFF_LOGS)/$$check.log; \
+	  fi; \
+	done
+	@passed=$$(grep -c '^pass' $(SIGNOFF_LOGS)/results.txt); failed=$$(grep -c '^fail' $(SIGNOFF_LOGS)/results.txt); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Hand-off views from the last whole sign-off runs and the layouts they read
+HANDOFF := $(BUILD)/handoff
+
+handoff:
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/flu_top/final/final.gds $(HANDOFF)/flu_top.gds
+	@for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level && \
+	  cp $(BUILD)/signoff/$$level/layout/final.v $(HANDOFF)/$$level/$$level.v && \
+	  for corner in SS TT FF; do cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; done && \
+	  cp $(BUILD)/$$level/scan/chains.txt $(HANDOFF)/$$level/scan_chains.txt && \
+	  cp constraints/$$level.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	@for level in flu_pipe flu_engine; do \
+	  cp $(BUILD)/$$level/final/final.gds $(HANDOFF)/$$level/$$level.gds && \
+	  cp $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/abstract/$${level}_*.lib $(HANDOFF)/$$level/ || exit 1; \
+	done
+	@echo "hand-off views in $(HANDOFF)"
+	@find $(HANDOFF) -type f | sort
+
+.PHONY: bench signoff handoff
+
+endif
