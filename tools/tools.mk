@@ -16,7 +16,7 @@ include tools/sim.mk
 
 LEVELS := flu_pipe flu_engine flu_top
 STAGES := synth floorplan scan gpl stitch place report check equivalence abstract checks-bad capture-timing capture-bad \
-          cts cts-repair groute route fill final gds
+          cts cts-repair groute route eco fill final gds
 
 # a size of the package, such as PIPE_CHAINS
 package_value = $(shell sed -n 's/.*localparam int $(1) *= *\([0-9]*\);.*/\1/p' rtl/flu_pkg.sv)
@@ -110,7 +110,10 @@ $(LEVEL_DIR)/9_groute.odb: $(LEVEL_DIR)/8_repair.odb flow/global_route.tcl $(AFT
 $(LEVEL_DIR)/10_route.odb: $(LEVEL_DIR)/9_groute.odb flow/detail_route.tcl
 	$(call timed,$(LAYPNR) flow/detail_route.tcl,route)
 
-$(LEVEL_DIR)/11_fill.odb: $(LEVEL_DIR)/10_route.odb flow/fill.tcl
+$(LEVEL_DIR)/10_eco.odb: $(LEVEL_DIR)/10_route.odb flow/eco.tcl
+	$(call timed,$(LAYPNR) flow/eco.tcl,eco)
+
+$(LEVEL_DIR)/11_fill.odb: $(LEVEL_DIR)/10_eco.odb flow/fill.tcl
 	$(call timed,$(LAYPNR) flow/fill.tcl,fill)
 
 $(LEVEL_DIR)/final/final.def: $(LEVEL_DIR)/11_fill.odb flow/final.tcl
@@ -152,7 +155,7 @@ $(EQUIV_DIR)/report.json: $(LEVEL_DIR)/6_placed.odb flow/write_netlist.tcl tools
 	$(call timed,cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml,equivalence)
 
 # scan capture analysis, setup and hold at SS and FF
-capture-timing: $(LEVEL_DIR)/6_placed.odb flow/capture_timing.tcl $(SDC_FILE)
+capture-timing: $(LEVEL_DIR)/final/final.def flow/capture_timing.tcl $(SDC_FILE)
 	@mkdir -p $(LEVEL_DIR)/reports
 	$(call timed,CORNER=SS $(LAYPNR) flow/capture_timing.tcl,capture_SS)
 	$(call timed,CORNER=FF $(LAYPNR) flow/capture_timing.tcl,capture_FF)
@@ -171,7 +174,7 @@ checks-bad: $(LEVEL_DIR)/6_placed.odb
 	done
 
 # the late AXI clock of tests/cases/capture_bad must fail the analysis
-capture-bad: $(LEVEL_DIR)/6_placed.odb
+capture-bad: $(LEVEL_DIR)/final/final.def
 	@if CAPTURE_FAULT=tests/cases/capture_bad/late_axi_clock.tcl CORNER=FF $(LAYPNR) flow/capture_timing.tcl \
 	    > $(LEVEL_DIR)/logs/capture_bad.log 2>&1; then \
 	  echo "the capture analysis passed a late AXI clock"; exit 1; \
@@ -192,11 +195,12 @@ cts: $(LEVEL_DIR)/7_cts.odb
 cts-repair: $(LEVEL_DIR)/8_repair.odb
 groute: $(LEVEL_DIR)/9_groute.odb
 route: $(LEVEL_DIR)/10_route.odb
+eco: $(LEVEL_DIR)/10_eco.odb
 fill: $(LEVEL_DIR)/11_fill.odb
 final: $(LEVEL_DIR)/final/final.def
 gds: $(LEVEL_DIR)/final/final.gds
 .PHONY: synth floorplan scan gpl stitch place report equivalence capture-timing capture-bad abstract checks-bad \
-        cts cts-repair groute route fill final gds
+        cts cts-repair groute route eco fill final gds
 
 else
 
