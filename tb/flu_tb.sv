@@ -190,6 +190,17 @@ module flu_tb;
     return rng[47:16];
   endfunction
 
+  // Idle bus contents come from a generator of their own, so that they leave
+  // the headers and messages of every run as they were.
+  logic [63:0] idle_rng = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic logic [31:0] idle_rnd();
+    idle_rng = idle_rng ^ (idle_rng << 13);
+    idle_rng = idle_rng ^ (idle_rng >> 7);
+    idle_rng = idle_rng ^ (idle_rng << 17);
+    return idle_rng[47:16];
+  endfunction
+
   function automatic int rnd_below(int n);
     return int'(rnd() % n);
   endfunction
@@ -479,6 +490,17 @@ module flu_tb;
                      h[HDR_TAG_LSB +: TAG_W]);
   endfunction
 
+  // A message's changed rows are sent in destination order, and a pipe writes
+  // the rows of one bank in the order they came. A pipe that has shown the
+  // new bit of d therefore holds it in every earlier changed row of d's bank.
+  function automatic void message_rows_before(int p, int d);
+    if (!app_changed[d] || r_until[d] != app_deadline)
+      return;
+    for (int e = d - 4; e >= 0; e -= 4)
+      if (app_changed[e] && r_until[e] == app_deadline && !r_multi[e][app_link])
+        r_seen[p][e][app_link] = 1'b1;
+  endfunction
+
   task automatic check_result(int p, logic [HDR_W-1:0] h, int tc, logic [RES_W-1:0] got);
     int               d;
     int               r;
@@ -599,8 +621,11 @@ module flu_tb;
       w_seen[p][r] = 1;
     if (n_unknown <= 10)
       for (int u = 0; u < n_unknown; u++)
-        if (may_settle[u] && !old_seen[u])
+        if (may_settle[u] && !old_seen[u]) begin
           r_seen[p][d][unknown_index[u]] = 1'b1;
+          if (app_waiting && unknown_index[u] == app_link)
+            message_rows_before(p, d);
+        end
 
     // advance the pointer states that explain the result
     if (mode == MODE_POINTER) begin
@@ -924,6 +949,7 @@ module flu_tb;
   } beat_t;
 
   beat_t            beat_q [$];
+  bit               beat_gaps = 0;
   int               beats_taken = 0;
   int               last_beat_cycle = 0;
   logic [LINK_W-1:0] reasm_link = '0;
@@ -990,7 +1016,7 @@ module flu_tb;
       last_beat_cycle = cyc;
     end
     if (!(rm_valid === 1'b1) || taken) begin
-      if (beat_q.size() > 0) begin
+      if (beat_q.size() > 0 && !(beat_gaps && idle_rnd() % 4 == 0)) begin
         beat_t b;
         b = beat_q.pop_front();
         rm_valid <= 1'b1;
@@ -999,6 +1025,9 @@ module flu_tb;
         rm_data <= b.data;
       end else begin
         rm_valid <= 1'b0;
+        rm_link <= LINK_W'(idle_rnd());
+        rm_last <= idle_rnd() % 2 == 0;
+        rm_data <= {idle_rnd(), idle_rnd(), idle_rnd(), idle_rnd()};
       end
     end
   end
@@ -1839,6 +1868,10 @@ module flu_tb;
     b = up_links[1];
     traffic(60, 4'b0011);
 
+    // idle cycles between the beats from here on, with other links' numbers
+    // on the bus while rm_valid is low
+    beat_gaps = 1;
+
     // last too early, then a good message from the same link
     queue_beats(a, column_of(a) ^ random_column(50), 0, 5, 1);
     queue_message(a, column_of(a) ^ random_column(20));
@@ -1917,6 +1950,8 @@ module flu_tb;
     int          tick;
     int          timeout;
     int          fall_from;
+    int          lowered;
+    int          set_at;
     logic [31:0] data;
     logic [DESTS-1:0] column;
     set_hot(4);
@@ -2011,12 +2046,19 @@ module flu_tb;
       fail("not every link came back after MBIST");
     link_up_expect("every link back after MBIST");
 
-    // every link falls once the timeout is lowered under its age
+    // every link falls once the timeout is lowered under its age, and none
+    // while its age must still be below the timeout
+    lowered = cyc;
     configure_keepalive(tick - 1, 8);
+    set_at = cyc;
+    while (cyc < lowered + 3 * tick)
+      @(posedge clk);
+    links_still_young(lowered, 16'hFFFF + 1, tick, 8);
     alive = '0;
     for (int i = 0; i < LINKS; i++)
-      link_change(i, 1'b0, cyc + 9 * tick + ALIVE_DELAY + 8, 0);
-    repeat (9 * tick + ALIVE_DELAY + 16) @(posedge clk);
+      link_change(i, 1'b0, set_at + 9 * tick + ALIVE_DELAY + 8, 0);
+    while (cyc < set_at + 9 * tick + ALIVE_DELAY + 16)
+      @(posedge clk);
     link_up_expect("every link timed out");
     if (lv != '0)
       fail("the model still holds a link up");
@@ -2025,6 +2067,30 @@ module flu_tb;
     short_timeout(55, 63, 12);
     short_timeout(93, 63, 12);
     drain();
+  endtask
+
+  // Just after the tick is shortened at cycle lowered, every link whose age
+  // cannot have reached the timeout yet must still be up. A tick ends at
+  // most one old period after a restart, the shorter one ends at once, and
+  // the LINK_UP reads come last, so the ages are bounded at their end.
+  task automatic links_still_young(int lowered, int old_tick, int new_tick, int timeout);
+    logic [LINKS-1:0] seen;
+    int               young;
+    for (int w = 0; w < 4; w++)
+      reg_read(REG_LINK_UP + 12'(4*w), seen[32*w +: 32]);
+    young = 0;
+    for (int i = 0; i < LINKS; i++) begin
+      int age;
+      age = 1 + (cyc - app_end_of[i] + 8) / old_tick + 1 + (cyc - lowered) / new_tick;
+      if (lv[i] && l_until[i] < lowered && age < timeout) begin
+        young++;
+        if (seen[i] !== 1'b1)
+          fail($sformatf("link %0d down at most %0d ticks after its message, timeout %0d", i, age, timeout));
+      end
+    end
+    $display("%0d links checked up just after the tick was shortened", young);
+    if (young < LINKS / 2)
+      fail($sformatf("only %0d links were young enough to check after the tick was shortened", young));
   endtask
 
   // The other links stay down while one link's message is applied, and its
@@ -2211,7 +2277,7 @@ module flu_tb;
     drain();
   endtask
 
-  // MBIST with a fault in one more macro
+  // MBIST with a fault in one more macro, or in all of them at once
   // The models fail the bit at every row, so the first failing read is at
   // address 0 whichever value the bit is stuck at.
   task automatic mbist_fault_again(string macro, int number, int bit_index, bit value);
@@ -2224,7 +2290,7 @@ module flu_tb;
       reg_read(REG_STATUS, status);
       waited++;
     end
-    flu_fault_pkg::stuck_suffix = macro == "" ? "" : {macro, ".u_mem.u_macro"};
+    flu_fault_pkg::stuck_suffix = macro == "" ? "" : macro == "every macro" ? "u_mem.u_macro" : {macro, ".u_mem.u_macro"};
     flu_fault_pkg::stuck_bit = bit_index;
     flu_fault_pkg::stuck_value = value;
     repeat (4) @(posedge clk);
@@ -2254,6 +2320,10 @@ module flu_tb;
 
     // an engine bank
     mbist_fault_again("u_engine.u_master2", PIPES * PIPE_MACROS + 2, 100, 1'b1);
+
+    // Every macro with a bit stuck at 0 first fails on the first r1 read of
+    // address 0, one command for all 28, so the lowest number is kept.
+    mbist_fault_again("every macro", 0, 5, 1'b0);
 
     // no fault left behind
     mbist_fault_again("", 0, 0, 1'b0);
@@ -2314,11 +2384,12 @@ module flu_tb;
       fail("message with every lookup on bank 1 was not applied");
     link_up_expect("after the message on bank 1");
 
-    // Only every other pipe is loaded, so the pipes hold different credit
-    // counts and a queue overrun shows in its lookups and reach rows.
-    for (int half = 0; half < 2; half++) begin
+    // One pipe is loaded at a time, so it alone runs short of credits while
+    // the others hold all of theirs, and a queue overrun shows in its
+    // lookups and reach rows.
+    for (int loaded = 0; loaded < PIPES; loaded++) begin
       for (int p = 0; p < PIPES; p++)
-        gen_on[p] = p % 2 == half;
+        gen_on[p] = p == loaded;
       repeat (100) @(posedge clk);
       column = column_of(link);
       for (int r = 0; r < 64; r++)
@@ -2327,8 +2398,8 @@ module flu_tb;
       wait_applied();
       repeat (300) @(posedge clk);
       for (int p = 0; p < PIPES; p++)
-        reach_check(p, 4 * (16 * p + 5 * half) + 1);
-      link_up_expect("after a message with half the pipes loaded");
+        reach_check(p, 4 * (16 * p + 5 * loaded) + 1);
+      link_up_expect("after a message with one pipe loaded");
     end
     repeat (300) @(posedge clk);
     drain();
