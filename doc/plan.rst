@@ -588,32 +588,35 @@ every pipe within about 270 um (from the engine's centre to the far edge of
     south edge: hdr0_ and res0_ to hdr3_ and res3_ under their pipes,
     clk at the centre
 
-The outlines are set from the measured areas at the RTL freeze. The 256x128
-macro is 16.72 x 84.0 um (1,404 um2) and the 128x64 macro 8.36 x 33.6 um
-(281 um2). The partitions are placed at 52% utilization (cells, taps and
-macros over the core area). The placed runs so far are at 16 groups, and the
-pipe at 8 groups is scaled from them by its cells and macros:
+The 256x128 macro is 16.72 x 84.0 um (1,404 um2) and the 128x64 macro 8.36
+x 33.6 um (281 um2). Each partition's core is sized at the floorplan for 52%
+utilization (cells, taps and macros over the core area) from its synthesized
+netlist, and all partitions have the same height, which holds two 84 um
+macros above each other and a band of logic. The top is then built around
+them: a west strip of 30 um for the AXI block, MBIST and test, channels of
+just under 10 um, a south strip of 12 um for the stations, a north strip of
+25 um and an east margin of 10 um. Each partition's origin lies on a
+multiple of 0.432 um, where the pitches of M3 (36 nm) and M5 (48 nm) and the
+site (54 nm) meet, so that its pins are on the top's tracks. The rows of the
+top stop two sites short of each partition.
 
-=====================  ============  ==========  ============  ==============
-Partition              Placed cells  Macro area  Core area     Core width at
-                                                               217 um
-=====================  ============  ==========  ============  ==============
-pipe, 16 groups        23,655        8,708 um2   23,900 um2    110 um
-pipe, 8 groups         about 22,600  7,303 um2   about         about 96 um
-(estimate)                                       20,900 um2
-engine                 25,071        5,618 um2   18,100 um2    83 um
-=====================  ============  ==========  ============  ==============
+The outlines at the RTL freeze are these (the cell figures are from the
+whole sign-off runs named in the README):
 
-The 16-group figures are from the runs ``levels_placed_cfa44aa`` and
-``1574f7e, clean``. All partitions have the same height H, which holds two
-84 um macros above each other and a band of logic. With the west strip of
-30 um, four channels of 10 um, the north strip of 15 um, the south strip of
-12 um and the margins, the top is 91 + A / H um wide and 29 + H um tall,
-where A is the sum of the five core areas. At 16 groups, H = 217 um gave a
-die of 614.5 x 246.2 um, which is 2.5:1. At 8 groups A is about 101,700 um2,
-the same height would give about 560 x 246 um, only 2.3:1, and H must come
-down to about 205 um for a die of about 585 x 234 um. These are estimates
-until the pipe at 8 groups has been placed.
+=================  ==========  ===========  ==========  ================  ===========
+Level              Synthesized Cell area    Macro area  Die               Utilization
+                   cells
+=================  ==========  ===========  ==========  ================  ===========
+``flu_pipe``       21,199      3,732 um2    7,303 um2   103.464 x 206.82  52% at the
+                                                        um                floorplan
+``flu_engine``     24,655      3,765 um2    5,618 um2   90.072 x 206.82   52% at the
+                                                        um                floorplan
+``flu_top``        see README  see README   104,222 um2 584.064 x 244.08  partitions
+                                            (blocks)    um (2.39:1)       and strips
+=================  ==========  ===========  ==========  ================  ===========
+
+The top's die area is 142,558 um2. The channels between partitions are
+9.72 um wide.
 
 Macros keep orientation R0 or MY, because their pins are on M4, which is
 horizontal, along one 84 um edge. In a pipe, reach banks 0 and 1 stand on
@@ -631,12 +634,14 @@ access, and the channel beside each pin edge keeps room for the hold
 buffers (see Timing).
 
 Over a partition the top has only M7, which is vertical. The buses along the
-row therefore run in the north strip on M2, M4 and M6. A 15 um strip has about
-416 + 312 + 234 = 962 horizontal tracks at the pitches of 36, 48 and 64 nm.
-The busiest cut is between ``u_pipe0`` and ``u_pipe1``: the broadcast and
-``link_up`` to ``u_pipe0`` (267), the table and BIST command buses (63) and
-the table and BIST returns of the four partitions further east (4 x 47), about
-520 signals or 54% of the tracks.
+row therefore run in the north strip on M2, M4 and M6. The busiest cut is
+between ``u_pipe0`` and ``u_pipe1``: the broadcast and ``link_up`` to
+``u_pipe0`` (267), the table and BIST command buses (63) and the table and
+BIST returns of the four partitions further east (4 x 47), about 520
+signals. A 15 um strip has about 416 + 312 + 234 = 962 horizontal tracks at
+the pitches of 36, 48 and 64 nm, but the global router derates them for the
+cells, pins and rails in the strip, and at 15 um it left 104 edges short of
+tracks, worst over the engine where every bus meets. At 25 um none is short.
 
 A pipe has about 470 signal pins, 380 of them on its north edge (broadcast,
 ``link_up``, table and BIST buses) and 83 on its south edge (headers and
@@ -646,16 +651,36 @@ results). The engine has about 720, almost all on its north edge, which at
 Clock tree
 ----------
 
-The top's tree starts at ``clk`` in the middle of the south edge, runs along
-the south strip past the stations, which have the tightest budgets, to each
-partition's clock pin, and up the channels to the north strip. Each
-partition's clock pin faces its logic hub. Each partition builds its own
-tree, and the top's tree allows for the partition's insertion delay given by
-its timing view. SRAM clock pins are balanced with the registers that they
-talk to. The ``aclk`` tree is local to the west strip and matched to the
-``clk`` latency there. Port budgets count from the mean clock arrival, so
-what binds at the ports is the skew of the port registers from that mean, 30
-ps on this kit.
+Each partition builds its own tree from its clock pin. The pipe's registers
+are clocked 189 ps after its pin at SS on average, the engine's 142 ps after,
+which the partitions' timing views give as the insertion delay of the pin.
+Port budgets count from the mean clock arrival, so what binds at the ports
+is the skew of the port registers from that mean, 30 ps on this kit, and
+every register in the design, in the partitions too, should be clocked at
+about the same time.
+
+The top's registers sit in thin strips with the partitions between them, and
+the tree builder alone ran its branches back and forth across the die, with
+its registers 241 ps apart. The top's clock is therefore a trunk laid by a
+script (``flow/clock_trunk.tcl``). A root buffer sits at ``clk`` in the
+middle of the south edge. One column buffer stands at the foot of each
+channel and feeds the south tap of its part of the south strip and a riser
+up the channel to the north tap of its part of the north strip. Each
+partition's clock pin gets a feed buffer of its own, the pipes' from the
+root along the south strip and the engine's from the nearest riser. Long
+wires get a repeater every 90 um, since a 173 um wire alone cost 100 ps at
+SS. The tree builder then grows the local trees under the taps, and the
+branches are balanced at SS by delay buffers ahead of each tap or feed, a
+partition counting its pin arrival plus its insertion delay. After balancing
+every branch is within 20 ps of the latest (about 410 ps at SS).
+
+The AXI domain is clocked through the test clock mux, which chooses ``aclk``
+in the functional modes and ``clk`` in test mode. In the functional modes the
+``aclk`` branch is balanced with the rest. The test clock comes off the
+nearest riser and reaches the AXI registers about 100 ps after the other
+registers. It sets no target for the balance, because it serves only the
+test modes, where the hold repair of the shift and capture modes takes up the
+difference.
 
 Power
 -----

@@ -1,4 +1,4 @@
-# Layout picture of a placed level, for the README and the run records
+# Layout picture of a placed or routed level, for the README and the run records
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL} {
@@ -9,8 +9,8 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 foreach view $::env(BLOCK_VIEWS) {
   read_lef $view
 }
-read_def $::env(LEVEL_DIR)/6_placed.def
+read_def $::env(LAYOUT)
 
-# Cells and macros without the power grid and rails, which would hide the placement
+# Cells, macros and signal wires without the power grid and rails, which would hide them
 save_image -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} $::env(PICTURE)

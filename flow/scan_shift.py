@@ -8,6 +8,9 @@ import sys
 SCAN_FLOP = re.compile(r"^SDFHx\w+_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUFx|HB\dx)\w+_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)\w+_ASAP7_75t_\w+$")
+# the gate that the stitching puts between a chain's last flop and scan_out,
+# open while scan_en is 1
+OUTPUT_GATE = re.compile(r"^AND2x\w+_ASAP7_75t_\w+$")
 
 # Partitions under the top, with the sizes of rtl/flu_pkg.sv that place
 # their chains on the top's scan ports, in port order.
@@ -208,7 +211,7 @@ class Tracer:
         self.modules = modules
         self.errors = []
 
-    # scan inputs and scan outputs that a net reaches through buffers and inverters
+    # scan inputs and scan outputs that a net reaches through buffers, inverters and the output gate
     def reach(self, module, net):
         sinks = []
         queue = [(net, 0)]
@@ -225,6 +228,11 @@ class Tracer:
                 elif SCAN_FLOP.match(cell):
                     if pin == "SI":
                         sinks.append(("flop", instance, flips))
+                elif pin == "B" and OUTPUT_GATE.match(cell) and instance.startswith("scan_out_gate_"):
+                    output = pins.get("Y", [None])[0]
+                    if output is not None and output not in seen:
+                        seen.add(output)
+                        queue.append((output, flips))
                 elif pin == "A" and (BUFFER.match(cell) or INVERTER.match(cell)):
                     output = pins.get("Y", [None])[0]
                     if output is not None and output not in seen:

@@ -56,14 +56,21 @@ ifndef LEVEL
 
 PICTURE_VIEWS := $(BUILD)/flu_pipe/abstract/flu_pipe.lef $(BUILD)/flu_engine/abstract/flu_engine.lef
 
-pictures: runs/flu_top_placed.png runs/flu_pipe_placed.png
+pictures: runs/flu_top_placed.png runs/flu_pipe_placed.png runs/flu_top_routed.png
 
 runs/%_placed.png: $(BUILD)/%/6_placed.def flow/picture.tcl
 	@mkdir -p $(BUILD)/$*/logs
-	QT_QPA_PLATFORM=offscreen LEVEL_DIR=$(BUILD)/$* BLOCK_VIEWS="$(if $(filter flu_top,$*),$(PICTURE_VIEWS))" \
+	QT_QPA_PLATFORM=offscreen LAYOUT=$< BLOCK_VIEWS="$(if $(filter flu_top,$*),$(PICTURE_VIEWS))" \
 	  PICTURE=$(BUILD)/$*/placed_large.png PICTURE_WIDTH=2400 \
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
 	convert $(BUILD)/$*/placed_large.png -resize 480x $@
+
+runs/%_routed.png: $(BUILD)/%/final/final.def flow/picture.tcl
+	@mkdir -p $(BUILD)/$*/logs
+	QT_QPA_PLATFORM=offscreen LAYOUT=$< BLOCK_VIEWS="$(if $(filter flu_top,$*),$(PICTURE_VIEWS))" \
+	  PICTURE=$(BUILD)/$*/routed_large.png PICTURE_WIDTH=2400 \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/$*/logs/picture_routed.log 2>&1
+	convert $(BUILD)/$*/routed_large.png -resize 480x $@
 .PHONY: pictures
 
 endif
