@@ -2072,7 +2072,8 @@ module flu_tb;
   // Just after the tick is shortened at cycle lowered, every link whose age
   // cannot have reached the timeout yet must still be up. A tick ends at
   // most one old period after a restart, the shorter one ends at once, and
-  // the LINK_UP reads come last, so the ages are bounded at their end.
+  // the LINK_UP reads come last, so the ages are bounded at their end. The
+  // lookups take every link as up until here, so each one must be that young.
   task automatic links_still_young(int lowered, int old_tick, int new_tick, int timeout);
     logic [LINKS-1:0] seen;
     int               young;
@@ -2089,8 +2090,9 @@ module flu_tb;
       end
     end
     $display("%0d links checked up just after the tick was shortened", young);
-    if (young < LINKS / 2)
-      fail($sformatf("only %0d links were young enough to check after the tick was shortened", young));
+    if (young != $countones(lv))
+      fail($sformatf("only %0d of %0d links up were young enough to check after the tick was shortened", young,
+                     $countones(lv)));
   endtask
 
   // The other links stay down while one link's message is applied, and its
