@@ -56,6 +56,20 @@ switch $mode {
   }
 }
 
+# Each partition gates its scan_out with scan_en, so outside shift the
+# partitions' scan outputs are 0. The timing views keep their arcs for the
+# shift mode, and without this the functional modes would time the chains'
+# ends across the die to the west edge.
+if {$mode ne "shift"} {
+  set partition_scan_outputs {}
+  foreach partition [get_cells -quiet -filter "is_hierarchical == false" {u_pipe* u_engine}] {
+    lappend partition_scan_outputs {*}[get_pins -of_objects $partition -filter "name =~ scan_out*"]
+  }
+  if {[llength $partition_scan_outputs]} {
+    set_case_analysis 0 $partition_scan_outputs
+  }
+}
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -10,6 +10,10 @@ set ::flu_mode func
 set ::flu_no_driver 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Without the case analysis on scan_en, so that the view keeps the scan
+# arcs for the top's shift mode. Held at 0 it blocks the gate at scan_out.
+unset_case_analysis [get_ports scan_en]
 source flow/rc.tcl
 file mkdir $out_dir/abstract
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

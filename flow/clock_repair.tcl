@@ -15,6 +15,7 @@ source flow/report_corners.tcl
 # switches. Ports that met a flop or a gate straight (hdr_valid, the bist_
 # controls, three bc_row bits) get one here.
 set block [ord::get_db_block]
+set port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$net getSigType] eq "CLOCK"} continue
@@ -26,6 +27,20 @@ foreach bterm [$block getBTerms] {
   }
   if {!$buffered} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_net
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[string match port_buffer* [[$iterm getInst] getName]]} {
+        lappend port_buffers [$iterm getInst]
+      }
+    }
+  }
+}
+
+# At the top the repairs took the buffers off again at the link_status
+# ports, which have a maximum delay but no input delay, so there they are
+# kept as they are.
+if {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)]} {
+  foreach buffer $port_buffers {
+    set_dont_touch [get_cells [$buffer getName]]
   }
 }
 

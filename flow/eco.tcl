@@ -1,4 +1,4 @@
-# Setup ECO on the routed database. Hold repair before routing buffers port
+# ECO on the routed database, setup first. Hold repair before routing buffers port
 # paths for the fast corner on estimated wires, and once routed some of
 # those paths miss setup at SS while their hold slack at FF is ample (the
 # top's hdr0 inputs: -20 ps setup, +48 ps hold). Hold buffers are taken off
@@ -64,22 +64,56 @@ foreach name $chosen {
   }
 }
 
+# Cells as they stand, to find what the repairs add or resize
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
 if {[llength $chosen]} {
   if {[llength [get_cells $chosen]] != [llength $chosen]} {
     error "eco: a chosen buffer is missing"
   }
-  global_route -start_incremental
   remove_buffers {*}$chosen
-  foreach iterm $touched {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+}
+
+# Hold where it fails on the extracted wires. In shift the AXI domain runs
+# on the test clock, about 100 ps after the others, and the estimate before
+# routing left its input ports short by up to 27 ps at FF.
+foreach mode {shift func} {
+  set ::flu_mode $mode
+  read_sdc $::env(SDC_FILE)
+  if {[sta::worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin 5
+  }
+}
+set ::flu_mode func
+read_sdc $::env(SDC_FILE)
+detailed_placement
+
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend touched $iterm
     }
   }
-  global_route -end_incremental
-  detailed_route -output_drc $out_dir/reports/eco_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 }
+puts "eco: $changed cells added or resized"
+foreach iterm $touched {
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $out_dir/reports/eco_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+global_connect
 
 write_db $out_dir/10_eco.odb
 write_def $out_dir/10_eco.def

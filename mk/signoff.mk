@@ -12,6 +12,11 @@ OWN_CHECKS    := scan-shift four-state slvt-share ir-split flat-timing capture-t
 bench:
 	signoff run signoff/flu_top.toml --only bench -j $(SIGNOFF_CORES) --out $(BUILD)/bench_only
 
+# The top's supply feed points lie under its bumps, on the M9 straps of its
+# final layout.
+signoff/flu_top.power.toml: $(BUILD)/flu_top/final/final.def flow/power_sources.py
+	$(PYTHON) flow/power_sources.py --def $< --out $@
+
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/results.txt
@@ -20,6 +25,7 @@ signoff:
 	else \
 	  echo "fail layout of every level to GDS" | tee -a $(SIGNOFF_LOGS)/results.txt; tail -20 $(SIGNOFF_LOGS)/layout.log; \
 	fi
+	@$(MAKE) --no-print-directory signoff/flu_top.power.toml
 	@for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
 	  verdict=$$(tail -1 $(SIGNOFF_LOGS)/$$level.log); \

@@ -1,4 +1,4 @@
-include = "signoff/flu_top.limits.toml"
+include = ["signoff/flu_top.limits.toml", "signoff/flu_top.power.toml"]
 design = "design.json"
 related_clocks = [["clk", "aclk"]]
 
