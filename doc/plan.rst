@@ -686,10 +686,15 @@ Power
 -----
 
 Partitions route M1 to M6 and have their supply pins on M6. The top routes
-signals up to M7 and puts power on M7 straps and an M8/M9 mesh fed from a
-bump array, modelled as source points. The static drop of 3% per rail is
-split as 1.0% inside a partition and 2.0% at the top, because the drops of
-the two levels add.
+signals up to M7 and puts power on M7 straps and an M8/M9 mesh with straps
+every 25 um. The mesh is fed from a bump array that we assume at a pitch of
+50 um for each rail, with the VSS rows 25 um off the VDD rows and each bump
+a 16 um pad over one M9 strap of its net. The sign-off's drop analysis takes
+feed points every 4 um along that strap under each pad
+(``signoff/flu_top.power.toml``, written by ``flow/power_sources.py`` from
+the top's layout). The static drop of 3% per rail is split as 1.0% inside a
+partition and 2.0% at the top, because the drops of the two levels add, and
+``make ir-split`` holds the sign-off's figures to that split.
 
 The macro powers are those of the specification: 4 mW for each pipe
 256x128, 2 mW for each engine 256x128 and 2 mW for each 128x64. A pipe's

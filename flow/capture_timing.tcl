@@ -13,12 +13,21 @@ if {[info exists ::env(CAPTURE_FAULT)]} {
   source $::env(CAPTURE_FAULT)
 }
 
-# Register to register only. In capture the tester drives and strobes the
-# ports on its own timing, and the shift mode already holds the ports to
-# their budgets.
+# Register to register only, into D. In capture the tester drives and
+# strobes the ports on its own timing, and the shift mode already holds the
+# ports to their budgets. With scan_en at 0 the flops do not load SI, whose
+# paths the shift mode times.
 set starts [all_registers -clock_pins]
-set ends [all_registers -data_pins]
+set ends {}
+foreach pin [all_registers -data_pins] {
+  if {[get_property $pin lib_pin_name] ni {SI SE}} {
+    lappend ends $pin
+  }
+}
 set report $out_dir/reports/capture_$corner.rpt
+if {[info exists ::env(CAPTURE_FAULT)]} {
+  set report $out_dir/reports/capture_${corner}_fault.rpt
+}
 report_checks -path_delay max -from $starts -to $ends -group_path_count 5 -format full_clock_expanded -digits 1 > $report
 report_checks -path_delay min -from $starts -to $ends -group_path_count 20 -format full_clock_expanded -digits 1 >> $report
 
