@@ -629,6 +629,7 @@ while the registered ``bist_hold`` is 1 and the partition is drained and not
 initializing. While ``bist_en`` is 1 the controller sends one command a cycle
 on ``bist_op``, ``bist_addr`` and ``bist_data``. Each collar compares a read
 one cycle after it, and the partition reports a failure on ``bist_fail``
-with its macro and address at most 6 cycles after the command reached its
-pins, naming the lowest local macro when several fail at once. ``bist_init``
+with its macro and address a fixed number of cycles after the command
+reached its pins, the same in every partition and at most 6, naming the
+lowest local macro when several fail at once. ``bist_init``
 is a one-cycle pulse sent after ``bist_en`` has fallen.

@@ -812,11 +812,14 @@ lookup         directed lookup cases and vectors from the reference model
 pointer        mode-1 cells to one destination at gaps of 0 to 3 slots,
                software pointer accesses during mode-1 traffic, and a pointer
                access under full header load
-messages       malformed and cut messages, and a cut message followed at once
-               by a good one
+messages       malformed and cut messages, a cut message followed at once by a
+               good one, and beats with idle gaps in which the stream carries
+               random link numbers, last flags and data with ``rm_valid`` low
 keepalive      timeout, and a return with a changed column. All 128 links
                sending in turn at the lowest safe timeout, with no link
-               falling, and then every link going down at a short timeout
+               falling, then ``LINK_UP`` read three ticks after the tick is
+               shortened, with every link still up, and every link going down
+               at a short timeout
 tables         weight, pointer and reach accesses during traffic with a
                full-rate broadcast, every pipe's copy compared with the master,
                and a software master write that clears a bit followed by a
@@ -825,7 +828,8 @@ mbist          a run started with traffic and queued rows in flight, prints
                ``FIGURE mbist_cycles``
 mbist_fault    MBIST run in turn with a stuck bit in a pipe-2 weight macro, the
                pipe-0 pointer file and an engine bank, each found with its
-               macro number and address, and then with no fault
+               macro number and address, then a bit stuck at 0 in all 28
+               macros at once, which must name macro 0, and then no fault
 reset_core     core reset alone in mid-traffic at the minimum length, at each
                word of a row access, right after a weight row write, and
                accesses in the first cycle after the reset and after the
@@ -834,10 +838,12 @@ reset_axi      AXI reset alone in mid-traffic and at each cycle of an
                AXI-to-core transfer, and an access in the first cycle after
 reset_both     both resets together at the minimum length from a random start
                state
-one_bank       every lookup on one bank with updates going on, measuring the
-               message application time against the bounds above, then a
-               message whose changed rows all lie in the busy bank, with
-               master row reads and rewrites during it
+one_bank       every lookup on one bank with updates going on, loading each
+               pipe alone in turn, measuring the message application time
+               against the bounds above, then a message whose changed rows all
+               lie in the busy bank, with master row reads and rewrites during
+               it. Changed rows of one bank must reach each pipe in
+               destination order
 =============  ================================================================
 
 ``FIGURE lookups_per_cycle`` is the number of headers taken on all four ports
