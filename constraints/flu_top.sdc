@@ -32,12 +32,18 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # in the test modes. The wrapper's inverter on the select carries no clock.
 set clock_mux [get_cells -filter "ref_name !~ INV*" u_axi_clock_mux.*]
 if {$test} {
+  set selected clk
   set unselected aclk
 } else {
+  set selected aclk
   set unselected clk
 }
-set_sense -type clock -stop_propagation -clocks [get_clocks $unselected] \
-  [get_pins -of_objects $clock_mux -filter "direction == output"]
+set mux_output [get_pins -of_objects $clock_mux -filter "direction == output"]
+set_sense -type clock -stop_propagation -clocks [get_clocks $unselected] $mux_output
+
+# The flow reads this file again for each mode in one session, and a sense
+# stays set until it is set again, so the selected clock is named as well.
+set_sense -type clock -positive -clocks [get_clocks $selected] $mux_output
 
 # Test controls are static in every mode. Capture holds test_mode with
 # scan_en low, so the AXI domain runs on clk while the flops load D.
@@ -62,7 +68,8 @@ switch $mode {
 # ends across the die to the west edge.
 if {$mode ne "shift"} {
   set partition_scan_outputs {}
-  foreach partition [get_cells -quiet -filter "is_hierarchical == false" {u_pipe* u_engine}] {
+  foreach partition [get_cells -quiet {u_pipe* u_engine}] {
+    if {[get_property $partition is_hierarchical]} continue
     lappend partition_scan_outputs {*}[get_pins -of_objects $partition -filter "name =~ scan_out*"]
   }
   if {[llength $partition_scan_outputs]} {

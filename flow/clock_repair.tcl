@@ -40,8 +40,48 @@ foreach bterm [$block getBTerms] {
 # kept as they are.
 if {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)]} {
   foreach buffer $port_buffers {
-    set_dont_touch [get_cells [$buffer getName]]
+    if {[string match {link_status*} [[[$buffer findITerm A] getNet] getName]]} {
+      set_dont_touch [get_cells [$buffer getName]]
+    }
   }
+}
+
+# In shift the AXI domain runs on the test clock, which reaches it through
+# the mux later than the other registers (flow/clock_trunk.tcl), while the
+# AXI inputs' budgets count from the mean arrival. Each AXI input gets that
+# lateness in buffers, which in the functional modes comes out of the
+# 888 ps that the AXI clock leaves them.
+if {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)]} {
+  set axi_registers [all_registers -clock aclk -clock_pins]
+  set ::flu_mode shift
+  read_sdc $::env(SDC_FILE)
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set mean [expr {$total / $count}]
+  set total 0.0
+  foreach pin $axi_registers {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  set lateness [expr {$total / [llength $axi_registers] - $mean}]
+  set delays [expr {max(0, int(ceil($lateness / 20.0)))}]
+  puts "AXI domain in shift: [format %.1f $lateness] ps after the mean, $delays buffers on each AXI input"
+  foreach port [get_ports -filter "direction == input" s_axi_*] {
+    for {set index 0} {$index < $delays} {incr index} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $port] \
+        -buffer_name axi_input_delay -net_name axi_input_net
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match axi_input_delay* [$inst getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+  set ::flu_mode func
+  read_sdc $::env(SDC_FILE)
 }
 
 # Hold fell by 8 ps from the placement estimate to the global routes, so

@@ -183,8 +183,13 @@ set axi_registers [lsearch -all -inline -not $axi_registers [get_pins [$mux getN
 
 # local trees under the taps and the mux
 set tree_nets [lmap tap [dict values $taps] { [[$tap findITerm Y] getNet] getName }]
-lappend tree_nets [$axi_domain getName]
 clock_tree_synthesis -clk_nets $tree_nets -max_skew 30 -max_slew 60
+
+# The AXI domain's tree is built flat, with large clusters, since in test
+# mode its clock comes the long way through the mux and each level of the
+# tree adds to the lead of the other registers.
+clock_tree_synthesis -clk_nets [$axi_domain getName] -max_skew 30 -max_slew 60 \
+  -sink_clustering_size 32 -sink_clustering_max_diameter 80
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement

@@ -62,19 +62,16 @@ name = "shift"
 sdc = ["constraints/flu_top.sdc"]
 vars = { FLU_MODE = "shift" }
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "byte offset within a 32-bit register: every register access is a whole word, and the strobes select the bytes"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement; the functional comparison holds shift, the AXI clock mux and the macro bypass in their functional state"
-
-# In shift the resets are held inactive by the tester and scan runs through
-# plain muxes, so the test mode is taken on its reason.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "aresetn", "link_status"]
-modes = ["shift"]
-reason = "shift mode: the tester holds both resets inactive and link_status is not read while scan_en is 1"
 
 [[crossing]]
 scheme = "synchroniser"
