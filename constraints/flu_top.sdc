@@ -66,15 +66,16 @@ switch $mode {
 # partitions' scan outputs are 0. The timing views keep their arcs for the
 # shift mode, and without this the functional modes would time the chains'
 # ends across the die to the west edge.
-if {$mode ne "shift"} {
-  set partition_scan_outputs {}
-  foreach partition [get_cells -quiet {u_pipe* u_engine}] {
-    if {[get_property $partition is_hierarchical]} continue
-    lappend partition_scan_outputs {*}[get_pins -of_objects $partition -filter "name =~ scan_out*"]
-  }
-  if {[llength $partition_scan_outputs]} {
-    set_case_analysis 0 $partition_scan_outputs
-  }
+set partition_scan_outputs {}
+foreach partition [get_cells -quiet {u_pipe* u_engine}] {
+  if {[get_property $partition is_hierarchical]} continue
+  lappend partition_scan_outputs {*}[get_pins -of_objects $partition -filter "name =~ scan_out*"]
+}
+if {[llength $partition_scan_outputs] && $mode ne "shift"} {
+  set_case_analysis 0 $partition_scan_outputs
+} elseif {[llength $partition_scan_outputs]} {
+  # The flow reads this file for several modes in one session.
+  unset_case_analysis $partition_scan_outputs
 }
 
 # on-chip variation

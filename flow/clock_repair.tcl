@@ -26,7 +26,15 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {!$buffered} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_net
+    # At the top a port can lie hundreds of um from what it meets, so its
+    # buffer stands at the port and the long wire is left to the repair.
+    set location {}
+    if {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)]} {
+      set box [$bterm getBBox]
+      set micron [$block getDbUnitsPerMicron]
+      set location [list -location [list [expr {[$box xCenter] / double($micron)}] [expr {[$box yCenter] / double($micron)}]]]
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_net {*}$location
     foreach iterm [[$bterm getNet] getITerms] {
       if {[string match port_buffer* [[$iterm getInst] getName]]} {
         lappend port_buffers [$iterm getInst]
@@ -42,6 +50,38 @@ if {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)]} {
   foreach buffer $port_buffers {
     if {[string match {link_status*} [[[$buffer findITerm A] getNet] getName]]} {
       set_dont_touch [get_cells [$buffer getName]]
+    }
+  }
+}
+
+# At the top the partitions' chain ends run to the scan ports on the west
+# edge, up to 500 um, and are constant outside shift, where the repairs do
+# not look at them. They get repeaters every 80 um from the port, up or
+# down the west strip and then along the strip at the partition's pin.
+if {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)]} {
+  set micron [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(BLOCKS)} continue
+    foreach iterm [$inst getITerms] {
+      if {![string match scan_out* [[$iterm getMTerm] getName]]} continue
+      set loads [lsearch -all -inline -not -exact [[$iterm getNet] getITerms] $iterm]
+      if {[llength $loads] != 1} continue
+      set load [lindex $loads 0]
+      set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      set x [expr {[[$load getBBox] xCenter] / double($micron)}]
+      set y [expr {[[$load getBBox] yCenter] / double($micron)}]
+      set pin_x [expr {[[$iterm getBBox] xCenter] / double($micron)}]
+      set pin_y [expr {[[$iterm getBBox] yCenter] / double($micron)}]
+      while {abs($pin_x - $x) + abs($pin_y - $y) > 80.0} {
+        set up [expr {min(80.0, abs($pin_y - $y))}]
+        set y [expr {$y + ($pin_y > $y ? $up : -$up)}]
+        set along [expr {min(80.0 - $up, abs($pin_x - $x))}]
+        set x [expr {$x + ($pin_x > $x ? $along : -$along)}]
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pin -location [list $x $y] \
+          -buffer_name scan_repeater -net_name scan_repeater_net
+        set driver [[[$block findITerm [get_full_name $pin]] getNet] getFirstOutput]
+        set pin [get_pins [[$driver getInst] getName]/A]
+      }
     }
   }
 }
@@ -90,9 +130,14 @@ repair_design
 repair_timing -setup -hold -hold_margin 10
 
 # Scan paths are timed only in shift, where scan_en is 1, so their hold is
-# repaired there.
+# repaired there. At the top the partitions' chain ends cross the die to
+# the west edge and are constant outside shift, so their slew and load are
+# repaired there too.
 set ::flu_mode shift
 read_sdc $::env(SDC_FILE)
+if {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)]} {
+  repair_design
+}
 repair_timing -hold -hold_margin 10
 
 # At the top the AXI domain's test clock comes about 100 ps after the other
