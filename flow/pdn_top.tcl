@@ -13,11 +13,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # Each pipe draws about 80 mA through the M7 straps over it and the mesh
-# above. With 1.6 um M8 and M9 straps every 25 um the top dropped 3.2%
-# against its 2.0% share, so the mesh straps are as wide as the rules allow
-# (2 um) at half the pitch. M7 also carries the top's signals over the
-# partitions and keeps its pitch.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
+# above, and the sign-off's drop analysis draws it at the partition's centre.
+# With 1.6 um M8 and M9 straps every 25 um and M7 every 10.8 um the top
+# dropped 3.2% against its 2.0% share, and with the mesh straps as wide as
+# the rules allow (2 um) at half the pitch still 2.15%. M7 every 5.4 um
+# brought it to 1.84%; the top's few signals over the partitions keep room.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 12.5 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 12.5 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
