@@ -600,23 +600,9 @@ multiple of 0.432 um, where the pitches of M3 (36 nm) and M5 (48 nm) and the
 site (54 nm) meet, so that its pins are on the top's tracks. The rows of the
 top stop two sites short of each partition.
 
-The outlines at the RTL freeze are these (the cell figures are from the
-whole sign-off runs named in the README):
-
-=================  ==========  ===========  ==========  ================  ===========
-Level              Synthesized Cell area    Macro area  Die               Utilization
-                   cells
-=================  ==========  ===========  ==========  ================  ===========
-``flu_pipe``       21,199      3,732 um2    7,303 um2   103.464 x 206.82  52% at the
-                                                        um                floorplan
-``flu_engine``     24,655      3,765 um2    5,618 um2   90.072 x 206.82   52% at the
-                                                        um                floorplan
-``flu_top``        see README  see README   104,222 um2 584.064 x 244.08  partitions
-                                            (blocks)    um (2.39:1)       and strips
-=================  ==========  ===========  ==========  ================  ===========
-
-The top's die area is 142,558 um2. The channels between partitions are
-9.72 um wide.
+The outlines at the RTL freeze, with the measured areas, are given under
+RTL freeze below. The top's die area is 142,558 um2, and the channels
+between partitions are 9.72 um wide.
 
 Macros keep orientation R0 or MY, because their pins are on M4, which is
 horizontal, along one 84 um edge. In a pipe, reach banks 0 and 1 stand on
@@ -677,17 +663,24 @@ every branch is within 20 ps of the latest (about 410 ps at SS).
 The AXI domain is clocked through the test clock mux, which chooses ``aclk``
 in the functional modes and ``clk`` in test mode. In the functional modes the
 ``aclk`` branch is balanced with the rest. The test clock comes off the
-nearest riser and reaches the AXI registers about 100 ps after the other
-registers. It sets no target for the balance, because it serves only the
-test modes, where the hold repair of the shift and capture modes takes up the
-difference.
+nearest riser and reaches the AXI registers 65 to 72 ps after the mean of
+the other registers, with the AXI tree built flat. It sets no target for the
+balance, because it serves only the test modes. The AXI inputs, whose budgets
+count from the mean arrival, get that lateness in buffers (four BUFx2 each),
+which the functional modes take from the 888 ps that ``aclk`` leaves them,
+and the hold repair of the shift and capture modes takes up the rest.
+
+On extracted wires the balance holds less well than on the estimates: in
+the flat run of 8930d67 the pipes nearest the root, whose feeds carry the
+most delay buffers, are clocked up to 44.5 ps after the top's registers at
+SS. Balancing the trunk again on the routed database is the next step.
 
 Power
 -----
 
 Partitions route M1 to M6 and have their supply pins on M6. The top routes
-signals up to M7 and puts power on M7 straps and an M8/M9 mesh with straps
-every 25 um. The mesh is fed from a bump array that we assume at a pitch of
+signals up to M7 and puts power on M7 straps every 5.4 um and an M8/M9 mesh
+of 2 um straps every 12.5 um, the widest the rules allow. The mesh is fed from a bump array that we assume at a pitch of
 50 um for each rail, with the VSS rows 25 um off the VDD rows and each bump
 a 16 um pad over one M9 strap of its net. The sign-off's drop analysis takes
 feed points every 4 um along that strap under each pad
@@ -790,6 +783,33 @@ specification counts 32 for 16 groups, and the March covers all of them.
 A change of G changes the weight memory map, the MBIST macro numbers and,
 for G = 32, the width of ``bist_fail_macro`` (9 local macros need 4 bits), and
 the floorplan follows.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8930d67, whose ``rtl/`` and ``macros/`` are those
+of ccb4cbd. From here on an RTL change needs a reason from a report, a
+review or a failing test, and is made as an ECO on the frozen database. The
+figures below are from the whole sign-off runs of ``make signoff`` at that
+commit (runs/signoff_8930d67.rst), and the macro figures rest on the
+typical-only views.
+
+=================  ===========  ============  ============  ============  ===================
+Level              Synthesized  Placed and    Cell area     Macro area    Die
+                   cells        routed cells
+=================  ===========  ============  ============  ============  ===================
+``flu_pipe``       21,199       24,890        3,732 um2     7,303 um2     103.464 x 206.82 um
+``flu_engine``     24,655       25,990        3,764 um2     5,618 um2     90.072 x 206.82 um
+``flu_top``        4,850        14,029        1,639 um2     104,222 um2   584.064 x 244.08 um
+=================  ===========  ============  ============  ============  ===================
+
+The top's macro area is that of its five partitions.
+
+The partitions' cores were sized for 52% utilization at the floorplan, and
+after the tree and repair they stand at 53.6% (pipe) and 52.5% (engine).
+The top's outline follows from them as described under Floorplan: 584.064 x
+244.08 um, 2.39:1, with channels of 9.72 um between the partitions. The die
+area for the limits is 142,558 um2.
 
 Verification
 ------------

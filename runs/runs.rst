@@ -39,6 +39,14 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 `pipe_signoff_b6e6faf`_    flu_pipe    signoff      +36.9     +36.9      0         0          +8.3   -         0    21,398 (53.5%)               21,199       24,643  -
 `top_mutants_3d0ef7f`_     flu_top     mutants      -         -          -         -          -      -         -    -                            -            -       -
 `flat_timing_21afd23`_     flu_top     flat         -14.9     -14.9      -41.5     -41.5      -97.9  -         -    -                            -            -       -
+`top_routed_aab32ec`_      flu_top     routed       +1.1      -          0         -          +9.6   0         0    142,558                      -            -       -
+`scan_shift_d55b8cd`_      all         scan shift   -         -          -         -          -      -         -    -                            -            -       -
+`four_state_d55b8cd`_      flu_top     four-state   -         -          -         -          -      -         -    -                            -            -       -
+`engine_mutants_c258bdf`_  flu_engine  mutants      -         -          -         -          -      -         -    -                            -            -       -
+`signoff_8930d67`_         flu_pipe    signoff      +45.0     +45.0      0         0          +8.2   -         0    21,398 (53.6%)               21,199       24,890  1.1%
+`signoff_8930d67`_         flu_engine  signoff      +163.6    +163.6     0         0          +8.6   -         0    18,629 (52.5%)               24,655       25,990  0.9%
+`signoff_8930d67`_         flu_top     signoff      +22.3     +22.3      0         0          +9.0   -         0    142,558 (75.4% with blocks)  4,850        14,029  0.2%
+`signoff_8930d67`_         all         flat         +6.2      +6.2       0         0          +8.2   -         -    -                            -            -       -
 =========================  ==========  ===========  ========  =========  ========  =========  =====  ========  ===  ===========================  ===========  ======  ====
 
 .. _pipe_placed_7f265f4: pipe_placed_7f265f4.rst
@@ -53,3 +61,8 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 .. _top_mutants_3d0ef7f: top_mutants_3d0ef7f.rst
 .. _flat_timing_21afd23: flat_timing_21afd23.rst
 .. _pipe_signoff_b6e6faf: pipe_signoff_b6e6faf.rst
+.. _top_routed_aab32ec: top_routed_aab32ec.rst
+.. _scan_shift_d55b8cd: scan_shift_d55b8cd.rst
+.. _four_state_d55b8cd: four_state_d55b8cd.rst
+.. _engine_mutants_c258bdf: engine_mutants_c258bdf.rst
+.. _signoff_8930d67: signoff_8930d67.rst
