@@ -33,3 +33,21 @@ flu_pipe,setup_slack_ns,0.03692
 flu_pipe,synth_cells,21199
 flu_pipe,timed_endpoints,33816
 flu_pipe,wire_length_um,269455
+flu_top,bench_latency_cycles,11
+flu_top,bench_lookups_per_cycle,4
+flu_top,bench_mbist_cycles,3826
+flu_top,bench_message_cycles,619
+flu_top,bench_message_cycles_one_bank,8207
+flu_top,cell_area_um2,1638.59
+flu_top,core_area_um2,140774
+flu_top,die_area_um2,142558
+flu_top,excepted_endpoints,780
+flu_top,exceptions,11
+flu_top,hold_slack_ns,0.008993
+flu_top,max_delays_ns,0.8889
+flu_top,period_ns,0.8889
+flu_top,power_mw,257.558
+flu_top,setup_slack_ns,0.022319
+flu_top,synth_cells,4850
+flu_top,timed_endpoints,15811
+flu_top,wire_length_um,291797

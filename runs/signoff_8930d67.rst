@@ -29,7 +29,14 @@ byte, as those of the trial builds before it.
 The top passed every check of the design, DRC, LVS and the levels check
 included, and failed only ``record``, because ``runs/signoff.csv`` had no
 row for it yet. A whole run of the top with ``--record`` followed on the same
-build to write that row (its verdict is in the README).
+build and wrote that row:
+
+::
+
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS flu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make handoff`` then collected the views of these runs.
 
 Sign-off figures
 ----------------
