@@ -2,7 +2,7 @@
 package flu_pkg;
 
   // sizing
-  localparam int WEIGHT_GROUPS = 8;
+  localparam int WEIGHT_GROUPS = 16;
   localparam int WEIGHT_W      = 4;
   localparam int LINKS         = 128;
   localparam int LINK_W        = 7;
