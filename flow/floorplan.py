@@ -103,44 +103,54 @@ def macro_y(value, up=False):
 
 
 # macro sites: {collar: (x, y, orientation)} in core coordinates, lower left corner
+#
+# The pipe's north half holds the reach banks as two facing pairs, banks 0
+# and 1 across the west channel and banks 2 and 3 across the east one, so the
+# first half of the bank mux sits between the pins of its two banks. Banks 1
+# and 2 stand back to back in the centre. The south half is the hub, open from
+# the centre pair down to the header and result pins, with a weight macro at
+# each side facing it. The pointer file stands in the east column between the
+# weight macro and the reach bank, also facing the hub.
 def pipe_sites(width, height, collars):
     sram_w, sram_h = SRAM
     centre = snap(width / 2, SITE_WIDTH)
     east = round(width - sram_w, 3)
     top = macro_y(height - sram_h)
-    below = macro_y(top - sram_h)
+    bottom = macro_y(0.0, up=True)
 
-    # reach banks: west column faces east, east column faces west
     sites = {
         "u_reach0": (0.0, top, "MY"),
-        "u_reach1": (0.0, below, "MY"),
-        "u_reach2": (east, top, "R0"),
-        "u_reach3": (east, below, "R0"),
+        "u_reach1": (round(centre - sram_w, 3), top, "R0"),
+        "u_reach2": (centre, top, "MY"),
+        "u_reach3": (east, top, "R0"),
     }
 
-    # Weight macros fill the centre column from the north edge down, back to
-    # back in pairs. A macro without a partner faces west, the side that the
-    # pointer file's pins face, so the weight and pointer reads reach the hub
-    # through one channel.
     weights = sorted((c for c in collars if "weight" in c), key=lambda c: int(re.findall(r"\d+", c)[0]))
-    y = top
-    lowest = height
-    for first in range(0, len(weights), 2):
-        pair = weights[first:first + 2]
-        if len(pair) == 2:
-            sites[pair[0]] = (round(centre - sram_w, 3), y, "R0")
-            sites[pair[1]] = (centre, y, "MY")
-        else:
-            sites[pair[0]] = (snap(centre - sram_w / 2, SITE_WIDTH), y, "R0")
-        lowest = y
-        y = macro_y(y - sram_h)
+    if len(weights) != 2:
+        sys.exit(f"floorplan.py: the pipe's floorplan has sites for 2 weight macros, the netlist has {len(weights)}")
+    sites[weights[0]] = (0.0, bottom, "MY")
+    sites[weights[1]] = (east, bottom, "R0")
 
-    # pointer file at the top of the hub, or under the lowest weights
-    pointer_y = macro_y(min(below, lowest - REGFILE[1]))
-    if pointer_y < 0:
-        sys.exit(f"floorplan.py: {len(weights)} weight macros leave no room for the pointer file")
-    sites["u_pointer"] = (snap(centre - REGFILE[0] / 2, SITE_WIDTH), pointer_y, "R0")
+    # pointer file in the middle of the east column's gap
+    gap_low = bottom + sram_h
+    pointer_y = macro_y((gap_low + top - REGFILE[1]) / 2)
+    if pointer_y < gap_low or pointer_y + REGFILE[1] > top:
+        sys.exit("floorplan.py: no room for the pointer file between the east macros")
+    sites["u_pointer"] = (round(width - REGFILE[0], 3), pointer_y, "R0")
     return sites
+
+
+# Both reach channels open into the hub under the centre pair, and their
+# routes turn there. Global routing overflowed at those mouths while the
+# placer packed them, so the band under the north macros takes cells only up
+# to a partial density.
+PIPE_MOUTH_BAND = 10.8
+PIPE_MOUTH_DENSITY = 30.0
+
+
+def pipe_blockages(width, height, sites):
+    _, top, _ = sites["u_reach0"]
+    return [("channel_mouths", (SRAM[0], top - PIPE_MOUTH_BAND, width - SRAM[0], top), PIPE_MOUTH_DENSITY)]
 
 
 def engine_sites(width, height, collars):
@@ -219,6 +229,7 @@ def top_regions(sizes, sites):
 LEVELS = {
     "flu_pipe": {
         "sites": pipe_sites,
+        "blockages": pipe_blockages,
         "sides": [("bottom", ["hdr_*", "res_*"]), ("top", ["*"])],
         "clock": "bottom",
     },
@@ -268,6 +279,7 @@ def main():
         width, taps = outline(cells, macros, height, utilization)
         sites = level["sites"](width, height, collars)
         sides = level["sides"]
+    blockages = level["blockages"](width, height, sites) if "blockages" in level else []
 
     macro_masters = [m for m in masters if sizes[m][1] > ROW_HEIGHT + 1e-6]
     if sum(masters[m] for m in macro_masters) != len(sites):
@@ -297,6 +309,11 @@ def main():
         plan.write("set regions [list")
         for name, patterns, box in regions:
             plan.write(f" \\\n  {{{name} {tcl_list(patterns)} {{{' '.join(f'{v:.3f}' for v in box)}}}}}")
+        plan.write("]\n")
+        plan.write("set blockages [list")
+        for name, box, density in blockages:
+            corners = " ".join(f"{v + CORE_MARGIN:.3f}" for v in box)
+            plan.write(f" \\\n  {{{name} {{{corners}}} {density}}}")
         plan.write("]\n")
 
     summary = {

@@ -32,9 +32,18 @@ foreach collar [dict keys $macro_sites] {
   }
 }
 
+set micron [$block getDbUnitsPerMicron]
+
+# partial placement blockages
+foreach entry $blockages {
+  lassign $entry name box density
+  set blockage [odb::dbBlockage_create $block {*}[lmap value $box { expr {round($value * $micron)} }]]
+  $blockage setMaxDensity $density
+  $blockage setSoft
+}
+
 # Groups of cells kept in a region of their own, such as the top's stations
 # under their pipes, so that each station's flops stand near its pins.
-set micron [$block getDbUnitsPerMicron]
 foreach entry $regions {
   lassign $entry name patterns box
   set region [odb::dbRegion_create $block $name]

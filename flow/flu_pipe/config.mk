@@ -5,15 +5,16 @@ export SDC_FILE         = constraints/flu_pipe.sdc
 export SCAN_CHAINS     := $(call package_value,PIPE_CHAINS)
 export SCAN_CHAIN_BASE  = 0
 
-# Floorplan: one row of partitions, all as tall as the top's row. At the
-# measured core areas (pipe 20,750 um2, engine 18,000 um2 at 52%) the top
-# is 91 + 101,000 / H um wide and 29 + H um tall, so H = 204.66 um (758
-# rows) gives the specification's 2.5:1.
+# Floorplan: one row of partitions, all as tall as the top's row. The
+# height that brings the top nearest 2.5:1 is derived in the plan
+# (Floorplan): 211.95 um, 785 rows.
 export CORE_UTILIZATION = 52
-export CORE_HEIGHT      = 204.66
+export CORE_HEIGHT      = 211.95
 export MACRO_PIN_HALO   = 2.16
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PIN_LAYERS       = M5 M3
 export PDN_SCRIPT       = flow/pdn_partition.tcl
-export PLACE_DENSITY    = 0.60
+# The hub is spread over the south half so that the reach channels' mouths
+# keep their tracks (runs/pipe_floorplan_16.rst)
+export PLACE_DENSITY    = 0.40
