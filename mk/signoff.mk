@@ -5,7 +5,7 @@ ifndef LEVEL
 
 SIGNOFF_CORES ?= 6
 SIGNOFF_LOGS  := $(BUILD)/signoff_logs
-OWN_CHECKS    := scan-shift four-state slvt-share ir-split flat-timing capture-timing \
+OWN_CHECKS    := scan-shift mbist-netlist four-state slvt-share ir-split flat-timing capture-timing \
                  flu_pipe-check flu_engine-check flu_top-check
 
 # The top's bench with the activity of its workload, on the RTL

@@ -1,5 +1,6 @@
-# Scan shift through every chain of every level, and the four-state run of
-# the top after reset. Simulator calls are in tools/sim.mk.
+# Scan shift through every chain of every level, the four-state run of the
+# top after reset, and the MBIST runs on the routed netlists. Simulator calls
+# are in tools/sim.mk.
 ifndef LEVEL
 
 SCAN_DIR       := $(BUILD)/scan_shift
@@ -106,6 +107,73 @@ four-state-bad:
 	@for fault in $(FOUR_STATE_FAULTS); do patch -s -d $(FOUR_STATE_DIR)/bad_rtl -p1 < $$fault || exit 1; done
 	@$(call four_state_run,rtl_bad,$(FOUR_STATE_DIR)/bad,$(addprefix $(FOUR_STATE_DIR)/bad_rtl/,$(RTL_FILES)))
 	@$(PYTHON) flow/four_state.py --bad rtl_bad=$(FOUR_STATE_DIR)/bad
+
+# The top's bench on the routed netlists of every level, in its MBIST run
+# and its fault-injection run. The bench ends with exit 0 after its own
+# failures too, so a run passes only with exit 0 and the BENCH PASS line.
+MBIST_DIR    := $(BUILD)/mbist_netlist
+MBIST_TESTS  := mbist mbist_fault
+BENCH_FILES  := tb/flu_ref_pkg.sv tb/flu_tb.sv
+ROUTED_FILES  = rtl/flu_pkg.sv $(SIM_CELLS) $(TOP_FINAL) $(PIPE_NETLIST) $(ENGINE_NETLIST)
+
+# One bench run: test, folder and netlists. The status file holds the exit
+# status and the run time in seconds.
+mbist_run = \
+	rm -rf $(2) && mkdir -p $(2); \
+	start=$$(date +%s); \
+	timeout $(SIM_LIMIT_S) $(SIM) $(SIM_GATES) $(3) $(MACRO_MODELS) $(BENCH_FILES) $(SIM_TOP) flu_tb +test=$(1) \
+	  > $(2)/sim.log 2>&1; \
+	echo "$$? $$(( $$(date +%s) - start ))" > $(2)/sim.status
+
+# verdict of one run
+mbist_verdict = \
+	read status seconds < $(2)/sim.status; \
+	if [ $$status -eq 124 ]; then \
+	  echo "fail $(1): timed out after $$seconds s"; false; \
+	elif [ $$status -ne 0 ]; then \
+	  echo "fail $(1): exit $$status after $$seconds s"; tail -5 $(2)/sim.log; false; \
+	elif grep -q '^BENCH FAIL' $(2)/sim.log || ! grep -q '^BENCH PASS$$' $(2)/sim.log; then \
+	  echo "fail $(1): $$(grep -m1 '^BENCH FAIL' $(2)/sim.log || echo 'no BENCH PASS line'), $$seconds s"; false; \
+	else \
+	  echo "pass $(1): BENCH PASS in $$seconds s"; \
+	fi
+
+mbist-netlist: $(SIM_CELLS) $(TOP_FINAL) $(PIPE_NETLIST) $(ENGINE_NETLIST)
+	@passed=0; \
+	for test in $(MBIST_TESTS); do \
+	  $(call mbist_run,$$test,$(MBIST_DIR)/$$test,$(ROUTED_FILES)); \
+	  if ( $(call mbist_verdict,$$test,$(MBIST_DIR)/$$test) ); then passed=$$((passed + 1)); fi; \
+	done; \
+	grep -hs '^MBIST' $(MBIST_DIR)/mbist_fault/sim.log; \
+	figure=$$(grep -m1 '^FIGURE mbist_cycles' $(MBIST_DIR)/mbist/sim.log); \
+	echo "$${figure:-no FIGURE mbist_cycles in the MBIST run}"; \
+	if [ $$passed -eq $(words $(MBIST_TESTS)) ] && [ -n "$$figure" ]; then \
+	  echo "PASS mbist netlist: $$passed of $(words $(MBIST_TESTS)) runs on the routed netlists"; \
+	else \
+	  echo "FAIL mbist netlist: $$passed of $(words $(MBIST_TESTS)) runs passed on the routed netlists"; exit 1; \
+	fi
+
+# The bad input is a copy of the pipe netlist in which the fail flop of each
+# weight collar loads 0, so the stuck weight bit of the fault-injection run
+# goes unseen and the bench must report it.
+MBIST_BAD_PIPE := $(MBIST_DIR)/bad_netlist/flu_pipe.v
+
+mbist-netlist-bad: $(SIM_CELLS) $(TOP_FINAL) $(PIPE_NETLIST) $(ENGINE_NETLIST)
+	@rm -rf $(dir $(MBIST_BAD_PIPE)) && mkdir -p $(dir $(MBIST_BAD_PIPE))
+	@sed '/u_weight[0-9]*\.bist_fail[$$]/,/;/ s/\.D([^)]*)/.D(0)/' $(PIPE_NETLIST) > $(MBIST_BAD_PIPE)
+	@broken=$$(diff $(PIPE_NETLIST) $(MBIST_BAD_PIPE) | grep -c '^>'); \
+	echo "bad input: $$broken weight collar fail flops load 0"; \
+	test $$broken -gt 0 || { echo "FAIL mbist netlist bad input: no weight collar fail flop in $(PIPE_NETLIST)"; exit 1; }
+	@$(call mbist_run,mbist_fault,$(MBIST_DIR)/bad,$(subst $(PIPE_NETLIST),$(MBIST_BAD_PIPE),$(ROUTED_FILES)))
+	@if ( $(call mbist_verdict,mbist_fault,$(MBIST_DIR)/bad) ); then \
+	  echo "FAIL mbist netlist bad input: the fault-injection run passed"; exit 1; \
+	elif grep -q '^BENCH FAIL.*MBIST passed with' $(MBIST_DIR)/bad/sim.log; then \
+	  echo "PASS mbist netlist bad input: the stuck weight bit went unseen and the bench failed"; \
+	else \
+	  echo "FAIL mbist netlist bad input: the run failed, but not on the unseen stuck bit"; exit 1; \
+	fi
+
+.PHONY: mbist-netlist mbist-netlist-bad
 
 .PHONY: scan-shift scan-shift-bad $(SCAN_LEVELS:%=scan-shift-%) four-state four-state-bad
 
