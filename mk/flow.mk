@@ -79,37 +79,62 @@ endif
 # from its last whole sign-off run, one corner and mode a session
 ifndef LEVEL
 
-FLAT_RUNS     := SS_func SS_mbist FF_func FF_mbist
+FLAT_RUNS     := SS_func SS_mbist SS_shift FF_func FF_mbist FF_shift
 FLAT_SIGNOFF  ?= $(BUILD)/signoff
 FLAT_STA       = sta -threads $(FLAT_THREADS) -no_init -no_splash -exit flow/flat_timing.tcl
+FLAT_SECTIONS := 10
+FLAT_LEVELS   := 6
 CLOCK_SPREAD  := 30
+FLAT_BAD_CASE := tests/cases/flat_bad/late_engine_clock.tcl
 
-# Every run must give ten slacks and six clock means, every slack must be
-# met, and each partition's registers must be clocked within 30 ps of the
-# top's on average, the skew that the port budgets allow.
+# Every run must give ten slacks (five sections, setup and hold) and six
+# clock means (the top and each partition), every slack must be met, and
+# each partition's registers must be clocked within 30 ps of the top's on
+# average, the skew that the port budgets allow. The clock rule applies in
+# shift as well, because the hold side of the budgets (20 ps outside, 0 ps
+# after an output) does not grow with the 5 ns period, the partitions keep
+# those budgets in shift, and every register is clocked by the same trees as
+# in func.
+FLAT_JUDGE = awk -v sections=$(FLAT_SECTIONS) -v levels=$(FLAT_LEVELS) -v spread=$(CLOCK_SPREAD) ' \
+  $$4 ~ /^(setup|hold)$$/ { slacks[FILENAME]++; if ($$5 < 0) { print FILENAME ": " $$3 " " $$4 " slack " $$5 " ps"; bad++ } } \
+  $$4 == "clock" { means[FILENAME]++; mean[FILENAME, $$3] = $$5 } \
+  END { if (ARGC < 2) { print "FLAT TIMING FAIL: no summary to judge"; exit 1 } \
+    for (i = 1; i < ARGC; i++) { file = ARGV[i]; \
+      if (slacks[file] != sections || means[file] != levels) { \
+        print file ": " slacks[file] + 0 " of " sections " slacks, " means[file] + 0 " of " levels " clock means"; missing++ } } \
+    for (key in mean) { split(key, part, SUBSEP); if (part[2] == "top") continue; \
+      gap = mean[key] - mean[part[1], "top"]; \
+      if (gap > spread || gap < -spread) { print part[1] ": " part[2] " is clocked " gap " ps from the top"; far++ } } \
+    if (bad || far || missing) { print "FLAT TIMING FAIL: " bad + 0 " negative slacks, " far + 0 " partition clock means too far from the top, " missing + 0 " runs incomplete"; exit 1 } \
+    print "FLAT TIMING PASS" }'
+
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
-	@rm -f $(FLAT_DIR)/flat_*.txt
-	@for run in $(FLAT_RUNS); do \
+	@rm -f $(FLAT_DIR)/flat_*.txt $(FLAT_DIR)/flat_*.rpt
+	@unset FLAT_FAULT; for run in $(FLAT_RUNS); do \
 	  CORNER=$${run%_*} FLU_MODE=$${run#*_} FLAT_VIEWS=$(FLAT_SIGNOFF) $(FLAT_STA) > $(FLAT_DIR)/flat_$$run.log 2>&1 \
 	    || { grep -i error $(FLAT_DIR)/flat_$$run.log; echo "FLAT TIMING FAIL: run $$run stopped"; exit 1; }; \
 	done
 	@cat $(addprefix $(FLAT_DIR)/flat_,$(addsuffix .txt,$(FLAT_RUNS)))
-	@test $$(cat $(FLAT_DIR)/flat_*.txt | grep -c ' \(setup\|hold\) ') -eq 40 || { echo "FLAT TIMING FAIL: a section is missing"; exit 1; }
-	@test $$(cat $(FLAT_DIR)/flat_*.txt | grep -c ' clock ') -eq 24 || { echo "FLAT TIMING FAIL: a clock mean is missing"; exit 1; }
-	@cat $(FLAT_DIR)/flat_*.txt | awk '$$4 ~ /^(setup|hold)$$/ && $$5 < 0 { bad++ } \
-	  $$4 == "clock" && $$3 == "top" { top[$$1 $$2] = $$5 } $$4 == "clock" && $$3 != "top" { mean[$$1 $$2 " " $$3] = $$5; run[$$1 $$2 " " $$3] = $$1 $$2 } \
-	  END { for (key in mean) { gap = mean[key] - top[run[key]]; if (gap > $(CLOCK_SPREAD) || gap < -$(CLOCK_SPREAD)) { print "clock of " key " is " gap " ps from the top'"'"'s"; far++ } } \
-	    if (bad || far) { print "FLAT TIMING FAIL: " bad + 0 " negative slacks, " far + 0 " partitions clocked apart"; exit 1 } else print "FLAT TIMING PASS" }'
+	@$(FLAT_JUDGE) $(addprefix $(FLAT_DIR)/flat_,$(addsuffix .txt,$(FLAT_RUNS)))
 
-# The run must stop when a partition's views are missing: the folder holds
-# the top's alone.
+# Two bad inputs. Without the partitions' views the run must stop. With the
+# engine clocked late at FF, where the design meets the clock rule, the run
+# completes and the judgement must fail and name the engine.
 flat-timing-bad:
-	@mkdir -p $(FLAT_DIR)/no_partitions
+	@mkdir -p $(FLAT_DIR)/no_partitions $(FLAT_DIR)/late_engine
 	@ln -sfn $(FLAT_SIGNOFF)/flu_top $(FLAT_DIR)/no_partitions/flu_top
 	@! CORNER=SS FLU_MODE=func FLAT_VIEWS=$(FLAT_DIR)/no_partitions $(FLAT_STA) > $(FLAT_DIR)/flat_bad.log 2>&1
 	@grep -i error $(FLAT_DIR)/flat_bad.log | head -3
 	@echo "the flat timing run stopped without the partitions' views"
+	@rm -f $(FLAT_DIR)/late_engine/flat_*
+	@CORNER=FF FLU_MODE=func FLAT_VIEWS=$(FLAT_SIGNOFF) FLAT_DIR=$(FLAT_DIR)/late_engine FLAT_FAULT=$(FLAT_BAD_CASE) \
+	  $(FLAT_STA) > $(FLAT_DIR)/late_engine/flat_FF_func.log 2>&1 \
+	  || { grep -i error $(FLAT_DIR)/late_engine/flat_FF_func.log; echo "the run with the late engine clock stopped"; exit 1; }
+	@! $(FLAT_JUDGE) $(FLAT_DIR)/late_engine/flat_FF_func.txt > $(FLAT_DIR)/late_engine/judgement.txt
+	@cat $(FLAT_DIR)/late_engine/judgement.txt
+	@grep -q "u_engine is clocked" $(FLAT_DIR)/late_engine/judgement.txt
+	@echo "flat timing failed on the late engine clock, as it must"
 .PHONY: flat-timing flat-timing-bad
 
 endif
