@@ -192,9 +192,11 @@ station (two) and the engine's input register (one). ``rm_ready`` is also
 0 while the core is in reset, during the 256 cycles in which the master table
 is cleared, and from the start of an MBIST run until the initialization after
 it ends. The plan derives the application time and its bounds. In the
-testbench ``rm_ready`` was low for 525 cycles after a message that changed no
-row and 1,045 after one that changed every row, with random lookups, and for
-8,207 cycles with every lookup on one bank.
+testbench at 16 weight groups, ``rm_ready`` rose 518 cycles after the eighth
+beat of a message that changed no row and 1,040 to 1,043 cycles after one
+that changed every row, with random lookups (``tables`` run), and 8,207
+cycles after one that changed every row with every lookup on one bank
+(``one_bank`` run).
 
 Link status and link-up
 -----------------------
@@ -232,7 +234,7 @@ OKAY, and a write-only register reads as 0.
 Offset   Name             Type  Reset        Fields
 =======  ===============  ====  ===========  ===================================================
 0x000    ID               RO    0x464C5501
-0x004    CONFIG           RO    0x00100408   [7:0] weight groups, [15:8] pipes, [23:16] write
+0x004    CONFIG           RO    0x00100410   [7:0] weight groups, [15:8] pipes, [23:16] write
                                              queue depth
 0x008    STATUS           RW    0x00000001   [0] core reset seen (sticky, write 1 to clear),
                                              [1] MBIST running, [2] core in reset
@@ -277,7 +279,7 @@ Writes to STATUS[1] and STATUS[2] are ignored.
 MBIST_CTRL starts a run when written with bit 0 set while no run is in
 progress, and is ignored otherwise. The start clears MBIST_STATUS, which then
 shows running. At the end of the run, running falls and done rises, and
-failed, the failing macro (0 to 27, numbered as in the partition ports below)
+failed, the failing macro (0 to 31, numbered as in the partition ports below)
 and the failing address describe the first failing read. If several macros
 fail in the same cycle the lowest number is kept. MBIST_CYCLES counts from the
 start to done, including the drain before the March and the initialization
@@ -292,10 +294,10 @@ Tables by target and table code:
 Target  Table    Name            Row addr   Row contents
 ======  =======  ==============  =========  =====================================
 0-3     0        reach copy      dest       bit i = destination reaches link i; read only
-0-3     1        weights         dest       weights of the four destinations that share
-                                            dest[9:2], destination k = dest[1:0] at bits
-                                            32k+31:32k and its group g at bits
-                                            32k+4g+3:32k+4g
+0-3     1        weights         dest       weights of the two destinations that share
+                                            dest[9:1], destination k = dest[0] at bits
+                                            64k+63:64k and its group g at bits
+                                            64k+4g+3:64k+4g
 0-3     2        pointers        dest       pointers of dest with bits [2:0] cleared to
                                             that plus 7, pointer k at bits 8k+7:8k
 4       0        master table    dest       bit i = link i reports dest reachable
@@ -311,11 +313,12 @@ A row command to a read-only or unknown table gets SLVERR, and so does any
 access to TAB_CMD or TAB_DATA while TAB_TARGET is above 4.
 
 A pointer row has 64 bits, so a row write ignores TAB_DATA2 and TAB_DATA3 and
-a row read sets them to 0. A weight row holds four destinations, and a write
-changes all four. For example, a row write with address 0x2B5 sets the
-weights of destinations 0x2B4 to 0x2B7, and group 3 of destination 0x2B6 is
-taken from bits 79:76. After a core reset the row buffers hold no defined value until
-software writes their words or a row read loads them.
+a row read sets them to 0. A weight row holds two destinations, and a write
+changes both. For example, a row write with address 0x2B5 sets the weights
+of destinations 0x2B4 and 0x2B5 and leaves 0x2B6 and 0x2B7, which lie in
+another row. Group 3 of destination 0x2B5 is taken from bits 79:76, which are
+bits 15:12 of TAB_DATA2. After a core reset the row buffers hold no defined
+value until software writes their words or a row read loads them.
 
 Every table access (a TAB_CMD write, or a read or write of TAB_DATA) is
 performed alone, so a second one waits for the first to finish. Outside MBIST
@@ -324,7 +327,7 @@ a TAB_DATA access within 32. A table access that arrives while STATUS[1] is 1
 ends with SLVERR and does nothing. Writes of the tables change the lookups as
 follows:
 
-* A weight row write changes the weights of the next lookups of its four
+* A weight row write changes the weights of the next lookups of both its
   destinations, and a lookup in flight sees the old row or the new one.
 * A pointer row write sets the eight pointers at one point in the order of
   that pipe's headers. Every mode-1 header before that point uses and
@@ -442,8 +445,8 @@ follows.
    * - mode-1 lookup and a software pointer access of the same row
      - ordered as slots in that pipe's pipeline, as stated under Table access
    * - lookup and a software weight write of the same row
-     - The lookup sees the whole old row or the whole new row, for each of
-       the four destinations of the row.
+     - The lookup sees the whole old row or the whole new row, for both
+       destinations of the row.
    * - lookup and a change of link-up
      - as stated under Link status and link-up
    * - software master write and a message applied at the same time
@@ -485,7 +488,7 @@ order:
    row waiting and all credits back. A message whose beats are only partly
    taken stays in the engine and is completed after the run.
 #. The controller raises ``bist_en`` once every partition has been idle for 4
-   consecutive cycles, and the March runs on all 28 macros.
+   consecutive cycles, and the March runs on all 32 macros.
 #. ``bist_en`` falls, ``bist_init`` is pulsed, and every partition
    initializes its tables: master and reach copies cleared, pointers 0,
    weights 1 in every group, and every link down until its next message.
@@ -536,7 +539,7 @@ Port                  Dir    Width  Meaning
 ``bist_data``         in     1      data background, replicated to the row width
 ``bist_init``         in     1      one-cycle start of the table initialization
 ``bist_fail``         out    1      one-cycle compare failure
-``bist_fail_macro``   out    3      local macro: 0-3 reach banks, 4 weights, 5 pointers
+``bist_fail_macro``   out    3      local macro: 0-3 reach banks, 4-5 weights (by dest[1]), 6 pointers
 ``bist_fail_addr``    out    8
 ``test_mode``         in     1      macro read bypass
 ``scan_en``           in     1
@@ -574,8 +577,9 @@ Port                  Dir    Width  Meaning
 ``scan_out``          out    4
 ====================  =====  =====  ====================================================
 
-Global MBIST macro numbers are 6p plus the local number for pipe p, and 24
-plus the bank for the engine, 0 to 27 in all.
+Global MBIST macro numbers are 7p plus the local number for pipe p, and 28
+plus the bank for the engine, 0 to 31 in all. For example, the second weight
+macro of pipe 2 is macro 19, and master bank 2 is macro 30.
 
 Partition port rules
 --------------------
