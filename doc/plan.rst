@@ -29,10 +29,10 @@ Lookup function
 The reference model (``model/flu_model.py``) implements this function
 exactly, and the testbench checks every result against it. For a header with
 destination ``d``, flow hash ``h``, mode ``m``, and with G = ``WEIGHT_GROUPS``
-(8):
+(16):
 
 #. eligible[i] = reach[d][i] and link_up[i], for links i = 0 to 127.
-#. Link i is in group g = i / (128 / G). With G = 8, links 0 to 15 form
+#. Link i is in group g = i / (128 / G). With G = 16, links 0 to 7 form
    group 0. Each eligible link weighs w[i] = weight[d][g], a 4-bit value, and
    an ineligible link weighs 0. A group of weight 0 is removed.
 #. T is the sum of w[i] over all links, at most 128 x 15 = 1,920 (11 bits).
@@ -46,7 +46,7 @@ destination ``d``, flow hash ``h``, mode ``m``, and with G = ``WEIGHT_GROUPS``
    leave the pointer alone.
 
 For example, take destination 5 with reach bits set for links 3, 20, 21 and
-40, link 21 down, and weights 2, 1 and 3 in groups 0, 1 and 2. The eligible
+40, link 21 down, and weights 2, 1 and 3 in groups 0, 2 and 5. The eligible
 links are 3, 20 and 40 with weights 2, 1 and 3. T is 6 and the prefixes are
 0, 2 and 3. A mode-0 header with hash 0x9000 (36,864) gives
 s = 36,864 x 6 >> 16 = 3, which falls in link 40's range of 3 to 5, and link
@@ -135,7 +135,7 @@ no ready and the pipe never stalls once it has taken a header.
 Memories
 ~~~~~~~~
 
-Each pipe holds six macros, and the engine four. Every macro sits in a test
+Each pipe holds seven macros, and the engine four. Every macro sits in a test
 collar, and each collar contains the memory wrapper (``u_mem``), which
 contains the kit macro (``u_macro``). The collar adds no cycle, because its
 input muxes sit in the logic before edge 2 and its compare and scan bypass
@@ -146,8 +146,8 @@ Memory               Macros                      Address of destination d
 ===================  ==========================  ===========================================
 reach copy (pipe)    ``u_reach0`` to             bank d[1:0], row d[9:2], bit i = link i
                      ``u_reach3``, 256x128
-weights (pipe)       ``u_weight0``, 256x128      row d[9:2], destination d[1:0] at bits
-                                                 32 x d[1:0] + 31 to 32 x d[1:0], group g at
+weights (pipe)       ``u_weight0`` and           macro d[1], row d[9:2], destination at bits
+                     ``u_weight1``, 256x128      64 x d[0] + 63 to 64 x d[0], group g at
                                                  4g+3:4g within it
 pointers (pipe)      ``u_pointer``, 128x64 1R1W  row d[9:3], byte d[2:0]
 master (engine)      ``u_master0`` to            bank d[1:0], row d[9:2], bit i = link i
@@ -157,8 +157,9 @@ master (engine)      ``u_master0`` to            bank d[1:0], row d[9:2], bit i 
 Banking on the low destination bits spreads a system with few modules over
 all four banks, and consecutive rows of a message land in different banks.
 Each macro has a local MBIST number in its partition (in a pipe: reach banks
-0 to 3, weights 4, pointers 5). The global number is 6p + local number for
-pipe p and 24 + bank for the engine, so the 28 macros are numbered 0 to 27.
+0 to 3, weights 4 and 5, pointers 6). The global number is 7p + local number
+for pipe p and 28 + bank for the engine, so the 32 macros are numbered 0 to
+31, and ``bist_fail_macro`` of a pipe is 3 bits wide.
 
 The kit's simulation models of both macros OR the write data into the row,
 and the 128x64 model has a single port. The repository therefore carries its
@@ -349,10 +350,11 @@ and the last credit add about 16 cycles, and the eight beats take at least 8
 cycles more, during which ``rm_ready`` is 1.
 
 With random lookups the rows flow at the bus rate, as derived for the queue.
-In the testbench a message that changed no row took 525 cycles from its last
-beat to ``rm_ready`` rising, and one that changed every row 1,045. With the
-eight beats that is 2.1 M and 1.07 M messages a second, or one round of all
-128 links in 68,200 to 134,800 cycles (61 to 120 us).
+In the testbench (its ``tables`` run at 16 groups) a message that changed no
+row took 518 cycles from its last beat to ``rm_ready`` rising, and one that
+changed every row 1,040 to 1,043. With the eight beats that is 2.1 M and
+1.07 M messages a second, or one round of all 128 links in 67,300 to 134,500
+cycles (60 to 120 us).
 
 When every lookup of a pipe uses one bank, that bank takes one row every 32
 cycles under the 32-cycle rule. Rows for it pile up in the queue until they
@@ -494,7 +496,7 @@ Table accesses are sent from 288 cycles after the top leaves reset.
 MBIST
 -----
 
-The controller runs one March C- over all 28 macros at once at 1.125 GHz:
+The controller runs one March C- over all 32 macros at once at 1.125 GHz:
 up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0),
 with solid backgrounds. That is 10 operations an address and 2,560 commands
 for 256 rows, one a cycle. The pointer files take the same command stream and
@@ -526,7 +528,7 @@ total, worst case under traffic                        about 4,500
 The specification's limit is 20,000 cycles, which leaves a factor of four.
 No lookup runs during the drain. Queued rows are then written at once, and
 an application in progress ends within 512 + C + 64 cycles. The controller
-records the first failure (macro 0 to 27 and row), and the run always goes
+records the first failure (macro 0 to 31 and row), and the run always goes
 to the end.
 
 Scan
@@ -536,9 +538,8 @@ Scan is full scan with synchronous resets, inserted after synthesis. Each
 level has its own chains, which start and end at its own scan ports: 4 a
 pipe, 4 in the engine and 2 at the top, 22 in all. A chain holds at most 1,800
 flops and is within 10% of the other chains of its level. The flop counts
-below are from synthesis at 16 groups (run ``levels_placed_cfa44aa``). At 8
-groups the pipe carries narrower weights and fewer prefixes, so it has
-somewhat fewer flops, not yet counted.
+below are from synthesis at 16 groups (the pipe's 5,561 flops in run
+``levels_placed_cfa44aa`` and again after the return to 16 groups).
 
 ==========  ============================================================  =========  =========
 Level       Main registers                                                Flops      A chain
@@ -591,7 +592,7 @@ every pipe within about 270 um (from the engine's centre to the far edge of
 The 256x128 macro is 16.72 x 84.0 um (1,404 um2) and the 128x64 macro 8.36
 x 33.6 um (281 um2). Each partition's core is sized at the floorplan for 52%
 utilization (cells, taps and macros over the core area) from its synthesized
-netlist, and all partitions have the same height, which holds two 84 um
+netlist, and all partitions have the same height H, which holds two 84 um
 macros above each other and a band of logic. The top is then built around
 them: a west strip of 30 um for the AXI block, MBIST and test, channels of
 just under 10 um, a south strip of 12 um for the stations, a north strip of
@@ -600,20 +601,62 @@ multiple of 0.432 um, where the pitches of M3 (36 nm) and M5 (48 nm) and the
 site (54 nm) meet, so that its pins are on the top's tracks. The rows of the
 top stop two sites short of each partition.
 
+We choose H so that the top comes nearest 2.5:1. With the core areas of the
+first synthesis at 52% (pipe 23,900 um2, engine 18,020 um2) and the strips
+above, each partition die 2.16 um larger than its core, the top is
+
+    width = 30 + 4 x 10 + 10 + 5 x 2.16 + (4 x 23,900 + 18,020) / H = 90.8 + 113,620 / H
+
+    height = 12 + 25 + 2.16 + H = 39.2 + H
+
+and width = 2.5 x height gives 2.5 H^2 + 7.2 H - 113,620 = 0, so H = 211.7 um.
+The cores are 211.95 um tall (785 rows), the pipe's 112.75 um wide and the
+engine's about 85 um. The top then comes out at about 627 x 251 um, or
+2.50:1. At the old height of 204.66 um the wider 16-group pipes would have
+given 2.65:1.
+
 The outlines at the RTL freeze, with the measured areas, are given under
-RTL freeze below. The top's die area is 142,558 um2, and the channels
-between partitions are 9.72 um wide.
+RTL freeze below.
 
 Macros keep orientation R0 or MY, because their pins are on M4, which is
-horizontal, along one 84 um edge. In a pipe, reach banks 0 and 1 stand on
-the west edge facing east and banks 2 and 3 on the east edge facing west. The
-weight macro stands at the north end of the centre column and faces west,
-the same side as the pointer file's pins, so that the weight and pointer
-reads reach the hub through one channel. The hub, in the south part of the
-pipe, holds the input register, the pointer file, the compaction and the
-result register. The first
-half of the bank mux sits in each channel and the second in the hub, so the
-512 read bits are reduced next to the macros. In the engine the four banks
+horizontal, along one 84 um edge, and a macro blocks M1 to M4, so only M5
+and M6 cross it. In a pipe the four reach banks fill the north half as two
+facing pairs: bank 0 on the west edge and bank 1 in the centre face each
+other across the west channel, and banks 2 and 3 likewise across the east
+channel, with banks 1 and 2 back to back in the centre. The first half of
+the bank mux sits in each channel between the pins of its two banks, so the
+512 read bits become 256 before they leave the north half. The south half is
+the hub (input register, pointer logic, compaction and result register),
+open from the centre pair down to the header and result pins. The two
+weight macros stand at its west and east edges facing it, and the pointer
+file stands in the east column between ``u_weight1`` and bank 3, also facing
+the hub.
+
+::
+
+    north edge: broadcast, link_up, table, BIST and scan pins
+    +-------+---------------+-------+-------+---------------+-------+
+    | reach0|  west channel | reach1| reach2|  east channel | reach3|
+    |  ->   |  bank mux 0/1 |  <-   |  ->   |  bank mux 2/3 |  <-   |
+    +-------+---------------+-------+-------+---------------+-------+
+    |                                                       |point.|
+    +-------+                 hub                           +-------+
+    |weight0|  eligible, weigh, prefix, scale, search       |weight1|
+    |  ->   |  input and result registers near the south    |  <-   |
+    +-------+-------------------------------------------------------+
+    south edge: hdr_ and res_ pins, clk at the centre
+
+This replaces the 8-group floorplan, in which the reach banks filled the
+west and east columns from the north edge down and the weight macro stood
+in the centre column. There the west and east halves of the logic met only
+under the weight macro, global routing was 171 tracks over its derated
+capacity at that macro's corner, and the south band of the pipe stayed
+nearly empty. In the new floorplan the hub is as wide as the pipe between
+the weight macros, and both channels open into it. The placer still packs
+the channel mouths under the centre pair, so a partial blockage (30% at
+most) covers the 10.8 um band under the north macros, and the pipe is
+placed at a target density of 0.40 so that the hub spreads into the south
+half. In the engine the four banks
 stand in two columns facing a central channel, and its logic band is at the
 north edge, where all its ports are. Each macro gets a halo only for its pin
 access, and the channel beside each pin edge keeps room for the hold
@@ -728,6 +771,12 @@ the link-up mask: about 5 levels and two wires of about 100 um. These figures
 rest on the typical-only SRAM model and are estimates until the placed
 timing at SS is read.
 
+The weight read (edge 2 to edge 3) has the same access and the collar
+mux, then the half of the row for d[0] and the macro for d[1], into the
+weights register in the hub. The weight macros face the hub from its west
+and east edges, so the wire is up to about 60 um, and the path is shorter
+than the reach read.
+
 The pointer loop (edge 2 to edge 3) has the same access and then the select,
 the 8-bit increment and the collar input mux into the file's write port,
 whose setup is 50 ps. That leaves about 580 ps for about 7 levels. The
@@ -738,8 +787,8 @@ cycle.
 Both macros need 50 ps of hold on every input at every corner, because the
 model has one corner. With the 8 ps hold uncertainty a short path from a
 flop misses it, and we expect hold buffers on nearly all macro inputs, an
-estimate that rests on the same model: 5 x 138 + 144 =
-834 inputs in a pipe (address, enables and data of each macro) and
+estimate that rests on the same model: 6 x 138 + 144 =
+972 inputs in a pipe (address, enables and data of each macro) and
 4 x 138 = 552 in the engine. The room for them is kept in the channels
 beside the pin edges.
 
@@ -747,42 +796,38 @@ Weight groups
 -------------
 
 ``WEIGHT_GROUPS`` (G) sizes the design. It must divide the 128 links into
-equal groups and is 8, 16 or 32. The weight memory holds 1,024 x 4G bits,
+equal groups and may be 8, 16 or 32. The weight memory holds 1,024 x 4G bits,
 which is one 256x128 macro for G = 8 (four destinations a row), two for
 G = 16 and four for G = 32 (one destination a row). A pipe then has 6, 7 or 9
 macros and the block 28, 32 or 40. G also sets the group multipliers, the
 prefix sums and the two searches.
 
-The rule is: at the first synthesis, count the cells of every level for each
-value of G, and keep the value whose placed total (4 pipes, the engine and
-the top) comes nearest the specification's 116,000 cells. The plan started
-from 16 groups and the estimates of the specification (pipe 22,000 cells,
-engine 18,000, top 10,000). Synthesis and the placed runs gave these
-counts:
+The specification's function gives each pipe 4 bits for each of 16 link
+groups, two destinations a row, in two 256x128, and its size counts 28
+256x128 and 4 128x64, so G = 16. The cell counts cannot decide between the
+values. With each pipe counted four times, the first synthesis gives these
+counts (standard cells without taps):
 
-=====  ===========  =============  =============  =============  ==============
-G      Pipe,        Pipe,          Engine,        Top,           Placed total
-       synthesized  placed         placed         placed
-=====  ===========  =============  =============  =============  ==============
-8      21,496       about 22,600   25,071         8,343          about 123,800
-16     22,552       23,655         25,071         8,343          128,034
-32     25,702       about 26,800   25,071         8,343          about 140,600
-=====  ===========  =============  =============  =============  ==============
+=====  ===========  ===========  ===========  =============  ======
+G      Pipe         Engine       Top          Total          Macros
+=====  ===========  ===========  ===========  =============  ======
+8      21,199       24,655       4,850        114,301        28
+16     22,712       24,655       4,850        120,353        32
+=====  ===========  ===========  ===========  =============  ======
 
-The engine synthesizes to 24,655 cells and the top, without its partitions,
-to 4,864, whatever G is. The placed counts at 16 groups are from the run
-``1574f7e, clean``. The placed pipe at 8 and 32 groups is estimated by
-adding its change in synthesis (1,056 fewer or 3,150 more cells) to the
-placed count at 16 groups. Every total is above 116,000, mainly because the engine
-came out at 25,071 placed cells against the 18,000 estimated, and 8 groups
-comes nearest, so ``rtl/flu_pkg.sv`` sets G = 8. The unique logic is then
-about 22,600 + 25,071 + 8,343 = 56,000 placed cells against the 50,000
-estimated. The block has 28 macros (24 256x128 and 4 128x64), where the
-specification counts 32 for 16 groups, and the March covers all of them.
+Both totals are within 4% of the specification's 116,000, which is less
+than synthesis settings alone move. The placed counts, with the tree,
+repair buffers and taps, are not what the estimate counts. The engine's
+24,655 cells against the 18,000 estimated is a correction of the planned
+size, not a reason to reduce the weights.
 
-A change of G changes the weight memory map, the MBIST macro numbers and,
-for G = 32, the width of ``bist_fail_macro`` (9 local macros need 4 bits), and
-the floorplan follows.
+The block was first built at G = 8, and runs up to commit 8930d67 are at 8
+groups. A review of the hand-off (finding R3-1 in the design review)
+showed that only G = 16 gives the specification's macros, so
+``rtl/flu_pkg.sv`` sets G = 16 after the first freeze. The weight memory
+map, the MBIST macro numbers, the reference model, the lookup vectors and
+every bench run follow from the package. ``bist_fail_macro`` of a pipe stays
+3 bits wide for its 7 local macros, and the global macro number 5 bits wide.
 
 RTL freeze
 ----------
