@@ -96,7 +96,7 @@ $(LEVEL_DIR)/6_placed.odb: $(LEVEL_DIR)/5_stitch.odb flow/repair.tcl
 # exceeded where real tracks are free (GRT-9010), which the run records note.
 AFTER_PLACE := flow/setup_corners.tcl flow/report_corners.tcl
 
-$(LEVEL_DIR)/7_cts.odb: $(LEVEL_DIR)/6_placed.odb flow/clock_tree.tcl $(AFTER_PLACE) $(SDC_FILE)
+$(LEVEL_DIR)/7_cts.odb: $(LEVEL_DIR)/6_placed.odb flow/clock_tree.tcl flow/clock_trunk.tcl $(AFTER_PLACE) $(SDC_FILE)
 	$(call timed,$(LAYPNR) flow/clock_tree.tcl,cts)
 
 $(LEVEL_DIR)/8_repair.odb: $(LEVEL_DIR)/7_cts.odb flow/clock_repair.tcl $(AFTER_PLACE) $(SDC_FILE)
