@@ -49,8 +49,11 @@ centre pair) moved the overflow to the top of bank 2 and was dropped.
 Moving the pointer file to the west column halved the rest but cost 16 ps
 of setup, so the built pipe keeps it in the east column.
 
-The pipe is built with density 0.40 and the 10.8 um band at 30%. Its
-global route still exceeds the derated capacity by 10 tracks on 10 edges,
-all with free tracks, and detailed routing ends with 0 violations; the
-flow's final timing at SS is +63.4 ps setup and +25.6 ps hold, at FF +6.4
-ps hold. The overflow is not yet zero, so this item stays open.
+The pipe is built with density 0.40 and the 10.8 um band at 30%. The band
+steers global placement only and is removed after it, since DEF cannot
+carry a blockage that is both soft and partial (the sign-off's export
+stopped on it). Built so, at 7c40b3b with that change, its global route
+still exceeds the derated capacity by 21 tracks on 20 edges, all with free
+tracks, and detailed routing ends with 0 violations. The flow's final
+timing is +66.8 ps setup and +25.5 ps hold at SS and +9.0 ps hold at FF.
+The overflow is not yet zero, so the item stays open in signoff/pending.
