@@ -126,9 +126,9 @@ set_output_delay {*}$register_clock -max 890 $axi_outputs
 set_output_delay {*}$register_clock -min 0 $axi_outputs
 
 # Scan chains, west edge. The tester's 890 ps holds in shift. In the other
-# modes the ports are idle, so they are timed as plain pins with 100 ps
-# outside, which keeps them constrained without binding the chains' ends
-# 600 um away.
+# modes scan_in is timed as a plain pin with 100 ps outside, and every chain
+# end is gated by scan_en, so each scan_out is 0 there and has no timed path
+# (the partitions' ends by the case analysis above, the top's by the gate).
 if {$test} {
   set scan_outside 890
 } else {

@@ -6,7 +6,10 @@ in error cases and at mode changes, and by recomputing its budgets. Each row
 gives the failing case, its severity, the fix now in the plan and the
 interface document, and the test or run that covers it. Rows DR-1 to DR-10
 come from the first review, rows R2-1 to R2-5 from a second reading of the
-plan, and row M-1 from the pipeline model. Testbench runs are named by their
+plan, row M-1 from the pipeline model, row R3-1 from a review of the
+first hand-off, and rows R4-1 onwards from a review of the 16-group weight
+path and pipe floorplan by a reviewer given only the specification and the
+revised Memories, Floorplan, Timing and Weight groups sections. Testbench runs are named by their
 ``+test`` argument.
 
 .. list-table::
@@ -188,3 +191,18 @@ plan, and row M-1 from the pipeline model. Testbench runs are named by their
      - ``make model`` (pipeline model, which fails with a gap of one cycle
        and passes with two), ``+test=tables`` (reach reads of every pipe
        during traffic)
+   * - R3-1
+     - The block was built at 8 weight groups: each pipe held one weight
+       macro with four destinations a row and groups of 16 links, 24
+       256x128 and 28 macros in all. The specification's function gives 4
+       bits for each of 16 link groups in two 256x128, and its size counts
+       28 256x128 and 4 128x64, which only 16 groups give. The cell counts
+       that had chosen 8 do not decide (114,301 against 120,353 synthesized
+       cells, both within 4% of 116,000).
+     - high
+     - ``WEIGHT_GROUPS`` is 16 after the first freeze. The weight map, the
+       MBIST numbers (0 to 31), the model, the vectors and the pipe's
+       floorplan follow (plan, Weight groups and Floorplan).
+     - ``+test=workload``, ``+test=lookup`` (vectors for 16 groups),
+       ``+test=mbist_fault`` (macro 19 and 30), ``make mbist-netlist``, the
+       whole sign-off runs recorded in runs/signoff_16groups.rst

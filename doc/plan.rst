@@ -792,6 +792,110 @@ estimate that rests on the same model: 6 x 138 + 144 =
 4 x 138 = 552 in the engine. The room for them is kept in the channels
 beside the pin edges.
 
+Timing exceptions of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's constraints hold eleven exceptions in the three sign-off modes
+(func, mbist and shift) and two more that only the capture analysis reads.
+Every exception has a written reason in the constraints, and the table gives
+it in short. Line numbers refer to the top's constraint file as frozen at
+RTL freeze. Endpoint counts are the same in func and mbist, so they share a
+column. A dash means that the line is not read in that mode.
+
+=====  ======================================  ===============================  =====  =====  =======  ==========================================
+Line   Exception                               What it covers                   func,  shift  capture  Written reason
+                                                                                mbist
+=====  ======================================  ===============================  =====  =====  =======  ==========================================
+42     ``set_sense -stop_propagation``,        the test clock mux output,       330    330    330      The mux is built glitch free with a
+       the unselected clock                    which clocks the 110 registers                          consensus term, through which the timer
+                                               of the AXI domain (D, SI and                            would pass the unselected clock on to the
+                                               SE of each)                                             AXI domain
+46     ``set_sense -positive``, the            the same mux output              0      0      0        The file is read for each mode in one
+       selected clock                                                                                  session, and a sense stays set until it
+                                                                                                       is set again
+60     ``set_case_analysis 0 scan_en``         SE of the top's 1,592            1,599  -      -        Test controls are static in every mode
+                                               registers, ``scan_en`` of the
+                                               five partitions,
+                                               ``scan_out[20]`` and
+                                               ``scan_out[21]``
+61     ``set_case_analysis 0 test_mode``       ``test_mode`` of the five        5      -      -        Test controls are static in every mode
+                                               partitions, and the select of
+                                               the test clock mux
+52     ``set_case_analysis 1 scan_en``         SE of the top's 1,592            -      1,597  -        Test controls are static in every mode
+                                               registers, ``scan_en`` of the
+                                               five partitions
+53     ``set_case_analysis 1 test_mode``       as line 61                       -      5      -        Test controls are static in every mode
+56     ``set_case_analysis 0 scan_en``         as line 60                       -      -      1,599    Capture holds test_mode with scan_en low,
+                                                                                                       so the AXI domain runs on clk while the
+                                                                                                       flops load D
+57     ``set_case_analysis 1 test_mode``       as line 61                       -      -      5        as line 56
+75     ``set_case_analysis 0`` on the          ``scan_out[0]`` to               20     -      20       Each partition gates its scan_out with
+       partitions' 20 scan outputs             ``scan_out[19]``                                        scan_en, so outside shift they are 0, and
+                                                                                                       the functional modes would otherwise time
+                                                                                                       the chains' ends across the die
+145    ``set_max_delay 888.9`` from            the first stages of the 128      128    128    128      The status is asynchronous and enters 128
+       ``link_status``                         link-status synchronizers                               two-flop synchronizers. One core period
+                                                                                                       keeps the wire to each first stage short
+146    ``set_false_path -hold`` from           as line 145                      128    128    128      Hold has no meaning for an asynchronous
+       ``link_status``                                                                                 input
+150    ``set_max_delay 888.9`` from            the first stages of the core     2      2      2        Both resets are asynchronous and reach
+       ``rst_n`` and ``aresetn``               and AXI reset synchronizers                             only their reset synchronizers, bounded
+                                                                                                       like the link status
+151    ``set_false_path -hold`` from           as line 150                      2      2      2        as line 150
+       ``rst_n`` and ``aresetn``
+=====  ======================================  ===============================  =====  =====  =======  ==========================================
+
+Line 78 takes the partitions' scan outputs out of case analysis in shift
+again and is not an exception. The constraints use no multicycle path, no
+minimum delay and no disabled arc.
+
+The path exceptions (lines 145 to 151) cover 128 + 128 + 2 + 2 = 260
+endpoints in each mode. Summed over the three sign-off modes this gives 780,
+and lines 42, 46, 52, 53, 60, 61, 75, 145, 146, 150 and 151 are the eleven
+exceptions read in those modes. Both figures agree with the exceptions
+section of the top's sign-off report (11 exceptions, 780 excepted endpoints).
+The report counts endpoints for the path exceptions alone, so the endpoints
+held by case analysis and the registers behind the clock mux do not appear
+in its 780.
+
+Endpoints that no written reason covers
+.......................................
+
+The count above found one: ``scan_out[20]`` and ``scan_out[21]``, the ends
+of the top's own chains, are held at 0 by ``scan_en`` outside shift through
+the gate in front of them, while the comment on the scan ports said that
+they were timed as plain pins. The comment now says that every scan output
+is 0 outside shift, and why. Every other excepted endpoint is named by its
+reason.
+
+How the endpoints were counted
+..............................
+
+We read the top's routed netlist from the sign-off run of 8930d67 (8 groups; the constraints are unchanged at 16) with the
+partitions' SS timing views and the top's SS parasitics into OpenSTA, one
+session a mode, with the top's constraints as the sign-off reads them. Only
+SS was run.
+
+* For the maximum delays we counted the distinct endpoints of all setup
+  paths from the ports (``find_timing_paths -from`` with one path an
+  endpoint). The worst path from ``rst_n``, ``aresetn`` and
+  ``link_status[5]`` was reported in the maximum delay's path group. For
+  the hold false paths we checked that no hold path from the ports is left,
+  and took the endpoints in the ports' fanout (``get_fanout
+  -endpoints_only``), which are the same 128 and 2 pins.
+* For case analysis we took the endpoints in the fanout of each pin that the
+  timer holds at a constant (``sta::pin_sim_logic_value``), since these lose
+  every path. Endpoints that only lose some paths through a mux select are
+  not counted. For ``test_mode`` these are the clock pins of the 110 AXI
+  registers, which keep the clock that the mux selects.
+* For the clock sense we counted the registers in the fanout of the clock
+  mux output and their data pins.
+
+The flat timing runs read the partitions as netlists, and line 75 skips them
+there, because the partitions are then hierarchical. A flat session in func
+at SS showed all 22 scan outputs at 0 from ``scan_en`` alone, with no path
+to any of them.
+
 Weight groups
 -------------
 
