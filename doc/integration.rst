@@ -1,0 +1,448 @@
+Doily-FLU integration notes
+===========================
+
+Doily-FLU is the cell forwarding lookup of the fabric element, delivered as
+one hard block, ``flu_top``. It contains four lookup pipes (``flu_pipe``,
+placed as ``u_pipe0`` to ``u_pipe3``) and one reachability engine
+(``flu_engine``, placed as ``u_engine``), each hardened once and placed in
+a single row inside the top. The block runs at 1.125 GHz (888.9 ps) at the
+SS corner (0.63 V, 100 C) in ASAP7. At 16 weight groups it holds 32
+SRAM macros, 28 ``fakeram_256x128`` and 4 ``fakeregfile_128x64``.
+
+These notes are for the chip team that places the block. The ports and
+registers are specified in the interface document, and the plan derives the
+sizes and margins. The block was built at 8 weight groups up to the sign-off
+run of commit 8930d67 and now moves to 16 groups (the plan, Weight groups).
+Figures that only a sign-off run can give are collected under Measured
+figures, each with the run and commit that made it.
+
+Outline and pins
+----------------
+
+The partitions stand in one row from west to east in the order ``u_pipe0``,
+``u_pipe1``, ``u_engine``, ``u_pipe2``, ``u_pipe3``, all of the same height.
+The engine sits in the middle so that its broadcast and link-up buses reach
+each pipe within about 270 um. The top's logic fills strips around the
+row: 30 um on the west for the AXI block, the MBIST controller and the test
+logic, 25 um on the north for the link-status synchronizers, the message
+station and the bus repeaters, 12 um on the south for the header and result
+stations and 10 um on the east. The channels between partitions are just
+under 10 um wide.
+
+::
+
+    north edge: rm_* and link_status over the engine
+    +-------+-------------------------------------------------------+
+    |       |  north strip: synchronizers, message station, buses   |
+    |       +---------+---------+---------+---------+---------+-----+
+    | west  |  pipe0  |  pipe1  | engine  |  pipe2  |  pipe3  |     |
+    |       +---------+---------+---------+---------+---------+-----+
+    |       |  south strip: header and result stations          |
+    +-------+-------------------------------------------------------+
+    south edge: hdr0_/res0_ to hdr3_/res3_ under their pipes, clk at the centre
+
+The outline follows from the partitions' measured areas at 52% utilization.
+At 16 groups the plan expects the top at about 627 x 251 um (2.50:1). The
+last routed outline is given under Measured figures.
+
+================  ================================================  ============
+Edge              Ports                                             Pin layers
+================  ================================================  ============
+south             ``hdrN_*`` and ``resN_*`` under pipe N, and       M3, M5
+                  ``clk`` at the centre of the edge                  (``clk`` M5)
+north             ``rm_*`` and ``link_status``, over the engine      M3, M5
+west              ``s_axi_*``, ``aclk``, ``aresetn``, ``rst_n``,     M4
+                  ``scan_in``, ``scan_out``, ``scan_en``,
+                  ``test_mode``
+east              none
+================  ================================================  ============
+
+===========  ==============================================================
+Layers       Use
+===========  ==============================================================
+M1, M2       cell rails along the rows, and signals from M2 up
+M3 to M6     signals in the partitions and the top's strips, power straps
+             on M5 and M6, the partitions' supply pins on M6
+M7           the top's signals and power straps. It is vertical and the
+             only signal layer that the top has over a partition, so the
+             buses along the row run in the north strip on M2, M4 and M6
+M8, M9       the top's supply mesh only
+===========  ==============================================================
+
+The block thus uses all layers up to M9 over its whole area, and the chip's
+signal wiring should go around it.
+
+Power
+-----
+
+The partitions' supply pins are on M6 and meet the top's M7 straps, and the
+top's M8 and M9 straps form a mesh with VDD and VSS 2.0 um apart. M9 runs
+vertically, and the block is fed on it. Inside a partition the M5 straps
+over the macros run at half the pitch, because a 256x128 macro draws about
+6 mA through its M4 rails.
+
+=======  ======================  ===========  ==================
+Layer    Width                   Pitch        Level
+=======  ======================  ===========  ==================
+M1, M2   0.018 um (rails)        0.54 um      both
+M5       0.12 um                 5.4 um       both, 2.7 um over
+                                              partition macros
+M6       0.288 um                5.4 um       both
+M7       0.544 um                5.4 um       top
+M8, M9   2.0 um                  12.5 um      top
+=======  ======================  ===========  ==================
+
+The chip must feed VDD and VSS through bumps over the block's M9 straps. The
+drop analysis assumes a bump array with a pitch of 50 um for each rail. VDD
+bumps stand in rows from 12.5 um above the lower die edge and VSS rows lie
+25 um off them, with columns every 50 um. Each bump is a 16 um pad over one
+M9 strap of its net, and the analysis takes a feed point every 4 um along
+that strap under the pad (``signoff/flu_top.power.toml``, written by
+``flow/power_sources.py`` from the top's final layout). The feed points are
+ideal sources, so the drop in the bumps and the package is not counted. If
+the chip's bump map is coarser over the block, the drop analysis must be
+run again with the real feed points.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add. A partition may drop 1.0% and the top's grid 2.0%.
+``make ir-split`` holds the sign-off's figures of the two levels to that
+split and checks their sum per rail.
+
+The macro powers are those of the specification: 4 mW for each pipe
+256x128, 2 mW for each engine 256x128 and 2 mW for each 128x64. At 16 groups
+a pipe's macros draw 6 x 4 + 2 = 26 mW and the engine's 8 mW, 112 mW for
+the block. The cell power comes from the activity of the testbench's
+workload run.
+
+Clocks
+------
+
+=========  ===========================  ==================================
+Clock      Pin                          Period
+=========  ===========================  ==================================
+``clk``    centre of the south edge     888.9 ps in func and mbist,
+                                        5.0 ns (200 MHz) in shift
+``aclk``   west edge                    1,777.8 ps, ``clk`` divided by two
+=========  ===========================  ==================================
+
+The top's tree is a trunk from a root buffer at ``clk``. It passes the
+stations along the south strip, which have the tightest budgets, feeds each
+partition's clock pin and rises through each channel to the north strip.
+Each partition has its tree under its pin, whose insertion delay the trunk
+takes from the partition's timing view, and the branches are balanced at SS
+so that the registers of all levels are clocked at about the same time.
+
+The port budgets count from the mean arrival of the clock at the block's
+registers, not from the clock pin. The chip's tree must therefore clock the
+registers that talk to the block at that mean arrival (see Measured
+figures). Inside the block the skew of the port registers from that mean is
+held to 30 ps.
+
+``aclk`` is made outside the block by dividing ``clk`` by two, and each
+rising edge of ``aclk`` must coincide with a rising edge of ``clk``. The two
+clocks are timed as synchronous and the block has no synchronizer between
+them. The constraints create both clocks at their pins with aligned edges
+and no latency, so any skew that the chip adds between them at the pins
+comes out of the clock uncertainty (27 ps setup, 8 ps hold). The ``aclk``
+branch inside is balanced with the rest of the trunk.
+
+In test mode (``test_mode`` 1) a clock mux behind a wrapper clocks the AXI
+domain from ``clk``, so scan has a single clock and ``aclk`` reaches no
+register. Shift runs at 5.0 ns, and capture is timed at the same period at
+SS and FF by ``make capture-timing``. ``test_mode`` and ``scan_en`` are
+static within a mode.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each passes a
+two-flop synchronizer into its domain, and the registers then reset
+synchronously, so both clocks must run while either reset is asserted. The
+plan (Resets) derives the minimum lengths from what each reset must clear.
+
+=============  ==================  ==================================================
+Reset          Minimum length      Resets alone
+=============  ==================  ==================================================
+``rst_n``      8 ``clk`` cycles    stations, pipes, engine, MBIST controller,
+                                   core-domain registers (KA_PRESCALE, KA_TIMEOUT,
+                                   MBIST_CTRL) and the core side of table access.
+                                   The AXI slave keeps working and sets STATUS[0]
+``aresetn``    8 ``aclk`` cycles   the AXI slave, STATUS[0] (to 1) and TAB_TARGET.
+                                   Lookups, messages, link-up and the MBIST run go on
+=============  ==================  ==================================================
+
+Either reset may be asserted and released at any time, alone or with the
+other, in any order. After ``rst_n`` rises the partitions initialize their
+tables, the stations take headers again after about 260 cycles, and table
+accesses reach the partitions from about 290 cycles. All links stay down
+until their first message. Software must clear STATUS[0] (write 1) after the
+initialization before it sends a row command. An AXI reset alone opens the
+AXI channels again at most 3 ``aclk`` cycles after ``aresetn`` rises. What
+each port does during each reset is given in the interface document (Ports
+during each reset).
+
+Port budgets
+------------
+
+The budgets below are the specification's, given as delays outside the
+block. The inside column is what the period leaves for the path between the
+pin and its port register, before the setup uncertainty of 27 ps. Each
+input assumes a ``BUFx2_ASAP7_75t_L`` driver and each output a 10 fF load,
+and the minimum delay outside is 0 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 8 10 12 16
+
+   * - Interface
+     - Ports
+     - Edge
+     - Clock
+     - Outside
+     - Inside
+   * - headers and results
+     - ``hdrN_valid``, ``hdrN_data``, ``hdrN_ready``, ``resN_valid``,
+       ``resN_data``
+     - south
+     - ``clk``
+     - 578 ps
+     - 311 ps
+   * - messages
+     - ``rm_valid``, ``rm_link``, ``rm_last``, ``rm_data``, ``rm_ready``
+     - north
+     - ``clk``
+     - 400 ps
+     - 489 ps
+   * - register access
+     - ``s_axi_*``
+     - west
+     - ``aclk``
+     - 890 ps
+     - 888 ps of 1,777.8 ps
+   * - scan, in shift
+     - ``scan_in``, ``scan_out``
+     - west
+     - ``clk``
+     - 890 ps
+     - 4,110 ps of 5.0 ns
+
+``link_status`` and both resets are asynchronous. Each is bounded by a
+maximum delay of one core period (888.9 ps) from the pin to its first
+synchronizer flop and has no hold check. Each ``link_status`` bit passes a
+two-flop synchronizer, and a change reaches the lookups within 8 cycles.
+
+The functional ports keep their budgets in shift. In func and mbist the idle
+scan ports are timed as plain pins with 100 ps outside.
+
+Inside the block each partition has budgets derived from the top's timing.
+Each partition input and output is registered on both sides of the boundary,
+except the scan ports, ``scan_en`` and ``test_mode``. Of the 862 ps that a
+cycle leaves after the setup uncertainty, the top takes 480 ps for its
+register's clock-to-output and up to 300 um of repeated wire, and the
+partition keeps 382 ps. The shortest outside path is 20 ps. In shift a
+partition's scan ports get 1,500 ps outside, for the tester's 890 ps and up
+to 600 um of top wire. These budgets come with the hand-off.
+
+Scan
+----
+
+Scan is full scan with synchronous resets, and each level has separate
+chains. A chain starts and ends at the scan ports of its level and never
+crosses a partition boundary anywhere else. The top connects each
+partition's chain ends to a pair of top-level scan ports on the west edge,
+with repeaters along the way. Each chain holds at most 1,800 flops and is
+within 10% of the other chains of its level.
+
+==========  ==========  ===========  ==============================================
+Chains      Level       Count        Bits of ``scan_in`` and ``scan_out``
+==========  ==========  ===========  ==============================================
+0 to 15     pipes       4 a pipe     4p to 4p + 3 for pipe p
+16 to 19    engine      4            16 to 19
+20, 21      top         2            20 and 21
+==========  ==========  ===========  ==============================================
+
+===========  =============  ===========  ===========
+Mode         ``test_mode``  ``scan_en``  ``clk``
+===========  =============  ===========  ===========
+func, mbist  0              0            888.9 ps
+shift        1              1            5.0 ns
+capture      1              0            5.0 ns
+===========  =============  ===========  ===========
+
+In test mode every collar replaces its macro's read data, so the chains see
+no macro. A 256x128 collar passes its write data through in the same cycle,
+and the pointer file's collar passes the write data of the previous cycle
+through a register. Each partition gates its ``scan_out`` with ``scan_en``,
+so the partitions' scan outputs are 0 outside shift. The scan flops drive
+the chain from their inverted output, so a chain of odd length delivers its
+data inverted at ``scan_out``. No chain ends on the first stage of a
+synchronizer. The hand-off carries the chain lists, not test patterns.
+
+Memory BIST
+-----------
+
+Each macro sits in a test collar, which contains the memory wrapper
+(``u_mem``) and inside it the kit macro (``u_macro``). The MBIST controller
+in the west strip runs one March C- over all 32 macros at once at 1.125 GHz,
+sending one command a cycle to the five partitions over a pipelined bus.
+The global macro numbers follow from ``rtl/flu_pkg.sv`` (PIPE_MACROS = 7):
+
+=============  ==============  ==================================  ======================
+Global number  Partition       Collar                              Macro
+=============  ==============  ==================================  ======================
+7p to 7p + 3   pipe p          ``u_reach0`` to ``u_reach3``        ``fakeram_256x128``
+7p + 4         pipe p          ``u_weight0``                       ``fakeram_256x128``
+7p + 5         pipe p          ``g_weight1.u_weight1``             ``fakeram_256x128``
+7p + 6         pipe p          ``u_pointer``                       ``fakeregfile_128x64``
+28 to 31       ``u_engine``    ``u_master0`` to ``u_master3``      ``fakeram_256x128``
+=============  ==============  ==================================  ======================
+
+Pipe 2's pointer file, for example, is macro 20. The pointer files ignore
+rows 128 and above. A run is started and read over AXI4-Lite with these
+registers (byte offsets).
+
+=======  ===============  ====  ========================================================
+Offset   Name             Type  Fields
+=======  ===============  ====  ========================================================
+0x008    STATUS           RW    [0] core reset seen (sticky, write 1 to clear),
+                                [1] MBIST running, [2] core in reset
+0x0C0    MBIST_CTRL       WO    [0] write 1 to start a run
+0x0C4    MBIST_STATUS     RO    [0] running, [1] done, [2] failed, [12:8] failing
+                                macro, [23:16] failing address
+0x0C8    MBIST_CYCLES     RO    [15:0] cycles of the last run, from start to done
+=======  ===============  ====  ========================================================
+
+A run goes through these steps:
+
+#. The controller stops the stations, so ``hdrN_ready`` and ``rm_ready``
+   fall and table access takes no more requests. Headers already taken get
+   their results.
+#. Each partition drains its lookups, queued rows and any message being
+   applied, and reports idle.
+#. The collars switch to test and the March runs, 10 operations an address
+   and 2,560 commands in all.
+#. The partitions initialize their tables: the reach copies and the master
+   table are cleared, the pointers are 0, the weights are 1 and all links are
+   down until their next message.
+#. The controller releases the stations, and STATUS[1] and MBIST_STATUS[0]
+   fall.
+
+The first failing read is kept, the lowest macro number when several fail in
+the same cycle, and the run always goes to the end. A table access during a
+run ends with SLVERR, and a second start is ignored. After the run software
+must load the weights and pointers again, and each link comes back up when
+the link layer sends its next message.
+
+For example, software writes 0x00000001 to MBIST_CTRL (0x0C0) and then reads
+MBIST_STATUS (0x0C4). While the run goes on it reads 0x00000001. A passing
+run ends with 0x00000002 (done), and MBIST_CYCLES (0x0C8) then reads the
+length of the run, such as 0x00000EF1 (3,825 cycles). A run that finds a
+stuck bit in row 0x5A of pipe 2's second weight macro ends with 0x005A1306.
+Done and failed are set, the failing macro is 0x13 (19 = 7 x 2 + 5, so
+``u_pipe2`` ``g_weight1.u_weight1``) and the failing address is 0x5A. The
+same fault in engine bank 2 would read 0x005A1E06 (macro 30).
+
+MBIST_CYCLES counts the whole run with the drain and the initialization, and
+stops at 0xFFFF. The plan expects about 2,920 cycles on an idle block and
+up to about 4,500 under traffic, against the specification's 20,000.
+
+What the figures rest on
+------------------------
+
+The kit's macros have a typical view only. We derate them by 10% where the
+cells get 5%, and their inputs need 50 ps of hold at all corners because the
+model has one corner. Slacks of paths through a macro and all power figures
+therefore rest on that view and are estimates. The macro powers are the
+specification's figures, not measured ones. The IR-drop figures rest on the
+bump model under Power. At the top, each partition is timed from its timing
+view, and the paths across the boundaries are timed with the partitions'
+netlists and parasitics only by the flat timing run (``make flat-timing``).
+
+Measured figures
+----------------
+
+All figures below are from the sign-off run of 8930d67 (run
+``signoff_8930d67``, 8 weight groups) unless the row names another run. The
+sign-off run at 16 groups will replace them.
+
+=============================  ============================================  ============================
+Figure                         Value                                         Run
+=============================  ============================================  ============================
+top outline                    584.064 x 244.08 um (2.39:1),                 ``signoff_8930d67``
+                               142,558 um2, channels 9.72 um
+partition outlines             pipe 103.464 x 206.82 um,                     ``signoff_8930d67``
+                               engine 90.072 x 206.82 um
+setup slack at SS              pipe +45.0 ps, engine +163.6 ps,              ``signoff_8930d67``
+                               top +22.3 ps, flat +6.2 ps
+hold slack                     pipe +8.2 ps, engine +8.6 ps, top +9.0 ps,    ``signoff_8930d67``
+                               flat +8.2 ps (FF)
+mean clock arrival at the      top 357.6 ps (SS) and 216.4 ps (FF),           ``signoff_8930d67``, flat
+registers                      partitions 347.9 to 402.1 ps (SS)             timing
+partition insertion delay      pipe 189 ps, engine 142 ps (SS)               ``top_routed_aab32ec``
+static IR drop                 pipe 0.83%, engine 0.41%, top 1.84%,          ``signoff_8930d67``
+                               per rail 2.64% VDD, 2.63% VSS
+workload power                 257.6 mW                                      ``signoff_8930d67``
+capture slack                  SS setup 3,932.3 ps and hold 40.8 ps,          ``signoff_8930d67``
+                               FF setup 4,416.9 ps and hold 11.0 ps
+scan chain lengths             pipe 4 x 1,297, engine 4 x 1,193,             ``signoff_8930d67``
+                               top 2 x 796 flops
+pipe flops at 16 groups        5,561 synthesized, about 1,390 a chain        ``levels_placed_cfa44aa``
+MBIST run                      3,825 cycles at 16 groups on the RTL (not     testbench ``+test=mbist``
+                               yet recorded), 3,826 cycles at 8930d67
+latency and throughput         11 cycles, 4.0 lookups a cycle                testbench ``+test=workload``
+=============================  ============================================  ============================
+
+Open items
+----------
+
+The list below is that of commit 7d476b0, which records the sign-off run of
+8930d67. The open items of the project stand in ``signoff/pending``.
+
+- The design is not signed off. The pipe, the engine and the top each give
+  SIGNOFF PASS, but the flat timing run fails its clock rule. All slacks are
+  met there, while the registers of ``u_pipe1`` are clocked 44.5 ps after
+  the top's at SS against the 30 ps that the port budgets allow. The trunk
+  was balanced on placement estimates, and on extracted wires the feeds
+  nearest the root, which carry the most delay buffers, come later. The
+  trunk is to be balanced again on the routed database.
+- The flat timing run covered the func and mbist modes. Shift was not run
+  flat.
+- The constraints set no limit on clock-path transitions, so the clock slew
+  is judged by the sign-off's clock check alone.
+- DRC ran on sampled windows, and markers that stock blocks also have are
+  not judged.
+- The scan shift and four-state simulations carry no cell delays, and
+  capture was timed but not simulated.
+
+Beyond that list, the whole block is being rebuilt at 16 weight groups.
+Until its sign-off run, the outline, slack, IR drop, power and chain
+lengths above are those of the 8-group design.
+
+Hand-off views
+--------------
+
+``make signoff`` builds every level from a clean checkout to GDS and runs the
+sign-off and the project's checks on it, and ``make handoff`` then collects
+the views of those runs into ``build/handoff``:
+
+====================  ===================================================================
+View                  Contents
+====================  ===================================================================
+top GDS               ``flu_top`` with the routed partitions merged in
+partition GDS         ``flu_pipe`` and ``flu_engine`` as routed
+LEF                   abstracts of ``flu_top`` and of each partition
+Liberty               timing views of the same levels at SS, TT and FF
+netlists              the routed netlist of each level
+SPEF                  the parasitics of each level at SS, TT and FF
+SDC                   the constraints of each level for each mode (func, mbist, shift,
+                      and capture at the top)
+partition budgets     the port budgets of ``flu_pipe`` and ``flu_engine``, derived from
+                      the top's timing
+collar map            each macro's instance path with its collar and global MBIST
+                      number
+chain lists           the chains of each level, with their flops in order from
+                      ``scan_in`` to ``scan_out``
+flat timing reports   the top timed flat on the partitions' netlists and parasitics,
+                      at SS and FF in each mode
+manifest              each file of the hand-off with the commit and run that made it
+====================  ===================================================================
