@@ -206,3 +206,59 @@ revised Memories, Floorplan, Timing and Weight groups sections. Testbench runs a
      - ``+test=workload``, ``+test=lookup`` (vectors for 16 groups),
        ``+test=mbist_fault`` (macro 19 and 30), ``make mbist-netlist``, the
        whole sign-off runs recorded in runs/signoff_16groups.rst
+   * - R4-1
+     - Edge 5 sums 16 group shares into T (11 bits). Counted as six
+       full-adder levels and an 11-bit carry-propagate adder, it takes 750
+       to 936 ps against the 741 ps left between flops, about 170 ps more
+       than at 8 groups.
+     - high
+     - None needed as measured: the shares are summed in blocks, and the
+       routed pipe at 16 groups meets the path ``u_weigh.share_4`` to
+       ``u_weigh.total`` with +66.8 ps at SS, its worst path.
+     - the pipe's slack check at SS (runs/signoff_16groups.rst)
+   * - R4-2
+     - Edge 6, the 16 x 11 multiply with the mode select, counted as 878 ps
+       at mid-range gate delays.
+     - medium
+     - None needed as measured: the product is formed from partial products
+       registered in ``u_scale``, and ``u_weigh.total`` to
+       ``u_scale.partial_top`` meets with +79.2 ps at SS.
+     - the pipe's slack check at SS
+   * - R4-3
+     - The plan's 12 to 16 gate levels at 55 to 70 ps do not fit the 741 ps
+       left after clock-to-output, setup, uncertainty and 5% OCV (16 x 55 =
+       880 ps).
+     - medium
+     - The Timing section now counts 10 to 13 levels between flops.
+     - the pipe's slack check at SS
+   * - R4-4
+     - Edges 4 (count times weight) and 7 (group search) reach 764 and 770
+       ps at the slow end of the gate delays.
+     - medium
+     - None needed as measured: ``u_banks.eligible`` to ``u_weigh.share_4``
+       meets with +80.9 ps, and no search path is among the worst.
+     - the pipe's slack check at SS
+   * - R4-5
+     - About 113 of the pipe's north pins would lie on M3 over the reach
+       macros, which block M1 to M4, and must turn sideways in the 1.08 um
+       margin above them.
+     - medium
+     - None needed as measured: the pin placer takes the M5 tracks over the
+       macros, and the routed pipe has 0 router violations and passes the
+       routing, DRC and LVS checks.
+     - the pipe's routing, drc and lvs checks
+   * - R4-6
+     - The broadcast runs 293 um from the engine's centre to the far edge
+       of ``u_pipe0``, not about 270 um, with the wider 16-group pipes.
+     - low
+     - The Floorplan section gives 293 um. The bus still has a whole cycle
+       (about 220 ps of wire and repeaters).
+     - the top's slack check at SS
+   * - R4-7
+     - The plan does not say how the link search avoids dividing the
+       selector by the group's weight, and a division in one stage would
+       take about 18 levels.
+     - low
+     - The link search compares the selector with the per-link prefix
+       ranks over two stages (``u_search``), with no division.
+     - ``+test=lookup`` (vectors against the model), the pipe's slack check

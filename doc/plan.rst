@@ -570,7 +570,7 @@ Floorplan
 
 All five partitions stand in one row, with strips of top-level logic around
 them. The engine sits in the middle, so that the broadcast and ``link_up`` reach
-every pipe within about 270 um (from the engine's centre to the far edge of
+every pipe within about 293 um (from the engine's centre to the far edge of
 ``u_pipe0`` or ``u_pipe3``).
 
 ::
@@ -744,8 +744,9 @@ Timing
 ------
 
 Every budget is at 888.9 ps with 27 ps of setup uncertainty, 8 ps of hold
-uncertainty and 5% OCV. In ASAP7 at SS we count on 12 to 16 gate levels
-between flops, or about 55 to 70 ps a level with its wire.
+uncertainty and 5% OCV. In ASAP7 at SS we count on 10 to 13 gate levels
+between flops, or about 55 to 70 ps a level with its wire, in the 741 ps
+left after clock-to-output, setup, uncertainty and OCV.
 
 ==============  =========================================================
 Interface       Budget inside the block
@@ -780,7 +781,7 @@ than the reach read.
 The pointer loop (edge 2 to edge 3) has the same access and then the select,
 the 8-bit increment and the collar input mux into the file's write port,
 whose setup is 50 ps. That leaves about 580 ps for about 7 levels. The
-broadcast and ``link_up`` buses run up to about 270 um between the engine's
+broadcast and ``link_up`` buses run up to about 293 um between the engine's
 output registers and the pipes' input registers, with repeaters and a whole
 cycle.
 
