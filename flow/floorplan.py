@@ -126,10 +126,10 @@ def pipe_sites(width, height, collars):
     }
 
     weights = sorted((c for c in collars if "weight" in c), key=lambda c: int(re.findall(r"\d+", c)[0]))
-    if len(weights) != 2:
+    if len(weights) > 2:
         sys.exit(f"floorplan.py: the pipe's floorplan has sites for 2 weight macros, the netlist has {len(weights)}")
-    sites[weights[0]] = (0.0, bottom, "MY")
-    sites[weights[1]] = (east, bottom, "R0")
+    for weight, site in zip(weights, [(0.0, bottom, "MY"), (east, bottom, "R0")]):
+        sites[weight] = site
 
     # pointer file in the middle of the east column's gap
     gap_low = bottom + sram_h
