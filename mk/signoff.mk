@@ -46,27 +46,6 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Hand-off views from the last whole sign-off runs and the layouts they read
-HANDOFF := $(BUILD)/handoff
-
-handoff:
-	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/flu_top/final/final.gds $(HANDOFF)/flu_top.gds
-	@for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level && \
-	  cp $(BUILD)/signoff/$$level/layout/final.v $(HANDOFF)/$$level/$$level.v && \
-	  for corner in SS TT FF; do cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; done && \
-	  cp $(BUILD)/$$level/scan/chains.txt $(HANDOFF)/$$level/scan_chains.txt && \
-	  cp constraints/$$level.sdc $(HANDOFF)/$$level/ || exit 1; \
-	done
-	@for level in flu_pipe flu_engine; do \
-	  cp $(BUILD)/$$level/final/final.gds $(HANDOFF)/$$level/$$level.gds && \
-	  cp $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/abstract/$${level}_*.lib $(HANDOFF)/$$level/ || exit 1; \
-	done
-	@echo "hand-off views in $(HANDOFF)"
-	@find $(HANDOFF) -type f | sort
-
-.PHONY: bench signoff handoff
+.PHONY: bench signoff
 
 endif
