@@ -43,14 +43,14 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# At the top the repairs took the buffers off again at the link_status
-# ports, which have a maximum delay but no input delay, so there they are
-# kept as they are.
-if {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)]} {
-  foreach buffer $port_buffers {
-    if {[string match {link_status*} [[[$buffer findITerm A] getNet] getName]]} {
-      set_dont_touch [get_cells [$buffer getName]]
-    }
+# The later repairs took some of these buffers off again: at the top those
+# of the link_status ports, which have a maximum delay but no input delay,
+# and in the 16-group pipe those of bist_en and bist_init. So they are kept
+# as they are, at the top the link_status ones and in a partition all.
+set partition [expr {![info exists ::env(BLOCKS)] || ![llength $::env(BLOCKS)]}]
+foreach buffer $port_buffers {
+  if {$partition || [string match {link_status*} [[[$buffer findITerm A] getNet] getName]]} {
+    set_dont_touch [get_cells [$buffer getName]]
   }
 }
 

@@ -13,4 +13,5 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PIN_LAYERS       = M5 M3
 export PDN_SCRIPT       = flow/pdn_partition.tcl
+export PDN_M5_PITCH     = 5.4
 export PLACE_DENSITY    = 0.60

@@ -15,6 +15,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PIN_LAYERS       = M5 M3
 export PDN_SCRIPT       = flow/pdn_partition.tcl
+# M5 straps every 2.7 um, since at 5.4 um the VSS drop reached 1.14% at
+# the north end of the west channel, between two 4 mW macros
+export PDN_M5_PITCH     = 2.7
 # The hub is spread over the south half so that the reach channels' mouths
 # keep their tracks (runs/pipe_floorplan_16.rst)
 export PLACE_DENSITY    = 0.40
