@@ -18,9 +18,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # dropped 3.2% against its 2.0% share, and with the mesh straps as wide as
 # the rules allow (2 um) at half the pitch still 2.15%. M7 every 5.4 um
 # brought it to 1.84%; the top's few signals over the partitions keep room.
+# The 16-group pipes draw more, and the top read 2.02% at u_pipe2's centre
+# until the mesh straps came every 10 um.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 12.5 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 10.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
