@@ -33,7 +33,7 @@ density 0.45, mouth band 10.8 um 30%   20,788       21        +57.5   +29.0
 density 0.45, mouth band 21.6 um 30%   21,205       36        +47.8   +24.6
 density 0.45, mouth band 10.8 um 0%    22,765       33        +66.1   +20.4
 density 0.40, mouth band 10.8 um 30%   19,046       10        +56.4   +26.3
-north pins grouped by bus             23,857       40        +53.9   +19.7
+north pins grouped by bus              23,857       40        +53.9   +19.7
 pointer file in the west column        -            5         +39.9   +19.7
 =====================================  ===========  ========  ======  =====
 

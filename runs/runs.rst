@@ -47,6 +47,11 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 `signoff_8930d67`_         flu_engine  signoff      +163.6    +163.6     0         0          +8.6   -         0    18,629 (52.5%)               24,655       25,990  0.9%
 `signoff_8930d67`_         flu_top     signoff      +22.3     +22.3      0         0          +9.0   -         0    142,558 (75.4% with blocks)  4,850        14,029  0.2%
 `signoff_8930d67`_         all         flat         +6.2      +6.2       0         0          +8.2   -         -    -                            -            -       -
+`pipe_floorplan_16`_       flu_pipe    groute       +56.4     -          0         -          +26.3  10 tr     -    24,604 (52.0%)               22,712       -       -
+`signoff_16groups`_        flu_pipe    signoff      +76.2     +76.2      0         0          +8.8   21 tr     0    24,604 (52.0%)               22,705       -       1.3%
+`signoff_16groups`_        flu_engine  signoff      +154.2    +154.2     0         0          +8.6   0         0    18,638 (52.0%)               24,655       -       0.6%
+`signoff_16groups`_        flu_top     signoff      +5.5      +5.5       0         0          +8.5   174 tr    0    157,567                      4,864        13,737  5.0%
+`signoff_16groups`_        all         flat         -13.2     -13.2      -214.4    -214.4     +8.5   -         -    -                            -            -       -
 =========================  ==========  ===========  ========  =========  ========  =========  =====  ========  ===  ===========================  ===========  ======  ====
 
 .. _pipe_placed_7f265f4: pipe_placed_7f265f4.rst
@@ -66,3 +71,5 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 .. _four_state_d55b8cd: four_state_d55b8cd.rst
 .. _engine_mutants_c258bdf: engine_mutants_c258bdf.rst
 .. _signoff_8930d67: signoff_8930d67.rst
+.. _pipe_floorplan_16: pipe_floorplan_16.rst
+.. _signoff_16groups: signoff_16groups.rst
