@@ -54,12 +54,32 @@ foreach buffer $port_buffers {
   }
 }
 
-# At the top the partitions' chain ends run to the scan ports on the west
-# edge, up to 500 um, and are constant outside shift, where the repairs do
-# not look at them. They get repeaters every 80 um from the port, up or
-# down the west strip and then along the strip at the partition's pin.
-if {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)]} {
+# At the top the chain ends run to the scan ports on the west edge, up to
+# 500 um, and are constant outside shift, where the repairs do not look at
+# them. The partitions' chain ends, and the top's own from its gate at the
+# chain's last flop to the port's buffer, get repeaters every 80 um from the
+# load, up or down the west strip and then along the strip of the driver.
+proc repeat_toward {pin iterm} {
+  set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
+  set load [$block findITerm [get_full_name $pin]]
+  set x [expr {[[$load getBBox] xCenter] / double($micron)}]
+  set y [expr {[[$load getBBox] yCenter] / double($micron)}]
+  set pin_x [expr {[[$iterm getBBox] xCenter] / double($micron)}]
+  set pin_y [expr {[[$iterm getBBox] yCenter] / double($micron)}]
+  while {abs($pin_x - $x) + abs($pin_y - $y) > 80.0} {
+    set up [expr {min(80.0, abs($pin_y - $y))}]
+    set y [expr {$y + ($pin_y > $y ? $up : -$up)}]
+    set along [expr {min(80.0 - $up, abs($pin_x - $x))}]
+    set x [expr {$x + ($pin_x > $x ? $along : -$along)}]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pin -location [list $x $y] \
+      -buffer_name scan_repeater -net_name scan_repeater_net
+    set driver [[[$block findITerm [get_full_name $pin]] getNet] getFirstOutput]
+    set pin [get_pins [[$driver getInst] getName]/A]
+  }
+}
+
+if {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)]} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $::env(BLOCKS)} continue
     foreach iterm [$inst getITerms] {
@@ -67,23 +87,21 @@ if {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)]} {
       set loads [lsearch -all -inline -not -exact [[$iterm getNet] getITerms] $iterm]
       if {[llength $loads] != 1} continue
       set load [lindex $loads 0]
-      set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-      set x [expr {[[$load getBBox] xCenter] / double($micron)}]
-      set y [expr {[[$load getBBox] yCenter] / double($micron)}]
-      set pin_x [expr {[[$iterm getBBox] xCenter] / double($micron)}]
-      set pin_y [expr {[[$iterm getBBox] yCenter] / double($micron)}]
-      while {abs($pin_x - $x) + abs($pin_y - $y) > 80.0} {
-        set up [expr {min(80.0, abs($pin_y - $y))}]
-        set y [expr {$y + ($pin_y > $y ? $up : -$up)}]
-        set along [expr {min(80.0 - $up, abs($pin_x - $x))}]
-        set x [expr {$x + ($pin_x > $x ? $along : -$along)}]
-        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pin -location [list $x $y] \
-          -buffer_name scan_repeater -net_name scan_repeater_net
-        set driver [[[$block findITerm [get_full_name $pin]] getNet] getFirstOutput]
-        set pin [get_pins [[$driver getInst] getName]/A]
-      }
+      repeat_toward [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] $iterm
     }
   }
+  set own_ends 0
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    set buffer [[[$bterm getNet] getFirstOutput] getInst]
+    set input [$buffer findITerm A]
+    if {$input eq "NULL"} continue
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] in $::env(BLOCKS)} continue
+    repeat_toward [get_pins [$buffer getName]/A] $driver
+    incr own_ends
+  }
+  puts "scan outputs checked for repeaters: $own_ends"
 }
 
 # In shift the AXI domain runs on the test clock, which reaches it through

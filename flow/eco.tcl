@@ -4,7 +4,7 @@
 # top's hdr0 inputs: -20 ps setup, +48 ps hold). Hold buffers are taken off
 # such paths as far as hold allows, and the changed nets are routed again.
 source flow/setup_corners.tcl
-read_db $out_dir/10_route.odb
+read_db $out_dir/10_balance.odb
 set ::clock_tree_built 1
 set ::flu_mode func
 read_sdc $::env(SDC_FILE)
