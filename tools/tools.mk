@@ -16,7 +16,7 @@ include tools/sim.mk
 
 LEVELS := flu_pipe flu_engine flu_top
 STAGES := synth floorplan scan gpl stitch place report check equivalence abstract checks-bad capture-timing capture-bad \
-          cts cts-repair groute route eco fill final gds
+          cts cts-repair groute route balance eco fill final gds
 
 # a size of the package, such as PIPE_CHAINS
 package_value = $(shell sed -n 's/.*localparam int $(1) *= *\([0-9]*\);.*/\1/p' rtl/flu_pkg.sv)
@@ -110,7 +110,10 @@ $(LEVEL_DIR)/9_groute.odb: $(LEVEL_DIR)/8_repair.odb flow/global_route.tcl $(AFT
 $(LEVEL_DIR)/10_route.odb: $(LEVEL_DIR)/9_groute.odb flow/detail_route.tcl
 	$(call timed,$(LAYPNR) flow/detail_route.tcl,route)
 
-$(LEVEL_DIR)/10_eco.odb: $(LEVEL_DIR)/10_route.odb flow/eco.tcl
+$(LEVEL_DIR)/10_balance.odb: $(LEVEL_DIR)/10_route.odb flow/clock_balance.tcl
+	$(call timed,$(LAYPNR) flow/clock_balance.tcl,balance)
+
+$(LEVEL_DIR)/10_eco.odb: $(LEVEL_DIR)/10_balance.odb flow/eco.tcl
 	$(call timed,$(LAYPNR) flow/eco.tcl,eco)
 
 $(LEVEL_DIR)/11_fill.odb: $(LEVEL_DIR)/10_eco.odb flow/fill.tcl
@@ -195,12 +198,13 @@ cts: $(LEVEL_DIR)/7_cts.odb
 cts-repair: $(LEVEL_DIR)/8_repair.odb
 groute: $(LEVEL_DIR)/9_groute.odb
 route: $(LEVEL_DIR)/10_route.odb
+balance: $(LEVEL_DIR)/10_balance.odb
 eco: $(LEVEL_DIR)/10_eco.odb
 fill: $(LEVEL_DIR)/11_fill.odb
 final: $(LEVEL_DIR)/final/final.def
 gds: $(LEVEL_DIR)/final/final.gds
 .PHONY: synth floorplan scan gpl stitch place report equivalence capture-timing capture-bad abstract checks-bad \
-        cts cts-repair groute route eco fill final gds
+        cts cts-repair groute route balance eco fill final gds
 
 else
 
