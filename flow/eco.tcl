@@ -20,12 +20,17 @@ source flow/report_corners.tcl
 # A hold buffer goes if the hold slack through it keeps the margin after
 # its delay at FF is lost twice over, for itself and the wire it leaves,
 # with the buffers already taken off ahead of it on the path counted too.
+# Paths under 10 ps of setup slack count as failing, since flat timing
+# reads the input budgets against the mean arrival of every register,
+# the partitions' included, which lies a few ps from the top's own (the
+# header inputs had +0.7 ps at the top alone and +2.9 ps flat).
 set hold_margin 10.0
+set setup_margin 10.0
 set fast_delay 10.0
 set block [ord::get_db_block]
 set chosen {}
-foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
-  set needed [expr {-[get_property $path slack]}]
+foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 2000 -endpoint_path_count 1] {
+  set needed [expr {$setup_margin - [get_property $path slack]}]
   set buffers {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
