@@ -111,9 +111,17 @@ def macro_y(value, up=False):
 # the centre pair down to the header and result pins, with a weight macro at
 # each side facing it. The pointer file stands in the east column between the
 # weight macro and the reach bank, also facing the hub.
+#
+# The centre pair stands PIPE_CENTRE_SHIFT west of the middle. With the
+# channels equal, global routing overflowed only in the east channel's
+# mouth, where the pointer file's routes join those of banks 2 and 3, and
+# the west channel's mouth had tracks to spare.
+PIPE_CENTRE_SHIFT = 2.16
+
+
 def pipe_sites(width, height, collars):
     sram_w, sram_h = SRAM
-    centre = snap(width / 2, SITE_WIDTH)
+    centre = snap(width / 2 - PIPE_CENTRE_SHIFT, SITE_WIDTH)
     east = round(width - sram_w, 3)
     top = macro_y(height - sram_h)
     bottom = macro_y(0.0, up=True)
