@@ -4,6 +4,8 @@
 ifndef LEVEL
 
 SIGNOFF_CORES ?= 6
+# --record renews runs/signoff.csv, --release applies the release bars
+SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS  := $(BUILD)/signoff_logs
 OWN_CHECKS    := scan-shift mbist-netlist four-state slvt-share ir-split flat-timing capture-timing \
                  flu_pipe-check flu_engine-check flu_top-check
@@ -27,7 +29,7 @@ signoff:
 	fi
 	@$(MAKE) --no-print-directory signoff/flu_top.power.toml
 	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
 	  verdict=$$(tail -1 $(SIGNOFF_LOGS)/$$level.log); \
 	  case "$$verdict" in \
 	    "SIGNOFF PASS"*) echo "pass signoff $$level: $$verdict" | tee -a $(SIGNOFF_LOGS)/results.txt ;; \
