@@ -95,6 +95,12 @@ foreach mode {shift func} {
 }
 set ::flu_mode func
 read_sdc $::env(SDC_FILE)
+
+# Slew and load on the extracted wires, with 20% in hand. The sign-off
+# also times TT, which this flow does not load, and there the partitions'
+# views gave more slew on the top's long wires from their output ports
+# than SS did (351 ps against 314 ps at one buffer, limit 320 ps).
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 
 set changed 0
