@@ -713,10 +713,25 @@ count from the mean arrival, get that lateness in buffers (four BUFx2 each),
 which the functional modes take from the 888 ps that ``aclk`` leaves them,
 and the hold repair of the shift and capture modes takes up the rest.
 
-On extracted wires the balance holds less well than on the estimates: in
-the flat run of 8930d67 the pipes nearest the root, whose feeds carry the
-most delay buffers, are clocked up to 44.5 ps after the top's registers at
-SS. Balancing the trunk again on the routed database is the next step.
+On extracted wires the balance held less well than on the estimates: in
+the flat run of 8930d67 the pipes were clocked up to 44.5 ps after the
+top's registers at SS, and at 16 groups (7c40b3b) the trunk's branches lay
+75 ps apart once routed. So the top has a balance stage of its own on the
+routed database (``flow/clock_balance.tcl``, stage ``10_balance``, between
+detailed routing and the ECO). It extracts the wires and measures each
+branch's mean late arrival at SS: for a group of the top's registers at the
+registers under its tap, for a partition at its clock pin plus the
+insertion delay from its view. The target is the earliest arrival that
+every branch can reach by taking off its own delay buffers. Each branch
+then gets delay buffers added ahead of its first buffer, or taken off its
+delay chain, to come within half a buffer (about 9 ps) of that target, and
+only the changed nets are routed again, the other cells held in place
+while the new buffers are legalized. The ``aclk`` branch is left where the
+trunk set it: in the functional modes it clocks the AXI domain, whose
+crossings with ``clk`` were closed on that arrival, and taken 19 ps earlier
+the read-data paths from ``clk`` to ``aclk`` missed setup by 25 ps. The
+figures before and after the stage are in the run record of the sign-off
+at 16 groups.
 
 Power
 -----
