@@ -78,18 +78,20 @@ Power
 The partitions' supply pins are on M6 and meet the top's M7 straps, and the
 top's M8 and M9 straps form a mesh with VDD and VSS 2.0 um apart. M9 runs
 vertically, and the block is fed on it. Inside a partition the M5 straps
-over the macros run at half the pitch, because a 256x128 macro draws about
-6 mA through its M4 rails.
+over the macros run at 2.7 um, because a 256x128 macro draws about 6 mA
+through its M4 rails, and in the pipe, whose six 4 mW macros stand around
+its channels, the core's M5 straps run at 2.7 um too.
 
 =======  ======================  ===========  ==================
 Layer    Width                   Pitch        Level
 =======  ======================  ===========  ==================
 M1, M2   0.018 um (rails)        0.54 um      both
-M5       0.12 um                 5.4 um       both, 2.7 um over
-                                              partition macros
+M5       0.12 um                 5.4 um       top and engine core;
+                                              2.7 um in the pipe
+                                              and over macros
 M6       0.288 um                5.4 um       both
 M7       0.544 um                5.4 um       top
-M8, M9   2.0 um                  12.5 um      top
+M8, M9   2.0 um                  10.0 um      top
 =======  ======================  ===========  ==================
 
 The chip must feed VDD and VSS through bumps over the block's M9 straps. The
@@ -428,21 +430,38 @@ the views of those runs into ``build/handoff``:
 ====================  ===================================================================
 View                  Contents
 ====================  ===================================================================
-top GDS               ``flu_top`` with the routed partitions merged in
-partition GDS         ``flu_pipe`` and ``flu_engine`` as routed
-LEF                   abstracts of ``flu_top`` and of each partition
-Liberty               timing views of the same levels at SS, TT and FF
-netlists              the routed netlist of each level
-SPEF                  the parasitics of each level at SS, TT and FF
-SDC                   the constraints of each level for each mode (func, mbist, shift,
-                      and capture at the top)
-partition budgets     the port budgets of ``flu_pipe`` and ``flu_engine``, derived from
-                      the top's timing
-collar map            each macro's instance path with its collar and global MBIST
-                      number
-chain lists           the chains of each level, with their flops in order from
-                      ``scan_in`` to ``scan_out``
-flat timing reports   the top timed flat on the partitions' netlists and parasitics,
-                      at SS and FF in each mode
-manifest              each file of the hand-off with the commit and run that made it
+top GDS               ``flu_top/flu_top.gds``: the top with the routed partitions merged in
+partition GDS         ``flu_pipe/flu_pipe.gds`` and ``flu_engine/flu_engine.gds`` as routed
+LEF                   the abstract of ``flu_top`` for placing the block, and each
+                      partition's abstract, as the top placed it
+Liberty               timing views of ``flu_top`` and of each partition at SS, TT and FF,
+                      each written in a session of its own corner and from constraints
+                      without a driving cell on the clock port
+netlists              the routed netlist of each level, as the sign-off run read it
+SPEF                  each level's parasitics at SS, TT and FF from the sign-off run
+SDC                   each level's constraints by mode (func, mbist, shift, and capture
+                      at the top) and corner, as the timer resolved them on the
+                      sign-off run's database, so that the reference register of the
+                      port budgets is named for that corner
+partition budgets     ``flu_pipe_budgets`` and ``flu_engine_budgets`` (text and CSV):
+                      each port group with the time taken outside and left inside at
+                      888.9 ps, the clock latency at the partition's pin that the
+                      budgets assume, and the driver and load
+collar map            ``collar_map`` (text and CSV): each of the 32 macros with its MBIST
+                      number, partition, macro and collar instance, kind, location and
+                      orientation, read from the routed layouts
+chain lists           ``scan_chains.txt`` of each level: chain, scan ports, length and
+                      flops in order from ``scan_in`` to ``scan_out``
+flat timing reports   the top timed flat on the partitions' netlists and parasitics, at
+                      SS and FF in func, mbist and shift: each section's worst paths and
+                      each level's clock arrival
+capture reports       the top's scan capture analysis at SS and FF
+manifest              each file with the commit, the sign-off run and the stage that
+                      made it; ``make handoff`` refuses to write it when an input has
+                      changed since the sign-off runs
 ====================  ===================================================================
+
+The top's timing view is written with the partitions' views of the same
+corner inside it, and in func mode with ``scan_en`` left free, so that it
+keeps the scan arcs for shift. Paths across the partitions' boundaries are
+timed with netlists and parasitics only in the flat timing reports.

@@ -46,7 +46,8 @@ handoff-sdc: $(HANDOFF_SDCS)
 HANDOFF_COPIES = \
   flu_top/flu_top.gds:$(BUILD)/flu_top/final/final.gds:layout \
   $(foreach level,$(PARTITIONS), \
-    $(level)/$(level).gds:$(BUILD)/$(level)/final/final.gds:layout \
+    $(level)/$(level).gds:$(BUILD)/$(level)/final/final.gds:layout) \
+  $(foreach level,$(HANDOFF_LEVELS), \
     $(level)/$(level).lef:$(BUILD)/$(level)/abstract/$(level).lef:abstract \
     $(foreach corner,$(HANDOFF_CORNERS),$(level)/$(level)_$(corner).lib:$(BUILD)/$(level)/abstract/$(level)_$(corner).lib:abstract)) \
   $(foreach level,$(HANDOFF_LEVELS), \
@@ -68,6 +69,9 @@ handoff:
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	@test -n "$(FLAT_REPORTS)" || { echo "HANDOFF FAIL: no flat timing reports in $(FLAT_DIR)"; exit 1; }
+	@# the top's own LEF and timing views, one corner a session, from its final layout
+	@$(MAKE) --no-print-directory LEVEL=flu_top abstract > $(HANDOFF_WORK)/top_views.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/top_views.log; echo "HANDOFF FAIL: no views of flu_top"; exit 1; }
 	@missing=0; \
 	for entry in $(HANDOFF_COPIES); do \
 	  source=$$(echo $$entry | cut -d: -f2); \
