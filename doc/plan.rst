@@ -952,29 +952,39 @@ every bench run follow from the package. ``bist_fail_macro`` of a pipe stays
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8930d67, whose ``rtl/`` and ``macros/`` are those
-of ccb4cbd. From here on an RTL change needs a reason from a report, a
-review or a failing test, and is made as an ECO on the frozen database. The
-figures below are from the whole sign-off runs of ``make signoff`` at that
-commit (runs/signoff_8930d67.rst), and the macro figures rest on the
-typical-only views.
+The RTL is frozen again at commit c6062d1, which set 16 weight groups; its
+``rtl/`` and ``macros/`` are those of every later commit. The first freeze
+at 8 groups (8930d67) is kept in runs/signoff_8930d67.rst. From here on an
+RTL change needs a reason from a report, a review or a failing test, and is
+made as an ECO on the frozen database. The figures below are from the
+build of ``make signoff`` from a clean checkout of 8cf9da4 and its sign-off
+runs (runs/signoff_release.rst); the layout changes after c6062d1 are in
+the flow alone. Figures that involve the macros rest on their typical-only
+views.
 
 =================  ===========  ============  ============  ============  ===================
 Level              Synthesized  Placed and    Cell area     Macro area    Die
                    cells        routed cells
 =================  ===========  ============  ============  ============  ===================
-``flu_pipe``       21,199       24,890        3,732 um2     7,303 um2     103.464 x 206.82 um
-``flu_engine``     24,655       25,990        3,764 um2     5,618 um2     90.072 x 206.82 um
-``flu_top``        4,850        14,029        1,639 um2     104,222 um2   584.064 x 244.08 um
+``flu_pipe``       22,705       26,525        3,993 um2     8,708 um2     114.912 x 214.11 um
+``flu_engine``     24,655       26,146        3,775 um2     5,618 um2     87.048 x 214.11 um
+``flu_top``        4,864        15,873        1,796 um2     117,053 um2   626.832 x 251.37 um
 =================  ===========  ============  ============  ============  ===================
 
-The top's macro area is that of its five partitions.
+Placed and routed cells leave out fill, decap and tap cells. The top's macro
+area is that of its five partitions, and its cells include the trunk, the
+repeaters of the chain ends and the buffers of the ECO (1,348 at this
+build).
 
-The partitions' cores were sized for 52% utilization at the floorplan, and
-after the tree and repair they stand at 53.6% (pipe) and 52.5% (engine).
-The top's outline follows from them as described under Floorplan: 584.064 x
-244.08 um, 2.39:1, with channels of 9.72 um between the partitions. The die
-area for the limits is 142,558 um2.
+The partitions' cores were sized for 52% utilization at the floorplan
+(cell area 3,569 um2 in the pipe and 3,611 um2 in the engine, with the
+macros), and after the tree, repair and ECO the cells and macros fill
+53.1% (pipe) and 52.2% (engine) of the core. The common height of 211.95
+um is derived under Floorplan. The top's outline follows from them:
+626.832 x 251.37 um, 2.49:1, with channels of 9.72 to 9.936 um between the
+partitions. The die areas are held by a goal in each level's
+configuration: 24,604 um2 (pipe), 18,638 um2 (engine) and 157,567 um2
+(top).
 
 Verification
 ------------
