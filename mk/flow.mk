@@ -56,7 +56,7 @@ ifndef LEVEL
 
 PICTURE_VIEWS := $(BUILD)/flu_pipe/abstract/flu_pipe.lef $(BUILD)/flu_engine/abstract/flu_engine.lef
 
-pictures: runs/flu_top_placed.png runs/flu_pipe_placed.png runs/flu_top_routed.png
+pictures: runs/flu_top_placed.png runs/flu_pipe_placed.png runs/flu_top_routed.png runs/flu_pipe_routed.png
 
 runs/%_placed.png: $(BUILD)/%/6_placed.def flow/picture.tcl
 	@mkdir -p $(BUILD)/$*/logs
