@@ -205,7 +205,8 @@ revised Memories, Floorplan, Timing and Weight groups sections. Testbench runs a
        floorplan follow (plan, Weight groups and Floorplan).
      - ``+test=workload``, ``+test=lookup`` (vectors for 16 groups),
        ``+test=mbist_fault`` (macro 19 and 30), ``make mbist-netlist``, the
-       whole sign-off runs recorded in runs/signoff_16groups.rst
+       whole sign-off runs recorded in runs/signoff_16groups.rst and the
+       release run in runs/signoff_release.rst
    * - R4-1
      - Edge 5 sums 16 group shares into T (11 bits). Counted as six
        full-adder levels and an 11-bit carry-propagate adder, it takes 750

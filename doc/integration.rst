@@ -11,10 +11,9 @@ SRAM macros, 28 ``fakeram_256x128`` and 4 ``fakeregfile_128x64``.
 
 These notes are for the chip team that places the block. The ports and
 registers are specified in the interface document, and the plan derives the
-sizes and margins. The block was built at 8 weight groups up to the sign-off
-run of commit 8930d67 and now moves to 16 groups (the plan, Weight groups).
-Figures that only a sign-off run can give are collected under Measured
-figures, each with the run and commit that made it.
+sizes and margins. These notes describe release 1.0 (commit 7900eed, the
+design and flow of 8cf9da4). Figures that only a sign-off run can give are
+collected under Measured figures, each with the run that made it.
 
 Outline and pins
 ----------------
@@ -41,9 +40,8 @@ under 10 um wide.
     +-------+-------------------------------------------------------+
     south edge: hdr0_/res0_ to hdr3_/res3_ under their pipes, clk at the centre
 
-The outline follows from the partitions' measured areas at 52% utilization.
-At 16 groups the plan expects the top at about 627 x 251 um (2.50:1). The
-last routed outline is given under Measured figures.
+The outline follows from the partitions' measured areas at 52% utilization
+and is 626.832 x 251.37 um (2.49:1).
 
 ================  ================================================  ============
 Edge              Ports                                             Pin layers
@@ -132,7 +130,8 @@ stations along the south strip, which have the tightest budgets, feeds each
 partition's clock pin and rises through each channel to the north strip.
 Each partition has its tree under its pin, whose insertion delay the trunk
 takes from the partition's timing view, and the branches are balanced at SS
-so that the registers of all levels are clocked at about the same time.
+so that the registers of all levels are clocked at about the same time:
+first on placement estimates, then again on the routed, extracted wires.
 
 The port budgets count from the mean arrival of the clock at the block's
 registers, not from the clock pin. The chip's tree must therefore clock the
@@ -363,62 +362,59 @@ netlists and parasitics only by the flat timing run (``make flat-timing``).
 Measured figures
 ----------------
 
-All figures below are from the sign-off run of 8930d67 (run
-``signoff_8930d67``, 8 weight groups) unless the row names another run. The
-sign-off run at 16 groups will replace them.
+All figures below are from the release run, ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of 8cf9da4 (runs/signoff_release.rst),
+unless the row names another run.
 
-=============================  ============================================  ============================
-Figure                         Value                                         Run
-=============================  ============================================  ============================
-top outline                    584.064 x 244.08 um (2.39:1),                 ``signoff_8930d67``
-                               142,558 um2, channels 9.72 um
-partition outlines             pipe 103.464 x 206.82 um,                     ``signoff_8930d67``
-                               engine 90.072 x 206.82 um
-setup slack at SS              pipe +45.0 ps, engine +163.6 ps,              ``signoff_8930d67``
-                               top +22.3 ps, flat +6.2 ps
-hold slack                     pipe +8.2 ps, engine +8.6 ps, top +9.0 ps,    ``signoff_8930d67``
-                               flat +8.2 ps (FF)
-mean clock arrival at the      top 357.6 ps (SS) and 216.4 ps (FF),           ``signoff_8930d67``, flat
-registers                      partitions 347.9 to 402.1 ps (SS)             timing
-partition insertion delay      pipe 189 ps, engine 142 ps (SS)               ``top_routed_aab32ec``
-static IR drop                 pipe 0.83%, engine 0.41%, top 1.84%,          ``signoff_8930d67``
-                               per rail 2.64% VDD, 2.63% VSS
-workload power                 257.6 mW                                      ``signoff_8930d67``
-capture slack                  SS setup 3,932.3 ps and hold 40.8 ps,          ``signoff_8930d67``
-                               FF setup 4,416.9 ps and hold 11.0 ps
-scan chain lengths             pipe 4 x 1,297, engine 4 x 1,193,             ``signoff_8930d67``
-                               top 2 x 796 flops
-pipe flops at 16 groups        5,561 synthesized, about 1,390 a chain        ``levels_placed_cfa44aa``
-MBIST run                      3,825 cycles at 16 groups on the RTL (not     testbench ``+test=mbist``
-                               yet recorded), 3,826 cycles at 8930d67
-latency and throughput         11 cycles, 4.0 lookups a cycle                testbench ``+test=workload``
-=============================  ============================================  ============================
+=============================  ============================================
+Figure                         Value
+=============================  ============================================
+top outline                    626.832 x 251.37 um (2.49:1), 157,567 um2,
+                               channels 9.72 to 9.936 um
+partition outlines             pipe 114.912 x 214.11 um, engine 87.048 x
+                               214.11 um
+setup slack at SS              pipe +98.5 ps, engine +159.2 ps, top +16.4 ps,
+                               flat +10.9 ps
+hold slack (FF)                pipe +8.4 ps, engine +8.7 ps, top +8.4 ps,
+                               flat +8.4 ps (+18.4 ps at SS)
+mean clock arrival at the      top 367.0 ps (SS) and 220.7 ps (FF); the
+registers (flat)               partitions +1.7 to +9.2 ps from it at SS
+                               and +6.5 to +18.0 ps at FF (30 ps allowed)
+static IR drop                 pipe 0.41% (VDD) and 0.38% (VSS), engine
+                               0.40% and 0.38%, top 1.78% and 1.75%; per
+                               rail 2.19% (VDD) and 2.13% (VSS)
+workload power                 289.8 mW
+capture slack                  SS setup 4,059.9 ps and hold +41.2 ps,
+                               FF setup 4,473.9 ps and hold +16.7 ps
+scan chains                    pipe 3 x 1,390 and 1 x 1,391, engine 4 x
+                               1,193, top 2 x 796 flops (30 chains)
+MBIST run                      3,825 cycles on the RTL with traffic in
+                               flight, 3,824 on the routed netlists
+latency and throughput         11 cycles, 4.0 lookups a cycle
+=============================  ============================================
 
 Open items
 ----------
 
-The list below is that of commit 7d476b0, which records the sign-off run of
-8930d67. The open items of the project stand in ``signoff/pending``.
+The open items of the project stand in ``signoff/pending``; at release 1.0:
 
-- The design is not signed off. The pipe, the engine and the top each give
-  SIGNOFF PASS, but the flat timing run fails its clock rule. All slacks are
-  met there, while the registers of ``u_pipe1`` are clocked 44.5 ps after
-  the top's at SS against the 30 ps that the port budgets allow. The trunk
-  was balanced on placement estimates, and on extracted wires the feeds
-  nearest the root, which carry the most delay buffers, come later. The
-  trunk is to be balanced again on the routed database.
-- The flat timing run covered the func and mbist modes. Shift was not run
-  flat.
+- Global route ends over its adjusted capacity: 15 tracks on 15 edges in
+  the pipe's east channel and 21 tracks on 21 edges in the top's north
+  strip. Every edge has free tracks and detailed routing is clean, so the
+  layouts are unaffected, but the margin that the adjustment keeps for
+  detailed routing is spent there.
+- The top's timing view times each partition from its view. Paths across
+  the boundaries are timed with netlists and parasitics only in the flat
+  timing reports, which the chip team should use for sign-off of the
+  block's neighbourhood.
 - The constraints set no limit on clock-path transitions, so the clock slew
   is judged by the sign-off's clock check alone.
-- DRC ran on sampled windows, and markers that stock blocks also have are
-  not judged.
+- DRC ran on sampled windows of each level, and markers that stock blocks
+  also have are not judged.
 - The scan shift and four-state simulations carry no cell delays, and
   capture was timed but not simulated.
-
-Beyond that list, the whole block is being rebuilt at 16 weight groups.
-Until its sign-off run, the outline, slack, IR drop, power and chain
-lengths above are those of the 8-group design.
+- A few mutants survive on each level (listed in the run record), within
+  the limits of the mutants check.
 
 Hand-off views
 --------------

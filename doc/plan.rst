@@ -656,7 +656,12 @@ the weight macros, and both channels open into it. The placer still packs
 the channel mouths under the centre pair, so a partial blockage (30% at
 most) covers the 10.8 um band under the north macros, and the pipe is
 placed at a target density of 0.40 so that the hub spreads into the south
-half. In the engine the four banks
+half. Global route still ended over its adjusted capacity in the east
+channel's mouth alone, where the pointer file's routes join those of
+banks 2 and 3, so the centre pair stands 2.16 um west of the middle and the
+east channel is 4.3 um wider than the west one (15 tracks over, from 32; a
+shift of 4.32 um gave 45, the excess following bank 2's pin edge). In the
+engine the four banks
 stand in two columns facing a central channel, and its logic band is at the
 north edge, where all its ports are. Each macro gets a halo only for its pin
 access, and the channel beside each pin edge keeps room for the hold
@@ -729,9 +734,11 @@ only the changed nets are routed again, the other cells held in place
 while the new buffers are legalized. The ``aclk`` branch is left where the
 trunk set it: in the functional modes it clocks the AXI domain, whose
 crossings with ``clk`` were closed on that arrival, and taken 19 ps earlier
-the read-data paths from ``clk`` to ``aclk`` missed setup by 25 ps. The
-figures before and after the stage are in the run record of the sign-off
-at 16 groups.
+the read-data paths from ``clk`` to ``aclk`` missed setup by 25 ps. In the
+release build the branches lay 83.8 ps apart before the stage (316.7 to
+400.5 ps at SS) and 27.2 ps after it (354.3 to 381.5 ps, the AXI domain
+apart), and flat timing put every partition's registers 1.7 to 9.2 ps
+after the top's at SS and 6.5 to 18.0 ps at FF (runs/signoff_release.rst).
 
 Power
 -----

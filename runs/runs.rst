@@ -52,6 +52,10 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 `signoff_16groups`_        flu_engine  signoff      +154.2    +154.2     0         0          +8.6   0         0    18,638 (52.0%)               24,655       -       0.6%
 `signoff_16groups`_        flu_top     signoff      +5.5      +5.5       0         0          +8.5   174 tr    0    157,567                      4,864        13,737  5.0%
 `signoff_16groups`_        all         flat         -13.2     -13.2      -214.4    -214.4     +8.5   -         -    -                            -            -       -
+`signoff_release`_         flu_pipe    signoff      +98.5     +98.5      0         0          +8.4   15 tr     0    24,604 (53.1%)               22,705       26,525  2.3%
+`signoff_release`_         flu_engine  signoff      +159.2    +159.2     0         0          +8.7   0         0    18,638 (52.2%)               24,655       26,146  0.6%
+`signoff_release`_         flu_top     signoff      +16.4     +16.4      0         0          +8.4   21 tr     0    157,567                      4,864        15,873  1.4%
+`signoff_release`_         all         flat         +10.9     +10.9      0         0          +8.4   -         -    -                            -            -       -
 =========================  ==========  ===========  ========  =========  ========  =========  =====  ========  ===  ===========================  ===========  ======  ====
 
 .. _pipe_placed_7f265f4: pipe_placed_7f265f4.rst
@@ -73,3 +77,4 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 .. _signoff_8930d67: signoff_8930d67.rst
 .. _pipe_floorplan_16: pipe_floorplan_16.rst
 .. _signoff_16groups: signoff_16groups.rst
+.. _signoff_release: signoff_release.rst

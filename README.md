@@ -18,61 +18,78 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 in [doc/design_review.rst](doc/design_review.rst).
 
-## Status
-
-The design is at 16 weight groups and 32 macros since c6062d1, after a
-first freeze at 8 groups (8930d67, runs/signoff_8930d67.rst), and the RTL
-is otherwise as frozen there. The pipe has a new floorplan for its seven
-macros, and every partition is 211.95 um tall, which gives a top of
-626.832 x 251.37 um (2.49:1). Each level's configuration holds its die area
-as a goal.
-
-Every level is routed to GDS at 16 groups, and whole sign-off runs were
-made on the layouts of 7c40b3b (runs/signoff_16groups.rst). None of them
-gives SIGNOFF PASS yet: the pipe failed its IR drop and two port buffers,
-the engine only a goal whose limit was written below the rounded figure,
-and the top its IR drop. Each of these has a fix committed after the runs
-and seen to pass with `signoff run --only` on a build of it, and the whole
-runs and a `make signoff` from a clean checkout are still to be made. Flat
-timing on these runs misses by 13.2 ps of setup on a header input and
-clocks `u_pipe2` 34.6 ps after the top's registers at SS (30 ps allowed).
-Of the project's own checks, scan shift, the MBIST runs on the routed
-netlists, the four-state run and the SLVT share pass at 16 groups, the IR
-split fails with the two IR misses, and the capture analysis was not run. The
-design is therefore **not signed off**. What is open stands in
-[signoff/pending](signoff/pending).
-
 ## Targets and results
 
-Figures are from the whole sign-off runs at 16 groups
-(runs/signoff_16groups.rst) unless the row names another run. Every timing
-and power figure rests on the macros' typical-only views and the power of
-the specification's macro figures, so these are estimates. Rows marked 8
-groups are from the make signoff run of 8930d67 and have not been measured
-again.
+Figures are from the release run: `make signoff SIGNOFF_FLAGS=--release`
+on a clean clone of 8cf9da4 (record at 7900eed), recorded in
+[runs/signoff_release.rst](runs/signoff_release.rst) with short excerpts of
+each level's report in runs/signoff_release/. Every timing and power figure
+rests on the macros' typical-only views and the specification's macro
+powers, so these are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 888.9 ps, WNS >= 0 | pipe +76.2 ps, engine +154.2 ps, top +5.5 ps | sign-off at 16 groups |
-| Hold at SS and FF | >= 0 | pipe +8.8 ps, engine +8.6 ps, top +8.5 ps | sign-off at 16 groups |
-| Flat timing across the levels | met | fails: SS setup -13.2 ps (`hdr0_data[43]` to its station), `u_pipe2` clocked 34.6 ps after the top at SS; hold met (SS +22.9 ps, FF +8.5 ps) | `make flat-timing` on the runs at 16 groups |
-| Throughput | 4.0 lookups a cycle (4.5 G/s) | 4.000 | bench `+test=workload` |
-| Latency, header in to result out | at most 14 cycles | 11 | bench `+test=workload` |
-| March C- over every macro | at most 20,000 cycles | 3,825 with traffic in flight, 32 macros | bench `+test=mbist` |
-| Size | about 116,000 placed cells, 28 256x128 and 4 128x64 | 120,353 synthesized standard cells (4 x 22,712 + 24,655 + 4,850), 28 256x128 and 4 128x64 | synthesis at 16 groups |
-| Top outline | about 2.5:1, channels at most 10 um | 626.832 x 251.37 um (2.49:1), channels 9.72 to 9.936 um | layout of 7c40b3b |
-| Partition utilization | 52% | 52.0% at the floorplan (pipe 114.912 x 214.11 um, engine 87.048 x 214.11 um) | floorplan |
-| Global route before detailed routing | no overflow | engine none; pipe 21 and top 174 tracks over the derated capacity, all with free tracks; 0 router violations | layout of 7c40b3b |
-| Static IR drop | 1.0% partition, 2.0% top, 3% per rail | pipe 1.14% (VSS), top 2.02% (VDD) in the whole runs; after the fixes pipe 0.41% and top 0.41% with `--only` | sign-off at 16 groups |
-| Scan chains | at most 1,800 flops, within 10% | pipe 4 x 1,390 or 1,391 | floorplan check at 16 groups |
-| MBIST on the routed netlists | passes | passes, 3,824 cycles, fault-injection run too | `make mbist-netlist` at 16 groups |
-| Scan shift through every chain | passes | passes: 30 chains, 38,941 flops, routed netlists | `make scan-shift` at 16 groups |
-| No unknown control output after reset | four-state run passes | passes: 17 control outputs known, RTL and routed top | `make four-state` at 16 groups |
-| SLVT share | at most 28% | pipe 1.3%, engine 0.6%, top 5.0%, design 1.5% | `make slvt-share` at 16 groups |
-| Scan capture timing | met | not run at 16 groups (SS hold +40.8 ps, FF +11.0 ps at 8 groups) | `make capture-timing` |
-| Routing, DRC, LVS | clean | every level: 0 router violations, DRC and LVS pass (DRC on sampled windows) | sign-off at 16 groups |
-| Mutants | 85% of all, 70% of control | pass on every level | sign-off at 16 groups |
-| Coverage | 90% of lines and branches | pass on every level | sign-off at 16 groups |
+| Core clock, setup at SS | 888.9 ps, WNS >= 0 | pipe +98.5 ps, engine +159.2 ps, top +16.4 ps | release run, sign-off |
+| Hold at SS, TT and FF | >= 0 | pipe +8.4 ps, engine +8.7 ps, top +8.4 ps (all at FF) | release run, sign-off |
+| Flat timing across the levels | met, partitions clocked within 30 ps of the top | met: SS setup +10.9 ps (`hdr2_data[2]` to its station), hold +18.4 ps at SS and +8.4 ps at FF; partitions +1.7 to +9.2 ps from the top at SS and +6.5 to +18.0 ps at FF, in func, mbist and shift | release run, `make flat-timing` |
+| Throughput | 4.0 lookups a cycle (4.5 G/s) | 4.000 | release run, bench `+test=workload` |
+| Latency, header in to result out | at most 14 cycles | 11 | release run, bench `+test=workload` |
+| March C- over every macro | at most 20,000 cycles | 3,825 with traffic in flight, 32 macros; 3,824 on the routed netlists | release run, bench `+test=mbist`; `make mbist-netlist` |
+| Size | about 116,000 placed cells, 28 256x128 and 4 128x64 | 120,353 synthesized standard cells (4 x 22,705 + 24,655 + 4,864); 26,525 a pipe, 26,146 engine and 15,873 top placed and routed (no fill or taps); 28 256x128 and 4 128x64 | release run |
+| Top outline | about 2.5:1, channels at most 10 um | 626.832 x 251.37 um (2.49:1), channels 9.72 to 9.936 um | release run, goal `die_area_um2` |
+| Partition utilization | 52% | 52.0% at the floorplan, 53.1% (pipe) and 52.2% (engine) routed; pipe 114.912 x 214.11 um, engine 87.048 x 214.11 um | release run |
+| Global route before detailed routing | no overflow | **missed**: pipe 15 and top 21 tracks over the adjusted capacity, all with free tracks; engine none; 0 router violations | release build, `groute` logs |
+| Static IR drop | 1.0% partition, 2.0% top, 3% per rail | pipe 0.41% (VDD) and 0.38% (VSS), engine 0.40% and 0.38%, top 1.78% and 1.75%; per rail 2.19% (VDD) and 2.13% (VSS) | release run, `ir`; `make ir-split` |
+| Workload power | - | 289.8 mW (pipe 63.5 mW, engine 31.2 mW each with macros) | release run, `power` |
+| Scan chains | at most 1,800 flops, within 10% | pipe 3 x 1,390 and 1 x 1,391, engine 4 x 1,193, top 2 x 796 flops (30 chains) | release run, `make scan-shift` |
+| Scan shift through every chain | passes | passes: 30 chains, 38,941 flops shifted and traced in list order, routed netlists | release run, `make scan-shift` |
+| No unknown control output after reset | four-state run passes | passes: 17 control outputs (40 bits) known after the resets, RTL and routed netlist | release run, `make four-state` |
+| SLVT share | at most 28% | pipe 2.3%, engine 0.6%, top 1.4%, design 1.9% | release run, `make slvt-share` |
+| Scan capture timing | met | met: SS setup 4,059.9 ps and hold +41.2 ps, FF setup 4,473.9 ps and hold +16.7 ps, on the routed top with its trees | release run, `make capture-timing` |
+| Routing, DRC, LVS | clean | every level: 0 router violations, DRC and LVS pass (DRC on sampled windows) | release run, sign-off |
+| Mutants | 85% of all, 70% of control | pipe 90% / 85%, engine 93% / 90%, top 97% / 85% | release run, sign-off |
+| Coverage | 90% of lines and branches | lines / branches: pipe 100% / 98.8%, engine 100% / 98.6%, top 99.3% / 98.1% | release run, sign-off |
+
+## Release 1.0
+
+Release 1.0 is commit 7900eed: the design and flow of 8cf9da4 (RTL frozen
+at c6062d1) with the record of its figures. The release run built every
+level from a clean clone of 8cf9da4 to GDS; the figures of that build were
+recorded (`signoff run --record`, which the sign-off command takes only in
+a run of its own) and committed as 7900eed, the clone was brought to it
+(make rebuilt nothing), and `make signoff SIGNOFF_FLAGS=--release` then
+gave **SIGNOFF PASS on flu_pipe, flu_engine and flu_top** under the
+release bars, with the record check comparing every level against
+runs/signoff.csv. Every own check passed in the same run (14 passed, 0
+failed, 6,645 s): the layout of every level to GDS, scan shift through
+every chain, the MBIST and fault-injection runs on the routed netlists,
+four-state, SLVT share, IR split, flat timing, capture timing and the
+floorplan checks of each level. `make handoff` then built the hand-off
+views from those runs (81 files, 3 min). A CI run from a clean clone of
+7900eed with an empty HOME passed (4 passed, 0 failed, 573 s). The
+documents that describe the release landed in the commits after it.
+
+What is open stands in [signoff/pending](signoff/pending), each with its
+best figure and cause: global route ends 15 tracks (pipe) and 21 tracks
+(top) over its adjusted capacity after three attempts, with every edge
+keeping free tracks and detailed routing clean. Surviving mutants on each
+level, which the mutants check allows but which still want tests, are
+listed in the run record. The figures of the macros rest on their
+typical-only views, and the IR figures on the bump model in
+[doc/integration.rst](doc/integration.rst).
+
+To build the views from a clean checkout (about two hours on 6 threads,
+most of it the top's DRC):
+
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+
+`make handoff` writes `build/handoff`: the top GDS with its partitions
+merged in, each level's LEF and Liberty at SS, TT and FF, netlists and SPEF
+at each corner, SDC by level, mode and corner, the partition budgets, the
+collar map of the 32 macros, the chain lists, the flat timing and capture
+reports, and a manifest naming the commit and sign-off run of every file.
+The chip team's notes are [doc/integration.rst](doc/integration.rst).
 
 ## Building and testing
 
@@ -85,16 +102,15 @@ checks on every level and its mutants on the top, then the flow's CI part:
 the pipe through placement with its checks, the floorplan and scan check
 with its bad-input case, equivalence of the placed pipe with its RTL, and
 the early sign-off of every level. A run from a clean clone with an empty
-HOME took 10 min 4 s at a6caf59 (4 passed, 0 failed).
+HOME took 573 s at 7900eed (4 passed, 0 failed).
 
 `make signoff` builds every level from the sources to GDS, runs the
 sign-off command on the pipe, the engine and then the top, and then the
-project's own checks, and counts what passed. `make handoff` collects the
-hand-off views from those runs into `build/handoff`: the top GDS with its
-partitions, each partition's GDS, LEF and Liberty, netlists and SPEF at each
-corner, SDC by mode and corner, the partition budgets, the collar map, the
-chain lists and the flat timing reports, with a manifest of their runs and
-commit (`handoff-bad` shows its generators fail on bad inputs). Other targets:
+project's own checks, and counts what passed; `SIGNOFF_FLAGS` passes
+`--release` (or `--record`, which the sign-off command takes only in a run
+of its own) to each level's run. `make handoff` collects the hand-off views
+from those runs into `build/handoff` (`handoff-bad` shows its generators
+fail on bad inputs). Other targets:
 
 | Target | What it does |
 |---|---|
