@@ -72,9 +72,10 @@ documents that describe the release landed in the commits after it.
 What is open stands in [signoff/pending](signoff/pending), each with its
 best figure and cause: global route ends 15 tracks (pipe) and 21 tracks
 (top) over its adjusted capacity after three attempts, with every edge
-keeping free tracks and detailed routing clean. Surviving mutants on each
-level, which the mutants check allows but which still want tests, are
-listed in the run record. The figures of the macros rest on their
+keeping free tracks and detailed routing clean. Fourteen mutants survive
+the bench across the levels; the mutants check passes on every level, but
+each survivor still wants a test, and none was added for this release
+(listed in the pending file and the run record). The figures of the macros rest on their
 typical-only views, and the IR figures on the bump model in
 [doc/integration.rst](doc/integration.rst).
 
