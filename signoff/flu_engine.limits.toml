@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 2.0
+
+# outline frozen at 16 weight groups: 87.048 x 214.11 um, 52% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 18638

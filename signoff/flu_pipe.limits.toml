@@ -25,3 +25,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeregfile_128x64 = 2.0
+
+# outline frozen at 16 weight groups: 114.912 x 214.11 um, 52% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 24604

@@ -54,8 +54,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement; the functional comparison holds shift and the macro bypass off"
-
-# outline frozen at 16 weight groups: 114.912 x 214.11 um, in whole um2 as the figure is
-[[goal]]
-figure = "die_area_um2"
-max = 24604

@@ -90,3 +90,8 @@ max = 14
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 20000
+
+# outline frozen at 16 weight groups: 626.832 x 251.37 um, 2.49:1, channels at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 157567

@@ -104,7 +104,3 @@ lef = "build/flu_engine/abstract/flu_engine.lef"
 gds = "build/flu_engine/final/final.gds"
 lib = { SS = "build/flu_engine/abstract/flu_engine_SS.lib", TT = "build/flu_engine/abstract/flu_engine_TT.lib", FF = "build/flu_engine/abstract/flu_engine_FF.lib" }
 
-# outline frozen at 16 weight groups: 626.832 x 251.37 um, in whole um2 as the figure is
-[[goal]]
-figure = "die_area_um2"
-max = 157567
