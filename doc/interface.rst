@@ -214,6 +214,44 @@ A change of ``link_status`` reaches the lookups within 8 cycles, and a change
 of a link's alive state within 6. A header taken more than 8 cycles after
 either change sees it, and a header taken before it does not.
 
+Link drain
+----------
+
+From release 1.1, software can take a link out of the lookups at once, for
+example before maintenance, without waiting for its keepalive to expire.
+Bit b of LINK_DRAINw drains link 32w + b. Every pipe treats a drained link
+exactly as a link that is down, so the lookups use link-up and not drained
+in step 1 of the lookup function. A destination whose every reachable
+link that is up is drained gets status 1 (no route) and chosen link 0, and
+a mode-1 header of it still advances the pointer. Reachability messages,
+the keepalive ages, LINK_UP and LINK_STATUS go on as before, and LINK_UP
+still shows the link-up state from the keepalive, without the drain. A link
+whose bit is cleared is used again as soon as the write takes effect, if it
+is up.
+
+A write of LINK_DRAIN takes effect 3 ``clk`` edges after the edge at which
+its response is given (``s_axi_bvalid`` rises). A header taken more than 1
+cycle after the write's response sees the new mask, and a header taken
+before the response does not. A header taken at the edge of the response or
+at the next one may see either, depending on the cycles it waits in the
+header station. A read of LINK_DRAIN returns the mask that the lookups use,
+and a read that starts after a write's response returns the written value.
+
+For example, with links 3, 20 and 40 up and reaching destination 5, a write
+of 0x00100008 to LINK_DRAIN0 drains links 3 and 20. Every header of
+destination 5 taken 2 or more cycles after the response then chooses link
+40, and a later write of 0x00000000 brings links 3 and 20 back.
+
+LINK_DRAIN belongs to the core domain. A core reset clears it, like every
+other setting of the lookups, and every link is then down until its first
+message anyway. Software that keeps a link drained across a core reset
+writes LINK_DRAIN again once the core registers answer OKAY again (8
+``aclk`` cycles after ``rst_n`` rises). No link can come up before its
+first message has been applied, which ends at least 512 cycles after the
+master initialization. An AXI reset leaves LINK_DRAIN unchanged, and an
+MBIST run neither stops nor changes it. A write during an MBIST run is
+performed and takes effect as above, and the mask holds through the run.
+
 Register access
 ---------------
 
@@ -245,6 +283,8 @@ Offset   Name             Type  Reset        Fields
 0x030    LINK_STATUS0..3  RO                 synchronized ``link_status``, 32 links a word
 0x040    MSG_COUNT        RO    0            [15:0] messages applied, wraps
 0x044    MSG_ERRORS       RO    0            [15:0] messages dropped, wraps
+0x050    LINK_DRAIN0..3   RW    0            drain mask, links 32w to 32w+31 at 0x050 + 4w,
+                                             1 drained (from release 1.1)
 0x080    TAB_CMD          WO                 [9:0] row address, [13:12] table, [16] 1 write
                                              row, 0 read row
 0x084    TAB_TARGET       RW    0            [2:0] 0 to 3 pipe, 4 engine
@@ -257,8 +297,8 @@ Offset   Name             Type  Reset        Fields
                                              done
 =======  ===============  ====  ===========  ===================================================
 
-KA_PRESCALE, KA_TIMEOUT and MBIST_CTRL are core-domain registers, reset by
-``rst_n`` alone. An access to them, to TAB_CMD or TAB_DATA, or to the
+KA_PRESCALE, KA_TIMEOUT, LINK_DRAIN and MBIST_CTRL are core-domain
+registers, reset by ``rst_n`` alone. An access to them, to TAB_CMD or TAB_DATA, or to the
 MBIST registers while the core is in reset gets SLVERR. Writes to KA_PRESCALE
 and KA_TIMEOUT take effect within 4 cycles. They keep the ages, and a lower
 KA_PRESCALE ends the tick period in progress at once.
@@ -385,7 +425,7 @@ and ends as stated.
    * - LINK_STATUS
      - the synchronized status, as always
      - unchanged
-   * - KA_PRESCALE, KA_TIMEOUT, MBIST registers
+   * - KA_PRESCALE, KA_TIMEOUT, LINK_DRAIN, MBIST registers
      - SLVERR on access
      - unchanged, keep their values
    * - TAB_CMD, TAB_DATA
@@ -400,7 +440,7 @@ A core reset alone ends every lookup, queued row, message and MBIST run in
 the core, and the collars return to functional use. It leaves the AXI
 domain running, sets STATUS[0], and keeps TAB_TARGET. After it, every table
 is initialized, every link is down, KA_PRESCALE and KA_TIMEOUT are at their
-reset values, MSG_COUNT and MSG_ERRORS are 0, and MBIST_STATUS is 0. Headers
+reset values, LINK_DRAIN is 0, MSG_COUNT and MSG_ERRORS are 0, and MBIST_STATUS is 0. Headers
 are taken again about 260 cycles after ``rst_n`` rises, and table accesses
 are sent to the partitions from about 290 cycles after it.
 
@@ -449,6 +489,15 @@ follows.
        destinations of the row.
    * - lookup and a change of link-up
      - as stated under Link status and link-up
+   * - lookup and a LINK_DRAIN write
+     - as stated under Link drain
+   * - LINK_DRAIN write and a change of link-up of the same link
+     - independent: a lookup uses the link only while it is up and not
+       drained
+   * - LINK_DRAIN access and a table access or another core-domain
+       register access
+     - one at a time, in the order their AXI transactions were taken, as
+       for two table accesses
    * - software master write and a message applied at the same time
      - The write is performed between two row updates of the message, never
        between a row's read and its write-back, and is always broadcast. The

@@ -415,6 +415,51 @@ every round. The reset values (a tick of 1,024 cycles and 4,095 ticks, or
 4.19 M cycles and 3.7 ms) are safe for any I up to 2.7 ms even with one busy
 bank.
 
+Link drain
+----------
+
+Release 1.1 adds a drain mask with one bit a link, so that software can
+take a link out of the lookups before maintenance without touching its
+reachability or waiting for its keepalive to expire. The change is made at
+the top alone, as an ECO on the routed top of release 1.0.1, and the pipes
+and the engine keep their 1.0.1 layouts.
+
+The mask is applied where the engine's ``link_up`` bus enters the top. A new
+module, ``flu_link_drain``, holds the 128 drain flops and an AND gate for
+each link, and the four pipes take ``link_up`` and not drained in place of
+``link_up``. The pipes register it at their input as before, so no path
+crosses a partition boundary without a register and no cycle is added to
+the lookup. The AXI side still reads LINK_UP from the engine's own bus.
+
+LINK_DRAIN0 to LINK_DRAIN3 (0x050 to 0x05C) are core-domain registers like
+KA_PRESCALE. Reads and writes both go through the core side of table
+access, which carries out one request at a time, so a read that follows a
+write's response always returns the new mask. The core side returns the
+selected word on its read data, so only 32 bits come back to the AXI side,
+and the 4 to 1 word select stands beside the drain flops.
+
+We reset the mask with ``rst_n`` alone, as KA_PRESCALE and KA_TIMEOUT are.
+The mask is a setting of the lookups, which an AXI reset leaves running, so
+an AXI reset must not bring a drained link back into use under traffic. A
+core reset returns every table and setting of the lookups to its reset
+value and leaves every link down until its first message, and software
+has to set up the weights and pointers again after it anyway.
+
+A write of the mask must not reach a header that was taken before its
+response, and must reach every header taken shortly after it. The write
+response is given at an ``aclk`` edge A, while the core side waits for the
+request to fall. A header taken at edge t enters the pipe at edge t + 1 + k,
+where k is the time it waits in the header station (at most 2), and uses
+the drain flops' value from that edge. The core side therefore holds the
+write for two more cycles after the request falls and loads the drain flops
+at edge A + 3. Headers taken up to edge A - 1 then meet the old mask even
+after two cycles of waiting, and headers taken from edge A + 2 meet the new
+one. A write made at the first edge after the request falls would already
+reach a header taken at edge A - 1 that waits, which is before its response.
+
+The drain flops and the two-bit hold count are full scan and join the top's
+two chains, 65 a chain, which keeps the chains equal.
+
 Resets
 ------
 
@@ -425,8 +470,8 @@ domain. These reset synchronizers are the only flops with an asynchronous
 input.
 
 A core reset alone resets the stations, the pipes, the engine, the MBIST
-controller, the core-domain registers (KA_PRESCALE, KA_TIMEOUT and
-MBIST_CTRL) and the core side of table access. Lookups, queued rows,
+controller, the core-domain registers (KA_PRESCALE, KA_TIMEOUT, LINK_DRAIN
+from release 1.1, and MBIST_CTRL) and the core side of table access. Lookups, queued rows,
 messages and an MBIST run in progress are lost, and the tables are
 initialized after the release. The AXI slave keeps working. It answers
 SLVERR for the core-domain registers and the table access while the core is
