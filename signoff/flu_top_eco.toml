@@ -1,0 +1,108 @@
+# Release 1.1: the top after the link-drain ECO on the routed top of release
+# 1.0.1, with the same locked limits
+include = ["signoff/flu_top.limits.toml", "signoff/flu_top.power.toml"]
+design = "designs/flu_top_eco.json"
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/flu_top_eco/synth/synth.v"
+def = "build/flu_top_eco/final/final.def"
+gds = "build/flu_top_eco/final/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+# Ports that the locked limits time in one set of modes only. In shift the
+# functional ports keep their functional budgets, and in the functional
+# modes the idle scan ports are timed as plain pins.
+[[timing.port]]
+name = "hdr*"
+modes = ["shift"]
+input_ns = [0.0, 0.578]
+output_ns = [0.0, 0.578]
+
+[[timing.port]]
+name = "res*"
+modes = ["shift"]
+output_ns = [0.0, 0.578]
+
+[[timing.port]]
+name = "rm_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.890]
+output_ns = [0.0, 0.890]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/flu_top.sdc"]
+vars = { FLU_MODE = "func" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/flu_top.sdc"]
+vars = { FLU_MODE = "mbist" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/flu_top.sdc"]
+vars = { FLU_MODE = "shift" }
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "byte offset within a 32-bit register: every register access is a whole word, and the strobes select the bytes"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement; the functional comparison holds shift, the AXI clock mux and the macro bypass in their functional state"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["link_status"]
+reason = "asynchronous status of the link layer, one two-flop synchronizer a link"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "core reset, asserted asynchronously and released through its synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+modes = ["func", "mbist"]
+reason = "AXI reset, asserted asynchronously and released through its synchronizer on aclk"
+
+# hardened partitions; their views come from each partition's own routed
+# database, one corner a session
+[[macro]]
+name = "flu_pipe"
+lef = "build/flu_pipe/abstract/flu_pipe.lef"
+gds = "build/flu_pipe/final/final.gds"
+lib = { SS = "build/flu_pipe/abstract/flu_pipe_SS.lib", TT = "build/flu_pipe/abstract/flu_pipe_TT.lib", FF = "build/flu_pipe/abstract/flu_pipe_FF.lib" }
+
+[[macro]]
+name = "flu_engine"
+lef = "build/flu_engine/abstract/flu_engine.lef"
+gds = "build/flu_engine/final/final.gds"
+lib = { SS = "build/flu_engine/abstract/flu_engine_SS.lib", TT = "build/flu_engine/abstract/flu_engine_TT.lib", FF = "build/flu_engine/abstract/flu_engine_FF.lib" }
+
