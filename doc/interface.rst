@@ -220,37 +220,56 @@ Link drain
 From release 1.1, software can take a link out of the lookups at once, for
 example before maintenance, without waiting for its keepalive to expire.
 Bit b of LINK_DRAINw drains link 32w + b. Every pipe treats a drained link
-exactly as a link that is down, so the lookups use link-up and not drained
-in step 1 of the lookup function. A destination whose every reachable
-link that is up is drained gets status 1 (no route) and chosen link 0, and
-a mode-1 header of it still advances the pointer. Reachability messages,
-the keepalive ages, LINK_UP and LINK_STATUS go on as before, and LINK_UP
-still shows the link-up state from the keepalive, without the drain. A link
-whose bit is cleared is used again as soon as the write takes effect, if it
-is up.
+exactly as a link that is down, so step 1 of the lookup function uses
+link-up and not drained. A destination whose reachable links are all down
+or drained gets status 1 (no route) and chosen link 0 in modes 0 and 1,
+and a mode-1 header of it still advances the pointer. Modes 2 and 3 are
+unchanged. Reachability messages, the keepalive ages, LINK_UP and
+LINK_STATUS go on as before, and LINK_UP still shows the link-up state
+from the keepalive, without the drain. A link whose bit is cleared is used
+again as soon as the write takes effect, if it is up.
 
-A write of LINK_DRAIN takes effect 3 ``clk`` edges after the edge at which
-its response is given (``s_axi_bvalid`` rises). A header taken more than 1
-cycle after the write's response sees the new mask, and a header taken
-before the response does not. A header taken at the edge of the response or
-at the next one may see either, depending on the cycles it waits in the
-header station. A read of LINK_DRAIN returns the mask that the lookups use,
-and a read that starts after a write's response returns the written value.
+Timing is counted in ``clk`` cycles from the edge at which a write's
+response is given, the ``aclk`` edge at which ``s_axi_bvalid`` rises. A
+header taken more than 1 cycle after the write's response sees the new
+mask, and a header taken before the response does not. A header taken at
+the edge of the response or at the next one may see either, depending on
+the cycles it waits in the header station. In each pipe the change happens
+once in the order of its headers, so once a header has seen the new mask
+every later header of that port does too. The response does not wait for
+``s_axi_bready``.
 
-For example, with links 3, 20 and 40 up and reaching destination 5, a write
-of 0x00100008 to LINK_DRAIN0 drains links 3 and 20. Every header of
+LINK_DRAIN accesses, reads included, pass through the core side of table
+access like the other core-domain registers, one at a time in the order
+their AXI transactions were taken, with the tie rules of two table
+accesses. A read that starts after a write's response returns the written
+value, unless a core reset came in between. During an MBIST run, its drain
+phase included, LINK_DRAIN reads and writes get OKAY and are performed as
+above, and the mask holds through the run and after it.
+
+For example, let links 3, 20 and 40 be the links that are up and reach
+destination 5, with a weight above 0 in each of their groups. A write of
+0x00100008 to LINK_DRAIN0 drains links 3 and 20. Every header of
 destination 5 taken 2 or more cycles after the response then chooses link
 40, and a later write of 0x00000000 brings links 3 and 20 back.
 
-LINK_DRAIN belongs to the core domain. A core reset clears it, like every
-other setting of the lookups, and every link is then down until its first
-message anyway. Software that keeps a link drained across a core reset
-writes LINK_DRAIN again once the core registers answer OKAY again (8
-``aclk`` cycles after ``rst_n`` rises). No link can come up before its
-first message has been applied, which ends at least 512 cycles after the
-master initialization. An AXI reset leaves LINK_DRAIN unchanged, and an
-MBIST run neither stops nor changes it. A write during an MBIST run is
-performed and takes effect as above, and the mask holds through the run.
+LINK_DRAIN belongs to the core domain and is reset by ``rst_n`` alone. A
+core reset clears it, like every other setting of the lookups, and a
+LINK_DRAIN access in progress when the core enters reset gets SLVERR and
+is not performed, unless its response has already been given. After the
+reset every link is down until its first message, and the weights are 1
+in every group, so a link carries traffic again once its message has been
+applied. Software that keeps a link drained across a core reset writes
+LINK_DRAIN again as soon as the core registers answer OKAY (see Ports
+during each reset), before it sets up the weights. No link can come up
+before its first message has been applied, and the application ends at
+least 512 ``clk`` cycles after the master initialization.
+
+An AXI reset leaves LINK_DRAIN unchanged, except that a write in progress
+may or may not be performed, as for any register write. If it is, it takes
+effect 3 ``clk`` cycles after the reset reaches the AXI slave, well within
+the reset's minimum length, so the first access after the reset sees the
+final value.
 
 Register access
 ---------------

@@ -446,19 +446,30 @@ value and leaves every link down until its first message, and software
 has to set up the weights and pointers again after it anyway.
 
 A write of the mask must not reach a header that was taken before its
-response, and must reach every header taken shortly after it. The write
-response is given at an ``aclk`` edge A, while the core side waits for the
-request to fall. A header taken at edge t enters the pipe at edge t + 1 + k,
-where k is the time it waits in the header station (at most 2), and uses
-the drain flops' value from that edge. The core side therefore holds the
+response, and must reach every header taken shortly after it. The AXI side
+gives the write response at an ``aclk`` edge A and drops the request at the
+same edge, whatever ``s_axi_bready`` does, while the core side waits in its
+done state for the request to fall. A header taken at edge t enters the
+pipe's input register at edge t + 1 + k, where k is the time it waits in
+the header station (at most 2, since the result port has no ready and
+nothing stalls a header after the station). The pipe's ``link_up``
+register loads in every cycle, and the header's eligible register two
+edges after entry uses what that register took one edge after entry, so
+the header uses the drain flops' value from edge t + 1 + k. The core side therefore holds the
 write for two more cycles after the request falls and loads the drain flops
 at edge A + 3. Headers taken up to edge A - 1 then meet the old mask even
 after two cycles of waiting, and headers taken from edge A + 2 meet the new
 one. A write made at the first edge after the request falls would already
 reach a header taken at edge A - 1 that waits, which is before its response.
 
+During the hold the core side keeps the request's address and data in the
+registers that held them from the start, and it returns to its idle state
+and can take a new request only at the load edge. A read that follows
+the response is therefore carried out after the load.
+
 The drain flops and the two-bit hold count are full scan and join the top's
-two chains, 65 a chain, which keeps the chains equal.
+two chains, 65 a chain, which keeps the chains equal at about 861 flops,
+well under the limit of 1,800.
 
 Resets
 ------
