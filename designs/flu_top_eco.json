@@ -46,17 +46,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=lookup",
+      "+test=lookup +drain=basic",
       "+test=pointer",
       "+test=messages",
       "+test=keepalive",
       "+test=tables",
-      "+test=mbist",
+      "+test=mbist +drain=mbist",
       "+test=mbist_fault",
-      "+test=reset_core",
-      "+test=reset_axi",
+      "+test=reset_core +drain=reset_core",
+      "+test=reset_axi +drain=reset_axi",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=one_bank"
+      "+test=one_bank +drain=latency"
     ]
   },
   "spec": "doc/plan.rst",
