@@ -224,7 +224,7 @@
    task automatic reg_write(logic [11:0] addr, logic [31:0] data);
      logic [1:0] resp;
      bit         done;
-@@ -2703,6 +2829,712 @@
+@@ -2703,6 +2829,716 @@
      drain();
    endtask
  
@@ -587,6 +587,7 @@
 +    int               seen_old [OFFSET_HIGH-OFFSET_LOW+1][STATION_WAIT+1];
 +    int               seen_new [OFFSET_HIGH-OFFSET_LOW+1][STATION_WAIT+1];
 +    int               last_old;
++    int               wrong;
 +    int               changed;
 +    logic [DESTS-1:0] column;
 +
@@ -646,13 +647,12 @@
 +        seen_new[o][k] = 0;
 +      end
 +    last_old = OFFSET_LOW - 1;
++    wrong = 0;
 +    foreach (watched[n]) begin
 +      int write;
 +      int offset;
 +      int wait_cycles;
 +      bit saw_new;
-+      if (failures >= MAX_FAILURES)
-+        break;
 +      write = -1;
 +      for (int w = 0; w < response_at.size(); w++)
 +        if (response_at[w] <= watched[n].tc - OFFSET_LOW)
@@ -670,13 +670,15 @@
 +        seen_old[offset - OFFSET_LOW][wait_cycles]++;
 +      if (!saw_new && offset > last_old)
 +        last_old = offset;
-+      if (saw_new && offset < 0)
++      if (saw_new != (offset + 1 + wait_cycles >= DRAIN_LOAD_EDGES))
++        wrong++;
++      if (wrong < 4 && saw_new && offset < 0)
 +        fail($sformatf("pipe %0d header taken %0d cycles before the response of drain write %0d met the new mask (waited %0d)",
 +                       watched[n].pipe, -offset, write, wait_cycles));
-+      else if (!saw_new && offset >= DRAIN_EFFECT)
++      else if (wrong < 4 && !saw_new && offset >= DRAIN_EFFECT)
 +        fail($sformatf("pipe %0d header taken %0d cycles after the response of drain write %0d met the old mask (waited %0d)",
 +                       watched[n].pipe, offset, write, wait_cycles));
-+      else if (saw_new != (offset + 1 + wait_cycles >= DRAIN_LOAD_EDGES))
++      else if (wrong < 4 && saw_new != (offset + 1 + wait_cycles >= DRAIN_LOAD_EDGES))
 +        fail($sformatf("pipe %0d header taken %0d cycles from the response of drain write %0d entered the pipe %0d edges after it and met the %s mask",
 +                       watched[n].pipe, offset, write, offset + 1 + wait_cycles, saw_new ? "new" : "old"));
 +    end
@@ -686,6 +688,8 @@
 +               seen_new[o - OFFSET_LOW][0], seen_new[o - OFFSET_LOW][1], seen_new[o - OFFSET_LOW][2]);
 +    $display("%0d drain writes, %0d results of destination %0d", writes, watched.size(), dest);
 +    $display("FIGURE drain_latency_cycles %0d", last_old + 1);
++    if (wrong > 0)
++      fail($sformatf("%0d headers met the wrong mask around a drain write", wrong));
 +
 +    // the headers around each response, with and without a wait, must have occurred
 +    for (int o = -1; o <= DRAIN_EFFECT; o++)
@@ -937,7 +941,7 @@
    // the plan's worked example, against the reference function; it is given
    // for 16 weight groups
    task automatic reference_example();
-@@ -2736,7 +3568,8 @@
+@@ -2736,7 +3572,8 @@
    // test selection
  
    initial begin
@@ -947,7 +951,7 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      if ($value$plusargs("seed=%d", seed))
-@@ -2767,6 +3600,17 @@
+@@ -2767,6 +3604,17 @@
        "one_bank":    run_one_bank();
        default:       fail($sformatf("unknown test %s", test_name));
      endcase
