@@ -234,7 +234,10 @@ response is given, the ``aclk`` edge at which ``s_axi_bvalid`` rises. A
 header taken more than 1 cycle after the write's response sees the new
 mask, and a header taken before the response does not. A header taken at
 the edge of the response or at the next one may see either, depending on
-the cycles it waits in the header station. In each pipe the change happens
+the cycles it waits in the header station. Exactly, a header taken at edge
+t whose latency is 11 + k (k cycles of waiting in its station) sees the new
+mask if t + k is at least A + 2, where A is the edge of the response, and
+the old mask otherwise. In each pipe the change happens
 once in the order of its headers, so once a header has seen the new mask
 every later header of that port does too. The response does not wait for
 ``s_axi_bready``.
@@ -278,7 +281,8 @@ The AXI4-Lite slave takes a write address and its data in either order or
 together, and holds ``s_axi_awready`` and ``s_axi_wready`` at 0 from then
 until the write response has been taken. It takes one read at a time in the
 same way. A read and a write can be in progress together, and the order in
-which they are performed is free. Software that needs an order waits for the
+which they are performed is free, except for table accesses and LINK_DRAIN,
+which are ordered as stated under Where requests meet. Software that needs an order waits for the
 first response before it starts the second. A response stays on the bus
 until it is taken. Address bits [1:0] are ignored.
 
@@ -530,7 +534,8 @@ follows.
      - One at a time, in the order their AXI transactions were taken. A write
        counts as taken when both its address and its data are in, and a
        write taken in the same cycle as a read goes first.
-   * - AXI read and write at once, other registers
+   * - AXI read and write at once, other registers than table access and
+       LINK_DRAIN
      - The order is free.
    * - MBIST start and traffic
      - the sequence below
