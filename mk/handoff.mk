@@ -2,20 +2,23 @@
 # sign-off runs of make signoff
 ifndef LEVEL
 
-HANDOFF          := $(BUILD)/handoff
-HANDOFF_WORK     := $(BUILD)/handoff_work
+HANDOFF          ?= $(BUILD)/handoff
+HANDOFF_WORK     ?= $(BUILD)/handoff_work
+# the top's layout folder: the frozen top, or the ECO top of release 1.1
+HANDOFF_TOP      ?= $(BUILD)/flu_top
 HANDOFF_SOURCES  := $(HANDOFF_WORK)/sources.tsv
 HANDOFF_SIGNOFF  ?= $(BUILD)/signoff
 HANDOFF_MODES    := func mbist shift
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_JOBS     ?= 4
 HANDOFF_BAD      := tests/cases/handoff_bad
+HANDOFF_RTL      ?= rtl
 PARTITIONS       := flu_pipe flu_engine
 HANDOFF_LEVELS   := $(PARTITIONS) flu_top
 MACRO_LEFS        = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 FLAT_REPORTS     = $(wildcard $(FLAT_DIR)/*.rpt $(FLAT_DIR)/*.txt)
-CAPTURE_REPORTS  = $(wildcard $(BUILD)/flu_top/reports/capture_SS.rpt $(BUILD)/flu_top/reports/capture_FF.rpt)
+CAPTURE_REPORTS  = $(wildcard $(HANDOFF_TOP)/reports/capture_SS.rpt $(HANDOFF_TOP)/reports/capture_FF.rpt)
 
 # Each mode's constraints resolved by the timer on the sign-off run's
 # database, one session a corner, since the reference register of the port
@@ -44,16 +47,16 @@ handoff-sdc: $(HANDOFF_SDCS)
 
 # What goes into the hand-off, as path:source:stage
 HANDOFF_COPIES = \
-  flu_top/flu_top.gds:$(BUILD)/flu_top/final/final.gds:layout \
+  flu_top/flu_top.gds:$(HANDOFF_TOP)/final/final.gds:layout \
   $(foreach level,$(PARTITIONS), \
     $(level)/$(level).gds:$(BUILD)/$(level)/final/final.gds:layout) \
   $(foreach level,$(HANDOFF_LEVELS), \
-    $(level)/$(level).lef:$(BUILD)/$(level)/abstract/$(level).lef:abstract \
-    $(foreach corner,$(HANDOFF_CORNERS),$(level)/$(level)_$(corner).lib:$(BUILD)/$(level)/abstract/$(level)_$(corner).lib:abstract)) \
+    $(level)/$(level).lef:$(call level_dir,$(level))/abstract/$(level).lef:abstract \
+    $(foreach corner,$(HANDOFF_CORNERS),$(level)/$(level)_$(corner).lib:$(call level_dir,$(level))/abstract/$(level)_$(corner).lib:abstract)) \
   $(foreach level,$(HANDOFF_LEVELS), \
     $(level)/$(level).v:$(HANDOFF_SIGNOFF)/$(level)/layout/final.v:signoff \
     $(foreach corner,$(HANDOFF_CORNERS),$(level)/$(level)_$(corner).spef:$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef:signoff) \
-    $(level)/scan_chains.txt:$(BUILD)/$(level)/scan/chains.txt:scan) \
+    $(level)/scan_chains.txt:$(call level_dir,$(level))/scan/chains.txt:scan) \
   $(foreach file,$(FLAT_REPORTS),flat_timing/$(notdir $(file)):$(file):flat-timing) \
   $(foreach file,$(CAPTURE_REPORTS),flu_top/$(notdir $(file)):$(file):capture-timing)
 
@@ -62,15 +65,23 @@ HANDOFF_MADE = \
   $(foreach level,$(PARTITIONS),$(foreach type,txt csv,$(level)/$(level)_budgets.$(type):$(HANDOFF_WORK)/$(level)_budgets.$(type):flow/budgets.py)) \
   $(foreach type,txt csv,collar_map.$(type):$(HANDOFF_WORK)/collar_map.$(type):flow/collar_map.py)
 
+level_dir = $(if $(filter flu_top,$(1)),$(HANDOFF_TOP),$(BUILD)/$(1))
+
 # flu_pipe.func.SS.sdc goes to flu_pipe/sdc/flu_pipe_func_SS.sdc
 sdc_name = $(firstword $(subst ., ,$(1)))/sdc/$(subst .,_,$(basename $(1))).sdc
 
+# Both releases: the views of 1.0.1 in build/handoff, and those of 1.1, the
+# ECO top with the same partitions, in build/handoff_eco.
 handoff:
+	@$(MAKE) --no-print-directory handoff-views
+	@$(MAKE) --no-print-directory handoff-eco
+
+handoff-views:
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	@test -n "$(FLAT_REPORTS)" || { echo "HANDOFF FAIL: no flat timing reports in $(FLAT_DIR)"; exit 1; }
 	@# the top's own LEF and timing views, one corner a session, from its final layout
-	@$(MAKE) --no-print-directory LEVEL=flu_top abstract > $(HANDOFF_WORK)/top_views.log 2>&1 \
+	@$(MAKE) --no-print-directory LEVEL=flu_top LEVEL_DIR=$(HANDOFF_TOP) abstract > $(HANDOFF_WORK)/top_views.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/top_views.log; echo "HANDOFF FAIL: no views of flu_top"; exit 1; }
 	@missing=0; \
 	for entry in $(HANDOFF_COPIES); do \
@@ -78,7 +89,7 @@ handoff:
 	  [ -f $$source ] || { echo "missing $$source"; missing=$$((missing + 1)); }; \
 	done; \
 	test $$missing -eq 0 || { echo "HANDOFF FAIL: $$missing inputs missing"; exit 1; }
-	@$(if $(CAPTURE_REPORTS),,echo "no capture analysis reports in $(BUILD)/flu_top/reports, so none are handed off")
+	@$(if $(CAPTURE_REPORTS),,echo "no capture analysis reports in $(HANDOFF_TOP)/reports, so none are handed off")
 	@$(PYTHON) flow/manifest.py --inputs-only --root $(ROOT) --build $(BUILD) \
 	  --signoff $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_SIGNOFF)/$(level))
 
@@ -90,7 +101,7 @@ handoff:
 	    --latency $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(BUILD)/$$level/abstract/insertion_$(corner).txt) \
 	    --text $(HANDOFF_WORK)/$${level}_budgets.txt --csv $(HANDOFF_WORK)/$${level}_budgets.csv || exit 1; \
 	done
-	@$(PYTHON) flow/collar_map.py --rtl rtl --top $(BUILD)/flu_top/final/final.def \
+	@$(PYTHON) flow/collar_map.py --rtl $(HANDOFF_RTL) --top $(HANDOFF_TOP)/final/final.def \
 	  --partition $(foreach level,$(PARTITIONS),$(level)=$(BUILD)/$(level)/final/final.def) \
 	  --lef $(MACRO_LEFS) --text $(HANDOFF_WORK)/collar_map.txt --csv $(HANDOFF_WORK)/collar_map.csv
 
@@ -134,6 +145,6 @@ handoff-bad:
 	@$(call expect_failure,$(HANDOFF_WORK)/bad/manifest.log,^FAIL constraints/flu_pipe.sdc changed after the flu_pipe sign-off run,MANIFEST)
 	@echo "the budgets, the collar map and the manifest failed on each bad input as they must"
 
-.PHONY: handoff handoff-sdc handoff-bad
+.PHONY: handoff handoff-views handoff-sdc handoff-bad
 
 endif

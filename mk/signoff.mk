@@ -1,6 +1,7 @@
-# Sign-off of the whole design: every level to GDS, the sign-off command on
-# each level, partitions first, then the project's own checks. Every step
-# runs even after a failure, and the last line counts them.
+# Sign-off of the whole design: every level to GDS and the ECO top of
+# release 1.1, the sign-off command on each, partitions first, then the
+# project's own checks. Every step runs even after a failure, and the last
+# line counts them.
 ifndef LEVEL
 
 SIGNOFF_CORES ?= 6
@@ -8,7 +9,11 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS  := $(BUILD)/signoff_logs
 OWN_CHECKS    := scan-shift mbist-netlist four-state slvt-share ir-split flat-timing capture-timing \
-                 flu_pipe-check flu_engine-check flu_top-check
+                 flu_pipe-check flu_engine-check flu_top-check \
+                 eco-scan-shift eco-mbist-netlist eco-four-state eco-slvt-share eco-ir-split eco-flat-timing \
+                 eco-capture-timing eco-check
+# the three levels of release 1.0.1, then the top after the ECO of release 1.1
+SIGNOFF_CONFIGS := $(LEVELS) flu_top_eco
 
 # The top's bench with the activity of its workload, on the RTL
 bench:
@@ -27,8 +32,13 @@ signoff:
 	else \
 	  echo "fail layout of every level to GDS" | tee -a $(SIGNOFF_LOGS)/results.txt; tail -20 $(SIGNOFF_LOGS)/layout.log; \
 	fi
+	@if $(MAKE) --no-print-directory eco > $(SIGNOFF_LOGS)/eco.log 2>&1; then \
+	  echo "pass ECO of the top to GDS" | tee -a $(SIGNOFF_LOGS)/results.txt; \
+	else \
+	  echo "fail ECO of the top to GDS" | tee -a $(SIGNOFF_LOGS)/results.txt; tail -20 $(SIGNOFF_LOGS)/eco.log; \
+	fi
 	@$(MAKE) --no-print-directory signoff/flu_top.power.toml
-	@for level in $(LEVELS); do \
+	@for level in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
 	  verdict=$$(tail -1 $(SIGNOFF_LOGS)/$$level.log); \
 	  case "$$verdict" in \
