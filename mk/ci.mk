@@ -1,7 +1,8 @@
 # Continuous integration: the sign-off checks that need only the sources, on
-# every level and on the patched copy of the ECO top, then the flow's CI part (pipe through placement, checks,
-# equivalence, early sign-off of every level). Each step is counted, and the
-# last line says how many passed and failed.
+# every level and on the patched copy of the ECO top, then the flow's CI
+# part (pipe through placement, checks, equivalence, early sign-off of every
+# level). Each step is counted, and the last line says how many passed and
+# failed.
 
 CI_LEVELS := flu_top flu_pipe flu_engine
 CI_ONLY   ?= lock,design,bench,coverage
