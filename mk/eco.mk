@@ -16,3 +16,4 @@ $(ECO_SRC)/applied.txt: $(ECO_PATCHES) $(shell find rtl tb -type f)
 eco-src: $(ECO_SRC)/applied.txt
 
 .PHONY: eco-src
+include tools/eco.mk
