@@ -530,6 +530,13 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
+set frozen_locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![info exists is_new([$inst getName])]} {
+    $inst setPlacementStatus LOCKED
+    lappend frozen_locked $inst
+  }
+}
 set before_repair [dict create]
 foreach inst [$block getInsts] {
   dict set before_repair [$inst getName] 1
@@ -584,6 +591,9 @@ legalise $masks
 set band [odb::dbBlockage_create $block [$die xMin] $engine_top [$die xMax] $band_top]
 legalise [lmap name $new_cells { if {$name in $masks} continue; set name }]
 odb::dbBlockage_destroy $band
+foreach inst $frozen_locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets whose pins changed lose their wires, and get new global routes.

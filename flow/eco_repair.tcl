@@ -51,6 +51,16 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# The frozen cells are locked as well, since hold repair nudged one of
+# them by a site while legalising its buffers.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![info exists is_new([$inst getName])]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
 global_route -start_incremental
 repair_timing -setup -skip_cell_moves -skip_last_gasp
 
@@ -98,13 +108,6 @@ foreach inst [$block getInsts] {
   lappend changed $name
 }
 puts "eco: [llength $changed] cells added or resized on the extracted wires"
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $changed} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
