@@ -460,6 +460,23 @@ reach a header taken at edge A - 1 that waits, which is before its response.
 The drain flops and the two-bit hold count are full scan and join the top's
 two chains, 65 a chain, which keeps the chains equal.
 
+``make eco`` builds the 1.1 top from the 1.0.1 final database. The patched
+RTL is synthesized with the top's own settings, and ``flow/eco_patch.py``
+finds the registers and partition pins whose function changed, proves the
+others unchanged, and copies the changed cones into the routed database,
+reusing the values that it already carries. The gates that the replaced
+cones leave without loads are swept. Each mask stands one row above the
+engine on its ``link_up`` pin's column, ahead of the buffer tree that
+already carries that bit to the four pipes, so the pipes' paths gain only
+the mask itself. The 10 um of the north strip next to the partitions is
+where the buses turn into the partitions' pins and was full before the
+ECO, so every other new cell stays above it. The drain flops stand just
+above it on their masks' columns, with their data muxes and the word select
+beside them, so that only the 32 selected bits and the write data run west
+to the core access logic. The new flops take the nearest leaves of the
+north taps, and the frozen cells never move. Setup and hold are repaired on
+the extracted wires once the new nets are routed (runs/eco_link_drain_b4fe7a2.rst).
+
 Resets
 ------
 
