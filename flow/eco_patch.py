@@ -531,15 +531,18 @@ class Patch:
 
     def build_register(self, cell, pin, net):
         master = self.after.netlist.cells[cell][0]
-        self.new_cells[cell] = master
+        # the database keeps the brackets of such names escaped, as the
+        # layout's own registers have them
+        instance = cell.replace("[", "\\[").replace("]", "\\]")
+        self.new_cells[instance] = master
         name = self.new_net(net)
         self.built[net] = name
-        self.lines.append(f"register {cell} {master}")
-        self.lines.append(f"connect {cell} {pin} {name}")
+        self.lines.append(f"register {instance} {master}")
+        self.lines.append(f"connect {instance} {pin} {name}")
         for input_pin, input_net in self.after.inputs(cell):
             if input_pin == "CLK":
                 continue
-            self.lines.append(f"connect {cell} {input_pin} {self.value_of(input_net)}")
+            self.lines.append(f"connect {instance} {input_pin} {self.value_of(input_net)}")
         return name
 
     def build_gate(self, net):

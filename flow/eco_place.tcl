@@ -1,7 +1,4 @@
-# Functional ECO on the routed top: the edits of flow/eco_patch.py go into
-# the final database of the frozen top, the new cells are placed around the
-# locked layout, the new flops join the clock tree and the top's scan
-# chains, dead gates are swept, and the changed nets get global routes.
+# The link-drain patch in the routed 1.0.1 top, placed and globally routed
 source flow/setup_corners.tcl
 read_db $::env(FROZEN_DIR)/final/final.odb
 set ::clock_tree_built 1
@@ -12,8 +9,7 @@ source flow/rc.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 file mkdir $out_dir/reports $out_dir/scan
 
 # Filler is placed again after routing, as in the top's own flow.
@@ -557,7 +553,7 @@ read_sdc $::env(SDC_FILE)
 # than they are. Setup repair here only reaches the new cells, and stops
 # at the frozen paths that it cannot change.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -skip_cell_moves -skip_last_gasp
+repair_timing -setup -skip_last_gasp
 
 foreach inst $held_cells {
   $inst setDoNotTouch 0

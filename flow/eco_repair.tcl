@@ -1,9 +1,4 @@
-# Setup and hold on the extracted wires of the routed ECO. Only the cells
-# that the ECO added may change: the frozen cells and the clock nets are
-# under dont_touch, and no cell is moved. Other nets may take buffers,
-# because the router moves some frozen wires to make way for the new ones:
-# in the first routed ECO two table read paths from u_pipe3 lost 22 ps on
-# nets whose pins had not changed. The changed nets are routed again.
+# Setup and hold of the routed ECO on extracted wires
 source flow/setup_corners.tcl
 read_db $out_dir/3_route.odb
 set ::clock_tree_built 1
@@ -27,10 +22,14 @@ read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 set file [open $out_dir/reports/eco_cells.txt]
 while {[gets $file line] >= 0} {
-  set is_new([lindex $line 0]) 1
+  set is_new([lindex [split $line] 0]) 1
 }
 close $file
 
+# Only the ECO's own cells may change: the frozen cells and the clock nets
+# are under dont_touch. Other nets may take buffers, because the router
+# moves frozen wires aside for the new ones, and in the first routed ECO
+# two table reads from u_pipe3 lost 22 ps on nets whose pins were unchanged.
 set held_cells {}
 set held_nets {}
 foreach inst [$block getInsts] {
@@ -62,7 +61,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -skip_cell_moves -skip_last_gasp
+repair_timing -setup -skip_last_gasp
 
 # Hold is repaired only on the nets of the ECO's cells. With every net open
 # the repair padded 300 frozen scan paths that met hold by a few ps.
@@ -88,7 +87,7 @@ foreach net [$block getNets] {
 foreach mode {shift func} {
   set ::flu_mode $mode
   read_sdc $::env(SDC_FILE)
-  repair_timing -hold -hold_margin 5 -skip_cell_moves
+  repair_timing -hold -hold_margin 5
 }
 set ::flu_mode func
 read_sdc $::env(SDC_FILE)

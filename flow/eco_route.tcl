@@ -1,5 +1,4 @@
-# Detailed route of the ECO's nets on their global routes. The wires that
-# the ECO left alone are loaded as they are and only give way where needed.
+# Detailed route of the ECO's nets, around the frozen wires
 source flow/setup_corners.tcl
 read_db $out_dir/2_groute.odb
 set ::clock_tree_built 1
