@@ -1,7 +1,5 @@
-# Release 1.1 ECO of the routed top: synthesis of the patched copy, then the
-# stages on the routed 1.0.1 database. The 1.0.1 databases of the top and
-# the partitions are only read, as order-only prerequisites without rules
-# here, so that the ECO never rebuilds them.
+# Release 1.1 link-drain ECO on the routed 1.0.1 top. The 1.0.1 databases are
+# order-only prerequisites without rules here, so the ECO never rebuilds them.
 ifndef LEVEL
 
 ECO_DIR    := $(BUILD)/flu_top_eco
