@@ -1,4 +1,4 @@
-Link-drain ECO on the routed top (4d2a21b to b4fe7a2)
+Link-drain ECO on the routed top (4d2a21b to 4d1bc2c)
 =====================================================
 
 Release 1.1 adds the drain mask to the routed, signed-off top of release
@@ -96,12 +96,16 @@ Stage                      WNS SS      TNS SS      Hold SS     Hold FF
 =========================  ==========  ==========  ==========  ==========
 1.0.1 final                +7.4        0           +29.1       +8.6
 ECO placed, before repair  -296.3      -7,096.8    +2.3        -16.4
-ECO global route           -70.8       -1,542.6    +2.5        -4.9
-ECO routed                 -12.1       -28.4       +8.5        -3.8
-ECO repaired               +3.7        0           +21.3       +7.5
-ECO final, after fill      -0.3        -0.3        +21.2       +7.5
-sign-off (this ECO)        +7.3        0           +25.1       +8.3
+ECO global route           -87.7       -1,623.3    +2.5        -6.4
+ECO routed                 -14.2       -35.2       +8.1        -5.8
+ECO repaired               +0.8        0           +24.4       +8.6
+ECO final, after fill      -2.3        -2.3        +24.5       +8.6
+sign-off                   +3.6        0           +23.9       +8.4
 =========================  ==========  ==========  ==========  ==========
+
+These are the figures of the last build (4d1bc2c). The repair on extracted
+wires added 196 setup buffers and 25 hold buffers and resized 29 of the
+ECO's cells.
 
 The global-route figures rest on estimates that put the frozen top at
 -41.4 ps in 1.0.1, which signed off at +7.4. After routing, the worst path
@@ -114,34 +118,70 @@ a few ps. One frozen buffer moved by a site while hold buffers were
 legalised, so the frozen cells stay locked through both repairs.
 
 The engine to pipe ``link_up`` paths, top alone with the partitions'
-views, had +57.0 ps at 1.0.1 and have +15.4 ps now (``link_up[57]`` to
-``u_pipe3``). Their hold is +107 ps.
+views, had +57.0 ps at 1.0.1 and have +11.9 ps now (``link_up[57]`` to
+``u_pipe3``). Their hold is +109 ps.
 
 Sign-off
 --------
 
-``signoff run signoff/flu_top_eco.toml --only design,rtl,equiv,structure,frozen,placement,routing,antenna,slack,clocks,electrical``:
+``signoff run signoff/flu_top_eco.toml --only design,rtl,equiv,structure,frozen,placement,routing,antenna,slack,clocks,electrical``
+on the layout of b4fe7a2 passed every group (antenna N/A, the kit has no
+antenna rules), with setup +7.3 ps and hold +8.3 ps. The first run of the
+frozen check had failed on the buffer that moved by a site, which the
+locking mended.
+
+A whole run on that layout then failed parasitics (314 of 18,083 nets
+without parasitics, the new flops' clock, scan and output nets among them)
+and could not run power or IR drop:
+
+::
+
+    FAIL  parasitics   0 of 3 items passed
+            fail SS: 314 of 18083 loaded nets have no or partial parasitics (unrouted or open?): clknet_leaf_0_clock_tap_north_2_net4665, ...
+    ERROR power        0 of 1 items passed
+            error run: the parasitics do not fit the layout (net u_link_drain.drain\[54\]$_SDFFE_PP0P_ not found)
+
+The new registers had been made with plain brackets in their names, while
+the database keeps the brackets of the layout's own registers escaped, so
+the extracted parasitics named pins that the timer could not find. With the
+names escaped (4d1bc2c) the whole run on the final layout gives setup
++3.6 ps at SS and hold +8.4 ps at FF, and these groups, as far as it had
+come when this record was written:
 
 ::
 
     PASS  design       14 of 14 items passed
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
     PASS  structure    7 of 7 items passed
-    PASS  equiv        6 of 6 items passed
     PASS  frozen       7 of 7 items passed
-    PASS  rtl          6 of 6 items passed
-    PASS  slack        54 of 54 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
     PASS  electrical   19 of 19 items passed
+    PASS  corners      14 of 14 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  coverage     3 of 3 items passed
     PASS  routing      6 of 6 items passed
     PASS  clocks       21 of 21 items passed
-    setup_slack_ns=0.007314 hold_slack_ns=0.008305
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  26 of 26 items passed
+    PASS  sdc          33 of 33 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
 
-The frozen check's figures are 1,215 cells added, 250 removed, none
-resized or moved, and 2,974 nets rerouted. The first run of the frozen
-check failed on the buffer that had moved by a site, which the locking
-above mended.
+DRC, mutants, goals, levels, faults and record had not finished. The bench
+that passed is the 1.0.1 bench on the patched RTL, without a drain test,
+so the goal on ``bench_drain_latency_cycles`` has no figure yet and is
+listed in ``signoff/pending``.
 
-Not run here: the bench (the drain latency bench is not in this branch),
-gatesim, crossings, power, IR drop, DRC, LVS, flat timing, the scan shift
-and four-state simulations.
+Not run here: flat timing across the levels, the scan shift simulation of
+the new chains (``build/flu_top_eco/scan/chains.txt``) and the four-state
+simulation of the ECO top.

@@ -56,7 +56,7 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 `signoff_release`_         flu_engine  signoff      +159.2    +159.2     0         0          +8.7   0         0    18,638 (52.2%)               24,655       26,146  0.6%
 `signoff_release`_         flu_top     signoff      +16.4     +16.4      0         0          +8.4   21 tr     0    157,567                      4,864        15,873  1.4%
 `signoff_release`_         all         flat         +10.9     +10.9      0         0          +8.4   -         -    -                            -            -       -
-`eco_link_drain_b4fe7a2`_  flu_top     ECO signoff  +7.3      +7.3       0         0          +8.3   199 tr    0    157,567                      5,462        -       -
+`eco_link_drain_b4fe7a2`_  flu_top     ECO signoff  +3.6      +3.6       0         0          +8.4   207 tr    0    157,567                      5,462        -       -
 =========================  ==========  ===========  ========  =========  ========  =========  =====  ========  ===  ===========================  ===========  ======  ====
 
 .. _pipe_placed_7f265f4: pipe_placed_7f265f4.rst
