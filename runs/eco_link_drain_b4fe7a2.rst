@@ -1,0 +1,187 @@
+Link-drain ECO on the routed top (4d2a21b to 4d1bc2c)
+=====================================================
+
+Release 1.1 adds the drain mask to the routed, signed-off top of release
+1.0.1 as a functional ECO (``make eco``). The partitions keep their 1.0.1
+layouts and views. The figures below are the flow's own at SS and FF with
+the flow's extraction, unless a line says sign-off, and rest on the
+partitions' typical-only SRAM views, so they are estimates.
+
+Patch
+-----
+
+Synthesis of the patched copy gives 5,462 cells against 4,864 at 1.0.1
+(598 more, 130 of them flops). ``flow/eco_patch.py`` compares the two
+netlists endpoint by endpoint on random patterns, and proves the endpoints
+that look unchanged with a SAT run in Yosys. The proof found two changed
+endpoints that 131,072 patterns had missed (a bit of ``req_target`` and a
+bit of ``s_axi_bresp``, which differ only on writes to the new addresses).
+
+=====================================================  =========
+Changed endpoints                                      Count
+=====================================================  =========
+``link_up`` of the four pipes                          512
+new drain flops and hold count                         130
+``resp_data``, ``s_axi_rdata`` and their responses     70
+``state``, ``req``, ``req_write``, ``req_target``,     7
+``b_valid``, ``r_valid``
+=====================================================  =========
+
+The cones of these endpoints bring 908 cells and nets into the routed
+database, after 266 values that the layout already carries are reused (518
+such nets, each proved equal). On 161 buffer trees whose pipe pins all take
+one new value, the mask goes in at the tree's root, so the trees' buffers
+keep serving the pipes and only the AXI read loads move back to the
+engine's pin. 250 gates of the replaced cones are left without loads and
+swept.
+
+Where the cells went
+--------------------
+
+===================================  ==========================================================
+Cells                                Place, and why
+===================================  ==========================================================
+128 masks                            one row above the engine, each on its ``link_up`` pin's
+                                     column (x 280 to 335 um), so that the mask adds no wire
+                                     ahead of the tree that reaches the pipes
+128 drain flops, their data muxes,   just above the band of 10 um next to the partitions,
+output inverters and word select     on their masks' columns (y 236 to 241 um)
+rest of the patch and its repair     middle of what each cell connects to, kept out of that
+                                     band, near the core access and AXI register logic
+===================================  ==========================================================
+
+The band next to the partitions is where the buses turn into the partitions'
+pins, and global routing was already at its limit there before the ECO. Two
+placements were rejected on the way:
+
+=====================================  ========================================  ==================
+Placement                              Global route (incremental, and the        Detailed route
+                                       whole design routed again)
+=====================================  ========================================  ==================
+every new cell at the middle of its    570 tracks on 499 edges, 290 tracks       not run
+connections                            all at the engine's north-west corner
+drain flops and the rest kept out of   316 tracks, 184 tracks on 182 edges,      191 violations
+the band                               in a column at x 292 to 298 um            after 5.7 min
+as above, and each drain flop's mux,   199 tracks on 193 edges, 65 tracks on     0 violations,
+inverter and word select beside it     64 edges                                  53 s
+=====================================  ========================================  ==================
+
+In the second placement the 128 flop outputs still crossed the engine's
+west end to muxes drawn west towards the core access logic. With the muxes
+beside their flops, only the 32 selected words and the write data cross
+it. The 1.0.1 top ended its own global route 21 tracks over the adjusted
+capacity, so the ECO leaves more excess there, all on edges with free
+tracks, and the detailed router closes it.
+
+Clock and scan
+--------------
+
+Each new flop takes the nearest leaf of the trunk's north taps, with each
+flop already added counting as 2 um more wire. 19 leaves take 1 to 13 flops
+each. A first try that capped the leaves at 6 new flops sent some flops to
+a leaf 150 um west, and their scan links missed hold by 122 ps. The flops
+are scan flops, and each half joins one of the top's two chains, which now
+hold 861 flops each (``build/flu_top_eco/scan/chains.txt``).
+
+Timing and repair
+-----------------
+
+The new logic came from synthesis without buffers (one inverter drove 62
+loads). It is repaired at placement for slew, load and setup, with every
+frozen cell and untouched net under dont_touch and locked, and after
+routing for setup and hold on the extracted wires.
+
+=========================  ==========  ==========  ==========  ==========
+Stage                      WNS SS      TNS SS      Hold SS     Hold FF
+=========================  ==========  ==========  ==========  ==========
+1.0.1 final                +7.4        0           +29.1       +8.6
+ECO placed, before repair  -296.3      -7,096.8    +2.3        -16.4
+ECO global route           -87.7       -1,623.3    +2.5        -6.4
+ECO routed                 -14.2       -35.2       +8.1        -5.8
+ECO repaired               +0.8        0           +24.4       +8.6
+ECO final, after fill      -2.3        -2.3        +24.5       +8.6
+sign-off                   +3.6        0           +23.9       +8.4
+=========================  ==========  ==========  ==========  ==========
+
+These are the figures of the last build (4d1bc2c). The repair on extracted
+wires added 196 setup buffers and 25 hold buffers and resized 29 of the
+ECO's cells.
+
+The global-route figures rest on estimates that put the frozen top at
+-41.4 ps in 1.0.1, which signed off at +7.4. After routing, the worst path
+was a table read from ``u_pipe3`` to ``rdata_q[6]`` that had lost 22 ps
+with no ECO cell on it: the router had moved its wires aside. The repair on
+extracted wires may therefore buffer any net, while only the ECO's own
+cells may change. Hold repair is held to the nets of the ECO's cells,
+since with every net open it padded 300 frozen scan paths that met hold by
+a few ps. One frozen buffer moved by a site while hold buffers were
+legalised, so the frozen cells stay locked through both repairs.
+
+The engine to pipe ``link_up`` paths, top alone with the partitions'
+views, had +57.0 ps at 1.0.1 and have +11.9 ps now (``link_up[57]`` to
+``u_pipe3``). Their hold is +109 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/flu_top_eco.toml --only design,rtl,equiv,structure,frozen,placement,routing,antenna,slack,clocks,electrical``
+on the layout of b4fe7a2 passed every group (antenna N/A, the kit has no
+antenna rules), with setup +7.3 ps and hold +8.3 ps. The first run of the
+frozen check had failed on the buffer that moved by a site, which the
+locking mended.
+
+A whole run on that layout then failed parasitics (314 of 18,083 nets
+without parasitics, the new flops' clock, scan and output nets among them)
+and could not run power or IR drop:
+
+::
+
+    FAIL  parasitics   0 of 3 items passed
+            fail SS: 314 of 18083 loaded nets have no or partial parasitics (unrouted or open?): clknet_leaf_0_clock_tap_north_2_net4665, ...
+    ERROR power        0 of 1 items passed
+            error run: the parasitics do not fit the layout (net u_link_drain.drain\[54\]$_SDFFE_PP0P_ not found)
+
+The new registers had been made with plain brackets in their names, while
+the database keeps the brackets of the layout's own registers escaped, so
+the extracted parasitics named pins that the timer could not find. With the
+names escaped (4d1bc2c) the whole run on the final layout gives setup
++3.6 ps at SS and hold +8.4 ps at FF, and these groups, as far as it had
+come when this record was written:
+
+::
+
+    PASS  design       14 of 14 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  corners      14 of 14 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  clocks       21 of 21 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  26 of 26 items passed
+    PASS  sdc          33 of 33 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+
+DRC, mutants, goals, levels, faults and record had not finished. The bench
+that passed is the 1.0.1 bench on the patched RTL, without a drain test,
+so the goal on ``bench_drain_latency_cycles`` has no figure yet and is
+listed in ``signoff/pending``.
+
+Not run here: flat timing across the levels, the scan shift simulation of
+the new chains (``build/flu_top_eco/scan/chains.txt``) and the four-state
+simulation of the ECO top.
