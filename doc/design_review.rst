@@ -9,8 +9,12 @@ come from the first review, rows R2-1 to R2-5 from a second reading of the
 plan, row M-1 from the pipeline model, row R3-1 from a review of the
 first hand-off, and rows R4-1 onwards from a review of the 16-group weight
 path and pipe floorplan by a reviewer given only the specification and the
-revised Memories, Floorplan, Timing and Weight groups sections. Testbench runs are named by their
-``+test`` argument.
+revised Memories, Floorplan, Timing and Weight groups sections. Rows D-1
+to D-12 come from a review of the link drain of release 1.1, by a reviewer
+given only the requirements and the new sections of the interface document
+and the plan. Testbench runs are named by their ``+test`` argument, and the
+drain runs of release 1.1 also by their ``+drain`` argument, which the
+patched testbench adds to five of the twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +267,109 @@ revised Memories, Floorplan, Timing and Weight groups sections. Testbench runs a
      - The link search compares the selector with the per-link prefix
        ranks over two stages (``u_search``), with no division.
      - ``+test=lookup`` (vectors against the model), the pipe's slack check
+   * - D-1
+     - A header taken at edge A + 2 (A the edge of the write response) that
+       enters the pipe at once could still meet the old mask if the pipe's
+       eligible register used its link-up register on the entry edge, and a
+       header taken at A - 1 that waits two cycles could meet the new one if
+       it used it two edges later. The section did not say which edge the
+       pipe uses.
+     - medium
+     - The plan now states it: the eligible register, two edges after entry,
+       uses what the link-up register took one edge after entry, so a header
+       uses the drain flops' value from its entry edge t + 1 + k. The
+       interface states the exact rule: new mask when t + k is at least
+       A + 2, with k the header's latency minus 11.
+     - ``+test=one_bank +drain=latency`` (93 writes, each header checked
+       against its entry edge; ``FIGURE drain_latency_cycles`` 2)
+   * - D-2
+     - If the request to the core side fell only at the B handshake, a master
+       that holds ``s_axi_bready`` low would delay the load by as long, and
+       headers from A + 2 on would still meet the old mask.
+     - medium
+     - The plan and the interface state that the request falls at the edge
+       of the response, whatever ``s_axi_bready`` does.
+     - ``+test=one_bank +drain=latency``, whose master takes the response at
+       a random delay
+   * - D-3
+     - A read that starts after the write's response could sample the drain
+       flops before the load at A + 3, in test mode at once.
+     - medium
+     - The plan states that the core side returns to idle and takes a new
+       request only at the load edge, and that reads also pass the core
+       side.
+     - ``+test=lookup +drain=basic`` (read and write at once and one cycle
+       apart)
+   * - D-4
+     - Where the SLVERR window after a core reset ends was not stated for
+       LINK_DRAIN.
+     - medium
+     - The section refers to Ports during each reset, which gives the first
+       aclk cycle (SLVERR) and 8 aclk cycles (OKAY) for every core-domain
+       register.
+     - ``+test=reset_core +drain=reset_core`` (write in the first aclk cycle,
+       SLVERR; write 8 aclk cycles on, OKAY)
+   * - D-5
+     - A write in progress when the core enters reset had no stated outcome,
+       and a read after the response could not return the written value
+       across a core reset.
+     - medium
+     - Such an access gets SLVERR and is not performed unless its response
+       was given, and the read rule excepts a core reset in between.
+     - ``+test=reset_core +drain=reset_core``
+   * - D-6
+     - A write cut by an AXI reset after the core side has it changes the
+       mask with no response given.
+     - medium
+     - The section states that it may or may not be performed, and if it is,
+       it takes effect 3 cycles after the reset reaches the slave, within the
+       reset's minimum length.
+     - ``+test=reset_axi +drain=reset_axi`` (reset at each of 10 cycles of a
+       write: the word reads back whole, old or new)
+   * - D-7
+     - A read and a write of LINK_DRAIN taken in the same cycle, or with the
+       address and data of the write split around the read, had no order.
+     - medium
+     - LINK_DRAIN accesses follow the rules of two table accesses: a write
+       counts as taken when both address and data are in, and a write taken
+       in the same cycle as a read goes first. The free order of the other
+       registers now names its exceptions.
+     - ``+test=lookup +drain=basic`` (three relative timings)
+   * - D-8
+     - Whether LINK_DRAIN accesses during an MBIST run are answered, and
+       when, was not stated.
+     - medium
+     - They get OKAY and are performed as outside a run, since a table access
+       during a run is refused at once and holds nothing back.
+     - ``+test=mbist +drain=mbist``
+   * - D-9
+     - Modes 2 and 3 of a destination whose links are all drained had no
+       stated outcome.
+     - low
+     - Modes 2 and 3 are unchanged (status 2, chosen link 0).
+     - ``+test=lookup +drain=basic`` (64 reserved-mode results with every
+       link drained)
+   * - D-10
+     - The section's units and reference edge were not named, and it did not
+       say that the change happens once in the order of a pipe's headers.
+     - low
+     - Cycles are ``clk`` cycles from the edge of the response, and the
+       change is monotonic in each pipe's header order.
+     - ``+test=one_bank +drain=latency``
+   * - D-11
+     - After a core reset the weights are 1 in every group, so a link that
+       software wanted kept drained carries traffic once its first message
+       is applied, unless LINK_DRAIN is written again first.
+     - low
+     - Software writes LINK_DRAIN again as soon as the core registers answer,
+       before the weights. No link comes up before 512 cycles after the
+       master initialization.
+     - ``+test=reset_core +drain=reset_core`` (the previously drained link is
+       used again once its message is applied)
+   * - D-12
+     - Which registers hold the write during the hold, and the chain lengths
+       after the change, were not given.
+     - low
+     - The core side's request registers hold it. The top's two chains hold
+       861 flops each.
+     - the ECO's scan shift simulation (``make eco-scan-shift``)
