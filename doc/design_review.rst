@@ -289,8 +289,10 @@ patched testbench adds to five of the twelve runs.
      - medium
      - The plan and the interface state that the request falls at the edge
        of the response, whatever ``s_axi_bready`` does.
-     - ``+test=one_bank +drain=latency``, whose master takes the response at
-       a random delay
+     - no run: the testbench's master takes every response at once, so a
+       late ``s_axi_bready`` is not simulated. The AXI side drops the request
+       in the cycle it raises ``s_axi_bvalid`` (``flu_axi_regs``), which was
+       read, not tested
    * - D-3
      - A read that starts after the write's response could sample the drain
        flops before the load at A + 3, in test mode at once.
