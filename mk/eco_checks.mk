@@ -44,9 +44,6 @@ eco-ir-split: eco-views
 eco-flat-timing: eco-views
 	@$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(ECO_CHECKS)/flat FLAT_SIGNOFF=$(ECO_VIEWS_DIR)
 
-eco-capture-timing:
-	@$(MAKE) --no-print-directory LEVEL=flu_top LEVEL_DIR=$(ECO_TOP) capture-timing
-
 eco-check:
 	@$(MAKE) --no-print-directory LEVEL=flu_top eco-check-floorplan
 
@@ -54,10 +51,11 @@ eco-check:
 # run and its own checks
 handoff-eco: eco-views
 	@$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/handoff_eco HANDOFF_WORK=$(BUILD)/handoff_eco_work \
-	  HANDOFF_TOP=$(ECO_TOP) HANDOFF_SIGNOFF=$(ECO_VIEWS_DIR) HANDOFF_RTL=$(ECO_SRC)/rtl FLAT_DIR=$(ECO_CHECKS)/flat
+	  HANDOFF_TOP=$(ECO_TOP) HANDOFF_TOP_VIEWS=eco-abstract HANDOFF_SIGNOFF=$(ECO_VIEWS_DIR) HANDOFF_RTL=$(ECO_SRC)/rtl \
+	  FLAT_DIR=$(ECO_CHECKS)/flat
 
 .PHONY: eco-views eco-scan-shift eco-four-state eco-mbist-netlist eco-slvt-share eco-ir-split eco-flat-timing \
-        eco-capture-timing eco-check handoff-eco
+        eco-check handoff-eco
 
 else
 

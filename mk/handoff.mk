@@ -6,6 +6,7 @@ HANDOFF          ?= $(BUILD)/handoff
 HANDOFF_WORK     ?= $(BUILD)/handoff_work
 # the top's layout folder: the frozen top, or the ECO top of release 1.1
 HANDOFF_TOP      ?= $(BUILD)/flu_top
+HANDOFF_TOP_VIEWS ?= flu_top-abstract
 HANDOFF_SOURCES  := $(HANDOFF_WORK)/sources.tsv
 HANDOFF_SIGNOFF  ?= $(BUILD)/signoff
 HANDOFF_MODES    := func mbist shift
@@ -81,7 +82,7 @@ handoff-views:
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	@test -n "$(FLAT_REPORTS)" || { echo "HANDOFF FAIL: no flat timing reports in $(FLAT_DIR)"; exit 1; }
 	@# the top's own LEF and timing views, one corner a session, from its final layout
-	@$(MAKE) --no-print-directory LEVEL=flu_top LEVEL_DIR=$(HANDOFF_TOP) abstract > $(HANDOFF_WORK)/top_views.log 2>&1 \
+	@$(MAKE) --no-print-directory $(HANDOFF_TOP_VIEWS) > $(HANDOFF_WORK)/top_views.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/top_views.log; echo "HANDOFF FAIL: no views of flu_top"; exit 1; }
 	@missing=0; \
 	for entry in $(HANDOFF_COPIES); do \

@@ -55,6 +55,19 @@ $(ECO_DIR)/final/final.def: $(ECO_DIR)/11_fill.odb flow/final.tcl
 $(ECO_DIR)/final/final.gds: $(ECO_DIR)/final/final.def flow/gds.sh | $(ECO_GDS)
 	$(call eco_timed,BLOCK_LEFS="$(ECO_VIEWS)" BLOCK_LAYOUTS="$(ECO_GDS)" flow/gds.sh flu_top $< $@,gds)
 
+# Scan capture analysis and the hand-off views of the ECO top, with the
+# top's scripts called directly. A sub-make with LEVEL_DIR on its command
+# line would hand that folder to the partitions' view rules too.
+eco-capture-timing: $(ECO_DIR)/final/final.def
+	@mkdir -p $(ECO_DIR)/reports
+	$(call eco_timed,$(ECO_ENV) CORNER=SS $(LAYPNR) flow/capture_timing.tcl,capture_SS)
+	$(call eco_timed,$(ECO_ENV) CORNER=FF $(LAYPNR) flow/capture_timing.tcl,capture_FF)
+
+eco-abstract: $(ECO_DIR)/final/final.def
+	$(call eco_timed,$(ECO_ENV) CORNER=FF $(LAYPNR) flow/abstract.tcl,abstract_FF)
+	$(call eco_timed,$(ECO_ENV) CORNER=TT $(LAYPNR) flow/abstract.tcl,abstract_TT)
+	$(call eco_timed,$(ECO_ENV) CORNER=SS $(LAYPNR) flow/abstract.tcl,abstract_SS)
+
 eco-synth: $(ECO_DIR)/synth/synth.v
 eco-patch: $(ECO_DIR)/patch/edits.txt
 eco-place: $(ECO_DIR)/2_groute.odb
@@ -62,6 +75,6 @@ eco-route: $(ECO_DIR)/3_route.odb
 eco-repair: $(ECO_DIR)/10_eco.odb
 eco: $(ECO_DIR)/final/final.gds
 
-.PHONY: eco-synth eco-patch eco-place eco-route eco-repair eco
+.PHONY: eco-synth eco-patch eco-place eco-route eco-repair eco eco-capture-timing eco-abstract
 
 endif
