@@ -166,7 +166,8 @@ Reset          Minimum length      Resets alone
 =============  ==================  ==================================================
 ``rst_n``      8 ``clk`` cycles    stations, pipes, engine, MBIST controller,
                                    core-domain registers (KA_PRESCALE, KA_TIMEOUT,
-                                   MBIST_CTRL) and the core side of table access.
+                                   LINK_DRAIN from release 1.1, MBIST_CTRL) and the
+                                   core side of table access.
                                    The AXI slave keeps working and sets STATUS[0]
 ``aresetn``    8 ``aclk`` cycles   the AXI slave, STATUS[0] (to 1) and TAB_TARGET.
                                    Lookups, messages, link-up and the MBIST run go on
@@ -346,6 +347,46 @@ same fault in engine bank 2 would read 0x005A1E06 (macro 30).
 MBIST_CYCLES counts the whole run with the drain and the initialization, and
 stops at 0xFFFF. The plan expects about 2,920 cycles on an idle block and
 up to about 4,500 under traffic, against the specification's 20,000.
+
+Link drain
+----------
+
+From release 1.1 software can take links out of the lookups at once with
+four RW registers, for example before maintenance of a link, without
+waiting for its keepalive to expire and without touching the reachability
+tables:
+
+=======  ===============  ====  ========================================================
+Offset   Name             Type  Fields
+=======  ===============  ====  ========================================================
+0x050    LINK_DRAIN0      RW    bit b drains link b (links 0 to 31), reset 0
+0x054    LINK_DRAIN1      RW    links 32 to 63
+0x058    LINK_DRAIN2      RW    links 64 to 95
+0x05C    LINK_DRAIN3      RW    links 96 to 127
+=======  ===============  ====  ========================================================
+
+Every pipe treats a drained link exactly as a link that is down, and a
+destination whose links are all down or drained gets no route. LINK_UP,
+the keepalive and the reachability tables go on unchanged, so clearing the
+bit puts an up link back into use at once. Every header taken more than
+one cycle after the write's response sees the new mask, and none taken
+before it. The registers belong to the core domain: a core reset clears
+them, an AXI reset and an MBIST run leave them. To keep a link drained
+across a core reset, software writes LINK_DRAIN again as soon as the core
+registers answer OKAY (8 ``aclk`` cycles after ``rst_n`` rises) and before
+it loads the weights. No link comes up before its first message has been
+applied.
+
+For example, to take link 37 out of use, software reads LINK_DRAIN1
+(0x054), sets bit 5 and writes the word back. Headers taken from two cycles
+after the write response on never choose link 37, and lookups of
+destinations that reach no other up link return no route. Writing bit 5
+back to 0 ends the drain.
+
+The drain is an ECO of the top alone (``make eco``) on the routed top of
+release 1.0.1, and the partitions, their GDS and their views are those of
+1.0.1. Release 1.1 adds 1,215 cells to the top and moves none of the 1.0.1
+cells, and the top's two scan chains hold 861 flops each.
 
 What the figures rest on
 ------------------------
