@@ -1013,7 +1013,9 @@ workload       full header load with random destinations on four pipes and
 lookup         directed lookup cases and vectors from the reference model
 pointer        mode-1 cells to one destination at gaps of 0 to 3 slots,
                software pointer accesses during mode-1 traffic, and a pointer
-               access under full header load
+               access under full header load. Then every header goes to one
+               destination with bit 7 clear, and a read of the row that
+               differs in bit 7 alone must not show that destination's pointer
 messages       malformed and cut messages, a cut message followed at once by a
                good one, and beats with idle gaps in which the stream carries
                random link numbers, last flags and data with ``rm_valid`` low
@@ -1045,7 +1047,9 @@ one_bank       every lookup on one bank with updates going on, loading each
                against the bounds above, then a message whose changed rows all
                lie in the busy bank, with master row reads and rewrites during
                it. Changed rows of one bank must reach each pipe in
-               destination order
+               destination order. Pipe 0 is then loaded alone on bank 2 and
+               on bank 3, with 48 changed rows in that bank, so that each of
+               those banks has its own 32-cycle count measured
 =============  ================================================================
 
 ``FIGURE lookups_per_cycle`` is the number of headers taken on all four ports

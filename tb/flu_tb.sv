@@ -1853,8 +1853,22 @@ module flu_tb;
     end
     for (int k = 0; k < 12; k++)
       pointer_access(k % PIPES, hot_dest[k % 4], k % 3 != 2, {rnd(), rnd(), rnd(), rnd()});
+    pointer_read_beside();
     $display("longest row command %0d cycles", row_command_max);
     drain();
+  endtask
+
+  // Every header is a mode-1 cell of one destination with bit 7 clear, and
+  // the row read is the one that differs in bit 7 alone. The read's forced
+  // slot comes right behind such a cell, whose new pointer belongs to another
+  // row and must not show in this one.
+  task automatic pointer_read_beside();
+    logic [DEST_W-1:0] beside;
+    hot_count = 1;
+    hot_dest[0][7] = 1'b0;
+    beside = hot_dest[0] | DEST_W'(10'h080);
+    for (int k = 0; k < 6; k++)
+      pointer_access(k % PIPES, beside, 0, '0);
   endtask
 
   task automatic run_messages();
@@ -2403,8 +2417,29 @@ module flu_tb;
         reach_check(p, 4 * (16 * p + 5 * loaded) + 1);
       link_up_expect("after a message with one pipe loaded");
     end
+    one_bank_pipe0(2);
+    one_bank_pipe0(3);
     repeat (300) @(posedge clk);
     drain();
+  endtask
+
+  // Pipe 0 alone is loaded, every lookup on one bank, and the message changes
+  // 48 rows of that bank. Each of them waits its full 32 cycles for a forced
+  // slot, so the application takes at least 32 x 48 cycles.
+  task automatic one_bank_pipe0(int bank);
+    logic [DESTS-1:0] column;
+    for (int p = 0; p < PIPES; p++)
+      gen_on[p] = p == 0;
+    gen_or[0] = DEST_W'(bank);
+    busy_bank = bank;
+    repeat (100) @(posedge clk);
+    column = column_of(100);
+    for (int r = 0; r < 48; r++)
+      column[4 * r + bank] = ~column[4 * r + bank];
+    queue_message(100, column);
+    wait_applied();
+    repeat (300) @(posedge clk);
+    reach_check(0, 4 * 47 + bank);
   endtask
 
   // after a core reset: tables, links, counters and core registers at reset
