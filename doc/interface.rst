@@ -637,3 +637,8 @@ with its macro and address a fixed number of cycles after the command
 reached its pins, the same in every partition and at most 6, naming the
 lowest local macro when several fail at once. ``bist_init``
 is a one-cycle pulse sent after ``bist_en`` has fallen.
+
+Reset. Each partition registers ``rst_n`` once more on entry. The top's
+stations and MBIST bus registers take the core reset one edge earlier, so
+``hdr_valid``, ``rm_valid``, ``bist_hold``, ``bist_en`` and ``bist_init``
+are 0 at every edge at which a partition's registered reset is low.
