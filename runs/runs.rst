@@ -56,6 +56,7 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 `signoff_release`_         flu_engine  signoff      +159.2    +159.2     0         0          +8.7   0         0    18,638 (52.2%)               24,655       26,146  0.6%
 `signoff_release`_         flu_top     signoff      +16.4     +16.4      0         0          +8.4   21 tr     0    157,567                      4,864        15,873  1.4%
 `signoff_release`_         all         flat         +10.9     +10.9      0         0          +8.4   -         -    -                            -            -       -
+`pipe_mutants_8179ba9`_    flu_pipe    mutants      -         -          -         -          -      -         -    -                            -            -       -
 =========================  ==========  ===========  ========  =========  ========  =========  =====  ========  ===  ===========================  ===========  ======  ====
 
 .. _pipe_placed_7f265f4: pipe_placed_7f265f4.rst
@@ -78,3 +79,4 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 .. _pipe_floorplan_16: pipe_floorplan_16.rst
 .. _signoff_16groups: signoff_16groups.rst
 .. _signoff_release: signoff_release.rst
+.. _pipe_mutants_8179ba9: pipe_mutants_8179ba9.rst
