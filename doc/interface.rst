@@ -310,7 +310,8 @@ and then reads TAB_DATA0 to TAB_DATA3. The write response to TAB_CMD comes
 when the row has been read or written. A write of the master table goes
 through the engine's row sequencer and is always broadcast to the four pipes.
 A row command to a read-only or unknown table gets SLVERR, and so does any
-access to TAB_CMD or TAB_DATA while TAB_TARGET is above 4.
+access to TAB_CMD or TAB_DATA while TAB_TARGET is above 4. Such a refused
+access changes neither a table nor a row buffer.
 
 A pointer row has 64 bits, so a row write ignores TAB_DATA2 and TAB_DATA3 and
 a row read sets them to 0. A weight row holds two destinations, and a write
@@ -618,11 +619,14 @@ Table bus. The top sends a request to one partition at a time with a
 one-cycle ``tab_valid`` and sends the next only after ``tab_done``. To a pipe
 the next request must follow ``tab_done`` by at least two cycles (with
 ``tab_done`` in cycle t, ``tab_valid`` in cycle t + 2 or later), or a queued
-row can starve. The top's table access leaves at least 7 cycles. A
-partition answers each request with exactly one ``tab_done``, with
-``tab_err`` 1 for a row command of an unknown or, for a write, read-only
-table. A buffer read returns the word on ``tab_rdata``, which is 0 for other
-requests. A request that arrives during initialization is held and served
+row can starve. The top's table access leaves at least 7 cycles. The
+partition takes ``tab_cmd``, ``tab_table``, ``tab_addr``, ``tab_word`` and
+``tab_wdata`` in the cycle of ``tab_valid`` and ignores them in every other
+cycle, also while it holds the request. A partition answers each request
+with exactly one ``tab_done``, with ``tab_err`` 1 for a row command of an
+unknown or, for a write, read-only table. A request answered with
+``tab_err`` 1 changes neither a table nor the row buffer. A buffer read
+returns the word on ``tab_rdata``, which is 0 for other requests. A request that arrives during initialization is held and served
 after it. A request that meets the partition's registered ``bist_hold`` is
 answered at once with ``tab_err`` 1. A request taken before ``bist_hold`` rose is
 finished normally, also under the hold, and never waits for the hold to end,
