@@ -54,3 +54,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement; the functional comparison holds shift and the macro bypass off"
+
+# the partition's own table bus rules, which the top never exercises
+[[extra_bench]]
+top = "flu_pipe_tb"
+files = ["tb/flu_fault_pkg.sv", "tb/flu_pipe_tb.sv"]
+plusargs = ["+test=table_bus"]
