@@ -55,8 +55,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement; the functional comparison holds shift and the macro bypass off"
 
-# the partition's own table bus rules, which the top never exercises
+# the partition's own table bus and MBIST idle rules, which the top never exercises
 [[extra_bench]]
 top = "flu_pipe_tb"
 files = ["tb/flu_fault_pkg.sv", "tb/flu_pipe_tb.sv"]
-plusargs = ["+test=table_bus"]
+plusargs = ["+test=table_bus", "+test=bist_idle"]
