@@ -57,6 +57,7 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 `signoff_release`_         flu_top     signoff      +16.4     +16.4      0         0          +8.4   21 tr     0    157,567                      4,864        15,873  1.4%
 `signoff_release`_         all         flat         +10.9     +10.9      0         0          +8.4   -         -    -                            -            -       -
 `pipe_mutants_8179ba9`_    flu_pipe    mutants      -         -          -         -          -      -         -    -                            -            -       -
+`pipe_idle_48aed25`_       flu_pipe    mutants      -         -          -         -          -      -         -    -                            -            -       -
 =========================  ==========  ===========  ========  =========  ========  =========  =====  ========  ===  ===========================  ===========  ======  ====
 
 .. _pipe_placed_7f265f4: pipe_placed_7f265f4.rst
@@ -80,3 +81,4 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 .. _signoff_16groups: signoff_16groups.rst
 .. _signoff_release: signoff_release.rst
 .. _pipe_mutants_8179ba9: pipe_mutants_8179ba9.rst
+.. _pipe_idle_48aed25: pipe_idle_48aed25.rst
