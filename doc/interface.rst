@@ -628,9 +628,14 @@ unknown or, for a write, read-only table. A request answered with
 ``tab_err`` 1 changes neither a table nor the row buffer. A buffer read
 returns the word on ``tab_rdata``, which is 0 for other requests. A request that arrives during initialization is held and served
 after it. A request that meets the partition's registered ``bist_hold`` is
-answered at once with ``tab_err`` 1. A request taken before ``bist_hold`` rose is
-finished normally, also under the hold, and never waits for the hold to end,
-because ``bist_idle`` cannot rise while it is outstanding.
+answered with ``tab_err`` 1, at once in the engine and in a pipe that is not
+initializing, and in a pipe that is initializing when the initialization
+ends. A request taken before ``bist_hold`` rose is finished normally, also
+under the hold, and never waits for the hold to end, because ``bist_idle``
+cannot rise while it is outstanding. The top's table access stops taking
+requests before the hold rises and sends none under it. A request that
+does meet the hold may leave a pipe's ``bist_idle`` at 1 in the second cycle
+after its ``tab_valid``, before it is answered.
 
 BIST bus. ``bist_hold`` and ``bist_en`` are levels. ``bist_idle`` is 1 only
 while the registered ``bist_hold`` is 1 and the partition is drained and not
