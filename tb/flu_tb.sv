@@ -2331,6 +2331,61 @@ module flu_tb;
     mbist_fault_again("", 0, 0, 1'b0);
   endtask
 
+  // The loaded pipe has room for QUEUE_DEPTH rows of its busy bank, so the
+  // engine sends the first QUEUE_DEPTH changed rows of that bank as the
+  // rewrite reaches them, two cycles a master row, with no credit back from
+  // the loaded pipe. An idle pipe must hold the last of them APPLY_MARGIN
+  // cycles later. An engine that stopped short of the full depth would wait
+  // for credits that the loaded pipe returns one every 32 cycles.
+  task automatic queue_depth_check(int loaded);
+    int               d;
+    int               count;
+    int               due;
+    int               idle;
+    logic [ROW_W-1:0] row;
+    logic [31:0]      data;
+    logic [1:0]       resp;
+    bit               done;
+    idle = (loaded + 1) % PIPES;
+    reg_write(REG_TAB_TARGET, 32'(idle));
+    wait_beats_sent(4000);
+    while (!app_waiting)
+      @(posedge clk);
+
+    d = -1;
+    count = 0;
+    for (int e = 0; e < DESTS && d < 0; e++)
+      if (app_changed[e]) begin
+        count++;
+        if (count == QUEUE_DEPTH)
+          d = e;
+      end
+    if (d < 0) begin
+      fail($sformatf("the message changes only %0d rows, fewer than the queue depth", count));
+      return;
+    end
+
+    // The read goes to a pipe without lookups and takes no credit, so the
+    // message's application bound is still checked.
+    due = app_start + 2 * (d / 4 + 1) + APPLY_MARGIN;
+    while (cyc < due)
+      @(posedge clk);
+    timed_write(REG_TAB_CMD, tab_command(TABLE_REACH, d, 0), ROW_COMMAND_LIMIT, resp, done);
+    row = '0;
+    for (int w = 0; w < 4 && done && resp === RESP_OKAY; w++) begin
+      timed_read(REG_TAB_DATA + 12'(4*w), data, resp, done);
+      row[32*w +: 32] = data;
+    end
+    if (!done || resp !== RESP_OKAY)
+      fail($sformatf("reach read pipe %0d dest %0d answered %0d", idle, d, resp));
+    else if (row !== m_reach[d])
+      fail($sformatf("pipe %0d loaded: changed row %0d of its busy bank (dest %0d) not in pipe %0d %0d cycles after the last beat",
+                     loaded, QUEUE_DEPTH, d, idle, due - app_start));
+    else
+      $display("pipe %0d loaded: changed row %0d of its busy bank (dest %0d) in pipe %0d %0d cycles after the last beat",
+               loaded, QUEUE_DEPTH, d, idle, due - app_start);
+  endtask
+
   task automatic run_one_bank();
     int               link;
     logic [DESTS-1:0] column;
@@ -2397,6 +2452,7 @@ module flu_tb;
       for (int r = 0; r < 64; r++)
         column[4 * r + 1] = ~column[4 * r + 1];
       queue_message(link, column);
+      queue_depth_check(loaded);
       wait_applied();
       repeat (300) @(posedge clk);
       for (int p = 0; p < PIPES; p++)
