@@ -484,9 +484,10 @@ order:
    are empty the controller raises ``bist_hold``.
 #. Each partition finishes its work and then raises ``bist_idle``. A pipe
    is idle with no lookup in flight, an empty write queue and no table
-   request. The engine is idle with no message being applied, no broadcast
-   row waiting and all credits back. A message whose beats are only partly
-   taken stays in the engine and is completed after the run.
+   request. The engine is idle with no beat waiting in its input register,
+   no message being applied, no broadcast row waiting and all credits back.
+   A message whose beats are only partly taken stays in the engine and is
+   completed after the run.
 #. The controller raises ``bist_en`` once every partition has been idle for 4
    consecutive cycles, and the March runs on all 32 macros.
 #. ``bist_en`` falls, ``bist_init`` is pulsed, and every partition
@@ -586,6 +587,12 @@ Partition port rules
 
 These rules hold at the partition pins, so they are what the top and the
 partitions rely on of each other.
+
+Reset. Every partition's ``rst_n`` comes from the top's core reset
+synchronizer, which holds it low for at least two consecutive ``clk`` cycles,
+also when it catches a pulse at the pin on one edge only. The partition
+registers it once more, which delays both ends by one cycle and keeps the
+length.
 
 Header and result. ``hdr_ready`` comes from a flop and is 0 during reset,
 initialization, ``bist_hold`` and ``bist_en`` (as registered), and for the
