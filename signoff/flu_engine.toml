@@ -50,3 +50,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement; the functional comparison holds shift and the macro bypass off"
+
+# the engine's own MBIST idle and table bus rules, which the top never exercises
+[[extra_bench]]
+top = "flu_engine_tb"
+files = ["tb/flu_fault_pkg.sv", "tb/flu_engine_tb.sv"]
+plusargs = ["+test=bist_idle", "+test=bist_idle +seed=3"]
