@@ -58,6 +58,7 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 `signoff_release`_         all         flat         +10.9     +10.9      0         0          +8.4   -         -    -                            -            -       -
 `pipe_mutants_8179ba9`_    flu_pipe    mutants      -         -          -         -          -      -         -    -                            -            -       -
 `pipe_idle_48aed25`_       flu_pipe    mutants      -         -          -         -          -      -         -    -                            -            -       -
+`engine_idle_b90a73c`_     flu_engine  mutants      -         -          -         -          -      -         -    -                            -            -       -
 =========================  ==========  ===========  ========  =========  ========  =========  =====  ========  ===  ===========================  ===========  ======  ====
 
 .. _pipe_placed_7f265f4: pipe_placed_7f265f4.rst
@@ -82,3 +83,4 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 .. _signoff_release: signoff_release.rst
 .. _pipe_mutants_8179ba9: pipe_mutants_8179ba9.rst
 .. _pipe_idle_48aed25: pipe_idle_48aed25.rst
+.. _engine_idle_b90a73c: engine_idle_b90a73c.rst
