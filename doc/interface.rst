@@ -373,7 +373,8 @@ and then reads TAB_DATA0 to TAB_DATA3. The write response to TAB_CMD comes
 when the row has been read or written. A write of the master table goes
 through the engine's row sequencer and is always broadcast to the four pipes.
 A row command to a read-only or unknown table gets SLVERR, and so does any
-access to TAB_CMD or TAB_DATA while TAB_TARGET is above 4.
+access to TAB_CMD or TAB_DATA while TAB_TARGET is above 4. Such a refused
+access changes neither a table nor a row buffer.
 
 A pointer row has 64 bits, so a row write ignores TAB_DATA2 and TAB_DATA3 and
 a row read sets them to 0. A weight row holds two destinations, and a write
@@ -557,9 +558,10 @@ order:
    are empty the controller raises ``bist_hold``.
 #. Each partition finishes its work and then raises ``bist_idle``. A pipe
    is idle with no lookup in flight, an empty write queue and no table
-   request. The engine is idle with no message being applied, no broadcast
-   row waiting and all credits back. A message whose beats are only partly
-   taken stays in the engine and is completed after the run.
+   request. The engine is idle with no beat waiting in its input register,
+   no message being applied, no broadcast row waiting and all credits back.
+   A message whose beats are only partly taken stays in the engine and is
+   completed after the run.
 #. The controller raises ``bist_en`` once every partition has been idle for 4
    consecutive cycles, and the March runs on all 32 macros.
 #. ``bist_en`` falls, ``bist_init`` is pulsed, and every partition
@@ -660,6 +662,12 @@ Partition port rules
 These rules hold at the partition pins, so they are what the top and the
 partitions rely on of each other.
 
+Reset. Every partition's ``rst_n`` comes from the top's core reset
+synchronizer, which holds it low for at least two consecutive ``clk`` cycles,
+also when it catches a pulse at the pin on one edge only. The partition
+registers it once more, which delays both ends by one cycle and keeps the
+length.
+
 Header and result. ``hdr_ready`` comes from a flop and is 0 during reset,
 initialization, ``bist_hold`` and ``bist_en`` (as registered), and for the
 slots of the 32-cycle rule. A queued row or a table request that has waited
@@ -691,15 +699,23 @@ Table bus. The top sends a request to one partition at a time with a
 one-cycle ``tab_valid`` and sends the next only after ``tab_done``. To a pipe
 the next request must follow ``tab_done`` by at least two cycles (with
 ``tab_done`` in cycle t, ``tab_valid`` in cycle t + 2 or later), or a queued
-row can starve. The top's table access leaves at least 7 cycles. A
-partition answers each request with exactly one ``tab_done``, with
-``tab_err`` 1 for a row command of an unknown or, for a write, read-only
-table. A buffer read returns the word on ``tab_rdata``, which is 0 for other
-requests. A request that arrives during initialization is held and served
+row can starve. The top's table access leaves at least 7 cycles. The
+partition takes ``tab_cmd``, ``tab_table``, ``tab_addr``, ``tab_word`` and
+``tab_wdata`` in the cycle of ``tab_valid`` and ignores them in every other
+cycle, also while it holds the request. A partition answers each request
+with exactly one ``tab_done``, with ``tab_err`` 1 for a row command of an
+unknown or, for a write, read-only table. A request answered with
+``tab_err`` 1 changes neither a table nor the row buffer. A buffer read
+returns the word on ``tab_rdata``, which is 0 for other requests. A request that arrives during initialization is held and served
 after it. A request that meets the partition's registered ``bist_hold`` is
-answered at once with ``tab_err`` 1. A request taken before ``bist_hold`` rose is
-finished normally, also under the hold, and never waits for the hold to end,
-because ``bist_idle`` cannot rise while it is outstanding.
+answered with ``tab_err`` 1, at once in the engine and in a pipe that is not
+initializing, and in a pipe that is initializing when the initialization
+ends. A request taken before ``bist_hold`` rose is finished normally, also
+under the hold, and never waits for the hold to end, because ``bist_idle``
+cannot rise while it is outstanding. The top's table access stops taking
+requests before the hold rises and sends none under it. A request that
+does meet the hold may leave a pipe's ``bist_idle`` at 1 in the second cycle
+after its ``tab_valid``, before it is answered.
 
 BIST bus. ``bist_hold`` and ``bist_en`` are levels. ``bist_idle`` is 1 only
 while the registered ``bist_hold`` is 1 and the partition is drained and not
@@ -710,3 +726,8 @@ with its macro and address a fixed number of cycles after the command
 reached its pins, the same in every partition and at most 6, naming the
 lowest local macro when several fail at once. ``bist_init``
 is a one-cycle pulse sent after ``bist_en`` has fallen.
+
+Reset. Each partition registers ``rst_n`` once more on entry. The top's
+stations and MBIST bus registers take the core reset one edge earlier, so
+``hdr_valid``, ``rm_valid``, ``bist_hold``, ``bist_en`` and ``bist_init``
+are 0 at every edge at which a partition's registered reset is low.

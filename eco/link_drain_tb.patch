@@ -1,3 +1,4 @@
+diff -ruN a/tb/flu_tb.sv b/tb/flu_tb.sv
 --- a/tb/flu_tb.sv
 +++ b/tb/flu_tb.sv
 @@ -23,6 +23,9 @@
@@ -224,7 +225,7 @@
    task automatic reg_write(logic [11:0] addr, logic [31:0] data);
      logic [1:0] resp;
      bit         done;
-@@ -2703,6 +2829,716 @@
+@@ -2794,6 +2920,716 @@
      drain();
    endtask
  
@@ -941,7 +942,7 @@
    // the plan's worked example, against the reference function; it is given
    // for 16 weight groups
    task automatic reference_example();
-@@ -2736,7 +3572,8 @@
+@@ -2827,7 +3663,8 @@
    // test selection
  
    initial begin
@@ -951,7 +952,7 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      if ($value$plusargs("seed=%d", seed))
-@@ -2767,6 +3604,17 @@
+@@ -2858,6 +3695,17 @@
        "one_bank":    run_one_bank();
        default:       fail($sformatf("unknown test %s", test_name));
      endcase

@@ -56,6 +56,9 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 `signoff_release`_         flu_engine  signoff      +159.2    +159.2     0         0          +8.7   0         0    18,638 (52.2%)               24,655       26,146  0.6%
 `signoff_release`_         flu_top     signoff      +16.4     +16.4      0         0          +8.4   21 tr     0    157,567                      4,864        15,873  1.4%
 `signoff_release`_         all         flat         +10.9     +10.9      0         0          +8.4   -         -    -                            -            -       -
+`pipe_mutants_8179ba9`_    flu_pipe    mutants      -         -          -         -          -      -         -    -                            -            -       -
+`pipe_idle_48aed25`_       flu_pipe    mutants      -         -          -         -          -      -         -    -                            -            -       -
+`engine_idle_b90a73c`_     flu_engine  mutants      -         -          -         -          -      -         -    -                            -            -       -
 `eco_link_drain_b4fe7a2`_  flu_top     ECO signoff  +3.6      +3.6       0         0          +8.4   207 tr    0    157,567                      5,462        -       -
 =========================  ==========  ===========  ========  =========  ========  =========  =====  ========  ===  ===========================  ===========  ======  ====
 
@@ -79,4 +82,7 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 .. _pipe_floorplan_16: pipe_floorplan_16.rst
 .. _signoff_16groups: signoff_16groups.rst
 .. _signoff_release: signoff_release.rst
+.. _pipe_mutants_8179ba9: pipe_mutants_8179ba9.rst
+.. _pipe_idle_48aed25: pipe_idle_48aed25.rst
+.. _engine_idle_b90a73c: engine_idle_b90a73c.rst
 .. _eco_link_drain_b4fe7a2: eco_link_drain_b4fe7a2.rst
