@@ -177,11 +177,79 @@ come when this record was written:
     PASS  ir           2 of 2 items passed
     PASS  gatesim      24 of 24 items passed
 
-DRC, mutants, goals, levels, faults and record had not finished. The bench
-that passed is the 1.0.1 bench on the patched RTL, without a drain test,
-so the goal on ``bench_drain_latency_cycles`` has no figure yet and is
-listed in ``signoff/pending``.
+That run was stopped before DRC, mutants, goals, levels, faults and record
+had finished, and it left no report. Its bench was the 1.0.1 bench on the
+patched RTL, without a drain test.
 
-Not run here: flat timing across the levels, the scan shift simulation of
-the new chains (``build/flu_top_eco/scan/chains.txt``) and the four-state
-simulation of the ECO top.
+With the drain testbench and the bench of release 1.0.1 (853aaee)
+----------------------------------------------------------------------
+
+``make eco`` was run again in a checkout with the testbench patch and the
+release 1.0.1 bench merged, on copies of the 1.0.1 databases. It gave the
+same layout (the final DEF is identical), and ``signoff run
+signoff/flu_top_eco.toml --only`` with every group except lock, size, drc,
+lvs, levels, faults and record passed all 25 groups it ran::
+
+    PASS  frozen       7 of 7 items passed    (0 changes to ports, pins, pin order,
+                                               outline, placement or clock tree)
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     lines 99.5 %, branches 98.4 %
+    PASS  mutants      all 30 of 30, control 19 of 20 (2 others proved equivalent)
+    PASS  slack        54 of 54 items passed
+    PASS  ir           VDD 1.78 %, VSS 1.75 %
+    PASS  goals        9 of 9 items passed
+    figures: bench_drain_latency_cycles=2 cells_added=1207 cells_removed=250
+             cells_moved=0 nets_rerouted=2905 power_mw=290.1
+             setup_slack_ns=0.003563 hold_slack_ns=0.008374
+
+=============================  ===============  ===============================
+Figure                         Goal             Measured (partial run, 853aaee)
+=============================  ===============  ===============================
+cells added                    at most 1,362    1,207
+cells moved                    0                0
+nets rerouted                  at most 3,400    2,905
+drain latency                  2 cycles         2 cycles
+setup at SS                    0 or more        +3.6 ps
+hold at FF                     0 or more        +8.4 ps
+=============================  ===============  ===============================
+
+The goals on the change's size come from the patch (908 new cells and
+nets before repair), but they were written after the first routed figures
+of 4d2a21b were known, not before that run. The drain latency goal follows
+from the specification.
+
+The project's own checks on the ECO top, each with its make target:
+
+=========================  ====================================================
+Check                      Result
+=========================  ====================================================
+``eco-check``              pass: utilization 99.5% with blocks, 754 pins,
+                           chains 861 and 861
+``eco-slvt-share``         pass: top 3.3%, design 2.1%
+``eco-capture-timing``     pass at SS and FF
+``eco-scan-shift``         pass: 22 chains, 28,738 flops shifted and traced
+                           in list order on the routed netlists
+``eco-four-state``         pass: 17 control outputs known after the resets,
+                           RTL and routed netlist
+``eco-mbist-netlist``      pass: MBIST and fault injection on the routed
+                           netlists, 3,824 cycles
+flat timing                pass with the partial run's views (``make
+                           flat-timing`` on them): SS setup +9.8 ps
+                           (``hdr2_data[2]``), engine to pipe +34.4 ps, every
+                           partition within 7.8 ps of the top's clock at SS
+                           and 16.3 ps at FF
+IR split                   not judged: the check needs a whole run of the
+                           top and refuses the partial one
+=========================  ====================================================
+
+The first attempt at these checks ran the capture analysis through a
+sub-make with the ECO's folder as ``LEVEL_DIR`` on its command line. Make
+passed that variable to the partitions' view rules, which then built the
+engine into the ECO's folder and overwrote its netlist and chain list, so
+the scan shift, four-state and MBIST runs found an engine netlist where
+the top's should be. The ECO's capture analysis and views now call the
+top's scripts directly, and the ECO was built again from its inputs.
+
+Not yet run on the ECO top: a whole sign-off run (DRC, LVS, levels,
+record), hence the IR split, and ``make signoff`` from a clean checkout
+with the ECO.
