@@ -59,6 +59,7 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 `pipe_mutants_8179ba9`_    flu_pipe    mutants      -         -          -         -          -      -         -    -                            -            -       -
 `pipe_idle_48aed25`_       flu_pipe    mutants      -         -          -         -          -      -         -    -                            -            -       -
 `engine_idle_b90a73c`_     flu_engine  mutants      -         -          -         -          -      -         -    -                            -            -       -
+`signoff_430d167`_         all         signoff      +16.4     +16.4      0         0          +8.4   21 tr     0    157,567                      4,864        15,873  1.4%
 =========================  ==========  ===========  ========  =========  ========  =========  =====  ========  ===  ===========================  ===========  ======  ====
 
 .. _pipe_placed_7f265f4: pipe_placed_7f265f4.rst
@@ -84,3 +85,5 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 .. _pipe_mutants_8179ba9: pipe_mutants_8179ba9.rst
 .. _pipe_idle_48aed25: pipe_idle_48aed25.rst
 .. _engine_idle_b90a73c: engine_idle_b90a73c.rst
+.. _signoff_430d167: signoff_430d167.rst
+.. _mutants_d1922f6: mutants_d1922f6.rst

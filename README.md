@@ -20,12 +20,14 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Figures are from the release run: `make signoff SIGNOFF_FLAGS=--release`
-on a clean clone of 8cf9da4 (record at 7900eed), recorded in
-[runs/signoff_release.rst](runs/signoff_release.rst) with short excerpts of
-each level's report in runs/signoff_release/. Every timing and power figure
-rests on the macros' typical-only views and the specification's macro
-powers, so these are estimates.
+Figures are from the release run of 1.0.1: `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of 430d167, recorded in
+[runs/signoff_430d167.rst](runs/signoff_430d167.rst) with short excerpts of
+each level's report in runs/signoff_430d167/. The layouts are those of
+release 1.0, and every layout figure came out the same as in its run
+([runs/signoff_release.rst](runs/signoff_release.rst)). Every timing and
+power figure rests on the macros' typical-only views and the
+specification's macro powers, so these are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,7 +38,7 @@ powers, so these are estimates.
 | Latency, header in to result out | at most 14 cycles | 11 | release run, bench `+test=workload` |
 | March C- over every macro | at most 20,000 cycles | 3,825 with traffic in flight, 32 macros; 3,824 on the routed netlists | release run, bench `+test=mbist`; `make mbist-netlist` |
 | Size | about 116,000 placed cells, 28 256x128 and 4 128x64 | 120,353 synthesized standard cells (4 x 22,705 + 24,655 + 4,864); 26,525 a pipe, 26,146 engine and 15,873 top placed and routed (no fill or taps); 28 256x128 and 4 128x64 | release run |
-| Top outline | about 2.5:1, channels at most 10 um | 626.832 x 251.37 um (2.49:1), channels 9.72 to 9.936 um | release run, goal `die_area_um2` |
+| Top outline | about 2.5:1, channels at most 10 um | 626.832 x 251.37 um (2.49:1), channels 9.72 to 9.936 um; the outline of every level is a goal of the specification's limits | release run, goal `die_area_um2` |
 | Partition utilization | 52% | 52.0% at the floorplan, 53.1% (pipe) and 52.2% (engine) routed; pipe 114.912 x 214.11 um, engine 87.048 x 214.11 um | release run |
 | Global route before detailed routing | no overflow | **missed**: pipe 15 and top 21 tracks over the adjusted capacity, all with free tracks; engine none; 0 router violations | release build, `groute` logs |
 | Static IR drop | 1.0% partition, 2.0% top, 3% per rail | pipe 0.41% (VDD) and 0.38% (VSS), engine 0.40% and 0.38%, top 1.78% and 1.75%; per rail 2.19% (VDD) and 2.13% (VSS) | release run, `ir`; `make ir-split` |
@@ -47,37 +49,35 @@ powers, so these are estimates.
 | SLVT share | at most 28% | pipe 2.3%, engine 0.6%, top 1.4%, design 1.9% | release run, `make slvt-share` |
 | Scan capture timing | met | met: SS setup 4,059.9 ps and hold +41.2 ps, FF setup 4,473.9 ps and hold +16.7 ps, on the routed top with its trees | release run, `make capture-timing` |
 | Routing, DRC, LVS | clean | every level: 0 router violations, DRC and LVS pass (DRC on sampled windows) | release run, sign-off |
-| Mutants | 85% of all, 70% of control | pipe 90% / 85%, engine 93% / 90%, top 97% / 85% | release run, sign-off |
+| Mutants | 85% of all, 70% of control | pipe 96.7% / 85%, engine 93.3% / 90%, top 100% / 85%, by the top's bench, which a release counts alone; 11 survivors, each with its reason in [runs/mutants_d1922f6.rst](runs/mutants_d1922f6.rst) | release run, sign-off |
 | Coverage | 90% of lines and branches | lines / branches: pipe 100% / 98.8%, engine 100% / 98.6%, top 99.3% / 98.1% | release run, sign-off |
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit 7900eed: the design and flow of 8cf9da4 (RTL frozen
-at c6062d1) with the record of its figures. The release run built every
-level from a clean clone of 8cf9da4 to GDS; the figures of that build were
-recorded (`signoff run --record`, which the sign-off command takes only in
-a run of its own) and committed as 7900eed, the clone was brought to it
-(make rebuilt nothing), and `make signoff SIGNOFF_FLAGS=--release` then
-gave **SIGNOFF PASS on flu_pipe, flu_engine and flu_top** under the
-release bars, with the record check comparing every level against
-runs/signoff.csv. Every own check passed in the same run (14 passed, 0
-failed, 6,645 s): the layout of every level to GDS, scan shift through
-every chain, the MBIST and fault-injection runs on the routed netlists,
-four-state, SLVT share, IR split, flat timing, capture timing and the
-floorplan checks of each level. `make handoff` then built the hand-off
-views from those runs (81 files, 3 min). A CI run from a clean clone of
-7900eed with an empty HOME passed (4 passed, 0 failed, 573 s). The
-documents that describe the release landed in the commits after it.
+Release 1.0.1 is commit 430d167. It changes no layout: the outline frozen
+at 16 weight groups is now a goal of the specification's limits on every
+level, and the testbench has a check for each surviving mutant of 1.0 that
+a documented rule tells apart. `make signoff SIGNOFF_FLAGS=--release` from
+a clean clone of 430d167 gave **SIGNOFF PASS on flu_pipe, flu_engine and
+flu_top** under the release bars, with the record check against
+runs/signoff.csv, and every own check passed in the same run (14 passed, 0 failed, 7,207 s).
+The record was not renewed, since no recorded figure moved.
 
-What is open stands in [signoff/pending](signoff/pending), each with its
-best figure and cause: global route ends 15 tracks (pipe) and 21 tracks
-(top) over its adjusted capacity after three attempts, with every edge
-keeping free tracks and detailed routing clean. Fourteen mutants survive
-the bench across the levels; the mutants check passes on every level, but
-each survivor still wants a test, and none was added for this release
-(listed in the pending file and the run record). The figures of the macros rest on their
-typical-only views, and the IR figures on the bump model in
-[doc/integration.rst](doc/integration.rst).
+Of the 14 mutants that survived 1.0, the top's bench now catches pipe 7
+and 28 and top 15. The partitions' own benches at their pins
+(`tb/flu_pipe_tb.sv`, `tb/flu_engine_tb.sv`) catch pipe 24, 93 and 105 and
+engine 5 and 107, but a release counts the top's bench alone. Pipe 98,
+engine 1 and 93 and top 97, 100 and 109 change nothing that the ports can
+show under the interface's rules. All eleven stay listed in
+[signoff/pending](signoff/pending) with their reasons, as does the global
+route, which still ends 15 tracks (pipe) and 21 tracks (top) over its
+adjusted capacity with free tracks on every edge and clean detailed
+routing.
+
+Release 1.0 (7900eed) is described in
+[runs/signoff_release.rst](runs/signoff_release.rst). The figures of the
+macros rest on their typical-only views, and the IR figures on the bump
+model in [doc/integration.rst](doc/integration.rst).
 
 To build the views from a clean checkout (about two hours on 6 threads,
 most of it the top's DRC):
