@@ -11,8 +11,9 @@ SRAM macros, 28 ``fakeram_256x128`` and 4 ``fakeregfile_128x64``.
 
 These notes are for the chip team that places the block. The ports and
 registers are specified in the interface document, and the plan derives the
-sizes and margins. These notes describe release 1.0 (commit 7900eed, the
-design and flow of 8cf9da4). Figures that only a sign-off run can give are
+sizes and margins. These notes describe release 1.0.1 (commit 430d167, the
+layouts of release 1.0), and the link drain of release 1.1, which is not
+signed off yet. Figures that only a sign-off run can give are
 collected under Measured figures, each with the run that made it.
 
 Outline and pins
@@ -385,8 +386,9 @@ back to 0 ends the drain.
 
 The drain is an ECO of the top alone (``make eco``) on the routed top of
 release 1.0.1, and the partitions, their GDS and their views are those of
-1.0.1. Release 1.1 adds 1,215 cells to the top and moves none of the 1.0.1
-cells, and the top's two scan chains hold 861 flops each.
+1.0.1. In its partial sign-off run release 1.1 adds 1,207 cells to the top and
+moves none of the 1.0.1 cells, and the top's two scan chains hold 861
+flops each.
 
 What the figures rest on
 ------------------------

@@ -105,10 +105,13 @@ route, with free tracks on every edge and no router violation. A CI run of
 this state with an empty HOME passed (5 passed, 0 failed, about 13 min
 beside a sign-off run).
 
-To build release 1.0.1 alone, `make flu_top-gds` and the sign-off of the
-three levels; `make signoff` now also builds the ECO top, runs its sign-off
-(`signoff/flu_top_eco.toml`) and its own checks, and `make handoff` writes
-the 1.1 views to `build/handoff_eco` beside those of 1.0.1.
+Release 1.0.1 is built by `make flu_top-gds` and judged by the sign-off
+of its three levels. `make signoff` now also builds the ECO top with `make
+eco`, runs its sign-off (`signoff/flu_top_eco.toml`) and its own checks
+(`make eco-scan-shift` and the other `eco-` targets), and `make handoff`
+writes the 1.1 views to `build/handoff_eco` beside those of 1.0.1. The
+ECO top has no rows in runs/signoff.csv yet, so its first whole run has to
+record them before a release run can compare them.
 
 Release 1.0 (7900eed) is described in
 [runs/signoff_release.rst](runs/signoff_release.rst). The figures of the
