@@ -54,8 +54,37 @@ handoff-eco: eco-views
 	  HANDOFF_TOP=$(ECO_TOP) HANDOFF_TOP_VIEWS=eco-abstract HANDOFF_SIGNOFF=$(ECO_VIEWS_DIR) HANDOFF_RTL=$(ECO_SRC)/rtl \
 	  FLAT_DIR=$(ECO_CHECKS)/flat
 
+# Pictures of the top before and after the ECO for its run record: the whole
+# routed top, and the north strip over the engine with cells alone, the
+# ECO's added cells marked in red on the after picture
+ECO_PICTURE_AREA  := 150 170 470 244.08
+ECO_PICTURE_VIEWS := $(BUILD)/flu_pipe/abstract/flu_pipe.lef $(BUILD)/flu_engine/abstract/flu_engine.lef
+ECO_PICTURE_LEFS   = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+eco_area_picture = QT_QPA_PLATFORM=offscreen LAYOUT=$(1) BLOCK_VIEWS="$(ECO_PICTURE_VIEWS)" PICTURE=$(2) \
+  PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_WIDTH=2400 PICTURE_WIRES=0 openroad -no_init -exit flow/area_picture.tcl
+
+eco-pictures: runs/flu_top_eco_routed.png runs/eco_north_before.png runs/eco_north_after.png
+
+runs/flu_top_eco_routed.png: $(ECO_TOP)/final/final.def flow/picture.tcl
+	@mkdir -p $(ECO_TOP)/logs
+	QT_QPA_PLATFORM=offscreen LAYOUT=$< BLOCK_VIEWS="$(ECO_PICTURE_VIEWS)" PICTURE=$(ECO_TOP)/routed_large.png \
+	  PICTURE_WIDTH=2400 openroad -no_init -exit flow/picture.tcl > $(ECO_TOP)/logs/picture_routed.log 2>&1
+	convert $(ECO_TOP)/routed_large.png -resize 480x $@
+
+runs/eco_north_before.png: $(BUILD)/flu_top/final/final.def flow/area_picture.tcl
+	@mkdir -p $(ECO_TOP)/logs
+	$(call eco_area_picture,$<,$(ECO_TOP)/north_before_large.png) > $(ECO_TOP)/logs/picture_north_before.log 2>&1
+	convert $(ECO_TOP)/north_before_large.png -resize 960x $@
+
+runs/eco_north_after.png: $(BUILD)/flu_top/final/final.def $(ECO_TOP)/final/final.def flow/area_picture.tcl flow/eco_picture.py
+	@mkdir -p $(ECO_TOP)/logs
+	$(call eco_area_picture,$(ECO_TOP)/final/final.def,$(ECO_TOP)/north_after_large.png) > $(ECO_TOP)/logs/picture_north_after.log 2>&1
+	$(PYTHON) flow/eco_picture.py --before $(BUILD)/flu_top/final/final.def --after $(ECO_TOP)/final/final.def \
+	  --lef $(ECO_PICTURE_LEFS) --picture $(ECO_TOP)/north_after_large.png --area "$(ECO_PICTURE_AREA)" --width 2400 \
+	  --resize 960x --out $@ --list $(ECO_TOP)/added_cells.txt
+
 .PHONY: eco-views eco-scan-shift eco-four-state eco-mbist-netlist eco-slvt-share eco-ir-split eco-flat-timing \
-        eco-check handoff-eco
+        eco-check handoff-eco eco-pictures
 
 else
 
