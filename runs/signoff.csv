@@ -51,3 +51,22 @@ flu_top,setup_slack_ns,0.016367
 flu_top,synth_cells,4864
 flu_top,timed_endpoints,15811
 flu_top,wire_length_um,320455
+flu_top_eco,bench_drain_latency_cycles,2
+flu_top_eco,bench_latency_cycles,11
+flu_top_eco,bench_lookups_per_cycle,4
+flu_top_eco,bench_mbist_cycles,3825
+flu_top_eco,bench_message_cycles,619
+flu_top_eco,bench_message_cycles_one_bank,8207
+flu_top_eco,cell_area_um2,1925.19
+flu_top_eco,core_area_um2,155675
+flu_top_eco,die_area_um2,157567
+flu_top_eco,excepted_endpoints,780
+flu_top_eco,exceptions,11
+flu_top_eco,hold_slack_ns,0.008374
+flu_top_eco,max_delays_ns,0.8889
+flu_top_eco,period_ns,0.8889
+flu_top_eco,power_mw,290.1
+flu_top_eco,setup_slack_ns,0.003563
+flu_top_eco,synth_cells,5462
+flu_top_eco,timed_endpoints,16591
+flu_top_eco,wire_length_um,347694
