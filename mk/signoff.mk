@@ -13,7 +13,7 @@ OWN_CHECKS    := scan-shift mbist-netlist four-state slvt-share ir-split flat-ti
                  eco-scan-shift eco-mbist-netlist eco-four-state eco-slvt-share eco-ir-split eco-flat-timing \
                  eco-capture-timing eco-check
 # the three levels of release 1.0.1, then the top after the ECO of release 1.1
-SIGNOFF_CONFIGS := $(LEVELS) flu_top_eco
+SIGNOFF_CONFIGS  = $(LEVELS) flu_top_eco
 
 # The top's bench with the activity of its workload, on the RTL
 bench:
