@@ -70,7 +70,10 @@ def signoff_runs(pairs, root, build):
             inputs = report["inputs"]
         except (OSError, ValueError, KeyError) as error:
             raise ManifestError(f"cannot read the verdict and inputs of {report_path}: {error}") from None
-        runs.append((level, verdict, folder, date(report_path)))
+        # the configuration's name tells the ECO top from the frozen one, whose
+        # runs both serve as flu_top; the folder may be a link to the run
+        described = report.get("name", level) + (", release bars" if report.get("release") else "")
+        runs.append((level, f"{verdict} ({described})", os.path.realpath(folder), date(report_path)))
         for name, recorded in inputs.items():
             if not name.startswith(CHECKED_PREFIXES):
                 continue
