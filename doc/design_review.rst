@@ -280,7 +280,7 @@ patched testbench adds to five of the twelve runs.
        uses the drain flops' value from its entry edge t + 1 + k. The
        interface states the exact rule: new mask when t + k is at least
        A + 2, with k the header's latency minus 11.
-     - ``+test=one_bank +drain=latency`` (93 writes, each header checked
+     - ``+test=one_bank +drain=latency`` (77 writes, each header checked
        against its entry edge; ``FIGURE drain_latency_cycles`` 2)
    * - D-2
      - If the request to the core side fell only at the B handshake, a master
@@ -289,10 +289,12 @@ patched testbench adds to five of the twelve runs.
      - medium
      - The plan and the interface state that the request falls at the edge
        of the response, whatever ``s_axi_bready`` does.
-     - no run: the testbench's master takes every response at once, so a
-       late ``s_axi_bready`` is not simulated. The AXI side drops the request
-       in the cycle it raises ``s_axi_bvalid`` (``flu_axi_regs``), which was
-       read, not tested
+     - ``+test=one_bank +drain=latency`` (57 of the 77 writes hold
+       ``s_axi_bready`` low for 1, 3 or 7 aclk cycles after the response
+       rises, and each header is checked against the edge at which
+       ``s_axi_bvalid`` rose. The response must stay up and OKAY until the
+       handshake. A copy that drops the request at a late handshake fails
+       with 2,080 headers on the old mask, tests/cases/drain_bad)
    * - D-3
      - A read that starts after the write's response could sample the drain
        flops before the load at A + 3, in test mode at once.

@@ -225,7 +225,7 @@ diff -ruN a/tb/flu_tb.sv b/tb/flu_tb.sv
    task automatic reg_write(logic [11:0] addr, logic [31:0] data);
      logic [1:0] resp;
      bit         done;
-@@ -2794,6 +2920,716 @@
+@@ -2794,6 +2920,850 @@
      drain();
    endtask
  
@@ -261,6 +261,94 @@ diff -ruN a/tb/flu_tb.sv b/tb/flu_tb.sv
 +      drain_written(word, value, start);
 +    else if (done)
 +      fail($sformatf("LINK_DRAIN%0d write of %h answered %0d", word, value, resp));
++  endtask
++
++  // A LINK_DRAIN write whose response is taken hold aclk cycles late. The
++  // response is sampled between aclk edges, as by the edge monitor above, and
++  // the change goes into the model at once, since headers taken from its edge
++  // on may meet the new mask while s_axi_bready is still low.
++  task automatic drain_write_late(int word, logic [31:0] value, int hold, output int response);
++    logic [11:0]      addr;
++    logic [1:0]       resp;
++    logic [LINKS-1:0] mask;
++    bit               address_sent;
++    bit               data_sent;
++    int               waited;
++    addr = REG_LINK_DRAIN + 12'(4*word);
++    response = -1;
++    @(posedge aclk);
++    if (axi_in_reset)
++      return;
++    s_axi_awvalid <= 1'b1;
++    s_axi_awaddr <= addr;
++    s_axi_wvalid <= 1'b1;
++    s_axi_wdata <= value;
++    s_axi_wstrb <= 4'hF;
++    s_axi_bready <= 1'b0;
++
++    // address and data
++    address_sent = 0;
++    data_sent = 0;
++    waited = 0;
++    while (!(address_sent && data_sent)) begin
++      @(posedge aclk);
++      waited++;
++      if (s_axi_awvalid && s_axi_awready === 1'b1) begin
++        address_sent = 1;
++        s_axi_awvalid <= 1'b0;
++      end
++      if (s_axi_wvalid && s_axi_wready === 1'b1) begin
++        data_sent = 1;
++        s_axi_wvalid <= 1'b0;
++      end
++      if (waited > AXI_TIMEOUT) begin
++        fail($sformatf("LINK_DRAIN%0d write of %h not taken", word, value));
++        axi_idle();
++        return;
++      end
++    end
++
++    // response edge
++    waited = 0;
++    while (!(aclk === 1'b0 && s_axi_bvalid === 1'b1)) begin
++      @(posedge clk);
++      waited++;
++      if (waited > 2 * AXI_TIMEOUT) begin
++        fail($sformatf("LINK_DRAIN%0d write of %h got no response", word, value));
++        axi_idle();
++        return;
++      end
++    end
++    response = cyc - 1;
++    resp = s_axi_bresp;
++    if (resp !== RESP_OKAY)
++      fail($sformatf("LINK_DRAIN%0d write of %h answered %0d", word, value, resp));
++
++    // The model accepts either mask for the link until one cycle past the
++    // handshake. The caller checks every header there against the exact
++    // rule, so a design that loads the mask from the handshake is reported
++    // there with its hold.
++    mask = drain_now;
++    mask[32*word +: 32] = value;
++    if (resp === RESP_OKAY)
++      drain_record(response, response + 2 * hold + 2 + DRAIN_EFFECT - 1, mask);
++
++    // s_axi_bready low for hold aclk edges, the response standing meanwhile
++    for (int c = 1; c <= hold; c++) begin
++      @(posedge aclk);
++      @(posedge clk);
++      if (s_axi_bvalid !== 1'b1 || s_axi_bresp !== resp)
++        fail($sformatf("LINK_DRAIN%0d write response %0s in aclk cycle %0d of %0d with s_axi_bready low",
++                       word, s_axi_bvalid !== 1'b1 ? "dropped" : "changed", c, hold));
++    end
++
++    // handshake at the next aclk edge, and the response gone after it
++    s_axi_bready <= 1'b1;
++    @(posedge aclk);
++    @(posedge clk);
++    s_axi_bready <= 1'b0;
++    if (s_axi_bvalid !== 1'b0)
++      fail($sformatf("LINK_DRAIN%0d write response still valid after its handshake", word));
 +  endtask
 +
 +  task automatic drain_expect(int word, string what);
@@ -573,9 +661,13 @@ diff -ruN a/tb/flu_tb.sv b/tb/flu_tb.sv
 +  // Drain writes while every header goes to a destination that only the
 +  // toggled link reaches, so each result shows the mask that it met. A
 +  // message rewriting rows of the busy bank makes the pipes keep slots free,
-+  // and the headers taken around those slots wait in the station.
++  // and the headers taken around those slots wait in the station. Three
++  // writes in four take their response late, with s_axi_bready low for 1, 3
++  // or 7 aclk cycles after s_axi_bvalid rose.
 +  localparam int OFFSET_LOW  = -3;
 +  localparam int OFFSET_HIGH = 4;
++  localparam int HOLDS       = 4;
++  localparam int BREADY_HOLD [HOLDS] = '{0, 1, 3, 7};
 +
 +  task automatic run_drain_latency();
 +    int               link;
@@ -583,10 +675,16 @@ diff -ruN a/tb/flu_tb.sv b/tb/flu_tb.sv
 +    int               dest;
 +    int               word;
 +    int               writes;
++    int               response;
++    logic [31:0]      value;
 +    int               response_at [$];
++    int               hold_of [$];
 +    bit               drained_after [$];
 +    int               seen_old [OFFSET_HIGH-OFFSET_LOW+1][STATION_WAIT+1];
 +    int               seen_new [OFFSET_HIGH-OFFSET_LOW+1][STATION_WAIT+1];
++    int               hold_writes [HOLDS];
++    int               hold_headers [HOLDS];
++    int               hold_wrong [HOLDS];
 +    int               last_old;
 +    int               wrong;
 +    int               changed;
@@ -626,11 +724,24 @@ diff -ruN a/tb/flu_tb.sv b/tb/flu_tb.sv
 +    queue_message(other, column);
 +    wait_beats_sent(4000);
 +
++    for (int h = 0; h < HOLDS; h++) begin
++      hold_writes[h] = 0;
++      hold_headers[h] = 0;
++      hold_wrong[h] = 0;
++    end
 +    writes = 0;
 +    while ((app_waiting || writes < 24) && writes < 200) begin
-+      drain_write(word, drain_now[32*word +: 32] ^ (32'h1 << (link % 32)));
-+      response_at.push_back(b_rose_at);
++      value = drain_now[32*word +: 32] ^ (32'h1 << (link % 32));
++      if (BREADY_HOLD[writes % HOLDS] == 0) begin
++        drain_write(word, value);
++        response = b_rose_at;
++      end else begin
++        drain_write_late(word, value, BREADY_HOLD[writes % HOLDS], response);
++      end
++      response_at.push_back(response);
++      hold_of.push_back(writes % HOLDS);
 +      drained_after.push_back(drain_now[link]);
++      hold_writes[writes % HOLDS]++;
 +      writes++;
 +      repeat (12 + rnd_below(24)) @(posedge clk);
 +    end
@@ -641,7 +752,10 @@ diff -ruN a/tb/flu_tb.sv b/tb/flu_tb.sv
 +    // Each result against the write whose response is nearest before it. A
 +    // header taken at t that waits k cycles enters the pipe at t + 1 + k and
 +    // meets the mask held from that edge on, so it must meet the new mask
-+    // exactly when it enters at or after the response plus DRAIN_LOAD_EDGES.
++    // exactly when it enters at or after the response plus DRAIN_LOAD_EDGES,
++    // however late the response was taken. Every result up to the next write
++    // is checked, and those taken from DRAIN_EFFECT cycles after the response
++    // to one cycle past its handshake are counted for each hold.
 +    for (int o = 0; o <= OFFSET_HIGH - OFFSET_LOW; o++)
 +      for (int k = 0; k <= STATION_WAIT; k++) begin
 +        seen_old[o][k] = 0;
@@ -653,7 +767,9 @@ diff -ruN a/tb/flu_tb.sv b/tb/flu_tb.sv
 +      int write;
 +      int offset;
 +      int wait_cycles;
++      int hold;
 +      bit saw_new;
++      bit bad;
 +      write = -1;
 +      for (int w = 0; w < response_at.size(); w++)
 +        if (response_at[w] <= watched[n].tc - OFFSET_LOW)
@@ -662,31 +778,45 @@ diff -ruN a/tb/flu_tb.sv b/tb/flu_tb.sv
 +        continue;
 +      offset = watched[n].tc - response_at[write];
 +      wait_cycles = watched[n].wait_cycles;
-+      if (offset > OFFSET_HIGH || wait_cycles < 0 || wait_cycles > STATION_WAIT)
++      if (wait_cycles < 0 || wait_cycles > STATION_WAIT)
 +        continue;
++      hold = BREADY_HOLD[hold_of[write]];
 +      saw_new = (watched[n].result[RES_STATUS_LSB +: 2] == STATUS_NO_ROUTE) == drained_after[write];
-+      if (saw_new)
-+        seen_new[offset - OFFSET_LOW][wait_cycles]++;
-+      else
-+        seen_old[offset - OFFSET_LOW][wait_cycles]++;
++      bad = saw_new != (offset + 1 + wait_cycles >= DRAIN_LOAD_EDGES);
++      if (offset <= OFFSET_HIGH) begin
++        if (saw_new)
++          seen_new[offset - OFFSET_LOW][wait_cycles]++;
++        else
++          seen_old[offset - OFFSET_LOW][wait_cycles]++;
++      end
 +      if (!saw_new && offset > last_old)
 +        last_old = offset;
-+      if (saw_new != (offset + 1 + wait_cycles >= DRAIN_LOAD_EDGES))
-+        wrong++;
-+      if (wrong < 4 && saw_new && offset < 0)
-+        fail($sformatf("pipe %0d header taken %0d cycles before the response of drain write %0d met the new mask (waited %0d)",
-+                       watched[n].pipe, -offset, write, wait_cycles));
-+      else if (wrong < 4 && !saw_new && offset >= DRAIN_EFFECT)
-+        fail($sformatf("pipe %0d header taken %0d cycles after the response of drain write %0d met the old mask (waited %0d)",
-+                       watched[n].pipe, offset, write, wait_cycles));
-+      else if (wrong < 4 && saw_new != (offset + 1 + wait_cycles >= DRAIN_LOAD_EDGES))
-+        fail($sformatf("pipe %0d header taken %0d cycles from the response of drain write %0d entered the pipe %0d edges after it and met the %s mask",
-+                       watched[n].pipe, offset, write, offset + 1 + wait_cycles, saw_new ? "new" : "old"));
++      if (offset >= DRAIN_EFFECT && offset <= 2 * hold + DRAIN_EFFECT + 1)
++        hold_headers[hold_of[write]]++;
++      if (!bad)
++        continue;
++      wrong++;
++      hold_wrong[hold_of[write]]++;
++      if (hold_wrong[hold_of[write]] > 2)
++        continue;
++      if (saw_new && offset < 0)
++        fail($sformatf("pipe %0d header taken %0d cycles before the response of drain write %0d met the new mask (waited %0d, s_axi_bready low %0d cycles)",
++                       watched[n].pipe, -offset, write, wait_cycles, hold));
++      else if (!saw_new && offset >= DRAIN_EFFECT)
++        fail($sformatf("pipe %0d header taken %0d cycles after the response of drain write %0d met the old mask (waited %0d, s_axi_bready low %0d cycles)",
++                       watched[n].pipe, offset, write, wait_cycles, hold));
++      else
++        fail($sformatf("pipe %0d header taken %0d cycles from the response of drain write %0d entered the pipe %0d edges after it and met the %s mask (s_axi_bready low %0d cycles)",
++                       watched[n].pipe, offset, write, offset + 1 + wait_cycles, saw_new ? "new" : "old", hold));
 +    end
 +    for (int o = OFFSET_LOW; o <= OFFSET_HIGH; o++)
 +      $display("taken %0d cycles from a drain write response, waiting 0, 1, 2 cycles: old mask %0d %0d %0d, new mask %0d %0d %0d",
 +               o, seen_old[o - OFFSET_LOW][0], seen_old[o - OFFSET_LOW][1], seen_old[o - OFFSET_LOW][2],
 +               seen_new[o - OFFSET_LOW][0], seen_new[o - OFFSET_LOW][1], seen_new[o - OFFSET_LOW][2]);
++    for (int h = 0; h < HOLDS; h++)
++      $display("s_axi_bready low %0d aclk cycles: %0d drain writes, %0d headers taken %0d to %0d cycles after the response, %0d headers met the wrong mask",
++               BREADY_HOLD[h], hold_writes[h], hold_headers[h], DRAIN_EFFECT, 2 * BREADY_HOLD[h] + DRAIN_EFFECT + 1,
++               hold_wrong[h]);
 +    $display("%0d drain writes, %0d results of destination %0d", writes, watched.size(), dest);
 +    $display("FIGURE drain_latency_cycles %0d", last_old + 1);
 +    if (wrong > 0)
@@ -697,6 +827,10 @@ diff -ruN a/tb/flu_tb.sv b/tb/flu_tb.sv
 +      for (int k = 0; k <= 1; k++)
 +        if (seen_old[o - OFFSET_LOW][k] + seen_new[o - OFFSET_LOW][k] == 0)
 +          fail($sformatf("no header taken %0d cycles from a drain write response waited %0d cycles", o, k));
++    for (int h = 0; h < HOLDS; h++)
++      if (hold_headers[h] == 0)
++        fail($sformatf("no header taken while a drain write response waited %0d aclk cycles for s_axi_bready",
++                       BREADY_HOLD[h]));
 +    watch_dest = -1;
 +  endtask
 +
@@ -942,7 +1076,7 @@ diff -ruN a/tb/flu_tb.sv b/tb/flu_tb.sv
    // the plan's worked example, against the reference function; it is given
    // for 16 weight groups
    task automatic reference_example();
-@@ -2827,7 +3663,8 @@
+@@ -2827,7 +3797,8 @@
    // test selection
  
    initial begin
@@ -952,7 +1086,7 @@ diff -ruN a/tb/flu_tb.sv b/tb/flu_tb.sv
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      if ($value$plusargs("seed=%d", seed))
-@@ -2858,6 +3695,17 @@
+@@ -2858,6 +3829,17 @@
        "one_bank":    run_one_bank();
        default:       fail($sformatf("unknown test %s", test_name));
      endcase
