@@ -61,6 +61,12 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 `engine_idle_b90a73c`_     flu_engine  mutants      -         -          -         -          -      -         -    -                            -            -       -
 `signoff_430d167`_         all         signoff      +16.4     +16.4      0         0          +8.4   21 tr     0    157,567                      4,864        15,873  1.4%
 `eco_link_drain_b4fe7a2`_  flu_top     ECO signoff  +3.6      +3.6       0         0          +8.4   207 tr    0    157,567                      5,462        -       -
+`signoff_b0fd319`_         flu_pipe    signoff      +98.5     +98.5      0         0          +8.4   15 tr     0    24,604 (53.1%)               22,705       26,525  2.3%
+`signoff_b0fd319`_         flu_engine  signoff      +159.2    +159.2     0         0          +8.7   0         0    18,638 (52.2%)               24,655       26,146  0.6%
+`signoff_b0fd319`_         flu_top     signoff      +16.4     +16.4      0         0          +8.4   21 tr     0    157,567                      4,864        15,873  1.4%
+`signoff_b0fd319`_         all         flat         +10.9     +10.9      0         0          +8.4   -         -    -                            -            -       -
+`signoff_b0fd319`_         flu_top     ECO signoff  +3.6      +3.6       0         0          +8.4   207 tr    0    157,567                      5,462        -       -
+`signoff_b0fd319`_         all (ECO)   flat         +9.8      +9.8       0         0          +8.4   -         -    -                            -            -       -
 =========================  ==========  ===========  ========  =========  ========  =========  =====  ========  ===  ===========================  ===========  ======  ====
 
 .. _pipe_placed_7f265f4: pipe_placed_7f265f4.rst
@@ -89,3 +95,4 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 .. _signoff_430d167: signoff_430d167.rst
 .. _mutants_d1922f6: mutants_d1922f6.rst
 .. _eco_link_drain_b4fe7a2: eco_link_drain_b4fe7a2.rst
+.. _signoff_b0fd319: signoff_b0fd319.rst
