@@ -12,8 +12,8 @@ SRAM macros, 28 ``fakeram_256x128`` and 4 ``fakeregfile_128x64``.
 These notes are for the chip team that places the block. The ports and
 registers are specified in the interface document, and the plan derives the
 sizes and margins. These notes describe release 1.0.1 (commit 430d167, the
-layouts of release 1.0), and the link drain of release 1.1, which is not
-signed off yet. Figures that only a sign-off run can give are
+layouts of release 1.0), and release 1.1 (commit b0fd319), which adds the
+link drain to the top by an ECO and keeps the partitions of 1.0.1. Figures that only a sign-off run can give are
 collected under Measured figures, each with the run that made it.
 
 Outline and pins
@@ -386,9 +386,16 @@ back to 0 ends the drain.
 
 The drain is an ECO of the top alone (``make eco``) on the routed top of
 release 1.0.1, and the partitions, their GDS and their views are those of
-1.0.1. In its partial sign-off run release 1.1 adds 1,207 cells to the top and
-moves none of the 1.0.1 cells, and the top's two scan chains hold 861
-flops each.
+1.0.1. Ports, pins, pin order, outline and the clock tree's existing sinks
+are unchanged, so the top drops into the same place in the chip. Release
+1.1 adds 1,207 cells to the top and moves none of the 1.0.1 cells, and the
+top's two scan chains hold 861 flops each, 65 more than at 1.0.1, which
+the chip's scan plan has to allow for. Its views are written by ``make
+handoff`` to ``build/handoff_eco``, beside those of 1.0.1 in
+``build/handoff``, and its manifest names the ECO top's sign-off run
+(``flu_top_eco``). The release run of b0fd319 gave SIGNOFF PASS on the ECO
+top with setup +3.6 ps at SS and hold +8.4 ps at FF, and flat timing with
+the partitions met at +9.8 ps (runs/signoff_b0fd319.rst).
 
 What the figures rest on
 ------------------------
@@ -436,6 +443,27 @@ MBIST run                      3,825 cycles on the RTL with traffic in
 latency and throughput         11 cycles, 4.0 lookups a cycle
 =============================  ============================================
 
+The release run of 1.1, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+clone of b0fd319 (runs/signoff_b0fd319.rst), gave the same figures for the
+partitions and the 1.0.1 top, and these for the ECO top:
+
+=============================  ============================================
+Figure                         Value
+=============================  ============================================
+setup slack at SS              +3.6 ps, flat +9.8 ps, engine to pipe
+                               +34.4 ps
+hold slack (FF)                +8.4 ps, flat +8.4 ps (+18.4 ps at SS)
+partitions' clock arrival      within 16.3 ps of the top's (30 ps allowed)
+static IR drop                 top 1.78% (VDD) and 1.75% (VSS); per rail
+                               2.19% and 2.13%
+workload power                 290.1 mW
+capture slack                  SS setup 3,932.4 ps and hold +39.2 ps,
+                               FF setup 4,411.9 ps and hold +15.4 ps
+scan chains of the top         2 x 861 flops
+drain latency                  new mask from the second cycle after the
+                               write's response
+=============================  ============================================
+
 Open items
 ----------
 
@@ -443,7 +471,8 @@ The open items of the project stand in ``signoff/pending``; at release 1.0:
 
 - Global route ends over its adjusted capacity: 15 tracks on 15 edges in
   the pipe's east channel and 21 tracks on 21 edges in the top's north
-  strip. Every edge has free tracks and detailed routing is clean, so the
+  strip, and 207 tracks on 203 edges of that strip after the incremental
+  route of the ECO of release 1.1. Every edge has free tracks and detailed routing is clean, so the
   layouts are unaffected, but the margin that the adjustment keeps for
   detailed routing is spent there.
 - The top's timing view times each partition from its view. Paths across

@@ -250,6 +250,82 @@ the scan shift, four-state and MBIST runs found an engine netlist where
 the top's should be. The ECO's capture analysis and views now call the
 top's scripts directly, and the ECO was built again from its inputs.
 
-Not yet run on the ECO top: a whole sign-off run (DRC, LVS, levels,
-record), hence the IR split, and ``make signoff`` from a clean checkout
-with the ECO.
+Whole sign-off run and release run
+----------------------------------
+
+A whole run with ``--record`` on the layout of dbdcdb7 (the same ECO
+layout) passed every check it judged and wrote the ECO top's 19 figures
+to runs/signoff.csv (runs/eco_record_dbdcdb7/flu_top_eco.txt). The IR
+split on that run passed with VDD 2.19% and VSS 2.13% on the worst rail.
+The release run of b0fd319 then built 1.0.1 and the ECO from a clean clone
+and gave SIGNOFF PASS on all four configurations with the record check,
+and every own check on the ECO top passed (runs/signoff_b0fd319.rst).
+
+Before and after, at sign-off and in flat timing with the partitions,
+both from the release run of b0fd319:
+
+==========================================  ==============  ==============
+Figure                                      1.0.1 top       ECO top
+==========================================  ==============  ==============
+setup at SS, sign-off                       +16.4 ps        +3.6 ps
+hold at FF, sign-off                        +8.4 ps         +8.4 ps
+setup at SS, flat                           +10.9 ps        +9.8 ps
+hold at SS, flat                            +18.4 ps        +18.4 ps
+hold at FF, flat                            +8.4 ps         +8.4 ps
+capture setup and hold at SS                4,059.9 and     3,932.4 and
+                                            +41.2 ps        +39.2 ps
+capture hold at FF                          +16.7 ps        +15.4 ps
+partitions' clock against the top's         within 18.0 ps  within 16.3 ps
+timed endpoints                             15,811          16,591
+cell area of the top                        1,795.8 um2     1,925.2 um2
+wire length of the top                      320,455 um      347,694 um
+workload power                              289.8 mW        290.1 mW
+==========================================  ==============  ==============
+
+The sign-off's worst setup path of the ECO top is a table read from
+``u_pipe3`` to ``u_core_access.rdata_q[2]``, which no ECO cell drives; the
+router moved its wires aside. The engine to pipe paths have +34.4 ps at SS
+in flat timing, with the table broadcast bus as the worst of them.
+
+Pictures
+--------
+
+The routed top before (runs/flu_top_routed.png) and after
+(runs/flu_top_eco_routed.png), and the north strip over the engine from
+x 150 to 470 um with cells alone, before (runs/eco_north_before.png) and
+after (runs/eco_north_after.png) with the 1,207 added cells marked in red
+(``make eco-pictures``). All of them stand in the north strip (y 225.7 to
+249.2 um): 912 above the engine at x 280 to 360 um, 275 above the east end
+of ``u_pipe1`` and its channel at x 220 to 280 um, and 20 elsewhere.
+
+What failed on the way, after the partial run
+---------------------------------------------
+
+A first release run from a clean clone of 544f5b4 judged the ECO top
+alone. ``SIGNOFF_CONFIGS`` in mk/signoff.mk was expanded when the file was
+read, and the levels are defined by a file that make includes after it,
+so the list held only ``flu_top_eco``. The run was stopped in the ECO
+top's DRC, and b0fd319 expands the list when the recipe runs. The earlier
+CI dry runs had not shown it, since CI does not call ``make signoff``.
+
+Since the release run
+---------------------
+
+The drain latency run now takes 57 of its 77 write responses late, with
+``s_axi_bready`` held low for 1, 3 or 7 cycles after ``s_axi_bvalid``
+rises, and checks each header against the edge at which the response
+rose, and the response itself until the handshake (design review D-2). A
+copy of the AXI side that drops the request at a late handshake fails
+the run with 2,080 headers on the old mask (tests/cases/drain_bad), while
+every other run passes on it. A copy that drops it at every handshake was
+already caught before, since the bench's master raises ``s_axi_bready``
+ahead of ``s_axi_bvalid``. With it the ECO configuration's design, bench,
+coverage and mutants checks pass (12 runs, drain latency 2, mutants 100%
+and 95%). No whole sign-off of the ECO top has run with this bench.
+
+Weaknesses of the drain runs that remain: no header in the latency run
+waits 2 cycles in the pipe, so the rule is exercised for k of 0 and 1
+only; one bit of one LINK_DRAIN word toggles in that run; a late
+``s_axi_rready``, and a late ``s_axi_bready`` during a reset or an MBIST
+run, are not simulated; the bench takes the response edge between
+``aclk`` edges and so relies on ``aclk`` being ``clk``/2 in phase.

@@ -74,62 +74,89 @@ route, which still ends 15 tracks (pipe) and 21 tracks (top) over its
 adjusted capacity with free tracks on every edge and clean detailed
 routing.
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 adds a per-link drain mask (LINK_DRAIN0 to LINK_DRAIN3 at
-0x050 to 0x05C): software can take a link out of the lookups at once, and
-every pipe then treats it as a link that is down. It is made as a
-functional ECO of the top alone on the routed top of 1.0.1 (`make eco`),
-with the partitions, their GDS and their views unchanged. The frozen RTL,
-testbench and scripts stay as they are, so make still rebuilds 1.0.1, and
-the RTL and testbench changes are patches in eco/ that `make eco-src`
-applies to a copy. The specification is in doc/interface.rst and
-doc/plan.rst (Link drain), its review in doc/design_review.rst (D-1 to
-D-12), and the ECO's record in
+Release 1.1 is commit b0fd319. It adds a per-link drain mask (LINK_DRAIN0
+to LINK_DRAIN3 at 0x050 to 0x05C): software can take a link out of the
+lookups at once, and every pipe then treats it as a link that is down. It
+is made as a functional ECO of the top alone on the routed top of 1.0.1
+(`make eco`), with the partitions, their GDS and their views unchanged.
+The frozen RTL, testbench and scripts stay as they are, so make still
+rebuilds 1.0.1, and the RTL and testbench changes are patches in eco/ that
+`make eco-src` applies to a copy. The specification is in
+doc/interface.rst and doc/plan.rst (Link drain), its review in
+doc/design_review.rst (D-1 to D-12), and the ECO's record, with the
+pictures of the top before and after, in
 [runs/eco_link_drain_b4fe7a2.rst](runs/eco_link_drain_b4fe7a2.rst).
 
-Release 1.1 is **not signed off**. A partial sign-off run of the ECO top
-(every group but lock, size, DRC, LVS, levels, faults and record) passed
-all 25 groups it ran: setup +3.6 ps at SS, hold +8.4 ps at FF, frozen
-unchanged against the 1.0.1 top (ports, pins, pin order, outline, placement
-of every cell and partition, clock tree), 1,207 cells added, 0 moved,
-2,905 nets rerouted, drain latency 2 cycles, mutants 100% and 95%, IR 1.78%
-and 1.75%, 290.1 mW. The own checks on the ECO top passed (scan shift of
-the new chains, four-state, MBIST and fault injection on its routed
-netlist, SLVT share, capture timing, floorplan checks, and flat timing on
-the partial run's views, SS setup +9.8 ps). Its whole sign-off run, the IR
-split and `make signoff` from a clean checkout with the ECO have not been
-run, and stand in [signoff/pending](signoff/pending). The ECO's global
-route ends 207 tracks over the adjusted capacity after its incremental
-route, with free tracks on every edge and no router violation. A CI run of
-this state with an empty HOME passed (5 passed, 0 failed, about 13 min
-beside a sign-off run).
+`make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=10` from a clean clone
+of b0fd319 gave **SIGNOFF PASS on flu_pipe, flu_engine, flu_top and the ECO
+top** under the release bars, with the record check against
+runs/signoff.csv, and every own check on both tops passed in the same run
+(24 passed, 0 failed, 8,496 s). The record is
+[runs/signoff_b0fd319.rst](runs/signoff_b0fd319.rst), with excerpts in
+runs/signoff_b0fd319/. The ECO top's figures, all from that run, are
+estimates where they rest on the macros' typical-only views:
 
-Release 1.0.1 is built by `make flu_top-gds` and judged by the sign-off
-of its three levels. `make signoff` now also builds the ECO top with `make
-eco`, runs its sign-off (`signoff/flu_top_eco.toml`) and its own checks
-(`make eco-scan-shift` and the other `eco-` targets), and `make handoff`
-writes the 1.1 views to `build/handoff_eco` beside those of 1.0.1. The
-ECO top has no rows in runs/signoff.csv yet, so its first whole run has to
-record them before a release run can compare them.
+| Figure | Goal or limit | ECO top | 1.0.1 top |
+|---|---|---|---|
+| Setup at SS | WNS >= 0 | +3.6 ps (a table read from `u_pipe3`, no ECO cell on it) | +16.4 ps |
+| Hold at FF | >= 0 | +8.4 ps | +8.4 ps |
+| Flat timing, SS setup and FF hold | met | +9.8 ps and +8.4 ps, engine to pipe +34.4 ps at SS, partitions within 16.3 ps of the top's clock | +10.9 ps and +8.4 ps |
+| Frozen against the 1.0.1 top | no change | 0 changes to ports, pins, pin order, outline, placement and clock tree, beside 130 new clock sinks and 250 swept gates | - |
+| Cells added | at most 1,362 | 1,207 | - |
+| Cells moved | 0 | 0 | - |
+| Nets rerouted | at most 3,400 | 2,905 | - |
+| Drain latency | 2 cycles | 2 (`+test=one_bank +drain=latency`) | - |
+| Throughput, latency, MBIST | 4.0 a cycle, at most 14, at most 20,000 | 4.000, 11, 3,825 (3,824 on the routed netlists) | the same |
+| Scan chains of the top | within 10% | 861 and 861 | 796 and 796 |
+| IR drop, top and per rail | 2.0%, 3% | 1.78% and 1.75%, 2.19% and 2.13% | the same |
+| SLVT share | at most 28% | top 3.3%, design 2.1% | top 1.4%, design 1.9% |
+| Workload power | - | 290.1 mW | 289.8 mW |
+| Mutants, all and control | 85%, 70% | 100%, 95% | 100%, 85% |
+| Global route | no overflow | **missed**: 207 tracks over the adjusted capacity after the incremental route, all with free tracks, 0 router violations | 21 tracks |
+
+The ECO's goals on its size were written after its first routed figures
+were known, which [signoff/pending](signoff/pending) lists. Since the
+release run, the latency run of the drain bench also takes three write
+responses in four late (`s_axi_bready` held low for 1, 3 or 7 cycles),
+which design review finding D-2 had left without a run. It changes no
+figure of the bench, and a whole sign-off of the ECO top has not been run
+with it; the ECO configuration's design, bench, coverage and mutants
+checks pass with it (100% and 95%).
+
+![north strip over the engine after the ECO, added cells in red](runs/eco_north_after.png)
+
+### Building either release
+
+Both releases come from the same checkout. Release 1.0.1 is the three
+levels that `make flu_top-gds` builds, and release 1.1 is the same
+partitions with the ECO top that `make eco` then makes from the routed
+1.0.1 top. From a clean checkout (about two and a half hours with 10 sign-off threads,
+most of it the two tops' DRC):
+
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+
+`make signoff` builds every level to GDS and the ECO top, runs the
+sign-off command on flu_pipe, flu_engine, flu_top and the ECO top
+(`signoff/flu_top_eco.toml`), and then the project's own checks on both
+tops (`make scan-shift` and the others for 1.0.1, `make eco-scan-shift`
+and the other `eco-` targets for 1.1). `make handoff` writes the views of
+1.0.1 to `build/handoff` and those of 1.1 to `build/handoff_eco`: the top
+GDS with its partitions merged in, each level's LEF and Liberty at SS, TT
+and FF, netlists and SPEF at each corner, SDC by level, mode and corner,
+the partition budgets, the collar map of the 32 macros, the chain lists,
+the flat timing and capture reports, and a manifest naming the commit and
+the sign-off run of every file. In `build/handoff_eco` the partitions'
+files are those of 1.0.1, and the top's are the ECO top's, from its own
+sign-off run. The chip team's notes are
+[doc/integration.rst](doc/integration.rst).
 
 Release 1.0 (7900eed) is described in
 [runs/signoff_release.rst](runs/signoff_release.rst). The figures of the
 macros rest on their typical-only views, and the IR figures on the bump
 model in [doc/integration.rst](doc/integration.rst).
-
-To build the views from a clean checkout (about two hours on 6 threads,
-most of it the top's DRC):
-
-    make signoff SIGNOFF_FLAGS=--release
-    make handoff
-
-`make handoff` writes `build/handoff`: the top GDS with its partitions
-merged in, each level's LEF and Liberty at SS, TT and FF, netlists and SPEF
-at each corner, SDC by level, mode and corner, the partition budgets, the
-collar map of the 32 macros, the chain lists, the flat timing and capture
-reports, and a manifest naming the commit and sign-off run of every file.
-The chip team's notes are [doc/integration.rst](doc/integration.rst).
 
 ## Building and testing
 
@@ -142,16 +169,16 @@ checks on every level and its mutants on the top, then the flow's CI part:
 the pipe through placement with its checks, the floorplan and scan check
 with its bad-input case, equivalence of the placed pipe with its RTL, and
 the early sign-off of every level. A run from a clean clone with an empty
-HOME took 573 s at 7900eed (4 passed, 0 failed). It now also runs the
-ECO top's lock, design and bench on the patched copy.
+HOME took 681 s at fe0dd69 (5 passed, 0 failed), with the ECO top's lock,
+design and bench on the patched copy as its fifth step.
 
-`make signoff` builds every level from the sources to GDS, runs the
-sign-off command on the pipe, the engine and then the top, and then the
-project's own checks, and counts what passed; `SIGNOFF_FLAGS` passes
-`--release` (or `--record`, which the sign-off command takes only in a run
-of its own) to each level's run. `make handoff` collects the hand-off views
-from those runs into `build/handoff` (`handoff-bad` shows its generators
-fail on bad inputs). Other targets:
+`make signoff` builds every level from the sources to GDS and the ECO
+top, runs the sign-off command on the pipe, the engine, the top and the
+ECO top, and then the project's own checks, and counts what passed.
+`SIGNOFF_FLAGS` passes `--release` or `--record` to each run, and
+`SIGNOFF_CORES` sets its threads (6 unless given). `make handoff` collects
+the hand-off views of both releases from those runs (`handoff-bad` shows
+its generators fail on bad inputs). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -166,6 +193,9 @@ fail on bad inputs). Other targets:
 | `make mbist-netlist` | the MBIST run and its fault-injection run on the routed netlists of every level (`mbist-netlist-bad`) |
 | `make capture-timing` | scan capture timing of the routed top, AXI domain on `clk` (`LEVEL=flu_top capture-bad`) |
 | `make pictures` | the layout pictures in runs/ |
+| `make eco-src`, `make eco` | the patched copy of the RTL and testbench of release 1.1, and the ECO of the routed 1.0.1 top to GDS |
+| `make eco-scan-shift` and the other `eco-` checks | the own checks above on the ECO top |
+| `make eco-pictures` | the ECO top routed, and the north strip before and after with the added cells marked |
 
 The constraints set no limit on clock-path transitions, so the clock slew
 is judged by the sign-off command's clocks check alone and no measurement
