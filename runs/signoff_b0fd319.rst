@@ -86,3 +86,21 @@ Open items stay in signoff/pending: the global route's excess over the
 adjusted capacity (pipe 15 and top 21 tracks, and 207 tracks after the
 ECO's incremental route, all with free tracks and clean detailed routing),
 and the eleven mutants that survive at the release bars.
+
+Rebuild and hand-off
+--------------------
+
+The GDS of flu_pipe, flu_engine and the 1.0.1 top from this clone are
+byte for byte those of the release build of 1.0.1, and the ECO top's final
+DEF is the one whose figures were recorded from dbdcdb7.
+
+``make handoff`` then ran in the same clone at fe0dd69, which differs from
+b0fd319 only in the manifest's wording of the sign-off runs (382 s). It
+wrote the views of 1.0.1 to ``build/handoff`` (81 files, 606 MB) and those
+of 1.1 to ``build/handoff_eco`` (81 files, 631 MB). In both the partitions'
+GDS are the same files, and the manifest of 1.1 names the ECO top's
+sign-off run::
+
+    sign-off run of flu_pipe: PASS (flu_pipe, release bars), build/signoff/flu_pipe, 2026-12-25 07:14 UTC
+    sign-off run of flu_engine: PASS (flu_engine, release bars), build/signoff/flu_engine, 2026-12-25 07:24 UTC
+    sign-off run of flu_top: PASS (flu_top_eco, release bars), build/signoff/flu_top_eco, 2026-12-25 08:34 UTC
