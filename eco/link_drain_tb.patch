@@ -225,7 +225,7 @@ diff -ruN a/tb/flu_tb.sv b/tb/flu_tb.sv
    task automatic reg_write(logic [11:0] addr, logic [31:0] data);
      logic [1:0] resp;
      bit         done;
-@@ -2794,6 +2920,850 @@
+@@ -2794,6 +2920,882 @@
      drain();
    endtask
  
@@ -263,41 +263,70 @@ diff -ruN a/tb/flu_tb.sv b/tb/flu_tb.sv
 +      fail($sformatf("LINK_DRAIN%0d write of %h answered %0d", word, value, resp));
 +  endtask
 +
-+  // A LINK_DRAIN write whose response is taken hold aclk cycles late. The
-+  // response is sampled between aclk edges, as by the edge monitor above, and
-+  // the change goes into the model at once, since headers taken from its edge
-+  // on may meet the new mask while s_axi_bready is still low.
++  // A LINK_DRAIN write whose response is taken hold aclk cycles late. Its
++  // channels are driven and sampled at the clk edge between two aclk edges,
++  // as by the edge monitor above, because a drive at an aclk edge can reach
++  // the slave at that same edge in the netlist. The change goes into the
++  // model at once, since headers taken from the response edge on may meet
++  // the new mask while s_axi_bready is still low.
 +  task automatic drain_write_late(int word, logic [31:0] value, int hold, output int response);
 +    logic [11:0]      addr;
 +    logic [1:0]       resp;
 +    logic [LINKS-1:0] mask;
 +    bit               address_sent;
 +    bit               data_sent;
++    bit               address_now;
++    bit               data_now;
 +    int               waited;
 +    addr = REG_LINK_DRAIN + 12'(4*word);
 +    response = -1;
 +    @(posedge aclk);
++    @(posedge clk);
 +    if (axi_in_reset)
 +      return;
++
++    // A response of an earlier access can still stand where that access
++    // dropped s_axi_bready at an aclk edge. It is taken first, so that the
++    // next rise of s_axi_bvalid is that of this write.
++    waited = 0;
++    while (s_axi_bvalid === 1'b1) begin
++      s_axi_bready <= 1'b1;
++      @(posedge aclk);
++      @(posedge clk);
++      waited++;
++      if (waited > AXI_TIMEOUT) begin
++        fail($sformatf("response standing before LINK_DRAIN%0d write not taken", word));
++        axi_idle();
++        return;
++      end
++    end
++    s_axi_bready <= 1'b0;
++
++    // address and data, each taken at the aclk edge after a sample with ready high
 +    s_axi_awvalid <= 1'b1;
 +    s_axi_awaddr <= addr;
 +    s_axi_wvalid <= 1'b1;
 +    s_axi_wdata <= value;
 +    s_axi_wstrb <= 4'hF;
-+    s_axi_bready <= 1'b0;
-+
-+    // address and data
 +    address_sent = 0;
 +    data_sent = 0;
 +    waited = 0;
 +    while (!(address_sent && data_sent)) begin
++      if (s_axi_bvalid === 1'b1) begin
++        fail($sformatf("LINK_DRAIN%0d write answered before it was taken", word));
++        axi_idle();
++        return;
++      end
++      address_now = !address_sent && s_axi_awready === 1'b1;
++      data_now = !data_sent && s_axi_wready === 1'b1;
 +      @(posedge aclk);
++      @(posedge clk);
 +      waited++;
-+      if (s_axi_awvalid && s_axi_awready === 1'b1) begin
++      if (address_now) begin
 +        address_sent = 1;
 +        s_axi_awvalid <= 1'b0;
 +      end
-+      if (s_axi_wvalid && s_axi_wready === 1'b1) begin
++      if (data_now) begin
 +        data_sent = 1;
 +        s_axi_wvalid <= 1'b0;
 +      end
@@ -308,12 +337,13 @@ diff -ruN a/tb/flu_tb.sv b/tb/flu_tb.sv
 +      end
 +    end
 +
-+    // response edge
++    // response edge of this write
 +    waited = 0;
-+    while (!(aclk === 1'b0 && s_axi_bvalid === 1'b1)) begin
++    while (s_axi_bvalid !== 1'b1) begin
++      @(posedge aclk);
 +      @(posedge clk);
 +      waited++;
-+      if (waited > 2 * AXI_TIMEOUT) begin
++      if (waited > AXI_TIMEOUT) begin
 +        fail($sformatf("LINK_DRAIN%0d write of %h got no response", word, value));
 +        axi_idle();
 +        return;
@@ -349,6 +379,8 @@ diff -ruN a/tb/flu_tb.sv b/tb/flu_tb.sv
 +    s_axi_bready <= 1'b0;
 +    if (s_axi_bvalid !== 1'b0)
 +      fail($sformatf("LINK_DRAIN%0d write response still valid after its handshake", word));
++    if (b_rose_at != response)
++      fail($sformatf("LINK_DRAIN%0d write response found at %0d, its rise seen at %0d", word, response, b_rose_at));
 +  endtask
 +
 +  task automatic drain_expect(int word, string what);
@@ -1076,7 +1108,7 @@ diff -ruN a/tb/flu_tb.sv b/tb/flu_tb.sv
    // the plan's worked example, against the reference function; it is given
    // for 16 weight groups
    task automatic reference_example();
-@@ -2827,7 +3797,8 @@
+@@ -2827,7 +3829,8 @@
    // test selection
  
    initial begin
@@ -1086,7 +1118,7 @@ diff -ruN a/tb/flu_tb.sv b/tb/flu_tb.sv
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      if ($value$plusargs("seed=%d", seed))
-@@ -2858,6 +3829,17 @@
+@@ -2858,6 +3861,17 @@
        "one_bank":    run_one_bank();
        default:       fail($sformatf("unknown test %s", test_name));
      endcase
