@@ -321,7 +321,36 @@ every other run passes on it. A copy that drops it at every handshake was
 already caught before, since the bench's master raises ``s_axi_bready``
 ahead of ``s_axi_bvalid``. With it the ECO configuration's design, bench,
 coverage and mutants checks pass (12 runs, drain latency 2, mutants 100%
-and 95%). No whole sign-off of the ECO top has run with this bench.
+and 95%).
+
+A whole sign-off of the ECO top with that bench (83697b4 and the docs after
+it, 689e2a0) then failed ``gatesim`` alone (30 passed): the latency run
+failed on the synthesized netlist from cycle 32,555, on every seed, while
+it passed on the RTL and on the routed netlist, and both netlists are
+equivalent to the RTL. The access before the first late write is an
+ordinary write, whose task drops ``s_axi_bready`` with a non-blocking
+assignment at the aclk edge where it sees the response. On the RTL the
+slave's register samples ``s_axi_bready`` before the drop and the
+handshake completes; on the synthesized netlist it samples after it, and
+the response stays up. The late write's task started with
+``s_axi_bready`` low, found that stale response at once and took its edge
+for A, 6 cycles early, so its model changed the mask at the wrong edge.
+e89294a drives and samples the late writes between aclk edges, first
+takes any response that an earlier access left standing, fails on a
+response before the write is taken, and takes A from this write's own
+response. With it the design, bench and gate-level checks pass (24 of 24
+gate-level runs), and the copy that loads the mask at a late handshake
+still fails the latency run with 2,080 headers on the old mask.
+A whole sign-off run of the ECO top with the release bars at e89294a, on
+the layout of the release run, gave SIGNOFF PASS (31 passed, 2,027 s, the
+record check equal to runs/signoff.csv, mutants 100% and 95%), with
+excerpts in runs/signoff_e89294a/flu_top_eco.txt.
+
+The ordinary AXI write task keeps its drop of ``s_axi_bready`` at the
+aclk edge, so on the synthesized netlist a write's response can stand
+until the next access takes it. The other runs pass with that, since
+each next write takes it, but it is a weakness of the bench, not
+changed since its callers rely on the task ending at an aclk edge.
 
 Weaknesses of the drain runs that remain: no header in the latency run
 waits 2 cycles in the pipe, so the rule is exercised for k of 0 and 1

@@ -120,10 +120,15 @@ The ECO's goals on its size were written after its first routed figures
 were known, which [signoff/pending](signoff/pending) lists. Since the
 release run, the latency run of the drain bench also takes three write
 responses in four late (`s_axi_bready` held low for 1, 3 or 7 cycles),
-which design review finding D-2 had left without a run. It changes no
-figure of the bench, and a whole sign-off of the ECO top has not been run
-with it; the ECO configuration's design, bench, coverage and mutants
-checks pass with it (100% and 95%).
+which design review finding D-2 had left without a run. The bench's
+ordinary AXI write task still drops `s_axi_bready` at the aclk edge, so on
+the synthesized netlist a response can stand until the next access takes
+it, a weakness of the bench that the ECO record lists. It changes no
+figure of the bench. Its first form failed the gate-level check on the
+synthesized netlist through a race of the bench's own AXI drive at the
+aclk edge, fixed in e89294a, as the ECO record tells. A whole sign-off
+run of the ECO top with the release bars at e89294a gave SIGNOFF PASS again, with every recorded figure the same
+([runs/signoff_e89294a/flu_top_eco.txt](runs/signoff_e89294a/flu_top_eco.txt)).
 
 ![north strip over the engine after the ECO, added cells in red](runs/eco_north_after.png)
 
@@ -169,7 +174,7 @@ checks on every level and its mutants on the top, then the flow's CI part:
 the pipe through placement with its checks, the floorplan and scan check
 with its bad-input case, equivalence of the placed pipe with its RTL, and
 the early sign-off of every level. A run from a clean clone with an empty
-HOME took 681 s at fe0dd69 (5 passed, 0 failed), with the ECO top's lock,
+HOME took 692 s at e89294a (5 passed, 0 failed), with the ECO top's lock,
 design and bench on the patched copy as its fifth step.
 
 `make signoff` builds every level from the sources to GDS and the ECO
