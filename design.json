@@ -14,7 +14,7 @@
     "inc": [],
     "data": ["tests/cases/lookup_vectors.hex"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=lookup", "+test=pointer", "+test=messages", "+test=keepalive", "+test=tables", "+test=mbist", "+test=mbist_fault", "+test=reset_core", "+test=reset_axi", "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7", "+test=one_bank"]
+    "plusargs": ["+test=workload", "+test=lookup +drain=basic", "+test=pointer", "+test=messages", "+test=keepalive", "+test=tables", "+test=mbist +drain=mbist", "+test=mbist_fault", "+test=reset_core +drain=reset_core", "+test=reset_axi +drain=reset_axi", "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7", "+test=one_bank +drain=latency"]
   },
   "spec": "doc/plan.rst",
   "model": "model/flu_model.py",

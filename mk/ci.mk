@@ -1,6 +1,5 @@
 # Continuous integration: the sign-off checks that need only the sources, on
-# every level and on the patched copy of the ECO top, then the flow's CI
-# part (pipe through placement, checks, equivalence, early sign-off of every
+# every level, then the flow's CI part (pipe through placement, checks, equivalence, early sign-off of every
 # level). Each step is counted, and the last line says how many passed and
 # failed.
 
@@ -23,15 +22,6 @@ ci:
 	    grep -E '^(FAIL|ERROR)' -A3 $(CI_LOG)/$$level.log | head -40; \
 	  fi; \
 	done
-	@if $(MAKE) --no-print-directory eco-src > $(CI_LOG)/eco_src.log 2>&1 \
-	   && signoff run signoff/flu_top_eco.toml --only lock,design,bench --out $(BUILD)/ci_flu_top_eco \
-	      > $(CI_LOG)/flu_top_eco.log 2>&1 \
-	   && tail -1 $(CI_LOG)/flu_top_eco.log | grep -Eq 'SIGNOFF (PASS|PARTIAL|OPEN)'; then \
-	  echo "pass signoff flu_top_eco --only lock,design,bench on the patched copy" | tee -a $(CI_LOG)/results.txt; \
-	else \
-	  echo "fail signoff flu_top_eco --only lock,design,bench on the patched copy" | tee -a $(CI_LOG)/results.txt; \
-	  tail -5 $(CI_LOG)/eco_src.log; grep -E '^(FAIL|ERROR)' -A3 $(CI_LOG)/flu_top_eco.log | head -40; \
-	fi
 	@if $(MAKE) --no-print-directory ci-flow > $(CI_LOG)/flow.log 2>&1; then \
 	  echo "pass flow through placement, checks, equivalence, early sign-off" | tee -a $(CI_LOG)/results.txt; \
 	else \

@@ -4,7 +4,6 @@ ifndef LEVEL
 
 HANDOFF          ?= $(BUILD)/handoff
 HANDOFF_WORK     ?= $(BUILD)/handoff_work
-# the top's layout folder: the frozen top, or the ECO top of release 1.1
 HANDOFF_TOP      ?= $(BUILD)/flu_top
 HANDOFF_TOP_VIEWS ?= flu_top-abstract
 HANDOFF_SOURCES  := $(HANDOFF_WORK)/sources.tsv
@@ -71,11 +70,8 @@ level_dir = $(if $(filter flu_top,$(1)),$(HANDOFF_TOP),$(BUILD)/$(1))
 # flu_pipe.func.SS.sdc goes to flu_pipe/sdc/flu_pipe_func_SS.sdc
 sdc_name = $(firstword $(subst ., ,$(1)))/sdc/$(subst .,_,$(basename $(1))).sdc
 
-# Both releases: the views of 1.0.1 in build/handoff, and those of 1.1, the
-# ECO top with the same partitions, in build/handoff_eco.
 handoff:
 	@$(MAKE) --no-print-directory handoff-views
-	@$(MAKE) --no-print-directory handoff-eco
 
 handoff-views:
 	@rm -rf $(HANDOFF)

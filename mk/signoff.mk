@@ -1,7 +1,6 @@
-# Sign-off of the whole design: every level to GDS and the ECO top of
-# release 1.1, the sign-off command on each, partitions first, then the
-# project's own checks. Every step runs even after a failure, and the last
-# line counts them.
+# Sign-off of the whole design: every level to GDS, the sign-off command on
+# each, partitions first, then the project's own checks. Every step runs even
+# after a failure, and the last line counts them.
 ifndef LEVEL
 
 SIGNOFF_CORES ?= 6
@@ -9,11 +8,8 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS  := $(BUILD)/signoff_logs
 OWN_CHECKS    := scan-shift mbist-netlist four-state slvt-share ir-split flat-timing capture-timing \
-                 flu_pipe-check flu_engine-check flu_top-check \
-                 eco-scan-shift eco-mbist-netlist eco-four-state eco-slvt-share eco-ir-split eco-flat-timing \
-                 eco-capture-timing eco-check
-# the three levels of release 1.0.1, then the top after the ECO of release 1.1
-SIGNOFF_CONFIGS  = $(LEVELS) flu_top_eco
+                 flu_pipe-check flu_engine-check flu_top-check
+SIGNOFF_CONFIGS  = $(LEVELS)
 
 # The top's bench with the activity of its workload, on the RTL
 bench:
@@ -31,11 +27,6 @@ signoff:
 	  echo "pass layout of every level to GDS" | tee -a $(SIGNOFF_LOGS)/results.txt; \
 	else \
 	  echo "fail layout of every level to GDS" | tee -a $(SIGNOFF_LOGS)/results.txt; tail -20 $(SIGNOFF_LOGS)/layout.log; \
-	fi
-	@if $(MAKE) --no-print-directory eco > $(SIGNOFF_LOGS)/eco.log 2>&1; then \
-	  echo "pass ECO of the top to GDS" | tee -a $(SIGNOFF_LOGS)/results.txt; \
-	else \
-	  echo "fail ECO of the top to GDS" | tee -a $(SIGNOFF_LOGS)/results.txt; tail -20 $(SIGNOFF_LOGS)/eco.log; \
 	fi
 	@$(MAKE) --no-print-directory signoff/flu_top.power.toml
 	@for level in $(SIGNOFF_CONFIGS); do \

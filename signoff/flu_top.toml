@@ -104,3 +104,10 @@ lef = "build/flu_engine/abstract/flu_engine.lef"
 gds = "build/flu_engine/final/final.gds"
 lib = { SS = "build/flu_engine/abstract/flu_engine_SS.lib", TT = "build/flu_engine/abstract/flu_engine_TT.lib", FF = "build/flu_engine/abstract/flu_engine_FF.lib" }
 
+
+# A LINK_DRAIN write reaches every header taken 2 or more cycles after its
+# response, and none taken before it.
+[[goal]]
+figure = "bench_drain_latency_cycles"
+min = 2
+max = 2

@@ -97,6 +97,7 @@ module flu_axi_regs
   logic                  read_pending;
   logic                  read_core_reg;
   logic                  read_table;
+  logic                  read_drain;
   logic                  read_err;
   logic                  read_core;
   logic                  read_now;
@@ -167,7 +168,11 @@ module flu_axi_regs
       REG_TAB_DATA0,
       REG_TAB_DATA0 + 10'd1,
       REG_TAB_DATA0 + 10'd2,
-      REG_TAB_DATA0 + 10'd3: write_core_reg = 1'b1;
+      REG_TAB_DATA0 + 10'd3,
+      REG_LINK_DRAIN0,
+      REG_LINK_DRAIN0 + 10'd1,
+      REG_LINK_DRAIN0 + 10'd2,
+      REG_LINK_DRAIN0 + 10'd3: write_core_reg = 1'b1;
       default:               write_core_reg = 1'b0;
     endcase
   end
@@ -183,6 +188,7 @@ module flu_axi_regs
   always_comb begin
     read_core_reg = 1'b0;
     read_table    = 1'b0;
+    read_drain    = 1'b0;
     read_value    = '0;
     case (ar_addr)
       REG_ID:               read_value = ID_VALUE;
@@ -206,6 +212,13 @@ module flu_axi_regs
       REG_LINK_STATUS0 + 10'd3: read_value = link_status[127:96];
       REG_MSG_COUNT:        read_value = {16'd0, msg_count};
       REG_MSG_ERRORS:       read_value = {16'd0, msg_errors};
+      REG_LINK_DRAIN0,
+      REG_LINK_DRAIN0 + 10'd1,
+      REG_LINK_DRAIN0 + 10'd2,
+      REG_LINK_DRAIN0 + 10'd3: begin
+        read_core_reg = 1'b1;
+        read_drain    = 1'b1;
+      end
       REG_TAB_CMD:          read_table = 1'b1;
       REG_TAB_TARGET:       read_value = {29'd0, target};
       REG_TAB_DATA0,
@@ -228,7 +241,7 @@ module flu_axi_regs
 
   assign read_pending = ar_full && !r_valid && !(req && !req_write);
   assign read_err     = ((read_core_reg || read_table) && core_down) || (read_table && reset_seen);
-  assign read_core    = read_table && !read_err && ar_addr != REG_TAB_CMD;
+  assign read_core    = (read_table && !read_err && ar_addr != REG_TAB_CMD) || (read_drain && !read_err);
   assign read_now     = read_pending && !read_core;
 
   // Handshake with the core side: req rises, with the request held beside it,

@@ -27,6 +27,12 @@ module flu_core_access
   output logic [PRESCALE_W-1:0]      cfg_prescale,
   output logic [AGE_W-1:0]           cfg_timeout,
 
+  // link drain mask
+  output logic                       drain_write,
+  output logic [1:0]                 drain_word,
+  output logic [31:0]                drain_data,
+  input  logic [31:0]                drain_rdata,
+
   // MBIST
   output logic                       mbist_start,
   input  logic                       mbist_running,
@@ -54,6 +60,7 @@ module flu_core_access
 
   state_t                  state;
   logic [1:0]              flush_cycles;
+  logic [1:0]              hold_cycles;
   logic                    op_write;
   logic [REG_ADDR_W-1:0]   op_addr;
   logic [31:0]             op_data;
@@ -64,6 +71,7 @@ module flu_core_access
   logic                    is_mbist;
   logic                    is_row;
   logic                    is_data;
+  logic                    is_drain;
   logic                    to_engine;
   logic                    bad_target;
   logic                    bad_table;
@@ -82,6 +90,7 @@ module flu_core_access
   assign is_mbist    = op_write && op_addr == REG_MBIST_CTRL;
   assign is_row      = op_write && op_addr == REG_TAB_CMD;
   assign is_data     = op_addr[REG_ADDR_W-1:2] == REG_TAB_DATA0[REG_ADDR_W-1:2];
+  assign is_drain    = op_addr[REG_ADDR_W-1:2] == REG_LINK_DRAIN0[REG_ADDR_W-1:2];
   assign to_engine   = op_target == 3'(TARGET_ENGINE);
   assign bad_target  = op_target > 3'(TARGET_ENGINE);
 
@@ -104,6 +113,7 @@ module flu_core_access
     if (!rst_n) begin
       state        <= FLUSH;
       flush_cycles <= '0;
+      hold_cycles  <= '0;
       resp_err     <= 1'b0;
       mbist_start  <= 1'b0;
       tab_valid    <= '0;
@@ -130,7 +140,8 @@ module flu_core_access
         end
 
         EXEC: begin
-          resp_err <= 1'b0;
+          resp_err    <= 1'b0;
+          hold_cycles <= '0;
           if (is_prescale || is_timeout) begin
             state <= DONE;
           end else if (is_mbist) begin
@@ -156,9 +167,16 @@ module flu_core_access
           end
         end
 
+        // A drain write is held for two cycles after the request falls, so
+        // that a header taken before the write response cannot see the new
+        // mask even after waiting two cycles in its station.
         DONE: begin
-          if (!req)
-            state <= IDLE;
+          if (!req) begin
+            if (is_drain && op_write && hold_cycles != 2'd2)
+              hold_cycles <= hold_cycles + 2'd1;
+            else
+              state <= IDLE;
+          end
         end
 
         default: begin
@@ -192,6 +210,11 @@ module flu_core_access
         cfg_timeout <= op_data[AGE_W-1:0];
     end
   end
+
+  // link drain
+  assign drain_write = state == DONE && !req && is_drain && op_write && hold_cycles == 2'd2;
+  assign drain_word  = op_addr[1:0];
+  assign drain_data  = op_data;
 
   // table request fields
   always_ff @(posedge clk) begin
@@ -227,7 +250,7 @@ module flu_core_access
     if (state == WAIT_TABLE && done_q)
       resp_data <= rdata_q;
     else if (state == EXEC)
-      resp_data <= '0;
+      resp_data <= is_drain ? drain_rdata : '0;
   end
 
 endmodule

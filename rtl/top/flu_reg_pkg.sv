@@ -12,6 +12,7 @@ package flu_reg_pkg;
   localparam logic [REG_ADDR_W-1:0] REG_LINK_STATUS0 = 10'h00C;
   localparam logic [REG_ADDR_W-1:0] REG_MSG_COUNT    = 10'h010;
   localparam logic [REG_ADDR_W-1:0] REG_MSG_ERRORS   = 10'h011;
+  localparam logic [REG_ADDR_W-1:0] REG_LINK_DRAIN0  = 10'h014;
   localparam logic [REG_ADDR_W-1:0] REG_TAB_CMD      = 10'h020;
   localparam logic [REG_ADDR_W-1:0] REG_TAB_TARGET   = 10'h021;
   localparam logic [REG_ADDR_W-1:0] REG_TAB_DATA0    = 10'h024;

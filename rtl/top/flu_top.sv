@@ -102,6 +102,11 @@ module flu_top
   logic [DEST_W-1:0]                 bc_dest;
   logic [ROW_W-1:0]                  bc_row;
   logic [LINKS-1:0]                  link_up;
+  logic [LINKS-1:0]                  link_up_lookup;
+  logic                              drain_write;
+  logic [1:0]                        drain_word;
+  logic [31:0]                       drain_data;
+  logic [31:0]                       drain_rdata;
   logic [LINKS-1:0]                  link_status_sync;
   logic [15:0]                       msg_count;
   logic [15:0]                       msg_errors;
@@ -307,7 +312,7 @@ module flu_top
     .bc_dest         (bc_dest),
     .bc_row          (bc_row),
     .bc_credit       (bc_credit[0]),
-    .link_up         (link_up),
+    .link_up         (link_up_lookup),
     .tab_valid       (tab_valid[0]),
     .tab_cmd         (tab_cmd),
     .tab_table       (tab_table),
@@ -345,7 +350,7 @@ module flu_top
     .bc_dest         (bc_dest),
     .bc_row          (bc_row),
     .bc_credit       (bc_credit[1]),
-    .link_up         (link_up),
+    .link_up         (link_up_lookup),
     .tab_valid       (tab_valid[1]),
     .tab_cmd         (tab_cmd),
     .tab_table       (tab_table),
@@ -426,7 +431,7 @@ module flu_top
     .bc_dest         (bc_dest),
     .bc_row          (bc_row),
     .bc_credit       (bc_credit[2]),
-    .link_up         (link_up),
+    .link_up         (link_up_lookup),
     .tab_valid       (tab_valid[2]),
     .tab_cmd         (tab_cmd),
     .tab_table       (tab_table),
@@ -464,7 +469,7 @@ module flu_top
     .bc_dest         (bc_dest),
     .bc_row          (bc_row),
     .bc_credit       (bc_credit[3]),
-    .link_up         (link_up),
+    .link_up         (link_up_lookup),
     .tab_valid       (tab_valid[3]),
     .tab_cmd         (tab_cmd),
     .tab_table       (tab_table),
@@ -705,6 +710,10 @@ module flu_top
     .resp_data     (resp_data),
     .cfg_prescale  (cfg_prescale),
     .cfg_timeout   (cfg_timeout),
+    .drain_write   (drain_write),
+    .drain_word    (drain_word),
+    .drain_data    (drain_data),
+    .drain_rdata   (drain_rdata),
     .mbist_start   (mbist_start),
     .mbist_running (mbist_running),
     .tables_ready  (tables_ready),
@@ -717,6 +726,18 @@ module flu_top
     .tab_done      (tab_done),
     .tab_err       (tab_err),
     .tab_rdata     (tab_rdata)
+  );
+
+  // link drain mask on the engine's link-up bus to the pipes
+  flu_link_drain u_link_drain (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .write          (drain_write),
+    .word           (drain_word),
+    .data           (drain_data),
+    .link_up        (link_up),
+    .link_up_lookup (link_up_lookup),
+    .read_word      (drain_rdata)
   );
 
   // top-level chains are stitched after synthesis
