@@ -88,7 +88,7 @@ $(LEVEL_DIR)/4_gpl.odb: $(LEVEL_DIR)/3_scan.odb flow/global_place.tcl
 $(LEVEL_DIR)/5_stitch.odb: $(LEVEL_DIR)/4_gpl.odb flow/scan_stitch.tcl
 	$(call timed,$(LAYPNR) flow/scan_stitch.tcl,stitch)
 
-$(LEVEL_DIR)/6_placed.odb: $(LEVEL_DIR)/5_stitch.odb flow/repair.tcl
+$(LEVEL_DIR)/6_placed.odb: $(LEVEL_DIR)/5_stitch.odb flow/repair.tcl flow/spare_cells.tcl
 	$(call timed,$(LAYPNR) flow/repair.tcl,place)
 
 # Stages after placement, each from the one before. Global routing stops
