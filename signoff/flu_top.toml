@@ -111,3 +111,9 @@ lib = { SS = "build/flu_engine/abstract/flu_engine_SS.lib", TT = "build/flu_engi
 figure = "bench_drain_latency_cycles"
 min = 2
 max = 2
+
+# Release 1.2: the clock gates bring the workload's power from 290.1 mW at
+# release 1.1 to 275 mW or less, with the same workload and macro powers.
+[[goal]]
+figure = "power_mw"
+max = 275
