@@ -30,7 +30,10 @@ set total 0.0
 set count 0
 foreach pin [all_registers -clock_pins] {
   if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  # spare flops have their clock pins tied
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival in {"" INF -INF}} continue
+  set total [expr {$total + $arrival}]
   incr count
 }
 set file [open $out_dir/abstract/insertion_$corner.txt w]

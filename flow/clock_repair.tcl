@@ -116,7 +116,9 @@ if {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)]} {
   set total 0.0
   set count 0
   foreach pin [all_registers -clock_pins] {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival in {"" INF -INF}} continue
+    set total [expr {$total + $arrival}]
     incr count
   }
   set mean [expr {$total / $count}]
@@ -145,6 +147,13 @@ if {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)]} {
 # Hold fell by 8 ps from the placement estimate to the global routes, so
 # the repair keeps 10 ps in hand.
 repair_design
+# At the top the input ports' hold is left to the repair on the global
+# routes: on placement estimates their paths looked short, and the buffers
+# added here cost setup once routed (217 were taken off again by the ECO).
+set port_inputs [get_ports -quiet -filter "direction == input" {hdr* rm_* s_axi_*}]
+if {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)] && [llength $port_inputs]} {
+  set_false_path -hold -from $port_inputs
+}
 repair_timing -setup -hold -hold_margin 10
 
 # Scan paths are timed only in shift, where scan_en is 1, so their hold is

@@ -36,13 +36,33 @@ if {[llength $partitions]} {
   # tree aims at both at the slow corner.
   clock_tree_synthesis -max_skew 30 -max_slew 60
 
+  # A net below a clock gate is stopped whenever its enable is low, so an
+  # SRAM hangs only on leaves that no gate drives.
+  proc behind_clock_gate {net} {
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+      set inst [$driver getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        return 1
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        return 0
+      }
+      set net [$input getNet]
+    }
+    return 0
+  }
+
   # leaf buffers: the drivers of clock nets that reach register clock pins
   set leaf_buffers {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
+    if {[behind_clock_gate $net]} continue
     foreach iterm [$net getITerms] {
+      # clock gates have a CLK pin too, one level above the registers
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
       if {[[$iterm getMTerm] getName] eq "CLK"} {
         dict set leaf_buffers [[$driver getInst] getName] 1
         break

@@ -181,14 +181,30 @@ set axi_domain [[$mux findITerm Y] getNet]
 set axi_registers [lmap iterm [$axi_domain getITerms] { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
 set axi_registers [lsearch -all -inline -not $axi_registers [get_pins [$mux getName]/Y]]
 
+# Gated clocks get a tree only where their nets are listed, with the
+# domain that drives their gate.
+set gated_core {}
+set gated_axi {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  if {[[$inst findITerm CLK] getNet] eq $axi_domain} {
+    lappend gated_axi [$gated getName]
+  } else {
+    lappend gated_core [$gated getName]
+  }
+}
+puts "clock gates: [llength $gated_core] on the core clock, [llength $gated_axi] on the AXI clock"
+
 # local trees under the taps and the mux
 set tree_nets [lmap tap [dict values $taps] { [[$tap findITerm Y] getNet] getName }]
-clock_tree_synthesis -clk_nets $tree_nets -max_skew 30 -max_slew 60
+clock_tree_synthesis -clk_nets [concat $tree_nets $gated_core] -max_skew 30 -max_slew 60
 
 # The AXI domain's tree is built flat, with large clusters, since in test
 # mode its clock comes the long way through the mux and each level of the
 # tree adds to the lead of the other registers.
-clock_tree_synthesis -clk_nets [$axi_domain getName] -max_skew 30 -max_slew 60 \
+clock_tree_synthesis -clk_nets [concat [$axi_domain getName] $gated_axi] -max_skew 30 -max_slew 60 \
   -sink_clustering_size 32 -sink_clustering_max_diameter 80
 set_propagated_clock [all_clocks]
 detailed_placement

@@ -4,6 +4,7 @@ read_db $out_dir/5_stitch.odb
 set ::flu_mode func
 read_sdc $::env(SDC_FILE)
 source flow/rc.tcl
+source flow/spare_cells.tcl
 estimate_parasitics -placement
 
 # scan_en reaches every flop and sits under case analysis in every mode, so
@@ -14,6 +15,18 @@ source tools/hooks/repair_design.tcl
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
+
+# spares keep their places from here on, and the map lists them
+file mkdir $out_dir/spares
+set map [open $out_dir/spares/spare_cells.txt w]
+puts $map "instance\tcell\tx_um\ty_um"
+foreach inst $::spare_cells {
+  $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] x y
+  puts $map [format "%s\t%s\t%.3f\t%.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+}
+close $map
 
 # new buffers join the supplies
 global_connect
