@@ -23,12 +23,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # test controls are static in every mode
 if {$mode eq "shift"} {
-  # The timer passes no edge through a clock gate whose test enable is held
-  # at 1, so the layout flow's own shift runs leave scan_en free to time
-  # and repair the gated registers' chains.
-  if {![info exists ::flu_scan_en_free]} {
-    set_case_analysis 1 [get_ports scan_en]
-  }
+  set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 } else {
   set_case_analysis 0 [get_ports scan_en]

@@ -49,12 +49,7 @@ set_sense -type clock -positive -clocks [get_clocks $selected] $mux_output
 # scan_en low, so the AXI domain runs on clk while the flops load D.
 switch $mode {
   shift {
-    # The timer passes no edge through a clock gate whose test enable is held
-    # at 1, so the layout flow's own shift runs leave scan_en free to time
-    # and repair the gated registers' chains.
-    if {![info exists ::flu_scan_en_free]} {
-      set_case_analysis 1 [get_ports scan_en]
-    }
+    set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
   }
   capture {

@@ -7,9 +7,6 @@ set out_dir $::env(LEVEL_DIR)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
 
-# shift is timed with scan_en free in the flow (see the SDC)
-set ::flu_scan_en_free 1
-
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
