@@ -92,20 +92,22 @@ RTL_FILES   = rtl/flu_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/pipe/*.s
               $(wildcard rtl/top/*.sv)
 GATE_FILES  = rtl/flu_pkg.sv $(SIM_CELLS) $(SCAN_TOP_NETLIST) $(PIPE_NETLIST) $(ENGINE_NETLIST)
 
+# The RTL instantiates the kit's clock gate, whose model comes with the
+# cells' models.
 four-state: $(SIM_CELLS) $(SCAN_TOP_NETLIST) $(PIPE_NETLIST) $(ENGINE_NETLIST)
-	@$(call four_state_run,rtl,$(FOUR_STATE_DIR)/rtl,$(RTL_FILES))
+	@$(call four_state_run,rtl,$(FOUR_STATE_DIR)/rtl,$(RTL_FILES) $(SIM_CELLS))
 	@$(call four_state_run,netlist,$(FOUR_STATE_DIR)/netlist,$(GATE_FILES),$(SIM_GATES))
 	@$(PYTHON) flow/four_state.py rtl=$(FOUR_STATE_DIR)/rtl netlist=$(FOUR_STATE_DIR)/netlist
 
 # The RTL copy of the bad case has one control register without its reset.
 FOUR_STATE_FAULTS = $(wildcard tests/cases/four_state_bad/*.patch)
 
-four-state-bad:
+four-state-bad: $(SIM_CELLS)
 	@rm -rf $(FOUR_STATE_DIR)/bad_rtl && mkdir -p $(FOUR_STATE_DIR)/bad_rtl
 	@cp -r rtl $(FOUR_STATE_DIR)/bad_rtl/
 	@test -n "$(FOUR_STATE_FAULTS)" || { echo "FAIL four-state bad input: no patch"; exit 1; }
 	@for fault in $(FOUR_STATE_FAULTS); do patch -s -d $(FOUR_STATE_DIR)/bad_rtl -p1 < $$fault || exit 1; done
-	@$(call four_state_run,rtl_bad,$(FOUR_STATE_DIR)/bad,$(addprefix $(FOUR_STATE_DIR)/bad_rtl/,$(RTL_FILES)))
+	@$(call four_state_run,rtl_bad,$(FOUR_STATE_DIR)/bad,$(addprefix $(FOUR_STATE_DIR)/bad_rtl/,$(RTL_FILES)) $(SIM_CELLS))
 	@$(PYTHON) flow/four_state.py --bad rtl_bad=$(FOUR_STATE_DIR)/bad
 
 # The top's bench on the routed netlists of every level, in its MBIST run
