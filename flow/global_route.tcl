@@ -37,6 +37,21 @@ estimate_parasitics -global_routing
 set stage 9_before
 source flow/report_corners.tcl
 
+# The top's trunk was balanced on placement estimates, and on the global
+# routes its branches lay up to 47 ps apart. The hold repair below then
+# padded the input ports against a skew that the routed balance stage takes
+# away again, and the padding cost the header inputs their setup. So the
+# branches are balanced on the global routes first.
+if {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)]} {
+  file mkdir $out_dir/balance
+  set balance_stage groute
+  global_route -start_incremental
+  source flow/balance_branches.tcl
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_branches [find_branches] groute_after
+}
+
 # Routed wires slow the leaves more than the tree's estimate did, and the
 # port registers on the later leaves miss hold by up to 16 ps, so setup and
 # hold are repaired again on the global routes.
