@@ -418,11 +418,12 @@ bank.
 Link drain
 ----------
 
-Release 1.1 adds a drain mask with one bit a link, so that software can
+Release 1.1 added a drain mask with one bit a link, so that software can
 take a link out of the lookups before maintenance without touching its
-reachability or waiting for its keepalive to expire. The change is made at
-the top alone, as an ECO on the routed top of release 1.0.1, and the pipes
-and the engine keep their 1.0.1 layouts.
+reachability or waiting for its keepalive to expire. Release 1.1 made the
+change at the top alone, as an ECO on the routed top of release 1.0.1.
+From release 1.2 the drain mask is ordinary RTL of the top, taken in from
+release 1.1, and every level is built with it.
 
 The mask is applied where the engine's ``link_up`` bus enters the top. A new
 module, ``flu_link_drain``, holds the 128 drain flops and an AND gate for
@@ -471,22 +472,14 @@ The drain flops and the two-bit hold count are full scan and join the top's
 two chains, 65 a chain, which keeps the chains equal at about 861 flops,
 well under the limit of 1,800.
 
-``make eco`` builds the 1.1 top from the 1.0.1 final database. The patched
-RTL is synthesized with the top's own settings, and ``flow/eco_patch.py``
-finds the registers and partition pins whose function changed, proves the
-others unchanged, and copies the changed cones into the routed database,
-reusing the values that it already carries. The gates that the replaced
-cones leave without loads are swept. Each mask stands one row above the
-engine on its ``link_up`` pin's column, ahead of the buffer tree that
-already carries that bit to the four pipes, so the pipes' paths gain only
-the mask itself. The 10 um of the north strip next to the partitions is
-where the buses turn into the partitions' pins and was full before the
-ECO, so every other new cell stays above it. The drain flops stand just
-above it on their masks' columns, with their data muxes and the word select
-beside them, so that only the 32 selected bits and the write data run west
-to the core access logic. The new flops take the nearest leaves of the
-north taps, and the frozen cells never move. Setup and hold are repaired on
-the extracted wires once the new nets are routed (runs/eco_link_drain_b4fe7a2.rst).
+In release 1.1, ``make eco`` at commit b0fd319 built the top from the
+1.0.1 final database. ``flow/eco_patch.py`` found the registers and
+partition pins whose function changed and copied their cones into the
+routed database, and the drain flops stood on the north strip just above
+the ten micrometres where the buses turn into the partitions' pins
+(runs/eco_link_drain_b4fe7a2.rst). The scripts of that ECO stay in
+``flow/`` for a later one. From release 1.2 the drain logic is placed and
+routed with the rest of the top.
 
 Resets
 ------
@@ -813,6 +806,137 @@ release build the branches lay 83.8 ps apart before the stage (316.7 to
 apart), and flat timing put every partition's registers 1.7 to 9.2 ps
 after the top's at SS and 6.5 to 18.0 ps at FF (runs/signoff_release.rst).
 
+Clock gating
+------------
+
+Release 1.1 clocked every one of its 28,738 flops (4 x 5,561 in the
+pipes, 4,772 in the engine and 1,722 at the top, counted in the
+synthesized netlists) in every cycle, and with the tree that drives them
+this was most of the cell power. In the 1.1 workload run a pipe's cells
+drew 37.5 mW, 33.4 mW of it internal power, and leaked 0.05 mW
+(runs/signoff_b0fd319.rst). Most
+registers load far less often than that. The pipeline stages after the
+input register carry a header only when one was taken, the broadcast write
+queue loads an entry only when a row arrives, and the row buffers, the
+message buffer, the keepalive ages, the register block and the MBIST state
+change only on their own events. From release 1.2 such groups sit behind
+clock gates.
+
+Every gate is an instance of ``flu_clock_gate``, a wrapper over the kit's
+integrated clock gate (ICGx2, LVT). Its latch is open while ``clk`` is low
+and holds ``enable`` or ``test_enable`` through the high phase, and the
+gated clock is ``clk`` AND the latch, so it cannot glitch. The
+``test_enable`` of every gate is the level's ``scan_en``.
+
+A group's enable is the condition under which any of its registers can
+change, with the synchronous reset included where the group has one. The
+registers keep their next-state logic, so a gate changes no value that
+reaches a port. Inside, a stage register now keeps its last value while no
+header passes instead of loading whatever stood in front of it, which no
+output shows, because each stage's data is qualified by its valid bit. The
+enable must reach the gate before the clock, and the gate is clocked
+earlier than its flops by the subtree behind it (60 to 100 ps), so every
+enable comes from a flop through at most three gate levels, mostly the
+valid flop of the stage before.
+
+Left ungated, with the reason:
+
+- Port registers with tight budgets. The header stations take ``hdrN_``
+  311 ps after the pin and cannot also carry an enable, the message station
+  has 489 ps, and the partitions' input and output registers carry the
+  boundary budgets. They stay on the free tree. The AXI registers behind
+  the ``s_axi_`` ports, which have 888 ps, and the engine's message and
+  error counters, which drive its outputs and load once a message, are
+  gated. The sign-off's clock check holds every port register, gated or
+  not, within 30 ps of the mean arrival.
+- The registers at the SRAM read paths (the pipe's eligible and weight
+  registers at edge 3) and the pointer read-modify-write loop, whose
+  timing is the design's tightest, and the SRAMs' own clock pins.
+- Synchronizers and reset synchronizers, valid bits and small control
+  state, for which a gate costs more than it saves, and registers that load
+  in nearly every cycle (the engine's prescaler, the top's core-side copy
+  of the request and its read data, the BIST ports' copies).
+- The engine's expired flags and credit counters, whose load conditions
+  are deep, and the six 256x128 collars, which the pipe and the engine
+  share and whose compare registers are small.
+
+That leaves 980 of a pipe's 5,561 flops ungated (82.4% gated), 1,028 of
+the engine's 4,772 (78.5% gated) and 1,324 of the top's 1,722 (23.1%
+gated), 78.2% of the design's flops behind a gate.
+
+The gated groups by level:
+
+======  ============================================  =====================================  =====
+Level   Registers                                     Enable                                 Flops
+======  ============================================  =====================================  =====
+pipe    header fields at edges 2 and 3 (two gates)    valid of the stage before              76
+pipe    operands at edges 4 and 5 (two gates)         valid of the stage before              32
+pipe    carry line to the search, edges 4 to 7        valid of the stage before              856
+        (four gates)
+pipe    group shares, sums, offsets and prefixes,     valid of the stage before              522
+        edges 4 to 7 (four gates)
+pipe    partial products of the selector, edge 6     valid of edge 5                        56
+pipe    group and link search, edges 8 and 9          valid of the stage before              108
+        (two gates)
+pipe    write queue entries (15 gates)                the row is written into that entry     2,040
+pipe    head row of each reach bank (4 gates)         a row enters or moves up in the bank   544
+pipe    queue links and list state (two gates)        a row arrives, or reset or a list      152
+                                                      is not empty
+pipe    table request                                 a request is taken                     48
+pipe    table row buffer                              reset, a held buffer write or a read   128
+                                                      return
+pipe    pointer collar's compare                      reset, BIST enabled or a compare       19
+                                                      pending
+engine  message buffer, eight beats                   a beat is taken                        1,024
+engine  row slots of the broadcast                    a slot captures a row                  1,024
+engine  keepalive ages, 128 links                     prescaler tick or a restart            1,536
+engine  table row buffer                              a row load, a request or a held        128
+                                                      buffer
+engine  message and error counters (two gates)        a message applied or dropped, or       32
+                                                      reset
+top     link drain mask                               LINK_DRAIN write or reset              128
+top     core side of table access                     a request executes or waits, or reset  108
+top     MBIST controller                              reset, start, a run or the table       77
+                                                      initialization after it
+top     AXI write address and data (``aclk``)         address or data taken                  43
+top     AXI read address and data (``aclk``)          address taken, held or answered        42
+======  ============================================  =====================================  =====
+
+Gates in the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The placer puts each gate beside its flops, since its output net reaches
+only them. In a partition the tree builder then builds a subtree below each
+gate and balances it with the free branches. An SRAM's clock pin is hung on
+a free leaf only (``flow/clock_tree.tcl``): on a gated leaf it would stop
+whenever the gate's enable is low. At the top the scripted trunk lists the
+gated nets to the tree builder, which grows a tree under each of them, on
+the core clock or on the AXI clock after the test clock mux.
+
+Each gate's enable is checked against the rising edge of its clock, as a
+setup and a hold check of the cell, in every mode at SS and FF.
+
+Modes
+~~~~~
+
+=========  =============================================================
+Mode       The gates
+=========  =============================================================
+func       follow their enables, ``scan_en`` is 0
+mbist      as in func. The MBIST controller's and the collars' groups
+           are enabled while a run is active
+shift      ``scan_en`` is 1, which opens every gate, so every chain shifts
+           in every cycle
+capture    ``scan_en`` is 0 and the gates follow their enables, which come
+           from scanned flops, so a capture loads what the functional
+           logic would load
+=========  =============================================================
+
+The timer passes no clock through a gate whose test enable is held at 1,
+so the layout flow times its shift mode with ``scan_en`` free, which
+covers shift and capture together. The sign-off holds ``scan_en`` at 1 in
+shift and times the gated registers itself.
+
 Power
 -----
 
@@ -834,6 +958,55 @@ A pipe macro draws about 5.7 mA at 0.7 V, and 1.0% of the supply is about 7
 mV, so the partition's M5 and M6 straps run over the macros at a tight pitch.
 The cell power is taken from the activity of the workload run once the
 design is placed.
+
+Spare cells
+-----------
+
+Every level carries spare cells, so that a later fix of a few gates can be
+made in the metal layers alone. They are placed after global placement by
+``flow/spare_cells.tcl``, about 1% of the level's standard cells, in groups
+of six on a regular grid over the free core area, which the script finds
+from the core box and the macros' and partitions' outlines. A group holds an
+inverter (INVx2), a NAND2, a NOR2, an AO22 (a 2:1 mux with the group's
+inverter on its select), a flop (DFFHQNx1) and a tie-low cell, which ties
+every input of the group, the flop's clock too. The outputs are left open.
+The spares are placed after the scan chains are stitched, so no chain
+reaches them, and their logic cells and tie nets are held with
+``set_dont_touch`` and their places fixed after the first legalization, so
+no repair resizes, removes or moves them. The flops stay free of
+``dont_touch``, which would stop the tree builder, and no tree reaches them
+because their clock pins are tied.
+
+The spare cells are counted apart from every size figure in this document
+and in the run records, and the hand-off lists each with its cell and place
+(``LEVEL/spare_cells.txt``, the spare-cell map).
+
+Threshold voltage
+-----------------
+
+The cells are LVT, the main flavour, and SLVT where the repairs need the
+speed (2.1% of the design's cells at release 1.1, against the limit of
+28%). RVT was weighed against the leakage that it would save. The cells'
+leakage is small beside their switching power on this kit:
+
+=========  ==========  ==========  ==================  ==================
+Level      TT, LVT     SS, LVT     TT, all RVT         SS, all RVT
+           and SLVT    and SLVT    (same netlist)      (same netlist)
+=========  ==========  ==========  ==================  ==================
+pipe       0.039 mW    0.343 mW    0.003 mW            0.044 mW
+engine     0.030 mW    0.286 mW    0.003 mW            0.041 mW
+top        0.054 mW    0.400 mW    0.002 mW            0.030 mW
+=========  ==========  ==========  ==================  ==================
+
+At TT, where the power is judged, a pipe's cells leak 0.04 mW against the
+37.5 mW that they draw in the 1.1 workload run, so even a pipe made all of RVT would
+save under 0.1% of its power, and at SS under 1%. RVT cells are about a
+fifth slower, and the pipe's reach read and the top's header inputs have
+no such margin. So RVT is not used: its saving does not pay for the timing
+that it would take. ``make leakage`` reads each level's final netlist with the kit's Liberty at
+TT and SS, and with every cell read as its RVT twin for the last two
+columns. The macros are left out, since their powers are the
+specification's assumptions.
 
 Timing
 ------
