@@ -22,7 +22,8 @@ module flu_collar_128x64 (
   output logic        bist_fail,
   output logic [7:0]  bist_fail_addr,
 
-  input  logic        test_mode
+  input  logic        test_mode,
+  input  logic        scan_en
 );
 
   logic        in_range;
@@ -37,6 +38,8 @@ module flu_collar_128x64 (
   logic        expect_q;
   logic [7:0]  check_addr_q;
   logic [63:0] bypass_q;
+  logic        check_load;
+  logic        clk_check;
 
   // input muxes
   assign in_range    = !bist_addr[7];
@@ -67,8 +70,18 @@ module flu_collar_128x64 (
 
   assign rdata = test_mode ? bypass_q : macro_rdata;
 
-  // read compare
-  always_ff @(posedge clk) begin
+  // Read compare, clocked only while a BIST command or its result is in
+  // flight. The command copies are used only behind check_q.
+  assign check_load = !rst_n || bist_en || check_q || bist_fail;
+
+  flu_clock_gate u_gate_check (
+    .clk         (clk),
+    .enable      (check_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_check)
+  );
+
+  always_ff @(posedge clk_check) begin
     if (!rst_n) begin
       check_q      <= 1'b0;
       expect_q     <= 1'b0;

@@ -150,6 +150,11 @@ module flu_pipe
   logic [COLLARS-1:0]       collar_fail;
   logic [7:0]               collar_fail_addr [COLLARS];
 
+  logic                     clk_stage2;
+  logic                     clk_stage3;
+  logic                     clk_operand4;
+  logic                     clk_operand5;
+
   // chains are stitched after synthesis
   assign scan_out = '0;
 
@@ -212,6 +217,7 @@ module flu_pipe
   flu_pipe_queue u_queue (
     .clk        (clk),
     .rst_n      (reset_n),
+    .scan_en    (scan_en),
     .bc_valid   (bc_valid),
     .bc_dest    (bc_dest),
     .bc_row     (bc_row),
@@ -240,6 +246,7 @@ module flu_pipe
   flu_pipe_table u_table (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .tab_valid     (tab_valid),
     .tab_cmd       (tab_cmd),
     .tab_table     (tab_table),
@@ -475,7 +482,8 @@ module flu_pipe
     .bist_data      (bist_data_q),
     .bist_fail      (collar_fail[COLLARS-1]),
     .bist_fail_addr (collar_fail_addr[COLLARS-1]),
-    .test_mode      (test_mode)
+    .test_mode      (test_mode),
+    .scan_en        (scan_en)
   );
 
   // MBIST result
@@ -491,12 +499,31 @@ module flu_pipe
     .bist_fail_addr  (bist_fail_addr)
   );
 
-  // lookup fields, edges 2 and 3
-  always_ff @(posedge clk) begin
+  // Lookup fields, edges 2 and 3. Each stage of data registers from here to
+  // edge 9 loads only behind a valid header, because the result register
+  // masks the fields of an empty slot.
+  flu_clock_gate u_gate_stage2 (
+    .clk         (clk),
+    .enable      (valid_1),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stage2)
+  );
+
+  always_ff @(posedge clk_stage2) begin
     mode_2   <= mode_1;
     hash_2   <= header_1[HDR_HASH_LSB +: HASH_W];
     source_2 <= header_1[HDR_SRC_LSB +: LINK_W];
     tag_2    <= header_1[HDR_TAG_LSB +: TAG_W];
+  end
+
+  flu_clock_gate u_gate_stage3 (
+    .clk         (clk),
+    .enable      (valid_stage[2]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stage3)
+  );
+
+  always_ff @(posedge clk_stage3) begin
     mode_3   <= mode_2;
     hash_3   <= hash_2;
     source_3 <= source_2;
@@ -512,17 +539,33 @@ module flu_pipe
   end
 
   // selector operand, the hash or the pointer in the top byte
-  always_ff @(posedge clk) begin
+  flu_clock_gate u_gate_operand4 (
+    .clk         (clk),
+    .enable      (valid_stage[3]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_operand4)
+  );
+
+  always_ff @(posedge clk_operand4) begin
     operand_4 <= (mode_3 == MODE_POINTER) ? {pointer_3, {(HASH_W-POINTER_W){1'b0}}} : hash_3;
   end
 
-  always_ff @(posedge clk) begin
+  flu_clock_gate u_gate_operand5 (
+    .clk         (clk),
+    .enable      (valid_stage[4]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_operand5)
+  );
+
+  always_ff @(posedge clk_operand5) begin
     operand_5 <= operand_4;
   end
 
   // group weighting and prefix sums
   flu_pipe_weigh u_weigh (
     .clk      (clk),
+    .scan_en  (scan_en),
+    .valid    (valid_stage[6:3]),
     .eligible (eligible_3),
     .weights  (weights_3),
     .total    (total_5),
@@ -532,6 +575,8 @@ module flu_pipe
   // selector
   flu_pipe_scale u_scale (
     .clk      (clk),
+    .scan_en  (scan_en),
+    .valid    (valid_stage[5]),
     .operand  (operand_5),
     .total    (total_5),
     .select   (select_7),
@@ -543,15 +588,18 @@ module flu_pipe
     .WIDTH  (CARRY_W),
     .STAGES (4)
   ) u_carry (
-    .clk (clk),
-    .in  ({eligible_3, weights_3, mode_3, source_3, tag_3}),
-    .out ({eligible_7, weights_7, mode_7, source_7, tag_7})
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (valid_stage[6:3]),
+    .in      ({eligible_3, weights_3, mode_3, source_3, tag_3}),
+    .out     ({eligible_7, weights_7, mode_7, source_7, tag_7})
   );
 
   // group and link search, result
   flu_pipe_search u_search (
     .clk       (clk),
     .rst_n     (reset_n),
+    .scan_en   (scan_en),
     .valid     (valid_stage[7]),
     .select    (select_7),
     .prefix    (prefix_7),

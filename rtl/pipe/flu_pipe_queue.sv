@@ -9,6 +9,7 @@ module flu_pipe_queue
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // broadcast from the engine
   input  logic               bc_valid,
@@ -77,6 +78,12 @@ module flu_pipe_queue
   logic [2:0]            written;
 
   logic [OWED_W-1:0]     credits_owed;
+
+  logic [3:0]            head_load;
+  logic [ENTRIES-1:0]    entry_load;
+  logic                  clk_next;
+  logic                  lists_load;
+  logic                  clk_lists;
 
   // input register. The valid flop has no reset, so a transfer in the first
   // cycle after reset is kept while the partition's registered reset is
@@ -187,16 +194,34 @@ module flu_pipe_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
+  // A head loads from a new row of its bank or from the move picked for it.
+  // The gate enables come from flops and cover every direct load and move.
+  for (genvar b = 0; b < 4; b++) begin : g_head
+    logic             clk_head;
+    logic [7:0]       addr;
+    logic [ROW_W-1:0] row;
+
+    assign head_load[b] = (in_valid && in_bank == 2'(b)) || (listed[b] && move_bank == 2'(b));
+
+    flu_clock_gate u_gate_head (
+      .clk         (clk),
+      .enable      (head_load[b]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_head)
+    );
+
+    always_ff @(posedge clk_head) begin
       if (direct && in_bank == 2'(b)) begin
-        write_addr[b] <= in_dest[9:2];
-        write_data[b] <= in_row;
+        addr <= in_dest[9:2];
+        row  <= in_row;
       end else if (moved[b]) begin
-        write_addr[b] <= move_addr;
-        write_data[b] <= move_row;
+        addr <= move_addr;
+        row  <= move_row;
       end
     end
+
+    assign write_addr[b] = addr;
+    assign write_data[b] = row;
   end
 
   // array entries
@@ -208,11 +233,47 @@ module flu_pipe_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (alloc) begin
-      entry_addr[alloc_index]  <= in_dest[9:2];
-      entry_row[alloc_index]   <= in_row;
+  // An entry is clocked when a row arrives and it is the lowest free entry.
+  // That covers every allocation and leaves out the direct-write term, which
+  // is too deep for a gate enable.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic             clk_entry;
+    logic [7:0]       addr;
+    logic [ROW_W-1:0] row;
+
+    if (i == 0) begin : g_first
+      assign entry_load[i] = in_valid && !entry_valid[i];
+    end else begin : g_next
+      assign entry_load[i] = in_valid && !entry_valid[i] && &entry_valid[i-1:0];
     end
+
+    flu_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (entry_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      if (alloc_select[i]) begin
+        addr <= in_dest[9:2];
+        row  <= in_row;
+      end
+    end
+
+    assign entry_addr[i] = addr;
+    assign entry_row[i]  = row;
+  end
+
+  // links, written only when a row arrives
+  flu_clock_gate u_gate_next (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_next)
+  );
+
+  always_ff @(posedge clk_next) begin
     for (int b = 0; b < 4; b++) begin
       if (joins[b] && listed[b]) begin
         entry_next[list_tail[b]] <= alloc_index;
@@ -220,8 +281,18 @@ module flu_pipe_queue
     end
   end
 
-  // bank lists through the array
-  always_ff @(posedge clk) begin
+  // Bank lists through the array. They change only when a row arrives or a
+  // listed row moves up.
+  assign lists_load = !rst_n || in_valid || listed != '0;
+
+  flu_clock_gate u_gate_lists (
+    .clk         (clk),
+    .enable      (lists_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_lists)
+  );
+
+  always_ff @(posedge clk_lists) begin
     if (!rst_n) begin
       for (int b = 0; b < 4; b++) begin
         list_count[b] <= '0;

@@ -5,8 +5,10 @@ module flu_pipe_scale
   import flu_pkg::*;
 (
   input  logic               clk,
+  input  logic               scan_en,
 
   // edge 5
+  input  logic               valid,
   input  logic [HASH_W-1:0]  operand,
   input  logic [TOTAL_W-1:0] total,
 
@@ -27,9 +29,17 @@ module flu_pipe_scale
   logic [HASH_W+TOP_W-1:0]   partial_top;
   logic                      zero_6;
   logic [PRODUCT_W-1:0]      product;
+  logic                      clk_partial;
 
   // partial products at edge 6
-  always_ff @(posedge clk) begin
+  flu_clock_gate u_gate_partial (
+    .clk         (clk),
+    .enable      (valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_partial)
+  );
+
+  always_ff @(posedge clk_partial) begin
     for (int k = 0; k < SLICES - 1; k++) begin
       partial[k] <= PARTIAL_W'(operand) * PARTIAL_W'(total[k*SLICE_W +: SLICE_W]);
     end

@@ -9,6 +9,7 @@ module flu_pipe_search
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // edge 7
   input  logic                    valid,
@@ -98,6 +99,9 @@ module flu_pipe_search
   logic [LINK_W-1:0]            link;
   logic [RES_W-1:0]             result;
 
+  logic                         clk_group;
+  logic                         clk_rank;
+
   // Group search at edge 8. The prefixes never decrease, so the groups that
   // s has reached form a run from group 0, and the chosen group ends it.
   always_comb begin
@@ -136,7 +140,14 @@ module flu_pipe_search
     end
   end
 
-  always_ff @(posedge clk) begin
+  flu_clock_gate u_gate_group (
+    .clk         (clk),
+    .enable      (valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_group)
+  );
+
+  always_ff @(posedge clk_group) begin
     offset_8  <= offset;
     weight_8  <= weight;
     members_8 <= members;
@@ -160,7 +171,14 @@ module flu_pipe_search
     assign ranks[rank_lsb(i) +: WIDTH] = WIDTH'(count_below(members_8, i));
   end
 
-  always_ff @(posedge clk) begin
+  flu_clock_gate u_gate_rank (
+    .clk         (clk),
+    .enable      (valid_8),
+    .test_enable (scan_en),
+    .gated_clk   (clk_rank)
+  );
+
+  always_ff @(posedge clk_rank) begin
     above_9   <= above;
     ranks_9   <= ranks;
     members_9 <= members_8;

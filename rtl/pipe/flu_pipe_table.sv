@@ -8,6 +8,7 @@ module flu_pipe_table
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // table bus
   input  logic               tab_valid,
@@ -81,6 +82,11 @@ module flu_pipe_table
   logic                     bounce;
   logic                     finish;
   logic [31:0]              word_out;
+
+  logic                     request_load;
+  logic                     buffer_load;
+  logic                     clk_request;
+  logic                     clk_row_buffer;
 
   // input register. The valid flop has no reset, so a transfer in the first
   // cycle after reset is kept while the partition's registered reset is
@@ -158,7 +164,16 @@ module flu_pipe_table
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign request_load = state == IDLE && in_valid;
+
+  flu_clock_gate u_gate_request (
+    .clk         (clk),
+    .enable      (request_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_request)
+  );
+
+  always_ff @(posedge clk_request) begin
     if (state == IDLE && in_valid) begin
       req_cmd   <= in_cmd;
       req_table <= in_table;
@@ -181,8 +196,18 @@ module flu_pipe_table
 
   assign force_slot = state == SLOT && !take && waited == WAIT_W'(STARVE_CYCLES - FORCE_LEAD);
 
-  // row buffer
-  always_ff @(posedge clk) begin
+  // Row buffer. The gate opens in reset, for a buffer write held before the
+  // slot checks, and for every read data load.
+  assign buffer_load = !rst_n || (state == HELD && req_cmd == TAB_BUF_WRITE) || (state == READ && !is_write);
+
+  flu_clock_gate u_gate_row_buffer (
+    .clk         (clk),
+    .enable      (buffer_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_row_buffer)
+  );
+
+  always_ff @(posedge clk_row_buffer) begin
     if (!rst_n) begin
       row_buffer <= '0;
     end else if (start && req_cmd == TAB_BUF_WRITE) begin

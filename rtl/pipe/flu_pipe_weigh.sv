@@ -7,6 +7,10 @@ module flu_pipe_weigh
   import flu_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    scan_en,
+
+  // valid of the header at edges 3 to 6
+  input  logic [6:3]              valid,
 
   // edge 3
   input  logic [LINKS-1:0]        eligible,
@@ -69,6 +73,11 @@ module flu_pipe_weigh
   logic [PLACES_W-1:0]  place_6 [BLOCKS];
   logic [OFFSETS_W-1:0] block_offset_6;
 
+  logic                 clk_share;
+  logic                 clk_sum;
+  logic                 clk_offset;
+  logic                 clk_prefix;
+
   // group shares at edge 4
   always_comb begin
     for (int g = 0; g < WEIGHT_GROUPS; g++) begin
@@ -79,7 +88,14 @@ module flu_pipe_weigh
     end
   end
 
-  always_ff @(posedge clk) begin
+  flu_clock_gate u_gate_share (
+    .clk         (clk),
+    .enable      (valid[3]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_share)
+  );
+
+  always_ff @(posedge clk_share) begin
     for (int g = 0; g < WEIGHT_GROUPS; g++) begin
       share_4[g] <= SHARE_W'(count[g]) * SHARE_W'(weights[g*WEIGHT_W +: WEIGHT_W]);
     end
@@ -110,7 +126,14 @@ module flu_pipe_weigh
                                 + BLOCK_W'(share_4[q*BLOCK + BLOCK - 1]);
   end
 
-  always_ff @(posedge clk) begin
+  flu_clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      (valid[4]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_sum)
+  );
+
+  always_ff @(posedge clk_sum) begin
     total         <= total_sum;
     place_5       <= place_sum;
     block_total_5 <= block_total_sum;
@@ -129,13 +152,27 @@ module flu_pipe_weigh
     end
   end
 
-  always_ff @(posedge clk) begin
+  flu_clock_gate u_gate_offset (
+    .clk         (clk),
+    .enable      (valid[5]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_offset)
+  );
+
+  always_ff @(posedge clk_offset) begin
     place_6        <= place_5;
     block_offset_6 <= offset_sum;
   end
 
   // group prefixes at edge 7, each at its own width. Group 0 starts at 0
   // and has no register.
+  flu_clock_gate u_gate_prefix (
+    .clk         (clk),
+    .enable      (valid[6]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_prefix)
+  );
+
   for (genvar g = 1; g < WEIGHT_GROUPS; g++) begin : g_prefix
     localparam int Q     = g / BLOCK;
     localparam int K     = g % BLOCK;
@@ -153,7 +190,7 @@ module flu_pipe_weigh
                    + WIDTH'(place_6[Q][place_lsb(K) +: place_width(K)]);
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_prefix) begin
       prefix_q <= sum;
     end
 
