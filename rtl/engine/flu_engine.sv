@@ -152,7 +152,8 @@ module flu_engine
     .column_bits    (column_bits),
     .release_buffer (release_buffer),
     .beat_waiting   (beat_waiting),
-    .dropped        (dropped)
+    .dropped        (dropped),
+    .scan_en        (scan_en)
   );
 
   flu_engine_table u_table (
@@ -177,7 +178,8 @@ module flu_engine
     .row_load     (row_load),
     .row_read     (row_read),
     .row_done     (row_done),
-    .busy         (table_busy)
+    .busy         (table_busy),
+    .scan_en      (scan_en)
   );
 
   flu_engine_sequencer u_sequencer (
@@ -211,7 +213,8 @@ module flu_engine
     .restart        (restart),
     .restart_link   (restart_link),
     .initializing   (initializing),
-    .busy           (sequencer_busy)
+    .busy           (sequencer_busy),
+    .scan_en        (scan_en)
   );
 
   flu_engine_credits u_credits (
@@ -232,7 +235,8 @@ module flu_engine
     .links_down   (init),
     .restart      (restart),
     .restart_link (restart_link),
-    .link_up      (link_up)
+    .link_up      (link_up),
+    .scan_en      (scan_en)
   );
 
   flu_engine_counters u_counters (
@@ -241,7 +245,8 @@ module flu_engine
     .applied    (restart),
     .dropped    (dropped),
     .msg_count  (msg_count),
-    .msg_errors (msg_errors)
+    .msg_errors (msg_errors),
+    .scan_en    (scan_en)
   );
 
   // drain before the March

@@ -13,7 +13,9 @@ module flu_engine_keepalive
   input  logic                  restart,
   input  logic [LINK_W-1:0]     restart_link,
 
-  output logic [LINKS-1:0]      link_up
+  output logic [LINKS-1:0]      link_up,
+
+  input  logic                  scan_en
 );
 
   logic [LINKS-1:0]      status_q;
@@ -24,6 +26,8 @@ module flu_engine_keepalive
   logic [AGE_W-1:0]      age [LINKS];
   logic [LINKS-1:0]      expired;
   logic [LINKS-1:0]      alive;
+  logic                  enable_age;
+  logic                  clk_age;
 
   // input registers
   always_ff @(posedge clk) begin
@@ -54,6 +58,16 @@ module flu_engine_keepalive
     end
   end
 
+  // age clock gate
+  assign enable_age = tick || restart;
+
+  flu_clock_gate u_gate_age (
+    .clk         (clk),
+    .enable      (enable_age),
+    .test_enable (scan_en),
+    .gated_clk   (clk_age)
+  );
+
   // ages, one a link
   // A link whose age reaches the timeout is marked expired and its age
   // stops, which stands for the age of 4,095. It stays down until its next
@@ -74,7 +88,7 @@ module flu_engine_keepalive
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_age) begin
       if (restart_here) begin
         age[i] <= '0;
       end else if (tick && !expired[i]) begin

@@ -27,7 +27,9 @@ module flu_engine_reassembly
   input  logic                  release_buffer,
 
   output logic                  beat_waiting,
-  output logic [1:0]            dropped
+  output logic [1:0]            dropped,
+
+  input  logic                  scan_en
 );
 
   logic                  in_valid;
@@ -52,6 +54,7 @@ module flu_engine_reassembly
   logic                  misplaced_last;
   logic                  full_next;
   logic [ROW_W-1:0]      column_beat;
+  logic                  clk_buffer;
 
   // input register, which also holds the beat taken as rm_ready falls
   assign take = in_valid && !full;
@@ -105,7 +108,16 @@ module flu_engine_reassembly
   end
 
   // beat storage
-  always_ff @(posedge clk) begin
+  // The gate opens on every beat taken, a superset of the load that stays
+  // off the link compare behind skipped.
+  flu_clock_gate u_gate_buffer (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (clk_buffer)
+  );
+
+  always_ff @(posedge clk_buffer) begin
     if (take && !skipped) begin
       buffer[position] <= in_data;
     end

@@ -49,7 +49,9 @@ module flu_engine_sequencer
   output logic [LINK_W-1:0] restart_link,
 
   output logic              initializing,
-  output logic              busy
+  output logic              busy,
+
+  input  logic              scan_en
 );
 
   logic [7:0]        init_row;
@@ -87,6 +89,8 @@ module flu_engine_sequencer
   logic              do_software;
 
   logic [1:0]        capture;
+  logic              capture_any;
+  logic              clk_slot;
   logic [1:0]        allocate;
   logic [1:0]        free_now;
   logic [1:0]        busy_next;
@@ -195,6 +199,18 @@ module flu_engine_sequencer
     read_bits     <= column_bits;
   end
 
+  // slot data clock gate
+  // One gate serves both slots, because a gate for each slot would put one
+  // register array on two clocks.
+  assign capture_any = |capture;
+
+  flu_clock_gate u_gate_slot (
+    .clk         (clk),
+    .enable      (capture_any),
+    .test_enable (scan_en),
+    .gated_clk   (clk_slot)
+  );
+
   // slot bookkeeping
   for (genvar s = 0; s < 2; s++) begin : g_slot
     assign capture[s]      = read_valid && !read_software && read_slot == 1'(s);
@@ -235,7 +251,7 @@ module flu_engine_sequencer
 
     // bit L replaced as the row is captured
     for (genvar b = 0; b < 4; b++) begin : g_row
-      always_ff @(posedge clk) begin
+      always_ff @(posedge clk_slot) begin
         if (capture[s]) begin
           slot_data[s][b] <= (bank_rdata[b] & ~link_select) | ({ROW_W{read_bits[b]}} & link_select);
         end

@@ -32,7 +32,9 @@ module flu_engine_table
   input  logic [ROW_W-1:0]      row_read,
   input  logic                  row_done,
 
-  output logic                  busy
+  output logic                  busy,
+
+  input  logic                  scan_en
 );
 
   logic              request;
@@ -49,6 +51,8 @@ module flu_engine_table
   logic              row_start;
   logic              pending;
   logic              accepted;
+  logic              enable_row_buffer;
+  logic              clk_row_buffer;
 
   // request register
   // The valid flop takes no reset, so a request sent in the top's first
@@ -112,7 +116,18 @@ module flu_engine_table
   assign busy        = request || held || pending;
 
   // row buffer
-  always_ff @(posedge clk) begin
+  // The gate opens on any request in hand rather than on the decoded
+  // buffer write, which lies several gate levels deeper.
+  assign enable_row_buffer = row_load || request || held;
+
+  flu_clock_gate u_gate_row_buffer (
+    .clk         (clk),
+    .enable      (enable_row_buffer),
+    .test_enable (scan_en),
+    .gated_clk   (clk_row_buffer)
+  );
+
+  always_ff @(posedge clk_row_buffer) begin
     if (row_load) begin
       row_buffer <= row_read;
     end else if (buffer_write) begin
