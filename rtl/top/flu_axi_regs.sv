@@ -8,6 +8,7 @@ module flu_axi_regs
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // AXI4-Lite
   input  logic                  s_axi_awvalid,
@@ -106,6 +107,10 @@ module flu_axi_regs
   logic                  chan_free;
   logic                  chan_end;
   logic                  chan_err;
+  logic                  write_load;
+  logic                  read_load;
+  logic                  clk_write;
+  logic                  clk_read;
 
   assign core_down = core_in_reset || core_flush;
 
@@ -146,13 +151,35 @@ module flu_axi_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Write and read clock gates. The read data loads only while a read is
+  // held or the core side has a request, so ar_full and req cover it.
+  assign write_load = aw_take || w_take;
+  assign read_load  = ar_take || ar_full || req;
+
+  flu_clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_write)
+  );
+
+  flu_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_read)
+  );
+
+  always_ff @(posedge clk_write) begin
     if (aw_take)
       aw_addr <= s_axi_awaddr[11:2];
     if (w_take) begin
       w_data  <= s_axi_wdata;
       w_whole <= s_axi_wstrb == 4'hF;
     end
+  end
+
+  always_ff @(posedge clk_read) begin
     if (ar_take)
       ar_addr <= s_axi_araddr[11:2];
   end
@@ -328,7 +355,7 @@ module flu_axi_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_read) begin
     if (read_now)
       s_axi_rdata <= read_err ? '0 : read_value;
     else if (chan_end && !req_write)

@@ -8,6 +8,7 @@ module flu_core_access
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // request from the AXI side, held while req is high
   input  logic                       req,
@@ -79,6 +80,8 @@ module flu_core_access
   logic                    done_q;
   logic                    err_q;
   logic [31:0]             rdata_q;
+  logic                    access_active;
+  logic                    clk_access;
 
   assign core_idle  = state == IDLE;
   assign core_done  = state == DONE;
@@ -198,8 +201,19 @@ module flu_core_access
     end
   end
 
+  // Settings, table request fields and the answer change only while a
+  // request executes or waits for its table, and the settings also in reset.
+  assign access_active = state == EXEC || state == WAIT_TABLE || !rst_n;
+
+  flu_clock_gate u_gate_access (
+    .clk         (clk),
+    .enable      (access_active),
+    .test_enable (scan_en),
+    .gated_clk   (clk_access)
+  );
+
   // keepalive settings
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_access) begin
     if (!rst_n) begin
       cfg_prescale <= PRESCALE_W'(1023);
       cfg_timeout  <= AGE_W'(4095);
@@ -217,7 +231,7 @@ module flu_core_access
   assign drain_data  = op_data;
 
   // table request fields
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_access) begin
     if (state == EXEC) begin
       tab_word  <= op_addr[1:0];
       tab_wdata <= op_data;
@@ -246,7 +260,7 @@ module flu_core_access
         rdata_q <= tab_rdata[t];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_access) begin
     if (state == WAIT_TABLE && done_q)
       resp_data <= rdata_q;
     else if (state == EXEC)

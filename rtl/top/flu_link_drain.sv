@@ -5,6 +5,7 @@ module flu_link_drain
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               write,
   input  logic [1:0]         word,
   input  logic [31:0]        data,
@@ -16,8 +17,17 @@ module flu_link_drain
   localparam int WORDS = LINKS / 32;
 
   logic [LINKS-1:0] drain;
+  logic             clk_drain;
 
-  always_ff @(posedge clk) begin
+  // drain mask clock gate
+  flu_clock_gate u_gate_drain (
+    .clk         (clk),
+    .enable      (write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_drain)
+  );
+
+  always_ff @(posedge clk_drain) begin
     if (!rst_n)
       drain <= '0;
     else

@@ -8,6 +8,7 @@ module flu_mbist_ctrl
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 start,
 
@@ -76,6 +77,8 @@ module flu_mbist_ctrl
   logic        any_fail;
   logic [MACRO_W-1:0] first_macro;
   logic [7:0]  first_addr;
+  logic        run_active;
+  logic        clk_run;
 
   assign wait_over       = wait_count == '0;
   assign partitions_idle = &bist_idle;
@@ -87,8 +90,21 @@ module flu_mbist_ctrl
   assign read_now     = element == 3'd5 || (two_ops && !second_op);
   assign last_command = element == 3'd5 && row == 8'd255;
 
+  // In IDLE with the tables ready and no wait left, nothing on this clock
+  // moves, so a start or a reset opens the gate. The background registers
+  // follow element and row a cycle late, which falls in DRAIN after a run
+  // and in the table initialization after a reset.
+  assign run_active = !rst_n || start || state != IDLE || !tables_ready || !wait_over;
+
+  flu_clock_gate u_gate_run (
+    .clk         (clk),
+    .enable      (run_active),
+    .test_enable (scan_en),
+    .gated_clk   (clk_run)
+  );
+
   // sequence
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_run) begin
     if (!rst_n) begin
       state        <= IDLE;
       wait_count   <= '0;
@@ -198,7 +214,7 @@ module flu_mbist_ctrl
   end
 
   // address and data background, ignored with NOP
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_run) begin
     bist_addr <= (element == 3'd3 || element == 3'd4) ? ~row : row;
     bist_data <= read_now ? !element[0] : element[0];
   end
@@ -206,7 +222,7 @@ module flu_mbist_ctrl
   // table initialization after reset and after a run
   assign init_start = state == DISABLE && wait_over;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_run) begin
     if (!rst_n) begin
       init_count   <= '0;
       tables_ready <= 1'b0;
@@ -236,7 +252,7 @@ module flu_mbist_ctrl
   assign capture = state == ENABLE || state == MARCH || state == DRAIN;
 
   // status
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_run) begin
     if (!rst_n) begin
       running    <= 1'b0;
       done       <= 1'b0;

@@ -625,6 +625,7 @@ module flu_top
   flu_mbist_ctrl u_mbist_ctrl (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .start           (mbist_start),
     .station_hold    (station_hold),
     .station_idle    (station_idle),
@@ -651,6 +652,7 @@ module flu_top
   flu_axi_regs u_axi_regs (
     .clk              (axi_clk),
     .rst_n            (axi_rst_n),
+    .scan_en          (scan_en),
     .s_axi_awvalid    (s_axi_awvalid),
     .s_axi_awready    (s_axi_awready),
     .s_axi_awaddr     (s_axi_awaddr),
@@ -698,6 +700,7 @@ module flu_top
   flu_core_access u_core_access (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .req           (req),
     .req_write     (req_write),
     .req_addr      (req_addr),
@@ -732,6 +735,7 @@ module flu_top
   flu_link_drain u_link_drain (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .write          (drain_write),
     .word           (drain_word),
     .data           (drain_data),

@@ -1,0 +1,17 @@
+// Clock gate: the kit's integrated clock gate, whose latch holds the enable
+// while the clock is high. The test enable opens it in scan shift.
+module flu_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx2_ASAP7_75t_L u_cell (
+    .CLK (clk),
+    .ENA (enable),
+    .SE  (test_enable),
+    .GCLK(gated_clk)
+  );
+
+endmodule
