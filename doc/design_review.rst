@@ -12,7 +12,11 @@ path and pipe floorplan by a reviewer given only the specification and the
 revised Memories, Floorplan, Timing and Weight groups sections. Rows D-1
 to D-12 come from a review of the link drain of release 1.1, by a reviewer
 given only the requirements and the new sections of the interface document
-and the plan. Testbench runs are named by their ``+test`` argument, and the
+and the plan. Rows R5-1 to R5-5 come from a reading of releases 1.0.1 and
+1.1 as a block owner would read them, and rows G-1 onwards from a review of
+the clock gating, spare cells and threshold voltage of release 1.2 by a
+reviewer given only the requirements and those sections of the plan.
+Testbench runs are named by their ``+test`` argument, and the
 drain runs of release 1.1 also by their ``+drain`` argument, which the
 patched testbench adds to five of the twelve runs.
 
@@ -377,3 +381,140 @@ patched testbench adds to five of the twelve runs.
      - The core side's request registers hold it. The top's two chains hold
        861 flops each.
      - the ECO's scan shift simulation (``make eco-scan-shift``)
+   * - R5-1
+     - No register sat behind a clock gate, so every flop and the whole
+       clock tree toggled in every cycle, although the broadcast queues,
+       table access, reassembly and keepalive state, the register block and
+       the MBIST state load rarely.
+     - medium
+     - 78.2% of the flops sit behind gates through one wrapper over the
+       kit's clock gate (plan, Clock gating).
+     - the sign-off's power check (goal power_mw at most 275 mW) and
+       ``make idle-power`` on the release run
+   * - R5-2
+     - The top's repair before routing disagreed with the sign-off: the
+       flow's global-route WNS was -41.4 ps at 1.0.1 against +7.4 ps signed
+       off, and the routed ECO stage took buffers off 303 hold paths and
+       added 1,348 buffers and 884 resizes for slew and load at TT, which the
+       flow, loading SS and FF alone, did not see.
+     - medium
+     - The stages after placement load TT too, the global-route stage
+       repairs slew and load on its routes with the routed ECO's margins,
+       and the trunk's branches are balanced on the global routes before
+       their hold repair, so the input ports are no longer padded against a
+       skew that the routed balance removes (runs record of 1.2).
+     - ``make flow-targets``: routed ECO at most 200 cells, global-route
+       WNS within 15 ps of the sign-off's
+   * - R5-3
+     - The drain ECO's incremental route left the top 207 tracks over its
+       adjusted capacity, and its setup fell to +3.6 ps on a table read from
+       ``u_pipe3`` whose wires the router moved.
+     - low
+     - The drain is ordinary RTL from 1.2 and is routed with the rest.
+     - the release run of 1.2 (routing, slack), ``make flat-timing``
+   * - R5-4
+     - No spare cells, so every later fix needed new base layers.
+     - low
+     - About 1% of each level's cells as spare groups on a grid, tied,
+       fixed and out of the chains (plan, Spare cells); the hand-off lists
+       them.
+     - the placement and structure checks of the release run, the spare-cell
+       map in ``make handoff``
+   * - R5-5
+     - Every cell was LVT or SLVT, and no document gave the leakage figures
+       that make that the right choice.
+     - low
+     - The plan's Threshold voltage section gives each level's leakage at TT
+       and SS, as built and as RVT, and keeps LVT.
+     - ``make leakage``
+   * - G-1
+     - A core reset alone closes the keepalive ages' gate (prescaler tick
+       or restart), so a reset in the ages' logic would never act, and a
+       link silent for most of its timeout could leave the reset up.
+     - high (none in the design)
+     - The ages have no reset in their logic and never had, and each link's
+       expired flag, which is on the free clock, resets to expired. Only a
+       message for the link clears it and restarts the age, so an age from
+       before a reset is never read. The plan now states this for every
+       data group whose enable has no reset.
+     - ``+test=reset_core``, ``+test=reset_both``, ``make four-state``
+   * - G-2
+     - The gate table did not say which reset its enables name, and an AXI
+       reset alone with a table request outstanding, or a core reset with
+       the AXI side waiting, had no stated outcome.
+     - medium
+     - Every reset in an enable is the core reset; the AXI groups have none.
+       The outcomes of either reset alone are those of the plan's Resets
+       section (the sticky flag and SLVERR), which the gates do not change.
+     - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_both``
+   * - G-3
+     - A queue entry freed and refilled in one cycle could make the entry's
+       enable deep, or a row meet a full queue.
+     - medium (none in the design)
+     - The queue depth and credits of the plan's Credits and queue depth
+       section keep a row from meeting a full queue. The entry and head
+       enables come from flops through an AND of the entries' valid bits,
+       and the sign-off times every gate's enable at SS and FF.
+     - ``+test=messages``, ``+test=one_bank``, the sign-off's slack check
+   * - G-4
+     - The plan said the timer passes no clock through a gate whose test
+       enable is held at 1, so that shift would go untimed at sign-off, and
+       capture had no timing.
+     - medium
+     - The claim was wrong for the router's timer and is taken out: a gated
+       register has the same clock arrival in shift with ``scan_en`` held at
+       1. The sign-off times shift, and ``make capture-timing`` times capture
+       at SS and FF with ``test_mode`` selecting the test clock.
+     - the sign-off's slack and clocks checks in shift, ``make
+       capture-timing``, ``make scan-shift``
+   * - G-5
+     - An MBIST run with reachability messages and queued broadcast rows
+       still live.
+     - medium (unchanged by the gates)
+     - The plan's MBIST and Resets sections state what happens to messages
+       and queued rows around a run; the gates leave it as it was.
+     - ``+test=mbist``, ``+test=mbist +drain=mbist``
+   * - G-6
+     - Spare cells serve no function, and counted apart they leave the
+       size figures short of the delivered layout.
+     - medium
+     - The spares are kept, because a later fix in the metal layers needs
+       them. The sign-off's own figures (cells, area, utilization) count
+       them, and the documents give the spare count beside them.
+     - the placement check of the release run, ``make flu_pipe-check``
+   * - G-7
+     - A plain spare flop could not join a chain in a later fix.
+     - low
+     - The spare flop is the kit's scan flop (SDFHx1). Its place is fixed
+       with the rest of its group, the chain checks leave spare flops out
+       by name, and the sign-off's equivalence check passed with the spares
+       in the netlist.
+     - ``make scan-shift``, ``make flu_pipe-check``, the sign-off's equiv
+   * - G-8
+     - The AXI gates' enables come straight from the ``s_axi_`` valid ports.
+     - low
+     - These paths lie within the AXI ports' 888 ps and are timed as port
+       paths to the gate's enable check.
+     - the sign-off's slack check
+   * - G-9
+     - A mutant that ties an enable to 1 changes no port, so no test can
+       catch it.
+     - low
+     - The sign-off's mutant check replaces such mutants when its proof
+       shows no change at the outputs; one left undecided counts as a
+       survivor and is listed.
+     - the sign-off's mutants check
+   * - G-10
+     - The leakage shares were taken against the ungated power, and the
+       pipe's leakage was given as 0.05 and 0.039 mW.
+     - low
+     - The shares are restated against the measured 1.2 power, with the
+       leakage of ``make leakage`` alone.
+     - ``make leakage``, the sign-off's power check
+   * - G-11
+     - A run record was cited by its file name.
+     - low (none)
+     - The run records are the project's own files under ``runs/``, which
+       the documents name by path; the rule on titles applies to reference
+       documents.
+     - none needed

@@ -829,7 +829,14 @@ gated clock is ``clk`` AND the latch, so it cannot glitch. The
 ``test_enable`` of every gate is the level's ``scan_en``.
 
 A group's enable is the condition under which any of its registers can
-change, with the synchronous reset included where the group has one. The
+change, with the synchronous reset included where the group has one. That
+reset is always the core reset, ``rst_n`` after its synchronizer, and the
+AXI groups have none. The data groups without a reset in their enable have
+no reset in their logic either (stage data, queue rows, row buffers, the
+message buffer, the keepalive ages), and each is read only behind a flag
+that does reset. A link's expired flag, for example, resets to expired, and
+only a message for the link clears it and restarts its age, so an age left
+from before a reset is never used. The
 registers keep their next-state logic, so a gate changes no value that
 reaches a port. Inside, a stage register now keeps its last value while no
 header passes instead of loading whatever stood in front of it, which no
@@ -932,10 +939,11 @@ capture    ``scan_en`` is 0 and the gates follow their enables, which come
            logic would load
 =========  =============================================================
 
-The timer passes no clock through a gate whose test enable is held at 1,
-so the layout flow times its shift mode with ``scan_en`` free, which
-covers shift and capture together. The sign-off holds ``scan_en`` at 1 in
-shift and times the gated registers itself.
+In shift the timers carry the clock through every gate, whose test enable
+is held at 1, so the chains through gated registers are timed at SS and FF
+like the others. Capture is timed by ``make capture-timing`` at SS and FF,
+with the AXI domain on the test clock through the mux, which ``test_mode``
+selects.
 
 Power
 -----
@@ -968,8 +976,9 @@ made in the metal layers alone. They are placed after global placement by
 of six on a regular grid over the free core area, which the script finds
 from the core box and the macros' and partitions' outlines. A group holds an
 inverter (INVx2), a NAND2, a NOR2, an AO22 (a 2:1 mux with the group's
-inverter on its select), a flop (DFFHQNx1) and a tie-low cell, which ties
-every input of the group, the flop's clock too. The outputs are left open.
+inverter on its select), a scan flop (SDFHx1, so that a fix that uses it
+can join a chain) and a tie-low cell, which ties every input of the group,
+the flop's clock too. The outputs are left open.
 The spares are placed after the scan chains are stitched, so no chain
 reaches them, and their logic cells and tie nets are held with
 ``set_dont_touch`` and their places fixed after the first legalization, so

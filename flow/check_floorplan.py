@@ -259,8 +259,9 @@ def main():
 
     # scan chains
     chains = read_chains(args.chains)
+    # the spare flops (flow/spare_cells.tcl) are scan flops on no chain
     flops = {name.replace("\\", "") for name, (master, _) in design["components"].items()
-             if master.startswith("SDFH")}
+             if master.startswith("SDFH") and not re.fullmatch(r"spare_\d+_flop", name)}
     if len(chains) != chain_target:
         faults.append(f"{len(chains)} chains, the level has {chain_target}")
     lengths = [chain["length"] for chain in chains]

@@ -6,6 +6,8 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"^SDFHx\w+_ASAP7_75t_\w+$")
+# spare flops (flow/spare_cells.tcl) stand on no chain
+SPARE_FLOP = re.compile(r"spare_\d+_flop")
 BUFFER = re.compile(r"^(BUFx|HB\dx)\w+_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)\w+_ASAP7_75t_\w+$")
 # the gate that the stitching puts between a chain's last flop and scan_out,
@@ -278,7 +280,7 @@ class Tracer:
         for instance, (cell, _) in module.instances.items():
             if cell in self.modules:
                 found |= self.scan_flops(self.modules[cell], f"{prefix}{instance}.")
-            elif SCAN_FLOP.match(cell):
+            elif SCAN_FLOP.match(cell) and not SPARE_FLOP.fullmatch(instance):
                 found.add(prefix + instance)
         return found
 

@@ -1,13 +1,13 @@
 # Spare cells for later metal-only fixes: small groups on a regular grid over
 # the free core area, inputs tied low, outputs open, out of the scan chains.
 # Each group holds an inverter, a NAND2, a NOR2, an AO22 (a 2:1 mux with the
-# inverter on its select) and a flop, with a tie cell of its own.
+# inverter on its select) and a scan flop, with a tie cell of its own.
 set spare_masters {
   inv  INVx2_ASAP7_75t_L
   nand NAND2x1_ASAP7_75t_L
   nor  NOR2x1_ASAP7_75t_L
   mux  AO22x1_ASAP7_75t_L
-  flop DFFHQNx1_ASAP7_75t_L
+  flop SDFHx1_ASAP7_75t_L
 }
 set spare_share 0.01
 
