@@ -102,7 +102,8 @@ $(LEVEL_DIR)/7_cts.odb: $(LEVEL_DIR)/6_placed.odb flow/clock_tree.tcl flow/clock
 $(LEVEL_DIR)/8_repair.odb: $(LEVEL_DIR)/7_cts.odb flow/clock_repair.tcl $(AFTER_PLACE) $(SDC_FILE)
 	$(call timed,$(LAYPNR) flow/clock_repair.tcl,cts_repair)
 
-$(LEVEL_DIR)/9_groute.odb: $(LEVEL_DIR)/8_repair.odb flow/global_route.tcl flow/balance_branches.tcl $(AFTER_PLACE)
+$(LEVEL_DIR)/9_groute.odb: $(LEVEL_DIR)/8_repair.odb flow/global_route.tcl flow/balance_branches.tcl \
+                         tools/hooks/repair_design_margins.tcl $(AFTER_PLACE)
 	$(call timed,$(LAYPNR) flow/global_route.tcl,groute)
 	@grep 'GRT-9038' $(LEVEL_DIR)/logs/groute.log | tail -1 | grep -q ' 0 edges short of tracks' || \
 	  { rm -f $@; echo "global routing left edges short of tracks"; exit 1; }
