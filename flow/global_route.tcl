@@ -56,11 +56,11 @@ if {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)]} {
 # port registers on the later leaves miss hold by up to 16 ps, so setup and
 # hold are repaired again on the global routes.
 # Slew and load are repaired here on the global routes, with the margins of
-# the routed ECO, at SS, FF and TT. On placement estimates the long wires of
+# the routed ECO, at SS, FF and TT, the scan_en tree included. On placement estimates the long wires of
 # the top and those into the partitions' pins looked short, and the routed
 # ECO then had to add some 1,500 buffers.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+source tools/hooks/repair_design_margins.tcl
 repair_timing -setup -hold -hold_margin 5
 set ::flu_mode shift
 read_sdc $::env(SDC_FILE)
