@@ -56,7 +56,8 @@ HANDOFF_COPIES = \
   $(foreach level,$(HANDOFF_LEVELS), \
     $(level)/$(level).v:$(HANDOFF_SIGNOFF)/$(level)/layout/final.v:signoff \
     $(foreach corner,$(HANDOFF_CORNERS),$(level)/$(level)_$(corner).spef:$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef:signoff) \
-    $(level)/scan_chains.txt:$(call level_dir,$(level))/scan/chains.txt:scan) \
+    $(level)/scan_chains.txt:$(call level_dir,$(level))/scan/chains.txt:scan \
+    $(level)/spare_cells.txt:$(call level_dir,$(level))/spares/spare_cells.txt:place) \
   $(foreach file,$(FLAT_REPORTS),flat_timing/$(notdir $(file)):$(file):flat-timing) \
   $(foreach file,$(CAPTURE_REPORTS),flu_top/$(notdir $(file)):$(file):capture-timing)
 
