@@ -285,6 +285,12 @@ def main():
     else:
         regions = []
         width, taps = outline(cells, macros, height, utilization)
+        # The outline was frozen at RTL freeze: a later netlist keeps it, at
+        # whatever utilization its cells then give.
+        frozen = float(os.environ.get("CORE_WIDTH", "0"))
+        if frozen:
+            width = frozen
+            taps = height / ROW_HEIGHT * (width / TAP_PITCH + 2) * TAP_AREA
         sites = level["sites"](width, height, collars)
         sides = level["sides"]
     blockages = level["blockages"](width, height, sites) if "blockages" in level else []

@@ -8,6 +8,9 @@ export SCAN_CHAIN_BASE  = 0
 # as tall as the pipes, see flow/flu_pipe/config.mk
 export CORE_UTILIZATION = 52
 export CORE_HEIGHT      = 211.95
+# the core width frozen at RTL freeze (the die_area_um2 goal), which later
+# netlists keep
+export CORE_WIDTH       = 84.888
 export MACRO_PIN_HALO   = 2.16
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
