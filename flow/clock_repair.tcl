@@ -43,16 +43,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# The later repairs took some of these buffers off again: at the top those
-# of the link_status ports, which have a maximum delay but no input delay,
-# and in the 16-group pipe those of bist_en and bist_init. So they are kept
-# as they are, at the top the link_status ones and in a partition all.
-set partition [expr {![info exists ::env(BLOCKS)] || ![llength $::env(BLOCKS)]}]
-foreach buffer $port_buffers {
-  if {$partition || [string match {link_status*} [[[$buffer findITerm A] getNet] getName]]} {
-    set_dont_touch [get_cells [$buffer getName]]
-  }
-}
 
 # At the top the chain ends run to the scan ports on the west edge, up to
 # 500 um, and are constant outside shift, where the repairs do not look at
@@ -102,6 +92,16 @@ if {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)]} {
     incr own_ends
   }
   puts "scan outputs checked for repeaters: $own_ends"
+}
+
+# The later repairs took some of these buffers off again: at the top those
+# of the link_status ports, which have a maximum delay but no input delay,
+# and of 136 header inputs once their hold moved to the global routes, and
+# in the 16-group pipe those of bist_en and bist_init. So they are all kept
+# as they are, from here on, since the scan outputs' repeaters above go
+# in front of them.
+foreach buffer $port_buffers {
+  set_dont_touch [get_cells [$buffer getName]]
 }
 
 # In shift the AXI domain runs on the test clock, which reaches it through

@@ -15,6 +15,10 @@ source flow/rc.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/final/final.spef
 read_spef $out_dir/final/final.spef
+# The port budgets' reference register is chosen from the clock arrivals
+# when the constraints are read, so they are read again once the wires
+# have parasitics.
+read_sdc $::env(SDC_FILE)
 set stage final
 source flow/report_corners.tcl
 
