@@ -12,3 +12,8 @@ SIM_TOP        = --top
 SIM_GATES      = -nospecify $(SIM_TIMESCALE)
 
 SIM_NETLIST    = $(LAYPNR) flow/sim_netlist.tcl
+
+# The power script's bench runs on the routed netlists, with the design's
+# activity in SAIF from the window's start to the end of the run
+POWER_SIM      = $(SIM) $(SIM_GATES) -f {files} $(SIM_TOP) {top}
+POWER_ACTIVITY = --activity {saif} --activity-scope {scope} --activity-from {from_ps}
