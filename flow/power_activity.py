@@ -508,7 +508,8 @@ def main():
     parser.add_argument("--engine-spef", required=True, type=pathlib.Path)
     parser.add_argument("--pipe-limits", default="signoff/flu_pipe.limits.toml")
     parser.add_argument("--engine-limits", default="signoff/flu_engine.limits.toml")
-    parser.add_argument("--min-annotated", type=float, default=0.99, help="share of pins with activity")
+    parser.add_argument("--min-annotated", type=float, default=0.95,
+                        help="share of pins with activity, as the sign-off's power check asks")
     parser.add_argument("--reuse-activity", action="store_true", help="take the SAIF of the last run in --out")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)

@@ -37,7 +37,7 @@ endif
 ifndef LEVEL
 
 ci-flow:
-	$(MAKE) --no-print-directory flu_pipe-report flu_pipe-check flu_pipe-checks-bad check-floorplan-bad flu_pipe-equivalence
+	$(MAKE) --no-print-directory flu_pipe-report flu_pipe-check flu_pipe-checks-bad check-floorplan-bad flu_pipe-equivalence flow-targets-bad
 	$(MAKE) --no-print-directory flu_engine-synth flu_top-synth
 	$(MAKE) --no-print-directory early
 

@@ -92,6 +92,27 @@ power-bad: $(POWER_CELLS)
 	  echo "FAIL power bad inputs: $$failed of $$count failed"; exit 1; \
 	fi
 
-.PHONY: power power-idle power-workload power-bad idle-bench
+# Idle power of the standard cells against release 1.1's, by this script on
+# the 1.1 layouts and RTL (runs/power record of release 1.2): at most
+# IDLE_POWER_MAX_RATIO of it
+IDLE_POWER_BASELINE_MW := 54.88
+
+idle-power-target:
+	@line=$$(grep -E '^PASS power idle: standard cells [0-9.]+ mW' $(POWER_DIR)/idle/result.txt) \
+	  || { echo "FAIL idle power: no passing idle run in $(POWER_DIR)/idle/result.txt"; exit 1; }; \
+	measured=$$(echo "$$line" | awk '{print $$(NF-1)}'); \
+	awk -v m=$$measured -v b=$(IDLE_POWER_BASELINE_MW) -v r=$(IDLE_POWER_MAX_RATIO) 'BEGIN { \
+	  verdict = (m <= b * r) ? "PASS" : "FAIL"; \
+	  printf "%s idle power of the standard cells: %.2f mW, %.1f%% of release 1.1'"'"'s %.2f mW (at most %.0f%%)\n", \
+	    verdict, m, 100 * m / b, b, 100 * r; exit verdict != "PASS" }'
+
+# Release 1.1's own idle result must fail the target.
+idle-power-target-bad:
+	@mkdir -p $(BUILD)/idle_power_bad/idle
+	@cp tests/cases/power_bad/idle_result_1_1.txt $(BUILD)/idle_power_bad/idle/result.txt
+	@! $(MAKE) --no-print-directory idle-power-target POWER_DIR=$(BUILD)/idle_power_bad > $(BUILD)/idle_power_bad/target.log 2>&1
+	@cat $(BUILD)/idle_power_bad/target.log | grep '^FAIL idle power'
+
+.PHONY: power power-idle power-workload power-bad idle-bench idle-power-target idle-power-target-bad
 
 endif
