@@ -102,7 +102,7 @@ $(LEVEL_DIR)/7_cts.odb: $(LEVEL_DIR)/6_placed.odb flow/clock_tree.tcl flow/clock
 $(LEVEL_DIR)/8_repair.odb: $(LEVEL_DIR)/7_cts.odb flow/clock_repair.tcl $(AFTER_PLACE) $(SDC_FILE)
 	$(call timed,$(LAYPNR) flow/clock_repair.tcl,cts_repair)
 
-$(LEVEL_DIR)/9_groute.odb: $(LEVEL_DIR)/8_repair.odb flow/global_route.tcl flow/balance_branches.tcl \
+$(LEVEL_DIR)/9_groute.odb: $(LEVEL_DIR)/8_repair.odb flow/global_route.tcl flow/balance_branches.tcl flow/hold_trim.tcl \
                          tools/hooks/repair_design_margins.tcl $(AFTER_PLACE)
 	$(call timed,$(LAYPNR) flow/global_route.tcl,groute)
 	@grep 'GRT-9038' $(LEVEL_DIR)/logs/groute.log | tail -1 | grep -q ' 0 edges short of tracks' || \
@@ -114,7 +114,7 @@ $(LEVEL_DIR)/10_route.odb: $(LEVEL_DIR)/9_groute.odb flow/detail_route.tcl
 $(LEVEL_DIR)/10_balance.odb: $(LEVEL_DIR)/10_route.odb flow/clock_balance.tcl flow/balance_branches.tcl
 	$(call timed,$(LAYPNR) flow/clock_balance.tcl,balance)
 
-$(LEVEL_DIR)/10_eco.odb: $(LEVEL_DIR)/10_balance.odb flow/eco.tcl
+$(LEVEL_DIR)/10_eco.odb: $(LEVEL_DIR)/10_balance.odb flow/eco.tcl flow/hold_trim.tcl
 	$(call timed,$(LAYPNR) flow/eco.tcl,eco)
 
 $(LEVEL_DIR)/11_fill.odb: $(LEVEL_DIR)/10_eco.odb flow/fill.tcl
