@@ -177,6 +177,12 @@ set mux [[lindex [$axi_net getITerms] 0] getInst]
 set axi_pins [lmap iterm [$axi_net getITerms] { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
 lassign [$mux getLocation] x y
 dict set branches axi [feed $axi_pins [um $x] [um $y] $trunk_cell clock_feed_axi]
+
+# aclk enters at the west edge, away from the mux, and with the gated AXI
+# registers placed the wire from its pin to the first delay buffer had
+# 357 ps of slew at SS. A buffer at the pin drives the way to the feed.
+set axi_port [[lindex [[$block findBTerm aclk] getBPins] 0] getBBox]
+feed [input_pin [dict get $branches axi]] [um [$axi_port xCenter]] [um [$axi_port yCenter]] $trunk_cell clock_port_axi
 set axi_domain [[$mux findITerm Y] getNet]
 set axi_registers [lmap iterm [$axi_domain getITerms] { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
 set axi_registers [lsearch -all -inline -not $axi_registers [get_pins [$mux getName]/Y]]

@@ -17,57 +17,8 @@ read_spef $out_dir/eco/before.spef
 set stage eco_before
 source flow/report_corners.tcl
 
-# A hold buffer goes if the hold slack through it keeps the margin after
-# its delay at FF is lost twice over, for itself and the wire it leaves,
-# with the buffers already taken off ahead of it on the path counted too.
-# Paths under 10 ps of setup slack count as failing, since flat timing
-# reads the input budgets against the mean arrival of every register,
-# the partitions' included, which lies a few ps from the top's own (the
-# header inputs had +0.7 ps at the top alone and +2.9 ps flat).
-set hold_margin 10.0
-set setup_margin 10.0
-set fast_delay 10.0
-set block [ord::get_db_block]
-set chosen {}
-foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 2000 -endpoint_path_count 1] {
-  set needed [expr {$setup_margin - [get_property $path slack]}]
-  set buffers {}
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} continue
-    set name [get_full_name [get_cells -of_objects $pin]]
-    if {[string match hold* $name]} {
-      lappend buffers $name
-    }
-  }
-  set spent 0.0
-  foreach name $buffers {
-    if {$name in $chosen} {
-      set spent [expr {$spent + 2 * $fast_delay}]
-    }
-  }
-  foreach name $buffers {
-    if {$needed <= 0} break
-    if {$name in $chosen} continue
-    set hold_slack [get_property [get_pins $name/Y] slack_min]
-    if {$hold_slack - $spent - 2 * $fast_delay < $hold_margin} continue
-    lappend chosen $name
-    set spent [expr {$spent + 2 * $fast_delay}]
-    set needed [expr {$needed - 20.0}]
-  }
-}
-puts "eco: [llength $chosen] hold buffers to take off"
-
-# The pins around each buffer, whose nets are routed again
-set touched {}
-foreach name $chosen {
-  set inst [$block findInst $name]
-  foreach iterm [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm Y] getNet] getITerms]] {
-    if {[[$iterm getInst] getName] ni $chosen} {
-      lappend touched $iterm
-    }
-  }
-}
+set trim_stage eco
+source flow/hold_trim.tcl
 
 # Cells as they stand, to find what the repairs add or resize
 set masters [dict create]
@@ -96,11 +47,16 @@ foreach mode {shift func} {
 set ::flu_mode func
 read_sdc $::env(SDC_FILE)
 
-# Slew and load on the extracted wires, with 20% in hand. The sign-off
-# also times TT, which this flow does not load, and there the partitions'
-# views gave more slew on the top's long wires from their output ports
-# than SS did (351 ps against 314 ps at one buffer, limit 320 ps).
-repair_design -slew_margin 20 -cap_margin 20
+# Slew and load on the extracted wires, only where a limit is broken: the
+# global-route stage repaired them with 20% in hand at SS, FF and TT, and
+# a repair here with that margin again added 224 buffers for the router's
+# own edge rule into the partitions, which no limit asks for.
+set slew_misses [sta::max_slew_violation_count]
+set load_misses [sta::max_capacitance_violation_count]
+puts "eco: $slew_misses slew and $load_misses load limits broken on the extracted wires"
+if {$slew_misses + $load_misses > 0} {
+  repair_design
+}
 detailed_placement
 
 set changed 0

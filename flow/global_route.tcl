@@ -56,9 +56,9 @@ if {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)]} {
 # port registers on the later leaves miss hold by up to 16 ps, so setup and
 # hold are repaired again on the global routes.
 # Slew and load are repaired here on the global routes, with the margins of
-# the routed ECO, at SS, FF and TT, the scan_en tree included. On placement estimates the long wires of
-# the top and those into the partitions' pins looked short, and the routed
-# ECO then had to add some 1,500 buffers.
+# the routed ECO, at SS, FF and TT, the scan_en tree included. On placement
+# estimates the long wires of the top and those into the partitions' pins
+# looked short, and the routed ECO then had to add some 1,500 buffers.
 global_route -start_incremental
 source tools/hooks/repair_design_margins.tcl
 repair_timing -setup -hold -hold_margin 5
@@ -67,6 +67,19 @@ read_sdc $::env(SDC_FILE)
 repair_timing -hold -hold_margin 5
 set ::flu_mode func
 read_sdc $::env(SDC_FILE)
+
+# The hold repair pads the input ports against the skew between the
+# budgets' reference register and the port registers at FF, in steps of a
+# buffer, and at the top the header inputs then missed setup at SS by up
+# to 30 ps on these estimates. The padding on paths short of setup is
+# trimmed as the routed ECO trims it.
+estimate_parasitics -global_routing
+set trim_stage groute
+source flow/hold_trim.tcl
+if {[llength $chosen]} {
+  remove_buffers {*}$chosen
+}
+
 detailed_placement
 global_route -end_incremental
 global_connect

@@ -1,0 +1,62 @@
+# Hold buffers taken off paths that miss setup by their hold padding,
+# sourced by the global-route stage on its estimates and by the routed
+# ECO on the extracted wires. It leaves the buffers in chosen and the
+# pins around them, whose nets are routed again, in touched.
+set block [ord::get_db_block]
+
+# A hold buffer goes if the hold slack through it keeps the margin after
+# its delay at FF is lost half as much again, for itself and the wire it
+# leaves, with the buffers already taken off ahead of it on the path
+# counted too. On the extracted wires a BUFx2 hold buffer and its wire
+# carry 10 to 11 ps at FF, and the header inputs kept 39 to 49 ps of hold
+# with four or five of them while missing setup by up to 17 ps, so losing
+# each buffer twice over left all but one in place.
+# Paths under 20 ps of setup slack count as failing, since flat timing
+# reads the input budgets against the mean arrival of every register,
+# the partitions' included, which lies a few ps from the top's own (the
+# header inputs had +0.7 ps at the top alone and +2.9 ps flat), and the
+# sign-off chooses the budgets' reference register on its own extraction,
+# which moved the header inputs' slack by up to 20 ps from this stage's.
+set hold_margin 5.0
+set setup_margin 20.0
+set fast_delay 10.0
+set chosen {}
+foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 2000 -endpoint_path_count 1] {
+  set needed [expr {$setup_margin - [get_property $path slack]}]
+  set buffers {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[string match hold* $name]} {
+      lappend buffers $name
+    }
+  }
+  set spent 0.0
+  foreach name $buffers {
+    if {$name in $chosen} {
+      set spent [expr {$spent + 1.5 * $fast_delay}]
+    }
+  }
+  foreach name $buffers {
+    if {$needed <= 0} break
+    if {$name in $chosen} continue
+    set hold_slack [get_property [get_pins $name/Y] slack_min]
+    if {$hold_slack - $spent - 1.5 * $fast_delay < $hold_margin} continue
+    lappend chosen $name
+    set spent [expr {$spent + 1.5 * $fast_delay}]
+    set needed [expr {$needed - 20.0}]
+  }
+}
+puts "$trim_stage: [llength $chosen] hold buffers to take off"
+
+# The pins around each buffer, whose nets are routed again
+set touched {}
+foreach name $chosen {
+  set inst [$block findInst $name]
+  foreach iterm [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm Y] getNet] getITerms]] {
+    if {[[$iterm getInst] getName] ni $chosen} {
+      lappend touched $iterm
+    }
+  }
+}
