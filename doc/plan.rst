@@ -945,6 +945,39 @@ like the others. Capture is timed by ``make capture-timing`` at SS and FF,
 with the AXI domain on the test clock through the mux, which ``test_mode``
 selects.
 
+Power figures
+~~~~~~~~~~~~~
+
+The gain can be derived from release 1.1's own power. Measured by
+``make power`` on the 1.1 layouts (TT, typical parasitics), a pipe's cells
+drew 11.1 mW in the workload run and 10.5 mW while idle, of which 3.0 mW
+was the clock network and 7.5 mW the registers, nearly all of it their
+clock pins. A gated register's clock pin and the subtree behind its gate
+stay still in every cycle that the gate is closed, so with 82% of a pipe's
+flops gated and their gates closed while the pipe is idle, the registers'
+share should fall to about a fifth and the tree's to about a half, which
+gives some 3 mW a pipe instead of 10.5 mW, and a block's cells about a third
+of their idle power. In the workload run a pipe carries a header in about a
+quarter of its cycles, so the stage registers' gates stay closed most of
+the time there too.
+
+The release 1.2 layouts gave, by the same script, with macros apart:
+
+=========  ==============  ==============  ==============  ==============
+Level      workload, 1.1   workload, 1.2   idle, 1.1       idle, 1.2
+=========  ==============  ==============  ==============  ==============
+pipe       11.10 mW        4.41 mW         10.50 mW        2.38 mW
+engine     9.64 mW         4.09 mW         8.86 mW         2.36 mW
+top        4.79 mW         4.08 mW         4.02 mW         3.30 mW
+all        58.84 mW        25.81 mW        54.88 mW        15.18 mW
+=========  ==============  ==============  ==============  ==============
+
+The gates are closed in 85.7% of a pipe's gated flop cycles in the
+workload run and in all of them while idle (engine 89.0% and all, top
+99.4% and all). What the gating cannot reach is the trunk and the
+subtrees of the free registers, the port registers, and the macros, whose
+power is the specification's fixed assumption.
+
 Power
 -----
 
@@ -995,27 +1028,30 @@ Threshold voltage
 
 The cells are LVT, the main flavour, and SLVT where the repairs need the
 speed (2.1% of the design's cells at release 1.1, against the limit of
-28%). RVT was weighed against the leakage that it would save. The cells'
-leakage is small beside their switching power on this kit:
+28%). RVT was weighed against the leakage that it would save, which is
+small on this kit even beside the gated design's switching power.
+``make leakage`` gave, on the release 1.2 layouts, with macros apart:
 
 =========  ==========  ==========  ==================  ==================
 Level      TT, LVT     SS, LVT     TT, all RVT         SS, all RVT
            and SLVT    and SLVT    (same netlist)      (same netlist)
 =========  ==========  ==========  ==================  ==================
-pipe       0.039 mW    0.343 mW    0.003 mW            0.044 mW
-engine     0.030 mW    0.286 mW    0.003 mW            0.041 mW
-top        0.054 mW    0.400 mW    0.002 mW            0.030 mW
+pipe       0.043 mW    0.395 mW    0.004 mW            0.054 mW
+engine     0.033 mW    0.319 mW    0.003 mW            0.046 mW
+top        0.058 mW    0.419 mW    0.002 mW            0.030 mW
 =========  ==========  ==========  ==================  ==================
 
-At TT, where the power is judged, a pipe's cells leak 0.04 mW against the
-37.5 mW that they draw in the 1.1 workload run, so even a pipe made all of RVT would
-save under 0.1% of its power, and at SS under 1%. RVT cells are about a
-fifth slower, and the pipe's reach read and the top's header inputs have
-no such margin. So RVT is not used: its saving does not pay for the timing
-that it would take. ``make leakage`` reads each level's final netlist with the kit's Liberty at
-TT and SS, and with every cell read as its RVT twin for the last two
-columns. The macros are left out, since their powers are the
-specification's assumptions.
+At TT, where the power is judged, a pipe's cells draw 4.41 mW in the 1.2
+workload run, so even a pipe made all of RVT would save 0.039 mW, under 1%
+of its cells' power and under 0.1% of the pipe's 56.4 mW with its macros,
+and the whole block would save about 0.25 mW of 254.7 mW. At SS the
+saving is about eight times as large, but power is not judged there. An
+RVT cell is about a quarter slower than its LVT twin at SS (BUFx2 70.3
+against 54.6 ps, INVx2 54.5 against 44.0 ps, at the same slew and load in
+the kit's Liberty), and the pipe's reach read and the top's header inputs
+have no such margin. So RVT is not used. ``make leakage`` reads each
+level's final netlist with the kit's Liberty at TT and SS, and with every
+cell read as its RVT twin for the last two columns.
 
 Timing
 ------
