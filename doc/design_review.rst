@@ -402,7 +402,10 @@ patched testbench adds to five of the twelve runs.
        repairs slew and load on its routes with the routed ECO's margins,
        and the trunk's branches are balanced on the global routes before
        their hold repair, so the input ports are no longer padded against a
-       skew that the routed balance removes (runs record of 1.2).
+       skew that the routed balance removes, and padding that costs setup
+       is trimmed there (runs/top_repair_5f24bdc.rst). The routed ECO of
+       the release changes no cell, and the global-route WNS lies 1.0 ps
+       from the sign-off's.
      - ``make flow-targets``: routed ECO at most 200 cells, global-route
        WNS within 15 ps of the sign-off's
    * - R5-3

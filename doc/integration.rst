@@ -11,10 +11,13 @@ SRAM macros, 28 ``fakeram_256x128`` and 4 ``fakeregfile_128x64``.
 
 These notes are for the chip team that places the block. The ports and
 registers are specified in the interface document, and the plan derives the
-sizes and margins. These notes describe release 1.0.1 (commit 430d167, the
-layouts of release 1.0), and release 1.1 (commit b0fd319), which adds the
-link drain to the top by an ECO and keeps the partitions of 1.0.1. Figures that only a sign-off run can give are
-collected under Measured figures, each with the run that made it.
+sizes and margins. These notes describe release 1.2, which puts 78% of the
+flops behind clock gates, takes the link drain of release 1.1 into the RTL
+and adds spare cells at every level, with every level built again on its
+frozen outline. Release 1.0.1 (commit 430d167) and release 1.1 (commit
+b0fd319, the link drain as an ECO on the 1.0.1 top) can still be built from
+their commits. Figures that only a sign-off run can give are collected
+under Measured figures, each with the run that made it.
 
 Outline and pins
 ----------------
@@ -114,6 +117,34 @@ The macro powers are those of the specification: 4 mW for each pipe
 a pipe's macros draw 6 x 4 + 2 = 26 mW and the engine's 8 mW, 112 mW for
 the block. The cell power comes from the activity of the testbench's
 workload run.
+
+Clock gating and spare cells
+----------------------------
+
+From release 1.2 most registers sit behind the kit's integrated clock gate
+(ICG), through one wrapper, ``flu_clock_gate``. A pipe has 39 gates over
+4,581 of its 5,561 flops, the engine 6 over 3,744 of 4,772 and the top 5
+over 398 of 1,722, three on ``clk`` and two on the AXI clock after the test
+clock mux. The plan's Clock gating section lists each gate and its enable.
+The gates' test enable is ``scan_en``, so a chip-level scan controller
+needs nothing more than today: with ``scan_en`` high every gate is open and
+every chain shifts, and in capture the gates follow their enables, which
+come from scanned flops. Gate-level simulation of the block needs the ICG
+cells' models, which the kit's cell models provide.
+
+The block's cell power now follows its activity. By ``make power`` on the
+1.2 layouts (TT, typical parasitics, macros apart), the cells draw 25.8 mW
+in the testbench's workload run and 15.2 mW while idle after reset and the
+table load, against 58.8 mW and 54.9 mW at release 1.1. Macro power is the
+specification's assumption and does not change.
+
+Every level carries spare cells for fixes in the metal layers: groups of
+an inverter, a NAND2, a NOR2, an AO22, a scan flop (SDFHx1) and a tie-low
+cell, all inputs tied low and outputs open, out of the scan chains and
+fixed in place. A pipe has 40 groups (240 cells), the engine 42 (252) and
+the top 14 (84). The hand-off lists them with their places in
+``LEVEL/spare_cells.txt``. They are counted in the sign-off's cell and area
+figures, and the size figures of these notes give them apart.
 
 Clocks
 ------
@@ -384,18 +415,10 @@ after the write response on never choose link 37, and lookups of
 destinations that reach no other up link return no route. Writing bit 5
 back to 0 ends the drain.
 
-The drain is an ECO of the top alone (``make eco``) on the routed top of
-release 1.0.1, and the partitions, their GDS and their views are those of
-1.0.1. Ports, pins, pin order, outline and the clock tree's existing sinks
-are unchanged, so the top drops into the same place in the chip. Release
-1.1 adds 1,207 cells to the top and moves none of the 1.0.1 cells, and the
-top's two scan chains hold 861 flops each, 65 more than at 1.0.1, which
-the chip's scan plan has to allow for. Its views are written by ``make
-handoff`` to ``build/handoff_eco``, beside those of 1.0.1 in
-``build/handoff``, and its manifest names the ECO top's sign-off run
-(``flu_top_eco``). The release run of b0fd319 gave SIGNOFF PASS on the ECO
-top with setup +3.6 ps at SS and hold +8.4 ps at FF, and flat timing with
-the partitions met at +9.8 ps (runs/signoff_b0fd319.rst).
+Release 1.1 made the drain as an ECO of the top alone on the routed top of
+release 1.0.1. From release 1.2 it is ordinary RTL of the top, placed and
+routed with the rest, and the ports, pins and outline stay those of 1.0.1
+and 1.1. The top's two scan chains hold 861 flops each, as at 1.1.
 
 What the figures rest on
 ------------------------
@@ -412,9 +435,10 @@ netlists and parasitics only by the flat timing run (``make flat-timing``).
 Measured figures
 ----------------
 
-All figures below are from the release run, ``make signoff
-SIGNOFF_FLAGS=--release`` on a clean clone of 8cf9da4 (runs/signoff_release.rst),
-unless the row names another run.
+All figures below are from the release run of 1.2, ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=10 THREADS=8`` on a clean clone of
+1181c20 (runs/signoff_1181c20.rst), and its power record
+(runs/power_1181c20.rst), unless the row names another run.
 
 =============================  ============================================
 Figure                         Value
@@ -423,43 +447,28 @@ top outline                    626.832 x 251.37 um (2.49:1), 157,567 um2,
                                channels 9.72 to 9.936 um
 partition outlines             pipe 114.912 x 214.11 um, engine 87.048 x
                                214.11 um
-setup slack at SS              pipe +98.5 ps, engine +159.2 ps, top +16.4 ps,
-                               flat +10.9 ps
-hold slack (FF)                pipe +8.4 ps, engine +8.7 ps, top +8.4 ps,
-                               flat +8.4 ps (+18.4 ps at SS)
-mean clock arrival at the      top 367.0 ps (SS) and 220.7 ps (FF); the
-registers (flat)               partitions +1.7 to +9.2 ps from it at SS
-                               and +6.5 to +18.0 ps at FF (30 ps allowed)
+setup slack at SS              pipe +61.0 ps, engine +151.4 ps, top
+                               +22.4 ps, flat +20.9 ps
+hold slack (FF)                pipe +6.9 ps, engine +9.4 ps, top +6.5 ps,
+                               flat +6.5 ps (+15.1 ps at SS)
+mean clock arrival at the      top 374.1 ps (SS) and 223.7 ps (FF); the
+registers (flat)               partitions 0.1 to 4.8 ps before it at SS
+                               and 3.1 to 12.5 ps after it at FF (30 ps
+                               allowed)
 static IR drop                 pipe 0.41% (VDD) and 0.38% (VSS), engine
-                               0.40% and 0.38%, top 1.78% and 1.75%; per
-                               rail 2.19% (VDD) and 2.13% (VSS)
-workload power                 289.8 mW
-capture slack                  SS setup 4,059.9 ps and hold +41.2 ps,
-                               FF setup 4,473.9 ps and hold +16.7 ps
+                               0.30%, top 1.58% and 1.55%; per rail 1.99%
+                               (VDD) and 1.93% (VSS)
+workload power                 254.7 mW (pipe 56.4 mW, engine 25.2 mW,
+                               each with its macros)
+cell power of all levels       25.8 mW in the workload run, 15.2 mW idle
+capture slack                  SS setup 3,947.6 ps and hold +33.1 ps,
+                               FF setup 4,430.6 ps and hold +14.2 ps
 scan chains                    pipe 3 x 1,390 and 1 x 1,391, engine 4 x
-                               1,193, top 2 x 796 flops (30 chains)
+                               1,193, top 2 x 861 flops
+spare cells                    pipe 240, engine 252, top 84
 MBIST run                      3,825 cycles on the RTL with traffic in
                                flight, 3,824 on the routed netlists
 latency and throughput         11 cycles, 4.0 lookups a cycle
-=============================  ============================================
-
-The release run of 1.1, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-clone of b0fd319 (runs/signoff_b0fd319.rst), gave the same figures for the
-partitions and the 1.0.1 top, and these for the ECO top:
-
-=============================  ============================================
-Figure                         Value
-=============================  ============================================
-setup slack at SS              +3.6 ps, flat +9.8 ps, engine to pipe
-                               +34.4 ps
-hold slack (FF)                +8.4 ps, flat +8.4 ps (+18.4 ps at SS)
-partitions' clock arrival      within 16.3 ps of the top's (30 ps allowed)
-static IR drop                 top 1.78% (VDD) and 1.75% (VSS); per rail
-                               2.19% and 2.13%
-workload power                 290.1 mW
-capture slack                  SS setup 3,932.4 ps and hold +39.2 ps,
-                               FF setup 4,411.9 ps and hold +15.4 ps
-scan chains of the top         2 x 861 flops
 drain latency                  new mask from the second cycle after the
                                write's response
 =============================  ============================================
@@ -467,14 +476,13 @@ drain latency                  new mask from the second cycle after the
 Open items
 ----------
 
-The open items of the project stand in ``signoff/pending``; at release 1.0:
+The open items of the project stand in ``signoff/pending``; at release 1.2:
 
-- Global route ends over its adjusted capacity: 15 tracks on 15 edges in
-  the pipe's east channel and 21 tracks on 21 edges in the top's north
-  strip, and 207 tracks on 203 edges of that strip after the incremental
-  route of the ECO of release 1.1. Every edge has free tracks and detailed routing is clean, so the
-  layouts are unaffected, but the margin that the adjustment keeps for
-  detailed routing is spent there.
+- Global route ends over its adjusted capacity: 29 tracks in the pipe and
+  1,153 tracks in the top after the incremental route that follows the
+  repair on the global routes (270 after the top's first routes), most of
+  it in the north strip where the engine's buses turn into the pipes'
+  pins. Every edge has free tracks and detailed routing is clean.
 - The top's timing view times each partition from its view. Paths across
   the boundaries are timed with netlists and parasitics only in the flat
   timing reports, which the chip team should use for sign-off of the
@@ -485,8 +493,11 @@ The open items of the project stand in ``signoff/pending``; at release 1.0:
   also have are not judged.
 - The scan shift and four-state simulations carry no cell delays, and
   capture was timed but not simulated.
-- A few mutants survive on each level (listed in the run record), within
-  the limits of the mutants check.
+- Six mutants survive the release draw, within the limits of the mutants
+  check, each listed with its reason or with none found.
+- The power figures of the partitions come from a four-state simulation in
+  which 3.9% of a pipe's pins stay unknown for the whole window and count
+  as still.
 
 Hand-off views
 --------------
@@ -520,6 +531,8 @@ collar map            ``collar_map`` (text and CSV): each of the 32 macros with 
                       orientation, read from the routed layouts
 chain lists           ``scan_chains.txt`` of each level: chain, scan ports, length and
                       flops in order from ``scan_in`` to ``scan_out``
+spare-cell maps       ``spare_cells.txt`` of each level: every spare cell with its cell
+                      and place, in the level's own coordinates
 flat timing reports   the top timed flat on the partitions' netlists and parasitics, at
                       SS and FF in func, mbist and shift: each section's worst paths and
                       each level's clock arrival
