@@ -752,8 +752,9 @@ Clock tree
 ----------
 
 Each partition builds its own tree from its clock pin. The pipe's registers
-are clocked 189 ps after its pin at SS on average, the engine's 142 ps after,
-which the partitions' timing views give as the insertion delay of the pin.
+are clocked 218.8 ps after its pin at SS on average, the engine's 160.3 ps
+after (189 and 142 ps before the clock gates of release 1.2), which the
+partitions' timing views give as the insertion delay of the pin.
 Port budgets count from the mean clock arrival, so what binds at the ports
 is the skew of the port registers from that mean, 30 ps on this kit, and
 every register in the design, in the partitions too, should be clocked at

@@ -67,6 +67,12 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 `signoff_b0fd319`_         all         flat         +10.9     +10.9      0         0          +8.4   -         -    -                            -            -       -
 `signoff_b0fd319`_         flu_top     ECO signoff  +3.6      +3.6       0         0          +8.4   207 tr    0    157,567                      5,462        -       -
 `signoff_b0fd319`_         all (ECO)   flat         +9.8      +9.8       0         0          +8.4   -         -    -                            -            -       -
+`top_repair_5f24bdc`_      flu_top     groute       +21.4     +21.4      0         0          +19.3  1,153 tr  -    157,567                      5,471        -       -
+`signoff_1181c20`_         flu_pipe    signoff      +61.0     +61.0      0         0          +6.9   29 tr     0    24,604 (52.1%)               22,761       31,832  1.6%
+`signoff_1181c20`_         flu_engine  signoff      +151.4    +151.4     0         0          +9.4   0         0    18,638 (52.0%)               24,748       28,914  0.5%
+`signoff_1181c20`_         flu_top     signoff      +22.4     +22.4      0         0          +6.5   1,153 tr  0    157,567                      5,471        17,945  16.6%
+`signoff_1181c20`_         all         flat         +20.9     +20.9      0         0          +6.5   -         -    -                            -            -       -
+`power_1181c20`_           all         power        -         -          -         -          -      -         -    -                            -            -       -
 =========================  ==========  ===========  ========  =========  ========  =========  =====  ========  ===  ===========================  ===========  ======  ====
 
 .. _pipe_placed_7f265f4: pipe_placed_7f265f4.rst
@@ -96,3 +102,6 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 .. _mutants_d1922f6: mutants_d1922f6.rst
 .. _eco_link_drain_b4fe7a2: eco_link_drain_b4fe7a2.rst
 .. _signoff_b0fd319: signoff_b0fd319.rst
+.. _top_repair_5f24bdc: top_repair_5f24bdc.rst
+.. _signoff_1181c20: signoff_1181c20.rst
+.. _power_1181c20: power_1181c20.rst
