@@ -26,6 +26,10 @@ foreach line [split [read $file] \n] {
   if {$name eq "" || [string match {\[*} $name]} {
     continue
   }
+  # the spare flops' clock pins are tied low (flow/spare_cells.tcl)
+  if {[string match "*unclocked*" $section] && [regexp {^spare_\d+_flop/CLK$} $name]} {
+    continue
+  }
   if {[string match "*missing set_input_delay*" $section]} {
     set paths [find_timing_paths -from [get_ports $name]]
   } elseif {[string match "*unconstrained endpoints*" $section]} {
