@@ -18,7 +18,8 @@ the clock gating, spare cells and threshold voltage of release 1.2 by a
 reviewer given only the requirements and those sections of the plan.
 Testbench runs are named by their ``+test`` argument, and the
 drain runs of release 1.1 also by their ``+drain`` argument, which the
-patched testbench adds to five of the twelve runs.
+testbench of release 1.1, locked from release 1.2, adds to five of the
+twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +381,9 @@ patched testbench adds to five of the twelve runs.
      - low
      - The core side's request registers hold it. The top's two chains hold
        861 flops each.
-     - the ECO's scan shift simulation (``make eco-scan-shift``)
+     - the ECO's scan shift simulation at release 1.1 (``make
+       eco-scan-shift`` at b0fd319), and ``make scan-shift`` from release
+       1.2
    * - R5-1
      - No register sat behind a clock gate, so every flop and the whole
        clock tree toggled in every cycle, although the broadcast queues,

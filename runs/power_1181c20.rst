@@ -71,6 +71,34 @@ idle-power-target``)::
     PASS power idle: standard cells 15.179 mW
     PASS idle power of the standard cells: 15.18 mW, 27.7% of release 1.1's 54.88 mW (at most 50%)
 
+Report lines
+------------
+
+From the release run's ``make power`` (build/power/idle/power.txt and
+build/power/workload/power.txt)::
+
+    workload
+    level         clock  register  combin.    cells  leakage    macro macro+fix    pins  annot.  clock
+    top           1.329     1.977    0.773    4.080   0.0945    0.000     0.000   48404 100.00%   1594
+    u_pipe0       1.400     2.386    0.623    4.409   0.0510   25.156    51.156  119777  96.14%   1209
+    u_pipe1       1.399     2.386    0.623    4.408   0.0510   25.156    51.156  119777  96.14%   1209
+    u_pipe2       1.399     2.387    0.624    4.411   0.0510   25.156    51.156  119777  96.14%   1209
+    u_pipe3       1.399     2.387    0.624    4.410   0.0510   25.156    51.156  119777  96.14%   1209
+    u_engine      1.086     2.101    0.898    4.086   0.0364   12.659    20.659  123498  97.72%   1146
+    standard cells, all levels: 25.805 mW
+    total as the sign-off counts it: 251.087 mW
+
+    idle
+    level         clock  register  combin.    cells  leakage    macro macro+fix    pins  annot.  clock
+    top           1.328     1.880    0.092    3.300   0.1007    0.000     0.000   48404 100.00%   1594
+    u_pipe0       0.949     1.398    0.034    2.381   0.0531   25.112    51.112  119777  96.14%   1209
+    u_pipe1       0.949     1.398    0.034    2.380   0.0531   25.112    51.112  119777  96.14%   1209
+    u_pipe2       0.949     1.398    0.034    2.380   0.0531   25.112    51.112  119777  96.14%   1209
+    u_pipe3       0.949     1.398    0.034    2.380   0.0531   25.112    51.112  119777  96.14%   1209
+    u_engine      0.871     1.455    0.031    2.357   0.0394   12.620    20.620  123498  97.72%   1146
+    standard cells, all levels: 15.179 mW
+    total as the sign-off counts it: 240.248 mW
+
 Gating
 ------
 
