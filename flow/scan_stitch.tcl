@@ -2,7 +2,9 @@
 # flops are cut into one stripe a chain, square to the edge that holds the
 # chains' ports and in the order of the ports along it. Each chain runs away
 # from the edge through one half of its stripe and back through the other,
-# in bands, so that it starts and ends near its ports.
+# so that it starts and ends near its ports. Within each half the flops of
+# one clock branch (one clock gate, or the free tree) follow each other in
+# bands, and the branches follow each other by their distance from the edge.
 source flow/setup.tcl
 read_db $out_dir/4_gpl.odb
 
@@ -52,6 +54,46 @@ proc serpentine {flops away band} {
   return $order
 }
 
+# A shift path between two clock branches sees their skew and the
+# derates of both branches below the point where they part, and in release
+# 1.2 such paths held 3,357 of the pipe's 3,402 hold buffers on scan inputs,
+# against 3 on 1,663 paths between flops of one leaf. So each branch's flops
+# are kept together, the branches taken in turn away from the edge or back.
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return [$net getName]
+  }
+  return [[$driver getInst] getName]
+}
+
+proc by_branch {flops away band} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set keyed {}
+  dict for {branch members} $groups {
+    set total 0.0
+    foreach flop $members {
+      set total [expr {$total + [lindex $flop 2]}]
+    }
+    lappend keyed [list $branch [expr {$total / [llength $members]}]]
+  }
+  set keyed [lsort -real -index 1 $keyed]
+  if {$away} {
+    set keyed [lreverse $keyed]
+  }
+  set order {}
+  set direction $away
+  foreach entry $keyed {
+    lappend order {*}[serpentine [dict get $groups [lindex $entry 0]] $direction $band]
+    set direction [expr {!$direction}]
+  }
+  return $order
+}
+
 # A chain must not end on a synchronizer's first stage (the meta register of
 # the two-flop wrapper), because the crossing check then sees the scan path
 # as a second reader of the metastable node.
@@ -73,7 +115,7 @@ set edge [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend flops [list $inst {*}[centre $inst $edge]]
+    lappend flops [list $inst {*}[centre $inst $edge] [clock_branch $inst]]
   }
 }
 set total [llength $flops]
@@ -115,7 +157,13 @@ foreach entry $ports {
       lappend inward $flop
     }
   }
-  set order [concat [serpentine $outward 1 $band] [serpentine $inward 0 $band]]
+  set order [concat [by_branch $outward 1 $band] [by_branch $inward 0 $band]]
+  set changes 0
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    if {[lindex $order $index 3] ne [lindex $order $index-1 3]} {
+      incr changes
+    }
+  }
   set order [lmap flop $order { lindex $flop 0 }]
 
   # move a first stage off the end
@@ -171,7 +219,7 @@ foreach entry $ports {
   foreach inst $order {
     puts $list_file "  [$inst getName]"
   }
-  puts "chain $chain: [llength $order] flops"
+  puts "chain $chain: [llength $order] flops, $changes changes of clock branch"
 }
 close $list_file
 
