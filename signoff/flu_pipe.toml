@@ -60,3 +60,10 @@ reason = "scan flops replace the plain ones after the floorplan and are stitched
 top = "flu_pipe_tb"
 files = ["tb/flu_fault_pkg.sv", "tb/flu_pipe_tb.sv"]
 plusargs = ["+test=table_bus", "+test=bist_idle"]
+
+# the broadcast write queue filled to its last array entries, in the
+# initialization and under full header load, and every row looked up
+[[extra_bench]]
+top = "flu_pipe_queue_tb"
+files = ["tb/flu_fault_pkg.sv", "tb/flu_ref_pkg.sv", "tb/flu_pipe_queue_tb.sv"]
+plusargs = ["+test=queue"]
