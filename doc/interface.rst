@@ -278,13 +278,21 @@ Register access
 ---------------
 
 The AXI4-Lite slave takes a write address and its data in either order or
-together, and holds ``s_axi_awready`` and ``s_axi_wready`` at 0 from then
-until the write response has been taken. It takes one read at a time in the
-same way. A read and a write can be in progress together, and the order in
-which they are performed is free, except for table accesses and LINK_DRAIN,
-which are ordered as stated under Where requests meet. Software that needs an order waits for the
-first response before it starts the second. A response stays on the bus
-until it is taken. Address bits [1:0] are ignored.
+together, any number of ``aclk`` cycles apart. ``s_axi_awready`` is 0 from
+the cycle after the address is taken until the write response has been
+taken, and ``s_axi_wready`` likewise from the cycle after the data is
+taken, so the slave holds one address and one data word and can take the
+second of them while the first waits. Each write gets exactly one response,
+which comes only after both are in. The slave takes one read at a time in
+the same way, with ``s_axi_arready`` at 0 from the cycle after the address
+is taken until the read response has been taken. A read and a write can be
+in progress together, and the order in which they are performed is free,
+except for table accesses and LINK_DRAIN, which are ordered as stated under
+Where requests meet. Software that needs an order waits for the first
+response before it starts the second. A response stays on the bus until it
+is taken, however long ``s_axi_bready`` or ``s_axi_rready`` stays 0, and
+``s_axi_bresp``, ``s_axi_rdata`` and ``s_axi_rresp`` do not change while
+it waits. Address bits [1:0] are ignored.
 
 Byte addresses on ``s_axi_*``. Reads of an unlisted address return 0 with
 OKAY. A write with ``s_axi_wstrb`` other than 4'hF is not performed and
