@@ -104,6 +104,12 @@ lef = "build/flu_engine/abstract/flu_engine.lef"
 gds = "build/flu_engine/final/final.gds"
 lib = { SS = "build/flu_engine/abstract/flu_engine_SS.lib", TT = "build/flu_engine/abstract/flu_engine_TT.lib", FF = "build/flu_engine/abstract/flu_engine_FF.lib" }
 
+# AXI4-Lite channels with address and data in either order, held
+# responses, and the order of a table access against a read
+[[extra_bench]]
+top = "flu_axi_tb"
+files = ["tb/flu_fault_pkg.sv", "tb/flu_axi_tb.sv"]
+plusargs = ["+test=channels", "+test=channels +seed=2"]
 
 # A LINK_DRAIN write reaches every header taken 2 or more cycles after its
 # response, and none taken before it.
