@@ -354,7 +354,11 @@ failed, the failing macro (0 to 31, numbered as in the partition ports below)
 and the failing address describe the first failing read. If several macros
 fail in the same cycle the lowest number is kept. MBIST_CYCLES counts from the
 start to done, including the drain before the March and the initialization
-after it, and stops at 0xFFFF.
+after it, and stops at 0xFFFF. The drain depends on the traffic, so the count
+varies from run to run, but a run on an idle block, with no header, message or
+table access in progress, always takes the same number of cycles (2,903 in
+the testbench at 16 weight groups). An AXI reset during a run leaves its
+count unchanged.
 
 Table access
 ------------
@@ -472,7 +476,9 @@ A core reset alone ends every lookup, queued row, message and MBIST run in
 the core, and the collars return to functional use. It leaves the AXI
 domain running, sets STATUS[0], and keeps TAB_TARGET. After it, every table
 is initialized, every link is down, KA_PRESCALE and KA_TIMEOUT are at their
-reset values, LINK_DRAIN is 0, MSG_COUNT and MSG_ERRORS are 0, and MBIST_STATUS is 0. Headers
+reset values, LINK_DRAIN is 0, MSG_COUNT and MSG_ERRORS are 0, and MBIST_STATUS
+and MBIST_CYCLES are 0, also when the reset found the controller idle with the
+result of an earlier run. Headers
 are taken again about 260 cycles after ``rst_n`` rises, and table accesses
 are sent to the partitions from about 290 cycles after it.
 
