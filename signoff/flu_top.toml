@@ -111,6 +111,14 @@ top = "flu_axi_tb"
 files = ["tb/flu_fault_pkg.sv", "tb/flu_axi_tb.sv"]
 plusargs = ["+test=channels", "+test=channels +seed=2"]
 
+# MBIST runs cut by a core reset in the drain, the March and the
+# initialization, a core reset with the controller idle after a run, and an
+# AXI reset in the March
+[[extra_bench]]
+top = "flu_mbist_reset_tb"
+files = ["tb/flu_fault_pkg.sv", "tb/flu_ref_pkg.sv", "tb/flu_mbist_reset_tb.sv"]
+plusargs = ["+test=core", "+test=axi"]
+
 # A LINK_DRAIN write reaches every header taken 2 or more cycles after its
 # response, and none taken before it.
 [[goal]]
