@@ -476,11 +476,11 @@ A core reset alone ends every lookup, queued row, message and MBIST run in
 the core, and the collars return to functional use. It leaves the AXI
 domain running, sets STATUS[0], and keeps TAB_TARGET. After it, every table
 is initialized, every link is down, KA_PRESCALE and KA_TIMEOUT are at their
-reset values, LINK_DRAIN is 0, MSG_COUNT and MSG_ERRORS are 0, and MBIST_STATUS
-and MBIST_CYCLES are 0, also when the reset found the controller idle with the
-result of an earlier run. Headers
-are taken again about 260 cycles after ``rst_n`` rises, and table accesses
-are sent to the partitions from about 290 cycles after it.
+reset values, LINK_DRAIN is 0, MSG_COUNT and MSG_ERRORS are 0, and
+MBIST_STATUS and MBIST_CYCLES are 0, also when the reset found the controller
+idle with the result of an earlier run. Headers are taken again about 260
+cycles after ``rst_n`` rises, and table accesses are sent to the partitions
+from about 290 cycles after it.
 
 An AXI reset alone returns the slave, STATUS[0] (to 1) and TAB_TARGET (to 0)
 to their reset values. Lookups, message application, keepalive, link-up,
