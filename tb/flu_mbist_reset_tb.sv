@@ -289,7 +289,7 @@ module flu_mbist_reset_tb;
   // edge. A window opened by the bench records the first cycle in which
   // any of them is 1 again.
 
-  logic [PIPES-1:0] hdr_ready_seen = '0;
+  bit               judge = 0;
   bit               ready_window = 0;
   int               ready_back_at = -1;
   int               headers_sent = 0;
@@ -301,7 +301,7 @@ module flu_mbist_reset_tb;
     if (ready_window && ready_back_at < 0 && (hdr_ready != '0 || rm_ready === 1'b1))
       ready_back_at = cyc;
     for (int p = 0; p < PIPES; p++) begin
-      if (res_valid[p] === 1'b1) begin
+      if (judge && res_valid[p] !== 1'b0) begin
         if (expected_result[p].size() == 0) begin
           fail($sformatf("result on port %0d with no header taken", p));
         end else begin
@@ -527,6 +527,7 @@ module flu_mbist_reset_tb;
     repeat (CORE_RESET_CYCLES + 2) @(posedge clk);
     rst_n <= 1'b1;
     core_released_at = cyc;
+    judge = 1;
     repeat (2 * AXI_RESET_CYCLES) @(posedge clk);
     @(posedge aclk);
     aresetn <= 1'b1;
