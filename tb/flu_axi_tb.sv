@@ -15,6 +15,7 @@ module flu_axi_tb;
   localparam logic [11:0] REG_STATUS      = 12'h008;
   localparam logic [11:0] REG_KA_PRESCALE = 12'h010;
   localparam logic [11:0] REG_KA_TIMEOUT  = 12'h014;
+  localparam logic [11:0] REG_LINK_STATUS = 12'h030;
   localparam logic [11:0] REG_LINK_DRAIN  = 12'h050;
   localparam logic [11:0] REG_TAB_CMD     = 12'h080;
   localparam logic [11:0] REG_TAB_TARGET  = 12'h084;
@@ -605,6 +606,8 @@ module flu_axi_tb;
         return buffer[target][(addr - REG_TAB_DATA) / 4];
       return '0;
     end
+    if (addr >= REG_LINK_STATUS && addr < REG_LINK_STATUS + 12'h10)
+      return '1;
     if (addr == REG_ID)
       return ID_VALUE;
     if (addr == REG_CONFIG)
@@ -688,13 +691,17 @@ module flu_axi_tb;
     random_order(a);
     a.b_hold = random_hold();
 
-    // A read of ID, CONFIG or a register this write leaves alone, started
-    // in any cycle of the write. KA_PRESCALE and KA_TIMEOUT stay out of
-    // it, because their order against a write is free.
+    // A read of a register that this write leaves alone, started in any
+    // cycle of the write. KA_PRESCALE and KA_TIMEOUT stay out of it,
+    // because their order against a write is free. LINK_STATUS shows the
+    // bench's link_status of all ones, and the write-only TAB_CMD reads as
+    // 0 while TAB_TARGET names a partition.
     if (rnd_below(2) == 0) begin
-      case (rnd_below(3))
+      case (rnd_below(5))
         0:       other = REG_ID;
         1:       other = REG_CONFIG;
+        2:       other = REG_LINK_STATUS + 12'(4 * rnd_below(4));
+        3:       other = target < TARGETS && addr != REG_TAB_TARGET ? REG_TAB_CMD : REG_ID;
         default: other = REG_TAB_TARGET;
       endcase
       if (other != addr) begin
