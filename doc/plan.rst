@@ -1349,6 +1349,20 @@ over the cycles of the measured window, 4.0 at one lookup a cycle a pipe.
 ``FIGURE latency_cycles`` is the largest latency seen, counted as in the
 interface document.
 
+Extra benches of the same tops run in the sign-off's coverage and mutants
+checks, which a release does not count. The pipe's and the engine's own
+benches test the table bus and the MBIST idle rule at their pins.
+``flu_pipe_queue_tb`` fills a pipe's write queue to its last array entries,
+once with rows held in the initialization and once with rows of one bank
+under full header load, and then looks up and reads back every row. At the
+top, ``flu_axi_tb`` drives the AXI4-Lite channels with the address and data
+in either order or together and with both responses held, and checks the
+order of a table access against a read of the same word.
+``flu_mbist_reset_tb`` cuts MBIST runs by a core reset in the drain, the
+March and the initialization, resets the core with the controller idle
+after a run, and cuts a run by an AXI reset. ``make bench-gaps-bad`` shows
+each of the three failing on a patched copy of the RTL.
+
 Two small Murphi models check the protocols, and ``make model`` runs them
 outside CI. The messages model follows the link stream, the engine's
 reassembly and row sequencer, the broadcast with its credits, the pipes'

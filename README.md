@@ -127,7 +127,9 @@ Open items, each in [signoff/pending](signoff/pending):
   listed with its reason or with none found.
 - Weaknesses found on the way: the testbench never takes the AXI write
   address and data in different cycles, and a run gate of the MBIST
-  controller without its reset term passes every run; the power script's
+  controller without its reset term passes every run. Since the release,
+  extra benches of the top (`flu_axi_tb`, `flu_mbist_reset_tb`) cover
+  both, which a release does not count; the power script's
   activity leaves 3.9% of a pipe's pins without a value (nets unknown for
   the whole window, counted as still); a spare flop's clock pin is tied, so
   a fix that uses one also needs a tap on a leaf of the tree.
@@ -191,6 +193,7 @@ its generators fail on bad inputs). Other targets:
 | `make flow-targets` | the top's routed ECO size and its global-route WNS against the sign-off's (`flow-targets-bad`) |
 | `make leakage` | each level's cell leakage at TT and SS, as built and read as RVT |
 | `make idle-bench` | the idle bench on the RTL in the simulator |
+| `make bench-gaps-bad` | the AXI4-Lite, MBIST reset and write-queue benches in the simulator, passing on the RTL and failing on each of five patched copies |
 
 The constraints set no limit on clock-path transitions, so the clock slew
 is judged by the sign-off command's clocks check alone and no measurement
