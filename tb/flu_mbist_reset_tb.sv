@@ -8,7 +8,6 @@ module flu_mbist_reset_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int AXI_RESET_CYCLES  = 8;
   localparam int CORE_REGS_OKAY    = 8;
-  localparam int PORT_RESET_CYCLES = 4;
   localparam int AXI_READY_CYCLES  = 3;
   localparam int INIT_CYCLES       = 256;
   localparam int TABLE_INIT_CYCLES = 288;
@@ -26,9 +25,7 @@ module flu_mbist_reset_tb;
   localparam int AXI_TIMEOUT       = 2000;
   localparam int POLL_CYCLES       = 64;
 
-  localparam logic [11:0] REG_ID           = 12'h000;
   localparam logic [11:0] REG_STATUS       = 12'h008;
-  localparam logic [11:0] REG_KA_TIMEOUT   = 12'h014;
   localparam logic [11:0] REG_TAB_CMD      = 12'h080;
   localparam logic [11:0] REG_TAB_TARGET   = 12'h084;
   localparam logic [11:0] REG_TAB_DATA     = 12'h090;
@@ -292,7 +289,6 @@ module flu_mbist_reset_tb;
   bit               judge = 0;
   bit               ready_window = 0;
   int               ready_back_at = -1;
-  int               headers_sent = 0;
   int               results_checked = 0;
   logic [RES_W-1:0] expected_result [PIPES][$];
   int               taken_at [PIPES][$];
@@ -350,7 +346,6 @@ module flu_mbist_reset_tb;
     hdr_valid = '0;
     if (waiting != '0)
       fail($sformatf("%s: headers of ports %b not taken", what, waiting));
-    headers_sent += PIPES;
     repeat (LATENCY_LIMIT + 4) @(negedge clk);
     for (int p = 0; p < PIPES; p++)
       if (expected_result[p].size() != 0)

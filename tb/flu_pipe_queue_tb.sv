@@ -9,7 +9,6 @@ module flu_pipe_queue_tb;
   localparam int INIT_LIMIT    = 300;
   localparam int CREDIT_LIMIT  = QUEUE_DEPTH * STARVE_CYCLES + 64;
   localparam int REQUEST_LIMIT = 64;
-  localparam int ARRAY_ENTRIES = QUEUE_DEPTH - 1;
 
   // the array entry that holds a row whose bit 113 is 0
   localparam int WATCHED_ENTRY = 10;
