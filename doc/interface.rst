@@ -278,13 +278,21 @@ Register access
 ---------------
 
 The AXI4-Lite slave takes a write address and its data in either order or
-together, and holds ``s_axi_awready`` and ``s_axi_wready`` at 0 from then
-until the write response has been taken. It takes one read at a time in the
-same way. A read and a write can be in progress together, and the order in
-which they are performed is free, except for table accesses and LINK_DRAIN,
-which are ordered as stated under Where requests meet. Software that needs an order waits for the
-first response before it starts the second. A response stays on the bus
-until it is taken. Address bits [1:0] are ignored.
+together, any number of ``aclk`` cycles apart. ``s_axi_awready`` is 0 from
+the cycle after the address is taken until the write response has been
+taken, and ``s_axi_wready`` likewise from the cycle after the data is
+taken, so the slave holds one address and one data word and can take the
+second of them while the first waits. Each write gets exactly one response,
+which comes only after both are in. The slave takes one read at a time in
+the same way, with ``s_axi_arready`` at 0 from the cycle after the address
+is taken until the read response has been taken. A read and a write can be
+in progress together, and the order in which they are performed is free,
+except for table accesses and LINK_DRAIN, which are ordered as stated under
+Where requests meet. Software that needs an order waits for the first
+response before it starts the second. A response stays on the bus until it
+is taken, however long ``s_axi_bready`` or ``s_axi_rready`` stays 0, and
+``s_axi_bresp``, ``s_axi_rdata`` and ``s_axi_rresp`` do not change while
+it waits. Address bits [1:0] are ignored.
 
 Byte addresses on ``s_axi_*``. Reads of an unlisted address return 0 with
 OKAY. A write with ``s_axi_wstrb`` other than 4'hF is not performed and
@@ -346,7 +354,11 @@ failed, the failing macro (0 to 31, numbered as in the partition ports below)
 and the failing address describe the first failing read. If several macros
 fail in the same cycle the lowest number is kept. MBIST_CYCLES counts from the
 start to done, including the drain before the March and the initialization
-after it, and stops at 0xFFFF.
+after it, and stops at 0xFFFF. The drain depends on the traffic, so the count
+varies from run to run, but a run on an idle block, with no header, message or
+table access in progress, always takes the same number of cycles (2,903 in
+the testbench at 16 weight groups). An AXI reset during a run leaves its
+count unchanged.
 
 Table access
 ------------
@@ -464,9 +476,11 @@ A core reset alone ends every lookup, queued row, message and MBIST run in
 the core, and the collars return to functional use. It leaves the AXI
 domain running, sets STATUS[0], and keeps TAB_TARGET. After it, every table
 is initialized, every link is down, KA_PRESCALE and KA_TIMEOUT are at their
-reset values, LINK_DRAIN is 0, MSG_COUNT and MSG_ERRORS are 0, and MBIST_STATUS is 0. Headers
-are taken again about 260 cycles after ``rst_n`` rises, and table accesses
-are sent to the partitions from about 290 cycles after it.
+reset values, LINK_DRAIN is 0, MSG_COUNT and MSG_ERRORS are 0, and
+MBIST_STATUS and MBIST_CYCLES are 0, also when the reset found the controller
+idle with the result of an earlier run. Headers are taken again about 260
+cycles after ``rst_n`` rises, and table accesses are sent to the partitions
+from about 290 cycles after it.
 
 An AXI reset alone returns the slave, STATUS[0] (to 1) and TAB_TARGET (to 0)
 to their reset values. Lookups, message application, keepalive, link-up,
