@@ -267,7 +267,9 @@ module flu_axi_regs
   end
 
   assign read_pending = ar_full && !r_valid && !(req && !req_write);
-  assign read_err     = ((read_core_reg || read_table) && core_down) || (read_table && reset_seen);
+  // A TAB_CMD read is answered here, so its check of the target is made here too
+  assign read_err     = ((read_core_reg || read_table) && core_down) || (read_table && reset_seen)
+                        || (ar_addr == REG_TAB_CMD && target > 3'(TARGET_ENGINE));
   assign read_core    = (read_table && !read_err && ar_addr != REG_TAB_CMD) || (read_drain && !read_err);
   assign read_now     = read_pending && !read_core;
 
