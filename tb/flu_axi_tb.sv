@@ -1,5 +1,6 @@
 `timescale 1ns/1ps
-// AXI4-Lite slave of flu_top: channel order, held responses and read-back
+// AXI4-Lite slave of flu_top: channel order, held responses, read-back and
+// table accesses refused for a target above 4
 module flu_axi_tb;
   import flu_pkg::*;
 
@@ -548,6 +549,20 @@ module flu_axi_tb;
   int          checked_writes = 0;
   int          ordered_pairs [3] = '{0, 0, 0};
 
+  // Table rows as the bench leaves them. No header, message or master write
+  // reaches the block, so every row keeps its value from the initialization
+  // after the core reset, except the weight rows that weight_row writes.
+  localparam logic [ROW_W-1:0] WEIGHT_ROW_INIT = {(ROW_W / WEIGHT_W){WEIGHT_W'(1)}};
+
+  logic [ROW_W-1:0] weight_rows [PIPES][int];
+
+  // accesses refused for a target above 4: TAB_CMD write and read, TAB_DATA
+  // write and read, under targets 5, 6 and 7
+  int          refused_seen [4][8 - TARGETS];
+  int          refused_rounds = 0;
+  int          refused_orders [3] = '{0, 0, 0};
+  int          refused_held = 0;
+
   task automatic model_reset();
     prescale = 32'h3FF;
     timeout = 32'hFFF;
@@ -617,6 +632,8 @@ module flu_axi_tb;
 
   function automatic logic [1:0] read_response_of(logic [11:0] addr);
     if (addr >= REG_TAB_DATA && addr < REG_TAB_DATA + 12'h10 && target >= TARGETS)
+      return RESP_SLVERR;
+    if (addr == REG_TAB_CMD && target >= TARGETS)
       return RESP_SLVERR;
     return RESP_OKAY;
   endfunction
@@ -694,14 +711,15 @@ module flu_axi_tb;
     // A read of a register that this write leaves alone, started in any
     // cycle of the write. KA_PRESCALE and KA_TIMEOUT stay out of it,
     // because their order against a write is free. LINK_STATUS shows the
-    // bench's link_status of all ones, and the write-only TAB_CMD reads as
-    // 0 while TAB_TARGET names a partition.
+    // bench's link_status of all ones. The write-only TAB_CMD reads as 0
+    // while TAB_TARGET names a partition and gets SLVERR while it is above
+    // 4, so it stays out beside a TAB_TARGET write.
     if (rnd_below(2) == 0) begin
       case (rnd_below(5))
         0:       other = REG_ID;
         1:       other = REG_CONFIG;
         2:       other = REG_LINK_STATUS + 12'(4 * rnd_below(4));
-        3:       other = target < TARGETS && addr != REG_TAB_TARGET ? REG_TAB_CMD : REG_ID;
+        3:       other = addr != REG_TAB_TARGET ? REG_TAB_CMD : REG_ID;
         default: other = REG_TAB_TARGET;
       endcase
       if (other != addr) begin
@@ -721,9 +739,9 @@ module flu_axi_tb;
     if (a.read) begin
       expected = expected_of(a.read_addr, mask);
       checked_reads++;
-      if (o.rresp !== RESP_OKAY || (o.rdata & mask) !== (expected & mask))
-        fail($sformatf("read of %h beside a write of %h: %h (response %0d), expected %h", a.read_addr, addr, o.rdata,
-                       o.rresp, expected));
+      if (o.rresp !== read_response_of(a.read_addr) || (o.rresp == RESP_OKAY && (o.rdata & mask) !== (expected & mask)))
+        fail($sformatf("read of %h beside a write of %h under target %0d: %h (response %0d), expected %h (response %0d)",
+                       a.read_addr, addr, target, o.rdata, o.rresp, expected, read_response_of(a.read_addr)));
     end
 
     // read-back
@@ -815,6 +833,7 @@ module flu_axi_tb;
     command[13:12] = TABLE_WEIGHT;
     command[16] = 1'b1;
     write_reg(REG_TAB_CMD, command, 4'hF, RESP_OKAY, "weight row write");
+    weight_rows[pipe][int'(dest[DEST_W-1:1])] = row;
     for (int w = 0; w < 4; w++) begin
       write_reg(REG_TAB_DATA + 12'(4 * w), ~row[32*w +: 32], 4'hF, RESP_OKAY, "row buffer overwritten");
       void'(model_write(REG_TAB_DATA + 12'(4 * w), ~row[32*w +: 32], 4'hF));
@@ -827,6 +846,146 @@ module flu_axi_tb;
                  $sformatf("word %0d of the weight row of dest %0d in pipe %0d", w, dest, pipe));
     end
     checked_writes += 10;
+  endtask
+
+  // row that a row read returns, from the bench's tables
+  function automatic logic [ROW_W-1:0] expected_row(int t, logic [1:0] table_code, logic [DEST_W-1:0] dest);
+    if (t < PIPES && table_code == TABLE_WEIGHT && weight_rows[t].exists(int'(dest[DEST_W-1:1])))
+      return weight_rows[t][int'(dest[DEST_W-1:1])];
+    if (t < PIPES && table_code == TABLE_WEIGHT)
+      return WEIGHT_ROW_INIT;
+    return '0;
+  endfunction
+
+  // tables 0 to 2 in a pipe, table 0 (the master) in the engine
+  function automatic bit holds_table(int t, logic [1:0] table_code);
+    return t < PIPES ? table_code <= TABLE_POINTER : table_code == TABLE_REACH;
+  endfunction
+
+  // A row read under the current target, checked word by word
+  task automatic expect_row(logic [1:0] table_code, logic [DEST_W-1:0] dest, string what);
+    logic [31:0]      command;
+    logic [ROW_W-1:0] row;
+
+    command = '0;
+    command[9:0] = dest;
+    command[13:12] = table_code;
+    write_reg(REG_TAB_CMD, command, 4'hF, RESP_OKAY, what);
+    checked_writes++;
+    row = expected_row(target, table_code, dest);
+    for (int w = 0; w < 4; w++) begin
+      void'(model_write(REG_TAB_DATA + 12'(4 * w), row[32*w +: 32], 4'hF));
+      expect_reg(REG_TAB_DATA + 12'(4 * w), '1, row[32*w +: 32], $sformatf("word %0d of %s", w, what));
+    end
+  endtask
+
+  // One write, one read or both at once under a target above 4, with random
+  // channel timing. Each gets SLVERR. The TAB_CMD values written are kept.
+  task automatic refused_access(bit write, logic [11:0] write_addr, bit read, logic [11:0] read_addr,
+                                ref logic [31:0] commands [$]);
+    access_t  a;
+    outcome_t o;
+
+    a = no_access();
+    if (write) begin
+      a.write = 1;
+      a.write_addr = write_addr;
+      a.write_data = rnd();
+      if (write_addr == REG_TAB_CMD) begin
+        a.write_data = '0;
+        a.write_data[9:0] = DEST_W'(rnd());
+        a.write_data[13:12] = 2'(rnd());
+        a.write_data[16] = 1'(rnd_below(2));
+        commands.push_back(a.write_data);
+      end
+      random_order(a);
+      a.b_hold = random_hold();
+    end
+    if (read) begin
+      a.read = 1;
+      a.read_addr = read_addr;
+      a.read_at = rnd_below(MAX_GAP + 3);
+      a.r_hold = random_hold();
+    end
+    run_access(a, o);
+    if (write)
+      refused_orders[a.data_at > 0 ? 1 : a.address_at > 0 ? 2 : 0]++;
+    refused_held += int'((write && a.b_hold > 0) || (read && a.r_hold > 0));
+
+    if (write) begin
+      checked_writes++;
+      refused_seen[write_addr == REG_TAB_CMD ? 0 : 2][target - TARGETS]++;
+      if (o.bresp !== RESP_SLVERR)
+        fail($sformatf("write of %h to %h under target %0d%s answered %0d, expected SLVERR", a.write_data, write_addr,
+                       target, read ? " beside a read" : "", o.bresp));
+    end
+    if (read) begin
+      checked_reads++;
+      refused_seen[read_addr == REG_TAB_CMD ? 1 : 3][target - TARGETS]++;
+      if (o.rresp !== RESP_SLVERR)
+        fail($sformatf("read of %h under target %0d%s answered %0d, expected SLVERR", read_addr, target,
+                       write ? " beside a write" : "", o.rresp));
+    end
+  endtask
+
+  // A write and a read of TAB_CMD and of TAB_DATA under target 5, 6 or 7 in
+  // turn, paired at random and run together or one after the other. Then
+  // each valid target shows its row buffer as before, and every row that a
+  // refused row write named as before in each partition that holds its table.
+  task automatic refused_target();
+    logic [2:0]  bad;
+    logic [11:0] writes [2];
+    logic [11:0] reads [2];
+    logic [31:0] commands [$];
+    logic [31:0] expected;
+    logic [31:0] mask;
+    bit          swap;
+    int          start;
+    int          t;
+
+    bad = 3'(TARGETS + refused_rounds % (8 - TARGETS));
+    refused_rounds++;
+    write_reg(REG_TAB_TARGET, 32'(bad), 4'hF, RESP_OKAY, "target above 4");
+    void'(model_write(REG_TAB_TARGET, 32'(bad), 4'hF));
+    checked_writes++;
+
+    writes[0] = REG_TAB_CMD;
+    writes[1] = REG_TAB_DATA + 12'(4 * rnd_below(4));
+    reads[0] = REG_TAB_CMD;
+    reads[1] = REG_TAB_DATA + 12'(4 * rnd_below(4));
+    swap = 1'(rnd_below(2));
+    for (int k = 0; k < 2; k++) begin
+      case (rnd_below(3))
+        0: refused_access(1, writes[k], 1, reads[k ^ swap], commands);
+        1: begin
+          refused_access(1, writes[k], 0, '0, commands);
+          refused_access(0, '0, 1, reads[k ^ swap], commands);
+        end
+        default: begin
+          refused_access(0, '0, 1, reads[k ^ swap], commands);
+          refused_access(1, writes[k], 0, '0, commands);
+        end
+      endcase
+    end
+
+    // read-back under every valid target, from a random one on
+    start = rnd_below(TARGETS);
+    for (int i = 0; i < TARGETS; i++) begin
+      t = (start + i) % TARGETS;
+      write_reg(REG_TAB_TARGET, 32'(t), 4'hF, RESP_OKAY, "valid target after refused accesses");
+      void'(model_write(REG_TAB_TARGET, 32'(t), 4'hF));
+      checked_writes++;
+      for (int w = 0; w < 4; w++) begin
+        expected = expected_of(REG_TAB_DATA + 12'(4 * w), mask);
+        expect_reg(REG_TAB_DATA + 12'(4 * w), mask, expected,
+                   $sformatf("row buffer word %0d of target %0d after accesses refused under target %0d", w, t, bad));
+      end
+      foreach (commands[c])
+        if (commands[c][16] && holds_table(t, commands[c][13:12]))
+          expect_row(commands[c][13:12], commands[c][9:0],
+                     $sformatf("row %0d of table %0d in target %0d after a row write of it refused under target %0d",
+                               commands[c][9:0], commands[c][13:12], t, bad));
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -889,6 +1048,7 @@ module flu_axi_tb;
       case (rnd_below(10))
         0, 1, 2:  ordered_pair();
         3:        if (round % 4 == 0) weight_row(); else write_then_read(random_pick());
+        4:        if (round % 2 == 0) refused_target(); else write_then_read(random_pick());
         default:  write_then_read(random_pick());
       endcase
     end
@@ -899,9 +1059,20 @@ module flu_axi_tb;
     $display("%0d writes and %0d reads checked: address and data together %0d, address first %0d, data first %0d; read before, with and after the write %0d, %0d, %0d; %0d responses held, the longest %0d (write) and %0d (read) aclk cycles; %0d write and %0d read responses, %0d cycles",
              checked_writes, checked_reads, order_count[0], order_count[1], order_count[2], ordered_pairs[0],
              ordered_pairs[1], ordered_pairs[2], held_responses, longest_b_hold, longest_r_hold, write_responses, read_responses, cyc);
+    $display("%0d rounds of accesses under targets 5 to 7, each target: %0d, %0d, %0d TAB_CMD writes, %0d, %0d, %0d TAB_CMD reads, %0d, %0d, %0d TAB_DATA writes, %0d, %0d, %0d TAB_DATA reads; writes with address and data together %0d, address first %0d, data first %0d; %0d accesses with a response held",
+             refused_rounds, refused_seen[0][0], refused_seen[0][1], refused_seen[0][2], refused_seen[1][0],
+             refused_seen[1][1], refused_seen[1][2], refused_seen[2][0], refused_seen[2][1], refused_seen[2][2],
+             refused_seen[3][0], refused_seen[3][1], refused_seen[3][2], refused_orders[0], refused_orders[1],
+             refused_orders[2], refused_held);
     if (order_count[1] == 0 || order_count[2] == 0 || ordered_pairs[0] == 0 || ordered_pairs[1] == 0
         || ordered_pairs[2] == 0 || longest_b_hold < MAX_HOLD || longest_r_hold < MAX_HOLD)
       fail("a channel order or a response hold was never reached");
+    foreach (refused_seen[k, b])
+      if (refused_seen[k][b] == 0)
+        fail($sformatf("no %s under target %0d", k == 0 ? "TAB_CMD write" : k == 1 ? "TAB_CMD read" : k == 2 ?
+                       "TAB_DATA write" : "TAB_DATA read", TARGETS + b));
+    if (refused_orders[0] == 0 || refused_orders[1] == 0 || refused_orders[2] == 0 || refused_held == 0)
+      fail("a channel order or a response hold was never reached under a target above 4");
     if (address_held != 0 || data_held != 0 || read_held != 0)
       fail("a transfer is still held at the end");
   endtask
