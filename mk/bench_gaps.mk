@@ -10,7 +10,8 @@ GAPS_RTL    = rtl/flu_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/pipe/*.s
 GAPS_TB    := tb/flu_fault_pkg.sv macros/fakeram_256x128.v macros/fakeregfile_128x64.v tb/flu_ref_pkg.sv
 
 # case folder, bench and plusargs (commas between plusargs)
-GAPS_CASES := axi_data_first_bad:flu_axi_tb:+test=channels \
+GAPS_CASES := axi_cmd_target_bad:flu_axi_tb:+test=channels \
+              axi_data_first_bad:flu_axi_tb:+test=channels \
               axi_read_hold_bad:flu_axi_tb:+test=channels \
               axi_tie_bad:flu_axi_tb:+test=channels \
               mbist_gate_bad:flu_mbist_reset_tb:+test=core \
