@@ -1357,7 +1357,9 @@ once with rows held in the initialization and once with rows of one bank
 under full header load, and then looks up and reads back every row. At the
 top, ``flu_axi_tb`` drives the AXI4-Lite channels with the address and data
 in either order or together and with both responses held, and checks the
-order of a table access against a read of the same word.
+order of a table access against a read of the same word. It also makes each
+kind of TAB_CMD and TAB_DATA access under a target above 4 and checks that
+it is refused and leaves every row buffer and table as it was.
 ``flu_mbist_reset_tb`` cuts MBIST runs by a core reset in the drain, the
 March and the initialization, resets the core with the controller idle
 after a run, and cuts a run by an AXI reset. ``make bench-gaps-bad`` shows

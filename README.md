@@ -193,7 +193,7 @@ its generators fail on bad inputs). Other targets:
 | `make flow-targets` | the top's routed ECO size and its global-route WNS against the sign-off's (`flow-targets-bad`) |
 | `make leakage` | each level's cell leakage at TT and SS, as built and read as RVT |
 | `make idle-bench` | the idle bench on the RTL in the simulator |
-| `make bench-gaps-bad` | the AXI4-Lite, MBIST reset and write-queue benches in the simulator, passing on the RTL and failing on each of five patched copies |
+| `make bench-gaps-bad` | the AXI4-Lite, MBIST reset and write-queue benches in the simulator, passing on the RTL and failing on each of six patched copies |
 
 The constraints set no limit on clock-path transitions, so the clock slew
 is judged by the sign-off command's clocks check alone and no measurement
