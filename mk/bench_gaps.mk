@@ -63,7 +63,7 @@ bench-gaps-bad: $(SIM_CELLS)
 	    echo "broken $$name: $$(echo "$$patches" | wc -w) patches in tests/cases/$$name"; continue; \
 	  fi; \
 	  rm -rf $$folder && mkdir -p $$folder/copy && cp -r rtl $$folder/copy/; \
-	  if ! patch --fuzz=0 -s -d $$folder/copy -p1 < $$patches || diff -rq rtl $$folder/copy/rtl > /dev/null; then \
+	  if ! patch --fuzz=0 -s -t -N -d $$folder/copy -p1 < $$patches || diff -rq rtl $$folder/copy/rtl > /dev/null; then \
 	    echo "broken $$name: $$patches does not apply to rtl/"; continue; \
 	  fi; \
 	  $(call gaps_run,$$folder/run,$$folder/copy,$$top,$$args); \
