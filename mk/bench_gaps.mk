@@ -44,7 +44,10 @@ gaps_verdict = \
 	  verdict=pass; detail="BENCH PASS in $$seconds s"; \
 	else verdict=broken; detail="no verdict line after $$seconds s"; fi
 
-bench-gaps-bad: $(SIM_CELLS)
+# The cells' models come from mk/sim.mk, which make reads after this file,
+# so they are made from the recipe.
+bench-gaps-bad:
+	@$(MAKE) --no-print-directory $(SIM_CELLS)
 	@rm -rf $(GAPS_DIR) && mkdir -p $(GAPS_DIR)
 	@good=0; runs=0; caught=0; count=0; \
 	for run in $(GAPS_RUNS); do \
