@@ -144,8 +144,6 @@ if {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)]} {
   read_sdc $::env(SDC_FILE)
 }
 
-# Hold fell by 8 ps from the placement estimate to the global routes, so
-# the repair keeps 10 ps in hand.
 repair_design
 # At the top the input ports' hold is left to the repair on the global
 # routes: on placement estimates their paths looked short, and the buffers
@@ -154,22 +152,41 @@ set port_inputs [get_ports -quiet -filter "direction == input" {hdr* rm_* s_axi_
 if {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)] && [llength $port_inputs]} {
   set_false_path -hold -from $port_inputs
 }
-repair_timing -setup -hold -hold_margin 10
 
-# Scan paths are timed only in shift, where scan_en is 1, so their hold is
-# repaired there. At the top the partitions' chain ends cross the die to
-# the west edge and are constant outside shift, so their slew and load are
-# repaired there too.
+# Setup is repaired to the level's own margin (SETUP_MARGIN, ps). In a
+# partition hold is left to the repair on the global routes: repaired here
+# too, on placement estimates with 10 ps in hand, it padded paths that the
+# routes did not need padded, and the pipe of 1.2 kept 264 more hold
+# buffers than with a repair on the global routes alone (3,374 against
+# 3,110). The top repairs hold here as well, with 10 ps in hand, since hold
+# fell by 8 ps from the placement estimate to its global routes, and
+# without this repair its global-route repair left 10 ps of hold misses
+# that the routed ECO then mended with 590 cells at a setup loss of 33 ps.
+set setup_margin 0
+if {[info exists ::env(SETUP_MARGIN)]} {
+  set setup_margin $::env(SETUP_MARGIN)
+}
+set top [expr {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)]}]
+if {$top} {
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 10
+} else {
+  repair_timing -setup -setup_margin $setup_margin
+}
+
+# Scan paths are timed only in shift, where scan_en is 1. At the top the
+# partitions' chain ends cross the die to the west edge and are constant
+# outside shift, so their slew and load are repaired there, and their hold
+# with the rest of the top's shift paths.
 set ::flu_mode shift
 read_sdc $::env(SDC_FILE)
-if {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)]} {
+if {$top} {
   repair_design
+  repair_timing -hold -hold_margin 10
 }
-repair_timing -hold -hold_margin 10
 
 # At the top the AXI domain's test clock comes about 100 ps after the other
 # registers' (flow/clock_trunk.tcl), so scan capture gets its hold repair too.
-if {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)]} {
+if {$top} {
   set ::flu_mode capture
   read_sdc $::env(SDC_FILE)
   repair_timing -hold -hold_margin 10

@@ -70,6 +70,18 @@ if {[llength $partitions]} {
     }
   }
 
+  # An SRAM's inputs need 50 ps of hold at every corner in its one view.
+  # Where its input paths have setup to spare, its buffer is fed from higher
+  # up the branch so that it is clocked MACRO_CLOCK_ADVANCE ps (SS, placement
+  # estimates) ahead of the leaf's registers, which meets that hold without
+  # delay cells on every input.
+  set advance 0.0
+  if {[info exists ::env(MACRO_CLOCK_ADVANCE)]} {
+    set advance $::env(MACRO_CLOCK_ADVANCE)
+  }
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
   set micron [$block getDbUnitsPerMicron]
   foreach entry $macros {
     lassign $entry inst iterms
@@ -88,6 +100,33 @@ if {[llength $partitions]} {
       }
     }
     set feed [[$nearest findITerm A] getNet]
+    set cell [[[[$feed getFirstOutput] getInst] getMaster] getName]
+    if {$advance > 0} {
+      set total 0.0
+      set count 0
+      foreach iterm [[[$nearest findITerm Y] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        set total [expr {$total + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]}]
+        incr count
+      }
+      set leaf_input [get_property [get_pins [$nearest getName]/A] arrival_max_rise]
+      set target [expr {$leaf_input - $advance}]
+      set best_error [expr {abs($leaf_input - $target)}]
+      set net $feed
+      while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set parent [$driver getInst]
+        set input [$parent findITerm A]
+        if {$input eq "NULL" || [string match ICG* [[$parent getMaster] getName]]} break
+        set arrival [get_property [get_pins [$parent getName]/A] arrival_max_rise]
+        set net [$input getNet]
+        if {abs($arrival - $target) < $best_error} {
+          set feed $net
+          set best_error [expr {abs($arrival - $target)}]
+        }
+      }
+      puts [format "%s: registers at %.1f ps, leaf input at %.1f ps, fed from %s, %.1f ps from the aim" \
+        [$inst getName] [expr {$count ? $total / $count : 0.0}] $leaf_input [$feed getName] $best_error]
+    }
     foreach iterm $iterms {
       $iterm connect $feed
     }
@@ -95,7 +134,6 @@ if {[llength $partitions]} {
     set location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
     set name [string map {. _} [$inst getName]]
     set pins [lmap iterm $iterms { get_pins [$inst getName]/[[$iterm getMTerm] getName] }]
-    set cell [[[[$feed getFirstOutput] getInst] getMaster] getName]
     insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
       -buffer_name clkbuf_$name -net_name clknet_$name
     puts "[$inst getName] beside [$nearest getName], [format %.1f [expr {$best_distance / double($micron)}]] um from its clock pin"

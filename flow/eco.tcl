@@ -34,6 +34,13 @@ if {[llength $chosen]} {
   remove_buffers {*}$chosen
 }
 
+# delay cells for hold, as on the global routes
+set delay_cells {HB*xp67_ASAP7*}
+if {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)]} {
+  set delay_cells {HB1xp67_ASAP7*}
+}
+unset_dont_use $delay_cells
+
 # Hold where it fails on the extracted wires. In shift the AXI domain runs
 # on the test clock, about 100 ps after the others, and the estimate before
 # routing left its input ports short by up to 27 ps at FF.
@@ -46,6 +53,7 @@ foreach mode {shift func} {
 }
 set ::flu_mode func
 read_sdc $::env(SDC_FILE)
+set_dont_use $delay_cells
 
 # Slew and load on the extracted wires, only where a limit is broken: the
 # global-route stage repaired them with 20% in hand at SS, FF and TT, and

@@ -59,14 +59,32 @@ if {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)]} {
 # the routed ECO, at SS, FF and TT, the scan_en tree included. On placement
 # estimates the long wires of the top and those into the partitions' pins
 # looked short, and the routed ECO then had to add some 1,500 buffers.
+# Hold may take the kit's delay cells, which the platform bars with every
+# other fractional drive: HB1xp67 gives about the delay of a BUFx2 in 80% of
+# its area, and HB2xp67 to HB4xp67 one and a half to three times that delay
+# in at most a BUFx4's area. The top takes HB1xp67 alone, since its hold
+# padding sits on the header inputs within a few ps of setup at SS, where
+# the larger cells are too coarse a step: with them the top ended 15 ps
+# short of setup after the routed ECO.
 global_route -start_incremental
 source tools/hooks/repair_design_margins.tcl
-repair_timing -setup -hold -hold_margin 5
+set setup_margin 0
+if {[info exists ::env(SETUP_MARGIN)]} {
+  set setup_margin $::env(SETUP_MARGIN)
+}
+set top [expr {[info exists ::env(BLOCKS)] && [llength $::env(BLOCKS)]}]
+set delay_cells {HB*xp67_ASAP7*}
+if {$top} {
+  set delay_cells {HB1xp67_ASAP7*}
+}
+unset_dont_use $delay_cells
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 5
 set ::flu_mode shift
 read_sdc $::env(SDC_FILE)
 repair_timing -hold -hold_margin 5
 set ::flu_mode func
 read_sdc $::env(SDC_FILE)
+set_dont_use $delay_cells
 
 # The hold repair pads the input ports against the skew between the
 # budgets' reference register and the port registers at FF, in steps of a

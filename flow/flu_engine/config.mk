@@ -18,3 +18,11 @@ export PIN_LAYERS       = M5 M3
 export PDN_SCRIPT       = flow/pdn_partition.tcl
 export PDN_M5_PITCH     = 5.4
 export PLACE_DENSITY    = 0.60
+
+# Clock tree and repair, as in the pipe: the master table's macros are
+# clocked 80 ps ahead of their leaves' registers at SS, since their input
+# paths kept 148 to 180 ps of setup at release 1.2, and setup is repaired to
+# 110 ps at SS, which gave +160.3 ps in the sign-off against the +159.2 ps of
+# release 1.1 (runs/hold_1_3.rst)
+export MACRO_CLOCK_ADVANCE = 80
+export SETUP_MARGIN     = 110

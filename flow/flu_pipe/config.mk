@@ -24,3 +24,12 @@ export PDN_M5_PITCH     = 2.7
 # The hub is spread over the south half so that the reach channels' mouths
 # keep their tracks (runs/pipe_floorplan_16.rst)
 export PLACE_DENSITY    = 0.40
+
+# Clock tree and repair (flow/clock_tree.tcl, flow/clock_repair.tcl). The
+# SRAMs are clocked 40 ps ahead of their leaves' registers at SS, since
+# their input paths kept 95 to 114 ps of setup at release 1.2 with hold
+# buffers on them, which the advance makes unneeded. Setup is repaired to
+# 110 ps at SS, which gave +144.3 ps in the sign-off against the +98.5 ps of
+# release 1.1 (runs/hold_1_3.rst)
+export MACRO_CLOCK_ADVANCE = 40
+export SETUP_MARGIN     = 110
