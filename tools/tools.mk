@@ -15,7 +15,7 @@ EQCHECK := eqcheck
 include tools/sim.mk
 
 LEVELS := flu_pipe flu_engine flu_top
-STAGES := synth floorplan scan gpl stitch place report check equivalence abstract checks-bad capture-timing capture-bad \
+STAGES := synth floorplan scan gpl stitch place report check equivalence abstract checks-bad capture-timing capture-bad global-route-full \
           cts cts-repair groute route balance eco fill final gds
 
 # a size of the package, such as PIPE_CHAINS
@@ -158,6 +158,13 @@ $(EQUIV_DIR)/report.json: $(LEVEL_DIR)/6_placed.odb flow/write_netlist.tcl tools
 	  tools/eqcheck_job.yaml > $(EQUIV_DIR)/job.yaml
 	$(call timed,cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml,equivalence)
 
+# A full global route of the final placement, read beside the overflow of
+# the flow's last incremental route; the routed database stays as it is.
+global-route-full: $(LEVEL_DIR)/10_eco.odb flow/global_route_full.tcl
+	$(call timed,$(LAYPNR) flow/global_route_full.tcl,groute_full)
+	@echo "$(LEVEL) incremental: $$(grep -E 'GRT-9010|GRT-9038' $(LEVEL_DIR)/logs/groute.log | tail -1)"
+	@echo "$(LEVEL) full: $$(grep -E 'GRT-9010|GRT-9038' $(LEVEL_DIR)/logs/groute_full.log | tail -1)"
+
 # scan capture analysis, setup and hold at SS and FF
 capture-timing: $(LEVEL_DIR)/final/final.def flow/capture_timing.tcl $(SDC_FILE)
 	@mkdir -p $(LEVEL_DIR)/reports
@@ -204,7 +211,7 @@ eco: $(LEVEL_DIR)/10_eco.odb
 fill: $(LEVEL_DIR)/11_fill.odb
 final: $(LEVEL_DIR)/final/final.def
 gds: $(LEVEL_DIR)/final/final.gds
-.PHONY: synth floorplan scan gpl stitch place report equivalence capture-timing capture-bad abstract checks-bad \
+.PHONY: synth floorplan scan gpl stitch place report equivalence capture-timing capture-bad abstract checks-bad global-route-full \
         cts cts-repair groute route balance eco fill final gds
 
 else
