@@ -170,6 +170,18 @@ if {![dict size $branch_pins]} {
   error "$session: no clocked register"
 }
 
+# Branch of any clock pin. The listed registers give one clock pin each, so
+# a macro's other clock pin (the register file's write clock) is walked up
+# here.
+proc branch_at {pin} {
+  global branch_of
+  if {![dict exists $branch_of [name $pin]]} {
+    lassign [clock_source $pin] root head
+    dict set branch_of [name $pin] [list $root:$head [expr {$head eq "free" ? "free" : "gated"}]]
+  }
+  dict get $branch_of [name $pin]
+}
+
 # Clock arrival of a clock pin, late or early. A partition's pin adds the
 # partition's own insertion delay.
 proc insertion_at {pin} {
@@ -414,14 +426,8 @@ proc path_fields {cell path} {
     set pessimism [expr {[get_property $common arrival_max_rise] - [get_property $common arrival_min_rise]}]
   }
 
-  foreach side {launch capture} {
-    set pin [set ${side}_pin]
-    set ${side}_branch -
-    set ${side}_kind none
-    if {[dict exists $branch_of [name $pin]]} {
-      lassign [dict get $branch_of [name $pin]] ${side}_branch ${side}_kind
-    }
-  }
+  lassign [branch_at $launch_pin] launch_branch launch_kind
+  lassign [branch_at $capture_pin] capture_branch capture_kind
   if {[is_port $start]} {
     set launch_kind port
   }
@@ -450,7 +456,7 @@ proc path_class {fields} {
   if {$capture_kind eq "memory"} {
     return a
   }
-  if {$launch_branch eq $capture_branch && "none" ni $kinds} {
+  if {$launch_branch eq $capture_branch} {
     return c
   }
   if {"partition" in $kinds || $kinds eq {free free}} {
