@@ -217,6 +217,8 @@ def pair_table(corners, corner_names, count):
                      branches[capture]["gate_distance"], len(skews),
                      ps(branches[capture]["mean"] - branches[launch]["mean"]), fast_gap,
                      ps(statistics.mean(skews))])
+    if not rows:
+        rows.append(["none"] + [""] * 9)
     return table(["Launch branch", "Flops", "Gate to flops um", "Capture branch", "Flops", "Gate to flops um",
                   "Hold buffers", f"Capture later {slow} ps", f"Capture later {fast} ps", f"{slow} mean skew ps"], rows)
 

@@ -89,10 +89,12 @@ proc is_port {object} {
 }
 
 # Hold buffers: the hold repair of every stage, the routed ECO's included,
-# names the buffers it inserts hold<N>. Other buffers (port buffers, setup
-# and slew repair, the AXI inputs' planned delay) are not hold buffers,
-# whatever paths they sit on. A cell of that name that is no buffer stops
-# the run, since the rule would no longer hold.
+# names the buffers it inserts hold<N>. The ECO top of release 1.1 used no
+# other name for them: its patch's cells are eco_<N> logic, and its repairs
+# added rebuffer, load_slew and hold buffers as the flow does. Other
+# buffers (port buffers, setup and slew repair, the AXI inputs' planned
+# delay) are not hold buffers, whatever paths they sit on. A cell of that
+# name that is no buffer stops the run, since the rule would no longer hold.
 set hold_buffers {}
 foreach cell [get_cells hold*] {
   if {![regexp {^hold[0-9]+$} [name $cell]]} continue
@@ -139,12 +141,15 @@ proc clock_source {pin} {
   return $source
 }
 
-# clock pin -> {branch kind}, each branch's clock and registers
+# clock pin -> {branch kind}, each branch's clock and registers. The
+# timer lists the partitions among the registers, so they are taken out
+# here and given branches of their own below.
 set branch_of [dict create]
 set branch_pins [dict create]
 set branch_clock [dict create]
 foreach clock [lsort [lmap clock [all_clocks] {name $clock}]] {
   foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[master [get_cells -of_objects $pin]] in $partitions} continue
     lassign [clock_source $pin] root head
     set kind [expr {$head eq "free" ? "free" : "gated"}]
     set branch $root:$head
