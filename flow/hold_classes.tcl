@@ -107,14 +107,13 @@ if {![llength $hold_buffers]} {
   error "$session: no hold buffer found"
 }
 
-# Branches. A register's branch is the clock gate above it on its clock
-# path, or the free tree of its clock if there is none. Walking up from its
-# clock pin through buffers, inverters and gates finds the nearest gate and
-# the root of the tree, the clock port or the cell that selects the clock
-# (the test clock mux at the top). A branch is named by root and gate, so
-# that it reads the same in every mode. The func rows give the clock that
-# each root carries there, so the AXI registers form branches of aclk. At
-# the top each partition's clock pin is a branch of its own.
+# Branches. A register's branch is the clock gate above it, or the free
+# tree of its clock if there is none. Walking up from its clock pin through
+# buffers, inverters and gates finds the nearest gate and the root: the
+# clock port, or the test clock mux at the top. A branch is named by root
+# and gate, so that it reads the same in every mode, and the func rows give
+# each root's clock, so the AXI registers form branches of aclk. At the top
+# each partition's clock pin is a branch of its own.
 proc clock_source {pin} {
   global source_of_net
   set net [get_nets -of_objects $pin]
@@ -187,8 +186,7 @@ proc branch_at {pin} {
   dict get $branch_of [name $pin]
 }
 
-# Clock arrival of a clock pin, late or early. A partition's pin adds the
-# partition's own insertion delay.
+# clock arrival, a partition's with its insertion delay
 proc insertion_at {pin} {
   global insertion
   set cell [get_cells -of_objects $pin]
@@ -212,8 +210,8 @@ proc center {cell} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
 }
 
-# Branch rows, in func only: late arrival at the branch's registers, and
-# where its gate sits against the centroid of its registers (Manhattan, um)
+# Branch rows, in func only: late arrival at the registers, and the gate's
+# Manhattan distance from their centroid
 set branch_rows {}
 if {$mode eq "func"} {
   dict for {branch pins} $branch_pins {
@@ -253,8 +251,7 @@ if {$mode eq "func"} {
   }
 }
 
-# Structural trace of a buffer: through the buffer chain back to the first
-# driver that is no buffer, and forward to every load that is no buffer
+# driver and loads beyond the buffer chain
 proc chain_driver {cell} {
   global session
   set pin [get_pins -of_objects $cell -filter "direction == input"]
@@ -294,8 +291,7 @@ proc chain_loads {cell} {
   return $loads
 }
 
-# kind of a chain's end: port, memory, partition, scan (a register's SI),
-# register or logic
+# kind of a chain's end
 foreach cell [all_registers -cells] {
   set registers([name $cell]) 1
 }
