@@ -73,6 +73,8 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 `signoff_1181c20`_         flu_top     signoff      +22.4     +22.4      0         0          +6.5   1,153 tr  0    157,567                      5,471        17,945  16.6%
 `signoff_1181c20`_         all         flat         +20.9     +20.9      0         0          +6.5   -         -    -                            -            -       -
 `power_1181c20`_           all         power        -         -          -         -          -      -         -    -                            -            -       -
+`hold_b0fd319`_            all (ECO)   hold class   -         -          -         -          -      -         -    -                            -            -       -
+`hold_1181c20`_            all         hold class   -         -          -         -          -      -         -    -                            -            -       -
 =========================  ==========  ===========  ========  =========  ========  =========  =====  ========  ===  ===========================  ===========  ======  ====
 
 .. _pipe_placed_7f265f4: pipe_placed_7f265f4.rst
@@ -105,3 +107,5 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 .. _top_repair_5f24bdc: top_repair_5f24bdc.rst
 .. _signoff_1181c20: signoff_1181c20.rst
 .. _power_1181c20: power_1181c20.rst
+.. _hold_b0fd319: hold_b0fd319.rst
+.. _hold_1181c20: hold_1181c20.rst
