@@ -101,7 +101,8 @@ top     h      1,251       756         43.8                 39.1
 
 The 1.1 top is its ECO top (runs/hold_b0fd319.rst).
 
-Macro inputs grew most in the partitions. The SRAMs' clock pins now come
+Macro inputs and scan shift account for most of the growth in the
+partitions. The SRAMs' clock pins now come
 late: 242 to 290 ps at SS in the pipe (210 to 217 ps at 1.1) and 220 to
 226 ps in the engine (158 to 165 ps), while the branch means of the
 registers lie at 222.7 to 239.8 ps (pipe, 222.9 ps at 1.1) and 188.0 to
@@ -118,7 +119,8 @@ The scan chains now cross branches. At 1.1 every shift path of a partition
 ran within its one free branch. At 1.2 only 43 of the pipe's 3,413 shift
 hold buffers sit within one branch, 2,817 sit between two gates and 542
 between a gate and the free tree, and the engine has 689 of its 868
-between a gate and the free tree. Each such path sees the gap between two
+between a gate and the free tree. At the top 905 of the 1,114 run between
+two branches (553 of 774 at 1.1). Each such path sees the gap between two
 subtrees as skew.
 
 Functional paths between branches are new. In the pipe they are the carry
@@ -134,8 +136,10 @@ arrival, gated and free registers together, within 16.1 ps (362.0 to
 378.1 ps at SS in the release build's balance report), so it cannot see
 the gap between a tap's gated subtree and its free registers. Gating most
 AXI registers also moved the clk to aclk crossings out of (h), from 402
-buffers to 45. The top's input ports (f) took fewer buffers than the ECO
-top of 1.1, with the hold trim of 5f24bdc (runs/top_repair_5f24bdc.rst).
+buffers to 45. The top's input ports (f) took 452 fewer buffers than the
+ECO top of 1.1, at 13.5 ps less skew. The 1.2 flow balances the trunk and
+trims hold buffers on the global routes (runs/top_repair_5f24bdc.rst),
+which these figures do not tell apart.
 
 The five worst branch pairs
 ---------------------------
@@ -160,14 +164,14 @@ engine  free                             1,028          u_keepalive.u_gate_age  
 engine  free                             1,028          u_reassembly.u_gate_buffer     1,024  2.1 um   155      2.0       4.0       22.6
 ======  ===============================  =====  ======  =============================  =====  =======  =======  ========  ========  =======
 
-In the pipe the table request's gate stands 28.4 um from its 48 flops,
-the farthest of any gate there, and that group is the latest branch at SS.
-The queue's head-row gates stand 6.1 to 18.7 um from their flops. In the
-engine every gate sits within 2.5 um of its flops' centroid and the pairs
-lie within 6 ps, so there the skew of the paths comes from the spread
-inside the branches and the derates rather than from the gates. At the top the worst pairs
-run from the free registers into the AXI read group (127.8 ps later at SS)
-and into the core side of table access (80.0 ps).
+In the pipe the table request's gate stands 28.4 um from its 48 flops, the
+farthest of any gate there, and that group is the latest branch at SS. The
+queue's head-row gates stand 6.1 to 18.7 um from their flops. In the engine
+every gate sits within 2.5 um of its flops' centroid and the pairs lie
+within 6 ps, so there the skew of the paths comes from the spread inside
+the branches and the derates rather than from the gates. At the top the
+worst pairs run from the free registers into the AXI read group (127.8 ps
+later at SS) and into the core side of table access (80.0 ps).
 
 What was not measured
 ---------------------
@@ -186,6 +190,6 @@ What was not measured
   the timer passes no rising edge through a clock gate held open, so its
   shift runs of release 1.2 clocked only 980 of a pipe's 5,561 flops and
   1,338 of the top's 1,736 (build/flat/flat_FF_shift.txt of the release
-  run). This script reads a copy of that library without the gate's
-  condition. The flat timing's shift figures of 1.2 leave out the gated
-  registers.
+  run), and its shift figures of 1.2 leave out the gated registers.
+  ``flow/hold_classes.tcl`` reads a copy of that library without the
+  gate's condition.

@@ -12,7 +12,7 @@ time on four threads and took 264 s, every hold buffer got a class at both
 corners, and the run passed. The classes and the skew are those of the 1.2
 record.
 
-The ECO of the top named no hold cell otherwise. Its placed cells
+The ECO of the top used no other name for hold cells. Its placed cells
 (``eco_cells.txt`` of the ECO's reports) are 778 ``eco_<N>`` cells of the
 patch's logic, the 128 drain flops, two registers named
 ``u_core_access.hold_cycles``, 56 ``rebuffer`` and 29 ``load_slew``
