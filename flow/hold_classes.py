@@ -260,6 +260,20 @@ def summary(args, levels):
     return "\n".join(lines)
 
 
+def figures(levels, corner="SS"):
+    """each level's hold buffers and the widest spread of branch means within one clock"""
+    lines = ["# level\tfigure\tvalue"]
+    for level, (netlist, corners) in levels.items():
+        branches = corners[corner][1].values()
+        spread = 0.0
+        for clock in {row["clock"] for row in branches}:
+            means = [row["mean"] for row in branches if row["clock"] == clock]
+            spread = max(spread, max(means) - min(means))
+        lines.append(f"{level}\thold_buffers\t{len(netlist)}")
+        lines.append(f"{level}\tbranch_spread_{corner}_ps\t{spread:.1f}")
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="build folder whose signoff/LEVEL holds the views")
@@ -268,6 +282,7 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["FF", "SS"])
     parser.add_argument("--pairs", type=int, default=5)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--figures", help="tab-separated figures of each level, for the release targets")
     args = parser.parse_args()
 
     faults = Faults()
@@ -278,6 +293,9 @@ def main():
     text = summary(args, levels)
     with open(args.summary, "w") as output:
         output.write(text + "\n")
+    if args.figures:
+        with open(args.figures, "w") as output:
+            output.write(figures(levels))
     print(text)
     print("HOLD CLASSES PASS")
     return 0

@@ -21,7 +21,7 @@ hold-classes:
 	@rm -f $(HOLD_FILES)
 	@$(MAKE) --no-print-directory -j 2 $(HOLD_FILES)
 	@$(PYTHON) flow/hold_classes.py --views $(HOLD_VIEWS) --dir $(HOLD_DIR) --levels $(HOLD_LEVELS) \
-	  --corners $(HOLD_CORNERS) --summary $(HOLD_DIR)/hold_classes.rst
+	  --corners $(HOLD_CORNERS) --summary $(HOLD_DIR)/hold_classes.rst --figures $(HOLD_DIR)/figures.tsv
 
 $(HOLD_DIR)/%.txt:
 	@mkdir -p $(@D)
