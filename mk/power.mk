@@ -101,10 +101,10 @@ idle-power-target:
 	@line=$$(grep -E '^PASS power idle: standard cells [0-9.]+ mW' $(POWER_DIR)/idle/result.txt) \
 	  || { echo "FAIL idle power: no passing idle run in $(POWER_DIR)/idle/result.txt"; exit 1; }; \
 	measured=$$(echo "$$line" | awk '{print $$(NF-1)}'); \
-	awk -v m=$$measured -v b=$(IDLE_POWER_BASELINE_MW) -v r=$(IDLE_POWER_MAX_RATIO) 'BEGIN { \
-	  verdict = (m <= b * r) ? "PASS" : "FAIL"; \
-	  printf "%s idle power of the standard cells: %.2f mW, %.1f%% of release 1.1'"'"'s %.2f mW (at most %.0f%%)\n", \
-	    verdict, m, 100 * m / b, b, 100 * r; exit verdict != "PASS" }'
+	awk -v m=$$measured -v b=$(IDLE_POWER_BASELINE_MW) -v r=$(IDLE_POWER_MAX_RATIO) -v x=$(IDLE_POWER_MAX_MW) 'BEGIN { \
+	  verdict = (m <= b * r && m <= x) ? "PASS" : "FAIL"; \
+	  printf "%s idle power of the standard cells: %.2f mW, %.1f%% of release 1.1'"'"'s %.2f mW (at most %.0f%%, and at most %.2f mW)\n", \
+	    verdict, m, 100 * m / b, b, 100 * r, x; exit verdict != "PASS" }'
 
 # Release 1.1's own idle result must fail the target.
 idle-power-target-bad:
