@@ -9,7 +9,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS  := $(BUILD)/signoff_logs
 OWN_CHECKS    := scan-shift mbist-netlist four-state slvt-share ir-split flat-timing capture-timing \
                  flu_pipe-check flu_engine-check flu_top-check flow-targets flow-targets-bad \
-                 power idle-power-target idle-power-target-bad power-bad bench-gaps-bad
+                 power idle-power-target idle-power-target-bad power-bad bench-gaps-bad \
+                 tree-targets tree-targets-bad hold-classes-bad
 SIGNOFF_CONFIGS  = $(LEVELS)
 
 # The top's bench with the activity of its workload, on the RTL
