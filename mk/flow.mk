@@ -71,7 +71,17 @@ runs/%_routed.png: $(BUILD)/%/final/final.def flow/picture.tcl
 	  PICTURE=$(BUILD)/$*/routed_large.png PICTURE_WIDTH=2400 \
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/$*/logs/picture_routed.log 2>&1
 	convert $(BUILD)/$*/routed_large.png -resize 480x $@
-.PHONY: pictures
+
+# The routed clock trees of every level, clock wires alone over the cells
+clock-pictures: runs/flu_pipe_clock.png runs/flu_engine_clock.png runs/flu_top_clock.png
+
+runs/%_clock.png: $(BUILD)/%/final/final.def flow/clock_picture.tcl
+	@mkdir -p $(BUILD)/$*/logs
+	QT_QPA_PLATFORM=offscreen LAYOUT=$< BLOCK_VIEWS="$(if $(filter flu_top,$*),$(PICTURE_VIEWS))" \
+	  PICTURE=$(BUILD)/$*/clock_large.png PICTURE_WIDTH=2400 \
+	  openroad -no_init -exit flow/clock_picture.tcl > $(BUILD)/$*/logs/picture_clock.log 2>&1
+	convert $(BUILD)/$*/clock_large.png -resize 720x $@
+.PHONY: pictures clock-pictures
 
 endif
 
