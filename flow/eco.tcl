@@ -59,12 +59,18 @@ set_dont_use $delay_cells
 # global-route stage repaired them with 20% in hand at SS, FF and TT, and
 # a repair here with that margin again added 224 buffers for the router's
 # own edge rule into the partitions, which no limit asks for.
+# The sign-off judges scan_en's tree as a net that switches, where the timer
+# holds it still under case analysis and sees no slew at all. So the case
+# analysis comes off scan_en for the count and the repair: the 1.3 pipe's
+# tree reached eight gates' test enables at 351 to 369 ps (limit 320).
+unset_case_analysis [get_ports scan_en]
 set slew_misses [sta::max_slew_violation_count]
 set load_misses [sta::max_capacitance_violation_count]
 puts "eco: $slew_misses slew and $load_misses load limits broken on the extracted wires"
 if {$slew_misses + $load_misses > 0} {
   repair_design
 }
+read_sdc $::env(SDC_FILE)
 detailed_placement
 
 set changed 0
