@@ -124,6 +124,79 @@ proc report_branches {branches title} {
   return $spread
 }
 
+# The top's clock gates hang in the local trees below the taps, and each
+# gate and the subtree below it add to its registers' arrival: in release
+# 1.2 the gated groups came 76 to 80 ps after the free registers of their
+# own branch at SS. Each gate's clock pin is therefore moved up its branch
+# to the net whose arrival leaves its registers nearest the mean of the
+# branch's free registers.
+proc registers_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "A" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend pins {*}[registers_below [$output getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend pins [pin_of $iterm]
+    }
+  }
+  return $pins
+}
+
+set gate_touched {}
+set gated_pins {}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+    lappend gated_pins {*}[registers_below [[$inst findITerm GCLK] getNet]]
+  }
+}
+set gated_names [lmap pin $gated_pins { get_full_name $pin }]
+dict for {head pins} [find_branches] {
+  set free {}
+  foreach pin $pins {
+    if {[get_full_name $pin] ni $gated_names} {
+      lappend free $pin
+    }
+  }
+  if {![llength $free]} continue
+  set free_mean [mean_arrival $free]
+  foreach inst $gates {
+    set clock_pin [$inst findITerm CLK]
+    set gate_head [branch_head $clock_pin]
+    if {$gate_head eq "" || [$gate_head getName] ne $head} continue
+    set registers [registers_below [[$inst findITerm GCLK] getNet]]
+    if {![llength $registers]} continue
+    set excess [expr {[mean_arrival $registers] - $free_mean}]
+    set now [get_property [pin_of $clock_pin] arrival_max_rise]
+    set aim [expr {$now - $excess}]
+    set best_net [$clock_pin getNet]
+    set best_error [expr {abs($excess)}]
+    set net $best_net
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+      set arrival [get_property [pin_of $driver] arrival_max_rise]
+      if {abs($arrival - $aim) < $best_error} {
+        set best_net $net
+        set best_error [expr {abs($arrival - $aim)}]
+      }
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set net [$input getNet]
+    }
+    set old_net [$clock_pin getNet]
+    puts [format "clock balance: %s, %d registers %.1f ps after the free ones of %s, clock from %s" \
+      [$inst getName] [llength $registers] $excess $head [$best_net getName]]
+    if {$best_net ne $old_net && $excess > 0} {
+      $clock_pin disconnect
+      $clock_pin connect $best_net
+      lappend gate_touched {*}[$old_net getITerms] {*}[$best_net getITerms]
+    }
+  }
+}
+
 set branches [find_branches]
 if {[dict size $branches] < 3} {
   error "clock balance: only [dict size $branches] branches found"
@@ -179,7 +252,7 @@ puts "clock balance: [llength $removed] delay buffers to take off, [llength $add
 
 # Legalising moves only the new buffers: the rest is locked meanwhile.
 
-set touched {}
+set touched $gate_touched
 foreach name $removed {
   set inst [$block findInst $name]
   foreach iterm [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm Y] getNet] getITerms]] {
