@@ -916,13 +916,56 @@ Gates in the clock tree
 The placer puts each gate beside its flops, since its output net reaches
 only them. In a partition the tree builder then builds a subtree below each
 gate and balances it with the free branches. An SRAM's clock pin is hung on
-a free leaf only (``flow/clock_tree.tcl``): on a gated leaf it would stop
+a free branch only (``flow/clock_tree.tcl``): behind a gate it would stop
 whenever the gate's enable is low. At the top the scripted trunk lists the
 gated nets to the tree builder, which grows a tree under each of them, on
 the core clock or on the AXI clock after the test clock mux.
 
 Each gate's enable is checked against the rising edge of its clock, as a
 setup and a hold check of the cell, in every mode at SS and FF.
+
+Hold and the gated trees
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Below its gate each group of flops has a branch of its own. A path between
+two branches sees the skew between them and the derates of both below the
+point where they part, where a path between two flops of one leaf sees
+neither. With the gates of release 1.2 a pipe needed 6,956 hold buffers
+against 2,633 at release 1.1. ``make hold-classes`` sorts each level's hold
+buffers by the path they sit on, and its figures for 1.1 and 1.2
+(``runs/hold_b0fd319.rst``, ``runs/hold_1181c20.rst``) chose the changes of
+release 1.3:
+
+* Scan order. Half of a pipe's hold buffers sat on shift paths between two
+  branches (3,357 of the 3,402 on scan inputs, against 3 on 1,663 shift paths
+  within one leaf). ``flow/scan_stitch.tcl`` now takes the flops of one
+  branch after another within each half stripe, with chains as before
+  (four of 1,390 a pipe, none across a boundary).
+* SRAM clocks. The macros' one timing view asks 50 ps of hold at every
+  corner, which the 1.2 pipe met with delay cells on every input. Each SRAM's
+  clock buffer is now fed from higher up its free branch, so that the SRAM is
+  clocked ahead of its leaf's registers by ``MACRO_CLOCK_ADVANCE`` (40 ps in a
+  pipe, 80 ps in the engine, at SS). The advance is bounded by the setup of
+  the macro inputs, which kept 95 to 114 ps in a pipe and 148 to 180 ps in
+  the engine at 1.2 with their hold buffers in.
+* Hold repair. A partition repairs hold on the global routes only, where
+  the wires are known, with 5 ps in hand. Repaired after the tree as well,
+  on placement estimates with 10 ps in hand, it padded paths that the routes
+  did not need padded. The repair may use the kit's delay cells, HB1xp67 to
+  HB4xp67, which the platform bars with every fractional drive. The top
+  keeps its repair after the tree and takes HB1xp67 alone, because its header
+  inputs sit within a few ps of setup at SS, where a larger cell is too
+  coarse a step.
+* Setup. The partitions repair setup to 110 ps at SS (``SETUP_MARGIN``),
+  which holds their release 1.1 margins. The hold trim of the top
+  (``flow/hold_trim.tcl``) counts paths under 30 ps as failing and passes
+  over a buffer that drives a port buffer, which the remove command keeps.
+
+The gates stay where the placer puts them, a few um from the centroid of
+their flops, and the tree builder balances their subtrees with the free
+tree: in the 1.3 pipe the branch means lie within 17 ps of each other at SS.
+The run record ``runs/hold_1_3.rst`` gives the figures of each step and the
+trials that were not kept.
 
 Modes
 ~~~~~

@@ -23,6 +23,6 @@ export PLACE_DENSITY    = 0.60
 # clocked 80 ps ahead of their leaves' registers at SS, since their input
 # paths kept 148 to 180 ps of setup at release 1.2, and setup is repaired to
 # 110 ps at SS, which gave +160.3 ps in the sign-off against the +159.2 ps of
-# release 1.1 (runs/hold_1_3.rst)
+# release 1.1 (doc/plan.rst, Hold and the gated trees)
 export MACRO_CLOCK_ADVANCE = 80
 export SETUP_MARGIN     = 110

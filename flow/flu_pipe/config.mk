@@ -30,6 +30,6 @@ export PLACE_DENSITY    = 0.40
 # their input paths kept 95 to 114 ps of setup at release 1.2 with hold
 # buffers on them, which the advance makes unneeded. Setup is repaired to
 # 110 ps at SS, which gave +144.3 ps in the sign-off against the +98.5 ps of
-# release 1.1 (runs/hold_1_3.rst)
+# release 1.1 (doc/plan.rst, Hold and the gated trees)
 export MACRO_CLOCK_ADVANCE = 40
 export SETUP_MARGIN     = 110
