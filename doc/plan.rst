@@ -936,13 +936,13 @@ buffers by the path they sit on, and its figures for 1.1 and 1.2
 (``runs/hold_b0fd319.rst``, ``runs/hold_1181c20.rst``) chose the changes of
 release 1.3:
 
-* Scan order. Half of a pipe's hold buffers sat on shift paths between two
-  branches (3,357 of the 3,402 on scan inputs, against 3 on 1,663 shift paths
-  within one leaf). ``flow/scan_stitch.tcl`` now takes the flops of one
-  branch after another within each half stripe, with chains as before
-  (four of 1,390 a pipe, none across a boundary).
+* Scan order. Half of a pipe's hold buffers sat on shift paths (3,413 of
+  6,956), nearly all between two branches. ``flow/scan_stitch.tcl`` now
+  takes the flops of one branch after another within each half stripe,
+  with chains as before (four of 1,390 a pipe, none across a boundary).
 * SRAM clocks. The macros' one timing view asks 50 ps of hold at every
-  corner, which the 1.2 pipe met with delay cells on every input. Each SRAM's
+  corner, which the 1.2 pipe met with 2,234 buffers on macro inputs, their
+  clock pins being later than the registers that feed them. Each SRAM's
   clock buffer is now fed from higher up its free branch, so that the SRAM is
   clocked ahead of its leaf's registers by ``MACRO_CLOCK_ADVANCE`` (40 ps in a
   pipe, 80 ps in the engine, at SS). The advance is bounded by the setup of
@@ -960,12 +960,16 @@ release 1.3:
   which holds their release 1.1 margins. The hold trim of the top
   (``flow/hold_trim.tcl``) counts paths under 30 ps as failing and passes
   over a buffer that drives a port buffer, which the remove command keeps.
+* The top's gates. At the top the gates hang in the local trees below the
+  taps, and at 1.2 their groups came 76 to 80 ps after the free registers of
+  their own tap at SS. The top's balance stages (``flow/balance_branches.tcl``)
+  move each gate's clock pin up its branch to the net that brings its
+  registers level with the free ones. The AXI groups cannot go above the
+  test clock mux, whose output feeds the whole AXI domain.
 
-The gates stay where the placer puts them, a few um from the centroid of
-their flops, and the tree builder balances their subtrees with the free
-tree: in the 1.3 pipe the branch means lie within 17 ps of each other at SS.
-The run record ``runs/hold_1_3.rst`` gives the figures of each step and the
-trials that were not kept.
+In the partitions the gates stay where the placer puts them, a few um from
+the centroid of their flops, and the tree builder balances their subtrees
+with the free tree.
 
 Modes
 ~~~~~

@@ -25,7 +25,8 @@ BUFFER_NUMBERS = ("slack", "launch", "capture", "pessimism", "skew")
 BRANCH_FIELDS = ("branch", "clock", "kind", "registers", "mean", "min", "max", "earliest", "latest",
                  "centroid_x", "centroid_y", "scatter", "gate_distance")
 BRANCH_NUMBERS = ("mean", "min", "max", "centroid_x", "centroid_y", "scatter")
-HOLD_INSTANCE = re.compile(r"^\s*(BUF\w+)\s+(hold\d+)\s*\(", re.MULTILINE)
+# buffers and the kit's delay cells (HB*xp67), which the hold repair also inserts
+HOLD_INSTANCE = re.compile(r"^\s*((?:BUF|HB)\w+)\s+(hold\d+)\s*\(", re.MULTILINE)
 
 
 class Faults:
