@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Release 1.3 targets of each level that the sign-off does not judge: hold
 buffers and branch spread by the hold class script, standard-cell area without
-the spare cells, and setup at SS against release 1.1."""
+the spare cells, setup at SS against release 1.1, and the top's workload power
+against release 1.2."""
 import argparse
 import csv
 import json
@@ -51,10 +52,10 @@ def spare_area(path, sizes):
 
 def read_signoff(path):
     figures = json.loads(pathlib.Path(path).read_text()).get("figures", {})
-    for name in ("cell_area_um2", "setup_slack_func_SS_ns"):
+    for name in ("cell_area_um2", "setup_slack_func_SS_ns", "power_mw"):
         if name not in figures:
             raise ValueError(f"{path}: no {name} figure")
-    return figures["cell_area_um2"], 1000.0 * figures["setup_slack_func_SS_ns"]
+    return figures["cell_area_um2"], 1000.0 * figures["setup_slack_func_SS_ns"], figures["power_mw"]
 
 
 def parse_limits(text):
@@ -77,6 +78,8 @@ def main():
     parser.add_argument("--max-area", required=True)
     parser.add_argument("--min-setup", required=True)
     parser.add_argument("--max-spread-ps", required=True, type=float)
+    parser.add_argument("--power-level", required=True, help="the level whose power_mw is the design's")
+    parser.add_argument("--max-power-mw", required=True, type=float)
     args = parser.parse_args()
 
     try:
@@ -86,14 +89,19 @@ def main():
         figures = read_figures(args.hold)
         sizes = read_cell_sizes(args.lef)
         rows = []
+        design_power = None
         for level in max_hold:
-            area, setup = read_signoff(args.signoff / level / "report.json")
+            area, setup, power = read_signoff(args.signoff / level / "report.json")
+            if level == args.power_level:
+                design_power = power
             spares = spare_area(args.build / level / "spares" / "spare_cells.txt", sizes)
             for name in ("hold_buffers", "branch_spread_SS_ps"):
                 if (level, name) not in figures:
                     raise ValueError(f"{args.hold}: no {name} of {level}")
             rows.append((level, figures[(level, "hold_buffers")], area - spares, setup,
                          figures[(level, "branch_spread_SS_ps")]))
+        if design_power is None:
+            raise ValueError(f"no report of {args.power_level}")
     except (OSError, ValueError, KeyError, json.JSONDecodeError) as error:
         sys.exit(f"FAIL targets: {error}")
 
@@ -109,6 +117,10 @@ def main():
         for passed, text in checks:
             failed += not passed
             print(("pass " if passed else "FAIL ") + text)
+    passed = design_power <= args.max_power_mw
+    failed += not passed
+    print(("pass " if passed else "FAIL ") +
+          f"{args.power_level} workload power {design_power:.1f} mW (at most {args.max_power_mw:g})")
     sys.exit(1 if failed else 0)
 
 
