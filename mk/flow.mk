@@ -80,7 +80,7 @@ runs/%_clock.png: $(BUILD)/%/final/final.def flow/clock_picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT=$< BLOCK_VIEWS="$(if $(filter flu_top,$*),$(PICTURE_VIEWS))" \
 	  PICTURE=$(BUILD)/$*/clock_large.png PICTURE_WIDTH=2400 \
 	  openroad -no_init -exit flow/clock_picture.tcl > $(BUILD)/$*/logs/picture_clock.log 2>&1
-	convert $(BUILD)/$*/clock_large.png -resize 720x $@
+	convert $(BUILD)/$*/clock_large.png -resize 600x -colors 64 $@
 .PHONY: pictures clock-pictures
 
 endif
