@@ -11,12 +11,12 @@ SRAM macros, 28 ``fakeram_256x128`` and 4 ``fakeregfile_128x64``.
 
 These notes are for the chip team that places the block. The ports and
 registers are specified in the interface document, and the plan derives the
-sizes and margins. These notes describe release 1.2, which puts 78% of the
-flops behind clock gates, takes the link drain of release 1.1 into the RTL
-and adds spare cells at every level, with every level built again on its
-frozen outline. Release 1.0.1 (commit 430d167) and release 1.1 (commit
-b0fd319, the link drain as an ECO on the 1.0.1 top) can still be built from
-their commits. Figures that only a sign-off run can give are collected
+sizes and margins. These notes describe release 1.3, which keeps the clock
+gates, link drain and spare cells of release 1.2 and rebuilds the clock
+trees and hold repair of every level for area, with every level built again
+on its frozen outline. Release 1.0.1 (commit 430d167), release 1.1 (commit
+b0fd319, the link drain as an ECO on the 1.0.1 top) and release 1.2 (commit
+1181c20) can still be built from their commits. Figures that only a sign-off run can give are collected
 under Measured figures, each with the run that made it.
 
 Outline and pins
@@ -135,8 +135,19 @@ cells' models, which the kit's cell models provide.
 The block's cell power now follows its activity. By ``make power`` on the
 1.2 layouts (TT, typical parasitics, macros apart), the cells draw 25.8 mW
 in the testbench's workload run and 15.2 mW while idle after reset and the
-table load, against 58.8 mW and 54.9 mW at release 1.1. Macro power is the
+table load, against 58.8 mW and 54.9 mW at release 1.1. The release 1.3
+figures are in Measured figures. Macro power is the
 specification's assumption and does not change.
+
+Release 1.3 orders each scan chain by clock branch, clocks each SRAM
+ahead of its leaf's registers (40 ps in a pipe, 80 ps in the engine, at
+SS), repairs a partition's hold on its global routes with the kit's delay
+cells, and levels the top's gated groups with its free registers. A pipe
+holds 2,059 hold buffers (6,956 at 1.2), the engine 414 (2,580) and the top
+4,773 (5,064), and within each clock the branches' mean arrivals lie within
+15.2 ps of each other at SS on every level (80.0 ps at the top at 1.2),
+by ``make hold-classes`` on the sign-off views (runs/hold_1ba586f.rst).
+The port registers keep the mean arrival that the budgets count from.
 
 Every level carries spare cells for fixes in the metal layers: groups of
 an inverter, a NAND2, a NOR2, an AO22, a scan flop (SDFHx1) and a tie-low
