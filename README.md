@@ -10,8 +10,9 @@ top level (`flu_top`) holds the header and result stations, the AXI4-Lite
 register block with indirect table access, the link-status synchronizers and
 the MBIST controller. The target is ASAP7 at 1.125 GHz (888.9 ps) at the SS
 corner, with 28 `fakeram_256x128` and 4 `fakeregfile_128x64` macros at the
-specification's size of 16 weight groups. This is release 1.2, in which 78%
-of the flops sit behind clock gates.
+specification's size of 16 weight groups. This is release 1.3: the clock
+gates of release 1.2 over 78% of the flops, with clock trees and hold repair
+rebuilt for area.
 
 ![flu_top routed, with the five partitions as blocks](runs/flu_top_routed.png)
 
@@ -21,122 +22,127 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Figures are from the release run of 1.2: `make signoff
+Figures are from the release run of 1.3: `make signoff
 SIGNOFF_FLAGS=--release SIGNOFF_CORES=10 THREADS=8` on a clean clone of
-1181c20, recorded in [runs/signoff_1181c20.rst](runs/signoff_1181c20.rst)
-with short excerpts of each level's report in runs/signoff_1181c20/, and
-from the power record [runs/power_1181c20.rst](runs/power_1181c20.rst).
-Every timing and power figure rests on the macros' typical-only views and
-the specification's macro powers, so these are estimates.
+1ba586f, recorded in [runs/signoff_1ba586f.rst](runs/signoff_1ba586f.rst)
+with short excerpts of each level's report in runs/signoff_1ba586f/, and
+from the hold record [runs/hold_1ba586f.rst](runs/hold_1ba586f.rst). Every
+timing and power figure rests on the macros' typical-only views and the
+specification's macro powers, so these are estimates.
 
 | Target | Specification or goal | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 888.9 ps, WNS >= 0 | pipe +61.0 ps, engine +151.4 ps, top +22.4 ps | release run, sign-off |
-| Hold at SS, TT and FF | >= 0 | pipe +6.9 ps, engine +9.4 ps, top +6.5 ps (all at FF) | release run, sign-off |
-| Flat timing across the levels | met, partitions clocked within 30 ps of the top | met: SS setup +20.9 ps (`hdr0_data[46]` to its station), hold +15.1 ps at SS and +6.5 ps at FF; partitions 0.1 to 4.8 ps before the top at SS and 3.1 to 12.5 ps after it at FF in func | release run, `make flat-timing` |
-| Workload power | at most 275 mW (release 1.2 goal) | 254.7 mW (290.1 mW at 1.1); pipe 56.4 mW, engine 25.2 mW each with macros | release run, sign-off `power` |
-| Idle power of the standard cells | at most half of 1.1's (54.88 mW) | 15.18 mW (27.7%) | release run, `make power`, `make idle-power-target` |
-| Flops behind a clock gate | - | pipe 82.4%, engine 78.5%, top 23.1%, design 78.2% of 28,738; closed in 85.7%, 89.0% and 99.4% of their cycles in the workload run, all while idle | release run, `make power` |
+| Core clock, setup at SS | 888.9 ps, WNS >= 0; release 1.3: pipe >= +98.5 ps, engine >= +159.2 ps (1.1's), top >= +22.4 ps (1.2's) | pipe +144.3 ps, engine +160.3 ps, top +26.2 ps | release run, sign-off |
+| Hold at SS, TT and FF | >= 0 | pipe +7.9 ps, engine +7.7 ps, top +7.4 ps (all at FF) | release run, sign-off |
+| Flat timing across the levels | met, partitions clocked within 30 ps of the top | met: SS setup +25.5 ps (`hdr1_data[10]` to its station), hold +20.6 ps at SS and +7.4 ps at FF; partitions 4.1 ps before to 1.1 ps after the top at SS and 3.2 to 13.6 ps after it at FF in func | release run, `make flat-timing` |
+| Hold buffers | at most release 1.1's: pipe 2,633, engine 593, top 4,802 | pipe 2,059, engine 414, top 4,773 (1.2: 6,956, 2,580, 5,064) | release run, `make tree-targets` |
+| Spread of branch arrivals within a clock | at most 30 ps at SS | pipe 15.1 ps, engine 15.2 ps, top 14.2 ps (`clk`) and 4.7 ps (`aclk`) (1.2: 17.1, 5.6, 80.0 ps) | release run, `make tree-targets` |
+| Cell area, spares apart | at most release 1.1's: 3,992.7 / 3,775.1 / 1,925.2 um2 | **missed**: pipe 4,009.3, engine 3,798.9, top 1,967.7 um2 (1.2: 4,447.2, 3,988.6, 2,086.4) | release run, `make tree-targets` |
+| Workload power | at most 254.7 mW (release 1.2's) | **missed**: 255.4 mW; pipe 56.5 mW, engine 25.1 mW, each with its macros | release run, sign-off `power`, `make tree-targets` |
+| Idle power of the standard cells | at most half of 1.1's 54.88 mW, and at most 1.2's 15.18 mW | **missed** against 1.2: 16.01 mW (29.2% of 1.1's); workload 26.45 mW | release run, `make power`, `make idle-power-target` |
+| Flops behind a clock gate | 1.2's kept | pipe 4,581 of 5,561, engine 3,744 of 4,772, top 398 of 1,722, design 78.2%; closed in every idle cycle | release run, `make power` |
 | Throughput | 4.0 lookups a cycle (4.5 G/s) | 4.000 | release run, bench `+test=workload` |
 | Latency, header in to result out | at most 14 cycles | 11 | release run, bench `+test=workload` |
 | Drain latency | 2 cycles | 2 | release run, bench `+test=one_bank +drain=latency` |
 | March C- over every macro | at most 20,000 cycles | 3,825 with traffic in flight, 32 macros; 3,824 on the routed netlists | release run, bench `+test=mbist`; `make mbist-netlist` |
-| Size | about 116,000 placed cells, 28 256x128 and 4 128x64 | 121,263 synthesized standard cells (4 x 22,761 + 24,748 + 5,471); 31,832 a pipe, 28,914 engine and 17,945 top placed and routed (no fill, taps or spares); spares apart: 240 a pipe, 252 engine, 84 top | release run |
+| Size | about 116,000 placed cells, 28 256x128 and 4 128x64 | 121,278 synthesized standard cells (4 x 22,761 + 24,748 + 5,486); 27,279 a pipe, 27,008 engine and 17,735 top placed and routed, as the sign-off counts them | release run |
 | Outlines | frozen at RTL freeze, top about 2.5:1 | unchanged: pipe 114.912 x 214.11 um, engine 87.048 x 214.11 um, top 626.832 x 251.37 um (2.49:1); goals `die_area_um2` met | release run |
-| Top's routed ECO | at most 200 cells added or resized | 0 (7 hold buffers taken off) | release run, `make flow-targets` |
-| Global-route WNS at SS against the sign-off's | within 15 ps | +21.4 ps against +22.4 ps | release run, `make flow-targets` |
-| Global route before detailed routing | no overflow | **missed**: pipe 29 tracks and top 1,153 tracks over the adjusted capacity after the repair's incremental route, all with free tracks; engine none; 0 router violations | release build, `groute` logs |
-| Static IR drop | 1.0% partition, 2.0% top, 3% per rail | pipe 0.41%, engine 0.30%, top 1.58% (VDD) and 1.55% (VSS); per rail 1.99% and 1.93% | release run, `ir`; `make ir-split` |
-| Scan chains | at most 1,800 flops, within 10% | pipe 3 x 1,390 and 1 x 1,391, engine 4 x 1,193, top 2 x 861 flops (22 chains at the top's scan ports) | release run, `make scan-shift` |
-| Scan shift through every chain | passes | passes: the top's 22 chains with all 28,738 flops, and each partition's chains alone, shifted and traced in list order on the routed netlists, with every clock gate open | release run, `make scan-shift` |
+| Top's routed ECO | at most 200 cells added or resized | 0 | release run, `make flow-targets` |
+| Global-route WNS at SS against the sign-off's | within 15 ps | +15.0 ps against +26.2 ps | release run, `make flow-targets` |
+| Global route before detailed routing | no overflow | **missed**: a full global route of the final placement ends 52 tracks over the adjusted capacity in the pipe, 1 in the engine and 955 at the top; the flow's last incremental route reports 39, 1 and 736; all with free tracks, 0 router violations | release build, `global-route-full`, `groute` logs |
+| Static IR drop | 1.0% partition, 2.0% top, 3% per rail | pipe 0.41%, engine 0.38%, top 1.58%; per rail 2.00% (VDD) and 1.93% (VSS) | release run, `ir`; `make ir-split` |
+| Scan chains | at most 1,800 flops, within 10% | pipe 3 x 1,390 and 1 x 1,391, engine 4 x 1,193, top 2 x 861 flops (22 chains at the top's scan ports), each ordered by clock branch | release run, `make scan-shift` |
+| Scan shift through every chain | passes | passes: the top's 22 chains with all 28,738 flops, and each partition's chains alone, shifted and traced in list order on the routed netlists | release run, `make scan-shift` |
 | No unknown control output after reset | four-state run passes | passes: 17 control outputs (40 bits) known after the resets, RTL and routed netlist | release run, `make four-state` |
-| SLVT share | at most 28% | pipe 1.6%, engine 0.5%, top 16.6%, design 3.0% | release run, `make slvt-share` |
-| Scan capture timing | met | met: SS setup 3,947.6 ps and hold +33.1 ps, FF setup 4,430.6 ps and hold +14.2 ps, on the routed top with its trees | release run, `make capture-timing` |
+| SLVT share | at most 28% | pipe 7.5%, engine 1.6%, top 17.8%, design 7.7% | release run, `make slvt-share` |
+| Scan capture timing | met | met: SS setup 3,881.2 ps and hold +41.8 ps, FF setup 4,395.1 ps and hold +18.2 ps | release run, `make capture-timing` |
 | Routing, DRC, LVS | clean | every level: 0 router violations, DRC and LVS pass (DRC on sampled windows) | release run, sign-off |
-| Mutants | 85% of all, 70% of control | pipe 93.3% / 90%, engine 90% / 90%, top 100% / 95%, by the top's bench, which a release counts alone; 6 survivors, each listed in [signoff/pending](signoff/pending) | release run, sign-off |
-| Coverage | 90% of lines and branches | lines / branches: pipe 100% / 97.5%, engine 100% / 98.6%, top 99.5% / 97.6% | release run, sign-off |
+| Mutants | 85% of all, 70% of control | MUTANTS | release run, sign-off |
+| Coverage | 90% of lines and branches | COVERAGE | release run, sign-off |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 1181c20. It is a full build of every level from the
-committed files on the frozen outlines, for power:
+Release 1.3 is commit 1ba586f. It keeps the function, outlines and clock
+gates of release 1.2 and rebuilds every level for area in the clock trees
+and the hold repair, each change chosen from the hold buffers' classes
+(`make hold-classes`, runs/hold_b0fd319.rst and runs/hold_1181c20.rst) and
+described in the plan (doc/plan.rst, Hold and the gated trees):
 
-- Clock gates at every level through one wrapper, `flu_clock_gate`, over
-  the kit's integrated clock gate, with `scan_en` as the test enable: 39 in
-  a pipe, 6 in the engine and 5 at the top, over 78.2% of the design's
-  28,738 flops (doc/plan.rst, Clock gating).
-- The link drain of release 1.1 is ordinary RTL of the top, and the ECO's
-  patches and configuration have left the build. The testbench is the one
-  of the 1.1 release run, which the specification's lock now holds.
-- The top's repair before routing sees the corners that the sign-off
-  judges, its clock trunk is balanced on the global routes before their
-  hold repair, and hold padding that costs setup is trimmed there. The
-  routed ECO now changes no cell (it changed 2,232 at 1.0.1), and the
-  flow's global-route WNS lies 1.0 ps from the sign-off's
-  ([runs/top_repair_5f24bdc.rst](runs/top_repair_5f24bdc.rst)).
-- Spare cells at every level, about 1% of the cells in groups of six,
-  listed in the hand-off.
-- The threshold-voltage choice is stated with each level's leakage at TT
-  and SS: RVT would save under 0.1% of the block's power, so LVT stays.
+- Scan chains keep each clock branch's flops together. Half of a 1.2 pipe's
+  hold buffers sat on shift paths between branches.
+- Each SRAM is clocked ahead of its leaf's registers (40 ps in a pipe, 80 ps
+  in the engine, at SS), which meets the macros' 50 ps of hold without
+  delay cells on their inputs.
+- A partition repairs hold on its global routes only, and hold may use the
+  kit's delay cells (HB1xp67 alone at the top); the partitions repair setup
+  to 110 ps at SS.
+- The top's clock gates are moved up their branches so that their groups
+  are clocked with the free registers (80 ps apart at 1.2), and its hold
+  trim passes over buffers that the remove command keeps.
+- The routed ECO judges the slew of `scan_en`'s tree as the sign-off does.
+- The RTL changed in one place: a read of TAB_CMD while TAB_TARGET is above
+  4 now gets SLVERR, as the interface specifies. The new AXI4-Lite bench
+  found it.
 
-The plan's new sections were reviewed by a reviewer given the requirements
-and those sections alone (doc/design_review.rst, G-1 to G-11, and R5-1 to
-R5-5 from a reading of 1.0.1 and 1.1).
+Three benches of their own close test gaps of 1.2, as extra benches of the
+sign-off's configurations, which its coverage and mutants checks run and
+a release does not count: AXI4-Lite writes with address and data apart in
+either order and late ready signals (`tb/flu_axi_tb.sv`), MBIST runs cut by
+resets (`tb/flu_mbist_reset_tb.sv`), and the pipe's write queue filled to
+its eleventh entry (`tb/flu_pipe_queue_tb.sv`, which catches pipe mutant
+20). `make bench-gaps-bad` shows each failing on the weakened copy of the
+RTL that it names.
 
 `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=10 THREADS=8` from a
-clean clone of 1181c20 gave **SIGNOFF PASS on flu_pipe, flu_engine and
-flu_top** under the release bars, with the record check against
-runs/signoff.csv, which whole `--record` runs on the same layouts had
-renewed, and every own check passed in the same run (20 passed, 0 failed,
-5,404 s). The record is [runs/signoff_1181c20.rst](runs/signoff_1181c20.rst)
-and the power record [runs/power_1181c20.rst](runs/power_1181c20.rst).
-`make handoff` wrote the 1.2 views from that run.
+clean clone of 1ba586f gave RELEASE_VERDICT
 
-| Figure | Release 1.1 | Release 1.2 |
-|---|---|---|
-| Workload power (sign-off) | 290.1 mW | 254.7 mW |
-| Pipe and engine, each with macros | 63.5 mW, 31.2 mW | 56.4 mW, 25.2 mW |
-| Standard cells, all levels, workload (`make power`) | 58.84 mW | 25.81 mW |
-| Standard cells, all levels, idle (`make power`) | 54.88 mW | 15.18 mW |
-| Flops behind a gate | 0 | 78.2% |
-| Setup at SS, pipe / engine / top | +98.5 / +159.2 / +3.6 ps | +61.0 / +151.4 / +22.4 ps |
-| Hold at FF, pipe / engine / top | +8.4 / +8.7 / +8.4 ps | +6.9 / +9.4 / +6.5 ps |
-| Top's routed ECO, cells added or resized | 2,232 at 1.0.1 (1,207 by the 1.1 ECO) | 0 |
-| Placed cells, pipe / engine / top | 26,525 / 26,146 / 15,873 + 1,207 | 31,832 / 28,914 / 17,945, spares apart |
-| Cell area, pipe / engine / top | 3,993 / 3,775 / 1,925 um2 | 4,478 / 4,021 / 2,097 um2 |
-| SLVT share, design | 2.1% | 3.0% |
-| IR drop per rail, VDD / VSS | 2.19% / 2.13% | 1.99% / 1.93% |
-| Global route, top (after repair) | 207 tracks (ECO's incremental route) | 1,153 tracks (270 after the first routes) |
+| Figure | Release 1.1 | Release 1.2 | Release 1.3 |
+|---|---|---|---|
+| Setup at SS, pipe / engine / top | +98.5 / +159.2 / +3.6 ps | +61.0 / +151.4 / +22.4 ps | +144.3 / +160.3 / +26.2 ps |
+| Hold at FF, pipe / engine / top | +8.4 / +8.7 / +8.4 ps | +6.9 / +9.4 / +6.5 ps | +7.9 / +7.7 / +7.4 ps |
+| Hold buffers, pipe / engine / top | 2,633 / 593 / 4,802 | 6,956 / 2,580 / 5,064 | 2,059 / 414 / 4,773 |
+| Cell area without spares, pipe / engine / top | 3,993 / 3,775 / 1,925 um2 | 4,447 / 3,989 / 2,086 um2 | 4,009 / 3,799 / 1,968 um2 |
+| Placed cells (sign-off), pipe / engine / top | 26,525 / 26,146 / 15,873 + 1,207 | 31,832 / 28,914 / 17,945 | 27,279 / 27,008 / 17,735 |
+| Branch spread at SS, pipe / engine / top | one branch / one branch / 5.9 ps | 17.1 / 5.6 / 80.0 ps | 15.1 / 15.2 / 14.2 ps |
+| Workload power (sign-off) | 290.1 mW | 254.7 mW | 255.4 mW |
+| Standard cells, idle (`make power`) | 54.88 mW | 15.18 mW | 16.01 mW |
+| Flops behind a gate | 0 | 78.2% | 78.2% |
+| SLVT share, design | 2.1% | 3.0% | 7.7% |
+| IR drop per rail, VDD / VSS | 2.19% / 2.13% | 1.99% / 1.93% | 2.00% / 1.93% |
+| Top's routed ECO, cells | 2,232 at 1.0.1 (1,207 by the 1.1 ECO) | 0 | 0 |
 
-The pipe's setup margin fell from +98.5 ps to +61.0 ps. Its worst path
-runs from the group shares to the total (`u_weigh.share_4` to
-`u_weigh.total`), both behind their own gates, and the tree builder left
-the capture branch 45 ps earlier than the launch branch (187 against 232 ps
-at SS). The gated subtrees also cost hold buffers: a pipe holds 6,956,
-against 2,633 at 1.1, which is most of its 5,300 more cells. The top's
-share of SLVT rose to 16.6% of its own cells with the repairs on the header
-inputs.
+The pipe's setup repair to 110 ps costs it about 53 um2 of cells and
+doubles its SLVT cells (trials G and H of the hold record), a share of 7.5%
+against 1.6% at 1.2.
 
 Open items, each in [signoff/pending](signoff/pending):
 
-- Global route ends over its adjusted capacity at the pipe (29 tracks) and
-  the top (1,153 tracks after the repair's incremental route), with free
-  tracks on every edge and clean detailed routing. A fourth attempt at the
-  north strip, by routing layers for the engine's buses, did not lower it.
-- Six mutants survive the release draw, each within the check's bars and
-  listed with its reason or with none found.
-- Weaknesses found on the way: the testbench never takes the AXI write
-  address and data in different cycles, and a run gate of the MBIST
-  controller without its reset term passes every run. Since the release,
-  extra benches of the top (`flu_axi_tb`, `flu_mbist_reset_tb`) cover
-  both, which a release does not count; the power script's
-  activity leaves 3.9% of a pipe's pins without a value (nets unknown for
-  the whole window, counted as still); a spare flop's clock pin is tied, so
-  a fix that uses one also needs a tap on a leaf of the tree.
+- Cell area, spares apart, misses release 1.1's at every level by 0.4 to
+  2.2%: the gated subtrees' clock buffers and the gates in the pipe, the
+  inverters that synthesis leaves in the gated engine, and at the top the
+  input-port hold buffers that came with levelling its gated groups. Three
+  attempts are recorded.
+- Power misses release 1.2's by 0.65 mW in the workload and 0.83 mW idle:
+  each pipe's clock tree holds 349 buffers against 301. One attempt is
+  recorded.
+- Global route ends over its adjusted capacity at the pipe and the top,
+  with free tracks on every edge and clean detailed routing; four attempts
+  stand from earlier releases.
+- Mutants that survive the release draw, each within the check's bars and
+  listed with its reason.
+- Weaknesses: the flat timing of shift mode times only the free registers,
+  since the timer passes no edge through a clock gate whose test enable is
+  held at 1 with the kit's library (the sign-off times all of them); the
+  power script's activity leaves about 4% of a pipe's pins without a value;
+  a spare flop's clock pin is tied.
 
 ### Building the earlier releases
 
 Each release builds from its own commit. From a clean checkout:
+
+    git checkout 1181c20    # release 1.2
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
 
     git checkout 430d167    # release 1.0.1
     make signoff SIGNOFF_FLAGS=--release
@@ -146,7 +152,9 @@ Each release builds from its own commit. From a clean checkout:
     make signoff SIGNOFF_FLAGS=--release
     make handoff            # 1.0.1 in build/handoff, 1.1 in build/handoff_eco
 
-Release 1.1 built the drain as an ECO on the routed 1.0.1 top
+Release 1.2 is recorded in [runs/signoff_1181c20.rst](runs/signoff_1181c20.rst)
+and [runs/power_1181c20.rst](runs/power_1181c20.rst). Release 1.1 built the
+drain as an ECO on the routed 1.0.1 top
 ([runs/eco_link_drain_b4fe7a2.rst](runs/eco_link_drain_b4fe7a2.rst),
 [runs/signoff_b0fd319.rst](runs/signoff_b0fd319.rst)); release 1.0.1 is
 recorded in [runs/signoff_430d167.rst](runs/signoff_430d167.rst) and
@@ -194,6 +202,10 @@ its generators fail on bad inputs). Other targets:
 | `make leakage` | each level's cell leakage at TT and SS, as built and read as RVT |
 | `make idle-bench` | the idle bench on the RTL in the simulator |
 | `make bench-gaps-bad` | the AXI4-Lite, MBIST reset and write-queue benches in the simulator, passing on the RTL and failing on each of six patched copies |
+| `make hold-classes` | each level's hold buffers by the class of path they sit on, with their skew at FF and SS, and the branches' clock arrivals (`hold-classes-bad`; `HOLD_VIEWS` points at another build) |
+| `make tree-targets` | release 1.3's targets: hold buffers, cell area, setup, branch spread and workload power (`tree-targets-bad`) |
+| `make LEVEL=flu_top global-route-full` | a full global route of a level's final placement, beside the overflow of the flow's incremental route |
+| `make clock-pictures` | pictures of the routed clock trees in runs/ |
 
 The constraints set no limit on clock-path transitions, so the clock slew
 is judged by the sign-off command's clocks check alone and no measurement
