@@ -75,6 +75,11 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 `power_1181c20`_           all         power        -         -          -         -          -      -         -    -                            -            -       -
 `hold_b0fd319`_            all (ECO)   hold class   -         -          -         -          -      -         -    -                            -            -       -
 `hold_1181c20`_            all         hold class   -         -          -         -          -      -         -    -                            -            -       -
+`hold_1ba586f`_            all         hold class   -         -          -         -          -      -         -    -                            -            -       -
+`signoff_1ba586f`_         flu_pipe    signoff      +144.3    +144.3     0         0          +7.9   39 tr     0    24,604 (52.1%)               22,761       27,039  7.5%
+`signoff_1ba586f`_         flu_engine  signoff      +160.3    +160.3     0         0          +7.7   1 tr      0    18,638 (52.0%)               24,748       26,756  1.6%
+`signoff_1ba586f`_         flu_top     signoff      +26.2     +26.2      0         0          +7.4   736 tr    0    157,567                      5,486        17,651  17.8%
+`signoff_1ba586f`_         all         flat         +25.5     +25.5      0         0          +7.4   -         -    -                            -            -       -
 =========================  ==========  ===========  ========  =========  ========  =========  =====  ========  ===  ===========================  ===========  ======  ====
 
 .. _pipe_placed_7f265f4: pipe_placed_7f265f4.rst
@@ -109,3 +114,5 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 .. _power_1181c20: power_1181c20.rst
 .. _hold_b0fd319: hold_b0fd319.rst
 .. _hold_1181c20: hold_1181c20.rst
+.. _hold_1ba586f: hold_1ba586f.rst
+.. _signoff_1ba586f: signoff_1ba586f.rst

@@ -45,7 +45,7 @@ specification's macro powers, so these are estimates.
 | Latency, header in to result out | at most 14 cycles | 11 | release run, bench `+test=workload` |
 | Drain latency | 2 cycles | 2 | release run, bench `+test=one_bank +drain=latency` |
 | March C- over every macro | at most 20,000 cycles | 3,825 with traffic in flight, 32 macros; 3,824 on the routed netlists | release run, bench `+test=mbist`; `make mbist-netlist` |
-| Size | about 116,000 placed cells, 28 256x128 and 4 128x64 | 121,278 synthesized standard cells (4 x 22,761 + 24,748 + 5,486); 27,279 a pipe, 27,008 engine and 17,735 top placed and routed, as the sign-off counts them | release run |
+| Size | about 116,000 placed cells, 28 256x128 and 4 128x64 | 121,278 synthesized standard cells (4 x 22,761 + 24,748 + 5,486); 27,039 a pipe, 26,756 engine and 17,651 top placed and routed (no fill, taps or spares); spares apart: 240 a pipe, 252 engine, 84 top | release run |
 | Outlines | frozen at RTL freeze, top about 2.5:1 | unchanged: pipe 114.912 x 214.11 um, engine 87.048 x 214.11 um, top 626.832 x 251.37 um (2.49:1); goals `die_area_um2` met | release run |
 | Top's routed ECO | at most 200 cells added or resized | 0 | release run, `make flow-targets` |
 | Global-route WNS at SS against the sign-off's | within 15 ps | +15.0 ps against +26.2 ps | release run, `make flow-targets` |
@@ -57,8 +57,8 @@ specification's macro powers, so these are estimates.
 | SLVT share | at most 28% | pipe 7.5%, engine 1.6%, top 17.8%, design 7.7% | release run, `make slvt-share` |
 | Scan capture timing | met | met: SS setup 3,881.2 ps and hold +41.8 ps, FF setup 4,395.1 ps and hold +18.2 ps | release run, `make capture-timing` |
 | Routing, DRC, LVS | clean | every level: 0 router violations, DRC and LVS pass (DRC on sampled windows) | release run, sign-off |
-| Mutants | 85% of all, 70% of control | MUTANTS | release run, sign-off |
-| Coverage | 90% of lines and branches | COVERAGE | release run, sign-off |
+| Mutants | 85% of all, 70% of control | pipe 93.3% / 90%, engine 90% / 90%, top 100% / 95%, by the top's bench, which a release counts alone; with the extra benches 5 survivors, each listed in [signoff/pending](signoff/pending) | release run, sign-off |
+| Coverage | 90% of lines and branches | lines / branches: pipe 100% / 97.5%, engine 100% / 98.6%, top 99.5% / 97.6% | release run, sign-off |
 
 ## Release 1.3
 
@@ -94,7 +94,15 @@ its eleventh entry (`tb/flu_pipe_queue_tb.sv`, which catches pipe mutant
 RTL that it names.
 
 `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=10 THREADS=8` from a
-clean clone of 1ba586f gave RELEASE_VERDICT
+clean clone of 1ba586f gave **SIGNOFF PASS on flu_pipe, flu_engine and
+flu_top** under the release bars, with the record check against
+runs/signoff.csv, which whole `--record` runs on the same layouts had
+renewed (4,872 s). Of the own checks 22 passed and 2 failed, both on
+targets of this release that were missed and are listed below:
+`make tree-targets` (cell area at every level, workload power) and `make
+idle-power-target` (idle power against release 1.2's). The record is
+[runs/signoff_1ba586f.rst](runs/signoff_1ba586f.rst). `make handoff` wrote
+the 1.3 views from that run.
 
 | Figure | Release 1.1 | Release 1.2 | Release 1.3 |
 |---|---|---|---|
@@ -102,7 +110,7 @@ clean clone of 1ba586f gave RELEASE_VERDICT
 | Hold at FF, pipe / engine / top | +8.4 / +8.7 / +8.4 ps | +6.9 / +9.4 / +6.5 ps | +7.9 / +7.7 / +7.4 ps |
 | Hold buffers, pipe / engine / top | 2,633 / 593 / 4,802 | 6,956 / 2,580 / 5,064 | 2,059 / 414 / 4,773 |
 | Cell area without spares, pipe / engine / top | 3,993 / 3,775 / 1,925 um2 | 4,447 / 3,989 / 2,086 um2 | 4,009 / 3,799 / 1,968 um2 |
-| Placed cells (sign-off), pipe / engine / top | 26,525 / 26,146 / 15,873 + 1,207 | 31,832 / 28,914 / 17,945 | 27,279 / 27,008 / 17,735 |
+| Placed cells, spares apart, pipe / engine / top | 26,525 / 26,146 / 15,873 + 1,207 | 31,832 / 28,914 / 17,945 | 27,039 / 26,756 / 17,651 |
 | Branch spread at SS, pipe / engine / top | one branch / one branch / 5.9 ps | 17.1 / 5.6 / 80.0 ps | 15.1 / 15.2 / 14.2 ps |
 | Workload power (sign-off) | 290.1 mW | 254.7 mW | 255.4 mW |
 | Standard cells, idle (`make power`) | 54.88 mW | 15.18 mW | 16.01 mW |
