@@ -446,10 +446,10 @@ netlists and parasitics only by the flat timing run (``make flat-timing``).
 Measured figures
 ----------------
 
-All figures below are from the release run of 1.2, ``make signoff
+All figures below are from the release run of 1.3, ``make signoff
 SIGNOFF_FLAGS=--release SIGNOFF_CORES=10 THREADS=8`` on a clean clone of
-1181c20 (runs/signoff_1181c20.rst), and its power record
-(runs/power_1181c20.rst), unless the row names another run.
+1ba586f (runs/signoff_1ba586f.rst), and its hold record
+(runs/hold_1ba586f.rst), unless the row names another run.
 
 =============================  ============================================
 Figure                         Value
@@ -458,22 +458,22 @@ top outline                    626.832 x 251.37 um (2.49:1), 157,567 um2,
                                channels 9.72 to 9.936 um
 partition outlines             pipe 114.912 x 214.11 um, engine 87.048 x
                                214.11 um
-setup slack at SS              pipe +61.0 ps, engine +151.4 ps, top
-                               +22.4 ps, flat +20.9 ps
-hold slack (FF)                pipe +6.9 ps, engine +9.4 ps, top +6.5 ps,
-                               flat +6.5 ps (+15.1 ps at SS)
-mean clock arrival at the      top 374.1 ps (SS) and 223.7 ps (FF); the
-registers (flat)               partitions 0.1 to 4.8 ps before it at SS
-                               and 3.1 to 12.5 ps after it at FF (30 ps
-                               allowed)
-static IR drop                 pipe 0.41% (VDD) and 0.38% (VSS), engine
-                               0.30%, top 1.58% and 1.55%; per rail 1.99%
-                               (VDD) and 1.93% (VSS)
-workload power                 254.7 mW (pipe 56.4 mW, engine 25.2 mW,
+setup slack at SS              pipe +144.3 ps, engine +160.3 ps, top
+                               +26.2 ps, flat +25.5 ps
+hold slack (FF)                pipe +7.9 ps, engine +7.7 ps, top +7.4 ps,
+                               flat +7.4 ps (+20.6 ps at SS)
+mean clock arrival at the      top 403.0 ps (SS) and 240.2 ps (FF); the
+registers (flat)               partitions 4.1 ps before to 1.1 ps after it
+                               at SS and 3.2 to 13.6 ps after it at FF
+                               (30 ps allowed)
+static IR drop                 pipe 0.41%, engine 0.38%, top 1.58%; per
+                               rail 2.00% (VDD) and 1.93% (VSS)
+workload power                 255.4 mW (pipe 56.5 mW, engine 25.1 mW,
                                each with its macros)
-cell power of all levels       25.8 mW in the workload run, 15.2 mW idle
-capture slack                  SS setup 3,947.6 ps and hold +33.1 ps,
-                               FF setup 4,430.6 ps and hold +14.2 ps
+cell power of all levels       26.45 mW in the workload run, 16.01 mW idle
+hold buffers                   pipe 2,059, engine 414, top 4,773
+capture slack                  SS setup 3,881.2 ps and hold +41.8 ps,
+                               FF setup 4,395.1 ps and hold +18.2 ps
 scan chains                    pipe 3 x 1,390 and 1 x 1,391, engine 4 x
                                1,193, top 2 x 861 flops
 spare cells                    pipe 240, engine 252, top 84
@@ -487,13 +487,16 @@ drain latency                  new mask from the second cycle after the
 Open items
 ----------
 
-The open items of the project stand in ``signoff/pending``; at release 1.2:
+The open items of the project stand in ``signoff/pending``; at release 1.3:
 
-- Global route ends over its adjusted capacity: 29 tracks in the pipe and
-  1,153 tracks in the top after the incremental route that follows the
-  repair on the global routes (270 after the top's first routes), most of
-  it in the north strip where the engine's buses turn into the pipes'
-  pins. Every edge has free tracks and detailed routing is clean.
+- Global route ends over its adjusted capacity: a full global route of the
+  final placement leaves 52 tracks in the pipe and 955 tracks in the top,
+  the flow's last incremental route 39 and 736, most of it in the north
+  strip where the engine's buses turn into the pipes' pins. Every edge has
+  free tracks and detailed routing is clean.
+- Cell area, spares apart, is 0.4 to 2.2% over release 1.1's at every
+  level, and power 0.65 mW over release 1.2's in the workload (0.83 mW of
+  the standard cells idle). Neither changes the outlines or the macro power.
 - The top's timing view times each partition from its view. Paths across
   the boundaries are timed with netlists and parasitics only in the flat
   timing reports, which the chip team should use for sign-off of the

@@ -1020,6 +1020,12 @@ top        4.79 mW         4.08 mW         4.02 mW         3.30 mW
 all        58.84 mW        25.81 mW        54.88 mW        15.18 mW
 =========  ==============  ==============  ==============  ==============
 
+Release 1.3 draws, by the same script, 26.45 mW in the workload run and
+16.01 mW idle (pipe 4.58 and 2.57 mW, engine 4.01 and 2.31 mW, top 4.13 and
+3.44 mW): each pipe's clock network draws more, with 356 tree buffers
+against 308, and the release misses 1.2's figures by 0.6 and 0.8 mW
+(runs/signoff_1ba586f.rst).
+
 The gates are closed in 85.7% of a pipe's gated flop cycles in the
 workload run and in all of them while idle (engine 89.0% and all, top
 99.4% and all). What the gating cannot reach is the trunk and the
