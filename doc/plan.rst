@@ -1022,8 +1022,8 @@ all        58.84 mW        25.81 mW        54.88 mW        15.18 mW
 
 Release 1.3 draws, by the same script, 26.45 mW in the workload run and
 16.01 mW idle (pipe 4.58 and 2.57 mW, engine 4.01 and 2.31 mW, top 4.13 and
-3.44 mW): each pipe's clock network draws more, with 356 tree buffers
-against 308, and the release misses 1.2's figures by 0.6 and 0.8 mW
+3.44 mW): each pipe's clock network draws more, with 349 tree buffers
+against 301, and the release misses 1.2's figures by 0.6 and 0.8 mW
 (runs/signoff_1ba586f.rst).
 
 The gates are closed in 85.7% of a pipe's gated flop cycles in the
