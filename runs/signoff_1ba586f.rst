@@ -97,6 +97,15 @@ the same shares as at 1.2. The record runs, which count the extra benches
 too, leave five: pipe 100, engine 1, 9 and 93, and top 100. The pipe's
 write-queue bench catches pipe 20, which 1.2 had not traced.
 
+Hand-off and CI
+---------------
+
+``make handoff`` in the same clone wrote 84 files (623 MB) to
+``build/handoff``, with a manifest at commit 1ba586f that names the three
+release runs. A CI run from a clean clone of 2d5c678, which adds only these
+records, with an empty HOME passed (4 passed, 0 failed, 605 s); the new
+extra benches ran in its coverage checks.
+
 What was not run
 ----------------
 

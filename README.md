@@ -179,7 +179,7 @@ checks on every level and its mutants on the top, then the flow's CI part:
 the pipe through placement with its checks, the floorplan and scan check
 with its bad-input case, equivalence of the placed pipe with its RTL, the
 flow targets' bad inputs, and the early sign-off of every level.
-A run from a clean clone with an empty HOME took 629 s at 6e93da5 (4
+A run from a clean clone with an empty HOME took 605 s at 2d5c678 (4
 passed, 0 failed).
 
 `make signoff` builds every level from the sources to GDS, runs the
