@@ -82,13 +82,13 @@ $(LEVEL_DIR)/2_floorplan.odb: $(LEVEL_DIR)/synth/synth.v $(BLOCK_VIEWS) flow/flo
 $(LEVEL_DIR)/3_scan.odb: $(LEVEL_DIR)/2_floorplan.odb flow/scan_swap.tcl
 	$(call timed,$(LAYPNR) flow/scan_swap.tcl,scan)
 
-$(LEVEL_DIR)/4_gpl.odb: $(LEVEL_DIR)/3_scan.odb flow/global_place.tcl
+$(LEVEL_DIR)/4_gpl.odb: $(LEVEL_DIR)/3_scan.odb flow/global_place.tcl tools/hooks/power_price.tcl
 	$(call timed,$(LAYPNR) flow/global_place.tcl,gpl)
 
 $(LEVEL_DIR)/5_stitch.odb: $(LEVEL_DIR)/4_gpl.odb flow/scan_stitch.tcl
 	$(call timed,$(LAYPNR) flow/scan_stitch.tcl,stitch)
 
-$(LEVEL_DIR)/6_placed.odb: $(LEVEL_DIR)/5_stitch.odb flow/repair.tcl flow/spare_cells.tcl
+$(LEVEL_DIR)/6_placed.odb: $(LEVEL_DIR)/5_stitch.odb flow/repair.tcl flow/spare_cells.tcl tools/hooks/power_price.tcl
 	$(call timed,$(LAYPNR) flow/repair.tcl,place)
 
 # Stages after placement, each from the one before. Global routing stops
@@ -96,7 +96,7 @@ $(LEVEL_DIR)/6_placed.odb: $(LEVEL_DIR)/5_stitch.odb flow/repair.tcl flow/spare_
 # exceeded where real tracks are free (GRT-9010), which the run records note.
 AFTER_PLACE := flow/setup_corners.tcl flow/report_corners.tcl
 
-$(LEVEL_DIR)/7_cts.odb: $(LEVEL_DIR)/6_placed.odb flow/clock_tree.tcl flow/clock_trunk.tcl $(AFTER_PLACE) $(SDC_FILE)
+$(LEVEL_DIR)/7_cts.odb: $(LEVEL_DIR)/6_placed.odb flow/clock_tree.tcl flow/clock_trunk.tcl tools/hooks/power_price.tcl $(AFTER_PLACE) $(SDC_FILE)
 	$(call timed,$(LAYPNR) flow/clock_tree.tcl,cts)
 
 $(LEVEL_DIR)/8_repair.odb: $(LEVEL_DIR)/7_cts.odb flow/clock_repair.tcl $(AFTER_PLACE) $(SDC_FILE)
