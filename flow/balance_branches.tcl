@@ -182,6 +182,10 @@ dict for {head pins} [find_branches] {
         set best_net $net
         set best_error [expr {abs($arrival - $aim)}]
       }
+      # The gate stays in its own branch: the head's output is the highest
+      # net it may hang on, or the branch loses it and the balance below
+      # finds no head above its registers.
+      if {[$driver getInst] eq $gate_head} break
       set input [[$driver getInst] findITerm A]
       if {$input eq "NULL" || [$input getNet] eq "NULL"} break
       set net [$input getNet]
