@@ -3,6 +3,7 @@ source flow/setup_corners.tcl
 read_db $out_dir/6_placed.odb
 set ::flu_mode func
 read_sdc $::env(SDC_FILE)
+source tools/hooks/power_price.tcl
 source flow/rc.tcl
 estimate_parasitics -placement
 
@@ -29,6 +30,47 @@ if {[llength $partitions]} {
       $iterm disconnect
     }
     lappend macros [list $inst $iterms]
+  }
+
+  # CLOCK_GATE_PLACE moves each clock gate to its registers before the tree
+  # is built: to their centroid (centroid) or to the middle of their
+  # bounding box (box). It is off in the release. Tried at the centroid on
+  # the power target of release 1.3 (runs/power_attempts_1ba586f.rst), it
+  # took the pipe's tree from 349 to 330 buffers and its power down by 0.07
+  # mW, but the engine's up by 0.12 mW, and the top on those views kept
+  # +8.5 ps of setup on the flow's report.
+  if {[info exists ::env(CLOCK_GATE_PLACE)] && $::env(CLOCK_GATE_PLACE) ne ""} {
+    set mode $::env(CLOCK_GATE_PLACE)
+    if {$mode ni {centroid box}} {
+      error "CLOCK_GATE_PLACE is centroid or box, not $mode"
+    }
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} continue
+      set xs {}
+      set ys {}
+      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+      }
+      if {![llength $xs]} continue
+      if {$mode eq "box"} {
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      } else {
+        set x [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+        set y [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+      }
+      set gate_box [$inst getBBox]
+      lassign [$inst getLocation] gate_x gate_y
+      set dx [expr {$x - [$gate_box xCenter]}]
+      set dy [expr {$y - [$gate_box yCenter]}]
+      puts [format "clock gate %s moved by %.1f, %.1f um" [$inst getName] \
+        [expr {$dx / double([$block getDbUnitsPerMicron])}] [expr {$dy / double([$block getDbUnitsPerMicron])}]]
+      $inst setLocation [expr {int($gate_x + $dx)}] [expr {int($gate_y + $dy)}]
+    }
+    detailed_placement
   }
 
   # The signoff clocks check holds port registers within 30 ps of the mean

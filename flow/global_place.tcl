@@ -3,6 +3,7 @@ source flow/setup.tcl
 read_db $out_dir/3_scan.odb
 set ::flu_mode func
 read_sdc $::env(SDC_FILE)
+source tools/hooks/power_price.tcl
 source flow/rc.tcl
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)

@@ -3,6 +3,7 @@ source flow/setup.tcl
 read_db $out_dir/5_stitch.odb
 set ::flu_mode func
 read_sdc $::env(SDC_FILE)
+source tools/hooks/power_price.tcl
 source flow/rc.tcl
 source flow/spare_cells.tcl
 estimate_parasitics -placement
