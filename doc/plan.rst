@@ -883,7 +883,7 @@ pipe    carry line to the search, edges 4 to 7        valid of the stage before 
         (four gates)
 pipe    group shares, sums, offsets and prefixes,     valid of the stage before              522
         edges 4 to 7 (four gates)
-pipe    partial products of the selector, edge 6     valid of edge 5                        56
+pipe    partial products of the selector, edge 6      valid of edge 5                        56
 pipe    group and link search, edges 8 and 9          valid of the stage before              108
         (two gates)
 pipe    write queue entries (15 gates)                the row is written into that entry     2,040
@@ -970,6 +970,23 @@ release 1.3:
 In the partitions the gates stay where the placer puts them, a few um from
 the centroid of their flops, and the tree builder balances their subtrees
 with the free tree.
+
+Power of the trees. The chain order cost power that release 1.3 did not
+win back (runs/power_attempts_1ba586f.rst). It leaves the registers where
+1.2 had them, but the placement repair moves some gates, and the tree
+builder then built a pipe's tree 22 ps later with 349 buffers against 301.
+The part of the tree with no gate above it toggles in every cycle, and
+there 118 buffers draw 1.077 mW against 91 and 0.919 mW at 1.2; the
+buffers behind the gates draw about 0.44 mW in both. Two switches, both
+off in the release, rebuild the attempts that were made on it:
+``CLOCK_GATE_PLACE`` (centroid or box) moves each gate to its registers
+before the tree is built, and ``POWER_PRICE`` has placement, placement
+repair and the tree price power in area. Neither brought the block to
+1.2's power, and each cost hold buffers or the top's setup, so they stay
+off. In the workload the gated subtrees matter little: power follows the
+always-toggling part, so a tree with fewer buffers can still draw more
+(the gates at the middle of their bounding box gave 319 buffers and 56.55
+mW a pipe against 349 and 56.53 mW).
 
 Modes
 ~~~~~

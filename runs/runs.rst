@@ -80,6 +80,10 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 `signoff_1ba586f`_         flu_engine  signoff      +160.3    +160.3     0         0          +7.7   1 tr      0    18,638 (52.0%)               24,748       26,756  1.6%
 `signoff_1ba586f`_         flu_top     signoff      +26.2     +26.2      0         0          +7.4   736 tr    0    157,567                      5,486        17,651  17.8%
 `signoff_1ba586f`_         all         flat         +25.5     +25.5      0         0          +7.4   -         -    -                            -            -       -
+`power_attempts_1ba586f`_  flu_pipe    routed (2)   +128.4    -          0         -          +7.6   -         -    -                            -            -       -
+`power_attempts_1ba586f`_  flu_top     routed (2)   +8.5      -          0         -          +7.7   -         -    -                            -            -       -
+`power_attempts_1ba586f`_  flu_pipe    routed (3)   +134.1    -          0         -          +7.6   -         -    -                            -            -       -
+`power_attempts_1ba586f`_  flu_top     routed (3)   +21.1     -          0         -          +6.1   -         -    -                            -            -       -
 =========================  ==========  ===========  ========  =========  ========  =========  =====  ========  ===  ===========================  ===========  ======  ====
 
 .. _pipe_placed_7f265f4: pipe_placed_7f265f4.rst
@@ -116,3 +120,4 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 .. _hold_1181c20: hold_1181c20.rst
 .. _hold_1ba586f: hold_1ba586f.rst
 .. _signoff_1ba586f: signoff_1ba586f.rst
+.. _power_attempts_1ba586f: power_attempts_1ba586f.rst

@@ -38,8 +38,8 @@ specification's macro powers, so these are estimates.
 | Hold buffers | at most release 1.1's: pipe 2,633, engine 593, top 4,802 | pipe 2,059, engine 414, top 4,773 (1.2: 6,956, 2,580, 5,064) | release run, `make tree-targets` |
 | Spread of branch arrivals within a clock | at most 30 ps at SS | pipe 15.1 ps, engine 15.2 ps, top 14.2 ps (`clk`) and 4.7 ps (`aclk`) (1.2: 17.1, 5.6, 80.0 ps) | release run, `make tree-targets` |
 | Cell area, spares apart | at most release 1.1's: 3,992.7 / 3,775.1 / 1,925.2 um2 | **missed**: pipe 4,009.3, engine 3,798.9, top 1,967.7 um2 (1.2: 4,447.2, 3,988.6, 2,086.4) | release run, `make tree-targets` |
-| Workload power | at most 254.7 mW (release 1.2's) | **missed**: 255.4 mW; pipe 56.5 mW, engine 25.1 mW, each with its macros | release run, sign-off `power`, `make tree-targets` |
-| Idle power of the standard cells | at most half of 1.1's 54.88 mW, and at most 1.2's 15.18 mW | **missed** against 1.2: 16.01 mW (29.2% of 1.1's); workload 26.45 mW | release run, `make power`, `make idle-power-target` |
+| Workload power | at most 254.7 mW (release 1.2's) | **missed**: 255.4 mW; pipe 56.5 mW, engine 25.1 mW, each with its macros; best of three attempts 254.84 mW, not kept | release run, sign-off `power`, `make tree-targets`; attempts in runs/power_attempts_1ba586f.rst |
+| Idle power of the standard cells | at most half of 1.1's 54.88 mW, and at most 1.2's 15.18 mW | **missed** against 1.2: 16.01 mW (29.2% of 1.1's); workload 26.45 mW; best attempt 15.51 mW, not kept | release run, `make power`, `make idle-power-target` |
 | Flops behind a clock gate | 1.2's kept | pipe 4,581 of 5,561, engine 3,744 of 4,772, top 398 of 1,722, design 78.2%; closed in every idle cycle | release run, `make power` |
 | Throughput | 4.0 lookups a cycle (4.5 G/s) | 4.000 | release run, bench `+test=workload` |
 | Latency, header in to result out | at most 14 cycles | 11 | release run, bench `+test=workload` |
@@ -102,7 +102,11 @@ targets of this release that were missed and are listed below:
 `make tree-targets` (cell area at every level, workload power) and `make
 idle-power-target` (idle power against release 1.2's). The record is
 [runs/signoff_1ba586f.rst](runs/signoff_1ba586f.rst). `make handoff` wrote
-the 1.3 views from that run.
+the 1.3 views from that run. The commits after 1ba586f add the power
+attempts' switches, off, and one fix to the top's branch balance, which
+stopped on the attempts' partition views (a gate was moved above its
+branch's head). With them every level, rebuilt from global placement at 8
+threads, gives the release's final DEF and netlist.
 
 | Figure | Release 1.1 | Release 1.2 | Release 1.3 |
 |---|---|---|---|
@@ -131,8 +135,14 @@ Open items, each in [signoff/pending](signoff/pending):
   input-port hold buffers that came with levelling its gated groups. Three
   attempts are recorded.
 - Power misses release 1.2's by 0.65 mW in the workload and 0.83 mW idle:
-  each pipe's clock tree holds 349 buffers against 301. One attempt is
-  recorded.
+  each pipe's clock tree holds 349 buffers against 301, and its part that
+  toggles in every cycle draws 1.077 mW against 0.919 mW. Three attempts
+  are recorded in
+  [runs/power_attempts_1ba586f.rst](runs/power_attempts_1ba586f.rst); the
+  best, power pricing in the pipe's placement and tree, gave 254.84 mW and
+  15.51 mW idle, at 341 more hold buffers a pipe and +21.1 ps of setup at
+  the top on the flow's report, and was not kept. The attempts' switches
+  (`CLOCK_GATE_PLACE`, `POWER_PRICE`) are in the flow and off.
 - Global route ends over its adjusted capacity at the pipe and the top,
   with free tracks on every edge and clean detailed routing; four attempts
   stand from earlier releases.
