@@ -15,8 +15,9 @@ How it was measured
 
 Each attempt was a copy of the repository at the flow of 1ba586f with
 the release's layouts as its build, rebuilt by make from the first stage
-that the change touches (pipe and engine at 4 threads, the top at 8), and
-the top rebuilt on the new partition views. Power is the sign-off's power
+that the change touches at 4 or 8 threads, and the top rebuilt on the new
+partition views (the pipe of attempt 3, rebuilt from global route at the
+top's 8 threads, gave the same power as at 4). Power is the sign-off's power
 check alone (``signoff run CONFIG --only power``, a partial run) on each
 level: the block's workload figure is four pipes, the engine and the top's
 own cells, the sum that the top's sign-off reports (1.2: 4 x 56.351 +
@@ -98,7 +99,7 @@ The three attempts
    4,009.3 um2). The top on the priced pipe and the engine of 1.3 kept
    +21.1 ps of setup at SS (target +22.4 ps), 4,646 hold buffers. With the
    gates at their centroid as well, the pipe gave 56.43 mW (the same tree);
-   at a price of 2, 56.47 mW. Not kept.
+   at a price of 2 with the gates at their centroid, 56.47 mW. Not kept.
 
 The best, the priced pipe alone, leaves the block 0.14 mW over its target.
 Its standard cells' idle power by ``make power`` is in the table below.
