@@ -185,12 +185,15 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's `lock`, `design`, `bench` and `coverage`
-checks on every level and its mutants on the top, then the flow's CI part:
+checks on every level and its mutants on the top, and the flow's CI part:
 the pipe through placement with its checks, the floorplan and scan check
 with its bad-input case, equivalence of the placed pipe with its RTL, the
-flow targets' bad inputs, and the early sign-off of every level.
-A run from a clean clone with an empty HOME took 605 s at 2d5c678 (4
-passed, 0 failed).
+flow targets' bad inputs, and the early sign-off of every level. The top's
+checks (8 cores) run beside the rest, which run one after the other (6
+cores). A run from a clean clone with an empty HOME took 605 s at 2d5c678
+with every step in turn (4 passed, 0 failed); on a slower machine the same
+steps in turn took 1,180 s at 375a9c4, near the 20 minutes that CI may
+take, which is why the top's checks now run beside the rest.
 
 `make signoff` builds every level from the sources to GDS, runs the
 sign-off command on the pipe, the engine and the top, and then the
