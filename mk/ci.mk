@@ -41,7 +41,8 @@ ci:
 	done
 	@for level in $(CI_LEVELS); do \
 	  if grep -q "^fail signoff $$level " $(CI_LOG)/results.txt; then \
-	    echo "--- $$level"; grep -E '^(FAIL|ERROR)' -A3 $(CI_LOG)/$$level.log | head -40; \
+	    echo "--- $$level"; \
+	    grep -E '^(FAIL|ERROR)' -A3 $(CI_LOG)/$$level.log | head -40 | grep . || tail -5 $(CI_LOG)/$$level.log; \
 	  fi; \
 	done
 	@if grep -q '^fail flow' $(CI_LOG)/results.txt; then echo "--- flow"; tail -40 $(CI_LOG)/flow.log; fi

@@ -152,7 +152,10 @@ Open items, each in [signoff/pending](signoff/pending):
   since the timer passes no edge through a clock gate whose test enable is
   held at 1 with the kit's library (the sign-off times all of them); the
   power script's activity leaves about 4% of a pipe's pins without a value;
-  a spare flop's clock pin is tied.
+  a spare flop's clock pin is tied; the reset term of the MBIST
+  controller's clock gate shows only in a core reset with the controller
+  idle (`flu_mbist_reset_tb`, `+test=core`), since in a run its run term
+  holds the gate open, so the resets that cut a run do not test it.
 
 ### Building the earlier releases
 
@@ -190,10 +193,12 @@ the pipe through placement with its checks, the floorplan and scan check
 with its bad-input case, equivalence of the placed pipe with its RTL, the
 flow targets' bad inputs, and the early sign-off of every level. The top's
 checks (8 cores) run beside the rest, which run one after the other (6
-cores). A run from a clean clone with an empty HOME took 605 s at 2d5c678
-with every step in turn (4 passed, 0 failed); on a slower machine the same
-steps in turn took 1,180 s at 375a9c4, near the 20 minutes that CI may
-take, which is why the top's checks now run beside the rest.
+cores). Runs from a clean clone with an empty HOME: 605 s at 2d5c678 with
+every step in turn (4 passed, 0 failed); on a slower machine 1,180 s at
+375a9c4 with every step in turn, near the 20 minutes that CI may take, and
+718 s at 19be2c6 with the top's checks beside the rest (4 passed, 0
+failed). `make ci CI_ONLY=bogus CI_TOP_EXTRA=` shows it fail (1 passed, 3
+failed).
 
 `make signoff` builds every level from the sources to GDS, runs the
 sign-off command on the pipe, the engine and the top, and then the
