@@ -84,6 +84,10 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 `power_attempts_1ba586f`_  flu_top     routed (2)   +8.5      -          0         -          +7.7   -         -    -                            -            -       -
 `power_attempts_1ba586f`_  flu_pipe    routed (3)   +134.1    -          0         -          +7.6   -         -    -                            -            -       -
 `power_attempts_1ba586f`_  flu_top     routed (3)   +21.1     -          0         -          +6.1   -         -    -                            -            -       -
+`signoff_b554824`_         flu_pipe    signoff      +144.3    +144.3     0         0          +7.9   39 tr     0    24,604 (52.1%)               22,761       27,039  7.5%
+`signoff_b554824`_         flu_engine  signoff      +160.3    +160.3     0         0          +7.7   1 tr      0    18,638 (52.0%)               24,748       26,756  1.6%
+`signoff_b554824`_         flu_top     signoff      +26.2     +26.2      0         0          +7.4   736 tr    0    157,567                      5,486        17,651  17.8%
+`signoff_b554824`_         all         flat         +25.5     +25.5      0         0          +7.4   -         -    -                            -            -       -
 =========================  ==========  ===========  ========  =========  ========  =========  =====  ========  ===  ===========================  ===========  ======  ====
 
 .. _pipe_placed_7f265f4: pipe_placed_7f265f4.rst
@@ -121,3 +125,4 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 .. _hold_1ba586f: hold_1ba586f.rst
 .. _signoff_1ba586f: signoff_1ba586f.rst
 .. _power_attempts_1ba586f: power_attempts_1ba586f.rst
+.. _signoff_b554824: signoff_b554824.rst

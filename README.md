@@ -106,7 +106,12 @@ the 1.3 views from that run. The commits after 1ba586f add the power
 attempts' switches, off, and one fix to the top's branch balance, which
 stopped on the attempts' partition views (a gate was moved above its
 branch's head). With them every level, rebuilt from global placement at 8
-threads, gives the release's final DEF and netlist.
+threads, gives the release's final DEF and netlist. The same `make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=10 THREADS=8` from a clean clone of
+b554824, on another machine with an empty build folder, gave SIGNOFF PASS on
+all three levels with every recorded figure equal, and the same 22 own
+checks passed and 2 failed (10,387 s on a slower machine,
+[runs/signoff_b554824.rst](runs/signoff_b554824.rst)).
 
 | Figure | Release 1.1 | Release 1.2 | Release 1.3 |
 |---|---|---|---|
