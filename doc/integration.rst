@@ -379,10 +379,11 @@ must load the weights and pointers again, and each link comes back up when
 the link layer sends its next message.
 
 For example, software writes 0x00000001 to MBIST_CTRL (0x0C0) and then reads
-MBIST_STATUS (0x0C4). While the run goes on it reads 0x00000001. A passing
-run ends with 0x00000002 (done), and MBIST_CYCLES (0x0C8) then reads the
-length of the run, such as 0x00000EF1 (3,825 cycles). A run that finds a
-stuck bit in row 0x5A of pipe 2's second weight macro ends with 0x005A1306.
+MBIST_STATUS (0x0C4). A passing run reads 0x00000001 while it goes on and
+ends with 0x00000002 (done), and MBIST_CYCLES (0x0C8) then reads the length
+of the run, such as 0x00000EF1 (3,825 cycles). A run that finds a stuck bit
+in row 0x5A of pipe 2's second weight macro reads 0x005A1305 from the failing
+read on and ends with 0x005A1306.
 Done and failed are set, the failing macro is 0x13 (19 = 7 x 2 + 5, so
 ``u_pipe2`` ``g_weight1.u_weight1``) and the failing address is 0x5A. The
 same fault in engine bank 2 would read 0x005A1E06 (macro 30).

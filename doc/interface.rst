@@ -130,15 +130,17 @@ exceeds the specification's limit of 14.
 * while the core is in reset, and while the tables are initialized after
   it (about 260 cycles from the release),
 * from the start of an MBIST run until the initialization after it ends,
-* for one cycle for each slot that the pipe keeps free of headers for a
-  queued row or a software table access that would otherwise wait more than
-  32 cycles (the 32-cycle rule of the plan). The station can show it a cycle
-  late.
+* for each slot that the pipe keeps free of headers for a queued row or a
+  software table access that would otherwise wait more than 32 cycles (the
+  32-cycle rule of the plan).
 
-The pipe never keeps two slots in a row free under the 32-cycle rule, and
-never more than two in any 32 cycles. Under full load with random
-destinations and no software table access the rule almost never fires, so
-each port takes one header a cycle.
+At the pins each such slot shows as ``hdrN_ready`` 0 for one cycle, one
+cycle after the pipe's slot, so ``hdrN_ready`` is never 0 in two consecutive
+cycles and at most twice in any 32 under this rule, or three times when a
+software reach read takes the slot of a queued row of its own bank (see
+Partition port rules). Under full load with random destinations and no
+software table access the rule almost never fires, so each port takes one
+header a cycle.
 
 Reachability messages
 ---------------------
@@ -191,11 +193,12 @@ most three more beats are taken in that time, and they wait in the message
 station (two) and the engine's input register (one). ``rm_ready`` is also
 0 while the core is in reset, during the 256 cycles in which the master table
 is cleared, and from the start of an MBIST run until the initialization after
-it ends. The plan derives the application time and its bounds. In the
-testbench at 16 weight groups, ``rm_ready`` rose 518 cycles after the eighth
-beat of a message that changed no row and 1,040 to 1,043 cycles after one
+it ends. The application time is counted from the ``clk`` edge that takes
+the eighth beat to the first edge at which ``rm_ready`` is sampled 1, and the
+plan derives its bounds. In the testbench at 16 weight groups it was 518
+cycles for a message that changed no row and 1,040 to 1,043 cycles for one
 that changed every row, with random lookups (``tables`` run), and 8,207
-cycles after one that changed every row with every lookup on one bank
+cycles for one that changed every row with every lookup on one bank
 (``one_bank`` run).
 
 Link status and link-up
@@ -243,12 +246,12 @@ every later header of that port does too. The response does not wait for
 ``s_axi_bready``.
 
 LINK_DRAIN accesses, reads included, pass through the core side of table
-access like the other core-domain registers, one at a time in the order
-their AXI transactions were taken, with the tie rules of two table
-accesses. A read that starts after a write's response returns the written
-value, unless a core reset came in between. During an MBIST run, its drain
-phase included, LINK_DRAIN reads and writes get OKAY and are performed as
-above, and the mask holds through the run and after it.
+access with the table accesses and the other core-domain register writes,
+one at a time in the order their AXI transactions were taken, with the tie
+rules of two table accesses. A read that starts after a write's response
+returns the written value, unless a core reset came in between. During an
+MBIST run, its drain phase included, LINK_DRAIN reads and writes get OKAY
+and are performed as above, and the mask holds through the run and after it.
 
 For example, let links 3, 20 and 40 be the links that are up and reach
 destination 5, with a weight above 0 in each of their groups. A write of
@@ -287,7 +290,8 @@ which comes only after both are in. The slave takes one read at a time in
 the same way, with ``s_axi_arready`` at 0 from the cycle after the address
 is taken until the read response has been taken. A read and a write can be
 in progress together, and the order in which they are performed is free,
-except for table accesses and LINK_DRAIN, which are ordered as stated under
+except where both are table accesses, LINK_DRAIN accesses or writes of
+KA_PRESCALE, KA_TIMEOUT or MBIST_CTRL, which are ordered as stated under
 Where requests meet. Software that needs an order waits for the first
 response before it starts the second. A response stays on the bus until it
 is taken, however long ``s_axi_bready`` or ``s_axi_rready`` stays 0, and
@@ -328,36 +332,43 @@ Offset   Name             Type  Reset        Fields
                                              done
 =======  ===============  ====  ===========  ===================================================
 
+Bits outside a register's fields are ignored on write and read as 0.
+
 KA_PRESCALE, KA_TIMEOUT, LINK_DRAIN and MBIST_CTRL are core-domain
-registers, reset by ``rst_n`` alone. An access to them, to TAB_CMD or TAB_DATA, or to the
-MBIST registers while the core is in reset gets SLVERR. Writes to KA_PRESCALE
-and KA_TIMEOUT take effect within 4 cycles. They keep the ages, and a lower
-KA_PRESCALE ends the tick period in progress at once.
+registers, reset by ``rst_n`` alone. While the core is in reset, every
+access to KA_PRESCALE, KA_TIMEOUT, LINK_DRAIN, MBIST_CTRL, TAB_CMD and
+TAB_DATA and every read of MBIST_STATUS and MBIST_CYCLES gets SLVERR. A
+write to MBIST_STATUS or MBIST_CYCLES is ignored with OKAY, as for any
+read-only register. Writes to KA_PRESCALE and KA_TIMEOUT take effect within
+4 cycles. They keep the ages. A lower KA_PRESCALE gives the tick period in
+progress the new length, so it ends at once if it has already lasted that
+long, and that period counts as a tick.
 
 STATUS[0] is set by ``aresetn``, because the AXI domain cannot tell whether
-the core was reset meanwhile. It is also set in every cycle in which the core
-is in reset or in the 288 cycles of table initialization after a core
-reset. A write of 1
-clears it only when neither is the case, so software that reads it back as 0
-knows that the tables are ready. While STATUS[0] is 1, every access to
-TAB_CMD (a write, or a read of this write-only register) and every read of
-TAB_DATA ends with SLVERR and does nothing. A write of TAB_DATA is still
-performed, after the initialization if it arrives during it.
-STATUS[1] is 1 from the write to MBIST_CTRL until the run and the
-initialization after it are done. STATUS[2] is 1 while the core is in reset.
-Writes to STATUS[1] and STATUS[2] are ignored.
+the core was reset meanwhile. It is also set in every cycle in which the
+core is in reset or in the 288 cycles of table initialization that start
+when the core leaves reset, at the third or fourth ``clk`` edge after
+``rst_n`` rises. A write of 1 clears it only when neither is the case, so
+software that reads it back as 0 knows that the tables are ready. While
+STATUS[0] is 1, every access to TAB_CMD (a write, or a read of this
+write-only register) and every read of TAB_DATA ends with SLVERR and does
+nothing. A write of TAB_DATA is still performed, after the initialization if
+it arrives during it. STATUS[1] is 1 from the write to MBIST_CTRL until the
+run and the initialization after it are done. STATUS[2] is 1 while the core
+is in reset. Writes to STATUS[1] and STATUS[2] are ignored.
 
 MBIST_CTRL starts a run when written with bit 0 set while no run is in
-progress, and is ignored otherwise. The start clears MBIST_STATUS, which then
-shows running. At the end of the run, running falls and done rises, and
-failed, the failing macro (0 to 31, numbered as in the partition ports below)
-and the failing address describe the first failing read. If several macros
-fail in the same cycle the lowest number is kept. MBIST_CYCLES counts from the
-start to done, including the drain before the March and the initialization
-after it, and stops at 0xFFFF. The drain depends on the traffic, so the count
-varies from run to run, but a run on an idle block, with no header, message or
-table access in progress, always takes the same number of cycles (2,903 in
-the testbench at 16 weight groups). An AXI reset during a run leaves its
+progress, and is ignored otherwise. The start clears MBIST_STATUS, which
+then shows running. While a run goes on, MBIST_CYCLES shows the count so
+far, and failed, the failing macro (0 to 31, numbered as in the partition
+ports below) and the failing address are set at the first failing read. If
+several macros fail in the same cycle the lowest number is kept. At the end
+of the run, running falls and done rises. MBIST_CYCLES counts from the start
+to done, including the drain before the March and the initialization after
+it, and stops at 0xFFFF. The drain depends on the traffic, so the count
+varies from run to run, but a run on an idle block, with no header, message
+or table access in progress, always takes the same number of cycles (2,903
+in the testbench at 16 weight groups). An AXI reset during a run leaves its
 count unchanged.
 
 Table access
@@ -394,7 +405,8 @@ changes both. For example, a row write with address 0x2B5 sets the weights
 of destinations 0x2B4 and 0x2B5 and leaves 0x2B6 and 0x2B7, which lie in
 another row. Group 3 of destination 0x2B5 is taken from bits 79:76, which are
 bits 15:12 of TAB_DATA2. After a core reset the row buffers hold no defined
-value until software writes their words or a row read loads them.
+value until software writes their words or a row read loads them. An MBIST
+run leaves the row buffers unchanged.
 
 Every table access (a TAB_CMD write, or a read or write of TAB_DATA) is
 performed alone, so a second one waits for the first to finish. Outside MBIST
@@ -462,7 +474,9 @@ and ends as stated.
      - the synchronized status, as always
      - unchanged
    * - KA_PRESCALE, KA_TIMEOUT, LINK_DRAIN, MBIST registers
-     - SLVERR on access
+     - SLVERR on every access, except a write to MBIST_STATUS or
+       MBIST_CYCLES, which is ignored with OKAY, as for any read-only
+       register
      - unchanged, keep their values
    * - TAB_CMD, TAB_DATA
      - SLVERR, and a table access in progress ends with SLVERR
@@ -532,10 +546,15 @@ follows.
    * - LINK_DRAIN write and a change of link-up of the same link
      - independent: a lookup uses the link only while it is up and not
        drained
-   * - LINK_DRAIN access and a table access or another core-domain
-       register access
-     - one at a time, in the order their AXI transactions were taken, as
-       for two table accesses
+   * - a LINK_DRAIN access or a write of KA_PRESCALE, KA_TIMEOUT or
+       MBIST_CTRL, and a table access or another of these
+     - One at a time, in the order their AXI transactions were taken, as for
+       two table accesses. Such a register access is answered within 8
+       ``clk`` cycles of being taken or, with an access ahead of it, of that
+       access's response. Reads of KA_PRESCALE, KA_TIMEOUT and the MBIST
+       registers, writes of MBIST_CTRL with bit 0 clear and accesses refused
+       with SLVERR for their strobes, a core reset or STATUS[0] take no part
+       in this order and are answered at once.
    * - software master write and a message applied at the same time
      - The write is performed between two row updates of the message, never
        between a row's read and its write-back, and is always broadcast. The
@@ -549,8 +568,7 @@ follows.
      - One at a time, in the order their AXI transactions were taken. A write
        counts as taken when both its address and its data are in, and a
        write taken in the same cycle as a read goes first.
-   * - AXI read and write at once, other registers than table access and
-       LINK_DRAIN
+   * - AXI read and write at once, other than the pairs above
      - The order is free.
    * - MBIST start and traffic
      - the sequence below
@@ -567,9 +585,11 @@ order:
 
 #. The controller first stops the stations. The top takes no more headers
    and beats (``hdrN_ready`` and ``rm_ready`` 0), and table access stops
-   taking requests. Headers and beats already in a station are passed on,
-   and the headers get their results within the latency. When the stations
-   are empty the controller raises ``bist_hold``.
+   taking requests. No header or beat is taken after the edge at which the
+   MBIST_CTRL write's response is given, until the run ends. Headers and
+   beats already in a station are passed on, and the headers get their
+   results within the latency. When the stations are empty the controller
+   raises ``bist_hold``.
 #. Each partition finishes its work and then raises ``bist_idle``. A pipe
    is idle with no lookup in flight, an empty write queue and no table
    request. The engine is idle with no beat waiting in its input register,
@@ -583,7 +603,8 @@ order:
    weights 1 in every group, and every link down until its next message.
 #. The controller releases ``bist_hold`` once 288 cycles have passed since
    ``bist_init`` and every partition has been idle for 4 consecutive cycles
-   since then, and STATUS[1] falls.
+   since then, and STATUS[1] falls. ``hdrN_ready`` and ``rm_ready`` rise
+   together, at most 4 ``clk`` cycles after STATUS[1] falls.
 
 No lookup reads a macro while it is in test, and no broadcast row from
 before the run is written after it.
@@ -686,9 +707,11 @@ Header and result. ``hdr_ready`` comes from a flop and is 0 during reset,
 initialization, ``bist_hold`` and ``bist_en`` (as registered), and for the
 slots of the 32-cycle rule. A queued row or a table request that has waited
 29 cycles asks for such a slot, and it is served by its 32nd cycle of
-waiting. A header is taken when ``hdr_valid`` and ``hdr_ready`` are both 1.
-Its result leaves on ``res_valid`` and ``res_data`` 10 cycles later, the same
-for every header, because the pipe never stalls.
+waiting. A software reach read served in such a slot keeps a queued row of
+its bank out of it, and that row asks again two cycles later and is served
+by its 34th cycle. A header is taken when ``hdr_valid`` and ``hdr_ready``
+are both 1. Its result leaves on ``res_valid`` and ``res_data`` 10 cycles
+later, the same for every header, because the pipe never stalls.
 
 Messages. The engine's ``rm_ready`` comes from a flop. It is 0 in reset,
 during the 256-cycle clear of the master table, while the registered

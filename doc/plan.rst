@@ -203,17 +203,18 @@ A bank that all lookups use would never be free, so the wait must be
 bounded. Each bank counts the cycles that its oldest queued row has waited,
 from the cycle that row became the oldest, and the software request counts
 its own wait for its slot. A count that reaches 29 (``STARVE_CYCLES`` -
-``FORCE_LEAD``) asks for a forced slot, and the pipe lowers ``hdr_ready`` for
-one cycle. The free slot reaches the macros three cycles after the request,
-so the row or the request is served by its 32nd cycle of waiting. A request
-is not repeated in the cycle after one was made, because the slot already on
-its way serves it. In the forced slot every macro is free, and every waiting
-row and request is served. The software request goes first, so a software
-reach read and a queued row of the same bank need two forced slots, two
-cycles apart. Every count that was served starts again. With every lookup on
-one bank, a message that changes every row took 8,207 cycles in the
-``one_bank`` run, 256 rows of the busy bank at one every 32 cycles and a few
-cycles to start.
+``FORCE_LEAD``) asks for a forced slot, and the pipe lowers ``hdr_ready``
+for one cycle. The free slot reaches the macros three cycles after the
+request, so the row or the request is served by its 32nd cycle of waiting. A
+request is not repeated in the cycle after one was made, because the slot
+already on its way serves it. In the forced slot every macro is free, and
+every waiting row and request is served. The software request goes first, so
+a software reach read served in a forced slot keeps a queued row of its bank
+out of it, whichever of them asked for the slot. That row asks again two
+cycles later and is served by its 34th cycle. Every count that was served
+starts again. With every lookup on one bank, a message that changes every
+row took 8,207 cycles in the ``one_bank`` run, 256 rows of the busy bank at
+one every 32 cycles and a few cycles to start.
 
 The pipeline model showed that a software request arriving just after the
 previous one finished can take the forced slot of a waiting row of the same
@@ -227,8 +228,11 @@ request reaches the pipe in cycle t + 7 at the earliest.
 Only the oldest row of a bank is counted. A bank with many queued rows still
 takes one row every 32 cycles while all lookups use it. Two banks cannot both
 be busy for the same 32 cycles, because each lookup uses one bank. The queue
-therefore makes at most one such slot in 32 cycles, and the software request
-at most one more. Lookups keep at least 30 of 32 slots (94%), well above the
+therefore asks for one such slot in 32 cycles, or for two, two cycles apart,
+when a software reach read takes the first. The software request asks for
+at most one more, because a request asks only after 29 cycles of waiting
+and the next one starts after it has finished. At most three of any 32
+slots are forced, and lookups keep at least 29 of 32 (91%), well above the
 74% that full link load needs. Counting every queued row instead would let a
 busy bank with 16 queued rows take half of the slots.
 
@@ -350,11 +354,11 @@ and the last credit add about 16 cycles, and the eight beats take at least 8
 cycles more, during which ``rm_ready`` is 1.
 
 With random lookups the rows flow at the bus rate, as derived for the queue.
-In the testbench (its ``tables`` run at 16 groups) a message that changed no
-row took 518 cycles from its last beat to ``rm_ready`` rising, and one that
-changed every row 1,040 to 1,043. With the eight beats that is 2.1 M and
-1.07 M messages a second, or one round of all 128 links in 67,300 to 134,500
-cycles (60 to 120 us).
+In the testbench (its ``tables`` run at 16 groups), with the application
+time counted as in the interface document (Reachability messages), a message
+that changed no row took 518 cycles, and one that changed every row 1,040 to
+1,043. With the eight beats that is 2.1 M and 1.07 M messages a second, or
+one round of all 128 links in 67,300 to 134,500 cycles (60 to 120 us).
 
 When every lookup of a pipe uses one bank, that bank takes one row every 32
 cycles under the 32-cycle rule. Rows for it pile up in the queue until they
@@ -367,8 +371,7 @@ when it changes all of them (8,207 in the ``one_bank`` run), or 137 k
 messages a second. If the
 rows of the busy bank come late in the message, the rewrite reaches the first
 of them up to 512 cycles after the start. The bench checks the measured
-application time, from the last beat taken to ``rm_ready`` rising, against
-these bounds:
+application time against these bounds:
 
 ======================  ================================================
 Lookups                 Application time
@@ -549,15 +552,16 @@ edge and costs no length.
      - one ``aclk`` edge, which is also a ``clk`` edge
      - 1 ``aclk``
 
-So ``rst_n`` needs at least 2 + 1 = 3 ``clk`` cycles and ``aresetn`` at least
-1 + 1 = 2 ``aclk`` cycles. We specify 8 ``clk`` cycles and 8 ``aclk`` cycles,
-which keeps more than a factor of two for a slow edge at the pin and for
-register stages that the RTL or the flow may add on a reset path. Both clocks
-must run while a reset is asserted. The reset reaches all logic within 4 edges
-of the pin falling. After ``rst_n`` rises the top leaves reset after 2 or 3
-edges and the partitions one edge later, the initialization takes 256 cycles,
-and the stations take headers again about 260 cycles after the release.
-Table accesses are sent from 288 cycles after the top leaves reset.
+So ``rst_n`` needs at least 2 + 1 = 3 ``clk`` cycles and ``aresetn`` at
+least 1 + 1 = 2 ``aclk`` cycles. We specify 8 ``clk`` cycles and 8 ``aclk``
+cycles, which keeps more than a factor of two for a slow edge at the pin and
+for register stages that the RTL or the flow may add on a reset path. Both
+clocks must run while a reset is asserted. The reset reaches all logic
+within 4 edges of the pin falling. After ``rst_n`` rises the top leaves
+reset at the third or fourth edge and the partitions one edge later, the
+initialization takes 256 cycles, and the stations take headers again about
+260 cycles after the release. Table accesses are sent from 288 cycles after
+the top leaves reset.
 
 MBIST
 -----

@@ -160,7 +160,12 @@ Open items, each in [signoff/pending](signoff/pending):
   a spare flop's clock pin is tied; the reset term of the MBIST
   controller's clock gate shows only in a core reset with the controller
   idle (`flu_mbist_reset_tb`, `+test=core`), since in a run its run term
-  holds the gate open, so the resets that cut a run do not test it.
+  holds the gate open, so the resets that cut a run do not test it; the
+  top's testbench checks the 32-cycle rule against two forced slots in 32
+  cycles, and none of its runs makes a software reach read take the slot of
+  a queued row of its bank, where the interface allows a third, so that
+  case was seen only in a probe bench outside the repository
+  ([runs/interface_probes_832a5bf.rst](runs/interface_probes_832a5bf.rst)).
 
 ### Building the earlier releases
 
