@@ -171,7 +171,8 @@ twelve runs.
      - The 32-cycle rule covers every software table access of a pipe
        (pointer, weight and reach read). A request asks for a free slot
        after 29 cycles of waiting, ``hdr_ready`` falls for one cycle, and the
-       slot reaches the macros by its 32nd cycle.
+       slot reaches the macros by its 32nd cycle, or by its 34th for a reach
+       read that yields the slot to a row of its bank at the limit.
      - ``+test=pointer`` (a pointer access under full header load)
    * - R2-5
      - The lowest timeout only had to exceed one message's application time.

@@ -136,9 +136,7 @@ exceeds the specification's limit of 14.
 
 At the pins each such slot shows as ``hdrN_ready`` 0 for one cycle, one
 cycle after the pipe's slot, so ``hdrN_ready`` is never 0 in two consecutive
-cycles and at most twice in any 32 under this rule, or three times when a
-software reach read takes the slot of a queued row of its own bank (see
-Partition port rules). Under full load with random destinations and no
+cycles and at most twice in any 32 under this rule. Under full load with random destinations and no
 software table access the rule almost never fires, so each port takes one
 header a cycle.
 
@@ -707,9 +705,9 @@ Header and result. ``hdr_ready`` comes from a flop and is 0 during reset,
 initialization, ``bist_hold`` and ``bist_en`` (as registered), and for the
 slots of the 32-cycle rule. A queued row or a table request that has waited
 29 cycles asks for such a slot, and it is served by its 32nd cycle of
-waiting. A software reach read served in such a slot keeps a queued row of
-its bank out of it, and that row asks again two cycles later and is served
-by its 34th cycle. A header is taken when ``hdr_valid`` and ``hdr_ready``
+waiting. A software reach read yields such a slot to a queued row of its
+bank that has waited 29 cycles, and asks again two cycles later, so it is
+served by its 34th cycle. A header is taken when ``hdr_valid`` and ``hdr_ready``
 are both 1. Its result leaves on ``res_valid`` and ``res_data`` 10 cycles
 later, the same for every header, because the pipe never stalls.
 
@@ -735,8 +733,7 @@ registered.
 Table bus. The top sends a request to one partition at a time with a
 one-cycle ``tab_valid`` and sends the next only after ``tab_done``. To a pipe
 the next request must follow ``tab_done`` by at least two cycles (with
-``tab_done`` in cycle t, ``tab_valid`` in cycle t + 2 or later), or a queued
-row can starve. The top's table access leaves at least 7 cycles. The
+``tab_done`` in cycle t, ``tab_valid`` in cycle t + 2 or later). The top's table access leaves at least 7 cycles. The
 partition takes ``tab_cmd``, ``tab_table``, ``tab_addr``, ``tab_word`` and
 ``tab_wdata`` in the cycle of ``tab_valid`` and ignores them in every other
 cycle, also while it holds the request. A partition answers each request

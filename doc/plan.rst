@@ -193,6 +193,9 @@ already past edge 2 when its row is written has seen the old row.
 Software table accesses use free slots the same way. A reach read takes a
 free slot of its bank, and while it waits it also keeps the queue off that
 bank, so that the slot decision of table access stays off the queue's write
+path. A queued row whose wait has run out (below) goes before a reach read
+of its bank, and the read takes the next free slot. The queue flags such a
+row from its registers alone, so the slot decision still stays off the write
 path. There is only one weight macro, which every lookup reads, so a weight
 access takes a slot with no lookup, as a pointer access does. A pointer
 access needs the pointer file's read and write ports and enters the pipeline
@@ -200,27 +203,25 @@ at edge 1 as an operation in a slot with no header (see below). Under full
 header load these slots come from the 32-cycle rule.
 
 A bank that all lookups use would never be free, so the wait must be
-bounded. Each bank counts the cycles that its oldest queued row has waited,
-from the cycle that row became the oldest, and the software request counts
-its own wait for its slot. A count that reaches 29 (``STARVE_CYCLES`` -
-``FORCE_LEAD``) asks for a forced slot, and the pipe lowers ``hdr_ready``
-for one cycle. The free slot reaches the macros three cycles after the
-request, so the row or the request is served by its 32nd cycle of waiting. A
-request is not repeated in the cycle after one was made, because the slot
-already on its way serves it. In the forced slot every macro is free, and
-every waiting row and request is served. The software request goes first, so
-a software reach read served in a forced slot keeps a queued row of its bank
-out of it, whichever of them asked for the slot. That row asks again two
-cycles later and is served by its 34th cycle. Every count that was served
-starts again. With every lookup on one bank, a message that changes every
-row took 8,207 cycles in the ``one_bank`` run, 256 rows of the busy bank at
-one every 32 cycles and a few cycles to start.
+bounded. Each bank counts the cycles that its oldest queued row has waited
+in the bank's head register, and the software request counts its own wait
+for its slot. A count that reaches 29 (``STARVE_CYCLES`` - ``FORCE_LEAD``)
+asks for a forced slot, and the pipe lowers ``hdr_ready`` for one cycle. The
+free slot reaches the macros three cycles after the request, so the row or
+the request is served by its 32nd cycle of waiting. A request is not
+repeated in the cycle after one was made, because the slot already on its
+way serves it. In the forced slot every macro is free, and every waiting row
+and request is served, except a software reach read whose bank has a row at
+the limit. That read asks again two cycles later and is served by its 34th
+cycle. Every count that was served starts again. With every lookup on one
+bank, a message that changes every row took 8,207 cycles in the ``one_bank``
+run, 256 rows of the busy bank at one every 32 cycles and a few cycles to
+start.
 
-The pipeline model showed that a software request arriving just after the
-previous one finished can take the forced slot of a waiting row of the same
-bank again and again, so the row starves. A pipe's next table request must
-therefore follow ``tab_done`` by at least two cycles. With ``tab_done`` in
-cycle t, ``tab_valid`` may come in cycle t + 2 at the earliest. The top's
+A pipe's next table request must follow ``tab_done`` by at least two
+cycles. With ``tab_done`` in cycle t, ``tab_valid`` may come in cycle t + 2
+at the earliest. The interface keeps this rule, although with the starving
+row served first the pipeline model also passes with no gap. The top's
 table access registers ``tab_done`` on the way in and ``tab_valid`` on the
 way out and passes each request through the AXI side in between, so its next
 request reaches the pipe in cycle t + 7 at the earliest.
@@ -228,11 +229,11 @@ request reaches the pipe in cycle t + 7 at the earliest.
 Only the oldest row of a bank is counted. A bank with many queued rows still
 takes one row every 32 cycles while all lookups use it. Two banks cannot both
 be busy for the same 32 cycles, because each lookup uses one bank. The queue
-therefore asks for one such slot in 32 cycles, or for two, two cycles apart,
-when a software reach read takes the first. The software request asks for
-at most one more, because a request asks only after 29 cycles of waiting
-and the next one starts after it has finished. At most three of any 32
-slots are forced, and lookups keep at least 29 of 32 (91%), well above the
+therefore takes at most one forced slot in 32 cycles. The software request
+takes at most one more, because a request asks only after 29 cycles of
+waiting and the next one starts after it has finished. A forced slot that a
+reach read yields to a row of its bank is the queue's. At most two of any 32
+slots are forced, and lookups keep at least 30 of 32 (94%), well above the
 74% that full link load needs. Counting every queued row instead would let a
 busy bank with 16 queued rows take half of the slots.
 
@@ -1428,7 +1429,11 @@ checks, which a release does not count. The pipe's and the engine's own
 benches test the table bus and the MBIST idle rule at their pins.
 ``flu_pipe_queue_tb`` fills a pipe's write queue to its last array entries,
 once with rows held in the initialization and once with rows of one bank
-under full header load, and then looks up and reads back every row. At the
+under full header load, and then looks up and reads back every row.
+``flu_pipe_starve_tb`` holds every lookup of a pipe on one reach bank,
+queues rows of that bank now and then and sends reach reads of it back to
+back. It checks that at most two slots in any 32 cycles are forced and that
+every row is written by its 32nd cycle of waiting. At the
 top, ``flu_axi_tb`` drives the AXI4-Lite channels with the address and data
 in either order or together and with both responses held, and checks the
 order of a table access against a read of the same word. It also makes each
@@ -1437,7 +1442,7 @@ it is refused and leaves every row buffer and table as it was.
 ``flu_mbist_reset_tb`` cuts MBIST runs by a core reset in the drain, the
 March and the initialization, resets the core with the controller idle
 after a run, and cuts a run by an AXI reset. ``make bench-gaps-bad`` shows
-each of the three failing on a patched copy of the RTL.
+each of the four failing on a patched copy of the RTL.
 
 Two small Murphi models check the protocols, and ``make model`` runs them
 outside CI. The messages model follows the link stream, the engine's
@@ -1451,8 +1456,10 @@ order, that a link's age restarts only then, and that every message and table
 request finishes. The pipeline model follows one pipe cycle by cycle through
 edges 1 to 3, with its write slots, its queue, the pointer read-modify-write
 with its forwarding and the software pointer access, and checks that every
-mode-1 lookup and every software access sees the pointer in order. It found
-that a table request right after ``tab_done`` can starve a queued row, which
-gave the two-cycle rule under Write slots. The models leave out the lookup arithmetic, the data beyond one bit a link and
-destination, and the March itself, which the testbench covers. Each
-counterexample that they find becomes a testbench case.
+mode-1 lookup and every software access sees the pointer in order, and that
+a queued row is written by its forced slot. It found that a table request
+right after ``tab_done`` could starve a queued row while the read went
+first, which gave the two-cycle rule under Write slots. The models leave out
+the lookup arithmetic, the data beyond one bit a link and destination, and
+the March itself, which the testbench covers. Each counterexample that they
+find becomes a testbench case.

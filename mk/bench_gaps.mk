@@ -1,6 +1,6 @@
-# Bad inputs of the AXI4-Lite, MBIST reset and write-queue benches. Each case
-# is a patch in tests/cases/NAME that weakens one rule of the RTL, with the
-# bench run that must then fail. The benches first run on the unchanged RTL,
+# Bad inputs of the AXI4-Lite, MBIST reset, write-queue and starvation
+# benches. Each case is a patch in tests/cases/NAME that weakens one rule of
+# the RTL, with the bench run that must then fail. The benches first run on the unchanged RTL,
 # where they must pass. Simulator calls are in tools/sim.mk.
 ifndef LEVEL
 
@@ -15,14 +15,17 @@ GAPS_CASES := axi_cmd_target_bad:flu_axi_tb:+test=channels \
               axi_read_hold_bad:flu_axi_tb:+test=channels \
               axi_tie_bad:flu_axi_tb:+test=channels \
               mbist_gate_bad:flu_mbist_reset_tb:+test=core \
-              queue_bad:flu_pipe_queue_tb:+test=queue
+              queue_bad:flu_pipe_queue_tb:+test=queue \
+              starve_bad:flu_pipe_starve_tb:+test=starve
 
-# every run of the three benches in the sign-off, on the unchanged RTL
+# every run of the four benches in the sign-off, on the unchanged RTL
 GAPS_RUNS  := flu_axi_tb:+test=channels \
               flu_axi_tb:+test=channels,+seed=2 \
               flu_mbist_reset_tb:+test=core \
               flu_mbist_reset_tb:+test=axi \
-              flu_pipe_queue_tb:+test=queue
+              flu_pipe_queue_tb:+test=queue \
+              flu_pipe_starve_tb:+test=starve \
+              flu_pipe_starve_tb:+test=starve,+seed=2
 
 # One run: folder, sources folder, bench and plusargs. The status file holds
 # the exit status and the run time in seconds.

@@ -67,3 +67,11 @@ plusargs = ["+test=table_bus", "+test=bist_idle"]
 top = "flu_pipe_queue_tb"
 files = ["tb/flu_fault_pkg.sv", "tb/flu_ref_pkg.sv", "tb/flu_pipe_queue_tb.sv"]
 plusargs = ["+test=queue"]
+
+# every lookup on one reach bank, with back-to-back software reads of that
+# bank and rows of it queued now and then: at most two forced slots in 32
+# cycles, and every row written by its 32nd cycle of waiting
+[[extra_bench]]
+top = "flu_pipe_starve_tb"
+files = ["tb/flu_fault_pkg.sv", "tb/flu_pipe_starve_tb.sv"]
+plusargs = ["+test=starve", "+test=starve +seed=2"]

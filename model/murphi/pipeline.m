@@ -11,6 +11,8 @@ const
   DEPTH: 2;
   WAIT_LIMIT: 3;
   WAIT_BOUND: 6;
+  -- a queued row is written by its 32nd cycle of waiting, shrunk
+  ROW_BOUND: 4;
   REQUEST_GAP: 2;
 
 type
@@ -116,6 +118,11 @@ end;
 function bank_has_row(b: bank_t): boolean;
 begin
   return exists i: slot_t do i < fill & bank_of(queue[i].dest) = b endexists;
+end;
+
+function starving(b: bank_t): boolean;
+begin
+  return bank_has_row(b) & bank_wait[b] >= WAIT_LIMIT;
 end;
 
 startstate "after initialization"
@@ -273,11 +280,12 @@ ruleset offered: boolean; hd: dest_t; pointer_mode: boolean do
     else
     endswitch;
 
-    -- software request first, then the oldest queued row of each free bank
+    -- software request first, unless a reach read's bank has a starving row,
+    -- then the oldest queued row of each free bank
     if request = REQ_WEIGHT_WRITE & !weight_busy then
       finish_request();
     elsif request = REQ_REACH_READ then
-      if !reach_busy[bank_of(request_dest)] then
+      if !reach_busy[bank_of(request_dest)] & !starving(bank_of(request_dest)) then
         reach_busy[bank_of(request_dest)] := true;
         finish_request();
       endif;
@@ -307,6 +315,9 @@ ruleset offered: boolean; hd: dest_t; pointer_mode: boolean do
       if written[b] | !bank_has_row(b) then
         bank_wait[b] := 0;
       else
+        if bank_wait[b] = ROW_BOUND then
+          error "a queued row waited past its forced slot";
+        endif;
         bank_wait[b] := older(bank_wait[b]);
       endif;
     endfor;
@@ -365,7 +376,7 @@ ruleset offered: boolean; hd: dest_t; pointer_mode: boolean do
         hdr_ready := !reach_busy[bank_of(request_dest)];
       endswitch;
     endif;
-    if request = REQ_REACH_READ then
+    if request = REQ_REACH_READ & !starving(bank_of(request_dest)) then
       reach_busy[bank_of(request_dest)] := true;
     endif;
     for b: bank_t do

@@ -95,10 +95,12 @@ module flu_pipe
   logic [7:0]               queue_addr [4];
   logic [ROW_W-1:0]         queue_data [4];
   logic                     queue_force;
+  logic [3:0]               queue_starving;
   logic                     queue_empty;
 
   logic                     lookup_read;
   logic [3:0]               reach_free;
+  logic [3:0]               table_reach_free;
   logic [WEIGHT_MACROS-1:0] weight_free;
   logic                     sw_reach_claim;
   logic                     sw_reach_read;
@@ -228,15 +230,19 @@ module flu_pipe
     .write_addr (queue_addr),
     .write_data (queue_data),
     .force_slot (queue_force),
+    .starving   (queue_starving),
     .empty      (queue_empty)
   );
 
-  // software table access, in slots that the lookup leaves free
+  // Software table access, in slots that the lookup leaves free. A reach
+  // bank whose oldest queued row is starving is not free for the table, so
+  // the row takes the slot and the read waits for the next one.
   assign lookup_read = valid_1 && !mode_1[1];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      reach_free[b] = !(lookup_read && dest_1[1:0] == 2'(b));
+      reach_free[b]       = !(lookup_read && dest_1[1:0] == 2'(b));
+      table_reach_free[b] = reach_free[b] && !queue_starving[b];
     end
     for (int m = 0; m < WEIGHT_MACROS; m++) begin
       weight_free[m] = !(lookup_read && int'(dest_1[1:0]) / (ROW_W / WEIGHT_ROW_W) == m);
@@ -258,7 +264,7 @@ module flu_pipe
     .tab_rdata     (tab_rdata),
     .init_hold     (init_busy || bist_init_q),
     .bist_hold     (bist_hold_q),
-    .reach_free    (reach_free),
+    .reach_free    (table_reach_free),
     .weight_free   (weight_free),
     .bubble        (!valid_1),
     .blocked       (init_busy || bist_en_q),
@@ -277,12 +283,13 @@ module flu_pipe
     .busy          (table_busy)
   );
 
-  // reach banks read in this slot. A software read waiting for its bank
-  // holds it whether or not the lookup takes it, which keeps the slot
-  // decision of the table access off the queue's write path.
+  // Reach banks closed to the queue in this slot. A software read waiting
+  // for its bank holds it whether or not the lookup takes it, which keeps the
+  // table's slot decision off the queue's write path. It yields the bank to a
+  // starving row.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      reach_busy[b] = !reach_free[b] || (sw_reach_claim && sw_dest[1:0] == 2'(b));
+      reach_busy[b] = !reach_free[b] || (sw_reach_claim && sw_dest[1:0] == 2'(b) && !queue_starving[b]);
     end
   end
 

@@ -25,6 +25,7 @@ module flu_pipe_queue
   output logic [ROW_W-1:0]   write_data [4],
 
   output logic               force_slot,
+  output logic [3:0]         starving,
   output logic               empty
 );
 
@@ -322,7 +323,9 @@ module flu_pipe_queue
 
   // Starvation. Only the oldest row of each bank counts its wait, from the
   // cycle it reached the head register, and asks for a slot FORCE_LEAD
-  // cycles before it has waited STARVE_CYCLES
+  // cycles before it has waited STARVE_CYCLES. From then on it is starving,
+  // a flag of registers alone, and a software read of its bank yields the
+  // bank's free slots to it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int b = 0; b < 4; b++) begin
@@ -342,7 +345,8 @@ module flu_pipe_queue
   always_comb begin
     force_slot = 1'b0;
     for (int b = 0; b < 4; b++) begin
-      force_slot = force_slot | (head_valid[b] && !write_en[b] && head_wait[b] == WAIT_W'(STARVE_CYCLES - FORCE_LEAD));
+      starving[b] = head_valid[b] && head_wait[b] == WAIT_W'(STARVE_CYCLES - FORCE_LEAD);
+      force_slot  = force_slot | (starving[b] && !write_en[b]);
     end
   end
 
