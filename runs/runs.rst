@@ -88,6 +88,10 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 `signoff_b554824`_         flu_engine  signoff      +160.3    +160.3     0         0          +7.7   1 tr      0    18,638 (52.0%)               24,748       26,756  1.6%
 `signoff_b554824`_         flu_top     signoff      +26.2     +26.2      0         0          +7.4   736 tr    0    157,567                      5,486        17,651  17.8%
 `signoff_b554824`_         all         flat         +25.5     +25.5      0         0          +7.4   -         -    -                            -            -       -
+`signoff_96b39a9`_         flu_pipe    signoff      +130.2    +137.5     0         0          +5.8   36 tr     0    24,604 (52.1%)               22,533       27,792  7.9%
+`signoff_96b39a9`_         flu_engine  signoff      +160.3    +160.3     0         0          +7.7   1 tr      0    18,638 (52.0%)               24,748       26,756  1.6%
+`signoff_96b39a9`_         flu_top     signoff      +27.9     +27.9      0         0          +7.9   821 tr    0    157,567                      5,486        17,340  14.8%
+`signoff_96b39a9`_         all         flat         +26.6     +26.6      0         0          +5.8   -         -    -                            -            -       -
 =========================  ==========  ===========  ========  =========  ========  =========  =====  ========  ===  ===========================  ===========  ======  ====
 
 .. _pipe_placed_7f265f4: pipe_placed_7f265f4.rst
@@ -126,3 +130,5 @@ Run                        Level       Stage        WNS func  WNS mbist  TNS fun
 .. _signoff_1ba586f: signoff_1ba586f.rst
 .. _power_attempts_1ba586f: power_attempts_1ba586f.rst
 .. _signoff_b554824: signoff_b554824.rst
+.. _signoff_96b39a9: signoff_96b39a9.rst
+.. _starve_e20bab6: starve_e20bab6.rst
