@@ -10,9 +10,10 @@ top level (`flu_top`) holds the header and result stations, the AXI4-Lite
 register block with indirect table access, the link-status synchronizers and
 the MBIST controller. The target is ASAP7 at 1.125 GHz (888.9 ps) at the SS
 corner, with 28 `fakeram_256x128` and 4 `fakeregfile_128x64` macros at the
-specification's size of 16 weight groups. This is release 1.3: the clock
-gates of release 1.2 over 78% of the flops, with clock trees and hold repair
-rebuilt for area.
+specification's size of 16 weight groups. This is release 1.3.1: release
+1.3, whose clock gates cover 78% of the flops, with one change in the pipe.
+A queued row that has waited out the 32-cycle rule now goes before a
+software reach read of its bank, and every level was laid out again.
 
 ![flu_top routed, with the five partitions as blocks](runs/flu_top_routed.png)
 
@@ -22,43 +23,138 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Figures are from the release run of 1.3: `make signoff
+Figures are from the release run of 1.3.1: `make signoff
 SIGNOFF_FLAGS=--release SIGNOFF_CORES=10 THREADS=8` on a clean clone of
-1ba586f, recorded in [runs/signoff_1ba586f.rst](runs/signoff_1ba586f.rst)
-with short excerpts of each level's report in runs/signoff_1ba586f/, and
-from the hold record [runs/hold_1ba586f.rst](runs/hold_1ba586f.rst). Every
-timing and power figure rests on the macros' typical-only views and the
-specification's macro powers, so these are estimates.
+96b39a9, recorded in [runs/signoff_96b39a9.rst](runs/signoff_96b39a9.rst)
+with short excerpts of each level's report and of the own checks in
+runs/signoff_96b39a9/. Every timing and power figure rests on the macros'
+typical-only views and the specification's macro powers, so these are
+estimates.
 
 | Target | Specification or goal | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 888.9 ps, WNS >= 0; release 1.3: pipe >= +98.5 ps, engine >= +159.2 ps (1.1's), top >= +22.4 ps (1.2's) | pipe +144.3 ps, engine +160.3 ps, top +26.2 ps | release run, sign-off |
-| Hold at SS, TT and FF | >= 0 | pipe +7.9 ps, engine +7.7 ps, top +7.4 ps (all at FF) | release run, sign-off |
-| Flat timing across the levels | met, partitions clocked within 30 ps of the top | met: SS setup +25.5 ps (`hdr1_data[10]` to its station), hold +20.6 ps at SS and +7.4 ps at FF; partitions 4.1 ps before to 1.1 ps after the top at SS and 3.2 to 13.6 ps after it at FF in func | release run, `make flat-timing` |
-| Hold buffers | at most release 1.1's: pipe 2,633, engine 593, top 4,802 | pipe 2,059, engine 414, top 4,773 (1.2: 6,956, 2,580, 5,064) | release run, `make tree-targets` |
-| Spread of branch arrivals within a clock | at most 30 ps at SS | pipe 15.1 ps, engine 15.2 ps, top 14.2 ps (`clk`) and 4.7 ps (`aclk`) (1.2: 17.1, 5.6, 80.0 ps) | release run, `make tree-targets` |
-| Cell area, spares apart | at most release 1.1's: 3,992.7 / 3,775.1 / 1,925.2 um2 | **missed**: pipe 4,009.3, engine 3,798.9, top 1,967.7 um2 (1.2: 4,447.2, 3,988.6, 2,086.4) | release run, `make tree-targets` |
-| Workload power | at most 254.7 mW (release 1.2's) | **missed**: 255.4 mW; pipe 56.5 mW, engine 25.1 mW, each with its macros; best of three attempts 254.84 mW, not kept | release run, sign-off `power`, `make tree-targets`; attempts in runs/power_attempts_1ba586f.rst |
-| Idle power of the standard cells | at most half of 1.1's 54.88 mW, and at most 1.2's 15.18 mW | **missed** against 1.2: 16.01 mW (29.2% of 1.1's); workload 26.45 mW; best attempt 15.51 mW, not kept | release run, `make power`, `make idle-power-target` |
-| Flops behind a clock gate | 1.2's kept | pipe 4,581 of 5,561, engine 3,744 of 4,772, top 398 of 1,722, design 78.2%; closed in every idle cycle | release run, `make power` |
+| Core clock, setup at SS | 888.9 ps, WNS >= 0; release 1.3: pipe >= +98.5 ps, engine >= +159.2 ps (1.1's), top >= +22.4 ps (1.2's) | pipe +130.2 ps, engine +160.3 ps, top +27.9 ps | release run, sign-off |
+| Hold at SS, TT and FF | >= 0 | pipe +5.8 ps, engine +7.7 ps, top +7.9 ps (all at FF) | release run, sign-off |
+| Flat timing across the levels | met, partitions clocked within 30 ps of the top | met: SS setup +26.6 ps (`hdr0_data[44]` to its station), hold +17.0 ps at SS and +5.8 ps at FF; partitions 6.4 to 0.9 ps before the top at SS and 5.3 to 14.8 ps after it at FF in func | release run, `make flat-timing` |
+| Hold buffers | at most release 1.1's: pipe 2,633, engine 593, top 4,802 | **missed** in the pipe: 2,855; engine 414, top 3,953 (1.3: 2,059, 414, 4,773) | release run, `make tree-targets` |
+| Spread of branch arrivals within a clock | at most 30 ps at SS | **missed** at the top: 51.5 ps on `clk` and 38.1 ps on `aclk`; pipe 25.6 ps, engine 15.2 ps (1.3: 15.1, 15.2, 14.2 ps) | release run, `make tree-targets` |
+| Cell area, spares apart | at most release 1.1's: 3,992.7 / 3,775.1 / 1,925.2 um2 | **missed** in the pipe and the engine: pipe 4,056.1, engine 3,798.9 um2; top 1,913.3 um2, met (1.3: 4,009.3, 3,798.9, 1,967.7) | release run, `make tree-targets` |
+| Workload power | at most 254.7 mW (release 1.2's) | met: 254.66 mW; pipe 56.39 mW, engine 25.1 mW, each with its macros (1.3: 255.35 mW) | release run, sign-off `power`, `make tree-targets` |
+| Idle power of the standard cells | at most half of 1.1's 54.88 mW, and at most 1.2's 15.18 mW | **missed** against 1.2: 15.57 mW (28.4% of 1.1's); workload 25.77 mW (1.3: 16.01 and 26.45 mW) | release run, `make power`, `make idle-power-target` |
+| Flops behind a clock gate | 1.2's kept | pipe 4,581, engine 3,744 and top 398 flops behind a gate, as at 1.2 and 1.3, design 78.2% of the scan flops; closed in every idle cycle | release run, `make power` |
 | Throughput | 4.0 lookups a cycle (4.5 G/s) | 4.000 | release run, bench `+test=workload` |
 | Latency, header in to result out | at most 14 cycles | 11 | release run, bench `+test=workload` |
 | Drain latency | 2 cycles | 2 | release run, bench `+test=one_bank +drain=latency` |
 | March C- over every macro | at most 20,000 cycles | 3,825 with traffic in flight, 32 macros; 3,824 on the routed netlists | release run, bench `+test=mbist`; `make mbist-netlist` |
-| Size | about 116,000 placed cells, 28 256x128 and 4 128x64 | 121,278 synthesized standard cells (4 x 22,761 + 24,748 + 5,486); 27,039 a pipe, 26,756 engine and 17,651 top placed and routed (no fill, taps or spares); spares apart: 240 a pipe, 252 engine, 84 top | release run |
+| Size | about 116,000 placed cells, 28 256x128 and 4 128x64 | 120,366 synthesized standard cells (4 x 22,533 + 24,748 + 5,486); 27,792 a pipe, 26,756 engine and 17,340 top placed and routed (no fill, taps or spares); spares apart: 240 a pipe, 252 engine, 84 top | release run |
 | Outlines | frozen at RTL freeze, top about 2.5:1 | unchanged: pipe 114.912 x 214.11 um, engine 87.048 x 214.11 um, top 626.832 x 251.37 um (2.49:1); goals `die_area_um2` met | release run |
 | Top's routed ECO | at most 200 cells added or resized | 0 | release run, `make flow-targets` |
-| Global-route WNS at SS against the sign-off's | within 15 ps | +15.0 ps against +26.2 ps | release run, `make flow-targets` |
-| Global route before detailed routing | no overflow | **missed**: a full global route of the final placement ends 52 tracks over the adjusted capacity in the pipe, 1 in the engine and 955 at the top; the flow's last incremental route reports 39, 1 and 736; all with free tracks, 0 router violations | release build, `global-route-full`, `groute` logs |
-| Static IR drop | 1.0% partition, 2.0% top, 3% per rail | pipe 0.41%, engine 0.38%, top 1.58%; per rail 2.00% (VDD) and 1.93% (VSS) | release run, `ir`; `make ir-split` |
+| Global-route WNS at SS against the sign-off's | within 15 ps | **missed**: -1.7 ps against +27.9 ps (1.3: +15.0 against +26.2 ps) | release run, `make flow-targets` |
+| Global route before detailed routing | no overflow | **missed**: a full global route of the final placement ends 69 tracks over the adjusted capacity in the pipe, 1 in the engine and 47 at the top; the flow's last incremental route reports 36, 1 and 821; all with free tracks, 0 router violations | release build, `global-route-full`, `groute` logs |
+| Static IR drop | 1.0% partition, 2.0% top, 3% per rail | pipe 0.41%, engine 0.38%, top 1.58%; per rail 1.99% (VDD) and 1.93% (VSS) | release run, `ir`; `make ir-split` |
 | Scan chains | at most 1,800 flops, within 10% | pipe 3 x 1,390 and 1 x 1,391, engine 4 x 1,193, top 2 x 861 flops (22 chains at the top's scan ports), each ordered by clock branch | release run, `make scan-shift` |
 | Scan shift through every chain | passes | passes: the top's 22 chains with all 28,738 flops, and each partition's chains alone, shifted and traced in list order on the routed netlists | release run, `make scan-shift` |
 | No unknown control output after reset | four-state run passes | passes: 17 control outputs (40 bits) known after the resets, RTL and routed netlist | release run, `make four-state` |
-| SLVT share | at most 28% | pipe 7.5%, engine 1.6%, top 17.8%, design 7.7% | release run, `make slvt-share` |
-| Scan capture timing | met | met: SS setup 3,881.2 ps and hold +41.8 ps, FF setup 4,395.1 ps and hold +18.2 ps | release run, `make capture-timing` |
+| SLVT share | at most 28% | pipe 7.9%, engine 1.6%, top 14.8%, design 7.6% | release run, `make slvt-share` |
+| Scan capture timing | met | met: SS setup 3,894.3 ps and hold +39.3 ps, FF setup 4,396.2 ps and hold +14.2 ps | release run, `make capture-timing` |
 | Routing, DRC, LVS | clean | every level: 0 router violations, DRC and LVS pass (DRC on sampled windows) | release run, sign-off |
-| Mutants | 85% of all, 70% of control | pipe 93.3% / 90%, engine 90% / 90%, top 100% / 95%, by the top's bench, which a release counts alone; with the extra benches 5 survivors, each listed in [signoff/pending](signoff/pending) | release run, sign-off |
+| Mutants | 85% of all, 70% of control | pipe 93.3% / 90%, engine 90% / 90%, top 100% / 90%, by the top's bench, which a release counts alone; with the extra benches 6 survivors, each listed in [signoff/pending](signoff/pending) | release run, sign-off |
 | Coverage | 90% of lines and branches | lines / branches: pipe 100% / 97.5%, engine 100% / 98.6%, top 99.5% / 97.6% | release run, sign-off |
+
+## Release 1.3.1
+
+Release 1.3.1 is commit 96b39a9. It changes one rule of the pipe's write
+slots. Up to 1.3 a software reach read that waited for its bank kept the
+write queue off that bank, so under full header load on one bank it could
+take the slot forced for a queued row at its 32-cycle limit. The row was
+then written in its 34th cycle and three slots in 32 cycles were forced.
+Now the queue flags such a row from its registers, the row takes the slot,
+and the read asks again and is served by its 34th cycle (doc/plan.rst,
+Write slots and the 32-cycle rule). The run record is
+[runs/starve_e20bab6.rst](runs/starve_e20bab6.rst).
+
+- `tb/flu_pipe_starve_tb.sv` (`+test=starve`) holds every lookup of one pipe
+  on reach bank 3, queues rows of that bank now and then and sends reach
+  reads of it back to back. It checks at most two forced slots in any 32
+  cycles and every row written by its 32nd cycle of waiting. It failed on
+  the RTL of 1.3 with each of 20 seeds and passes on 1.3.1; it runs as an
+  extra bench of the pipe and in `make bench-gaps-bad`, with the old order
+  as its bad input (`tests/cases/starve_bad`).
+- The pipeline model takes the same order and holds a row's wait to the
+  shrunk 32nd cycle, which the old order breaks in 10 steps.
+- The one-bank application time stays 8,207 cycles (bench `+test=one_bank`
+  in the release run).
+
+The change went through a new layout of every level, not an ECO, and no
+other change was made to the RTL, constraints or flow. The pipe's netlist
+came out 228 cells smaller, and the pipe and the top were placed, clocked
+and routed anew; the engine's sign-off figures are those of 1.3. `make
+signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=10 THREADS=8` from a clean
+clone of 96b39a9 gave **SIGNOFF PASS on flu_pipe, flu_engine and flu_top** under the
+release bars, with the record check against runs/signoff.csv, which whole
+`--record` runs on the same layouts had renewed (final DEFs byte for byte
+the same; 6,499 s). Counting the layout and the three sign-off runs, 21
+passed and 3 failed, all three on project targets listed below: `make
+flow-targets`, `make idle-power-target` and `make tree-targets`. The record
+is [runs/signoff_96b39a9.rst](runs/signoff_96b39a9.rst), and `make handoff`
+wrote the 1.3.1 views from that run. The new layout moved several figures
+of the release 1.3 targets, both ways:
+
+| Figure | Release 1.3 | Release 1.3.1 |
+|---|---|---|
+| Setup at SS, pipe / engine / top | +144.3 / +160.3 / +26.2 ps | +130.2 / +160.3 / +27.9 ps |
+| Hold at FF, pipe / engine / top | +7.9 / +7.7 / +7.4 ps | +5.8 / +7.7 / +7.9 ps |
+| Hold buffers, pipe / engine / top | 2,059 / 414 / 4,773 | 2,855 / 414 / 3,953 |
+| Cell area without spares, pipe / engine / top | 4,009 / 3,799 / 1,968 um2 | 4,056 / 3,799 / 1,913 um2 |
+| Branch spread at SS, pipe / engine / top | 15.1 / 15.2 / 14.2 ps (`aclk` 4.7 ps) | 25.6 / 15.2 / 51.5 ps (`aclk` 38.1 ps) |
+| Workload power (sign-off) | 255.35 mW | 254.66 mW |
+| Standard cells, idle (`make power`) | 16.01 mW | 15.57 mW |
+| Global-route WNS at the top, against the sign-off's | +15.0 / +26.2 ps | -1.7 / +27.9 ps |
+
+The top's gated groups are no longer levelled with its free registers, so
+it carries fewer hold buffers on its input ports and meets its cell area,
+and the workload power now meets release 1.2's, by 0.04 mW. The pipe carries about 800
+more hold buffers into its macros' inputs.
+
+Open items, each in [signoff/pending](signoff/pending). None of them was
+worked on at 1.3.1, which changes nothing but the pipe's slot order:
+
+- Hold buffers in the pipe (2,855 against 2,633): the paths from the write
+  queue's head registers and the row buffer into the macros, whose clocks
+  land later against those registers than the macros' 40 ps advance aims
+  for.
+- Spread of the branches at the top (51.5 ps on `clk`, 38.1 ps on
+  `aclk`): the gated groups of the core access, the link drain and the
+  MBIST controller came 96 to 103 ps after the free registers before their
+  gates were moved up their branches, and the highest net a gate may use
+  leaves them 38 to 52 ps late.
+- The top's global-route slack at SS reads 29.6 ps under the sign-off's
+  (at most 15 ps apart); its worst path on the flow's report was not looked
+  into.
+- Cell area, spares apart, misses release 1.1's in the pipe (by 1.6%, the
+  hold buffers above) and in the engine (0.6%: the inverters that synthesis
+  leaves in the gated engine). Three attempts are recorded for 1.3.
+- Idle power of the standard cells misses release 1.2's by 0.39 mW (15.57
+  against 15.18 mW). Three attempts are recorded for 1.3 in
+  [runs/power_attempts_1ba586f.rst](runs/power_attempts_1ba586f.rst); the
+  attempts' switches (`CLOCK_GATE_PLACE`, `POWER_PRICE`) are in the flow
+  and off.
+- Global route ends over its adjusted capacity at the pipe and the top,
+  with free tracks on every edge and clean detailed routing; four attempts
+  stand from earlier releases.
+- Mutants that survive the release draw, each within the check's bars and
+  listed with its reason.
+- Weaknesses: the flat timing of shift mode times only the free registers,
+  since the timer passes no edge through a clock gate whose test enable is
+  held at 1 with the kit's library (the sign-off times all of them); the
+  power script's activity leaves about 4% of a pipe's pins without a value;
+  a spare flop's clock pin is tied; the reset term of the MBIST
+  controller's clock gate shows only in a core reset with the controller
+  idle (`flu_mbist_reset_tb`, `+test=core`), since in a run its run term
+  holds the gate open, so the resets that cut a run do not test it; the
+  bound of two forced slots in any 32 cycles is derived in the plan and
+  tested with one busy bank (`flu_pipe_starve_tb`) and in the pipeline
+  model at a shrunk size, and is not proved at full size.
 
 ## Release 1.3
 
@@ -132,44 +228,13 @@ The pipe's setup repair to 110 ps costs it about 53 um2 of cells and
 doubles its SLVT cells (trials G and H of the hold record), a share of 7.5%
 against 1.6% at 1.2.
 
-Open items, each in [signoff/pending](signoff/pending):
-
-- Cell area, spares apart, misses release 1.1's at every level by 0.4 to
-  2.2%: the gated subtrees' clock buffers and the gates in the pipe, the
-  inverters that synthesis leaves in the gated engine, and at the top the
-  input-port hold buffers that came with levelling its gated groups. Three
-  attempts are recorded.
-- Power misses release 1.2's by 0.65 mW in the workload and 0.83 mW idle:
-  each pipe's clock tree holds 349 buffers against 301, and its part that
-  toggles in every cycle draws 1.077 mW against 0.919 mW. Three attempts
-  are recorded in
-  [runs/power_attempts_1ba586f.rst](runs/power_attempts_1ba586f.rst); the
-  best, power pricing in the pipe's placement and tree, gave 254.84 mW and
-  15.51 mW idle, at 341 more hold buffers a pipe and +21.1 ps of setup at
-  the top on the flow's report, and was not kept. The attempts' switches
-  (`CLOCK_GATE_PLACE`, `POWER_PRICE`) are in the flow and off.
-- Global route ends over its adjusted capacity at the pipe and the top,
-  with free tracks on every edge and clean detailed routing; four attempts
-  stand from earlier releases.
-- Mutants that survive the release draw, each within the check's bars and
-  listed with its reason.
-- Weaknesses: the flat timing of shift mode times only the free registers,
-  since the timer passes no edge through a clock gate whose test enable is
-  held at 1 with the kit's library (the sign-off times all of them); the
-  power script's activity leaves about 4% of a pipe's pins without a value;
-  a spare flop's clock pin is tied; the reset term of the MBIST
-  controller's clock gate shows only in a core reset with the controller
-  idle (`flu_mbist_reset_tb`, `+test=core`), since in a run its run term
-  holds the gate open, so the resets that cut a run do not test it; the
-  top's testbench checks the 32-cycle rule against two forced slots in 32
-  cycles, and none of its runs makes a software reach read take the slot of
-  a queued row of its bank, where the interface allows a third, so that
-  case was seen only in a probe bench outside the repository
-  ([runs/interface_probes_832a5bf.rst](runs/interface_probes_832a5bf.rst)).
-
 ### Building the earlier releases
 
 Each release builds from its own commit. From a clean checkout:
+
+    git checkout 1ba586f    # release 1.3
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
 
     git checkout 1181c20    # release 1.2
     make signoff SIGNOFF_FLAGS=--release
@@ -237,7 +302,7 @@ its generators fail on bad inputs). Other targets:
 | `make flow-targets` | the top's routed ECO size and its global-route WNS against the sign-off's (`flow-targets-bad`) |
 | `make leakage` | each level's cell leakage at TT and SS, as built and read as RVT |
 | `make idle-bench` | the idle bench on the RTL in the simulator |
-| `make bench-gaps-bad` | the AXI4-Lite, MBIST reset and write-queue benches in the simulator, passing on the RTL and failing on each of six patched copies |
+| `make bench-gaps-bad` | the AXI4-Lite, MBIST reset, write-queue and starvation benches in the simulator, passing on the RTL and failing on each of seven patched copies |
 | `make hold-classes` | each level's hold buffers by the class of path they sit on, with their skew at FF and SS, and the branches' clock arrivals (`hold-classes-bad`; `HOLD_VIEWS` points at another build) |
 | `make tree-targets` | release 1.3's targets: hold buffers, cell area, setup, branch spread and workload power (`tree-targets-bad`) |
 | `make LEVEL=flu_top global-route-full` | a full global route of a level's final placement, beside the overflow of the flow's incremental route |
