@@ -136,9 +136,9 @@ exceeds the specification's limit of 14.
 
 At the pins each such slot shows as ``hdrN_ready`` 0 for one cycle, one
 cycle after the pipe's slot, so ``hdrN_ready`` is never 0 in two consecutive
-cycles and at most twice in any 32 under this rule. Under full load with random destinations and no
-software table access the rule almost never fires, so each port takes one
-header a cycle.
+cycles and at most twice in any 32 under this rule. Under full load with
+random destinations and no software table access the rule almost never
+fires, so each port takes one header a cycle.
 
 Reachability messages
 ---------------------
