@@ -272,7 +272,8 @@ cores). Runs from a clean clone with an empty HOME: 605 s at 2d5c678 with
 every step in turn (4 passed, 0 failed); on a slower machine 1,180 s at
 375a9c4 with every step in turn, near the 20 minutes that CI may take, and
 718 s at 19be2c6 with the top's checks beside the rest (4 passed, 0
-failed). `make ci CI_ONLY=bogus CI_TOP_EXTRA=` shows it fail (1 passed, 3
+failed); 446 s at 4dd3900, with the pipe's starvation bench in its coverage
+run (4 passed, 0 failed). `make ci CI_ONLY=bogus CI_TOP_EXTRA=` shows it fail (1 passed, 3
 failed).
 
 `make signoff` builds every level from the sources to GDS, runs the
